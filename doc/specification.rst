@@ -1,0 +1,260 @@
+Pearlfish-REX specification
+===========================
+
+Pearlfish-REX is the flowcell registration and cluster extractor of the line-scan sequencing instrument chip. It takes four 12-bit pixel streams from the four taps of a TDI line camera, keeps the last six rows of each tap in SRAM, correlates every line against the cluster lattice mask, and closes a tracking loop that returns an x and y offset for each tap. With those offsets it resamples each cluster's intensity and sends 48-bit cluster records, two per beat, to the base caller.
+
+The block is built on IHP SG13G2 at 118 MHz as four identical hardened tap partitions (``rex_tap``, instances ``u_tap0`` to ``u_tap3``, tap 0 at the west) under a shared top (``rex_top``). The same RTL is synthesized flat on sky130hd as the reference netlist. Only the memory, clock-gate and reset-synchronizer wrappers differ between the kits.
+
+The ports and registers that you see from outside are given in the Pearlfish-REX interface specification. This document gives the processing that produces them, the clocking, the floorplan and the budgets.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ==========================================================
+Clock      Period     Source
+=========  =========  ==========================================================
+``clk``    8.47 ns    Core clock port, 118 MHz
+``aclk``   16.94 ns   Port, made outside by dividing ``clk`` by 2; its rising
+                      edges fall on alternate rising edges of ``clk``
+=========  =========  ==========================================================
+
+Paths between ``clk`` and ``aclk`` are synchronous and single-cycle at 8.47 ns, so no synchronizer or multicycle path is needed. Only the AXI4-Lite interface flip-flops are clocked by ``aclk``. A toggle register on ``aclk``, sampled on ``clk``, tells the core which ``clk`` cycle is the last of an ``aclk`` cycle. Every AXI transfer therefore acts exactly once in the core, and every core event is seen exactly once on ``aclk``.
+
+``rst_n`` (core) and ``aresetn`` (AXI) are active low. Each is synchronized in the top by ``rex_reset_sync`` (asynchronous assertion, release after two ``clk`` edges). The core reset then passes through the top's station registers to each partition's ``rst_n`` and is synchronized again inside the partition, so all four partitions leave reset on the same cycle. When ``test_mode`` is 1, a multiplexer in the top drives the partitions' ``rst_n`` straight from the ``rst_n`` port, and ``test_mode`` bypasses every reset synchronizer, because the station registers lie on scan chains.
+
+The block has two modes. In ``func`` the clocks run as above. In ``shift`` the tester drives ``clk`` and ``aclk`` in phase at 40 ns (25 MHz), with ``scan_en`` and ``test_mode`` at 1. Every flip-flop is a scan flip-flop. ``rex_tap`` has four scan chains on ``clk``. The top adds three chains on ``clk`` and one on ``aclk``, and the sixteen partition chains go straight to top ports, for twenty chains in all. No chain ends on a synchronizer's first stage. Every unit that idles is clocked through ``rex_clock_gate``, whose test enable is ``scan_en``.
+
+Pixel input and lines
+---------------------
+
+Each tap delivers one pixel per cycle on its port (valid, line start, 12-bit data). There is no back-pressure. A pixel with ``line_start`` set is column 0 of a new line, and ``line_start`` without ``valid`` is ignored. Each later valid pixel is the next column. A line ends with its 512th pixel, or else at the next line start. Pixels after the 512th and before the next line start are ignored and raise the line error. Valid pixels before the first line start after reset are ignored.
+
+A line of fewer than two pixels is dropped. It is counted, raises the line error, and leaves no trace in the line buffer, the correlator or the records. Every other line is accepted. Accepted lines are numbered from 0 after the core reset, in each tap separately. The line in progress has the number of the next accepted line. In normal operation all four taps deliver the same sequence of line lengths, with their line starts up to 16 cycles apart. The block does not check this.
+
+Each pixel gets four flags at the write stage.
+
+=====  ============  ===============================================================
+Bit    Flag          Set when
+=====  ============  ===============================================================
+0      saturated     the pixel is at or above the saturation level
+1      dark          the pixel is at or below the dark level
+2      outside       the global column (512 x tap + column) lies outside the
+                     configured window
+3      filled        never at the write stage; see below
+=====  ============  ===============================================================
+
+Line buffer
+-----------
+
+Three two-port 512x32 SRAMs hold six row slots per tap. Each word holds one column of two slots, 16 bits each (12-bit pixel in bits 11:0 and the four flags in bits 15:12). SRAM k holds slots 2k (bits 15:0) and 2k+1 (bits 31:16). Accepted line n is written into slot n mod 6, which until then holds line n-6.
+
+Column 0 of every slot is kept in flip-flops and never in the SRAMs. This keeps the two SRAM ports apart: port B reads column c of all three SRAMs in the cycle that pixel c arrives, and port A writes column c one cycle later. The write of a line's pixel 0 is committed to the column-0 registers only when its pixel 1 arrives, so a one-pixel line writes nothing. The read and write ports therefore never meet on one address. The 2-port wrapper asserts this.
+
+When pixel c of line n arrives, the line buffer presents the column vector of rows n-1 to n-6 at column c. A row reads as pixel 0 with only the filled flag (0x8000) where its slot has not been written since reset, or where c is at or beyond the row's stored length. Each slot has a valid bit and a stored length (1 to 512) for this. SRAM read data is registered at the SRAM pins and never used in the cycle in which it appears.
+
+The column vectors of line n, one per delivered column, are the sweep of line n. The correlator and the resampler both work on the sweep.
+
+Strip correlator
+----------------
+
+``X`` is ``CORR_LAGS_X`` (3, 5 or 7), ``H`` is (``X`` - 1) / 2 and the lag count is 5 ``X``. For accepted line n of tap k, with ``N`` delivered columns, the correlator accumulates, for along-scan lag a = 0 to 4 and cross-scan lag b = 0 to ``X`` - 1 with dx = b - ``H``,
+
+    S[a][b] = sum over c = 0 .. N-1 of P(n - 4 + a, c) x M(c + dx)
+
+where P(r, c) is the 12-bit pixel of row r at column c (0 where the row is filled) and P(n, c) is the arriving pixel. M is one bit of mask row m at column position c + dx:
+
+    M(c') = mask row m, bit ((512 k + c' + floor(ox / 256)) mod period)
+    m = (n - 2 + floor(oy / 256)) mod rows
+
+Here ox and oy are tap k's offsets in force for line n, period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
+
+The sums of line n are forced to zero unless n is 4 or more and the mask row for line n had fully arrived by its line start. When the line ends, the sums move to holding registers and are sent to the top one per cycle in index order i = a ``X`` + b, with ``corr_last`` on the last. Line n+1 accumulates meanwhile. Sums are sent for every accepted line, whether or not the loop is enabled.
+
+Each along-scan row has its own copy of the pixel register, and each lag column its own copy of the mask window, so no pixel or mask net drives more than about eight loads.
+
+Mask stream
+-----------
+
+The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings.
+
+After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled, the top streams each tap the row for the tap's next line at once, using the current offsets. While the loop is disabled nothing is streamed.
+
+Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its integer x offset as the formula above states.
+
+Tracking loop
+-------------
+
+The top waits until all four taps have sent the sums of line n. With the loop enabled, it then computes, for each tap and each axis, from that tap's 5 ``X`` sums S:
+
+1. The peak (a*, b*) is the largest sum. On a tie the lowest index a ``X`` + b wins.
+2. The tap qualifies when all of these hold:
+
+   * 1 <= a* <= 3 and 1 <= b* <= ``X`` - 2 (the peak is not on an edge lag);
+   * the curvature in x, cx = 2 S[a*][b*] - S[a*][b*-1] - S[a*][b*+1], and in y, cy = 2 S[a*][b*] - S[a*-1][b*] - S[a*+1][b*], are both greater than the curvature threshold;
+   * 5 ``X`` (S[a*][b*] - margin) - (sum of all 5 ``X`` sums) > 0, with margin the peak-margin setting (the peak exceeds the mean by more than the margin).
+
+3. For a qualified tap the subpixel fit in 1/256 pixel is, for x with d = S[a*][b*+1] - S[a*][b*-1],
+
+       fx = sign(d) x floor(|d| x 128 / cx)
+
+   and for y alike from S[a*+1][b*] - S[a*-1][b*] and cy. |fx| and |fy| are at most 128. The residuals in 1/256 pixel and 1/256 row are rx = 256 (b* - ``H``) + fx and ry = 256 (a* - 2) + fy.
+
+The qualified taps form the set Q with n_q members, tap positions p = 2k - 3 (-3, -1, 1, 3). For each axis separately, with r the residuals of Q:
+
+* jitter j = floor(sum(r) x A / 65536), where A is 65536, 32768, 21845 or 16384 for n_q = 1, 2, 3 or 4;
+* yaw, only when n_q >= 3, s = floor((n_q sum(p r) - sum(p) sum(r)) x B / 65536), where B is 819 when all four qualify and 2731 or 1170 for three, as the denominator n_q sum(p^2) - sum(p)^2 is 24 (taps 0, 1, 2 or 1, 2, 3) or 56 (taps 0, 1, 3 or 0, 2, 3) against 80;
+* the filters, with g and h the jitter and yaw gain settings (0 to 7): F_j = F_j + floor((j - F_j) / 2^g), and, only when n_q >= 3, F_s = F_s + floor((s - F_s) / 2^h);
+* the offsets of every tap: o_k = sat(o_k + F_j + p_k F_s), and the common x offset cx_common = sat(cx_common + F_j,x).
+
+sat limits a value to the signed 16-bit range and sets the saturation flag when it does. Offsets are signed 16-bit numbers with 8 fractional bits. Filter states are held in 20 bits. With n_q = 0 the filters and offsets keep their values. The loop then streams the mask rows for line n+2, and the new offsets reach every partition, which applies them from the start of its line n+2. The offsets in force for line n are therefore those after the update of line n-2, and 0 for lines 0 and 1. The offsets and filters are cleared by the core reset only.
+
+The capture range follows: the correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, and the loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range.
+
+Loop cycle budget
+~~~~~~~~~~~~~~~~~
+
+The new offsets must reach all four partitions within 96 core cycles of the last pixel of a 512-pixel line at the latest tap.
+
+================================================================  ==========  ==========
+Step after the last pixel of line n at the latest tap             25 lags     35 lags
+================================================================  ==========  ==========
+Correlator drain                                                  6           6
+Sums to the top, one per cycle, two station registers             27          37
+Peak search (with the sums), qualification, neighbour fetch       3           3
+Subpixel division, x and y in parallel, 10 quotient bits          12          12
+Jitter and yaw separation, filtering, per-tap offsets             6           6
+Offsets to all four partitions, two station registers             3           3
+Total against the limit of 96                                     57          67
+================================================================  ==========  ==========
+
+The results of the loop are defined when every line lasts at least 128 cycles from its start to the next line start while the loop is enabled. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
+
+Lattice
+-------
+
+The lattice geometry is double-buffered with the mask banks. Cluster centres lie at x_j = x0 + j px (j = 0, 1, ... while x_j < 2048 x 256) in 1/256 of a global pixel column, and at y_i = 256 n_g + y0 + i py (i = 0, 1, ...) in 1/256 row, where n_g is the first accepted line that uses the geometry. A pixel position plus the offset gives the lattice position, so in tap k cluster (i, j) is seen at column position x_j - ox and row position y_i - oy.
+
+Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 1 to 511 or at its right neighbour's column 0. Tap 0 also takes G = 0, and tap 3 takes nothing past 2047. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
+
+Resampler
+---------
+
+At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer: the row is skipped and counted, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-1. The y pitch of 5 rows means at most one cluster row is due in one line.
+
+For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. Local column x0 - 512 k may reach 514. Columns 512 to 514 are the right neighbour's columns 0 to 2, which every partition sends to its left neighbour through the top early in each sweep (six rows, three columns, 18 words of 16 bits, tagged with the line's parity). A window column below local 0, above local 514 (above 511 for tap 3) or beyond global column 2047 is replaced by the nearest available column, and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag, and so does a neighbour column that did not arrive.
+
+The intensity uses a 4-tap cross-scan kernel h(fx) from a table of 16 phases (indexed by fx / 16) and a 2-tap along-scan blend:
+
+    b_m = 256 P(y0, x0-1+m) + fy (P(y0+1, x0-1+m) - P(y0, x0-1+m)),  m = 0 .. 3
+    I = clamp(floor((sum over m of h_m b_m) / 2048), 0, 65535)
+
+h is the Keys cubic (a = -0.5) at the phase's centre, t = (floor(fx / 16) + 0.5) / 16 of a pixel, in signed units of 1/128, rounded to nearest with halves away from zero. Tap m sits at distance t + 1, t, 1 - t and 2 - t for m = 0 to 3.
+
+=======  ======  ======  ======  ======
+Phase    h_0     h_1     h_2     h_3
+=======  ======  ======  ======  ======
+0        -2      128     2       0
+1        -5      125     8       -1
+2        -7      121     16      -1
+3        -9      115     24      -2
+4        -9      107     34      -4
+5        -9      98      44      -5
+6        -9      88      55      -6
+7        -8      77      66      -7
+8        -7      66      77      -8
+9        -6      55      88      -9
+10       -5      44      98      -9
+11       -4      34      107     -9
+12       -2      24      115     -9
+13       -1      16      121     -7
+14       -1      8       125     -5
+15       0       2       128     -2
+=======  ======  ======  ======  ======
+ The record's flags are the OR of the flags of the eight pixels used. Two multipliers are shared over four cycles, so one cluster is made every four cycles.
+
+A record whose window reaches a column that its sweep delivers appears at ``rec_data`` at most 48 cycles after that column's pixel enters the block, as long as ``rec_ready`` stays high. The longest window column that counts here is local 511.
+
+Records and output FIFO
+-----------------------
+
+=======  =============  ==============================================================
+Bits     Field          Meaning
+=======  =============  ==============================================================
+47       present        1 for every record; 0 marks an empty slot in a beat
+46:45    tap            tap index
+44       edge           a window column was replaced by the nearest available column
+43:40    flags          OR of the eight pixels' flags (filled, outside, dark,
+                        saturated from bit 43 down)
+39:28    row            cluster row index i, modulo 4096
+27:16    column         cluster column index j
+15:0     intensity      I
+=======  =============  ==============================================================
+
+Each partition's FIFO holds 32 records. When it is full, a new record is dropped, counted and flagged. Records cross the partition edge with credit flow control: the top keeps an 8-record buffer for each tap, the partition's credit count is loaded with 8 at reset, and the top returns a credit for each record that the merge takes.
+
+Merge
+-----
+
+The merge takes up to two records a cycle from the four tap buffers, round-robin, keeps each tap's order, and packs them into a 96-bit beat with slot 0 (bits 47:0) first. A beat with one record has slot 1 all zero, so its present bit is clear, and is sent at once. The order between taps is free.
+
+At the densest legal lattice (x pitch 4 pixels, y pitch 5 rows) each tap makes 128 records in one sweep, one every four cycles, and the four taps together one a cycle, against two a cycle that the merge takes. Each tap can hold 40 records (32 in the FIFO and 8 in the top). A stall of ``rec_ready`` of up to 150 cycles therefore loses nothing at the densest lattice. A longer stall can drop records, which the overflow flag and counter then show.
+
+Register port
+-------------
+
+The AXI4-Lite interface (handshakes and responses) runs on ``aclk``. The registers behind it run on ``clk``. The mask memory is written through the port into the inactive bank. A swap request sets a pending bit, mask writes stall while it is set, and the swap takes effect at the next line boundary with no write in flight: the new bank and geometry apply from the line after the next line start of the latest tap. With no line started since reset the swap takes effect at once. The lattice and mask geometry registers are written into a shadow copy that becomes active with the swap. Only the inactive bank can be read back.
+
+Partition boundary
+------------------
+
+Every signal that crosses the partition edge is registered inside the partition and again in the top's station register next to it.
+
+==========================  =====  ======  ===============================================
+Port                        Dir    Bits    Meaning
+==========================  =====  ======  ===============================================
+``clk``, ``rst_n``          in     1       core clock; reset from the top's station
+``pix_valid``               in     1       pixel valid
+``pix_line_start``          in     1       column 0 of a line
+``pix_data``                in     12      pixel
+``mask_valid``              in     1       mask word valid
+``mask_first``              in     1       first word of a row
+``mask_parity``             in     1       parity of the line that the row is for
+``mask_data``               in     32      mask word
+``ofs_valid``               in     1       new offsets, applied from the next line start
+``ofs_x``, ``ofs_y``        in     16      this tap's offsets, signed, 8 fractional bits
+``ofs_common_x``            in     16      common x offset, for cluster ownership
+``corr_valid``              out    1       correlation sum valid
+``corr_last``               out    1       last sum of a line
+``corr_data``               out    24      correlation sum
+``line_start_seen``         out    1       one-cycle pulse at each line start
+``line_end_seen``           out    1       one-cycle pulse at the end of each accepted line
+``seam_out_valid``          out    1       seam word to the left neighbour
+``seam_out_data``           out    16      seam word
+``seam_in_valid``           in     1       seam word from the right neighbour
+``seam_in_data``            in     16      seam word
+``clu_valid``               out    1       cluster record
+``clu_data``                out    48      cluster record
+``clu_credit``              in     1       one credit returned
+``cfg_tap``                 in     2       tap index
+``cfg_bank``                in     1       active bank; a change restarts the lattice
+``cfg_lattice_x0``          in     20      x origin, 1/256 pixel, global columns
+``cfg_lattice_px``          in     16      x pitch, 1/256 pixel
+``cfg_lattice_y0``          in     16      y origin, 1/256 row
+``cfg_lattice_py``          in     16      y pitch, 1/256 row
+``cfg_mask_period``         in     9       mask x period, 1 to 256
+``cfg_saturation``          in     12      saturation level
+``cfg_dark``                in     12      dark level
+``cfg_window_first``        in     11      first global column inside the window
+``cfg_window_last``         in     11      last global column inside the window
+``cfg_loop_enable``         in     1       tracking loop enabled
+``stat_overflow``           out    1       pulse: a record was dropped
+``stat_line_error``         out    1       pulse: a line was dropped or overlong
+``stat_mask_late``          out    1       pulse: a mask row missed its line start
+``stat_skip``               out    1       pulse: a cluster row or cluster was skipped
+``stat_illegal``            out    1       level: the active geometry is illegal here
+``scan_en``, ``test_mode``  in     1       test
+``scan_in``                 in     4       scan chain inputs
+``scan_out``                out    4       scan chain outputs
+==========================  =====  ======  ===============================================
+
+A sweep's seam transfer is a burst of 19 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (0 to 3) in bits 2:1. The 18 data words follow, column 0 to 2 and within a column rows n-1 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. The burst starts once column 2 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 24 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap`` and the thresholds, which are static.
