@@ -63,10 +63,10 @@ Strip correlator
 
 where P(r, c) is the 12-bit pixel of row r at column c (0 where the row is filled) and P(n, c) is the arriving pixel. M is one bit of mask row m at column position c + dx:
 
-    M(c') = mask row m, bit ((512 k + c' + floor(ox / 256)) mod period)
-    m = (n - 2 + floor(oy / 256)) mod rows
+    M(c') = mask row m, bit ((512 k + c' + round(ox)) mod period)
+    m = (n - 2 + round(oy)) mod rows
 
-Here ox and oy are tap k's offsets in force for line n, period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
+Here ox and oy are tap k's offsets in force for line n, round(o) = floor((o + 128) / 256) is the offset rounded to whole pixels or rows (halves up), period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Rounding, rather than truncating, keeps a locked loop's peak on the centre lag, which matters at 3 cross-scan lags. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
 
 The sums of line n are forced to zero unless n is 4 or more and the mask row for line n had fully arrived by its line start. When the line ends, the sums move to holding registers and are sent to the top one per cycle in index order i = a ``X`` + b, with ``corr_last`` on the last. Line n+1 accumulates meanwhile. Sums are sent for every accepted line, whether or not the loop is enabled.
 
@@ -77,9 +77,9 @@ Mask stream
 
 The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings.
 
-After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled, the top streams each tap the row for the tap's next line at once, using the current offsets. While the loop is disabled nothing is streamed.
+After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap the row for the tap's next line at once, using the current offsets. If that tap has no line in progress at that moment, it also streams the row for the line after, with the same offsets, when that next line starts, because no update precedes it. While the loop is disabled nothing is streamed.
 
-Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its integer x offset as the formula above states.
+Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its rounded x offset as the formula above states.
 
 Tracking loop
 -------------
@@ -97,7 +97,12 @@ The top waits until all four taps have sent the sums of line n. With the loop en
 
        fx = sign(d) x floor(|d| x 128 / cx)
 
-   and for y alike from S[a*+1][b*] - S[a*-1][b*] and cy. |fx| and |fy| are at most 128. The residuals in 1/256 pixel and 1/256 row are rx = 256 (b* - ``H``) + fx and ry = 256 (a* - 2) + fy.
+   and for y alike from S[a*+1][b*] - S[a*-1][b*] and cy. |fx| and |fy| are at most 128. The correlator measures against the rounded offsets, so the rounding error e = o - 256 round(o) (-128 to 127) of the offsets in force for line n is taken off. The residuals in 1/256 pixel and 1/256 row are
+
+       rx = 256 (b* - ``H``) + fx - e_x
+       ry = -(256 (a* - 2) + fy) - e_y
+
+   The y residual has the opposite sign to the lag, because the correlator moves the pixel row and not the mask row.
 
 The qualified taps form the set Q with n_q members, tap positions p = 2k - 3 (-3, -1, 1, 3). For each axis separately, with r the residuals of Q:
 
@@ -197,7 +202,7 @@ Merge
 
 The merge takes up to two records a cycle from the four tap buffers, round-robin, keeps each tap's order, and packs them into a 96-bit beat with slot 0 (bits 47:0) first. A beat with one record has slot 1 all zero, so its present bit is clear, and is sent at once. The order between taps is free.
 
-At the densest legal lattice (x pitch 4 pixels, y pitch 5 rows) each tap makes 128 records in one sweep, one every four cycles, and the four taps together one a cycle, against two a cycle that the merge takes. Each tap can hold 40 records (32 in the FIFO and 8 in the top). A stall of ``rec_ready`` of up to 150 cycles therefore loses nothing at the densest lattice. A longer stall can drop records, which the overflow flag and counter then show.
+At the densest legal lattice (x pitch of 4 pixels or ``X`` pixels, whichever is larger, and y pitch 5 rows) each tap makes at most 128 records in one sweep, at most one every four cycles, and the four taps together one a cycle, against two a cycle that the merge takes. Each tap can hold 40 records (32 in the FIFO and 8 in the top). A stall of ``rec_ready`` of up to 150 cycles therefore loses nothing at the densest lattice. A longer stall can drop records, which the overflow flag and counter then show.
 
 Register port
 -------------
@@ -250,11 +255,11 @@ Port                        Dir    Bits    Meaning
 ``stat_overflow``           out    1       pulse: a record was dropped
 ``stat_line_error``         out    1       pulse: a line was dropped or overlong
 ``stat_mask_late``          out    1       pulse: a mask row missed its line start
-``stat_skip``               out    1       pulse: a cluster row or cluster was skipped
+``stat_skip``               out    1       pulse: a cluster row was skipped
 ``stat_illegal``            out    1       level: the active geometry is illegal here
 ``scan_en``, ``test_mode``  in     1       test
 ``scan_in``                 in     4       scan chain inputs
 ``scan_out``                out    4       scan chain outputs
 ==========================  =====  ======  ===============================================
 
-A sweep's seam transfer is a burst of 19 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (0 to 3) in bits 2:1. The 18 data words follow, column 0 to 2 and within a column rows n-1 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. The burst starts once column 2 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 24 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap`` and the thresholds, which are static.
+A sweep's seam transfer is a burst of 19 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (0 to 3) in bits 2:1. The 18 data words follow, column 0 to 2 and within a column rows n-1 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. The burst starts once column 2 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 24 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.

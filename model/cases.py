@@ -1,0 +1,800 @@
+# Pearlfish-REX test case generator
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rex_model import (BANK, CTRL, CURVATURE, DROP_COUNT, GAIN, ID, LATTICE_PX,
+                       LATTICE_PY, LATTICE_X0, LATTICE_Y0, LEVELS, LINE_COUNT, LINE_ERROR_COUNT,
+                       LINE_PIXELS, MARGIN, MASK_BASE, MASK_GEOMETRY, Model, OFFSET_BASE,
+                       OFFSET_COMMON_X, Operation, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS, WINDOW,
+                       read_lags_x)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+RESET_BIT = 1 << 57
+ARESET_BIT = 1 << 58
+READY_BIT = 1 << 56
+IDLE_WORD = RESET_BIT | ARESET_BIT | READY_BIT
+
+OPERATION_SPACING = 48
+OFFSETS = [OFFSET_BASE + 4 * index for index in range(2 * TAPS)]
+MID_LINE = 140
+READS_PER_LINE = 7
+SATURATION_LEVEL = 4000
+DARK_LEVEL = 40
+WINDOW_FIRST = 8
+WINDOW_LAST = 2039
+
+
+class Lattice:
+    def __init__(self, first_row, x0, px, y0, py):
+        self.first_row = first_row
+        self.x0 = x0
+        self.px = px
+        self.y0 = y0
+        self.py = py
+
+
+class Scene:
+    def __init__(self, lattices, seed, amplitude=1800.0, background=180.0, sigma=0.75,
+                 noise=6.0, motion=None, dark_rows=()):
+        self.lattices = lattices
+        self.amplitude = amplitude
+        self.background = background
+        self.sigma = sigma
+        self.noise = noise
+        self.motion = motion or (lambda row, tap: (0.0, 0.0))
+        self.dark_rows = set(dark_rows)
+        self.random = random.Random(seed)
+        self.seed = seed
+
+    def lattice_at(self, row):
+        chosen = self.lattices[0]
+        for lattice in self.lattices:
+            if row >= lattice.first_row:
+                chosen = lattice
+        return chosen
+
+    def brightness(self, i, j):
+        hashed = ((i * 73856093) ^ (j * 19349663) ^ (self.seed * 83492791)) & 0xFFFFFF
+        fraction = (hashed % 1000) / 1000.0
+        if fraction > 0.97:
+            return 4200.0
+        return self.amplitude * (0.6 + 0.8 * fraction)
+
+    def line(self, row, tap, count=LINE_PIXELS):
+        if row in self.dark_rows:
+            return [max(0, min(4095, int(round(20 + self.random.gauss(0, 3))))) for _ in range(count)]
+        shift_x, shift_y = self.motion(row, tap)
+        lattice = self.lattice_at(row)
+        values = [self.background] * count
+        reach = 3.5 * self.sigma
+        spread = 2 * self.sigma * self.sigma
+        y = row + shift_y
+        first_i = math.ceil((y - reach - lattice.y0) / lattice.py)
+        last_i = math.floor((y + reach - lattice.y0) / lattice.py)
+        origin = LINE_PIXELS * tap + shift_x
+        first_j = max(0, math.ceil((origin - reach - lattice.x0) / lattice.px))
+        last_j = math.floor((origin + count - 1 + reach - lattice.x0) / lattice.px)
+        for i in range(first_i, last_i + 1):
+            weight_y = math.exp(-((y - lattice.y0 - i * lattice.py) ** 2) / spread)
+            for j in range(first_j, last_j + 1):
+                centre = lattice.x0 + j * lattice.px - origin
+                if centre >= 2048 - LINE_PIXELS * tap + reach:
+                    break
+                height = self.brightness(i, j) * weight_y
+                for column in range(max(0, math.ceil(centre - reach)), min(count, math.floor(centre + reach) + 1)):
+                    values[column] += height * math.exp(-((column - centre) ** 2) / spread)
+        return [max(0, min(4095, int(round(v + self.random.gauss(0, self.noise))))) for v in values]
+
+
+class Case:
+    def __init__(self, name, covers, scene):
+        self.name = name
+        self.covers = covers
+        self.scene = scene
+        self.words = []
+        self.operations = []
+        self.aresets = []
+        self.row = 0
+        self.starts = []
+        self.epoch_base = 0
+        self.notes = []
+
+        # Hold both resets for the first eight cycles
+        self.extend(8)
+        for t in range(8):
+            self.words[t] &= ~(RESET_BIT | ARESET_BIT)
+
+    # Stimulus words
+    def extend(self, cycle):
+        while len(self.words) <= cycle:
+            self.words.append(IDLE_WORD)
+
+    def core_reset(self, cycle, length):
+        self.extend(cycle + length)
+        for t in range(cycle, cycle + length):
+            self.words[t] &= ~RESET_BIT
+
+    def axi_reset(self, cycle, length):
+        self.extend(cycle + length)
+        for t in range(cycle, cycle + length):
+            self.words[t] &= ~ARESET_BIT
+        self.aresets.append((cycle, cycle + length))
+
+    def ready_low(self, cycle, length):
+        self.extend(cycle + length)
+        for t in range(cycle, cycle + length):
+            self.words[t] &= ~READY_BIT
+
+    def pixel(self, cycle, tap, value, start=False):
+        self.extend(cycle)
+        shift = 14 * tap
+        field = 0x2000 | (0x1000 if start else 0) | (value & 0xFFF)
+        self.words[cycle] &= ~(0x3FFF << shift)
+        self.words[cycle] |= field << shift
+
+    def emit(self, cycle, tap, values, gaps=()):
+        t = cycle
+        gaps = set(gaps)
+        for column, value in enumerate(values):
+            while t in gaps:
+                t += 1
+            self.pixel(t, tap, value, column == 0)
+            t += 1
+        return t
+
+    def lines(self, count, start, skew=(0, 0, 0, 0), gap=0, lengths=None):
+        base = start
+        for index in range(count):
+            length = LINE_PIXELS if lengths is None else lengths[index]
+            cycles = []
+            for tap in range(TAPS):
+                values = self.scene.line(self.row, tap)
+                values = values[:length] + values[-1:] * (length - LINE_PIXELS)
+                self.emit(base + skew[tap], tap, values)
+                cycles.append(base + skew[tap])
+            self.starts.append(cycles)
+            self.row += 1
+            base += max(length, LINE_PIXELS) + gap
+        return base
+
+    def start(self, line):
+        return self.starts[line][0]
+
+    def mid(self, line, offset=MID_LINE):
+        return max(self.starts[line]) + offset
+
+    # Register operations
+    def write(self, cycle, address, data, strobe=0xF, phase=0):
+        self.operations.append(Operation(cycle, "write", address, data, strobe, phase=phase))
+        return cycle + OPERATION_SPACING
+
+    def read(self, cycle, address, expect=None, mask=0xFFFFFFFF, phase=0):
+        self.operations.append(Operation(cycle, "read", address, mask=mask, phase=phase, expect=expect))
+        return cycle + OPERATION_SPACING
+
+    def read_lines(self, line, addresses, phase=0):
+        # Read only between a line's loop update and its end, where offsets and flags hold still
+        for index in range(0, len(addresses), READS_PER_LINE):
+            cycle = self.mid(line + index // READS_PER_LINE)
+            for address in addresses[index:index + READS_PER_LINE]:
+                cycle = self.read(cycle, address, phase=phase)
+
+    def levels(self, cycle):
+        cycle = self.write(cycle, LEVELS, SATURATION_LEVEL | (DARK_LEVEL << 16))
+        return self.write(cycle, WINDOW, WINDOW_FIRST | (WINDOW_LAST << 16))
+
+    def loop_settings(self, cycle, curvature, margin, gain):
+        cycle = self.write(cycle, CURVATURE, curvature)
+        cycle = self.write(cycle, MARGIN, margin)
+        return self.write(cycle, GAIN, gain)
+
+    def geometry(self, cycle, x0, px, y0, py, period, rows):
+        cycle = self.write(cycle, LATTICE_X0, x0)
+        cycle = self.write(cycle, LATTICE_PX, px)
+        cycle = self.write(cycle, LATTICE_Y0, y0)
+        cycle = self.write(cycle, LATTICE_PY, py)
+        return self.write(cycle, MASK_GEOMETRY, period | (rows << 16))
+
+    def mask(self, cycle, words):
+        for index, word in words:
+            cycle = self.write(cycle, MASK_BASE + 4 * index, word)
+        return cycle
+
+    def lattice_registers(self, lattice, first_line, period, rows):
+        first_row = self.epoch_base + first_line
+        index = math.ceil((first_row - lattice.y0) / lattice.py - 1e-9)
+        y0 = lattice.y0 + index * lattice.py - first_row
+        return (int(round(lattice.x0 * 256)), int(round(lattice.px * 256)), int(round(y0 * 256)),
+                int(round(lattice.py * 256)), period, rows)
+
+    def mask_words(self, lattice, period, rows):
+        words = []
+        for row in range(rows):
+            set_row = (row - (int(lattice.y0) - self.epoch_base)) % int(lattice.py) == 0
+            for word in range((period + 31) // 32):
+                value = 0
+                for bit in range(32):
+                    column = 32 * word + bit
+                    if set_row and column < period and (column - int(lattice.x0)) % int(lattice.px) == 0:
+                        value |= 1 << bit
+                words.append((8 * row + word, value))
+        return words
+
+    def setup(self, cycle, lattice, period, rows, curvature=0, margin=0, gain=0, mask=True):
+        cycle = self.read(cycle, ID)
+        cycle = self.read(cycle, STATUS)
+        cycle = self.levels(cycle)
+        cycle = self.loop_settings(cycle, curvature, margin, gain)
+        cycle = self.geometry(cycle, *self.lattice_registers(lattice, 0, period, rows))
+        cycle = self.read(cycle, LATTICE_PX)
+        if mask:
+            words = self.mask_words(lattice, period, rows)
+            cycle = self.mask(cycle, words)
+            marked = [index for index, word in words if word] or [words[-1][0]]
+            cycle = self.read(cycle, MASK_BASE + 4 * marked[0])
+        cycle = self.write(cycle, BANK, 1)
+        cycle = self.read(cycle, BANK)
+        cycle = self.read(cycle, STATUS)
+        return cycle + 2 * OPERATION_SPACING
+
+    # Output
+    def finish(self, tail=400):
+        self.operations.sort(key=lambda op: op.cycle)
+        last_operation = max((op.cycle for op in self.operations), default=0)
+        self.extend(max(len(self.words) + tail, last_operation + 4 * OPERATION_SPACING))
+
+
+def evaluate(case, lags_x):
+    model = Model(lags_x)
+    records = model.run(case.words, case.operations, case.aresets)
+    return model, records
+
+
+def write_case(case, model, records):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+
+    # Write the per-cycle stimulus
+    with open(os.path.join(folder, "cycles.hex"), "w") as handle:
+        handle.write("".join("%016x\n" % word for word in case.words))
+        handle.write("f" * 16 + "\n")
+
+    # Write the register operations
+    with open(os.path.join(folder, "axi.hex"), "w") as handle:
+        handle.write("".join("%032x\n" % op.encode() for op in case.operations))
+        handle.write("f" * 32 + "\n")
+
+    # Write the expected records by tap
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for tap in range(TAPS):
+            for epoch, record_tap, line, last, record in records:
+                if record_tap == tap:
+                    value = (epoch << 88) | (tap << 80) | (line << 64) | (last << 48) | record
+                    handle.write("%024x\n" % value)
+        handle.write("f" * 24 + "\n")
+
+    with open(os.path.join(folder, "GENERATED.txt"), "w") as handle:
+        handle.write("Generated by model/cases.py with the command python3 model/cases.py.\n")
+        handle.write("Edit the generator or the model, not these files.\n\n")
+        handle.write("Run %s covers %s.\n" % (case.name, case.covers))
+        handle.write("It lasts %d core cycles, issues %d register operations and expects %d records.\n"
+                     % (len(case.words), len(case.operations), len(records)))
+        for note in case.notes:
+            handle.write(note + "\n")
+
+
+def loop_report(model, case, first=10):
+    errors = []
+    for entry in model.trace:
+        if entry["line"] < first or not entry["qualified"]:
+            continue
+        for tap, (rx, ry) in entry["residuals"].items():
+            errors.append((abs(rx), abs(ry)))
+    if not errors:
+        return "no qualified updates"
+    mean_x = sum(e[0] for e in errors) / len(errors) / 256
+    mean_y = sum(e[1] for e in errors) / len(errors) / 256
+    qualified = sum(1 for entry in model.trace if entry["qualified"])
+    return ("%d of %d updates qualified, mean residual %.3f px and %.3f rows after line %d"
+            % (qualified, len(model.trace), mean_x, mean_y, first))
+
+
+def tracking_error(model, case, first=0):
+    worst = 0.0
+    for entry in model.trace:
+        if entry["line"] < first:
+            continue
+        line = entry["line"] + 2
+        row = case.epoch_base + line
+        for tap in range(TAPS):
+            true_x, true_y = case.scene.motion(row, tap)
+            worst = max(worst, abs(entry["after"]["ox"][tap] / 256 - true_x),
+                        abs(entry["after"]["oy"][tap] / 256 - true_y))
+    return worst
+
+
+def jitter_table(seed, rows, sigma):
+    generator = random.Random(seed)
+    return [generator.gauss(0, sigma) for _ in range(rows)]
+
+
+def build_workload(lags_x):
+    lines = 110
+    jitter_x = jitter_table(11, lines + 8, 0.04)
+    jitter_y = jitter_table(12, lines + 8, 0.03)
+
+    def motion(row, tap):
+        p = TAP_POSITIONS[tap]
+        return (0.6 + 0.004 * row + jitter_x[row] + 0.03 * p,
+                0.35 + 0.003 * row + jitter_y[row] + 0.01 * p)
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("workload", "sustained back-to-back 512-pixel lines on all taps with the loop on, "
+                "mild drift, jitter and yaw", Scene([lattice], 101, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    case.lines(lines, cycle)
+    case.write(case.mid(1), CTRL, 1)
+    for line in (40, 80, 105):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.finish()
+    cycle = len(case.words) - 300
+    cycle = case.read(cycle, LINE_COUNT)
+    cycle = case.read(cycle, DROP_COUNT)
+    case.read(cycle, SKIP_COUNT)
+    case.finish(0)
+    return case
+
+
+
+
+
+def build_stall(lags_x):
+    pitch = max(4, lags_x)
+    lattice = Lattice(0, 2.3, pitch, 0.4, 5)
+    case = Case("stall", "rec_ready alternating, random stalls, and stalls of exactly 150 cycles "
+                "at the densest legal lattice (R4, R18)", Scene([lattice], 202))
+    cycle = case.setup(20, lattice, pitch, 5, mask=False)
+    case.lines(48, cycle)
+
+    # Alternate rec_ready for the first lines
+    for t in range(case.start(2), case.start(16)):
+        if t % 2:
+            case.ready_low(t, 1)
+
+    # Stall at random
+    generator = random.Random(203)
+    t = case.start(16)
+    while t < case.start(31):
+        if generator.random() < 1 / 40:
+            length = generator.randint(1, 40)
+            case.ready_low(t, length)
+            t += length
+        t += 1
+
+    # Stall exactly the stated bound in dense sweeps
+    for line in (34, 39, 44):
+        case.ready_low(case.start(line) + 60, 150)
+    case.ready_low(case.start(46) + 300, 150)
+    case.notes.append("Rows are due in lines 4, 9, 14 and so on, and the 150-cycle stalls start 60 cycles "
+                      "into lines 34, 39 and 44.")
+
+    cycle = case.mid(45)
+    cycle = case.read(cycle, STATUS)
+    case.read(cycle, DROP_COUNT)
+    case.finish()
+    return case
+
+
+def build_overstall(lags_x):
+    pitch = max(4, lags_x)
+    lattice = Lattice(0, 2.3, pitch, 0.4, 5)
+    case = Case("overstall", "a rec_ready stall beyond the stated bound during a dense sweep, "
+                "with the overflow flag and the drop counter (R18)", Scene([lattice], 303))
+    cycle = case.setup(20, lattice, pitch, 5, mask=False)
+    case.lines(28, cycle)
+    stall_start = case.start(13) + 100
+    stall_end = case.start(20) + 100
+    case.ready_low(stall_start, stall_end - stall_start)
+    cycle = case.mid(21)
+    cycle = case.read(cycle, STATUS)
+    case.overflow_status = case.operations[-1]
+    cycle = case.read(cycle, DROP_COUNT)
+    case.overflow_count = case.operations[-1]
+    cycle = case.read(cycle, DROP_COUNT)
+    case.read(cycle, STATUS)
+    case.finish()
+    return case
+
+
+def build_short(lags_x):
+    lattice = Lattice(0, 4.6, 8, 2.75, 5)
+    case = Case("short", "one-pixel lines, short lines, pixel gaps, overlong lines and stray pixels (R10)",
+                Scene([lattice], 404))
+    cycle = case.setup(20, lattice, 8, 5, mask=False)
+    scene = case.scene
+
+    def line(start, length, gaps=()):
+        ends = []
+        for tap in range(TAPS):
+            values = scene.line(case.row, tap)
+            values = values[:length] + values[-1:] * (length - LINE_PIXELS)
+            ends.append(case.emit(start, tap, values, gaps))
+        case.starts.append([start] * TAPS)
+        case.row += 1
+        return max(ends)
+
+    def dropped(start):
+        for tap in range(TAPS):
+            case.pixel(start, tap, 1000 + tap, True)
+        return start + 1
+
+    # Send stray pixels before the first line start
+    for t in range(cycle, cycle + 30):
+        for tap in range(TAPS):
+            case.pixel(t, tap, 777)
+    t = cycle + 40
+
+    t = line(t, 512)
+    t += 300
+    t = line(t, 300)
+    t += 100
+    t = dropped(t)
+    t += 60
+    generator = random.Random(405)
+    gaps = [t + k for k in range(1, 700) if generator.random() < 0.12]
+    t = line(t, 512, gaps)
+    t = line(t, 2)
+    t += 60
+    case.extend(t)
+    case.words[t] |= 0x1000 | (0x1000 << 14) | (0x1000 << 28) | (0x1000 << 42)
+    t += 30
+    t = line(t, 520)
+    t = dropped(t)
+    t = line(t, 512)
+    t = line(t, 100)
+    t += 50
+    for _ in range(10):
+        t = line(t, 512)
+
+    cycle = case.start(1) - 250
+    cycle = case.read(cycle, LINE_COUNT)
+    cycle = case.read(cycle, STATUS)
+    case.read(case.mid(8), STATUS)
+    case.read(case.mid(8) + OPERATION_SPACING, LINE_ERROR_COUNT)
+    case.notes.append("Line 6 is 100 pixels long and extracts a row from lines 2 (pixel gaps) and 3 "
+                      "(two pixels), so its records carry the filled flag.")
+    case.finish()
+    cycle = len(case.words) - 300
+    cycle = case.read(cycle, LINE_COUNT)
+    case.read(cycle, LINE_ERROR_COUNT)
+    case.finish(0)
+    return case
+
+
+def build_skew(lags_x):
+    jitter = jitter_table(21, 60, 0.03)
+
+    def motion(row, tap):
+        return (0.3 + 0.01 * row + jitter[row], 0.2 + 0.005 * row + 0.5 * jitter[row + 1])
+
+    lattice = Lattice(0, 3, 7, 2, 5)
+    case = Case("skew", "taps up to 16 cycles apart and a mask period of 7 that does not divide 512 "
+                "(R13, R16)", Scene([lattice], 505, motion=motion))
+    cycle = case.setup(20, lattice, 7, 5, curvature=40000, margin=20000, gain=0x201)
+    cycle = case.lines(20, cycle, skew=(0, 16, 7, 12))
+    case.lines(24, cycle + 24, skew=(16, 0, 9, 3))
+    case.write(case.mid(1), CTRL, 1)
+    for line in (16, 30, 41):
+        case.read_lines(line, OFFSETS + [STATUS])
+    case.finish()
+    return case
+
+
+def build_core_reset(lags_x):
+    jitter = jitter_table(31, 60, 0.03)
+
+    def motion(row, tap):
+        return (0.4 + 0.005 * row + jitter[row], 0.3 + 0.5 * jitter[row + 1])
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("core_reset", "a core reset alone in mid-traffic, an AXI access in the first cycle after it "
+                "and pixel traffic on through the reset (R14)", Scene([lattice], 606, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    cycle = case.lines(19, cycle)
+    case.write(case.mid(1), CTRL, 1)
+    case.read_lines(12, OFFSETS[:6] + [STATUS])
+
+    # Reset in the middle of line 18 while its pixels keep coming
+    reset_start = case.start(18) + 300
+    case.core_reset(reset_start, 24)
+    release = reset_start + 24
+    case.notes.append("The core reset holds rst_n low in cycles %d to %d, in the middle of line 18; "
+                      "the sensor keeps sending that line's pixels. Epoch 1 starts at line 19."
+                      % (reset_start, release - 1))
+
+    # Continue the traffic as a new epoch
+    next_start = case.start(18) + LINE_PIXELS
+    case.epoch_base = case.row
+    case.starts = []
+    case.lines(22, next_start)
+    cycle = case.read(release, ID)
+    cycle = case.levels(cycle)
+    cycle = case.read(cycle, STATUS)
+    cycle = case.read(cycle, BANK)
+    cycle = case.read(cycle, CTRL)
+    cycle = case.read(cycle, LATTICE_PX)
+    cycle = case.loop_settings(cycle, 40000, 20000, 0x201)
+    cycle = case.geometry(cycle, *case.lattice_registers(lattice, 5, 8, 6))
+    words = case.mask_words(lattice, 8, 6)
+    cycle = case.mask(cycle, words)
+    case.write(case.mid(3), BANK, 1)
+    case.read(case.mid(4), BANK)
+    case.write(case.mid(6), CTRL, 1)
+    case.read_lines(18, OFFSETS + [STATUS, SKIP_COUNT])
+    case.finish()
+    return case
+
+
+def build_axi_reset(lags_x):
+    jitter = jitter_table(41, 60, 0.03)
+
+    def motion(row, tap):
+        return (0.5 + 0.005 * row + jitter[row], 0.25 + 0.5 * jitter[row + 1])
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("axi_reset", "an AXI reset alone in mid-traffic and an access in the first cycle after it",
+                Scene([lattice], 707, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    case.lines(28, cycle)
+    case.write(case.mid(1), CTRL, 1)
+    cycle = case.mid(10)
+    cycle = case.read(cycle, OFFSET_BASE)
+    case.read(cycle, STATUS)
+    reset_start = case.mid(12) + 20
+    reset_start += reset_start % 2
+    case.axi_reset(reset_start, 20)
+    release = reset_start + 20
+    cycle = case.read(release, CTRL)
+    cycle = case.read(cycle, OFFSET_BASE)
+    cycle = case.read(cycle, LATTICE_PX)
+    cycle = case.read(cycle, BANK)
+    cycle = case.read(cycle, GAIN)
+    case.read(cycle, STATUS)
+    case.read_lines(20, OFFSETS)
+    case.finish()
+    return case
+
+
+def build_swap(lags_x):
+    jitter = jitter_table(51, 60, 0.03)
+
+    def motion(row, tap):
+        return (0.45 + 0.004 * row + jitter[row], 0.3 + 0.002 * row + 0.5 * jitter[row + 1])
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("swap", "mask writes right behind a swap request, register writes and clear-on-read "
+                "reads at both aclk phases, byte strobes (R11, R12)", Scene([lattice], 808, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    lengths = [520 if line in (22, 30) else LINE_PIXELS for line in range(50)]
+    case.lines(50, cycle, lengths=lengths)
+    case.write(case.mid(1), CTRL, 1)
+
+    # Load the second geometry and mask into the inactive bank
+    cycle = case.geometry(case.mid(9), *case.lattice_registers(lattice, 14, 16, 6))
+    case.mask(cycle, case.mask_words(lattice, 16, 6))
+
+    # Request a swap and write the third mask right behind it
+    cycle = case.write(case.mid(12), BANK, 1, phase=1)
+    cycle = case.read(cycle, BANK)
+    third = case.mask_words(lattice, 24, 12)
+    case.mask(cycle, third)
+    cycle = case.read(case.mid(14), BANK)
+    for index, word in third[:4]:
+        cycle = case.read(cycle, MASK_BASE + 4 * index)
+
+    # Activate the third geometry and mask
+    cycle = case.geometry(case.mid(16), *case.lattice_registers(lattice, 20, 24, 12))
+    case.read(cycle, LATTICE_Y0)
+    case.write(case.mid(18), BANK, 1, phase=2)
+    case.read(case.mid(19), BANK, phase=1)
+
+    # Clear status at both phases
+    cycle = case.read(case.mid(23), STATUS, phase=1)
+    cycle = case.read(cycle, STATUS, phase=2)
+    cycle = case.read(cycle, LINE_ERROR_COUNT, phase=2)
+    case.read(cycle, LINE_ERROR_COUNT, phase=1)
+    cycle = case.read(case.mid(31), STATUS, phase=2)
+    cycle = case.read(cycle, STATUS, phase=1)
+    cycle = case.read(cycle, LINE_ERROR_COUNT, phase=1)
+    case.read(cycle, LINE_ERROR_COUNT, phase=2)
+
+    # Write gain bytes at both phases
+    cycle = case.write(case.mid(26), GAIN, 0x0002, strobe=0x1, phase=2)
+    cycle = case.read(cycle, GAIN, phase=1)
+    cycle = case.write(cycle, GAIN, 0x0100, strobe=0x2, phase=1)
+    case.read(cycle, GAIN, phase=2)
+
+    # Stop and restart the loop at both phases
+    case.write(case.mid(34), CTRL, 0, phase=2)
+    cycle = case.write(case.mid(36), CTRL, 1, phase=1)
+    case.read(cycle, CTRL, phase=2)
+
+    # Write mask word halves
+    cycle = case.write(case.mid(40), MASK_BASE + 4 * 252, 0x12345678)
+    cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x0000ABCD, strobe=0x3, phase=1)
+    cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x99990000, strobe=0xC, phase=2)
+    cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x77000000, strobe=0x4)
+    cycle = case.read(cycle, MASK_BASE + 4 * 252)
+
+    case.read_lines(45, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.finish()
+    return case
+
+
+def build_drift(lags_x):
+    lines = 160
+    jitter = jitter_table(61, lines + 8, 0.02)
+    rate = 0.012 * lags_x
+
+    def motion(row, tap):
+        x = 0.2 + rate * row + jitter[row] + 0.01 * TAP_POSITIONS[tap]
+        if row < 100:
+            y = 0.2 + 0.03 * row
+        else:
+            y = 0.2 + 3.0 - 0.7 - 0.01 * (row - 100)
+        return x, y + 0.5 * jitter[row + 1]
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("drift", "a drift of about 2 lag spans in x and 3 rows in y, and a y offset "
+                "that steps back by 0.7 rows at line 100 (R1, R2)", Scene([lattice], 909, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x101)
+    case.lines(lines, cycle)
+    case.write(case.mid(1), CTRL, 1)
+    for line in (50, 98, 104, 150):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS, SKIP_COUNT])
+    case.finish()
+    return case
+
+
+def build_edges(lags_x):
+    lines = 72
+    jitter_x = jitter_table(71, lines + 8, 0.05)
+    jitter_y = jitter_table(72, lines + 8, 0.04)
+
+    half = (lags_x - 1) // 2
+
+    def motion(row, tap):
+        step = -(half - 0.65) if row >= 40 else 0.0
+        x = 0.3 + jitter_x[row] + step + (half + 0.3 if 61 <= row <= 63 else 0.0)
+        y = 0.25 + jitter_y[row] - (1.3 if row >= 52 else 0.0)
+        return x, y
+
+    pitch = max(4, lags_x)
+    lattice = Lattice(0, 2, pitch, 2, 5)
+    case = Case("edges", "the smallest legal pitches with jitter, dark lines, an offset step at the edge "
+                "of the capture range and a peak on an edge lag (R3, R9)",
+                Scene([lattice], 1010, motion=motion, dark_rows=range(20, 24)))
+    cycle = case.setup(20, lattice, pitch, 5, curvature=40000, margin=20000, gain=0x201)
+    cycle = case.write(cycle, CTRL, 1)
+    case.lines(lines, cycle + 4 * OPERATION_SPACING)
+    case.read(case.mid(2), STATUS)
+    case.notes.append("The loop is enabled before the first line, so line 0 gets its mask row at once, "
+                      "and line 1, whose row nobody streams, raises mask late in every tap.")
+    for line in (30, 48, 66, 69):
+        case.read_lines(line, OFFSETS + [STATUS])
+    case.finish()
+    return case
+
+
+def build_seam(lags_x):
+    pitch = max(6.5, lags_x + 0.5)
+    last = math.floor(2041 / pitch)
+    lattices = [Lattice(0, 3.5, 8, 0.25, 5), Lattice(13, 0.5, 8, 13.4, 5),
+                Lattice(25, 2046.5 - last * pitch, pitch, 25.6, 5)]
+    case = Case("seam", "clusters centred on global columns 511.5, 1023.5 and 1535.5, on the outer edges "
+                "of taps 0 and 3, and single-record beats (R8, R17)", Scene(lattices, 1111))
+    cycle = case.setup(20, lattices[0], 8, 5, mask=False)
+    case.lines(36, cycle)
+    for lattice, line, first in ((lattices[1], 11, 13), (lattices[2], 23, 25)):
+        cycle = case.geometry(case.mid(line - 2), *case.lattice_registers(lattice, first, 8, 5))
+        case.write(case.mid(line), BANK, 1)
+    case.notes.append("Geometry A (x origin 3.5, pitch 8) holds lines 0 to 12, B (origin 0.5, pitch 8) "
+                      "lines 13 to 24 and C (origin %g, pitch %g) lines 25 on."
+                      % (lattices[2].x0, lattices[2].px))
+    case.finish()
+    return case
+
+
+BUILDERS = [build_workload, build_stall, build_overstall, build_short, build_skew, build_core_reset,
+            build_axi_reset, build_swap, build_drift, build_edges, build_seam]
+
+
+def main():
+    lags_x = read_lags_x(ROOT)
+    only = sys.argv[1:]
+    total = 0
+    for builder in BUILDERS:
+        case = builder(lags_x)
+        if only and case.name not in only:
+            continue
+        print("generate %s" % case.name, flush=True)
+        model, records = evaluate(case, lags_x)
+        if hasattr(case, "overflow_status"):
+            expect_overflow(case, records)
+        if case.name == "workload":
+            check_lock(model, case)
+        if case.name == "drift":
+            check_rows_once(records)
+            check_follow(model, case, lags_x)
+        write_case(case, model, records)
+        total += len(case.words)
+        print("  %d cycles, %d operations, %d records" % (len(case.words), len(case.operations), len(records)))
+        if model.trace:
+            print("  loop: %s" % loop_report(model, case))
+        if case.name == "workload":
+            workload_figures(case, records)
+    print("all cases: %d core cycles" % total)
+
+
+def expect_overflow(case, records):
+    stalled = case.overflow_status
+    stalled.expect |= 0xF
+    produced = sum(1 for record in records if record[2] in (14, 19))
+    low = produced - 184
+    high = produced - 152
+    mask = 0xFFFF
+    while (low & mask) != (high & mask):
+        mask = (mask << 1) & 0xFFFF
+    case.overflow_count.mask = 0xFFFF0000 | mask
+    case.overflow_count.expect = low & mask
+    case.notes.append("Lines 14 and 19 make %d records during the stall. The drop count is read with mask 0x%08x "
+                      "because 152 to 184 records can be held in the FIFOs, the tap buffers and the merge."
+                      % (produced, case.overflow_count.mask))
+    print("  overflow: %d records in the stalled sweeps, DROP_COUNT mask 0x%08x expects 0x%04x"
+          % (produced, case.overflow_count.mask, case.overflow_count.expect))
+
+
+def check_lock(model, case):
+    error = tracking_error(model, case, 20)
+    if error > 0.35:
+        raise RuntimeError("the workload loop does not lock: error %.3f pixels after line 20" % error)
+    print("  the loop locks: offsets within %.3f pixels or rows of the scene after line 20" % error)
+
+
+def check_follow(model, case, lags_x):
+    last = model.trace[-1]
+    travel = min(abs(value) for value in last["after"]["ox"]) / 256
+    error = tracking_error(model, case, len(model.trace) - 12)
+    if travel < 2 * (lags_x - 1) or error > ((lags_x - 1) // 2 - 0.5) / 2:
+        raise RuntimeError("the drift run does not follow: travel %.2f, error %.3f" % (travel, error))
+    print("  the loop follows %.2f pixels of drift, %.1f times the lag span, ending within %.3f"
+          % (travel, travel / lags_x, error))
+
+
+def check_rows_once(records):
+    for tap in range(TAPS):
+        rows = []
+        for epoch, record_tap, line, last, record in records:
+            row = (record >> 28) & 0xFFF
+            if record_tap == tap and (not rows or rows[-1] != row):
+                rows.append(row)
+        if rows != list(range(rows[0], rows[0] + len(rows))):
+            raise RuntimeError("tap %d does not extract every lattice row once: %s" % (tap, rows))
+    print("  every lattice row is extracted exactly once in each tap")
+
+
+def workload_figures(case, records):
+    lines = len(case.starts)
+    print("  records per line: %.2f on average (%d records over %d lines)" % (len(records) / lines, len(records), lines))
+    print("  expected mean cycles per line at the output: %d" % LINE_PIXELS)
+
+
+if __name__ == "__main__":
+    main()
