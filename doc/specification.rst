@@ -64,9 +64,9 @@ Strip correlator
 where P(r, c) is the 12-bit pixel of row r at column c (0 where the row is filled) and P(n, c) is the arriving pixel. M is one bit of mask row m at column position c + dx:
 
     M(c') = mask row m, bit ((512 k + c' + round(ox)) mod period)
-    m = (n - 2 + round(oy)) mod rows
+    m = (n - n_g - 2 + round(oy)) mod rows
 
-Here ox and oy are tap k's offsets in force for line n, round(o) = floor((o + 128) / 256) is the offset rounded to whole pixels or rows (halves up), period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Rounding, rather than truncating, keeps a locked loop's peak on the centre lag, which matters at 3 cross-scan lags. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
+Here ox and oy are tap k's offsets in force for line n, n_g is the first accepted line that uses the current geometry (0 after reset, see Lattice), round(o) = floor((o + 128) / 256) is the offset rounded to whole pixels or rows (halves up), period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Rounding, rather than truncating, keeps a locked loop's peak on the centre lag, which matters at 3 cross-scan lags. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
 
 The sums of line n are forced to zero unless n is 4 or more and the mask row for line n had fully arrived by its line start. When the line ends, the sums move to holding registers and are sent to the top one per cycle in index order i = a ``X`` + b, with ``corr_last`` on the last. Line n+1 accumulates meanwhile. Sums are sent for every accepted line, whether or not the loop is enabled.
 

@@ -1,0 +1,17 @@
+// Clock gate, sky130
+
+module rex_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule
