@@ -1,7 +1,7 @@
 Pearlfish-REX interface specification
 =====================================
 
-This document gives what you see at the ports and registers of ``rex_top``. The processing behind them is described in the Pearlfish-REX specification.
+This document gives what you see at the ports and registers of ``rex_top``, fully enough to verify the block from outside. The processing behind them is described in the Pearlfish-REX specification.
 
 Ports
 -----
@@ -19,14 +19,57 @@ Port                         Dir    Bits    Clock   Meaning
 ``rec_valid``                out    1       clk     a beat of two record slots
 ``rec_data``                 out    96      clk     slot 0 in bits 47:0, slot 1 in 95:48
 ``rec_ready``                in     1       clk     the base caller takes the beat
-``axi_*``                    both           aclk    AXI4-Lite, 12-bit address, 32-bit data
+``axi_awaddr``               in     12      aclk    write address
+``axi_awprot``               in     3       aclk    ignored
+``axi_awvalid``              in     1       aclk    write address valid
+``axi_awready``              out    1       aclk    write address taken
+``axi_wdata``                in     32      aclk    write data
+``axi_wstrb``                in     4       aclk    byte strobes
+``axi_wvalid``               in     1       aclk    write data valid
+``axi_wready``               out    1       aclk    write data taken
+``axi_bresp``                out    2       aclk    write response, OKAY or SLVERR
+``axi_bvalid``               out    1       aclk    write response valid
+``axi_bready``               in     1       aclk    write response taken
+``axi_araddr``               in     12      aclk    read address
+``axi_arprot``               in     3       aclk    ignored
+``axi_arvalid``              in     1       aclk    read address valid
+``axi_arready``              out    1       aclk    read address taken
+``axi_rdata``                out    32      aclk    read data
+``axi_rresp``                out    2       aclk    read response, OKAY or SLVERR
+``axi_rvalid``               out    1       aclk    read data valid
+``axi_rready``               in     1       aclk    read data taken
 ``scan_en``                  in     1               scan shift enable
 ``test_mode``                in     1               test mode, bypasses reset synchronizers
 ``scan_in``                  in     20              scan chain inputs
 ``scan_out``                 out    20              scan chain outputs
 ===========================  =====  ======  ======  ==============================================
 
-The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO.
+The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear.
+
+Timing at the ports
+-------------------
+
+The port budgets below are given at the slow corner in functional mode.
+
+=================================  ===========================  ========================
+Ports                              Budget outside the block     Clock
+=================================  ===========================  ========================
+``pixK_*``                         input delay 3.4 ns           ``clk``
+``rec_valid``, ``rec_data``        output delay 3.8 ns          ``clk``
+``rec_ready``                      input delay 3.8 ns           ``clk``
+``axi_*``                          input and output 8.5 ns      ``aclk``
+=================================  ===========================  ========================
+
+A record whose window reaches a column that its line delivers appears at ``rec_data`` at most 48 cycles after that column's pixel enters the block, as long as ``rec_ready`` stays high. For a window that reaches the right neighbour's columns, column 511 of its own tap counts. A record whose window needs a column that a short line did not deliver is made when the line ends, and no bound applies to it.
+
+At the densest legal lattice, a stall of ``rec_ready`` of up to 150 cycles loses no record, provided the block has drained the previous stall. The merge drains two records a cycle against at most one produced, so a stall of S cycles is drained S cycles after ``rec_ready`` returns. A longer stall can drop records. The merge and the station registers hold a few records besides the 40 of each tap, so the exact number dropped in a longer stall is not specified.
+
+The AXI handshake runs as follows.
+
+* ``axi_awready`` and ``axi_wready`` rise together for one ``aclk`` cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high. ``axi_arready`` rises for one cycle after ``axi_arvalid``.
+* One transfer is served at a time. The next address is taken only once the previous response has been taken. When a write and a read are both offered, writes and reads alternate.
+* A transfer acts in the core exactly once, in the first ``clk`` cycle of the ``aclk`` cycle after it is taken.
+* Address bits 1:0 and the ``prot`` bits are ignored.
 
 Registers
 ---------
@@ -41,13 +84,13 @@ Address        Name                   Access  Fields
                                               [1] active bank
 0x008          ``STATUS``             RC      [3:0] FIFO overflow, [7:4] mask late, [11:8] line error,
                                               [15:12] skip, each one bit per tap; [16] illegal geometry
-                                              (live, not cleared); [17] offset saturated
+                                              (live, not cleared, resets to 1); [17] offset saturated
 0x00C          ``DROP_COUNT``         RC      [15:0] records dropped by full FIFOs, saturating
 0x010          ``LINE_ERROR_COUNT``   RC      [15:0] lines dropped or overlong, all taps, saturating
 0x014          ``SKIP_COUNT``         RC      [15:0] cluster rows and clusters skipped, saturating
-0x020          ``LATTICE_X0``         RW, S   [19:0] x origin, 1/256 pixel, global columns
+0x020          ``LATTICE_X0``         RW, S   [19:0] x origin, unsigned, 1/256 pixel, global columns
 0x024          ``LATTICE_PX``         RW, S   [15:0] x pitch, 1/256 pixel
-0x028          ``LATTICE_Y0``         RW, S   [15:0] y origin, 1/256 row
+0x028          ``LATTICE_Y0``         RW, S   [15:0] y origin, unsigned, 1/256 row
 0x02C          ``LATTICE_PY``         RW, S   [15:0] y pitch, 1/256 row
 0x030          ``MASK_GEOMETRY``      RW, S   [8:0] mask x period (1 to 256), [21:16] mask rows (1 to 32)
 0x040          ``LEVELS``             RW      [11:0] saturation level, [27:16] dark level
@@ -63,4 +106,95 @@ Address        Name                   Access  Fields
 0x400 - 0x7FC  ``MASK``               RW      word (address - 0x400) / 4 of the inactive mask bank
 =============  =====================  ======  ============================================================
 
-RC registers are cleared by the read that returns them. S marks a shadow register: a write goes to the shadow copy, which becomes active at the next bank swap, and a read returns the shadow copy. All registers reset to 0.
+RC registers are cleared by the read that returns them. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal.
+
+``STATUS`` bit 16 is the register port's own check of the active geometry. It changes at the swap that makes a geometry active. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
+
+The settings take effect at different times.
+
+=======================================  =============================================================
+Register                                 Takes effect
+=======================================  =============================================================
+``LEVELS``                               on every pixel as it is written, so change it between lines
+``WINDOW``                               at each tap's next line start
+``CTRL``                                 at each tap's next line start for the mask-late check, and
+                                         when the last tap's last sum of a line reaches the loop for
+                                         the loop update
+``CURVATURE``, ``MARGIN``, ``GAIN``      when the last tap's last sum of a line reaches the loop
+Shadow registers and ``MASK``            at the bank swap
+=======================================  =============================================================
+
+An update that has started runs to the end, including its mask stream, even if you disable the loop meanwhile. Only a change of ``CTRL`` bit 0 from 0 to 1 starts the streaming of first rows. Writing 1 while the loop is enabled streams nothing.
+
+Bank swap
+---------
+
+Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. The swap takes place once every tap has shown a line start since the request, where a line start in the request's own cycle counts. It also waits until no mask stream is queued or in flight. The new bank and geometry then apply from each tap's next line after that line start. If no line has started since the core reset, the swap takes place at once.
+
+While a swap is pending, ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes wait, and the AXI response comes once they have acted. Other registers are not held. A ``BANK`` write during a pending swap becomes one more swap after it. If lines stop while a swap is pending, the waiting transfers wait until lines start again or a reset ends them.
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+===============================  ==================================================================
+Resource                         Outcome
+===============================  ==================================================================
+Line-buffer SRAM, write and      They never meet on one address. Column 0 is held in flip-flops,
+read port                        and the write of column c follows its read by one cycle. The
+                                 SRAM wrapper asserts this.
+Mask banks, register port and    They never share a bank. The register port uses the inactive
+mask streamer                    bank and the streamer the active one. A stream request in the
+                                 swap cycle reads the new bank.
+Mask banks during a swap         Mask reads and writes wait until the swap has taken place, so
+                                 they reach the bank that is inactive after it.
+Mask streamer                    One stream runs at a time. Loop updates go first, then the
+                                 streams at a loop enable, then the follow-up streams. A request
+                                 that arrives during a stream is queued, and a later request of
+                                 the same kind replaces the queued one.
+Merge                            It takes at most one record per tap per cycle, from two
+                                 different taps, round-robin. Each tap's order is kept. The order
+                                 between taps is free.
+Output FIFO                      A FIFO is full when it holds 32 records at the start of a cycle.
+                                 A record that arrives then is dropped, even if one leaves in the
+                                 same cycle.
+Register port                    One transfer is served at a time, and writes and reads alternate
+                                 when both are offered.
+Clear-on-read and an event in    The read returns the value before the event, and the event stays
+one cycle                        for the next read. A counter cleared in that cycle restarts at
+                                 that cycle's event count.
+Events of several taps in one    They add together in the counters.
+cycle
+===============================  ==================================================================
+
+Mask stream contents
+--------------------
+
+Rows stream as zeros until the first swap after a core reset, because the bank that is active after the reset is taken as unwritten. A mask x period of 0 or above 256 streams 8 words per row.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, pixels are ignored, ``rec_valid`` is low and the AXI ready outputs are low. While ``aresetn`` is low, every AXI output is low. A transfer offered while either reset is asserted is taken after the release.
+
+=========================  ================================================================================
+Event                      Outcome
+=========================  ================================================================================
+``rst_n`` asserted         The datapath, the registers and the tracking loop are cleared, and every record
+                           not yet sent is discarded. The offsets and filters return to 0 and the active
+                           bank to 0. The mask contents survive. The AXI ready outputs drop at once and
+                           stay low until after the release. A transfer taken but not finished gets
+                           SLVERR, with read data 0, and its effect is undone by the reset, except that a
+                           mask write may or may not have reached the SRAM. A response already on the bus
+                           stays until it is taken.
+``rst_n`` released         The partitions leave reset together. A line start in the first 16 cycles after
+                           the release may be ignored, so send the first line start later. Pixels before
+                           the first line start are ignored.
+``aresetn`` asserted       Every AXI output drops at once and the core keeps running. A transfer that
+                           was not answered has acted at most once, possibly not at all, and never acts
+                           later. A clear-on-read that had acted loses its data.
+``aresetn`` released       The next transfer is served as usual. The registers keep their values.
+=========================  ================================================================================
+
+Records of the line in progress when ``rst_n`` falls may appear before the reset or not at all. At power-up you must assert both resets. The reset flip-flops respond to a falling edge of their reset, so in simulation you should hold each reset high for a few cycles before you first assert it.

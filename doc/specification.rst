@@ -29,7 +29,7 @@ Pixel input and lines
 
 Each tap delivers one pixel per cycle on its port (valid, line start, 12-bit data). There is no back-pressure. A pixel with ``line_start`` set is column 0 of a new line, and ``line_start`` without ``valid`` is ignored. Each later valid pixel is the next column. A line ends with its 512th pixel, or else at the next line start. Pixels after the 512th and before the next line start are ignored and raise the line error. Valid pixels before the first line start after reset are ignored.
 
-A line of fewer than two pixels is dropped. It is counted, raises the line error, and leaves no trace in the line buffer, the correlator or the records. Every other line is accepted. Accepted lines are numbered from 0 after the core reset, in each tap separately. The line in progress has the number of the next accepted line. In normal operation all four taps deliver the same sequence of line lengths, with their line starts up to 16 cycles apart. The block does not check this.
+A line of fewer than two pixels is dropped. It is counted, raises the line error when the next line start shows that it has ended, and leaves no trace in the line buffer, the correlator or the records. The lattice state and the skipped-row counts are committed only when an accepted line ends, so the work of a dropped line is discarded without being counted. An overlong line raises the line error once, at its 513th pixel. Every other line is accepted. Accepted lines are numbered from 0 after the core reset, in each tap separately. The line in progress has the number of the next accepted line. In normal operation all four taps deliver the same sequence of line lengths, with their line starts up to 16 cycles apart. The block does not check this.
 
 Each pixel gets four flags at the write stage.
 
@@ -77,14 +77,14 @@ Mask stream
 
 The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings.
 
-After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap the row for the tap's next line at once, using the current offsets. If that tap has no line in progress at that moment, it also streams the row for the line after, with the same offsets, when that next line starts, because no update precedes it. While the loop is disabled nothing is streamed.
+After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap the row for the tap's next line at once, using the current offsets. No update precedes the line after a line that had not started at the enable, so a second stream follows for it. If any tap has no line in progress at the enable, the second stream is issued once every such tap has started its next line. It sends every tap the row for the line after its line in progress, with the offsets current at that moment, and it is cancelled if the loop is disabled first. While the loop is disabled nothing new is streamed. The order of streams, the rows sent before the first swap and the rows of an unusual period are given in the interface specification.
 
 Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its rounded x offset as the formula above states.
 
 Tracking loop
 -------------
 
-The top waits until all four taps have sent the sums of line n. With the loop enabled, it then computes, for each tap and each axis, from that tap's 5 ``X`` sums S:
+The top waits until all four taps have sent the sums of line n. The peak search runs on the sums as they stream in, and no full copy of them is stored. ``CTRL`` bit 0 is sampled when the last tap's last sum arrives. With the loop enabled, the top then computes, for each tap and each axis, from that tap's 5 ``X`` sums S:
 
 1. The peak (a*, b*) is the largest sum. On a tie the lowest index a ``X`` + b wins.
 2. The tap qualifies when all of these hold:
@@ -95,9 +95,9 @@ The top waits until all four taps have sent the sums of line n. With the loop en
 
 3. For a qualified tap the subpixel fit in 1/256 pixel is, for x with d = S[a*][b*+1] - S[a*][b*-1],
 
-       fx = sign(d) x floor(|d| x 128 / cx)
+       fx = sign(d) x floor(abs(d) x 128 / cx)
 
-   and for y alike from S[a*+1][b*] - S[a*-1][b*] and cy. |fx| and |fy| are at most 128. The correlator measures against the rounded offsets, so the rounding error e = o - 256 round(o) (-128 to 127) of the offsets in force for line n is taken off. The residuals in 1/256 pixel and 1/256 row are
+   and for y alike from S[a*+1][b*] - S[a*-1][b*] and cy. Because the peak is the largest sum, abs(d) is at most cx, so abs(fx) and abs(fy) are at most 128 and a division with 8 quotient bits is exact. The correlator measures against the rounded offsets, so the rounding error e = o - 256 round(o) (-128 to 127) of the offsets in force for line n is taken off. The residuals in 1/256 pixel and 1/256 row are
 
        rx = 256 (b* - ``H``) + fx - e_x
        ry = -(256 (a* - 2) + fy) - e_y
@@ -111,42 +111,25 @@ The qualified taps form the set Q with n_q members, tap positions p = 2k - 3 (-3
 * the filters, with g and h the jitter and yaw gain settings (0 to 7): F_j = F_j + floor((j - F_j) / 2^g), and, only when n_q >= 3, F_s = F_s + floor((s - F_s) / 2^h);
 * the offsets of every tap: o_k = sat(o_k + F_j + p_k F_s), and the common x offset cx_common = sat(cx_common + F_j,x).
 
-sat limits a value to the signed 16-bit range and sets the saturation flag when it does. Offsets are signed 16-bit numbers with 8 fractional bits. Filter states are held in 20 bits. With n_q = 0 the filters and offsets keep their values. The loop then streams the mask rows for line n+2, and the new offsets reach every partition, which applies them from the start of its line n+2. The offsets in force for line n are therefore those after the update of line n-2, and 0 for lines 0 and 1. The offsets and filters are cleared by the core reset only.
+sat limits a value to the signed 16-bit range and sets the saturation flag when it does. Offsets are signed 16-bit numbers with 8 fractional bits. Filter states are held in 12 bits. The residuals lie within 768, so the states do too, and the results are those of the formulas without a bound. With n_q = 0 the filters and offsets keep their values, but the update still runs and ``ofs_valid`` still pulses. An update that has started runs to the end, with its mask stream, even if the loop is disabled meanwhile. The loop then streams the mask rows for line n+2, and the new offsets reach every partition, which applies them from the start of its line n+2. The offsets in force for line n are therefore those after the update of line n-2, and 0 for lines 0 and 1. The offsets and filters are cleared by the core reset only.
 
-The capture range follows: the correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, and the loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range.
+The capture range follows from the lags. The correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, measured from the rounded offsets. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. The loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range.
 
-Loop cycle budget
-~~~~~~~~~~~~~~~~~
-
-The new offsets must reach all four partitions within 96 core cycles of the last pixel of a 512-pixel line at the latest tap.
-
-================================================================  ==========  ==========
-Step after the last pixel of line n at the latest tap             25 lags     35 lags
-================================================================  ==========  ==========
-Correlator drain                                                  6           6
-Sums to the top, one per cycle, two station registers             27          37
-Peak search (with the sums), qualification, neighbour fetch       3           3
-Subpixel division, x and y in parallel, 10 quotient bits          12          12
-Jitter and yaw separation, filtering, per-tap offsets             6           6
-Offsets to all four partitions, two station registers             3           3
-Total against the limit of 96                                     57          67
-================================================================  ==========  ==========
-
-The results of the loop are defined when every line lasts at least 128 cycles from its start to the next line start while the loop is enabled. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
+The loop's cycle budget is given under Floorplan and sizes. The results of the loop are defined when every line lasts at least 128 cycles from its start to the next line start while the loop is enabled. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
 
 Lattice
 -------
 
 The lattice geometry is double-buffered with the mask banks. Cluster centres lie at x_j = x0 + j px (j = 0, 1, ... while x_j < 2048 x 256) in 1/256 of a global pixel column, and at y_i = 256 n_g + y0 + i py (i = 0, 1, ...) in 1/256 row, where n_g is the first accepted line that uses the geometry. A pixel position plus the offset gives the lattice position, so in tap k cluster (i, j) is seen at column position x_j - ox and row position y_i - oy.
 
-Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 1 to 511 or at its right neighbour's column 0. Tap 0 also takes G = 0, and tap 3 takes nothing past 2047. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
+Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 1 to 511 or at its right neighbour's column 0. Tap 0 also takes G = 0, and tap 3 takes nothing past 2047. A cluster whose G lies outside 0 to 2047 belongs to no tap, so it is neither made nor counted. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
 
 Resampler
 ---------
 
-At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer: the row is skipped and counted, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-1. The y pitch of 5 rows means at most one cluster row is due in one line.
+At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer. The row is then skipped and counted once in ``SKIP_COUNT``, it sets the tap's skip bit, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-1. At most one row is extracted in one sweep, and a row that becomes due in the same line as the row before it waits for the next line. The y pitch of at least 5 rows means that normally at most one cluster row is due in one line.
 
-For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. Local column x0 - 512 k may reach 514. Columns 512 to 514 are the right neighbour's columns 0 to 2, which every partition sends to its left neighbour through the top early in each sweep (six rows, three columns, 18 words of 16 bits, tagged with the line's parity). A window column below local 0, above local 514 (above 511 for tap 3) or beyond global column 2047 is replaced by the nearest available column, and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag, and so does a neighbour column that did not arrive.
+For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. Local column x0 - 512 k may reach 514. Columns 512 to 514 are the right neighbour's columns 0 to 2, which every partition sends to its left neighbour through the top early in each sweep (six rows, three columns, 18 words of 16 bits, tagged with the line's parity). A window column below local 0, above local 514 (above 511 for tap 3) or beyond global column 2047 is replaced by the nearest available column, and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag (0x8000), and so does a neighbour column that did not arrive. Seam columns still come from the neighbour's burst when the own line is short. Clusters that are still waiting when a line ends are made after it has ended.
 
 The intensity uses a 4-tap cross-scan kernel h(fx) from a table of 16 phases (indexed by fx / 16) and a 2-tap along-scan blend:
 
@@ -175,9 +158,10 @@ Phase    h_0     h_1     h_2     h_3
 14       -1      8       125     -5
 15       0       2       128     -2
 =======  ======  ======  ======  ======
- The record's flags are the OR of the flags of the eight pixels used. Two multipliers are shared over four cycles, so one cluster is made every four cycles.
 
-A record whose window reaches a column that its sweep delivers appears at ``rec_data`` at most 48 cycles after that column's pixel enters the block, as long as ``rec_ready`` stays high. The longest window column that counts here is local 511.
+The record's flags are the OR of the flags of the eight pixels used. Two multipliers are shared over four cycles, so one cluster is made every four cycles.
+
+A record reaches ``clu_valid`` at most 17 cycles after the last column of its window has passed on the sweep. The latency from pixel to record at the block's ports is given in the interface specification.
 
 Records and output FIFO
 -----------------------
@@ -195,24 +179,35 @@ Bits     Field          Meaning
 15:0     intensity      I
 =======  =============  ==============================================================
 
-Each partition's FIFO holds 32 records. When it is full, a new record is dropped, counted and flagged. Records cross the partition edge with credit flow control: the top keeps an 8-record buffer for each tap, the partition's credit count is loaded with 8 at reset, and the top returns a credit for each record that the merge takes.
+Each partition's FIFO holds 32 records. When it is full at the start of a cycle, a record that arrives in that cycle is dropped, counted and flagged. Records cross the partition edge with credit flow control: the top keeps an 8-record buffer for each tap, the partition's credit count is loaded with 8 at reset, and the top returns a credit for each record that the merge takes.
 
 Merge
 -----
 
-The merge takes up to two records a cycle from the four tap buffers, round-robin, keeps each tap's order, and packs them into a 96-bit beat with slot 0 (bits 47:0) first. A beat with one record has slot 1 all zero, so its present bit is clear, and is sent at once. The order between taps is free.
-
-At the densest legal lattice (x pitch of 4 pixels or ``X`` pixels, whichever is larger, and y pitch 5 rows) each tap makes at most 128 records in one sweep, at most one every four cycles, and the four taps together one a cycle, against two a cycle that the merge takes. Each tap can hold 40 records (32 in the FIFO and 8 in the top). A stall of ``rec_ready`` of up to 150 cycles therefore loses nothing at the densest lattice. A longer stall can drop records, which the overflow flag and counter then show.
+The merge takes up to two records a cycle from the four tap buffers, at most one from each tap, round-robin. It keeps each tap's order and packs the records into a 96-bit beat with slot 0 (bits 47:0) first. A beat with one record has slot 1 all zero, so its present bit is clear, and is sent at once. The order between taps is free. The record rate and the stall that the buffers absorb are derived under Floorplan and sizes. Records dropped in a longer stall show in the overflow flag and counter.
 
 Register port
 -------------
 
-The AXI4-Lite interface (handshakes and responses) runs on ``aclk``. The registers behind it run on ``clk``. The mask memory is written through the port into the inactive bank. A swap request sets a pending bit, mask writes stall while it is set, and the swap takes effect at the next line boundary with no write in flight: the new bank and geometry apply from the line after the next line start of the latest tap. With no line started since reset the swap takes effect at once. The lattice and mask geometry registers are written into a shadow copy that becomes active with the swap. Only the inactive bank can be read back.
+The AXI4-Lite interface (handshakes and responses) runs on ``aclk``. The registers behind it run on ``clk``. The mask memory is written through the port into the inactive bank, and only the inactive bank can be read back. The lattice and mask geometry registers are written into a shadow copy that becomes active with a bank swap. The swap waits for a line start in every tap, so the new bank and geometry apply to one line in all four taps. The interface specification gives the swap rule, the transfers that wait for it and the outcome of every request that meets another.
 
 Partition boundary
 ------------------
 
-Every signal that crosses the partition edge is registered inside the partition and again in the top's station register next to it.
+Every signal that crosses the partition edge is registered inside the partition and again in the top's station register next to it. Paths that run to the middle of the top strip have a second station register.
+
+=========================================================  ===================
+Path in the top                                            Station registers
+=========================================================  ===================
+Sums, line events, status pulses and offsets, between      2
+each partition and the middle of the strip
+Configuration, mask words, credits and records             1
+Seam words, from one partition to its left neighbour       2
+Core reset, after the top's synchronizer                   1
+Pixel ports                                                none
+=========================================================  ===================
+
+The pixel ports go straight from the top's pins to the partitions.
 
 ==========================  =====  ======  ===============================================
 Port                        Dir    Bits    Meaning
@@ -255,7 +250,7 @@ Port                        Dir    Bits    Meaning
 ``stat_overflow``           out    1       pulse: a record was dropped
 ``stat_line_error``         out    1       pulse: a line was dropped or overlong
 ``stat_mask_late``          out    1       pulse: a mask row missed its line start
-``stat_skip``               out    1       pulse: a cluster row was skipped
+``stat_skip``               out    1       pulse: a cluster row or a cluster was skipped
 ``stat_illegal``            out    1       level: the active geometry is illegal here
 ``scan_en``, ``test_mode``  in     1       test
 ``scan_in``                 in     4       scan chain inputs
@@ -263,3 +258,98 @@ Port                        Dir    Bits    Meaning
 ==========================  =====  ======  ===============================================
 
 A sweep's seam transfer is a burst of 19 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (0 to 3) in bits 2:1. The 18 data words follow, column 0 to 2 and within a column rows n-1 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. The burst starts once column 2 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 24 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.
+
+Floorplan and sizes
+-------------------
+
+Utilization is the standard-cell area (every placed cell but fill and decap) over the core area outside the macros and their halos, measured on the routed layout. It is 56% in each partition. The outlines below are derived from the planned cell counts. They are derived again from measured area at RTL freeze, when the outline joins the sign-off limits.
+
+==========================================  ==============  =================================================
+Item                                        Size            Derivation
+==========================================  ==============  =================================================
+Partition cells, final area                 475,000 um2     18,000 planned cells with scan, clock tree and
+                                                            repair
+Partition logic area                        848,000 um2     475,000 um2 at 56%
+Line-buffer SRAMs                           452,000 um2     three macros of 685.49 x 219.77 um
+Line-buffer SRAMs with 10 um halos          507,000 um2     three of 705.49 x 239.77 um
+Partition outline                           970 x 1,400 um  1,355,000 um2, with the width set by the SRAM
+                                                            stack and an east column about 270 um wide
+Top cells, final area                       365,000 um2     14,000 planned cells
+Mask SRAMs                                  99,000 um2      two macros of 416.64 x 118.78 um
+Top outline                                 3,980 x         four partitions and three 20 um channels
+                                            1,590 um        (3,940 um) and 20 um at each side across, and
+                                                            a partition with 10 um above and below it and
+                                                            the 170 um strip in height
+==========================================  ==============  =================================================
+
+The top outline is 2.5 times as wide as it is tall. The strip holds the top's cells at about 66% of its area outside the mask SRAMs, which the 56% limit for the partitions does not cover.
+
+The counts measured at the first synthesis are much larger. They include the synthesis tool's buffers.
+
+======================================  ==========  ==========  ==========
+Level                                   15 lags     25 lags     35 lags
+======================================  ==========  ==========  ==========
+Partition                               37,300      41,200      44,900
+======================================  ==========  ==========  ==========
+
+The top's own logic is about 32,000 cells, of which the tracking loop takes 23,500. Each lag adds about 380 cells to a partition. These counts are more than twice the planned ones, so the outline that follows at RTL freeze will be larger than the one derived above.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+Read data is captured in the cycle after the read, as on the sky130 macros, so the pixel-to-record latency in cycles is the same on both kits. The clock-to-output figures below are from the macros' slow-corner Liberty models at a light output load, with the 5% OCV derate.
+
+==============================  =================================================  ===========
+Path                            Derivation                                         Left
+==============================  =================================================  ===========
+Line-buffer read                8.47 ns - 0.25 ns uncertainty - 6.70 ns x 1.05     1.18 ns
+Mask-bank read                  8.47 ns - 0.25 ns uncertainty - 5.13 ns x 1.05     2.83 ns
+==============================  =================================================  ===========
+
+After the capture flip-flop's setup, about 0.8 ns of the line-buffer read is left for wire and clock skew. Its capture flip-flops therefore sit within 100 um of the SRAM pins with no logic between. The SRAM clock is scheduled early, which the SRAM's data-input hold of 1.03 ns at the slow corner needs anyway. The mask-bank read is captured at the SRAM pins as well.
+
+Loop cycle budget
+~~~~~~~~~~~~~~~~~
+
+The new offsets must reach all four partitions within 96 core cycles of the last pixel of a 512-pixel line at the latest tap.
+
+================================================================  ==========  ==========
+Step after the last pixel of line n at the latest tap             25 lags     35 lags
+================================================================  ==========  ==========
+Correlator drain                                                  6           6
+Sums to the top, one per cycle, two station registers             27          37
+Last sum to ``ofs_valid`` in the loop: peak search with the       17          17
+sums, qualification, division with 8 quotient bits (8 cycles),
+separation, filtering and per-tap offsets
+Offsets to all four partitions, two station registers             3           3
+Total against the limit of 96                                     53          63
+================================================================  ==========  ==========
+
+This leaves a margin of 43 cycles at 25 lags and 33 at 35 lags.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit is 3% per rail. A partition's drop adds to the drop in the top's grid that feeds its TopMetal1 pins, so the limit is shared out as 2.0% inside a partition and 1.0% in the top. At 1.08 V these are 21.6 mV and 10.8 mV of the 32.4 mV in all.
+
+Record rate and stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The densest legal lattice has an x pitch of 4 pixels or ``X`` pixels, whichever is larger (5 pixels at 25 lags), and a y pitch of 5 rows. Each tap then makes at most 128 records in one sweep, at most one every four cycles. The four taps together make at most one record a cycle, and the merge takes two. Averaged over one y pitch, the block makes at most 512 records in 2,560 cycles, or about 24 million records a second.
+
+Each tap can hold 40 records, 32 in its FIFO and 8 in the top. At one record every four cycles a tap fills them in 160 cycles. The stall bound in the interface specification keeps 10 of these cycles for the credit return and the station registers.
+
+Known limitations
+-----------------
+
+The resampler needs about 22 cycles to find the first cluster of a due row that its tap owns. Clusters whose windows have already passed on the sweep by then are skipped. Each one pulses ``stat_skip`` and counts in ``SKIP_COUNT``. This happens only in three cases:
+
+* a row becomes due in the line of a bank swap with a y offset larger than y0 plus 3 rows;
+* a row becomes due right after a skipped row;
+* two or more clusters are clamped onto column 0.
+
+In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned.
+
+The mask row for a line is read from the bank that is active when it is streamed. With lines back to back this is the bank of that line. If a gap between lines lets the stream for the first line after a swap run before the swap, that line is correlated against a row of the old bank.
+
+If lines stop while a bank swap is pending, the transfers that wait for the swap wait until lines start again or a reset ends them.
