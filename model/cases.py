@@ -214,10 +214,10 @@ class Case:
         return (int(round(lattice.x0 * 256)), int(round(lattice.px * 256)), int(round(y0 * 256)),
                 int(round(lattice.py * 256)), period, rows)
 
-    def mask_words(self, lattice, period, rows):
+    def mask_words(self, lattice, first_line, period, rows):
         words = []
         for row in range(rows):
-            set_row = (row - (int(lattice.y0) - self.epoch_base)) % int(lattice.py) == 0
+            set_row = (first_line + row - (int(lattice.y0) - self.epoch_base)) % int(lattice.py) == 0
             for word in range((period + 31) // 32):
                 value = 0
                 for bit in range(32):
@@ -235,7 +235,7 @@ class Case:
         cycle = self.geometry(cycle, *self.lattice_registers(lattice, 0, period, rows))
         cycle = self.read(cycle, LATTICE_PX)
         if mask:
-            words = self.mask_words(lattice, period, rows)
+            words = self.mask_words(lattice, 0, period, rows)
             cycle = self.mask(cycle, words)
             marked = [index for index, word in words if word] or [words[-1][0]]
             cycle = self.read(cycle, MASK_BASE + 4 * marked[0])
@@ -532,7 +532,7 @@ def build_core_reset(lags_x):
     cycle = case.read(cycle, LATTICE_PX)
     cycle = case.loop_settings(cycle, 40000, 20000, 0x201)
     cycle = case.geometry(cycle, *case.lattice_registers(lattice, 5, 8, 6))
-    words = case.mask_words(lattice, 8, 6)
+    words = case.mask_words(lattice, 5, 8, 6)
     cycle = case.mask(cycle, words)
     case.write(case.mid(3), BANK, 1)
     case.read(case.mid(4), BANK)
@@ -588,12 +588,12 @@ def build_swap(lags_x):
 
     # Load the second geometry and mask into the inactive bank
     cycle = case.geometry(case.mid(9), *case.lattice_registers(lattice, 14, 16, 6))
-    case.mask(cycle, case.mask_words(lattice, 16, 6))
+    case.mask(cycle, case.mask_words(lattice, 14, 16, 6))
 
     # Request a swap and write the third mask right behind it
     cycle = case.write(case.mid(12), BANK, 1, phase=1)
     cycle = case.read(cycle, BANK)
-    third = case.mask_words(lattice, 24, 12)
+    third = case.mask_words(lattice, 20, 24, 12)
     case.mask(cycle, third)
     cycle = case.read(case.mid(14), BANK)
     for index, word in third[:4]:

@@ -664,7 +664,8 @@ class Model:
         geometry = self.geometries[geometry_number]
         if not (1 <= geometry.period <= 256 and 1 <= geometry.rows <= 32):
             return sums
-        row = (n - 2 + rounded(force["oy"][tap])) % geometry.rows
+        first_line = self.geometry_first_line[geometry_number]
+        row = (n - first_line - 2 + rounded(force["oy"][tap])) % geometry.rows
         bits = self.mask_row_bits(geometry_number, row)
         base = LINE_PIXELS * tap + rounded(force["ox"][tap])
         count = len(words)

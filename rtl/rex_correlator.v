@@ -73,7 +73,7 @@ module rex_correlator #(
     wire line_end = line_done_next && line_done_accepted_next;
 
     // Window base engine
-    // It computes (512 tap + floor(ox / 256) + b - H) mod period for every lag column
+    // It computes (512 tap + round(ox) + b - H) mod period for every lag column
     // from the offset and period that the next line start will take, so that the
     // division is finished long before that line start.
     localparam [1:0] PHASE_IDLE = 2'd0;

@@ -542,6 +542,7 @@ module rex_top #(
         .cfg_gain_jitter (cfg_gain_jitter),
         .cfg_gain_yaw    (cfg_gain_yaw),
         .cfg_mask_rows   (cfg_mask_rows),
+        .cfg_bank        (active_bank),
         .corr_valid      (middle_corr_valid),
         .corr_last       (middle_corr_last),
         .corr_data       (middle_corr_data),

@@ -14,6 +14,7 @@ module rex_tracking #(
     input  wire [2:0]  cfg_gain_jitter,
     input  wire [2:0]  cfg_gain_yaw,
     input  wire [5:0]  cfg_mask_rows,
+    input  wire        cfg_bank,
     input  wire [3:0]  corr_valid,
     input  wire [3:0]  corr_last,
     input  wire [95:0] corr_data,
@@ -174,7 +175,6 @@ module rex_tracking #(
     wire [23:0] total_high_bus;
     wire [11:0] peak_row_bus;
     wire [11:0] peak_column_bus;
-    wire [19:0] sums_residue_bus;
     wire [3:0]  sums_parity;
 
     // Peak search per tap
@@ -206,7 +206,6 @@ module rex_tracking #(
             reg  [23:0]             total_low;
             reg                     total_carry;
             reg  [5:0]              total_high;
-            reg  [4:0]              sums_residue;
             reg                     parity;
 
             // A strictly larger sum moves the peak, so the lowest index wins a tie
@@ -271,15 +270,12 @@ module rex_tracking #(
                 end
             end
 
-            // Count delivered lines
+            // Parity of delivered lines
             always @(posedge search_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    sums_residue <= 5'd0;
+                if (!rst_n)
                     parity <= 1'b0;
-                end else if (sum_last[k]) begin
-                    sums_residue <= residue_step(sums_residue, cfg_mask_rows);
+                else if (sum_last[k])
                     parity <= ~parity;
-                end
             end
 
             assign peak_bus[24*k+23:24*k] = peak;
@@ -292,7 +288,6 @@ module rex_tracking #(
             assign total_high_bus[6*k+5:6*k] = total_high;
             assign peak_row_bus[3*k+2:3*k] = peak_row;
             assign peak_column_bus[3*k+2:3*k] = peak_column;
-            assign sums_residue_bus[5*k+4:5*k] = sums_residue;
             assign sums_parity[k] = parity;
 
         end
@@ -315,13 +310,30 @@ module rex_tracking #(
             line_count0 <= line_count0 + 16'd1;
     end
 
+    // Bank swaps
+    reg         bank_seen;
+    wire        bank_swapped = cfg_bank ^ bank_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bank_seen <= 1'b0;
+        else
+            bank_seen <= cfg_bank;
+    end
+
     // Ended lines and lines in progress
+    // The residue counts ended lines from the first line of the geometry, so a swap restarts it
+    // at 0 for a tap between lines and at rows - 1 for a tap whose line in progress keeps the old geometry.
     reg  [19:0] ended_residue;
     reg  [3:0]  ended_parity;
     reg  [3:0]  in_progress;
+    wire [4:0]  last_row = cfg_mask_rows[4:0] - 5'd1;
+    wire [19:0] current_residue;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : line_state
+            assign current_residue[5*k+4:5*k] = bank_swapped ? (last_row & {5{in_progress[k]}}) : ended_residue[5*k+4:5*k];
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     ended_residue[5*k+4:5*k] <= 5'd0;
@@ -329,8 +341,10 @@ module rex_tracking #(
                     in_progress[k] <= 1'b0;
                 end else begin
                     if (line_end_seen[k]) begin
-                        ended_residue[5*k+4:5*k] <= residue_step(ended_residue[5*k+4:5*k], cfg_mask_rows);
+                        ended_residue[5*k+4:5*k] <= residue_step(current_residue[5*k+4:5*k], cfg_mask_rows);
                         ended_parity[k] <= ~ended_parity[k];
+                    end else if (bank_swapped) begin
+                        ended_residue[5*k+4:5*k] <= current_residue[5*k+4:5*k];
                     end
                     in_progress[k] <= line_start_seen[k] | (in_progress[k] & ~line_end_seen[k]);
                 end
@@ -898,12 +912,14 @@ module rex_tracking #(
     generate
         for (k = 0; k < 4; k = k + 1) begin : row_line
 
-            wire [4:0] base = update_stream ? sums_residue_bus[5*k+4:5*k] : ended_residue[5*k+4:5*k];
+            // An update streams the row two lines after the delivered one, and a short line may have ended since
+            wire [4:0] base = current_residue[5*k+4:5*k];
             wire       bump = update_stream | in_progress[k];
+            wire       behind = update_stream & (ended_parity[k] ^ sums_parity[k]);
             wire       base_parity = update_stream ? sums_parity[k] : ended_parity[k];
             wire [7:0] whole_rows = ofs_y[16*k+15:16*k+8];
             wire       round_up = ofs_y[16*k+7];
-            wire [8:0] line_row = {4'd0, base} + {whole_rows[7], whole_rows} + {8'd0, round_up} + {8'd0, bump} - 9'd2;
+            wire [8:0] line_row = {4'd0, base} + {whole_rows[7], whole_rows} + {8'd0, round_up} + {8'd0, bump} - {8'd0, behind} - 9'd2;
             wire [7:0] line_row_negated = 8'd0 - line_row[7:0];
 
             always @(posedge loop_clock or negedge rst_n) begin
