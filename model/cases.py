@@ -332,7 +332,7 @@ def build_workload(lags_x):
 
     def motion(row, tap):
         p = TAP_POSITIONS[tap]
-        return (0.6 + 0.004 * row + jitter_x[row] + 0.03 * p,
+        return (0.3 + 0.004 * row + jitter_x[row] + 0.03 * p,
                 0.35 + 0.003 * row + jitter_y[row] + 0.01 * p)
 
     lattice = Lattice(0, 4, 8, 3, 6)
@@ -501,7 +501,7 @@ def build_core_reset(lags_x):
     jitter = jitter_table(31, 60, 0.03)
 
     def motion(row, tap):
-        return (0.4 + 0.005 * row + jitter[row], 0.3 + 0.5 * jitter[row + 1])
+        return (0.3 + 0.005 * row + jitter[row], 0.3 + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("core_reset", "a core reset alone in mid-traffic, an AXI access in the first cycle after it "
@@ -546,7 +546,7 @@ def build_axi_reset(lags_x):
     jitter = jitter_table(41, 60, 0.03)
 
     def motion(row, tap):
-        return (0.5 + 0.005 * row + jitter[row], 0.25 + 0.5 * jitter[row + 1])
+        return (0.3 + 0.005 * row + jitter[row], 0.25 + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("axi_reset", "an AXI reset alone in mid-traffic and an access in the first cycle after it",
@@ -576,7 +576,7 @@ def build_swap(lags_x):
     jitter = jitter_table(51, 60, 0.03)
 
     def motion(row, tap):
-        return (0.45 + 0.004 * row + jitter[row], 0.3 + 0.002 * row + 0.5 * jitter[row + 1])
+        return (0.3 + 0.004 * row + jitter[row], 0.3 + 0.002 * row + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("swap", "mask writes right behind a swap request, register writes and clear-on-read "
@@ -639,9 +639,9 @@ def build_swap(lags_x):
 
 
 def build_drift(lags_x):
-    lines = 160
+    lines = 200
     jitter = jitter_table(61, lines + 8, 0.02)
-    rate = 0.012 * lags_x
+    rate = 0.025 * (lags_x - 1) / 2
 
     def motion(row, tap):
         x = 0.2 + rate * row + jitter[row] + 0.01 * TAP_POSITIONS[tap]
@@ -654,10 +654,10 @@ def build_drift(lags_x):
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("drift", "a drift of about 2 lag spans in x and 3 rows in y, and a y offset "
                 "that steps back by 0.7 rows at line 100 (R1, R2)", Scene([lattice], 909, motion=motion))
-    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x101)
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x000)
     case.lines(lines, cycle)
     case.write(case.mid(1), CTRL, 1)
-    for line in (50, 98, 104, 150):
+    for line in (50, 98, 104, 150, 190):
         case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS, SKIP_COUNT])
     case.finish()
     return case
