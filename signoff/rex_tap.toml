@@ -16,3 +16,7 @@ sdc = ["constraints/rex_tap_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The mask bank is in the top's RTL, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
