@@ -97,7 +97,7 @@ module rex_axi_regs #(
     localparam [15:0] MINIMUM_PITCH_X = MINIMUM_PITCH[15:0];
     localparam [15:0] MINIMUM_PITCH_Y = 16'd1280;
 
-    function [31:0] merge_bytes;
+    function automatic [31:0] merge_bytes;
         input [31:0] old_value;
         input [31:0] new_value;
         input [3:0]  strobe;
@@ -108,14 +108,14 @@ module rex_axi_regs #(
         end
     endfunction
 
-    function [2:0] count_events;
+    function automatic [2:0] count_events;
         input [3:0] events;
         begin
             count_events = {2'b00, events[0]} + {2'b00, events[1]} + {2'b00, events[2]} + {2'b00, events[3]};
         end
     endfunction
 
-    function [15:0] add_saturating;
+    function automatic [15:0] add_saturating;
         input [15:0] count;
         input [2:0]  increment;
         reg   [16:0] sum;

@@ -40,11 +40,15 @@ module rex_correlator #(
     localparam [3:0] LAST_LAG = X[3:0] - 4'd1;
 
     integer a;
+    integer copy_index;
+    integer row_index;
     integer b;
+    integer lag_index;
+    integer column_index;
     integer i;
 
     // Mask period 0 or above 256 is illegal and is taken as 256
-    function [8:0] legal_period;
+    function automatic [8:0] legal_period;
         input [8:0] period;
         begin
             if (period == 9'd0 || period > 9'd256)
@@ -55,7 +59,7 @@ module rex_correlator #(
     endfunction
 
     // Step a mask position with wrap at the period
-    function [7:0] step_position;
+    function automatic [7:0] step_position;
         input [7:0] position;
         input [8:0] period;
         begin
@@ -318,8 +322,8 @@ module rex_correlator #(
     // Mask bit of every lag column
     reg [X-1:0] window;
     always @(*) begin
-        for (b = 0; b < X; b = b + 1)
-            window[b] = current_row[position[8*b +: 8]];
+        for (lag_index = 0; lag_index < X; lag_index = lag_index + 1)
+            window[lag_index] = current_row[position[8*lag_index +: 8]];
     end
 
     // Column pixels, zero where filled
@@ -346,8 +350,8 @@ module rex_correlator #(
             f_end <= 1'b0;
         end else begin
             f_pixels <= line_ok ? column_pixels : 60'd0;
-            for (a = 0; a < 5; a = a + 1)
-                f_window[X*a +: X] <= window;
+            for (copy_index = 0; copy_index < 5; copy_index = copy_index + 1)
+                f_window[X*copy_index +: X] <= window;
             f_restart <= {LAGS{sweep_valid && sweep_first}};
             f_valid <= sweep_valid;
             f_end <= line_done && line_done_accepted;
@@ -370,9 +374,9 @@ module rex_correlator #(
         if (!rst_n) begin
             sums <= {24*LAGS{1'b0}};
         end else begin
-            for (a = 0; a < 5; a = a + 1) begin
-                for (b = 0; b < X; b = b + 1)
-                    sums[24*(X*a+b) +: 24] <= (f_restart[X*a+b] ? 24'd0 : sums[24*(X*a+b) +: 24]) + (f_window[X*a+b] ? {12'd0, f_pixels[12*a +: 12]} : 24'd0);
+            for (row_index = 0; row_index < 5; row_index = row_index + 1) begin
+                for (column_index = 0; column_index < X; column_index = column_index + 1)
+                    sums[24*(X*row_index+column_index) +: 24] <= (f_restart[X*row_index+column_index] ? 24'd0 : sums[24*(X*row_index+column_index) +: 24]) + (f_window[X*row_index+column_index] ? {12'd0, f_pixels[12*row_index +: 12]} : 24'd0);
             end
         end
     end

@@ -28,6 +28,7 @@ module rex_linebuf (
 );
 
     integer s;
+    integer t;
     integer r;
 
     // Line state
@@ -244,13 +245,13 @@ module rex_linebuf (
     // Slot words after the filled rule
     reg [95:0] slot_words;
     always @(*) begin
-        for (s = 0; s < 6; s = s + 1) begin
-            if (c_beyond[s])
-                slot_words[16*s +: 16] = 16'h8000;
+        for (t = 0; t < 6; t = t + 1) begin
+            if (c_beyond[t])
+                slot_words[16*t +: 16] = 16'h8000;
             else if (c_column_zero)
-                slot_words[16*s +: 16] = column_zero[16*s +: 16];
+                slot_words[16*t +: 16] = column_zero[16*t +: 16];
             else
-                slot_words[16*s +: 16] = read_data[16*s +: 16];
+                slot_words[16*t +: 16] = read_data[16*t +: 16];
         end
     end
 

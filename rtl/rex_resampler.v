@@ -32,9 +32,12 @@ module rex_resampler (
 );
 
     integer m;
+    integer word_index;
+    integer slot_index;
+    integer entry_index;
 
     // Kernel taps in 1/128 by phase and tap
-    function [8:0] kernel;
+    function automatic [8:0] kernel;
         input [3:0] phase;
         input [1:0] tap;
         begin
@@ -549,16 +552,16 @@ module rex_resampler (
         offer_edge = 1'b0;
         offer_column = 40'd0;
         offer_raw = 13'd0;
-        for (m = 0; m < 4; m = m + 1) begin
-            offer_raw = cluster_x0 - 13'd1 + m[12:0];
+        for (word_index = 0; word_index < 4; word_index = word_index + 1) begin
+            offer_raw = cluster_x0 - 13'd1 + word_index[12:0];
             if (offer_raw[12]) begin
-                offer_column[10*m +: 10] = 10'd0;
+                offer_column[10*word_index +: 10] = 10'd0;
                 offer_edge = 1'b1;
             end else if (offer_raw > {3'd0, column_high}) begin
-                offer_column[10*m +: 10] = column_high;
+                offer_column[10*word_index +: 10] = column_high;
                 offer_edge = 1'b1;
             end else begin
-                offer_column[10*m +: 10] = offer_raw[9:0];
+                offer_column[10*word_index +: 10] = offer_raw[9:0];
             end
         end
     end
@@ -608,14 +611,14 @@ module rex_resampler (
     reg [3:0] slot_ready;
     reg [9:0] slot_column;
     always @(*) begin
-        for (m = 0; m < 4; m = m + 1) begin
-            slot_column = capture_column[10*m +: 10];
-            slot_seam[m] = slot_column[9];
-            slot_take[m] = !slot_seam[m] && !capture_have[m] && extract_column && (s3_column == slot_column[8:0]);
-            slot_kept[m] = !slot_seam[m] && !capture_have[m] && !slot_take[m] && (((slot_column == 10'd0) && kept_first_valid) || ((slot_column == 10'd511) && kept_last_valid));
-            slot_zero[m] = !slot_seam[m] && !capture_have[m] && extract_ended && (slot_column >= extract_length);
-            slot_passed[m] = !slot_seam[m] && !capture_have[m] && !slot_take[m] && !slot_kept[m] && !slot_zero[m] && extract_any && (slot_column[8:0] <= extract_last);
-            slot_ready[m] = slot_seam[m] ? seam_row_valid : (capture_have[m] || slot_take[m] || slot_kept[m] || slot_zero[m]);
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            slot_column = capture_column[10*slot_index +: 10];
+            slot_seam[slot_index] = slot_column[9];
+            slot_take[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && extract_column && (s3_column == slot_column[8:0]);
+            slot_kept[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && !slot_take[slot_index] && (((slot_column == 10'd0) && kept_first_valid) || ((slot_column == 10'd511) && kept_last_valid));
+            slot_zero[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && extract_ended && (slot_column >= extract_length);
+            slot_passed[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && !slot_take[slot_index] && !slot_kept[slot_index] && !slot_zero[slot_index] && extract_any && (slot_column[8:0] <= extract_last);
+            slot_ready[slot_index] = slot_seam[slot_index] ? seam_row_valid : (capture_have[slot_index] || slot_take[slot_index] || slot_kept[slot_index] || slot_zero[slot_index]);
         end
     end
 
@@ -708,9 +711,9 @@ module rex_resampler (
             compute_row <= 12'd0;
             compute_data <= 128'd0;
         end else begin
-            for (m = 0; m < 4; m = m + 1) begin
-                if (slot_take[m])
-                    capture_data[32*m +: 32] <= s3_pair;
+            for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin
+                if (slot_take[entry_index])
+                    capture_data[32*entry_index +: 32] <= s3_pair;
             end
             if (compute_load) begin
                 compute_index <= capture_index;
@@ -718,17 +721,17 @@ module rex_resampler (
                 compute_edge <= capture_edge;
                 compute_fy <= row_fy;
                 compute_row <= row_index;
-                for (m = 0; m < 4; m = m + 1) begin
-                    if (slot_take[m])
-                        compute_data[32*m +: 32] <= s3_pair;
-                    else if (slot_kept[m])
-                        compute_data[32*m +: 32] <= capture_column[10*m] ? kept_last : kept_first;
-                    else if (slot_zero[m])
-                        compute_data[32*m +: 32] <= 32'h80008000;
-                    else if (slot_seam[m])
-                        compute_data[32*m +: 32] <= seam_row[32*capture_column[10*m +: 2] +: 32];
+                for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin
+                    if (slot_take[entry_index])
+                        compute_data[32*entry_index +: 32] <= s3_pair;
+                    else if (slot_kept[entry_index])
+                        compute_data[32*entry_index +: 32] <= capture_column[10*entry_index] ? kept_last : kept_first;
+                    else if (slot_zero[entry_index])
+                        compute_data[32*entry_index +: 32] <= 32'h80008000;
+                    else if (slot_seam[entry_index])
+                        compute_data[32*entry_index +: 32] <= seam_row[32*capture_column[10*entry_index +: 2] +: 32];
                     else
-                        compute_data[32*m +: 32] <= capture_data[32*m +: 32];
+                        compute_data[32*entry_index +: 32] <= capture_data[32*entry_index +: 32];
                 end
             end
         end

@@ -212,13 +212,16 @@ module rex_top #(
             );
 
             // Outbound station
+            // Record column bits 27:25 are always zero, because a line holds at most 512 clusters,
+            // so they are tied here rather than registered from the partition's constant pins.
             rex_station #(
-                .WIDTH (81)
+                .WIDTH (78)
             ) u_outbound_station (
                 .clk      (clk),
                 .rst_n    (core_rst_n),
                 .data_in  ({tap_clu_valid[tap],
-                            tap_clu_data[48*tap +: 48],
+                            tap_clu_data[48*tap+28 +: 20],
+                            tap_clu_data[48*tap +: 25],
                             tap_stat_overflow[tap],
                             tap_stat_line_error[tap],
                             tap_stat_mask_late[tap],
@@ -229,9 +232,12 @@ module rex_top #(
                             tap_corr_last[tap],
                             tap_corr_data[24*tap +: 24]}),
                 .data_out ({outbound_clu_valid[tap],
-                            outbound_clu_data[48*tap +: 48],
+                            outbound_clu_data[48*tap+28 +: 20],
+                            outbound_clu_data[48*tap +: 25],
                             outbound_sums[32*tap +: 32]})
             );
+
+            assign outbound_clu_data[48*tap+25 +: 3] = 3'd0;
 
             // Middle station for sums and status
             rex_station #(

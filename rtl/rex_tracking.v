@@ -49,7 +49,7 @@ module rex_tracking #(
     localparam STEP_OFFSET = 15;
 
     // Partial products of a value times the lag count, one 32-bit word per bit of the count
-    function [191:0] lag_parts;
+    function automatic [191:0] lag_parts;
         input [23:0] value;
         integer j;
         begin
@@ -59,7 +59,7 @@ module rex_tracking #(
     endfunction
 
     // Remainder step of the mask row modulo
-    function [5:0] remainder_step;
+    function automatic [5:0] remainder_step;
         input [5:0] remainder;
         input       next_bit;
         input [5:0] divisor;
@@ -73,7 +73,7 @@ module rex_tracking #(
     endfunction
 
     // Mask row residue after one more line
-    function [4:0] residue_step;
+    function automatic [4:0] residue_step;
         input [4:0] residue;
         input [5:0] rows;
         reg   [5:0] incremented;
@@ -87,7 +87,7 @@ module rex_tracking #(
     endfunction
 
     // First-order filter, state plus the difference shifted down by the gain
-    function [11:0] filter_step;
+    function automatic [11:0] filter_step;
         input [11:0] state;
         input [11:0] target;
         input [2:0]  gain;
@@ -110,7 +110,7 @@ module rex_tracking #(
     endfunction
 
     // Signed 16-bit saturation
-    function [15:0] saturate;
+    function automatic [15:0] saturate;
         input [16:0] value;
         begin
             if (value[16] == value[15])
@@ -630,7 +630,7 @@ module rex_tracking #(
     end
 
     // Yaw numerator, count times moment minus position sum times residual sum
-    function [15:0] yaw_numerator;
+    function automatic [15:0] yaw_numerator;
         input [13:0] moment;
         input [13:0] sum;
         input        all_taps;
@@ -677,7 +677,7 @@ module rex_tracking #(
     end
 
     // Jitter: the sum over 1, 2 or 4 taps by shifts, and floor(v x 257 / 65536) = floor((v + floor(v / 256)) / 256) for three
-    function [11:0] jitter_mean;
+    function automatic [11:0] jitter_mean;
         input [13:0] sum;
         input [19:0] sum_scaled;
         input [2:0]  count;
@@ -697,7 +697,7 @@ module rex_tracking #(
     endfunction
 
     // Yaw scale: 819 = 3 x 273, 2731 = 10 x 273 + 1, 1170 = 18 x 65
-    function [19:0] yaw_scale;
+    function automatic [19:0] yaw_scale;
         input [15:0] numerator;
         input        all_taps;
         input        outer;
@@ -735,7 +735,7 @@ module rex_tracking #(
     end
 
     // Yaw product beside 256 u: 17 u plus the extra numerator, or the whole product 65 u, kept from 2^8 up
-    function [17:0] yaw_tail;
+    function automatic [17:0] yaw_tail;
         input [19:0] scaled;
         input [15:0] numerator;
         input        outer;
@@ -757,7 +757,7 @@ module rex_tracking #(
     endfunction
 
     // Slope: floor((256 u + t) / 65536) = floor((u + floor(t / 256)) / 256), or floor(t / 65536) for 65
-    function [11:0] yaw_slope;
+    function automatic [11:0] yaw_slope;
         input [19:0] scaled;
         input [17:0] tail;
         input        inner;

@@ -1,0 +1,209 @@
+# Floorplan and scan targets
+
+set level $::env(LEVEL)
+set settings $::env(SETTINGS)
+set failures 0
+
+# Report one target and count a miss
+proc target {ok text} {
+    global failures
+    if {$ok} {
+        puts "target met: $text"
+    } else {
+        puts "target MISSED: $text"
+        incr failures
+    }
+}
+
+# Hold the settings to the specification's targets
+puts "targets: reading $settings"
+source $settings
+foreach orientation $macro_orientations {
+    target [expr {$orientation in {R0 MX}}] "allowed macro orientation $orientation is R0 or MX"
+}
+if {$level eq "rex_tap"} {
+    set places $sram_places
+    target [expr {$scan_chains == 4}] "scan chain count setting $scan_chains is 4"
+    target [expr {[lindex $signal_layers 1] eq "Metal5"}] "top signal layer [lindex $signal_layers 1] is Metal5"
+    target [expr {$grid_layer eq "TopMetal1"}] "grid layer $grid_layer is TopMetal1"
+    target [expr {abs($utilization_target - 0.56) < 0.005}] "utilization target $utilization_target is 0.56"
+    target [expr {$utilization_limit <= 0.60}] "utilization limit $utilization_limit is at most 0.60"
+    target [expr {$sram_halo > 0}] "SRAM halo $sram_halo um is set"
+} else {
+    set places [concat $tap_places $sram_places]
+    target [expr {[llength $core_scan_chains] == 3 && [llength $axi_scan_chains] == 1}] \
+        "top scan chains [llength $core_scan_chains] on clk and [llength $axi_scan_chains] on aclk are 3 and 1"
+    target [expr {[lindex $signal_layers 1] eq "TopMetal2"}] "top signal layer [lindex $signal_layers 1] is TopMetal2"
+    target [expr {[lindex $grid_layers end] eq "TopMetal2"}] "top grid layer [lindex $grid_layers end] is TopMetal2"
+    target [expr {$tap_halo > 0 && $sram_halo > 0}] "macro halos $tap_halo and $sram_halo um are set"
+}
+foreach place $places {
+    target [expr {[lindex $place 2] in {R0 MX}}] "macro placed [lindex $place 2] at [lrange $place 0 1]"
+}
+
+# Stop here when no placed database is given
+if {![info exists ::env(DATABASE)] || $::env(DATABASE) eq ""} {
+    if {$failures} { error "targets: $failures missed in the settings" }
+    puts "targets: settings met, no database given"
+    return
+}
+
+# Read the placed design
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+puts "targets: reading $::env(DATABASE)"
+
+# Area of the overlap of two boxes {x1 y1 x2 y2}
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set w [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set h [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    if {$w <= 0 || $h <= 0} { return 0.0 }
+    return [expr {double($w) * $h}]
+}
+
+# Collect macros with their keep-outs, and the standard cells
+set keepouts {}
+set cells {}
+set partitions {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        target [expr {[$inst getOrient] in {R0 MX}}] "macro $name is placed [$inst getOrient]"
+        set master [[$inst getMaster] getName]
+        set halo [expr {round(($master eq "rex_tap" ? $tap_halo : $sram_halo) * $micron)}]
+        lassign $corners x1 y1 x2 y2
+        lappend keepouts [list $name [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]]
+        if {$master eq "rex_tap"} { lappend partitions [list $x1 $x2 $name] }
+    } else {
+        lappend cells [list [$inst getName] $corners]
+    }
+}
+
+# Keep-outs around macros hold no cells
+# A cell counts by its centre, because global placement leaves cells overlapping row ends.
+set intruders 0
+foreach cell $cells {
+    lassign $cell name box
+    lassign $box x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    foreach keepout $keepouts {
+        if {[overlap [list $x $y [expr {$x + 1}] [expr {$y + 1}]] [lindex $keepout 1]] > 0} {
+            incr intruders
+            if {$intruders <= 5} { puts "cell $name lies in the keep-out of [lindex $keepout 0]" }
+        }
+    }
+}
+target [expr {$intruders == 0}] "$intruders cells in macro keep-outs"
+
+# Channels between partitions are no wider than 30 um
+set partitions [lsort -integer -index 0 $partitions]
+for {set i 1} {$i < [llength $partitions]} {incr i} {
+    set gap [expr {double([lindex $partitions $i 0] - [lindex $partitions [expr {$i - 1}] 1]) / $micron}]
+    target [expr {$gap > 0 && $gap <= 30.0}] "channel of [format %.2f $gap] um west of [lindex $partitions $i 2]"
+}
+
+# Utilization of each partition region
+# Tree and repair add 15 to 20% to the cell area after placement, so a placed region may
+# sit up to 10 points under the target and still reach it at routing.
+if {$level eq "rex_tap"} {
+    foreach {region corners} $regions {
+        set box {}
+        foreach value $corners { lappend box [expr {round($value * $micron)}] }
+        lassign $box x1 y1 x2 y2
+        set free [expr {double($x2 - $x1) * ($y2 - $y1)}]
+        foreach keepout $keepouts {
+            set free [expr {$free - [overlap $box [lindex $keepout 1]]}]
+        }
+        set used 0.0
+        foreach cell $cells {
+            set used [expr {$used + [overlap $box [lindex $cell 1]]}]
+        }
+        set utilization [expr {$used / $free}]
+        target [expr {$utilization <= $utilization_limit}] \
+            "region $region at [format %.1f [expr {100 * $utilization}]]% is at most [format %.0f [expr {100 * $utilization_limit}]]%"
+        target [expr {$utilization >= $utilization_target - 0.10}] \
+            "region $region at [format %.1f [expr {100 * $utilization}]]% is within 10 points under [format %.0f [expr {100 * $utilization_target}]]%"
+    }
+}
+
+# Pins: pixel ports on the south edge, the rest on the north edge
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[string match pix* $name]} {
+        set ok [expr {[$box yMin] == [$die yMin]}]
+        set side south
+    } else {
+        set ok [expr {[$box yMax] == [$die yMax]}]
+        set side north
+    }
+    if {!$ok} { target 0 "pin $name is on the $side edge" }
+}
+target 1 "every pixel pin on the south edge and every other pin on the north edge, if no pin was named above"
+
+# Routing layers
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+target [expr {$top_layer eq [lindex $signal_layers 1]}] "signals route up to $top_layer"
+foreach net {VDD VSS} {
+    set layers {}
+    foreach pin [[$block findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+    set expected [expr {$level eq "rex_tap" ? $grid_layer : [lindex $grid_layers end]}]
+    target [expr {[lsort -unique $layers] eq $expected}] "$net pins are on [lsort -unique $layers]"
+}
+
+# The flop whose scan input a net reaches, through at most depth buffers
+proc next_scan_flop {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    }
+    if {$depth == 0} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set flop [next_scan_flop [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+            if {$flop ne ""} { return $flop }
+        }
+    }
+    return ""
+}
+
+# Whether a net reaches a port, through at most depth buffers
+proc reaches_port {net name depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+    }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm X] getNet] $name [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Scan chains: each of the flow's chains runs from its scan_in port to its scan_out port
+set chains [expr {$level eq "rex_tap" ? [lsort -integer [concat [lrange {0 1 2 3 4 5 6 7} 0 [expr {$scan_chains - 1}]]]] : [concat $core_scan_chains $axi_scan_chains]}]
+foreach index $chains {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    while {[set flop [next_scan_flop $net 4]] ne ""} {
+        incr length
+        set net [[$flop findITerm Q] getNet]
+    }
+    set ends [reaches_port $net "scan_out\[$index\]" 4]
+    target [expr {$length > 0 && $ends}] "scan chain $index runs $length flops from scan_in\[$index\] to scan_out\[$index\]"
+}
+
+if {$failures} { error "targets: $failures missed" }
+puts "targets: all met"

@@ -1,0 +1,38 @@
+# Tap partition global placement
+
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/scan_stitch.tcl
+source flow/rex_tap/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/3_pdn.odb
+read_constraints constraints/rex_tap_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Spread the cells to just above the utilization target
+global_placement -timing_driven -density [expr {$utilization_target + 0.03}] -pad_left 1 -pad_right 1
+
+# Stitch the scan chains along the placement
+# execute_dft_plan wrote a database that read_db could not open again (stoi), so the chains are joined here.
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend chains $index
+}
+stitch_scan_chains clk $chains
+
+# Legalize, so that the targets script judges keep-outs on rows
+# Timing-driven placement leaves its last repair buffers where they were made, some of them over the SRAMs.
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the placed timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Save the placement
+write_db $build/4_1_global_place.odb
+puts "global_place: saved $build/4_1_global_place.odb"

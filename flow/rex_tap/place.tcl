@@ -1,0 +1,35 @@
+# Tap partition detailed placement
+
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/rex_tap/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/4_1_global_place.odb
+read_constraints constraints/rex_tap_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# Legalize and connect the new cells' supplies
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# Report the placed timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}
+report_checks -path_delay min -group_path_count 3
+report_design_area
+
+# Save the placement
+write_db $build/4_place.odb
+puts "place: saved $build/4_place.odb"

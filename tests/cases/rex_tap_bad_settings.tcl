@@ -1,0 +1,51 @@
+# Tap partition settings that break the targets
+
+# Outline
+# 970 x 1,400 um holds three line buffer SRAMs and about 475,000 um2 of cells at 56%.
+set die_width 970.08
+set die_height 1398.6
+set core_box {4.80 3.78 965.28 1394.82}
+
+# Line buffer SRAMs, stacked against the west edge from the south
+# L0 and L1 face each other across a 130 um band, and L2 faces north into the main region.
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_halo 10.0
+set sram_places {
+    {4.80 3.78 MX}
+    {4.80 353.55 R0}
+    {4.80 573.32 R180}
+}
+set macro_orientations {R0 MX R180}
+
+# Regions held near the utilization target
+set utilization_target 0.56
+set utilization_limit 0.70
+set regions {
+    band       {4.80 233.55 700.29 343.55}
+    east_lower {700.29 3.78 965.28 400.26}
+    east_upper {700.29 400.26 965.28 803.09}
+    main       {4.80 803.09 965.28 1394.82}
+}
+
+# Pins by edge, west to east
+set pixel_pins_span {710.0 955.0}
+set north_pin_groups {
+    {seam_out_valid seam_out_data[*]}
+    {scan_en test_mode scan_in[*] scan_out[*]}
+    {mask_valid mask_first mask_parity mask_data[*]}
+    {ofs_valid ofs_x[*] ofs_y[*] ofs_common_x[*]}
+    {clk rst_n}
+    {cfg_*}
+    {corr_valid corr_last corr_data[*]}
+    {line_start_seen line_end_seen stat_*}
+    {clu_valid clu_data[*] clu_credit}
+    {seam_in_valid seam_in_data[*]}
+}
+set pin_layers {Metal3 Metal4}
+
+# Scan chains on clk
+set scan_chains 3
+
+# Routing and grid layers
+set signal_layers {Metal2 TopMetal1}
+set grid_layer TopMetal1
