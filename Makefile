@@ -26,7 +26,7 @@ orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-place tap-views
 .PHONY: top-synth top-floorplan top-pdn top-place reference-synth
-.PHONY: flow-ci check-targets check-targets-bad cell-counts
+.PHONY: flow-ci check-targets check-targets-bad cell-counts pictures
 
 # Tap partition
 tap-synth: $(TAP)/synth.v
@@ -50,7 +50,7 @@ $(TAP)/2_floorplan.odb: $(TAP)/synth.v flow/rex_tap/floorplan.tcl $(TAP_COMMON)
 $(TAP)/3_pdn.odb: $(TAP)/2_floorplan.odb flow/rex_tap/pdn.tcl $(TAP_COMMON)
 	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/pdn.tcl 2>&1 | tee $(TAP)/3_pdn.log
 
-$(TAP)/4_1_global_place.odb: $(TAP)/3_pdn.odb flow/rex_tap/global_place.tcl flow/scan_stitch.tcl $(TAP_COMMON)
+$(TAP)/4_1_global_place.odb: $(TAP)/3_pdn.odb flow/rex_tap/global_place.tcl flow/scan_stitch.tcl flow/fence.tcl $(TAP_COMMON)
 	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/global_place.tcl 2>&1 | tee $(TAP)/4_1_global_place.log
 
 # Check both modes' constraints on the placed partition
@@ -60,7 +60,7 @@ $(TAP)/4_1_modes.ok: $(TAP)/4_1_global_place.odb flow/check_modes.tcl $(TAP_COMM
 	done
 	touch $@
 
-$(TAP)/4_place.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/place.tcl $(TAP_COMMON)
+$(TAP)/4_place.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/place.tcl flow/fence.tcl $(TAP_COMMON)
 	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/place.tcl 2>&1 | tee $(TAP)/4_place.log
 
 $(TAP)/rex_tap.lef: $(TAP)/4_place.odb flow/rex_tap/views.tcl
@@ -114,6 +114,20 @@ $(REFERENCE)/synth.v: $(SKY130_RTL) rtl/rex_params.vh flow/reference/config.mk
 	cp $(REFERENCE)/orfs/results/sky130hd/rex_top/base/1_2_yosys.v $@
 	cp $(REFERENCE)/orfs/reports/sky130hd/rex_top/base/synth_stat.txt $(REFERENCE)/synth_stat.txt
 
+# Pictures of the placed levels, and a small one of the top
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+pictures: $(TAP)/placed.png $(TOP)/placed.png $(TOP)/placed_small.png
+
+$(TAP)/placed.png: $(TAP)/4_place.odb flow/picture.tcl
+	DATABASE=$< WIDTH=1200 OUTPUT=$@ $(PICTURE)
+
+$(TOP)/placed.png: $(TOP)/4_place.odb flow/picture.tcl
+	DATABASE=$< WIDTH=1200 OUTPUT=$@ $(PICTURE)
+
+$(TOP)/placed_small.png: $(TOP)/4_place.odb flow/picture.tcl
+	DATABASE=$< WIDTH=400 OUTPUT=$@ $(PICTURE)
+
 # Floorplan and scan targets on the placed levels
 check-targets: $(TAP)/4_place.odb $(TOP)/4_place.odb flow/check_targets.tcl
 	LEVEL=rex_tap SETTINGS=flow/rex_tap/settings.tcl DATABASE=$(TAP)/4_place.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(TAP)/4_targets.log
@@ -137,3 +151,29 @@ cell-counts:
 			$(abspath $(LAGS))/$$lags/orfs/results/ihp-sg13g2/rex_tap/base/1_2_yosys.v || exit 1; \
 		echo "CORR_LAGS_X $$lags: $$(grep -m1 cells $(LAGS)/$$lags/orfs/reports/ihp-sg13g2/rex_tap/base/synth_stat.txt)"; \
 	done
+
+# CI
+CI = $(BUILD)/ci
+SIGNOFF_THREADS ?= 8
+.PHONY: ci ci-bench ci-mutants ci-early ci-targets cases
+
+ci: ci-bench ci-mutants flow-ci ci-early ci-targets
+
+ci-bench:
+	signoff run signoff/rex_tap.toml --only lock,design,bench --out $(CI)/rex_tap-bench -j $(SIGNOFF_THREADS)
+	signoff run signoff/rex_top.toml --only lock,design,bench --out $(CI)/rex_top-bench -j $(SIGNOFF_THREADS)
+
+ci-mutants:
+	signoff run signoff/rex_top.toml --only mutants --out $(CI)/rex_top-mutants -j $(SIGNOFF_THREADS)
+
+# The partition is judged on its global placement, the top on its synthesized netlist
+ci-early: flow-ci top-synth
+	signoff run signoff/rex_tap.toml --early $(TAP)/4_1_global_place.odb --out $(CI)/rex_tap-early -j $(SIGNOFF_THREADS)
+	signoff run signoff/rex_top.toml --early $(TOP)/synth.v --out $(CI)/rex_top-early -j $(SIGNOFF_THREADS)
+
+# flow-ci holds the placed partition to the targets; this shows the script failing on bad settings
+ci-targets: check-targets-bad
+
+# Regenerate the bench cases from the reference model
+cases:
+	python3 model/cases.py

@@ -318,14 +318,14 @@ Step after the last pixel of line n at the latest tap             25 lags     35
 ================================================================  ==========  ==========
 Correlator drain                                                  6           6
 Sums to the top, one per cycle, two station registers             27          37
-Last sum to ``ofs_valid`` in the loop: peak search with the       17          17
+Last sum to ``ofs_valid`` in the loop: peak search with the       24          24
 sums, qualification, division with 8 quotient bits (8 cycles),
 separation, filtering and per-tap offsets
 Offsets to all four partitions, two station registers             3           3
-Total against the limit of 96                                     53          63
+Total against the limit of 96                                     60          70
 ================================================================  ==========  ==========
 
-This leaves a margin of 43 cycles at 25 lags and 33 at 35 lags.
+This leaves a margin of 36 cycles at 25 lags and 26 at 35 lags. The loop is pipelined so that each cycle holds at most one wide addition or comparison, which costs cycles that the margin covers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -30,6 +30,8 @@ module rex_linebuf (
     integer s;
     integer t;
     integer r;
+    integer u;
+    integer v;
 
     // Line state
     reg        line_open;
@@ -110,9 +112,11 @@ module rex_linebuf (
                 line_parity <= parity_after;
                 slot <= slot_after;
             end
-            if (advance) begin
-                slot_valid[slot] <= 1'b1;
-                slot_length[10*slot +: 10] <= done_length;
+            for (u = 0; u < 6; u = u + 1) begin
+                if (advance && slot == u[2:0]) begin
+                    slot_valid[u] <= 1'b1;
+                    slot_length[10*u +: 10] <= done_length;
+                end
             end
         end
     end
@@ -177,8 +181,10 @@ module rex_linebuf (
         end else begin
             if (b_valid && b_first)
                 first_pixel <= b_pixel;
-            if (b_valid && (b_column == 9'd1))
-                column_zero[16*b_slot +: 16] <= first_pixel;
+            for (v = 0; v < 6; v = v + 1) begin
+                if (b_valid && (b_column == 9'd1) && b_slot == v[2:0])
+                    column_zero[16*v +: 16] <= first_pixel;
+            end
         end
     end
 

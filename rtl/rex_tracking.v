@@ -38,23 +38,37 @@ module rex_tracking #(
     localparam       HISTORY_BITS = 24 * CORR_LAGS_X;
 
     // Update steps; step k is high k + 1 cycles after the last sum
-    localparam STEP_LOAD = 0;
-    localparam STEP_MARGIN = 1;
-    localparam STEP_SUM = 9;
-    localparam STEP_NUMERATOR = 10;
-    localparam STEP_SCALE = 11;
-    localparam STEP_JITTER = 12;
-    localparam STEP_SLOPE = 13;
-    localparam STEP_YAW = 14;
-    localparam STEP_OFFSET = 15;
+    // The arithmetic runs as a free-running pipeline on the loop clock, and these steps only write the state.
+    localparam STEP_SELECT = 3;
+    localparam STEP_QUALIFY = 7;
+    localparam STEP_JITTER = 17;
+    localparam STEP_YAW_DIFFERENCE = 20;
+    localparam STEP_YAW = 21;
+    localparam STEP_OFFSET = 22;
+    localparam STEP_COUNT = 23;
 
-    // Partial products of a value times the lag count, one 32-bit word per bit of the count
-    function automatic [191:0] lag_parts;
-        input [23:0] value;
-        integer j;
+    // Lag count times a value, split at bit 3 into two partial products
+    function automatic [30:0] lag_low;
+        input [30:0] value;
         begin
-            for (j = 0; j < 6; j = j + 1)
-                lag_parts[32*j +: 32] = LAG_COUNT[j] ? {8'd0, value} << j : 32'd0;
+            case (LAG_COUNT[2:0])
+                3'd1: lag_low = value;
+                3'd3: lag_low = {value[29:0], 1'b0} + value;
+                3'd7: lag_low = {value[27:0], 3'b000} - value;
+                default: lag_low = value * {28'd0, LAG_COUNT[2:0]};
+            endcase
+        end
+    endfunction
+
+    function automatic [30:0] lag_high;
+        input [30:0] value;
+        begin
+            case (LAG_COUNT[5:3])
+                3'd1: lag_high = {value[27:0], 3'b000};
+                3'd3: lag_high = {value[26:0], 4'b0000} + {value[27:0], 3'b000};
+                3'd4: lag_high = {value[25:0], 5'b00000};
+                default: lag_high = value * {25'd0, LAG_COUNT[5:3], 3'b000};
+            endcase
         end
     endfunction
 
@@ -83,29 +97,6 @@ module rex_tracking #(
                 residue_step = 5'd0;
             else
                 residue_step = incremented[4:0];
-        end
-    endfunction
-
-    // First-order filter, state plus the difference shifted down by the gain
-    function automatic [11:0] filter_step;
-        input [11:0] state;
-        input [11:0] target;
-        input [2:0]  gain;
-        reg   [12:0] difference;
-        reg   [11:0] shifted;
-        begin
-            difference = {target[11], target} - {state[11], state};
-            case (gain)
-                3'd0: shifted = difference[11:0];
-                3'd1: shifted = difference[12:1];
-                3'd2: shifted = {{1{difference[12]}}, difference[12:2]};
-                3'd3: shifted = {{2{difference[12]}}, difference[12:3]};
-                3'd4: shifted = {{3{difference[12]}}, difference[12:4]};
-                3'd5: shifted = {{4{difference[12]}}, difference[12:5]};
-                3'd6: shifted = {{5{difference[12]}}, difference[12:6]};
-                default: shifted = {{6{difference[12]}}, difference[12:7]};
-            endcase
-            filter_step = state + shifted;
         end
     endfunction
 
@@ -141,27 +132,43 @@ module rex_tracking #(
 
     // The offsets in force for a line are those from the update two lines before, so an update
     // right after another one takes its rounding errors from the offsets before that other update.
+    // The choice is kept once for x and once for y to halve its load.
     reg         last_updated;
-    reg         use_previous;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            last_updated <= 1'b0;
-            use_previous <= 1'b0;
-        end else if (launch) begin
-            last_updated <= cfg_loop_enable;
-            use_previous <= last_updated;
-        end
-    end
-
-    // Update sequence
-    reg  [15:0] step;
+    reg         use_previous_x;
+    reg         use_previous_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            step <= 16'd0;
+            last_updated <= 1'b0;
+        else if (launch)
+            last_updated <= cfg_loop_enable;
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            use_previous_x <= 1'b0;
+        else if (launch)
+            use_previous_x <= last_updated;
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            use_previous_y <= 1'b0;
+        else if (launch)
+            use_previous_y <= last_updated;
+    end
+
+    // Update sequence
+    wire                  update_start = launch & cfg_loop_enable;
+    reg  [STEP_COUNT-1:0] step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step <= {STEP_COUNT{1'b0}};
         else
-            step <= {step[14:0], launch & cfg_loop_enable};
+            step <= {step[STEP_COUNT-2:0], update_start};
     end
 
     // Buses from the tap search blocks
@@ -393,7 +400,7 @@ module rex_tracking #(
 
     // Loop clock
     wire loop_clock;
-    wire loop_busy = (|step) | stream_start | (|stream_step);
+    wire loop_busy = (|step) | update_start | stream_start | (|stream_step);
 
     rex_clock_gate u_loop_gate (
         .clk         (clk),
@@ -402,7 +409,51 @@ module rex_tracking #(
         .gclk        (loop_clock)
     );
 
-    // Divider loads and fit per tap
+    // Copies of the step flops, each for one group of about 30 loads
+    // Every copy has its own always block marked keep, so that synthesis does not merge the copies again.
+    localparam COPY_COUNT = 29;
+
+    wire [3:0]            peak_source = step[STEP_SELECT+2:STEP_SELECT-1];
+    wire [3:0]            compare_source = step[STEP_SELECT+5:STEP_SELECT+2];
+    wire [COPY_COUNT-1:0] copy_source = {
+        step[STEP_OFFSET-1],
+        {4{step[STEP_OFFSET-1]}},
+        {2{step[STEP_YAW-1]}},
+        {2{step[STEP_YAW_DIFFERENCE-1]}},
+        compare_source,
+        compare_source,
+        compare_source,
+        peak_source,
+        {4{update_start}}
+    };
+    reg  [COPY_COUNT-1:0] copies;
+    genvar c;
+
+    generate
+        for (c = 0; c < COPY_COUNT; c = c + 1) begin : step_copy
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    copies[c] <= 1'b0;
+                else
+                    copies[c] <= copy_source[c];
+            end
+        end
+    endgenerate
+
+    wire [3:0] fit_load = copies[3:0];
+    wire [3:0] select_peak = copies[7:4];
+    wire [3:0] select_total = copies[11:8];
+    wire [3:0] select_curvature_x = copies[15:12];
+    wire [3:0] select_curvature_y = copies[19:16];
+    wire       yaw_difference_x = copies[20];
+    wire       yaw_difference_y = copies[21];
+    wire       yaw_turn_x = copies[22];
+    wire       yaw_turn_y = copies[23];
+    wire [3:0] offset_turn = copies[27:24];
+    wire       common_turn = copies[28];
+
+    // Fit set-up per tap, divisions from the next cycle on
     reg  [3:0]  off_edge;
     reg  [3:0]  sign_x;
     reg  [3:0]  sign_y;
@@ -411,14 +462,10 @@ module rex_tracking #(
     reg  [3:0]  qualified;
     reg  [31:0] previous_error_x;
     reg  [31:0] previous_error_y;
+    reg  [55:0] residual_x;
+    reg  [55:0] residual_y;
     wire [99:0] curvature_x_bus;
     wire [99:0] curvature_y_bus;
-    wire [55:0] base_x_bus;
-    wire [55:0] base_y_bus;
-    wire [55:0] fraction_x_bus;
-    wire [55:0] fraction_y_bus;
-    wire [3:0]  complement_x;
-    wire [3:0]  complement_y;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : fit
@@ -432,18 +479,14 @@ module rex_tracking #(
             wire [2:0]  peak_column = peak_column_bus[3*k+2:3*k];
 
             // Whole lags less the rounding error of the offsets in force, y with the opposite sign
-            wire [7:0]  error_x = use_previous ? previous_error_x[8*k+7:8*k] : ofs_x[16*k+7:16*k];
-            wire [7:0]  error_y = use_previous ? previous_error_y[8*k+7:8*k] : ofs_y[16*k+7:16*k];
+            wire [7:0]  error_x = use_previous_x ? previous_error_x[8*k+7:8*k] : ofs_x[16*k+7:16*k];
+            wire [7:0]  error_y = use_previous_y ? previous_error_y[8*k+7:8*k] : ofs_y[16*k+7:16*k];
             wire [3:0]  lag_x = {1'b0, peak_column} - {1'b0, CENTRE_COLUMN};
             wire [3:0]  lag_y = 4'd2 - {1'b0, peak_row};
 
             // Curvature 2 peak - left - right = 2 (peak - left) - slope, meaningful only off the edge lags
-            wire [24:0] curvature_x = {peak, 1'b0} - {left, 1'b0} - slope_x;
-            wire [24:0] curvature_y = {peak, 1'b0} - {up, 1'b0} - slope_y;
-
-            // Slope magnitudes
-            wire [23:0] magnitude_x = (slope_x[23:0] ^ {24{slope_x[24]}}) + {23'd0, slope_x[24]};
-            wire [23:0] magnitude_y = (slope_y[23:0] ^ {24{slope_y[24]}}) + {23'd0, slope_y[24]};
+            wire [24:0] difference_x = {peak, 1'b0} - {left, 1'b0};
+            wire [24:0] difference_y = {peak, 1'b0} - {up, 1'b0};
 
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n) begin
@@ -452,7 +495,7 @@ module rex_tracking #(
                     sign_y[k] <= 1'b0;
                     base_x[14*k+13:14*k] <= 14'd0;
                     base_y[14*k+13:14*k] <= 14'd0;
-                end else if (step[STEP_LOAD]) begin
+                end else if (fit_load[k]) begin
                     off_edge[k] <= (peak_row >= 3'd1) && (peak_row <= 3'd3) && (peak_column >= 3'd1) && (peak_column < LAST_COLUMN);
                     sign_x[k] <= slope_x[24];
                     sign_y[k] <= slope_y[24];
@@ -468,9 +511,9 @@ module rex_tracking #(
             rex_divider u_divider_x (
                 .clk          (loop_clock),
                 .rst_n        (rst_n),
-                .load         (step[STEP_LOAD]),
-                .dividend     (magnitude_x),
-                .divisor      (curvature_x),
+                .start        (update_start),
+                .difference   (difference_x),
+                .slope        (slope_x),
                 .divisor_held (curvature_x_bus[25*k+24:25*k]),
                 .quotient     (quotient_x)
             );
@@ -478,164 +521,232 @@ module rex_tracking #(
             rex_divider u_divider_y (
                 .clk          (loop_clock),
                 .rst_n        (rst_n),
-                .load         (step[STEP_LOAD]),
-                .dividend     (magnitude_y),
-                .divisor      (curvature_y),
+                .start        (update_start),
+                .difference   (difference_y),
+                .slope        (slope_y),
                 .divisor_held (curvature_y_bus[25*k+24:25*k]),
                 .quotient     (quotient_y)
             );
 
-            // Residual terms: the base, the fraction one's complemented when it is subtracted, and the one that completes it
-            wire [8:0] flipped_x = {1'b0, quotient_x} ^ {9{sign_x[k]}};
-            wire [8:0] flipped_y = {1'b0, quotient_y} ^ {9{~sign_y[k]}};
+            // Residual: the base plus the fraction, one's complemented and completed by a carry when it is subtracted
+            wire [8:0]  flipped_x = {1'b0, quotient_x} ^ {9{sign_x[k]}};
+            wire [8:0]  flipped_y = {1'b0, quotient_y} ^ {9{~sign_y[k]}};
+            wire [13:0] fit_x = base_x[14*k+13:14*k] + {{5{flipped_x[8]}}, flipped_x} + {13'd0, sign_x[k]};
+            wire [13:0] fit_y = base_y[14*k+13:14*k] + {{5{flipped_y[8]}}, flipped_y} + {13'd0, ~sign_y[k]};
 
-            assign base_x_bus[14*k+13:14*k] = qualified[k] ? base_x[14*k+13:14*k] : 14'd0;
-            assign base_y_bus[14*k+13:14*k] = qualified[k] ? base_y[14*k+13:14*k] : 14'd0;
-            assign fraction_x_bus[14*k+13:14*k] = qualified[k] ? {{5{flipped_x[8]}}, flipped_x} : 14'd0;
-            assign fraction_y_bus[14*k+13:14*k] = qualified[k] ? {{5{flipped_y[8]}}, flipped_y} : 14'd0;
-            assign complement_x[k] = qualified[k] & sign_x[k];
-            assign complement_y[k] = qualified[k] & ~sign_y[k];
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    residual_x[14*k+13:14*k] <= 14'd0;
+                    residual_y[14*k+13:14*k] <= 14'd0;
+                end else begin
+                    residual_x[14*k+13:14*k] <= qualified[k] ? fit_x : 14'd0;
+                    residual_y[14*k+13:14*k] <= qualified[k] ? fit_y : 14'd0;
+                end
+            end
 
         end
     endgenerate
 
-    // Margin times the lag count, plus one, low half then high half
-    reg  [15:0] margin_low;
-    reg  [2:0]  margin_carry;
-    reg  [15:0] margin_high;
+    // Qualify one tap a cycle through a five-stage pipeline while the dividers run
+    // The tap totals and the divisors hold still for the whole update, so each is selected at its own stage.
+    reg  [23:0] peak_choice;
+    reg  [23:0] total_low_choice;
+    reg  [5:0]  total_high_choice;
+    reg         total_carry_choice;
+    reg  [24:0] curvature_x_choice;
+    reg  [24:0] curvature_y_choice;
+    integer     t;
 
-    wire [191:0] margin_parts = lag_parts(cfg_margin);
-    wire [18:0]  margin_low_sum = {3'd0, margin_parts[15:0]} + {3'd0, margin_parts[47:32]} + {3'd0, margin_parts[79:64]} + {3'd0, margin_parts[111:96]} + {3'd0, margin_parts[143:128]} + {3'd0, margin_parts[175:160]} + 19'd1;
-    wire [15:0]  margin_high_sum = margin_parts[31:16] + margin_parts[63:48] + margin_parts[95:80] + margin_parts[127:112] + margin_parts[159:144] + margin_parts[191:176] + {13'd0, margin_carry};
+    always @* begin
+        peak_choice = 24'd0;
+        total_low_choice = 24'd0;
+        total_high_choice = 6'd0;
+        total_carry_choice = 1'b0;
+        curvature_x_choice = 25'd0;
+        curvature_y_choice = 25'd0;
+        for (t = 0; t < 4; t = t + 1) begin
+            peak_choice = peak_choice | (peak_bus[24*t +: 24] & {24{select_peak[t]}});
+            total_low_choice = total_low_choice | (total_low_bus[24*t +: 24] & {24{select_total[t]}});
+            total_high_choice = total_high_choice | (total_high_bus[6*t +: 6] & {6{select_total[t]}});
+            total_carry_choice = total_carry_choice | (total_carry_bus[t] & select_total[t]);
+            curvature_x_choice = curvature_x_choice | (curvature_x_bus[25*t +: 25] & {25{select_curvature_x[t]}});
+            curvature_y_choice = curvature_y_choice | (curvature_y_bus[25*t +: 25] & {25{select_curvature_y[t]}});
+        end
+    end
+
+    // Peak less the margin
+    reg  [24:0] peak_excess;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n)
+            peak_excess <= 25'd0;
+        else
+            peak_excess <= {1'b0, peak_choice} - {1'b0, cfg_margin};
+    end
+
+    // Lag count times the excess, in two partial products and then their sum
+    // A tap passes the margin when count x (peak - margin) > total, the same as count x (peak - margin) - total - 1 >= 0.
+    wire [30:0] excess_wide = {{6{peak_excess[24]}}, peak_excess};
+    reg  [30:0] excess_low_part;
+    reg  [30:0] excess_high_part;
+    reg  [30:0] excess_product;
 
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n) begin
-            margin_low <= 16'd0;
-            margin_carry <= 3'd0;
-            margin_high <= 16'd0;
+            excess_low_part <= 31'd0;
+            excess_high_part <= 31'd0;
+            excess_product <= 31'd0;
         end else begin
-            if (step[STEP_LOAD]) begin
-                margin_low <= margin_low_sum[15:0];
-                margin_carry <= margin_low_sum[18:16];
-            end
-            if (step[STEP_MARGIN])
-                margin_high <= margin_high_sum;
+            excess_low_part <= lag_low(excess_wide);
+            excess_high_part <= lag_high(excess_wide);
+            excess_product <= excess_low_part + excess_high_part;
         end
     end
 
-    // Qualify one tap every two cycles while the dividers run, low halves first
-    wire [1:0]  check_tap = {step[5] | step[6] | step[7] | step[8], step[3] | step[4] | step[7] | step[8]};
-    wire        check_low = step[1] | step[3] | step[5] | step[7];
-    wire        check_high = step[2] | step[4] | step[6] | step[8];
-    wire [23:0] check_peak = peak_bus[24*check_tap +: 24];
-    wire [23:0] check_total_low = total_low_bus[24*check_tap +: 24];
-    wire        check_total_carry = total_carry_bus[check_tap];
-    wire [5:0]  check_total_high = total_high_bus[6*check_tap +: 6];
-    wire [24:0] check_curvature_x = curvature_x_bus[25*check_tap +: 25];
-    wire [24:0] check_curvature_y = curvature_y_bus[25*check_tap +: 25];
-
-    // Peak times the lag count, less the total, less the scaled margin and one, in two halves
-    wire [191:0] peak_parts = lag_parts(check_peak);
-    wire [31:0]  total_low_negated = ~{8'd0, check_total_low};
-    wire [31:0]  total_high_negated = ~{2'd0, check_total_high, 24'd0};
-    wire [31:0]  total_carry_negated = ~{7'd0, check_total_carry, 24'd0};
-    wire [31:0]  margin_negated = ~{margin_high, margin_low};
-
-    // Only the carries out of the low half and the sign of the high half are used
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [19:0]  excess_low = {4'd0, peak_parts[15:0]} + {4'd0, peak_parts[47:32]} + {4'd0, peak_parts[79:64]} + {4'd0, peak_parts[111:96]} + {4'd0, peak_parts[143:128]} + {4'd0, peak_parts[175:160]} + {4'd0, total_low_negated[15:0]} + {4'd0, total_high_negated[15:0]} + {4'd0, total_carry_negated[15:0]} + {4'd0, margin_negated[15:0]} + 20'd4;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg  [3:0]   excess_carry;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0]  excess_high = peak_parts[31:16] + peak_parts[63:48] + peak_parts[95:80] + peak_parts[127:112] + peak_parts[159:144] + peak_parts[191:176] + total_low_negated[31:16] + total_high_negated[31:16] + total_carry_negated[31:16] + margin_negated[31:16] + {12'd0, excess_carry};
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Curvature above the threshold, low halves first
-    reg         low_above_x;
-    reg         low_above_y;
-    wire        sharp_x = ({1'b0, check_curvature_x[24:13]} > cfg_curvature[25:13]) || (({1'b0, check_curvature_x[24:13]} == cfg_curvature[25:13]) && low_above_x);
-    wire        sharp_y = ({1'b0, check_curvature_y[24:13]} > cfg_curvature[25:13]) || (({1'b0, check_curvature_y[24:13]} == cfg_curvature[25:13]) && low_above_y);
+    // Product against the total and curvatures against the threshold, each in halves
+    wire [30:0] total_choice = {{1'b0, total_high_choice} + {6'd0, total_carry_choice}, total_low_choice};
+    reg  [3:0]  margin_halves;
+    reg  [5:0]  curvature_halves;
 
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n) begin
-            excess_carry <= 4'd0;
-            low_above_x <= 1'b0;
-            low_above_y <= 1'b0;
-        end else if (check_low) begin
-            excess_carry <= excess_low[19:16];
-            low_above_x <= check_curvature_x[12:0] > cfg_curvature[12:0];
-            low_above_y <= check_curvature_y[12:0] > cfg_curvature[12:0];
+            margin_halves <= 4'd0;
+            curvature_halves <= 6'd0;
+        end else begin
+            margin_halves[0] <= excess_product[30];
+            margin_halves[1] <= {1'b0, excess_product[29:15]} > total_choice[30:15];
+            margin_halves[2] <= {1'b0, excess_product[29:15]} == total_choice[30:15];
+            margin_halves[3] <= excess_product[14:0] > total_choice[14:0];
+            curvature_halves[0] <= {1'b0, curvature_x_choice[24:13]} > cfg_curvature[25:13];
+            curvature_halves[1] <= {1'b0, curvature_x_choice[24:13]} == cfg_curvature[25:13];
+            curvature_halves[2] <= curvature_x_choice[12:0] > cfg_curvature[12:0];
+            curvature_halves[3] <= {1'b0, curvature_y_choice[24:13]} > cfg_curvature[25:13];
+            curvature_halves[4] <= {1'b0, curvature_y_choice[24:13]} == cfg_curvature[25:13];
+            curvature_halves[5] <= curvature_y_choice[12:0] > cfg_curvature[12:0];
         end
     end
+
+    // Verdict
+    wire margin_passed = ~margin_halves[0] & (margin_halves[1] | (margin_halves[2] & margin_halves[3]));
+    wire sharp = (curvature_halves[0] | (curvature_halves[1] & curvature_halves[2])) & (curvature_halves[3] | (curvature_halves[4] & curvature_halves[5]));
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : check
-            localparam [1:0] TAP = k;
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n)
                     qualified[k] <= 1'b0;
-                else if (check_high && check_tap == TAP)
-                    qualified[k] <= off_edge[k] & sharp_x & sharp_y & ~excess_high[15];
+                else if (step[STEP_QUALIFY+k])
+                    qualified[k] <= off_edge[k] & sharp & margin_passed;
             end
         end
     endgenerate
 
-    // Qualified set
-    wire [2:0] qualified_count = {2'd0, qualified[0]} + {2'd0, qualified[1]} + {2'd0, qualified[2]} + {2'd0, qualified[3]};
-    wire       any_qualified = |qualified;
-    wire       all_qualified = &qualified;
-    wire       three_qualified = qualified_count == 3'd3;
-    wire       yaw_update = all_qualified | three_qualified;
+    // Qualified set, registered once every tap is checked
+    wire [2:0] qualified_total = {2'd0, qualified[0]} + {2'd0, qualified[1]} + {2'd0, qualified[2]} + {2'd0, qualified[3]};
+    wire       three_qualified = qualified_total == 3'd3;
     wire       outer_missing = three_qualified & (~qualified[0] | ~qualified[3]);
     wire       inner_missing = three_qualified & (~qualified[1] | ~qualified[2]);
     wire       low_missing = three_qualified & (~qualified[0] | ~qualified[1]);
+    wire [5:0] term_flags = {qualified_total, &qualified, outer_missing, low_missing};
+    wire [2:0] scale_flags = {&qualified, outer_missing, inner_missing};
+    reg        any_qualified;
+    reg        yaw_update;
+    reg  [11:0] term_copies;
+    reg  [5:0]  scale_copies;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            any_qualified <= 1'b0;
+            yaw_update <= 1'b0;
+        end else begin
+            any_qualified <= |qualified;
+            yaw_update <= (&qualified) | three_qualified;
+        end
+    end
+
+    // Copies for the numerator and jitter of each axis, and for the yaw scaling of each axis
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : flag_copy
+            (* keep *)
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n)
+                    term_copies[6*c+5:6*c] <= 6'd0;
+                else
+                    term_copies[6*c+5:6*c] <= term_flags;
+            end
+
+            (* keep *)
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n)
+                    scale_copies[3*c+2:3*c] <= 3'd0;
+                else
+                    scale_copies[3*c+2:3*c] <= scale_flags;
+            end
+        end
+    endgenerate
+
+    wire [2:0] qualified_count_x = term_copies[5:3];
+    wire [2:0] qualified_count_y = term_copies[11:9];
+    wire       all_terms_x = term_copies[2];
+    wire       all_terms_y = term_copies[8];
+    wire       outer_terms_x = term_copies[1];
+    wire       outer_terms_y = term_copies[7];
+    wire       low_missing_x = term_copies[0];
+    wire       low_missing_y = term_copies[6];
+    wire       all_scale_x = scale_copies[2];
+    wire       all_scale_y = scale_copies[5];
+    wire       outer_scale_x = scale_copies[1];
+    wire       outer_scale_y = scale_copies[4];
+    wire       inner_missing_x = scale_copies[0];
+    wire       inner_missing_y = scale_copies[3];
 
     // Residual sums and moments over the tap positions -3, -1, 1, 3
+    wire [13:0] residual_x0 = residual_x[13:0];
+    wire [13:0] residual_x1 = residual_x[27:14];
+    wire [13:0] residual_x2 = residual_x[41:28];
+    wire [13:0] residual_x3 = residual_x[55:42];
+    wire [13:0] residual_y0 = residual_y[13:0];
+    wire [13:0] residual_y1 = residual_y[27:14];
+    wire [13:0] residual_y2 = residual_y[41:28];
+    wire [13:0] residual_y3 = residual_y[55:42];
+
     reg  [13:0] sum_x;
     reg  [13:0] sum_y;
+    reg  [13:0] inner_moment_x;
+    reg  [13:0] inner_moment_y;
+    reg  [13:0] outer_moment_x;
+    reg  [13:0] outer_moment_y;
     reg  [13:0] moment_x;
     reg  [13:0] moment_y;
-
-    wire [13:0] b0x = base_x_bus[13:0];
-    wire [13:0] b1x = base_x_bus[27:14];
-    wire [13:0] b2x = base_x_bus[41:28];
-    wire [13:0] b3x = base_x_bus[55:42];
-    wire [13:0] f0x = fraction_x_bus[13:0];
-    wire [13:0] f1x = fraction_x_bus[27:14];
-    wire [13:0] f2x = fraction_x_bus[41:28];
-    wire [13:0] f3x = fraction_x_bus[55:42];
-    wire [13:0] b0y = base_y_bus[13:0];
-    wire [13:0] b1y = base_y_bus[27:14];
-    wire [13:0] b2y = base_y_bus[41:28];
-    wire [13:0] b3y = base_y_bus[55:42];
-    wire [13:0] f0y = fraction_y_bus[13:0];
-    wire [13:0] f1y = fraction_y_bus[27:14];
-    wire [13:0] f2y = fraction_y_bus[41:28];
-    wire [13:0] f3y = fraction_y_bus[55:42];
 
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n) begin
             sum_x <= 14'd0;
             sum_y <= 14'd0;
+            inner_moment_x <= 14'd0;
+            inner_moment_y <= 14'd0;
+            outer_moment_x <= 14'd0;
+            outer_moment_y <= 14'd0;
             moment_x <= 14'd0;
             moment_y <= 14'd0;
-        end else if (step[STEP_SUM]) begin
-            sum_x <= b0x + b1x + b2x + b3x + f0x + f1x + f2x + f3x + {12'd0, complement_x[0]} + {12'd0, complement_x[1]} + {12'd0, complement_x[2]} + {12'd0, complement_x[3]};
-            sum_y <= b0y + b1y + b2y + b3y + f0y + f1y + f2y + f3y + {12'd0, complement_y[0]} + {12'd0, complement_y[1]} + {12'd0, complement_y[2]} + {12'd0, complement_y[3]};
-            moment_x <= b2x + f2x + {13'd0, complement_x[2]} + b3x + f3x + {13'd0, complement_x[3]} + {b3x[12:0], 1'b0} + {f3x[12:0], 1'b0} + {12'd0, complement_x[3], 1'b0}
-                      - b1x - f1x - {13'd0, complement_x[1]} - b0x - f0x - {13'd0, complement_x[0]} - {b0x[12:0], 1'b0} - {f0x[12:0], 1'b0} - {12'd0, complement_x[0], 1'b0};
-            moment_y <= b2y + f2y + {13'd0, complement_y[2]} + b3y + f3y + {13'd0, complement_y[3]} + {b3y[12:0], 1'b0} + {f3y[12:0], 1'b0} + {12'd0, complement_y[3], 1'b0}
-                      - b1y - f1y - {13'd0, complement_y[1]} - b0y - f0y - {13'd0, complement_y[0]} - {b0y[12:0], 1'b0} - {f0y[12:0], 1'b0} - {12'd0, complement_y[0], 1'b0};
+        end else begin
+            sum_x <= residual_x0 + residual_x1 + residual_x2 + residual_x3;
+            sum_y <= residual_y0 + residual_y1 + residual_y2 + residual_y3;
+            inner_moment_x <= residual_x2 - residual_x1;
+            inner_moment_y <= residual_y2 - residual_y1;
+            outer_moment_x <= residual_x3 - residual_x0;
+            outer_moment_y <= residual_y3 - residual_y0;
+            moment_x <= inner_moment_x + outer_moment_x + {outer_moment_x[12:0], 1'b0};
+            moment_y <= inner_moment_y + outer_moment_y + {outer_moment_y[12:0], 1'b0};
         end
     end
 
-    // Yaw numerator, count times moment minus position sum times residual sum
-    function automatic [15:0] yaw_numerator;
+    // Yaw numerator, count times moment minus position sum times residual sum, as two sums and then their difference
+    function automatic [31:0] yaw_terms;
         input [13:0] moment;
         input [13:0] sum;
         input        all_taps;
         input        outer;
-        input        subtract;
         reg   [15:0] moment_wide;
         reg   [15:0] sum_wide;
         reg   [15:0] moment_first;
@@ -649,30 +760,42 @@ module rex_tracking #(
             moment_second = all_taps ? 16'd0 : {moment_wide[14:0], 1'b0};
             sum_first = all_taps ? 16'd0 : sum_wide;
             sum_second = outer ? {sum_wide[14:0], 1'b0} : 16'd0;
-            yaw_numerator = moment_first + moment_second + (sum_first ^ {16{subtract}}) + (sum_second ^ {16{subtract}}) + {14'd0, subtract, 1'b0};
+            yaw_terms = {moment_first + moment_second, sum_first + sum_second};
         end
     endfunction
 
+    reg  [31:0] terms_x;
+    reg  [31:0] terms_y;
     reg  [15:0] numerator_x;
     reg  [15:0] numerator_y;
+    reg  [19:0] sum_five_x;
+    reg  [19:0] sum_five_y;
     reg  [19:0] sum_scaled_x;
     reg  [19:0] sum_scaled_y;
 
-    // 21845 = 85 x 257, so the mean of three takes 85 times the sum here and 257 next
+    // 21845 = 85 x 257 and 85 = 5 x 17, so the mean of three takes 5 times the sum, then 17 times that, then 257
     wire [19:0] sum_wide_x = {{6{sum_x[13]}}, sum_x};
     wire [19:0] sum_wide_y = {{6{sum_y[13]}}, sum_y};
 
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n) begin
+            terms_x <= 32'd0;
+            terms_y <= 32'd0;
             numerator_x <= 16'd0;
             numerator_y <= 16'd0;
+            sum_five_x <= 20'd0;
+            sum_five_y <= 20'd0;
             sum_scaled_x <= 20'd0;
             sum_scaled_y <= 20'd0;
-        end else if (step[STEP_NUMERATOR]) begin
-            numerator_x <= yaw_numerator(moment_x, sum_x, all_qualified, outer_missing, low_missing);
-            numerator_y <= yaw_numerator(moment_y, sum_y, all_qualified, outer_missing, low_missing);
-            sum_scaled_x <= sum_wide_x + {sum_wide_x[17:0], 2'b00} + {sum_wide_x[15:0], 4'd0} + {sum_wide_x[13:0], 6'd0};
-            sum_scaled_y <= sum_wide_y + {sum_wide_y[17:0], 2'b00} + {sum_wide_y[15:0], 4'd0} + {sum_wide_y[13:0], 6'd0};
+        end else begin
+            terms_x <= yaw_terms(moment_x, sum_x, all_terms_x, outer_terms_x);
+            terms_y <= yaw_terms(moment_y, sum_y, all_terms_y, outer_terms_y);
+            numerator_x <= low_missing_x ? terms_x[31:16] - terms_x[15:0] : terms_x[31:16] + terms_x[15:0];
+            numerator_y <= low_missing_y ? terms_y[31:16] - terms_y[15:0] : terms_y[31:16] + terms_y[15:0];
+            sum_five_x <= sum_wide_x + {sum_wide_x[17:0], 2'b00};
+            sum_five_y <= sum_wide_y + {sum_wide_y[17:0], 2'b00};
+            sum_scaled_x <= sum_five_x + {sum_five_x[15:0], 4'd0};
+            sum_scaled_y <= sum_five_y + {sum_five_y[15:0], 4'd0};
         end
     end
 
@@ -726,33 +849,38 @@ module rex_tracking #(
             jitter_y <= 12'd0;
             yaw_scaled_x <= 20'd0;
             yaw_scaled_y <= 20'd0;
-        end else if (step[STEP_SCALE]) begin
-            jitter_x <= jitter_mean(sum_x, sum_scaled_x, qualified_count);
-            jitter_y <= jitter_mean(sum_y, sum_scaled_y, qualified_count);
-            yaw_scaled_x <= yaw_scale(numerator_x, all_qualified, outer_missing);
-            yaw_scaled_y <= yaw_scale(numerator_y, all_qualified, outer_missing);
+        end else begin
+            jitter_x <= jitter_mean(sum_x, sum_scaled_x, qualified_count_x);
+            jitter_y <= jitter_mean(sum_y, sum_scaled_y, qualified_count_y);
+            yaw_scaled_x <= yaw_scale(numerator_x, all_scale_x, outer_scale_x);
+            yaw_scaled_y <= yaw_scale(numerator_y, all_scale_y, outer_scale_y);
         end
     end
 
     // Yaw product beside 256 u: 17 u plus the extra numerator, or the whole product 65 u, kept from 2^8 up
-    function automatic [17:0] yaw_tail;
+    function automatic [25:0] yaw_product;
         input [19:0] scaled;
-        input [15:0] numerator;
-        input        outer;
         input        inner;
         reg   [25:0] wide;
-        reg   [25:0] extra;
-        reg   [25:0] shifted;
-        // Bits below 2^8 only carry into the result
-        /* verilator lint_off UNUSEDSIGNAL */
-        reg   [25:0] product;
-        /* verilator lint_on UNUSEDSIGNAL */
         begin
             wide = {{6{scaled[19]}}, scaled};
+            yaw_product = inner ? wide + {wide[19:0], 6'd0} : wide + {wide[21:0], 4'd0};
+        end
+    endfunction
+
+    function automatic [17:0] yaw_tail;
+        input [25:0] product;
+        input [15:0] numerator;
+        input        outer;
+        reg   [25:0] extra;
+        // Bits below 2^8 only carry into the result
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [25:0] total;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
             extra = outer ? {{10{numerator[15]}}, numerator} : 26'd0;
-            shifted = inner ? {wide[19:0], 6'd0} : {wide[21:0], 4'd0};
-            product = wide + shifted + extra;
-            yaw_tail = product[25:8];
+            total = product + extra;
+            yaw_tail = total[25:8];
         end
     endfunction
 
@@ -771,45 +899,86 @@ module rex_tracking #(
         end
     endfunction
 
-    // Filters, jitter and yaw in turn through one filter unit per axis
-    // Residuals stay within 768, so every filter state stays within 768 and 12 bits hold it exactly.
-    reg  [11:0] jitter_filter_x;
-    reg  [11:0] jitter_filter_y;
-    reg  [11:0] yaw_filter_x;
-    reg  [11:0] yaw_filter_y;
+    reg  [25:0] yaw_product_x;
+    reg  [25:0] yaw_product_y;
     reg  [17:0] yaw_tail_x;
     reg  [17:0] yaw_tail_y;
     reg  [11:0] slope_x;
     reg  [11:0] slope_y;
 
-    wire        yaw_turn = step[STEP_YAW];
-    wire [2:0]  filter_gain = yaw_turn ? cfg_gain_yaw : cfg_gain_jitter;
-    wire [11:0] filtered_x = filter_step(yaw_turn ? yaw_filter_x : jitter_filter_x, yaw_turn ? slope_x : jitter_x, filter_gain);
-    wire [11:0] filtered_y = filter_step(yaw_turn ? yaw_filter_y : jitter_filter_y, yaw_turn ? slope_y : jitter_y, filter_gain);
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            yaw_product_x <= 26'd0;
+            yaw_product_y <= 26'd0;
+            yaw_tail_x <= 18'd0;
+            yaw_tail_y <= 18'd0;
+            slope_x <= 12'd0;
+            slope_y <= 12'd0;
+        end else begin
+            yaw_product_x <= yaw_product(yaw_scaled_x, inner_missing_x);
+            yaw_product_y <= yaw_product(yaw_scaled_y, inner_missing_y);
+            yaw_tail_x <= yaw_tail(yaw_product_x, numerator_x, outer_scale_x);
+            yaw_tail_y <= yaw_tail(yaw_product_y, numerator_y, outer_scale_y);
+            slope_x <= yaw_slope(yaw_scaled_x, yaw_tail_x, inner_missing_x);
+            slope_y <= yaw_slope(yaw_scaled_y, yaw_tail_y, inner_missing_y);
+        end
+    end
+
+    // Filters, jitter and yaw in turn through one filter unit per axis, the difference one cycle ahead
+    // Residuals stay within 768, so every filter state stays within 768 and 12 bits hold it exactly.
+    reg  [11:0] jitter_filter_x;
+    reg  [11:0] jitter_filter_y;
+    reg  [11:0] yaw_filter_x;
+    reg  [11:0] yaw_filter_y;
+    reg  [12:0] filter_difference_x;
+    reg  [12:0] filter_difference_y;
+
+    wire [11:0] filter_target_x = yaw_difference_x ? slope_x : jitter_x;
+    wire [11:0] filter_target_y = yaw_difference_y ? slope_y : jitter_y;
+    wire [11:0] difference_state_x = yaw_difference_x ? yaw_filter_x : jitter_filter_x;
+    wire [11:0] difference_state_y = yaw_difference_y ? yaw_filter_y : jitter_filter_y;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_difference_x <= 13'd0;
+            filter_difference_y <= 13'd0;
+        end else begin
+            filter_difference_x <= {filter_target_x[11], filter_target_x} - {difference_state_x[11], difference_state_x};
+            filter_difference_y <= {filter_target_y[11], filter_target_y} - {difference_state_y[11], difference_state_y};
+        end
+    end
+
+    // First-order filter, state plus the difference shifted down by the gain
+    function automatic [11:0] filter_step;
+        input [11:0] state;
+        input [12:0] difference;
+        input [2:0]  gain;
+        reg   [11:0] shifted;
+        begin
+            case (gain)
+                3'd0: shifted = difference[11:0];
+                3'd1: shifted = difference[12:1];
+                3'd2: shifted = {{1{difference[12]}}, difference[12:2]};
+                3'd3: shifted = {{2{difference[12]}}, difference[12:3]};
+                3'd4: shifted = {{3{difference[12]}}, difference[12:4]};
+                3'd5: shifted = {{4{difference[12]}}, difference[12:5]};
+                3'd6: shifted = {{5{difference[12]}}, difference[12:6]};
+                default: shifted = {{6{difference[12]}}, difference[12:7]};
+            endcase
+            filter_step = state + shifted;
+        end
+    endfunction
+
+    wire [11:0] filtered_x = filter_step(yaw_turn_x ? yaw_filter_x : jitter_filter_x, filter_difference_x, yaw_turn_x ? cfg_gain_yaw : cfg_gain_jitter);
+    wire [11:0] filtered_y = filter_step(yaw_turn_y ? yaw_filter_y : jitter_filter_y, filter_difference_y, yaw_turn_y ? cfg_gain_yaw : cfg_gain_jitter);
 
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n) begin
             jitter_filter_x <= 12'd0;
             jitter_filter_y <= 12'd0;
-            yaw_tail_x <= 18'd0;
-            yaw_tail_y <= 18'd0;
-        end else if (step[STEP_JITTER]) begin
-            if (any_qualified) begin
-                jitter_filter_x <= filtered_x;
-                jitter_filter_y <= filtered_y;
-            end
-            yaw_tail_x <= yaw_tail(yaw_scaled_x, numerator_x, outer_missing, inner_missing);
-            yaw_tail_y <= yaw_tail(yaw_scaled_y, numerator_y, outer_missing, inner_missing);
-        end
-    end
-
-    always @(posedge loop_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            slope_x <= 12'd0;
-            slope_y <= 12'd0;
-        end else if (step[STEP_SLOPE]) begin
-            slope_x <= yaw_slope(yaw_scaled_x, yaw_tail_x, inner_missing);
-            slope_y <= yaw_slope(yaw_scaled_y, yaw_tail_y, inner_missing);
+        end else if (step[STEP_JITTER] && any_qualified) begin
+            jitter_filter_x <= filtered_x;
+            jitter_filter_y <= filtered_y;
         end
     end
 
@@ -817,13 +986,13 @@ module rex_tracking #(
         if (!rst_n) begin
             yaw_filter_x <= 12'd0;
             yaw_filter_y <= 12'd0;
-        end else if (yaw_turn && yaw_update) begin
+        end else if (step[STEP_YAW] && yaw_update) begin
             yaw_filter_x <= filtered_x;
             yaw_filter_y <= filtered_y;
         end
     end
 
-    // Offsets
+    // Offsets, each first moved by the jitter and then by its tap position times the yaw
     wire [16:0] jitter_wide_x = {{5{jitter_filter_x[11]}}, jitter_filter_x};
     wire [16:0] jitter_wide_y = {{5{jitter_filter_y[11]}}, jitter_filter_y};
     wire [16:0] yaw_wide_x = {{5{yaw_filter_x[11]}}, yaw_filter_x};
@@ -836,31 +1005,55 @@ module rex_tracking #(
 
             reg  [15:0] offset_x;
             reg  [15:0] offset_y;
+            reg  [16:0] moved_x;
+            reg  [16:0] moved_y;
             wire [16:0] target_x;
             wire [16:0] target_y;
+            wire        offset_write = offset_turn[k] & any_qualified;
+
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    moved_x <= 17'd0;
+                    moved_y <= 17'd0;
+                end else begin
+                    moved_x <= {offset_x[15], offset_x} + jitter_wide_x;
+                    moved_y <= {offset_y[15], offset_y} + jitter_wide_y;
+                end
+            end
 
             // Tap position -3, -1, 1 or 3 times the yaw state
             if (k == 0) begin : west
-                assign target_x = {offset_x[15], offset_x} + jitter_wide_x - yaw_wide_x - {yaw_wide_x[15:0], 1'b0};
-                assign target_y = {offset_y[15], offset_y} + jitter_wide_y - yaw_wide_y - {yaw_wide_y[15:0], 1'b0};
+                assign target_x = moved_x - yaw_wide_x - {yaw_wide_x[15:0], 1'b0};
+                assign target_y = moved_y - yaw_wide_y - {yaw_wide_y[15:0], 1'b0};
             end else if (k == 1) begin : inner_west
-                assign target_x = {offset_x[15], offset_x} + jitter_wide_x - yaw_wide_x;
-                assign target_y = {offset_y[15], offset_y} + jitter_wide_y - yaw_wide_y;
+                assign target_x = moved_x - yaw_wide_x;
+                assign target_y = moved_y - yaw_wide_y;
             end else if (k == 2) begin : inner_east
-                assign target_x = {offset_x[15], offset_x} + jitter_wide_x + yaw_wide_x;
-                assign target_y = {offset_y[15], offset_y} + jitter_wide_y + yaw_wide_y;
+                assign target_x = moved_x + yaw_wide_x;
+                assign target_y = moved_y + yaw_wide_y;
             end else begin : east
-                assign target_x = {offset_x[15], offset_x} + jitter_wide_x + yaw_wide_x + {yaw_wide_x[15:0], 1'b0};
-                assign target_y = {offset_y[15], offset_y} + jitter_wide_y + yaw_wide_y + {yaw_wide_y[15:0], 1'b0};
+                assign target_x = moved_x + yaw_wide_x + {yaw_wide_x[15:0], 1'b0};
+                assign target_y = moved_y + yaw_wide_y + {yaw_wide_y[15:0], 1'b0};
             end
 
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     offset_x <= 16'd0;
                     offset_y <= 16'd0;
-                end else if (step[STEP_OFFSET] && any_qualified) begin
+                end else if (offset_write) begin
                     offset_x <= saturate(target_x);
                     offset_y <= saturate(target_y);
+                end
+            end
+
+            // Rounding errors of the offsets before this update
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    previous_error_x[8*k+7:8*k] <= 8'd0;
+                    previous_error_y[8*k+7:8*k] <= 8'd0;
+                end else if (offset_turn[k]) begin
+                    previous_error_x[8*k+7:8*k] <= offset_x[7:0];
+                    previous_error_y[8*k+7:8*k] <= offset_y[7:0];
                 end
             end
 
@@ -874,24 +1067,9 @@ module rex_tracking #(
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n)
             ofs_common_x <= 16'd0;
-        else if (step[STEP_OFFSET] && any_qualified)
+        else if (common_turn && any_qualified)
             ofs_common_x <= saturate(common_sum);
     end
-
-    // Rounding errors of the offsets before this update
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : error_history
-            always @(posedge loop_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    previous_error_x[8*k+7:8*k] <= 8'd0;
-                    previous_error_y[8*k+7:8*k] <= 8'd0;
-                end else if (step[STEP_OFFSET]) begin
-                    previous_error_x[8*k+7:8*k] <= ofs_x[16*k+7:16*k];
-                    previous_error_y[8*k+7:8*k] <= ofs_y[16*k+7:16*k];
-                end
-            end
-        end
-    endgenerate
 
     // Update pulses
     always @(posedge clk or negedge rst_n) begin
@@ -903,7 +1081,6 @@ module rex_tracking #(
             stat_saturated <= step[STEP_OFFSET] & any_qualified & ((|clipped) | (common_sum[16] != common_sum[15]));
         end
     end
-
     // Line for each tap's row with the y offset rounded to whole rows, and its magnitude for the modulo
     reg  [31:0] row_magnitude;
     reg  [3:0]  row_negative;
