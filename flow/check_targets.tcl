@@ -4,11 +4,28 @@ set level $::env(LEVEL)
 set settings $::env(SETTINGS)
 set failures 0
 
+# Read the open rows of the pending list
+# A miss whose key is listed there is reported as open and does not fail the run.
+set pending_keys {}
+set open_keys {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(targets/\S+)\s+\S} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+
 # Report one target and count a miss
-proc target {ok text} {
-    global failures
+proc target {ok text {key ""}} {
+    global failures pending_keys
     if {$ok} {
         puts "target met: $text"
+    } elseif {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+        puts "target OPEN ($key in signoff/pending): $text"
+        lappend ::open_keys $key
     } else {
         puts "target MISSED: $text"
         incr failures
@@ -129,7 +146,8 @@ if {$level eq "rex_tap"} {
         target [expr {$utilization <= $utilization_limit}] \
             "region $region at [format %.1f [expr {100 * $utilization}]]% is at most [format %.0f [expr {100 * $utilization_limit}]]%"
         target [expr {$utilization >= $utilization_target - 0.10}] \
-            "region $region at [format %.1f [expr {100 * $utilization}]]% is within 10 points under [format %.0f [expr {100 * $utilization_target}]]%"
+            "region $region at [format %.1f [expr {100 * $utilization}]]% is within 10 points under [format %.0f [expr {100 * $utilization_target}]]%" \
+            targets/$level/region_$region
     }
 }
 
@@ -205,5 +223,17 @@ foreach index $chains {
     target [expr {$length > 0 && $ends}] "scan chain $index runs $length flops from scan_in\[$index\] to scan_out\[$index\]"
 }
 
+# Fail a pending row of this level under which nothing is open
+foreach key $pending_keys {
+    if {[string match "targets/$level/*" $key] && [lsearch -exact $open_keys $key] < 0} {
+        puts "target MISSED: $key stands in signoff/pending but nothing under it is open; remove the row"
+        incr failures
+    }
+}
+
 if {$failures} { error "targets: $failures missed" }
-puts "targets: all met"
+if {[llength $open_keys]} {
+    puts "targets: all met but [llength $open_keys] open in signoff/pending"
+} else {
+    puts "targets: all met"
+}
