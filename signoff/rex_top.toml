@@ -25,3 +25,27 @@ name = "rex_tap"
 lef = "build/rex_tap/rex_tap.lef"
 gds = "build/rex_tap/final.gds"
 lib = { slow = "build/rex_tap/rex_tap_slow.lib", fast = "build/rex_tap/rex_tap_fast.lib", typical = "build/rex_tap/rex_tap_typ.lib" }
+
+# Base caller's ready, sampled in the same budget as the record outputs
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+
+# Scan ports in func, and every port's driver and load
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Every port in shift, a quarter of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
