@@ -3,6 +3,7 @@
 source flow/kit.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
+source flow/fence.tcl
 source flow/rex_tap/settings.tcl
 set build $::env(BUILD_DIR)
 
@@ -10,6 +11,22 @@ read_db $build/3_pdn.odb
 read_constraints constraints/rex_tap_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Fence the line buffer's logic between L0 and L1
+set band_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match $band_exception [$inst getName]]} { lappend band_macros $inst }
+}
+set line_registers [registers_matching $band_registers $band_exception]
+set band_cells [fan_in_cone $line_registers $band_macros]
+foreach register $line_registers {
+    set output 0
+    foreach pattern $band_outputs {
+        if {[string match $pattern [$register getName]]} { set output 1 }
+    }
+    if {!$output} { lappend band_cells $register }
+}
+fence_instances band $band_fence $band_cells
 
 # Spread the cells to just above the utilization target
 global_placement -timing_driven -density [expr {$utilization_target + 0.03}] -pad_left 1 -pad_right 1
@@ -24,6 +41,7 @@ stitch_scan_chains clk $chains
 
 # Legalize, so that the targets script judges keep-outs on rows
 # Timing-driven placement leaves its last repair buffers where they were made, some of them over the SRAMs.
+adopt_fenced_cells band
 detailed_placement
 check_placement -verbose
 global_connect

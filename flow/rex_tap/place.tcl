@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/checks.tcl
+source flow/fence.tcl
 source flow/rex_tap/settings.tcl
 set build $::env(BUILD_DIR)
 
@@ -16,6 +17,7 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # Legalize and connect the new cells' supplies
+adopt_fenced_cells band
 detailed_placement
 check_placement -verbose
 global_connect

@@ -29,6 +29,19 @@ set regions {
     main       {4.80 803.09 1224.96 1602.72}
 }
 
+# Line buffer fence in the band
+# The band takes the line buffer's logic and registers, about 40,000 um2 or 53% of the band.
+# L2's read registers stay at L2, and the output registers go to the blocks that they feed.
+# Three 10 um channels stay open for the clock and repair buffers, which join no group.
+set band_fence {
+    {4.80 233.55 228.29 343.55}
+    {238.29 233.55 461.29 343.55}
+    {471.29 233.55 690.29 343.55}
+}
+set band_registers {u_linebuf.*}
+set band_exception {u_linebuf.g_sram\\\[2\\\].*}
+set band_outputs {u_linebuf.sweep_* u_linebuf.line_done* u_linebuf.line_error*}
+
 # Pins by edge, west to east
 set pixel_pins_span {760.0 1160.0}
 set north_pin_groups {
