@@ -18,25 +18,25 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - High
      - The loop is closed in the correlator (mask row by the integer y offset, mask window by the integer x offset). Offsets accumulate the filtered residual and saturate with a flag.
      - Bench run ``drift``
-     - Bench run written
+     - Bench run passes on the RTL
    * - R2
      - A resampler on rows L-2 and L-1 with a monotonic row index loses a cluster row when the y offset steps back by 0.05 rows.
      - High
      - The next row is extracted in the first sweep in which its upper row is at most L-4, with the pair taken inside rows L-6 to L-1.
      - Bench run ``drift`` (a y offset that steps back, every lattice row once per tap)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R3
      - At a y pitch of 1 row the five along-scan sums are equal, and at an x pitch of 4 with 7 lags two lags tie. An edge peak has no outer neighbour.
      - High
      - Minimum pitches (x at least 4 and at least ``CORR_LAGS_X`` pixels, y at least 5 rows), illegal settings flagged, edge peaks disqualified, capture range stated.
      - Bench run ``edges`` (smallest legal pitches with jitter)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R4
      - With registers on both sides of the partition edge a ready signal arrives two cycles late, and up to four records arrive after the merge stops.
      - High
      - Credit flow control with an 8-record buffer per tap in the top, and a merge that takes two records a cycle.
      - Bench run ``stall`` (alternating and random ``rec_ready``, lost and duplicated records counted)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R5
      - The partitions' reset came from a station register on a scan chain, so shifting 0101 cleared all sixteen partition chains.
      - High
@@ -48,76 +48,76 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - High
      - Every data and scan port has an input or output delay in both modes.
      - ``signoff run --early`` on each level, item ``constrained`` in ``shift``
-     - In CI
+     - Passes on both levels (the partition at global placement, the top on its netlist) and runs in CI
    * - R7
      - The partition's main region held 15,700 of 18,000 cells at 75% while the band and east column held 19%.
      - High
      - The FIFO and lattice generator move into the upper east column, and each region is held near 56% and under 60%.
      - Region density check on the placed partition, global-route overflow map
-     - Placement trial
+     - Placement trial passes the region check (46.1% to 56.7%, run record Partition placement and the band region); global route not run yet
    * - R8
      - A cluster centred at local column 511.5 needs the neighbour's columns 0 and 1, which no path carried, and per-tap offsets could move ownership from line to line.
      - Medium
      - Ownership by the common x offset, the right neighbour's first three columns sent through the top, outer edges repeated and flagged.
      - Bench run ``seam`` (centres at 511.5, 1023.5 and 1535.5)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R9
      - A dark line gives equal sums and a zero divisor, and the fit then returns nearly a full lag.
      - Medium
      - A tap counts only with the peak off the edge, curvature above a threshold and a peak margin, and unqualified taps leave the offsets unchanged.
      - Bench run ``edges`` (dark lines, an offset step at the edge of the capture range)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R10
      - A one-pixel line put both SRAM ports on one address, on which the two kits' models disagree.
      - Medium
      - Lines of fewer than two pixels are dropped and counted, column 0 is held in flip-flops, filled is decided at read time from the stored length, and the wrapper asserts that the ports never meet.
      - Bench run ``short``
-     - Bench run written
+     - Bench run passes on the RTL
    * - R11
      - A write held for one ``aclk`` cycle spans two ``clk`` cycles, so a swap request acted twice.
      - Medium
      - A toggle register on ``aclk`` gives the core the AXI clock's phase, so every transfer acts exactly once.
      - Bench run ``swap`` (writes and clear-on-read reads at both phases)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R12
      - Mask writes right after a swap request landed in the bank that was about to become active.
      - Medium
      - A swap-pending bit stalls mask writes, the swap happens at a line boundary with no write in flight, and the geometry switches with the bank.
      - Bench run ``swap``
-     - Bench run written
+     - Bench run passes on the RTL
    * - R13
      - A mask stream started from tap 0's line start overwrote tap 3's next row when tap 3 was 10 cycles late.
      - Medium
      - Each tap gets its own row after its own line start, tagged with the line parity, and the 96-cycle bound counts from the latest tap.
      - Bench run ``skew`` and the loop-bound script
-     - Bench run written, script planned
+     - Bench run passes on the RTL, loop-bound script planned
    * - R14
      - After reset the correlator and resampler read rows never written, so unknown values could reach offsets and records.
      - Medium
      - Slot valid bits make unwritten rows read as zero with the filled flag, loop updates wait for valid rows and a loaded mask, and the first row is streamed when the loop is enabled.
      - Four-state check after reset, bench run ``core_reset``
-     - Bench run written, four-state check planned
+     - Bench run passes on the RTL, four-state check planned
    * - R15
      - The correlator had no room for line L+1 while line L's sums were shifted out.
      - Low
      - A holding register per lag.
      - Bench run ``workload`` (back-to-back lines)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R16
      - At an x period of 6 pixels taps 1 and 2 saw the broadcast row 2 and 4 pixels out of phase.
      - Low
      - A mask x period setting, and each tap starts at its tap index times 512 modulo the period.
      - Bench run ``skew`` (a period that does not divide 512)
-     - Bench run written
+     - Bench run passes on the RTL
    * - R17
      - A half-empty beat had no encoding, and an all-zero record is legal.
      - Low
      - A present bit in each record, slot 0 filled first.
      - Bench checks of single-record beats in every run
-     - Bench run written
+     - Bench run passes on the RTL
    * - R18
      - One record a cycle matched the densest production exactly, and a 256-cycle stall outran the FIFOs.
      - Medium
-     - The merge takes two records a cycle, and the interface states the longest stall absorbed at the densest lattice (150 cycles).
+     - The merge takes two records a cycle, and the interface specification states the longest stall absorbed at the densest lattice.
      - Bench runs ``stall`` and ``overstall``
-     - Bench run written
+     - Bench run passes on the RTL

@@ -292,7 +292,9 @@ Level                                   15 lags     25 lags     35 lags
 Partition                               37,300      41,200      44,900
 ======================================  ==========  ==========  ==========
 
-The top's own logic is about 32,000 cells, of which the tracking loop takes 23,500. Each lag adds about 380 cells to a partition. These counts are more than twice the planned ones, so the outline that follows at RTL freeze will be larger than the one derived above.
+The top's own logic is about 32,000 cells, of which the tracking loop takes 23,500. Each lag adds about 380 cells to a partition. These counts are more than twice the planned ones, so the outline that follows at RTL freeze will be larger than the one derived above. For the placement trial the outlines were derived again from the measured area at 56%: 1,230 x 1,607 um for the partition and 5,004 x 1,920 um for the top.
+
+``CORR_LAGS_X`` is 5. The legal value nearest the planned 18,000 partition cells is 3, but at 3 cross-scan lags only the centre lag is interior. A tap then qualifies only while the scene lies within half a pixel of the rounded offset, and a loop that lags a drift by any amount loses lock for good at the first half-pixel crossing. The lag count therefore stays at the planned 25.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
