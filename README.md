@@ -20,6 +20,7 @@ Measured against the targets, slow corner (1.08 V, 125 C), 5% derates and 0.25 n
 | Core clock 8.47 ns, top | as above | +0.27 ns worst, 0.00 ns total | top placement, f87329d |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, f87329d |
 | Bench on the RTL | every run passes | 11 of 11 runs pass | `make ci-bench`, f87329d |
+| Constraints in `func` and `shift` (`signoff run --early`) | lock, sdc, constrained and exceptions pass | all pass on both placed levels | early runs on the placed partition and top, b183d88 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 57% and 65% (first draw) | mutants, cae146d with the line-buffer fix of f87329d |
 | Partition region utilization | near 56%, none above 60% | 46.1% to 56.7% | partition placement, b183d88 |
 | Plain channels between partitions | 30 um or less | 20.16 um | top placement, f87329d |
