@@ -44,7 +44,7 @@ Port                         Dir    Bits    Clock   Meaning
 ``scan_out``                 out    20              scan chain outputs
 ===========================  =====  ======  ======  ==============================================
 
-The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear.
+The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear. Between beats, while ``rec_valid`` is low, ``rec_data`` keeps the last beat, and it is all zero while the core reset is asserted.
 
 Timing at the ports
 -------------------

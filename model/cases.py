@@ -485,12 +485,17 @@ def build_skew(lags_x):
         return (0.3 + 0.01 * row + jitter[row], 0.2 + 0.005 * row + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 3, 7, 2, 5)
-    case = Case("skew", "taps up to 16 cycles apart and a mask period of 7 that does not divide 512 "
-                "(R13, R16)", Scene([lattice], 505, motion=motion))
+    case = Case("skew", "taps up to 16 cycles apart, a mask period of 7 that does not divide 512 "
+                "and a rec_ready stall in every line (R13, R16)", Scene([lattice], 505, motion=motion))
     cycle = case.setup(20, lattice, 7, 5, curvature=40000, margin=20000, gain=0x201)
-    cycle = case.lines(20, cycle, skew=(0, 16, 7, 12))
+    cycle = case.lines(20, cycle, skew=(0, 0, 16, 16))
     case.lines(24, cycle + 24, skew=(16, 0, 9, 3))
     case.write(case.mid(1), CTRL, 1)
+
+    # Stall rec_ready once a line, so that the skewed taps drain unevenly and leave pairs of taps to the merge
+    generator = random.Random(506)
+    for line in range(4, 42):
+        case.ready_low(case.start(line) + generator.randint(20, 380), generator.randint(20, 120))
     for line in (16, 30, 41):
         case.read_lines(line, OFFSETS + [STATUS])
     case.finish()
@@ -551,7 +556,8 @@ def build_axi_reset(lags_x):
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("axi_reset", "an AXI reset alone in mid-traffic and an access in the first cycle after it",
                 Scene([lattice], 707, motion=motion))
-    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    # Set the peak margin just below tap 0's excess in line 17 at 25 lags, so that the margin decides that line before the offsets are read
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=78400, gain=0x201)
     case.lines(28, cycle)
     case.write(case.mid(1), CTRL, 1)
     cycle = case.mid(10)
@@ -676,12 +682,14 @@ def build_edges(lags_x):
         y = 0.25 + jitter_y[row] - (1.3 if row >= 52 else 0.0)
         return x, y
 
+    # Repeat the pitch up to a period of eight mask words, which differ because the pitch does not divide 32
     pitch = max(4, lags_x)
+    period = pitch * (256 // pitch)
     lattice = Lattice(0, 2, pitch, 2, 5)
     case = Case("edges", "the smallest legal pitches with jitter, dark lines, an offset step at the edge "
-                "of the capture range and a peak on an edge lag (R3, R9)",
+                "of the capture range, a peak on an edge lag and a mask period of eight words (R3, R9)",
                 Scene([lattice], 1010, motion=motion, dark_rows=range(20, 24)))
-    cycle = case.setup(20, lattice, pitch, 5, curvature=40000, margin=20000, gain=0x201)
+    cycle = case.setup(20, lattice, period, 5, curvature=40000, margin=20000, gain=0x201)
     cycle = case.write(cycle, CTRL, 1)
     case.lines(lines, cycle + 4 * OPERATION_SPACING)
     case.read(case.mid(2), STATUS)

@@ -145,6 +145,9 @@ module rex_top_tb;
     int beat_since;
     logic [95:0] held_data;
     bit held_valid;
+    logic [31:0] response_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
     int drain_cycles;
     int quiet_cycles;
     int settle_cycles;
@@ -492,6 +495,12 @@ module rex_top_tb;
         if (held_valid && applied_word[57] && (!rec_valid || rec_data != held_data))
             fail($sformatf("rec_valid or rec_data changed before rec_ready took the beat (held %h, now valid %0d data %h)",
                            held_data, rec_valid, rec_data), FAILURE_RECORD);
+
+        // Check rec_data between beats, where it keeps the last beat, and in a core reset, which clears it
+        if (!applied_word[57] && rec_data != 96'd0)
+            fail($sformatf("rec_data is %h while the core reset is asserted", rec_data), FAILURE_RECORD);
+        else if (applied_word[57] && !rec_valid && rec_data != held_data)
+            fail($sformatf("rec_data changed from %h to %h with rec_valid low", held_data, rec_data), FAILURE_RECORD);
         held_valid = rec_valid && !applied_word[56] && applied_word[57];
         held_data = rec_data;
 
@@ -532,6 +541,19 @@ module rex_top_tb;
                            core_reset ? "core" : "AXI", axi_awready, axi_wready, axi_arready), FAILURE_REGISTER);
         if (axi_reset && (axi_bvalid || axi_rvalid))
             fail("bvalid or rvalid is high while aresetn is asserted", FAILURE_REGISTER);
+
+        // Check the response outputs, which are low in an AXI reset and otherwise change only with their valid
+        if (axi_reset && (axi_rdata != 32'd0 || axi_rresp != 2'd0 || axi_bresp != 2'd0))
+            fail($sformatf("AXI outputs are not low while aresetn is asserted (rdata %h rresp %0d bresp %0d)",
+                           axi_rdata, axi_rresp, axi_bresp), FAILURE_REGISTER);
+        if (!axi_reset && !axi_rvalid && (axi_rdata != response_data || axi_rresp != read_response))
+            fail($sformatf("rdata or rresp changed with rvalid low (from %h and %0d to %h and %0d)",
+                           response_data, read_response, axi_rdata, axi_rresp), FAILURE_REGISTER);
+        if (!axi_reset && !axi_bvalid && axi_bresp != write_response)
+            fail($sformatf("bresp changed with bvalid low (from %0d to %0d)", write_response, axi_bresp), FAILURE_REGISTER);
+        response_data = axi_rdata;
+        read_response = axi_rresp;
+        write_response = axi_bresp;
 
         case (axi_state)
             AXI_WRITE: begin
@@ -721,6 +743,10 @@ module rex_top_tb;
         double_beats = 0;
         beat_waiting = 0;
         held_valid = 0;
+        held_data = '0;
+        response_data = '0;
+        read_response = '0;
+        write_response = '0;
         drain_cycles = 0;
         quiet_cycles = 0;
         settle_cycles = 0;
