@@ -21,7 +21,7 @@ Measured against the targets, slow corner (1.08 V, 125 C), 5% derates and 0.25 n
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, f87329d |
 | Bench on the RTL | every run passes | 11 of 11 runs pass | `make ci-bench`, f87329d |
 | Constraints in `func` and `shift` (`signoff run --early`) | lock, sdc, constrained and exceptions pass | all pass on both placed levels | early runs on the placed partition and top, b183d88 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 57% and 65% (first draw) | mutants, cae146d with the line-buffer fix of f87329d |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 73% (22 of 30) and 70% (14 of 20) | mutants, bench and cases of 2708ce0 on RTL f87329d |
 | Partition region utilization | near 56%, none above 60% | 46.1% to 56.7% | partition placement, b183d88 |
 | Plain channels between partitions | 30 um or less | 20.16 um | top placement, f87329d |
 | Tracking loop bound | 96 cycles | 60 cycles at 25 lags, counted from the RTL's pipeline | design count, f87329d |
@@ -34,7 +34,7 @@ Measured against the targets, slow corner (1.08 V, 125 C), 5% derates and 0.25 n
 
 Open items:
 
-- The testbench's mutants are below the bars (57% against 85%, 65% against 70%). The survivors are listed in `runs/mutants-first-draw.csv` and stand in `signoff/pending`.
+- The mutants over all modules are below the bar (73% against 85%); control logic meets its bar. The survivors are listed in `runs/mutants.csv` with their reasons in `signoff/pending`.
 - The sizes are about twice the plan's estimates, so the outlines were derived again from measured area: 1,230 x 1,607 um for the partition and 5,004 x 1,920 um for the top. The synthesized top holds 41,309 cells against the size check's 42,000.
 - Clock trees, global and detailed routing, antenna repair, fill, GDS, the partition hand-off views for every corner and the whole `signoff run` at both levels are not done. Nothing beyond `lock`, `design`, `bench`, `mutants` and the early checks has been run through the sign-off command.
 - The project's own scripts for the scan flush of all 20 chains, the four-state check, flat timing, current density, the loop bound and the sky130 against IHP comparison are not written yet. The sky130 reference netlist was synthesized once, on an earlier RTL (157,072 cells), and has not been simulated.
