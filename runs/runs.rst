@@ -11,6 +11,7 @@ rex_tap             placement          cae146d         -0.03      -0.03      n/a
 rex_tap             placement, fence   f87329d         0.00       0.00       n/a     n/a        n/a     732,854 um2    partition-placement.rst
 rex_top             placement          tree 00:14      -1.53      -9.51      n/a     n/a        n/a     not kept       top-placement.rst
 rex_top             placement          f87329d         +0.27      0.00       n/a     n/a        n/a     687,511 um2    top-placement.rst
+reference sky130hd  synthesis          f87329d         n/a        n/a        n/a     n/a        n/a     157,307 cells  none (timing is not a target)
 rex_top (bench)     mutants            137bea0         n/a        n/a        n/a     n/a        n/a     n/a            mutant-baseline-reading.rst
 ==================  =================  ==============  =========  =========  ======  =========  ======  =============  ====================================
 

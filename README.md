@@ -37,7 +37,7 @@ Open items:
 - The mutants over all modules are below the bar (73% against 85%); control logic meets its bar. The survivors are listed in `runs/mutants.csv` with their reasons in `signoff/pending`.
 - The sizes are about twice the plan's estimates, so the outlines were derived again from measured area: 1,230 x 1,607 um for the partition and 5,004 x 1,920 um for the top. The synthesized top holds 41,309 cells against the size check's 42,000.
 - Clock trees, global and detailed routing, antenna repair, fill, GDS, the partition hand-off views for every corner and the whole `signoff run` at both levels are not done. Nothing beyond `lock`, `design`, `bench`, `mutants` and the early checks has been run through the sign-off command.
-- The project's own scripts for the scan flush of all 20 chains, the four-state check, flat timing, current density, the loop bound and the sky130 against IHP comparison are not written yet. The sky130 reference netlist was synthesized once, on an earlier RTL (157,072 cells), and has not been simulated.
+- The project's own scripts for the scan flush of all 20 chains, the four-state check, flat timing, current density, the loop bound and the sky130 against IHP comparison are not written yet. The sky130 reference netlist is synthesized from the same RTL (157,307 cells by `make reference-synth` on RTL f87329d) but has not been simulated or compared yet.
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
 
 ## Tools
