@@ -44,8 +44,8 @@ set_output_delay {*}$axi_outside -max 3.0 $axi_scan_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_scan_outputs
 
 # Asynchronous resets
-# Both are asserted at any time and released through a two-stage synchronizer, so they are
-# bounded to one core period instead of timed against a clock edge.
+# Both change at any time and reach only the first stage of a two-stage synchronizer, which
+# samples them as data, so they are bounded to one core period instead of timed against a clock edge.
 set_input_delay {*}$core_outside 0.0 $core_reset
 set_input_delay {*}$axi_outside 0.0 $axi_reset
 set_max_delay 8.47 -ignore_clock_latency -from [concat $core_reset $axi_reset]

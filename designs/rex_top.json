@@ -67,7 +67,8 @@
    "+test=swap",
    "+test=drift",
    "+test=edges",
-   "+test=seam"
+   "+test=seam",
+   "+test=yaw"
   ],
   "timescale": "1ns/1ps"
  },

@@ -58,7 +58,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
    * - R8
      - A cluster centred at local column 511.5 needs the neighbour's columns 0 and 1, which no path carried, and per-tap offsets could move ownership from line to line.
      - Medium
-     - Ownership by the common x offset, the right neighbour's first three columns sent through the top, outer edges repeated and flagged.
+     - Ownership by the common x offset, the right neighbour's first columns sent through the top (five since the second review's case S2), outer edges repeated and flagged.
      - Bench run ``seam`` (centres at 511.5, 1023.5 and 1535.5)
      - Bench run passes on the RTL
    * - R9
@@ -82,7 +82,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
    * - R12
      - Mask writes right after a swap request landed in the bank that was about to become active.
      - Medium
-     - A swap-pending bit stalls mask writes, the swap happens at a line boundary with no write in flight, and the geometry switches with the bank.
+     - A swap-pending bit refuses mask, bank and geometry writes with SLVERR (first planned as a stall, changed by case S4), the swap happens at a line boundary with no write in flight, and the geometry switches with the bank.
      - Bench run ``swap``
      - Bench run passes on the RTL
    * - R13
@@ -121,3 +121,55 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - The merge takes two records a cycle, and the interface specification states the longest stall absorbed at the densest lattice.
      - Bench runs ``stall`` and ``overstall``
      - Bench run passes on the RTL
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below. Each was run on the design as it then stood before anything was changed, and the Status column gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The mask moves by whole pixels while the fitted peak is added to the whole offset, so with a constant 0.4 pixel shift the loop would hunt around 1.0 and resample 0.6 pixel off.
+     - High
+     - None needed. The residual already has the offset's rounding error taken off, so the loop settles without hunting. It settles 17/256 pixel short of the true shift, which is the parabolic fit's bias on narrow clusters and is stated in the specification.
+     - Bench run ``yaw`` (constant 0.4 pixel and 0.4 row shift, offsets within 24/256 of the shift and spread at most 4/256)
+     - Passes on the design as it stood
+   * - S2
+     - Ownership uses the common x offset but each tap resamples with its own. With the tap 0.1 pixel off the common offset, a window needs the tap's column -1 or the neighbour's column 3, which no path carried. The design replaced the column and flagged the record edge, with intensities up to 2.4% off.
+     - Medium
+     - The loop keeps every tap's x offset within 255/256 pixel of the common one. A tap owns its columns 2 to 511 and its right neighbour's 0 and 1, and each partition sends five seam columns. Only the outer edges of the line are flagged.
+     - Bench run ``seam`` (tap offsets up to 234/256 pixel either side of the common one from line 36), bench run ``yaw`` (the loop's bound)
+     - Failed before the fix (five edge-flagged records with wrong intensities), passes after it
+   * - S3
+     - With a sparse mask and tap y offsets on both sides of a whole row (1.3 to 1.7 rows), two taps meet a cluster row one line before the other two, so no line has three qualified taps, yaw is never updated, and each pair's mean is taken as jitter.
+     - High
+     - Each tap holds its first qualified measurement and its row position until every tap has passed that row, and jitter and yaw are separated once from the held set.
+     - Bench run ``yaw`` (y offsets 1.3 to 1.7 rows with a sparse mask)
+     - Failed before the fix (y error up to 0.67 rows), within 0.154 rows after it
+   * - S4
+     - With no lines arriving, a mask write after a swap request waited for a line boundary that never came, so the AXI port hung and every later transfer queued behind it.
+     - High
+     - A transfer that would wait on a pending swap is refused at once with SLVERR and changes nothing. Software polls the pending bit.
+     - Bench run ``swap`` (a swap request with the camera stopped, then mask, bank and geometry accesses)
+     - Failed before the fix (time-out), passes after it
+   * - S5
+     - An asynchronous assertion of one reset clears the domain's flip-flops at slightly different times, so the other domain can capture a half-cleared request or response. Zero-delay simulation and static timing do not show it.
+     - High
+     - Each reset is synchronized on assertion and release in its own domain. The synchronized request first blocks the crossing, and the domain is cleared two cycles later.
+     - Bench runs ``core_reset`` and ``axi_reset`` (each reset swept over a register write and a read crossing), and an assertion in the register port that fires when a domain is cleared while its crossing is still open
+     - The assertion fired on the old design, runs pass after the fix
+   * - S6
+     - At loop enable with gain 1 and a large yaw, one update can move a tap's y offset by more than two rows, so the resampler would need a row that has left the buffer.
+     - Medium
+     - Each update moves a tap's y offset by at most 255/256 row, and the rest is carried into the following updates.
+     - Bench run ``yaw`` (offset step at enable, every row once)
+     - Before the fix one update moved a tap 569/256 row, though no row was skipped in the run. After it no update moves more than 255/256

@@ -44,7 +44,7 @@ Port                         Dir    Bits    Clock   Meaning
 ``scan_out``                 out    20              scan chain outputs
 ===========================  =====  ======  ======  ==============================================
 
-The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear. Between beats, while ``rec_valid`` is low, ``rec_data`` keeps the last beat, and it is all zero while the core reset is asserted.
+The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear. Between beats, while ``rec_valid`` is low, ``rec_data`` keeps the last beat, and it is all zero while the core logic is held in reset (see Resets).
 
 Timing at the ports
 -------------------
@@ -74,17 +74,18 @@ The AXI handshake runs as follows.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit words. Unused bits read 0. An address that holds no register reads 0 and ignores writes, with an OKAY response. Byte strobes are honoured in the registers. A mask word half (bits 15:0 or 31:16) is written when both of its byte strobes are set.
+Addresses are byte addresses of 32-bit words. Unused bits read 0. An address that holds no register reads 0 and ignores writes, with an OKAY response. SLVERR is given only to a transfer refused during a pending swap (see Bank swap) and to a transfer cut off by a core reset (see Resets). Byte strobes are honoured in the registers. A mask word half (bits 15:0 or 31:16) is written when both of its byte strobes are set.
 
 =============  =====================  ======  ============================================================
 Address        Name                   Access  Fields
 =============  =====================  ======  ============================================================
 0x000          ``CTRL``               RW      [0] loop enable
-0x004          ``BANK``               RW      write [0] = 1 requests a bank swap; read [0] swap pending,
-                                              [1] active bank
+0x004          ``BANK``               RW      write [0] = 1 requests a bank swap, refused while one is
+                                              pending; read [0] swap pending, [1] active bank
 0x008          ``STATUS``             RC      [3:0] FIFO overflow, [7:4] mask late, [11:8] line error,
                                               [15:12] skip, each one bit per tap; [16] illegal geometry
-                                              (live, not cleared, resets to 1); [17] offset saturated
+                                              (live, not cleared, resets to 1); [17] offset saturated,
+                                              or the x yaw sum or a y remainder bounded
 0x00C          ``DROP_COUNT``         RC      [15:0] records dropped by full FIFOs, saturating
 0x010          ``LINE_ERROR_COUNT``   RC      [15:0] lines dropped or overlong, all taps, saturating
 0x014          ``SKIP_COUNT``         RC      [15:0] cluster rows and clusters skipped, saturating
@@ -103,10 +104,11 @@ Address        Name                   Access  Fields
 0x080          ``OFFSET_COMMON_X``    RO      [15:0] common x offset
 0x084          ``LINE_COUNT``         RO      [15:0] accepted lines of tap 0, modulo 65536
 0x0FC          ``ID``                 RO      0x52455801
-0x400 - 0x7FC  ``MASK``               RW      word (address - 0x400) / 4 of the inactive mask bank
+0x400 - 0x7FC  ``MASK``               RW      word (address - 0x400) / 4 of the inactive mask bank,
+                                              refused while a swap is pending
 =============  =====================  ======  ============================================================
 
-RC registers are cleared by the read that returns them. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal.
+RC registers are cleared by the read that returns them. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal.
 
 ``STATUS`` bit 16 is the register port's own check of the active geometry. It changes at the swap that makes a geometry active. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
 
@@ -131,7 +133,9 @@ Bank swap
 
 Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. The swap takes place once every tap has shown a line start since the request, where a line start in the request's own cycle counts. It also waits until no mask stream is queued or in flight. The new bank and geometry then apply from each tap's next line after that line start. If no line has started since the core reset, the swap takes place at once.
 
-While a swap is pending, ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes wait, and the AXI response comes once they have acted. Other registers are not held. A ``BANK`` write during a pending swap becomes one more swap after it. If lines stop while a swap is pending, the waiting transfers wait until lines start again or a reset ends them.
+While a swap is pending, the register port refuses every transfer that would touch what the swap switches: ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes. A refused transfer is answered at once with SLVERR, changes nothing, and returns 0 if it is a read. Every other transfer, shadow-register reads among them, is served as usual. To load the next mask and geometry after a swap request, you poll ``BANK`` until bit 0 reads 0, and you repeat every write that got SLVERR.
+
+A swap waits for line starts, so a swap requested while the camera is stopped stays pending until lines start again or a core reset clears it. The register port stays free meanwhile.
 
 Concurrent requests
 -------------------
@@ -147,8 +151,11 @@ read port                        and the write of column c follows its read by o
 Mask banks, register port and    They never share a bank. The register port uses the inactive
 mask streamer                    bank and the streamer the active one. A stream request in the
                                  swap cycle reads the new bank.
-Mask banks during a swap         Mask reads and writes wait until the swap has taken place, so
-                                 they reach the bank that is inactive after it.
+Mask banks during a swap         Mask reads and writes are refused with SLVERR while the swap is
+                                 pending, so none reaches a bank that is about to change roles.
+A pending swap and a refused     The core judges a transfer by the pending bit in the ``clk``
+transfer in one cycle            cycle in which the transfer acts. A transfer that acts in the
+                                 cycle in which the swap takes place is still refused.
 Mask streamer                    One stream runs at a time. Loop updates go first, then the
                                  streams at a loop enable, then the follow-up streams. A request
                                  that arrives during a stream is queued, and a later request of
@@ -160,7 +167,10 @@ Output FIFO                      A FIFO is full when it holds 32 records at the 
                                  A record that arrives then is dropped, even if one leaves in the
                                  same cycle.
 Register port                    One transfer is served at a time, and writes and reads alternate
-                                 when both are offered.
+                                 when both are offered. A ``BANK`` write during a pending swap is
+                                 refused and requests no second swap.
+A reset and a transfer in        The outcome depends on the edge at which the reset is sampled,
+flight                           and is one of those given under Resets.
 Clear-on-read and an event in    The read returns the value before the event, and the event stays
 one cycle                        for the next read. A counter cleared in that cycle restarts at
                                  that cycle's event count.
@@ -176,25 +186,49 @@ Rows stream as zeros until the first swap after a core reset, because the bank t
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, pixels are ignored, ``rec_valid`` is low and the AXI ready outputs are low. While ``aresetn`` is low, every AXI output is low. A transfer offered while either reset is asserted is taken after the release.
+Each reset is sampled by two flip-flops on the clock of the logic that it resets, ``rst_n`` on ``clk`` and ``aresetn`` on ``aclk``, so that both its assertion and its release act on clock edges. Both clocks must run while either reset is low, and each reset must stay low for at least two cycles of its clock. At power-up you must assert both resets.
+
+A reset of one domain first stops the other domain from taking anything from it across the register port, and clears its own domain two of its clock edges later. The other domain keeps running. No port accepts a transfer while the logic behind it is in reset. The table counts rising edges of the named clock, from the first edge at which the reset port is sampled at its new level (edge 1).
+
+=====================  ========  ====  =================================================================
+Reset port             Clock     Edge  Outcome
+=====================  ========  ====  =================================================================
+``rst_n`` falls        ``clk``   2     From its next ``aclk`` edge on, the register port answers with
+                                       SLVERR every transfer that it has not yet answered, and raises
+                                       no further ready.
+``rst_n`` falls        ``clk``   4     The top's core logic is cleared. ``rec_valid`` is low,
+                                       ``rec_data`` is zero and the AXI ready outputs are low from here
+                                       on.
+``rst_n`` falls        ``clk``   6     The partitions are cleared, and pixels are ignored from here on.
+``rst_n`` rises        ``clk``   4     The top's core logic leaves reset, and the register port takes
+                                       transfers again.
+``rst_n`` rises        ``clk``   7     The partitions leave reset.
+``aresetn`` falls      ``aclk``  2     The core acts on no further transfer, and the AXI interface
+                                       raises no further ready.
+``aresetn`` falls      ``aclk``  4     The AXI interface is cleared, and every AXI output is low from
+                                       here on.
+``aresetn`` rises      ``aclk``  4     The AXI interface leaves reset.
+=====================  ========  ====  =================================================================
+
+A transfer that is in flight when one reset falls has the following outcome.
 
 =========================  ================================================================================
-Event                      Outcome
+Reset alone                Outcome
 =========================  ================================================================================
-``rst_n`` asserted         The datapath, the registers and the tracking loop are cleared, and every record
-                           not yet sent is discarded. The offsets and filters return to 0 and the active
-                           bank to 0. The mask contents survive. The AXI ready outputs drop at once and
-                           stay low until after the release. A transfer taken but not finished gets
-                           SLVERR, with read data 0, and its effect is undone by the reset, except that a
-                           mask write may or may not have reached the SRAM. A response already on the bus
-                           stays until it is taken.
-``rst_n`` released         The partitions leave reset together. A line start in the first 16 cycles after
-                           the release may be ignored, so send the first line start later. Pixels before
-                           the first line start are ignored.
-``aresetn`` asserted       Every AXI output drops at once and the core keeps running. A transfer that
-                           was not answered has acted at most once, possibly not at all, and never acts
-                           later. A clear-on-read that had acted loses its data.
-``aresetn`` released       The next transfer is served as usual. The registers keep their values.
+``rst_n``                  A transfer without a response by ``clk`` edge 2 gets SLVERR, with read data 0,
+                           even if the core has acted on it. The datapath, the registers and the tracking
+                           loop are cleared at edge 4, so no write survives, except that a mask write may
+                           or may not have reached the SRAM. The mask contents survive, and the offsets,
+                           filters and active bank return to 0. Every record not yet sent is discarded. A
+                           response already on the bus stays until it is taken. A transfer offered while
+                           the core is in reset is taken after it leaves reset.
+``aresetn``                The core keeps running, and the registers keep their values. A transfer that
+                           the core has not acted on by ``aclk`` edge 2 never acts, and a write either has
+                           acted in full or not at all. A transfer that has acted may lose its response,
+                           and a clear-on-read that has acted loses its data. A transfer offered while the
+                           AXI interface is in reset is taken after it leaves reset.
 =========================  ================================================================================
 
-Records of the line in progress when ``rst_n`` falls may appear before the reset or not at all. At power-up you must assert both resets. The reset flip-flops respond to a falling edge of their reset, so in simulation you should hold each reset high for a few cycles before you first assert it.
+A line start in the first 16 cycles after ``rst_n`` rises may be ignored, so send the first line start later. Pixels before the first line start are ignored. Records of the line in progress when ``rst_n`` falls may appear before the reset or not at all.
+
+When ``test_mode`` is 1, both reset ports act at once on all the logic, with no synchronizer or delay, because scan controls the resets. The logic of each domain is cleared by a falling edge of its synchronized reset, so in simulation you should hold each reset high for at least four cycles of its clock before you first assert it.

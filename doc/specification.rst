@@ -3,7 +3,7 @@ Pearlfish-REX specification
 
 Pearlfish-REX is the flowcell registration and cluster extractor of the line-scan sequencing instrument chip. It takes four 12-bit pixel streams from the four taps of a TDI line camera, keeps the last six rows of each tap in SRAM, correlates every line against the cluster lattice mask, and closes a tracking loop that returns an x and y offset for each tap. With those offsets it resamples each cluster's intensity and sends 48-bit cluster records, two per beat, to the base caller.
 
-The block is built on IHP SG13G2 at 118 MHz as four identical hardened tap partitions (``rex_tap``, instances ``u_tap0`` to ``u_tap3``, tap 0 at the west) under a shared top (``rex_top``). The same RTL is synthesized flat on sky130hd as the reference netlist. Only the memory, clock-gate and reset-synchronizer wrappers differ between the kits.
+The block is built on IHP SG13G2 at 118 MHz as four identical hardened tap partitions (``rex_tap``, instances ``u_tap0`` to ``u_tap3``, tap 0 at the west) under a shared top (``rex_top``). The same RTL is synthesized flat on sky130hd as the reference netlist. Only the memory and clock-gate wrappers differ between the kits. The reset synchronizer is the same on both.
 
 The ports and registers that you see from outside are given in the Pearlfish-REX interface specification. This document gives the processing that produces them, the clocking, the floorplan and the budgets.
 
@@ -18,9 +18,11 @@ Clock      Period     Source
                       edges fall on alternate rising edges of ``clk``
 =========  =========  ==========================================================
 
-Paths between ``clk`` and ``aclk`` are synchronous and single-cycle at 8.47 ns, so no synchronizer or multicycle path is needed. Only the AXI4-Lite interface flip-flops are clocked by ``aclk``. A toggle register on ``aclk``, sampled on ``clk``, tells the core which ``clk`` cycle is the last of an ``aclk`` cycle. Every AXI transfer therefore acts exactly once in the core, and every core event is seen exactly once on ``aclk``.
+Paths between ``clk`` and ``aclk`` are synchronous and single-cycle at 8.47 ns, so no synchronizer or multicycle path is needed. Only the AXI4-Lite interface flip-flops, with the synchronizer of its reset, are clocked by ``aclk``. A toggle register on ``aclk``, sampled on ``clk``, tells the core which ``clk`` cycle is the last of an ``aclk`` cycle. Every AXI transfer therefore acts exactly once in the core, and every core event is seen exactly once on ``aclk``.
 
-``rst_n`` (core) and ``aresetn`` (AXI) are active low. Each is synchronized in the top by ``rex_reset_sync`` (asynchronous assertion, release after two ``clk`` edges). The core reset then passes through the top's station registers to each partition's ``rst_n`` and is synchronized again inside the partition, so all four partitions leave reset on the same cycle. When ``test_mode`` is 1, a multiplexer in the top drives the partitions' ``rst_n`` straight from the ``rst_n`` port, and ``test_mode`` bypasses every reset synchronizer, because the station registers lie on scan chains.
+``rst_n`` (core) and ``aresetn`` (AXI) are active low. Each is synchronized in the top by ``rex_reset_sync``, two flip-flops that sample the port on the clock of the domain that it resets (``clk`` for ``rst_n``, ``aclk`` for ``aresetn``), so that both its assertion and its release act on clock edges. The synchronizer's output is the domain's reset request. The request first closes the other domain's side of the register port, which takes nothing from the resetting domain from its next edge on. Two edges of the domain's own clock later, a two-stage delay register clears the domain. Every register that one domain reads from the other therefore changes on a clock edge, on a timed path, and never while the reading side still takes it. A reset of one domain alone leaves the other running. Its latency at the ports and the outcome of a transfer in flight are given in the interface specification, section Resets.
+
+The core reset then passes through the top's station registers to each partition's ``rst_n`` and is synchronized again inside the partition, so all four partitions enter and leave reset on the same cycle, two cycles after the top's core logic on assertion and three on release. The synchronizers and the delay registers have no reset of their own, because a reset would let them change between clock edges. They settle within four edges of their clock while the reset is low, so both clocks must run during reset. When ``test_mode`` is 1, a multiplexer in the top drives the partitions' ``rst_n`` straight from the ``rst_n`` port, and ``test_mode`` passes each reset port straight to its domain around the synchronizer and the delay registers, because the station and delay registers lie on scan chains.
 
 The block has two modes. In ``func`` the clocks run as above. In ``shift`` the tester drives ``clk`` and ``aclk`` in phase at 40 ns (25 MHz), with ``scan_en`` and ``test_mode`` at 1. Every flip-flop is a scan flip-flop. ``rex_tap`` has four scan chains on ``clk``. The top adds three chains on ``clk`` and one on ``aclk``, and the sixteen partition chains go straight to top ports, for twenty chains in all. No chain ends on a synchronizer's first stage. Every unit that idles is clocked through ``rex_clock_gate``, whose test enable is ``scan_en``.
 
@@ -104,16 +106,23 @@ The top waits until all four taps have sent the sums of line n. The peak search 
 
    The y residual has the opposite sign to the lag, because the correlator moves the pixel row and not the mask row.
 
-The qualified taps form the set Q with n_q members, tap positions p = 2k - 3 (-3, -1, 1, 3). For each axis separately, with r the residuals of Q:
+Each tap holds its first qualified measurement, both residuals and its row position n + round(oy) with the y offset in force for line n, until the held measurements are released. A tap that qualifies again while it holds one keeps the one it holds. Once the measurements of line n are held, they are released if some tap holds one and every tap that holds none has a row position at or beyond the lowest held one. The row positions matter when the mask carries bits only in cluster rows. Taps whose rounded y offsets differ then meet a cluster row in different lines, and jitter and yaw can be separated only after every tap has passed that row. When ``CTRL`` bit 0 is found clear at that sample, the held measurements are dropped.
+
+The released taps form the set Q with n_q members, tap positions p = 2k - 3 (-3, -1, 1, 3). With no release, n_q is 0. For each axis separately, with r the residuals of Q:
 
 * jitter j = floor(sum(r) x A / 65536), where A is 65536, 32768, 21845 or 16384 for n_q = 1, 2, 3 or 4;
 * yaw, only when n_q >= 3, s = floor((n_q sum(p r) - sum(p) sum(r)) x B / 65536), where B is 819 when all four qualify and 2731 or 1170 for three, as the denominator n_q sum(p^2) - sum(p)^2 is 24 (taps 0, 1, 2 or 1, 2, 3) or 56 (taps 0, 1, 3 or 0, 2, 3) against 80;
 * the filters, with g and h the jitter and yaw gain settings (0 to 7): F_j = F_j + floor((j - F_j) / 2^g), and, only when n_q >= 3, F_s = F_s + floor((s - F_s) / 2^h);
-* the offsets of every tap: o_k = sat(o_k + F_j + p_k F_s), and the common x offset cx_common = sat(cx_common + F_j,x).
+* in x, the common offset cx_common = sat(cx_common + F_j,x), the yaw sum Y = min(max(Y + F_s,x, -85), 85) and every tap's offset o_k,x = sat(cx_common + p_k Y);
+* in y, every tap's change c_k = F_j,y + p_k F_s,y + d_k, where d_k is the tap's carried remainder, its step t_k = min(max(c_k, -255), 255), its offset o_k,y = sat(o_k,y + t_k) and its new remainder d_k = min(max(c_k - t_k, -2048), 2047).
 
-sat limits a value to the signed 16-bit range and sets the saturation flag when it does. Offsets are signed 16-bit numbers with 8 fractional bits. Filter states are held in 12 bits. The residuals lie within 768, so the states do too, and the results are those of the formulas without a bound. With n_q = 0 the filters and offsets keep their values, but the update still runs and ``ofs_valid`` still pulses. An update that has started runs to the end, with its mask stream, even if the loop is disabled meanwhile. The loop then streams the mask rows for line n+2, and the new offsets reach every partition, which applies them from the start of its line n+2. The offsets in force for line n are therefore those after the update of line n-2, and 0 for lines 0 and 1. The offsets and filters are cleared by the core reset only.
+sat limits a value to the signed 16-bit range and sets the saturation flag when it does. The flag is also set when the bound of Y or of a remainder acts. Offsets are signed 16-bit numbers with 8 fractional bits. Filter states are held in 12 bits. The residuals lie within 768, so the states do too, and the results are those of the formulas without a bound. With n_q = 0 the filters, cx_common, Y and the x offsets keep their values, and c_k is d_k, so the y offsets still move by their remainders. The update still runs and ``ofs_valid`` still pulses. An update that has started runs to the end, with its mask stream, even if the loop is disabled meanwhile. The loop then streams the mask rows for line n+2, and the new offsets reach every partition, which applies them from the start of its line n+2. The offsets in force for line n are therefore those after the update of line n-2, and 0 for lines 0 and 1. The offsets, filters, Y and the remainders are cleared by the core reset only. The core reset also drops the held measurements.
 
-The capture range follows from the lags. The correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, measured from the rounded offsets. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. The loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range.
+The x offsets are the common one plus the tap position times Y, which is what the per-tap sums of F_j,x + p_k F_s,x would give without the bound. The bound on Y keeps every tap's x offset within 255/256 pixel of the common x offset, because the seam columns cover no more (see Resampler). A larger x yaw is followed only up to the bound. The step t_k keeps each y offset's change below one row per update, because the resampler needs the rows of a due cluster row to stay inside rows n-6 to n-1 from one line to the next. The remainder carries the rest of the loop's result into the following updates.
+
+The capture range follows from the lags. The correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, measured from the rounded offsets. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. The loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range, and in y below 255/256 row per line.
+
+The parabolic fit reads a narrow peak closer to the whole lag than it is. For clusters with a Gaussian profile of 0.75 pixel sigma and a shift of 0.4 pixel, it reads about 0.33 pixel, so the loop settles about 17/256 pixel short of the true shift, without hunting.
 
 The loop's cycle budget is given under Floorplan and sizes. The results of the loop are defined when every line lasts at least 128 cycles from its start to the next line start while the loop is enabled. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
 
@@ -122,14 +131,14 @@ Lattice
 
 The lattice geometry is double-buffered with the mask banks. Cluster centres lie at x_j = x0 + j px (j = 0, 1, ... while x_j < 2048 x 256) in 1/256 of a global pixel column, and at y_i = 256 n_g + y0 + i py (i = 0, 1, ...) in 1/256 row, where n_g is the first accepted line that uses the geometry. A pixel position plus the offset gives the lattice position, so in tap k cluster (i, j) is seen at column position x_j - ox and row position y_i - oy.
 
-Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 1 to 511 or at its right neighbour's column 0. Tap 0 also takes G = 0, and tap 3 takes nothing past 2047. A cluster whose G lies outside 0 to 2047 belongs to no tap, so it is neither made nor counted. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
+Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 2 to 511 or at its right neighbour's columns 0 and 1. Tap 0 also takes G = 0 and 1, and tap 3 takes nothing past 2047. Ownership uses the common x offset, which every tap shares, so that neighbouring taps agree on every cluster and none is made twice or lost. A cluster whose G lies outside 0 to 2047 belongs to no tap, so it is neither made nor counted. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
 
 Resampler
 ---------
 
-At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer. The row is then skipped and counted once in ``SKIP_COUNT``, it sets the tap's skip bit, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-1. At most one row is extracted in one sweep, and a row that becomes due in the same line as the row before it waits for the next line. The y pitch of at least 5 rows means that normally at most one cluster row is due in one line.
+At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer. The row is then skipped and counted once in ``SKIP_COUNT``, it sets the tap's skip bit, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-3. At most one row is extracted in one sweep, and a row that becomes due in the same line as the row before it waits for the next line. The y pitch of at least 5 rows means that normally at most one cluster row is due in one line.
 
-For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. Local column x0 - 512 k may reach 514. Columns 512 to 514 are the right neighbour's columns 0 to 2, which every partition sends to its left neighbour through the top early in each sweep (six rows, three columns, 18 words of 16 bits, tagged with the line's parity). A window column below local 0, above local 514 (above 511 for tap 3) or beyond global column 2047 is replaced by the nearest available column, and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag (0x8000), and so does a neighbour column that did not arrive. Seam columns still come from the neighbour's burst when the own line is short. Clusters that are still waiting when a line ends are made after it has ended.
+For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. The tracking loop keeps ox within 255/256 pixel of cx_common, so x0 lies within one column of G and the window within G - 2 to G + 3, which for an owned cluster is local columns 0 to 516. Local columns 512 to 516 are the right neighbour's columns 0 to 4, which every partition sends to its left neighbour through the top early in each sweep (rows n-3 to n-6 of five columns, 20 words of 16 bits, tagged with the line's parity). Only at the outer edges of the line can a window column fall outside it. A window column below global column 0 or above 2047 is replaced by the nearest column of the line (column 0 of tap 0 or column 511 of tap 3), and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag (0x8000), and so does a neighbour column that did not arrive. Seam columns still come from the neighbour's burst when the own line is short. Clusters that are still waiting when a line ends are made after it has ended.
 
 The intensity uses a 4-tap cross-scan kernel h(fx) from a table of 16 phases (indexed by fx / 16) and a 2-tap along-scan blend:
 
@@ -189,7 +198,7 @@ The merge takes up to two records a cycle from the four tap buffers, at most one
 Register port
 -------------
 
-The AXI4-Lite interface (handshakes and responses) runs on ``aclk``. The registers behind it run on ``clk``. The mask memory is written through the port into the inactive bank, and only the inactive bank can be read back. The lattice and mask geometry registers are written into a shadow copy that becomes active with a bank swap. The swap waits for a line start in every tap, so the new bank and geometry apply to one line in all four taps. The interface specification gives the swap rule, the transfers that wait for it and the outcome of every request that meets another.
+The AXI4-Lite interface (handshakes and responses) runs on ``aclk``. The registers behind it run on ``clk``. The mask memory is written through the port into the inactive bank, and only the inactive bank can be read back. The lattice and mask geometry registers are written into a shadow copy that becomes active with a bank swap. The swap waits for a line start in every tap, so the new bank and geometry apply to one line in all four taps. The interface specification gives the swap rule, the transfers that are refused while it is pending and the outcome of every request that meets another.
 
 Partition boundary
 ------------------
@@ -257,7 +266,7 @@ Port                        Dir    Bits    Meaning
 ``scan_out``                out    4       scan chain outputs
 ==========================  =====  ======  ===============================================
 
-A sweep's seam transfer is a burst of 19 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (0 to 3) in bits 2:1. The 18 data words follow, column 0 to 2 and within a column rows n-1 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. The burst starts once column 2 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 24 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.
+A sweep's seam transfer is a burst of 21 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (2 to 5) in bits 3:1. The 20 data words follow, column 0 to 4 and within a column rows n-3 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. Rows n-1 and n-2 are not sent, because no extracted row pair reaches them. The burst starts once column 4 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. A burst can start 23 cycles after the previous one. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 26 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.
 
 Floorplan and sizes
 -------------------
@@ -320,14 +329,16 @@ Step after the last pixel of line n at the latest tap             25 lags     35
 ================================================================  ==========  ==========
 Correlator drain                                                  6           6
 Sums to the top, one per cycle, two station registers             27          37
-Last sum to ``ofs_valid`` in the loop: peak search with the       24          24
-sums, qualification, division with 8 quotient bits (8 cycles),
-separation, filtering and per-tap offsets
+Last sum to ``ofs_valid`` in the loop: peak search with the       38          38
+sums, qualification, two divisions in turn on the dividers
+that each pair of taps shares (11 cycles each), holding and
+release, separation, filtering, the bound of the x yaw sum,
+the y step and per-tap offsets
 Offsets to all four partitions, two station registers             3           3
-Total against the limit of 96                                     60          70
+Total against the limit of 96                                     74          84
 ================================================================  ==========  ==========
 
-This leaves a margin of 36 cycles at 25 lags and 26 at 35 lags. The loop is pipelined so that each cycle holds at most one wide addition or comparison, which costs cycles that the margin covers.
+This leaves a margin of 22 cycles at 25 lags and 12 at 35 lags. The loop is pipelined so that each cycle holds at most one wide addition or comparison, which costs cycles that the margin covers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,14 +355,12 @@ Each tap can hold 40 records, 32 in its FIFO and 8 in the top. At one record eve
 Known limitations
 -----------------
 
-The resampler needs about 22 cycles to find the first cluster of a due row that its tap owns. Clusters whose windows have already passed on the sweep by then are skipped. Each one pulses ``stat_skip`` and counts in ``SKIP_COUNT``. This happens only in three cases:
+The resampler needs about 22 cycles to find the first cluster of a due row that its tap owns. Clusters whose windows have already passed on the sweep by then are skipped. Each one pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in three cases:
 
 * a row becomes due in the line of a bank swap with a y offset larger than y0 plus 3 rows;
 * a row becomes due right after a skipped row;
 * two or more clusters are clamped onto column 0.
 
-In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned.
+In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned. With full lines this can still happen to a tap's last one or two clusters of a row, whose windows reach column 509 or the right neighbour's columns and which are made only after the sweep has passed column 509. They are abandoned when a row becomes due in the very next line, which happens only at a bank swap whose first row is due at once or when a row has waited a line behind another. A row that becomes due in a line that is later dropped abandons the previous row in the same way.
 
 The mask row for a line is read from the bank that is active when it is streamed. With lines back to back this is the bank of that line. If a gap between lines lets the stream for the first line after a swap run before the swap, that line is correlated against a row of the old bank.
-
-If lines stop while a bank swap is pending, the transfers that wait for the swap wait until lines start again or a reset ends them.

@@ -29,6 +29,28 @@ SATURATION_LEVEL = 4000
 DARK_LEVEL = 40
 WINDOW_FIRST = 8
 WINDOW_LAST = 2039
+TEST_MODE_BIT = 1 << 59
+TEST_MODE_CYCLES = 16
+SATURATING_BURST = 16400
+REGISTER_SWEEP = [CTRL, BANK, STATUS, DROP_COUNT, LINE_ERROR_COUNT, SKIP_COUNT, LATTICE_X0, LATTICE_PX,
+                  LATTICE_Y0, LATTICE_PY, MASK_GEOMETRY, LEVELS, WINDOW, CURVATURE, MARGIN, GAIN,
+                  OFFSET_COMMON_X, LINE_COUNT, ID]
+UNUSED_ADDRESSES = [0x018, 0x054, 0x088, 0x0F8, 0x3FC, 0x800, 0xFFC]
+DRIFT_START = 76
+DRIFT_LINES = 87
+DRIFT_FINAL = 13.6
+SWAP_LINE = 175
+SWAP_GAP = 12
+SPARSE_LINE = 185
+FRACTION_END = 80
+BOUND_START = 135
+YAW_LINES = 172
+STEP_LINES = 78
+STEP_SCENE = 62
+STEP_Y = (-1.02, 1.78, 1.78, 1.78)
+FRACTION_TOLERANCE = 24
+FRACTION_SPREAD = 4
+YAW_TOLERANCE = 0.2
 
 
 class Lattice:
@@ -171,12 +193,13 @@ class Case:
         return max(self.starts[line]) + offset
 
     # Register operations
-    def write(self, cycle, address, data, strobe=0xF, phase=0):
-        self.operations.append(Operation(cycle, "write", address, data, strobe, phase=phase))
+    def write(self, cycle, address, data, strobe=0xF, phase=0, racing=False):
+        self.operations.append(Operation(cycle, "write", address, data, strobe, phase=phase, racing=racing))
         return cycle + OPERATION_SPACING
 
-    def read(self, cycle, address, expect=None, mask=0xFFFFFFFF, phase=0):
-        self.operations.append(Operation(cycle, "read", address, mask=mask, phase=phase, expect=expect))
+    def read(self, cycle, address, expect=None, mask=0xFFFFFFFF, phase=0, racing=False, other=None):
+        self.operations.append(Operation(cycle, "read", address, mask=mask, phase=phase, expect=expect,
+                                         racing=racing, other=other))
         return cycle + OPERATION_SPACING
 
     def read_lines(self, line, addresses, phase=0):
@@ -415,10 +438,30 @@ def build_overstall(lags_x):
 
 def build_short(lags_x):
     lattice = Lattice(0, 4.6, 8, 2.75, 5)
-    case = Case("short", "one-pixel lines, short lines, pixel gaps, overlong lines and stray pixels (R10)",
+    case = Case("short", "one-pixel lines, short lines, pixel gaps, overlong lines, stray pixels, a saturated "
+                "line error counter, an illegal x pitch, every register written and read, and a power-up reset "
+                "in test mode (R10)",
                 Scene([lattice], 404))
-    cycle = case.setup(20, lattice, 8, 5, mask=False)
     scene = case.scene
+
+    # Hold test_mode through the power-up reset and a few cycles past its release
+    case.extend(TEST_MODE_CYCLES)
+    for t in range(TEST_MODE_CYCLES):
+        case.words[t] |= TEST_MODE_BIT
+
+    # Read every register at its reset value
+    cycle = 20
+    for address in REGISTER_SWEEP + OFFSETS:
+        cycle = case.read(cycle, address)
+
+    # Write ones to every register and unused address, then read them back
+    # Bit 0 of CTRL and BANK stays clear, because a one would start the loop or request a swap.
+    for address in REGISTER_SWEEP + OFFSETS + UNUSED_ADDRESSES:
+        cycle = case.write(cycle, address, 0xFFFFFFFE if address in (CTRL, BANK) else 0xFFFFFFFF)
+    for address in REGISTER_SWEEP + OFFSETS[:2] + UNUSED_ADDRESSES:
+        cycle = case.read(cycle, address)
+
+    cycle = case.setup(cycle, lattice, 8, 5, mask=False)
 
     def line(start, length, gaps=()):
         ends = []
@@ -430,10 +473,11 @@ def build_short(lags_x):
         case.row += 1
         return max(ends)
 
-    def dropped(start):
-        for tap in range(TAPS):
-            case.pixel(start, tap, 1000 + tap, True)
-        return start + 1
+    def dropped(start, count=1):
+        for t in range(start, start + count):
+            for tap in range(TAPS):
+                case.pixel(t, tap, 1000 + tap, True)
+        return start + count
 
     # Send stray pixels before the first line start
     for t in range(cycle, cycle + 30):
@@ -458,9 +502,17 @@ def build_short(lags_x):
     t = line(t, 520)
     t = dropped(t)
     t = line(t, 512)
+    t = dropped(t) + 100
     t = line(t, 100)
     t += 50
     for _ in range(10):
+        t = line(t, 512)
+
+    # Saturate the line error counter with one-pixel lines in every cycle
+    burst_start = t + 20
+    t = dropped(burst_start, SATURATING_BURST)
+    t += 20
+    for _ in range(16):
         t = line(t, 512)
 
     cycle = case.start(1) - 250
@@ -468,8 +520,28 @@ def build_short(lags_x):
     cycle = case.read(cycle, STATUS)
     case.read(case.mid(8), STATUS)
     case.read(case.mid(8) + OPERATION_SPACING, LINE_ERROR_COUNT)
+    cycle = case.read(case.mid(17), LINE_ERROR_COUNT, expect=0xFFFF)
+    cycle = case.read(cycle, STATUS)
+    case.read(cycle, LINE_ERROR_COUNT, expect=0)
+
+    # Swap to an x pitch half a pixel below the smallest legal one, then back to the lattice
+    narrow = max(4, lags_x) - 0.5
+    case.geometry(case.mid(18), *case.lattice_registers(Lattice(0, 4.6, narrow, 2.75, 5), 21, 8, 5))
+    case.write(case.mid(19), BANK, 1)
+    cycle = case.read(case.mid(22), STATUS)
+    case.read(cycle, LATTICE_PX)
+    case.geometry(case.mid(23), *case.lattice_registers(lattice, 26, 8, 5))
+    case.write(case.mid(24), BANK, 1)
+    cycle = case.read(case.mid(27), STATUS)
+    case.read(cycle, BANK)
     case.notes.append("Line 6 is 100 pixels long and extracts a row from lines 2 (pixel gaps) and 3 "
-                      "(two pixels), so its records carry the filled flag.")
+                      "(two pixels), so its records carry the filled flag. A one-pixel line 100 cycles "
+                      "before line 6 already has that row due.")
+    case.notes.append("Cycles %d to %d start a one-pixel line in every tap and every cycle, %d line errors "
+                      "in all, so that LINE_ERROR_COUNT saturates at 0xFFFF."
+                      % (burst_start, burst_start + SATURATING_BURST - 1, TAPS * SATURATING_BURST))
+    case.notes.append("Lines 21 to 25 have an illegal x pitch of %g pixels and make no records. Line 26 "
+                      "returns to the lattice, whose first row is due in line 31." % narrow)
     case.finish()
     cycle = len(case.words) - 300
     cycle = case.read(cycle, LINE_COUNT)
@@ -509,9 +581,11 @@ def build_core_reset(lags_x):
         return (0.3 + 0.005 * row + jitter[row], 0.3 + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
-    case = Case("core_reset", "a core reset alone in mid-traffic, an AXI access in the first cycle after it "
+    case = Case("core_reset", "core resets alone swept over the phases of a register write and of a read "
+                "crossing, a core reset in mid-traffic, an AXI access in the first cycle after it "
                 "and pixel traffic on through the reset (R14)", Scene([lattice], 606, motion=motion))
-    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    cycle = sweep_core_reset(case, 20)
+    cycle = case.setup(cycle, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     cycle = case.lines(19, cycle)
     case.write(case.mid(1), CTRL, 1)
     case.read_lines(12, OFFSETS[:6] + [STATUS])
@@ -521,7 +595,7 @@ def build_core_reset(lags_x):
     case.core_reset(reset_start, 24)
     release = reset_start + 24
     case.notes.append("The core reset holds rst_n low in cycles %d to %d, in the middle of line 18; "
-                      "the sensor keeps sending that line's pixels. Epoch 1 starts at line 19."
+                      "the sensor keeps sending that line's pixels. The epoch after it starts at line 19."
                       % (reset_start, release - 1))
 
     # Continue the traffic as a new epoch
@@ -547,6 +621,33 @@ def build_core_reset(lags_x):
     return case
 
 
+# Offsets of a reset's first low cycle from the start of the transfer that it meets
+SWEEP_OFFSETS = range(-2, 9)
+SWEEP_SPACING = 256
+
+
+def sweep_core_reset(case, cycle):
+    # Align each transfer to the first aclk phase, so that an offset is the same phase of every crossing
+    cycle += -cycle % 4
+    first = cycle
+    for offset in SWEEP_OFFSETS:
+        value = 0x100 + offset + 2
+        case.write(cycle, CURVATURE, value, phase=1, racing=True)
+        case.core_reset(cycle + offset, 6)
+        case.read(cycle + 128, CURVATURE, expect=value, other=0)
+        cycle += SWEEP_SPACING
+    for offset in SWEEP_OFFSETS:
+        value = 0x200 + offset + 2
+        case.write(cycle, CURVATURE, value)
+        case.read(cycle + 64, CURVATURE, expect=value, other=0, phase=1, racing=True)
+        case.core_reset(cycle + 64 + offset, 6)
+        case.read(cycle + 192, CURVATURE, expect=0)
+        cycle += SWEEP_SPACING
+    case.notes.append("Cycles %d to %d sweep a six-cycle core reset from two cycles before to eight cycles after "
+                      "the start of a CURVATURE write, then of a CURVATURE read." % (first, cycle))
+    return cycle
+
+
 def build_axi_reset(lags_x):
     jitter = jitter_table(41, 60, 0.03)
 
@@ -554,7 +655,8 @@ def build_axi_reset(lags_x):
         return (0.3 + 0.005 * row + jitter[row], 0.25 + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
-    case = Case("axi_reset", "an AXI reset alone in mid-traffic and an access in the first cycle after it",
+    case = Case("axi_reset", "an AXI reset alone in mid-traffic, an access in the first cycle after it, "
+                "and AXI resets alone swept over the phases of a register write and of a read crossing",
                 Scene([lattice], 707, motion=motion))
     # Set the peak margin just below tap 0's excess in line 17 at 25 lags, so that the margin decides that line before the offsets are read
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=78400, gain=0x201)
@@ -574,8 +676,35 @@ def build_axi_reset(lags_x):
     cycle = case.read(cycle, GAIN)
     case.read(cycle, STATUS)
     case.read_lines(20, OFFSETS)
+    sweep_axi_reset(case, case.start(27) + 2 * LINE_PIXELS)
     case.finish()
     return case
+
+
+def sweep_axi_reset(case, cycle):
+    # Align each transfer to the first aclk phase, so that an offset is the same phase of every crossing
+    cycle += -cycle % 4
+    first = cycle
+    for offset in SWEEP_OFFSETS:
+        # Give the old and new values no bit in common, so that a mix of the two shows
+        old = 0x5A5A00 + offset + 2
+        new = old ^ 0xFFFFFF
+        case.write(cycle, MARGIN, old)
+        case.write(cycle + 64, MARGIN, new, phase=1, racing=True)
+        case.axi_reset(cycle + 64 + offset, 12)
+        case.read(cycle + 192, MARGIN, expect=old, other=new)
+
+        # Write a known value again, since the register may hold either
+        case.write(cycle + 240, MARGIN, old)
+        cycle += SWEEP_SPACING + 64
+    for offset in SWEEP_OFFSETS:
+        case.read(cycle, MARGIN, phase=1, racing=True)
+        case.axi_reset(cycle + offset, 12)
+        case.read(cycle + 128, MARGIN)
+        cycle += SWEEP_SPACING
+    case.notes.append("Cycles %d to %d sweep a twelve-cycle AXI reset from two cycles before to eight cycles after "
+                      "the start of a MARGIN write, then of a MARGIN read." % (first, cycle))
+    return cycle
 
 
 def build_swap(lags_x):
@@ -585,8 +714,9 @@ def build_swap(lags_x):
         return (0.3 + 0.004 * row + jitter[row], 0.3 + 0.002 * row + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
-    case = Case("swap", "mask writes right behind a swap request, register writes and clear-on-read "
-                "reads at both aclk phases, byte strobes (R11, R12)", Scene([lattice], 808, motion=motion))
+    case = Case("swap", "mask writes right behind a swap request, refused and written again after polling, "
+                "register writes and clear-on-read reads at both aclk phases, byte strobes, and a swap "
+                "requested after the lines stop (R11, R12)", Scene([lattice], 808, motion=motion))
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     lengths = [520 if line in (22, 30) else LINE_PIXELS for line in range(50)]
     case.lines(50, cycle, lengths=lengths)
@@ -596,12 +726,19 @@ def build_swap(lags_x):
     cycle = case.geometry(case.mid(9), *case.lattice_registers(lattice, 14, 16, 6))
     case.mask(cycle, case.mask_words(lattice, 14, 16, 6))
 
-    # Request a swap and write the third mask right behind it
+    # Request a swap and see the writes right behind it refused while it is pending
     cycle = case.write(case.mid(12), BANK, 1, phase=1)
     cycle = case.read(cycle, BANK)
     third = case.mask_words(lattice, 20, 24, 12)
+    cycle = case.mask(cycle, third[:2])
+    cycle = case.write(cycle, LATTICE_PY, 0x600, phase=2)
+    cycle = case.read(cycle, MASK_BASE + 4 * third[0][0])
+    case.read(cycle, BANK)
+
+    # Poll the pending bit after the line boundary and write the third mask again
+    cycle = case.read(case.mid(13), BANK)
     case.mask(cycle, third)
-    cycle = case.read(case.mid(14), BANK)
+    cycle = case.read(case.mid(14) + OPERATION_SPACING, BANK)
     for index, word in third[:4]:
         cycle = case.read(cycle, MASK_BASE + 4 * index)
 
@@ -640,8 +777,27 @@ def build_swap(lags_x):
     cycle = case.read(cycle, MASK_BASE + 4 * 252)
 
     case.read_lines(45, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    swap_idle(case, case.start(49) + 2 * LINE_PIXELS)
     case.finish()
     return case
+
+
+def swap_idle(case, cycle):
+    # Request a swap after the lines stop, so that it stays pending, and see every waiting transfer refused
+    first = cycle
+    cycle = case.write(cycle, BANK, 1)
+    cycle = case.write(cycle, MASK_BASE + 4 * 5, 0x5A5A0F0F)
+    cycle = case.read(cycle, BANK)
+    cycle = case.read(cycle, MASK_BASE + 4 * 5)
+    cycle = case.write(cycle, LATTICE_PX, 0x0900)
+    cycle = case.write(cycle, BANK, 1)
+    cycle = case.write(cycle, GAIN, 0x0305)
+    cycle = case.read(cycle, GAIN)
+    cycle = case.read(cycle, LATTICE_PX)
+    cycle = case.read(cycle, ID)
+    case.notes.append("From cycle %d on, after the last line, a swap request stays pending, and the mask, "
+                      "shadow and BANK writes and the mask read behind it get SLVERR." % first)
+    return cycle
 
 
 def build_drift(lags_x):
@@ -669,34 +825,166 @@ def build_drift(lags_x):
     return case
 
 
+def build_yaw(lags_x):
+    lines = YAW_LINES + STEP_LINES
+    jitter = jitter_table(81, lines + 8, 0.01)
+
+    def settle(row, first, length):
+        return min(1.0, max(0.0, (row - first) / length))
+
+    def motion(row, tap):
+        p = TAP_POSITIONS[tap]
+        if row < FRACTION_END:
+            return 0.4, 0.4
+        if row >= YAW_LINES:
+            return 0.4, 0.62 + (STEP_Y[tap] if row >= YAW_LINES + STEP_SCENE else 0.0)
+        ramp = settle(row, FRACTION_END, 40)
+        bulge = 0.15 * settle(row, BOUND_START, 4) * (1 - settle(row, BOUND_START + 12, 4))
+        x = 0.4 + ramp * (0.3 + bulge) * p + jitter[row]
+        y = 0.4 + ramp * (1.1 + p / 15)
+        return x, y + 0.5 * jitter[row + 1]
+
+    lattice = Lattice(0, 4, 8, 3, 6)
+    case = Case("yaw", "a constant offset of 0.4 pixel and row, taps straddling a whole row under a y yaw "
+                "with a sparse mask, an x yaw beyond the seam bound, and after a core reset a y step at a "
+                "loop enable with gain 1 that would move a tap by more than two rows in one update",
+                Scene([lattice], 1212, motion=motion))
+    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
+    case.lines(YAW_LINES, cycle)
+    case.write(case.mid(1), CTRL, 1)
+    for line in (FRACTION_END - 20, FRACTION_END - 2):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X])
+
+    # Read the flag after the x excursion and the offsets under the yaw
+    case.read(case.mid(BOUND_START - 2), STATUS)
+    case.read(case.mid(BOUND_START + 20), STATUS, expect=1 << 17, mask=1 << 17)
+    for line in (YAW_LINES - 12, YAW_LINES - 4):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X])
+    case.read(case.mid(YAW_LINES - 2), SKIP_COUNT, expect=0)
+
+    # Reset the core and start again with a common shift
+    reset_start = case.start(YAW_LINES - 1) + 300
+    case.core_reset(reset_start, 24)
+    next_start = case.start(YAW_LINES - 1) + LINE_PIXELS
+    case.epoch_base = case.row
+    case.starts = []
+    case.lines(STEP_LINES, next_start)
+    cycle = case.read(reset_start + 24, ID)
+    cycle = case.levels(cycle)
+    cycle = case.loop_settings(cycle, 40000, 20000, 0x201)
+    cycle = case.geometry(cycle, *case.lattice_registers(lattice, 5, 8, 6))
+    case.mask(cycle, case.mask_words(lattice, 5, 8, 6))
+    case.write(case.mid(3), BANK, 1)
+    case.write(case.mid(6), CTRL, 1)
+
+    # Stop the loop, set gain 1 and restart it after the scene has stepped
+    cycle = case.write(case.mid(STEP_SCENE - 3), CTRL, 0)
+    cycle = case.read(cycle, SKIP_COUNT)
+    case.write(cycle, GAIN, 0x000)
+    case.write(case.mid(STEP_SCENE), CTRL, 1)
+    for line in range(STEP_SCENE + 3, STEP_SCENE + 12, 2):
+        case.read_lines(line, OFFSETS[1::2])
+    case.read(case.mid(STEP_LINES - 2), SKIP_COUNT, expect=0)
+    case.notes.append("The shift is 0.4 pixel and row in every tap until line %d. The x offsets then move to "
+                      "0.4 + 0.3 p pixels and the y offsets to 1.5 + p / 15 rows (1.3, 1.43, 1.57 and 1.7, "
+                      "rounding to 1, 1, 2 and 2). In lines %d to %d the x yaw grows to 0.45 p, beyond the "
+                      "seam bound. A core reset in line %d starts epoch 1 with a shift of 0.4 pixel and "
+                      "0.62 rows. The loop stops in its line %d, the y shift steps by %s rows in line %d, and "
+                      "the loop restarts with gain 1 in that line."
+                      % (FRACTION_END, BOUND_START, BOUND_START + 16, YAW_LINES - 1, STEP_SCENE - 3,
+                         ", ".join("%g" % v for v in STEP_Y), STEP_SCENE))
+    case.finish()
+    return case
+
+
 def build_edges(lags_x):
-    lines = 72
+    lines = SPARSE_LINE + 8
     jitter_x = jitter_table(71, lines + 8, 0.05)
     jitter_y = jitter_table(72, lines + 8, 0.04)
 
     half = (lags_x - 1) // 2
+    y_start = 0.25
+    y_step = 1.3
 
     def motion(row, tap):
         step = -(half - 0.65) if row >= 40 else 0.0
         x = 0.3 + jitter_x[row] + step + (half + 0.3 if 61 <= row <= 63 else 0.0)
-        y = 0.25 + jitter_y[row] - (1.3 if row >= 52 else 0.0)
-        return x, y
+        y = y_start + jitter_y[row] - (y_step if row >= 52 else 0.0)
+        drift = min(max(row - DRIFT_START, 0), DRIFT_LINES) / DRIFT_LINES
+        return x, y + drift * (DRIFT_FINAL - y_start + y_step)
 
     # Repeat the pitch up to a period of eight mask words, which differ because the pitch does not divide 32
     pitch = max(4, lags_x)
     period = pitch * (256 // pitch)
     lattice = Lattice(0, 2, pitch, 2, 5)
+
+    # Start the second lattice 13.5 rows above the swap line as seen through the offsets.
+    # Its rows 0 and 1 have then left the buffer and its row 2 is due in the same line, after the skips.
+    # Its clusters lie 40 columns into each tap, beyond the search for the first cluster of such a row.
+    second = Lattice(SWAP_LINE, 40, 64, SWAP_LINE + DRIFT_FINAL - 13.5, 5)
+
+    # Start the third lattice 8.2 rows below its first line, where a y offset of 13.2 to 14.2 rows makes row 0 due at once,
+    # six rows deep. Its y origin is written as it stands, beyond one pitch, so that no earlier row of the scene belongs to it.
+    sparse = Lattice(SPARSE_LINE, 42.5, 64, SPARSE_LINE + 8.2, 5)
     case = Case("edges", "the smallest legal pitches with jitter, dark lines, an offset step at the edge "
-                "of the capture range, a peak on an edge lag and a mask period of eight words (R3, R9)",
-                Scene([lattice], 1010, motion=motion, dark_rows=range(20, 24)))
+                "of the capture range, a peak on an edge lag, a mask period of eight words, every filter "
+                "gain, a swap to a lattice whose first row has already left the buffer, and a swap to one "
+                "whose first row is due at once (R3, R9)",
+                Scene([lattice, second, sparse], 1010, motion=motion, dark_rows=range(20, 24)))
     cycle = case.setup(20, lattice, period, 5, curvature=40000, margin=20000, gain=0x201)
     cycle = case.write(cycle, CTRL, 1)
-    case.lines(lines, cycle + 4 * OPERATION_SPACING)
+    cycle = case.lines(SWAP_LINE, cycle + 4 * OPERATION_SPACING)
+
+    # Pause the pixels of taps 0 and 1 in the first line of the second lattice, where its late row starts
+    gaps = range(cycle + 1, cycle + 1 + SWAP_GAP)
+    for tap in range(TAPS):
+        case.emit(cycle, tap, case.scene.line(case.row, tap), gaps if tap < 2 else ())
+    case.starts.append([cycle] * TAPS)
+    case.row += 1
+    case.lines(lines - SWAP_LINE - 1, cycle + LINE_PIXELS + SWAP_GAP)
+
     case.read(case.mid(2), STATUS)
     case.notes.append("The loop is enabled before the first line, so line 0 gets its mask row at once, "
                       "and line 1, whose row nobody streams, raises mask late in every tap.")
     for line in (30, 48, 66, 69):
         case.read_lines(line, OFFSETS + [STATUS])
+
+    # Step through the larger filter gains, one update each
+    for index, gain in enumerate((0x403, 0x605, 0x707, 0x000)):
+        case.write(case.mid(72 + index), GAIN, gain)
+
+    # Load the second lattice with a period of 256 while the scene drifts down
+    cycle = case.geometry(case.mid(100), *case.lattice_registers(second, SWAP_LINE, 256, 5))
+    case.mask(cycle, case.mask_words(second, SWAP_LINE, 256, 5))
+    case.read_lines(DRIFT_START + DRIFT_LINES, OFFSETS[1::2] + [SKIP_COUNT])
+
+    # Swap with the loop stopped, then restart it on the second lattice
+    # Neither swap follows a line with a due row, because a row due in the very next line abandons the last clusters of that row.
+    case.write(case.mid(SWAP_LINE - 3), CTRL, 0)
+    case.write(case.mid(SWAP_LINE - 2), BANK, 1)
+    cycle = case.read(case.mid(SWAP_LINE + 1), SKIP_COUNT)
+    cycle = case.read(cycle, STATUS)
+    case.read(cycle, SKIP_COUNT)
+    case.write(case.mid(SWAP_LINE + 4), CTRL, 1)
+
+    # Swap to the sparse lattice with the loop stopped again
+    cycle = case.geometry(case.mid(SWAP_LINE + 5), int(sparse.x0 * 256), int(sparse.px * 256),
+                          int(round((sparse.y0 - SPARSE_LINE) * 256)), int(sparse.py * 256), 64, 5)
+    case.mask(cycle, case.mask_words(sparse, SPARSE_LINE, 64, 5))
+    case.read_lines(SPARSE_LINE - 4, OFFSETS[1::2])
+    case.write(case.mid(SPARSE_LINE - 3), CTRL, 0)
+    case.write(case.mid(SPARSE_LINE - 2), BANK, 1)
+    cycle = case.read(case.mid(SPARSE_LINE + 1), SKIP_COUNT)
+    case.read(cycle, STATUS)
+    case.read_lines(lines - 2, OFFSETS + [STATUS])
+    case.notes.append("Gains 0x403, 0x605, 0x707 and 0 are set in lines 72 to 75. The scene then drifts down "
+                      "by %g rows in lines %d to %d, and the loop stops in line %d. From line %d a lattice of "
+                      "pitch 64 with a mask period of 256 is active, whose rows 0 and 1 are skipped in every "
+                      "tap and whose row 2 is due in the same line, during a pause of the pixels in taps 0 and 1. The loop restarts in line %d and stops in "
+                      "line %d, and from line %d a lattice of pitch 64 is active, whose row 0 is due in its "
+                      "first line from six rows back."
+                      % (DRIFT_FINAL - y_start + y_step, DRIFT_START, DRIFT_START + DRIFT_LINES, SWAP_LINE - 3,
+                         SWAP_LINE, SWAP_LINE + 4, SPARSE_LINE - 3, SPARSE_LINE))
     case.finish()
     return case
 
@@ -704,24 +992,76 @@ def build_edges(lags_x):
 def build_seam(lags_x):
     pitch = max(6.5, lags_x + 0.5)
     last = math.floor(2041 / pitch)
+    yaw_start = 36
+
+    # Ramp the yaw up, hold it, reverse it, hold it and end it
+    def yaw(row):
+        points = ((6, 0.0), (20, 0.3), (34, 0.3), (54, -0.3), (68, -0.3), (80, 0.0))
+        if row <= points[0][0]:
+            return 0.0
+        for (row_low, low), (row_high, high) in zip(points, points[1:]):
+            if row <= row_high:
+                return low + (high - low) * (row - row_low) / (row_high - row_low)
+        return 0.0
+
+    # Swing every tap over 1.1 pixels in 13 lines, so that the clusters cross the ownership boundaries
+    def motion(row, tap):
+        if row < yaw_start:
+            return 0.0, 0.0
+        row -= yaw_start
+        sweep = 0.55 * (1 - abs((row % 13) - 6.5) / 3.25)
+        return sweep + TAP_POSITIONS[tap] * yaw(row), 0.3 + 0.002 * row
+
+    # Put the last lattice's clusters near local columns -0.1, 0.9 and 1.9 of taps 1, 2 and 3, since 512 mod 9 is 8
     lattices = [Lattice(0, 3.5, 8, 0.25, 5), Lattice(13, 0.5, 8, 13.4, 5),
-                Lattice(25, 2046.5 - last * pitch, pitch, 25.6, 5)]
+                Lattice(25, 2046.5 - last * pitch, pitch, 25.6, 5), Lattice(37, 7.9, 9, 39, 5)]
     case = Case("seam", "clusters centred on global columns 511.5, 1023.5 and 1535.5, on the outer edges "
-                "of taps 0 and 3, and single-record beats (R8, R17)", Scene(lattices, 1111))
+                "of taps 0 and 3, and single-record beats (R8, R17), then clusters near every seam while an "
+                "x yaw that the loop tracks moves each tap's x offset up to most of a pixel above and below "
+                "the common one", Scene(lattices, 1111, motion=motion))
     cycle = case.setup(20, lattices[0], 8, 5, mask=False)
-    case.lines(36, cycle)
+    cycle = case.lines(yaw_start, cycle)
+    cycle = case.lines(42, cycle + 32, skew=(16, 0, 16, 0))
+    case.lines(42, cycle + 32, skew=(0, 16, 0, 16))
     for lattice, line, first in ((lattices[1], 11, 13), (lattices[2], 23, 25)):
         cycle = case.geometry(case.mid(line - 2), *case.lattice_registers(lattice, first, 8, 5))
         case.write(case.mid(line), BANK, 1)
+
+    # Load the yaw lattice with its mask, swap it in and enable the loop
+    cycle = case.geometry(case.mid(26), *case.lattice_registers(lattices[3], 37, 9, 5))
+    cycle = case.mask(cycle, case.mask_words(lattices[3], 37, 9, 5))
+    case.loop_settings(cycle, 40000, 20000, 0x000)
+    case.write(case.mid(35), BANK, 1)
+    case.write(case.mid(38), CTRL, 1)
+    for line in (66, 98):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS])
     case.notes.append("Geometry A (x origin 3.5, pitch 8) holds lines 0 to 12, B (origin 0.5, pitch 8) "
-                      "lines 13 to 24 and C (origin %g, pitch %g) lines 25 on."
-                      % (lattices[2].x0, lattices[2].px))
+                      "lines 13 to 24, C (origin %g, pitch %g) lines 25 to 36 and D (origin 7.9, pitch 9) "
+                      "lines 37 on. The loop runs from line 38." % (lattices[2].x0, lattices[2].px))
+    case.notes.append("From line 36 the taps' line starts are skewed by 16 cycles, the odd taps first "
+                      "until line 77 and the even taps first from line 78.")
     case.finish()
     return case
 
 
+def check_spread(model, case):
+    above = 0
+    below = 0
+    for entry in model.trace:
+        after = entry["after"]
+        for tap in range(TAPS):
+            spread = after["ox"][tap] - after["common"]
+            if abs(spread) > 255:
+                raise RuntimeError("line %d: tap %d's x offset lies %d/256 from the common one"
+                                   % (entry["line"], tap, spread))
+            above = max(above, spread)
+            below = min(below, spread)
+    note = "Tap x offsets reach %d/256 above and %d/256 below the common x offset." % (above, -below)
+    case.notes.append(note)
+    print("  " + note)
+
 BUILDERS = [build_workload, build_stall, build_overstall, build_short, build_skew, build_core_reset,
-            build_axi_reset, build_swap, build_drift, build_edges, build_seam]
+            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw]
 
 
 def main():
@@ -738,9 +1078,15 @@ def main():
             expect_overflow(case, records)
         if case.name == "workload":
             check_lock(model, case)
+        if case.name == "seam":
+            check_spread(model, case)
         if case.name == "drift":
             check_rows_once(records)
             check_follow(model, case, lags_x)
+        if case.name == "yaw":
+            for epoch in (0, 1):
+                check_rows_once([record for record in records if record[0] == epoch])
+            check_yaw(model, case)
         write_case(case, model, records)
         total += len(case.words)
         print("  %d cycles, %d operations, %d records" % (len(case.words), len(case.operations), len(records)))
@@ -784,6 +1130,41 @@ def check_follow(model, case, lags_x):
         raise RuntimeError("the drift run does not follow: travel %.2f, error %.3f" % (travel, error))
     print("  the loop follows %.2f pixels of drift, %.1f times the lag span, ending within %.3f"
           % (travel, travel / lags_x, error))
+
+
+def check_yaw(model, case):
+    def truth(entry, tap):
+        return case.scene.motion(entry["line"] + 2, tap)
+
+    # Check that the offsets settle near 0.4 without hunting
+    settled = [entry for entry in model.trace if entry["epoch"] == 0 and FRACTION_END - 20 <= entry["line"] < FRACTION_END - 2]
+    values = [entry["after"][key][tap] for entry in settled for key in ("ox", "oy") for tap in range(TAPS)]
+    worst = max(abs(value - 0.4 * 256) for value in values)
+    spread = max(values) - min(values)
+    print("  fraction: offsets %d to %d in lines %d to %d, %.1f/256 from 0.4 at worst"
+          % (min(values), max(values), FRACTION_END - 20, FRACTION_END - 3, worst), flush=True)
+    if worst > FRACTION_TOLERANCE or spread > FRACTION_SPREAD:
+        raise RuntimeError("the offsets do not settle at a constant shift of 0.4")
+
+    # Check that the y offsets follow each tap's own position under the yaw
+    held = [entry for entry in model.trace if entry["epoch"] == 0 and YAW_LINES - 14 <= entry["line"] < YAW_LINES - 4]
+    error = max(abs(entry["after"]["oy"][tap] / 256 - truth(entry, tap)[1]) for entry in held for tap in range(TAPS))
+    print("  yaw: y offsets within %.3f rows of every tap's position in lines %d to %d"
+          % (error, YAW_LINES - 14, YAW_LINES - 5), flush=True)
+    if error > YAW_TOLERANCE:
+        raise RuntimeError("the y offsets do not follow the yaw")
+
+    # Check the seam bound and the y step in every update
+    spread = max(abs(entry["after"]["ox"][tap] - entry["after"]["common"]) for entry in model.trace for tap in range(TAPS))
+    limited = [entry["line"] for entry in model.trace if entry["limited"]]
+    asked = max(abs(change) for entry in model.trace for change in entry["change_y"])
+    moved = max(abs(after - before) for previous, entry in zip(model.trace, model.trace[1:])
+                if previous["epoch"] == entry["epoch"]
+                for after, before in zip(entry["after"]["oy"], previous["after"]["oy"]))
+    print("  x offsets within %d/256 of the common one, bound acting in lines %s" % (spread, limited[:6]), flush=True)
+    print("  largest y change asked %d/256, largest applied %d/256" % (asked, moved), flush=True)
+    if spread > 255 or not limited or moved > 255 or asked <= 512:
+        raise RuntimeError("the seam bound or the y step does not act as intended")
 
 
 def check_rows_once(records):

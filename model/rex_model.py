@@ -10,6 +10,9 @@ SLOTS = 6
 FILLED = 0x8000
 IDENTITY = 0x52455801
 TAP_POSITIONS = (-3, -1, 1, 3)
+YAW_SUM_LIMIT = 85
+Y_STEP = 255
+CARRY_LIMIT = 2048
 
 # Register addresses
 CTRL = 0x000
@@ -232,8 +235,10 @@ def close_line(epoch, line, cycle):
 
 
 class Operation:
+    # A racing transfer meets a reset on purpose. A write then may get OKAY or SLVERR, and a read may also get
+    # SLVERR with data 0. A read with two values (expect, other) may return either of them whole.
     def __init__(self, cycle, kind, address, data=0, strobe=0xF, mask=0xFFFFFFFF,
-                 phase=0, expect=None):
+                 phase=0, expect=None, racing=False, other=None):
         self.cycle = cycle
         self.kind = kind
         self.address = address
@@ -242,6 +247,9 @@ class Operation:
         self.mask = mask
         self.phase = phase
         self.expect = expect
+        self.racing = racing
+        self.other = other
+        self.response = 0
         self.low = None
         self.high = None
 
@@ -249,9 +257,13 @@ class Operation:
         code = {"write": 0, "read": 1, "ignore": 2}[self.kind]
         data = self.data if self.kind == "write" else (self.expect or 0)
         mask = self.mask if self.kind == "read" else 0
+        if self.kind == "read" and self.other is not None:
+            mask = self.other
         strobe = self.strobe if self.kind == "write" else 0
+        flags = int(self.racing) | (int(self.other is not None) << 1)
         value = (self.cycle << 96) | (code << 92) | (strobe << 88) | (self.address << 76)
-        value |= (self.phase << 72) | ((data & 0xFFFFFFFF) << 32) | (mask & 0xFFFFFFFF)
+        value |= (self.response << 74) | (self.phase << 72) | (flags << 64)
+        value |= ((data & 0xFFFFFFFF) << 32) | (mask & 0xFFFFFFFF)
         return value
 
 
@@ -315,14 +327,14 @@ class Model:
             low = operation.cycle
             high = max(operation.cycle, previous_high) + OPERATION_CYCLES
             for assert_cycle, release_cycle in resets:
-                if low < assert_cycle <= high:
+                if low < assert_cycle <= high and not operation.racing:
                     raise AmbiguousTiming("operation at %d is in flight at the core reset %d"
                                           % (operation.cycle, assert_cycle))
                 if assert_cycle <= low < release_cycle + RELEASE_CYCLES:
                     low = max(low, release_cycle)
                     high = max(high, release_cycle + RELEASE_CYCLES + OPERATION_CYCLES)
             for assert_cycle, release_cycle in aresets:
-                if low < assert_cycle <= high:
+                if low < assert_cycle <= high and not operation.racing:
                     raise AmbiguousTiming("operation at %d is in flight at the AXI reset %d"
                                           % (operation.cycle, assert_cycle))
                 if assert_cycle <= low < release_cycle:
@@ -383,7 +395,8 @@ class Model:
         buffers = [dict() for _ in range(TAPS)]
         arrived = {}
         state = {"ox": [0] * TAPS, "oy": [0] * TAPS, "common": 0,
-                 "jitter_x": 0, "jitter_y": 0, "yaw_x": 0, "yaw_y": 0}
+                 "jitter_x": 0, "jitter_y": 0, "yaw_x": 0, "yaw_y": 0,
+                 "held": {}, "carry": [0] * TAPS, "yaw_sum_x": 0}
         in_force = {0: snapshot(state), 1: snapshot(state)}
         next_row = [0] * TAPS
         geometry_index = [None] * TAPS
@@ -444,7 +457,7 @@ class Model:
                 self.check_loop_timing(epoch, n)
                 settings = {name: self.sample(epoch, name, update_low, update_high)
                             for name in (CURVATURE, MARGIN, GAIN)}
-                result = self.update(state, force, sums, settings)
+                result = self.update(state, force, sums, settings, n)
                 in_force[n + 2] = snapshot(state)
                 for tap in range(TAPS):
                     arrived[(tap, n + 2)] = True
@@ -453,6 +466,8 @@ class Model:
                     self.events.append((update_low, update_high, "saturated", None, 1))
                 self.trace.append({"epoch": epoch.index, "line": n, "force": force,
                                    "after": snapshot(state), **result})
+            else:
+                state["held"] = {}
 
     def interpret_writes(self, epoch):
         operations = self.operations_in(epoch)
@@ -469,26 +484,35 @@ class Model:
         self.geometry_time = [epoch.first]
         self.bank_snapshots = [list(banks[0])]
         self.enable_events = []
+        pending = False
         pending_until = None
         enabled = 0
         self.events.append((epoch.first, epoch.first, "illegal", None, 1))
         self.events.append((epoch.first, epoch.first, "bank", None, (0, 0)))
         for operation in operations:
+            address = operation.address
+
+            # Refuse a transfer that would wait for a pending swap
+            if pending and pending_until is not None and operation.low > pending_until + LINE_START_CYCLES:
+                pending = False
+            waits = MASK_BASE <= address <= MASK_END or (operation.kind == "write" and
+                                                         (address == BANK or address in SHADOW_REGISTERS))
+            if pending and waits:
+                if pending_until is not None and operation.high >= pending_until:
+                    raise AmbiguousTiming("transfer at %d to %d meets the swap at the line start %d"
+                                          % (operation.low, operation.high, pending_until))
+                operation.response = 2
+                if operation.kind != "write":
+                    operation.expect = 0
+                    operation.mask = 0xFFFFFFFF
+                continue
+
             if operation.kind != "write":
                 operation.shadow = dict(shadow)
                 operation.registers = dict(registers)
-                if MASK_BASE <= operation.address <= MASK_END and pending_until is not None \
-                        and operation.low <= pending_until + 8:
-                    raise AmbiguousTiming("mask read at %d while a swap is pending" % operation.cycle)
-                operation.inactive_bank = list(banks[1 - (active ^ (requested & 1))]) \
-                    if pending_until is None or operation.low > pending_until else None
+                operation.inactive_bank = list(banks[1 - (active ^ (requested & 1))])
                 continue
-            address = operation.address
             if MASK_BASE <= address <= MASK_END:
-                if pending_until is not None and operation.low <= pending_until + 8:
-                    operation.low = pending_until
-                    operation.high = max(operation.high, pending_until + OPERATION_CYCLES)
-                    self.push_following(operation)
                 target = 1 - (active ^ (requested & 1))
                 index = (address - MASK_BASE) >> 2
                 old = banks[target][index]
@@ -504,8 +528,6 @@ class Model:
                 old = shadow[address] if address in SHADOW_REGISTERS else registers.get(address, 0)
                 value = merge_strobes(old, operation.data, operation.strobe) & FIELD_MASKS[address]
                 if address in SHADOW_REGISTERS:
-                    if pending_until is not None and operation.low <= pending_until + 8:
-                        raise AmbiguousTiming("shadow write at %d while a swap is pending" % operation.cycle)
                     shadow[address] = value
                 else:
                     registers[address] = value
@@ -516,10 +538,15 @@ class Model:
                     enabled = value & 1
                 continue
             if address == BANK and operation.strobe & 1 and operation.data & 1:
-                if pending_until is not None and operation.low <= pending_until + 8:
-                    raise AmbiguousTiming("swap request at %d while another is pending" % operation.cycle)
                 first_line, effect = self.swap_effect(epoch, operation.low, operation.high)
+                if effect is None:
+                    pending = True
+                    pending_until = None
+                    self.events.append((operation.low, operation.high, "bank", None,
+                                        (1, active ^ (requested & 1))))
+                    continue
                 requested += 1
+                pending = first_line != 0
                 pending_until = effect
                 active_new = active ^ (requested & 1)
                 geometry = Geometry.from_registers(shadow)
@@ -540,18 +567,6 @@ class Model:
                     settle = effect + 600 if settle is None else settle + LINE_START_CYCLES
                     self.events.append((effect - 2, settle, "illegal", None, illegal))
 
-    def push_following(self, stalled):
-        seen = False
-        previous_high = stalled.high
-        for operation in self.operations:
-            if operation is stalled:
-                seen = True
-                continue
-            if seen:
-                operation.low = max(operation.low, stalled.high - OPERATION_CYCLES + 1)
-                operation.high = max(operation.cycle, previous_high) + OPERATION_CYCLES
-                previous_high = operation.high
-
     def swap_effect(self, epoch, low, high):
         first = self.earliest_start(epoch, 0)
         if first is None or high < first - SAMPLE_BEFORE:
@@ -560,7 +575,7 @@ class Model:
         while True:
             latest = self.latest_start(epoch, line)
             if latest is None:
-                raise RuntimeError("swap requested at %d never takes effect" % low)
+                return None, None
             if low - SAMPLE_AFTER <= latest <= high + SAMPLE_BEFORE:
                 raise AmbiguousTiming("swap at %d to %d meets the line start %d" % (low, high, latest))
             if latest > high:
@@ -710,42 +725,66 @@ class Model:
         residual_y = -(256 * (a - 2) + fit_y) - rounding_error(force["oy"][tap])
         return residual_x, residual_y
 
-    def update(self, state, force, sums, settings):
-        measured = {}
+    def update(self, state, force, sums, settings, n):
+        # Hold each tap's first qualified measurement with its row position
+        held = state["held"]
         for tap in range(TAPS):
             result = self.measure(sums[tap], settings, force, tap)
-            if result is not None:
-                measured[tap] = result
+            if result is not None and tap not in held:
+                held[tap] = result + (n + rounded(force["oy"][tap]),)
+        waiting = [n + rounded(force["oy"][tap]) for tap in range(TAPS) if tap not in held]
+        released = bool(held) and (not waiting or min(waiting) >= min(entry[2] for entry in held.values()))
+        measured = {tap: held[tap][:2] for tap in held} if released else {}
+        if released:
+            state["held"] = {}
         count = len(measured)
-        outcome = {"qualified": sorted(measured), "residuals": measured, "saturated": False}
-        if count == 0:
-            return outcome
-        jitter_gain = settings[GAIN] & 7
-        yaw_gain = (settings[GAIN] >> 8) & 7
-        positions = [TAP_POSITIONS[tap] for tap in sorted(measured)]
-        scale = {1: 65536, 2: 32768, 3: 21845, 4: 16384}[count]
-        for axis, name in ((0, "x"), (1, "y")):
-            residuals = [measured[tap][axis] for tap in sorted(measured)]
-            total = sum(residuals)
-            jitter = (total * scale) >> 16
-            state["jitter_" + name] += shift_floor(jitter - state["jitter_" + name], jitter_gain)
-            check_filter(state["jitter_" + name])
-            if count >= 3:
-                denominator = count * sum(p * p for p in positions) - sum(positions) ** 2
-                slope_scale = {80: 819, 24: 2731, 56: 1170}[denominator]
-                numerator = count * sum(p * r for p, r in zip(positions, residuals)) - sum(positions) * total
-                yaw = (numerator * slope_scale) >> 16
-                state["yaw_" + name] += shift_floor(yaw - state["yaw_" + name], yaw_gain)
-                check_filter(state["yaw_" + name])
-            key = "o" + name
+        outcome = {"qualified": sorted(measured), "residuals": measured, "saturated": False,
+                   "limited": False, "change_y": [0] * TAPS}
+        if count:
+            jitter_gain = settings[GAIN] & 7
+            yaw_gain = (settings[GAIN] >> 8) & 7
+            positions = [TAP_POSITIONS[tap] for tap in sorted(measured)]
+            scale = {1: 65536, 2: 32768, 3: 21845, 4: 16384}[count]
+            for axis, name in ((0, "x"), (1, "y")):
+                residuals = [measured[tap][axis] for tap in sorted(measured)]
+                total = sum(residuals)
+                jitter = (total * scale) >> 16
+                state["jitter_" + name] += shift_floor(jitter - state["jitter_" + name], jitter_gain)
+                check_filter(state["jitter_" + name])
+                if count >= 3:
+                    denominator = count * sum(p * p for p in positions) - sum(positions) ** 2
+                    slope_scale = {80: 819, 24: 2731, 56: 1170}[denominator]
+                    numerator = count * sum(p * r for p, r in zip(positions, residuals)) - sum(positions) * total
+                    yaw = (numerator * slope_scale) >> 16
+                    state["yaw_" + name] += shift_floor(yaw - state["yaw_" + name], yaw_gain)
+                    check_filter(state["yaw_" + name])
+
+            # Keep x as the common offset plus the tap position times a bounded yaw sum
+            value, clipped = saturate16(state["common"] + state["jitter_x"])
+            state["common"] = value
+            outcome["saturated"] |= clipped
+            total = state["yaw_sum_x"] + state["yaw_x"]
+            state["yaw_sum_x"] = min(max(total, -YAW_SUM_LIMIT), YAW_SUM_LIMIT)
+            outcome["saturated"] |= state["yaw_sum_x"] != total
+            outcome["limited"] |= state["yaw_sum_x"] != total
             for tap in range(TAPS):
-                value, clipped = saturate16(state[key][tap] + state["jitter_" + name]
-                                            + TAP_POSITIONS[tap] * state["yaw_" + name])
-                state[key][tap] = value
+                value, clipped = saturate16(state["common"] + TAP_POSITIONS[tap] * state["yaw_sum_x"])
+                state["ox"][tap] = value
                 outcome["saturated"] |= clipped
-        value, clipped = saturate16(state["common"] + state["jitter_x"])
-        state["common"] = value
-        outcome["saturated"] |= clipped
+
+        # Move y by at most Y_STEP and carry the rest, also in updates without a release
+        for tap in range(TAPS):
+            change = state["carry"][tap]
+            if count:
+                change += state["jitter_y"] + TAP_POSITIONS[tap] * state["yaw_y"]
+            step = min(max(change, -Y_STEP), Y_STEP)
+            carry = change - step
+            bounded_carry = min(max(carry, -CARRY_LIMIT), CARRY_LIMIT - 1)
+            state["carry"][tap] = bounded_carry
+            outcome["change_y"][tap] = change
+            value, clipped = saturate16(state["oy"][tap] + step)
+            state["oy"][tap] = value
+            outcome["saturated"] |= clipped or bounded_carry != carry
         return outcome
 
     # Resampler
@@ -764,8 +803,9 @@ class Model:
                 row += 1
                 continue
             break
+        # Count skipped rows when the line ends, where the lattice commits them
         if skipped and not final:
-            self.events.append((line.start, line.start + LINE_START_CYCLES, "skip", tap, skipped))
+            self.events.append((line.end, line.end + LINE_START_CYCLES, "skip", tap, skipped))
         if top > n - 4:
             return row
         fraction_y = position & 0xFF
@@ -777,7 +817,7 @@ class Model:
             else:
                 neighbour_line = epoch.lines[tap + 1][n]
             neighbour = (buffers[tap + 1], neighbour_line)
-        limit = 511 if tap == TAPS - 1 else 514
+        limit = 511 if tap == TAPS - 1 else 516
         j = 0
         while geometry.x0 + j * geometry.px < 2048 * 256:
             x = geometry.x0 + j * geometry.px
@@ -845,6 +885,9 @@ class Model:
         last_clear = {}
         for operation in self.operations:
             if operation.kind == "write":
+                continue
+            if operation.response or operation.other is not None:
+                operation.model_value = operation.expect
                 continue
             value = self.read_value(operation, last_clear)
             operation.model_value = value
@@ -958,15 +1001,15 @@ def check_filter(value):
 def owner(column):
     if column < 0 or column > 2047:
         return None
-    if column == 0:
+    if column < 2:
         return 0
-    return (column - 1) // LINE_PIXELS
+    return (column - 2) // LINE_PIXELS
 
 
 def snapshot(state):
     return {"ox": list(state["ox"]), "oy": list(state["oy"]), "common": state["common"],
             "jitter_x": state["jitter_x"], "jitter_y": state["jitter_y"],
-            "yaw_x": state["yaw_x"], "yaw_y": state["yaw_y"]}
+            "yaw_x": state["yaw_x"], "yaw_y": state["yaw_y"], "carry": list(state["carry"])}
 
 
 def read_hex(path, digits):
@@ -997,8 +1040,12 @@ def low_periods(words, bit):
 
 def decode_operation(value):
     kind = ("write", "read", "ignore")[(value >> 92) & 0xF]
+    other = value & 0xFFFFFFFF if (value >> 65) & 1 else None
     operation = Operation(value >> 96, kind, (value >> 76) & 0xFFF, strobe=(value >> 88) & 0xF,
-                          mask=value & 0xFFFFFFFF, phase=(value >> 72) & 3)
+                          mask=0xFFFFFFFF if other is not None else value & 0xFFFFFFFF, phase=(value >> 72) & 3,
+                          racing=bool((value >> 64) & 1), other=other)
+    if other is not None:
+        operation.expect = (value >> 32) & 0xFFFFFFFF
     if kind == "write":
         operation.data = (value >> 32) & 0xFFFFFFFF
     else:

@@ -9,6 +9,8 @@ module rex_axi_regs #(
     input  wire        aclk,
     input  wire        rst_n,
     input  wire        axi_rst_n,
+    input  wire        core_request_n,
+    input  wire        axi_request_n,
 
     input  wire [11:2] axi_awaddr,
     input  wire        axi_awvalid,
@@ -137,12 +139,17 @@ module rex_axi_regs #(
     reg [3:0]  request_strobe;
     reg        read_served_last;
 
-    reg        core_alive;
     reg        core_done;
+    reg        core_error;
     reg        core_done_mask;
     reg [31:0] core_read_data;
 
-    wire       ready_rst_n = axi_rst_n & rst_n;
+    // Each side takes the crossing only while the other side is out of reset and no reset is requested for it.
+    wire       core_run = core_request_n && rst_n;
+    wire       axi_run = axi_request_n && axi_rst_n;
+    wire       core_finished = core_done || !core_run;
+    wire       core_okay = core_done && core_run && !core_error;
+
     wire       axi_idle = !request_pending && !axi_bvalid && !axi_rvalid && !write_ready && !read_ready;
     wire       write_offered = axi_awvalid && axi_wvalid;
     wire       pick_write = write_offered && (!axi_arvalid || read_served_last);
@@ -164,14 +171,13 @@ module rex_axi_regs #(
     end
 
     // Ready for one cycle
-    // A core reset clears these at once, and they stay low while it lasts.
-    always @(posedge aclk or negedge ready_rst_n) begin
-        if (!ready_rst_n) begin
+    always @(posedge aclk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
             write_ready <= 1'b0;
             read_ready <= 1'b0;
         end else begin
-            write_ready <= axi_idle && core_alive && pick_write;
-            read_ready <= axi_idle && core_alive && pick_read;
+            write_ready <= axi_idle && core_run && axi_request_n && pick_write;
+            read_ready <= axi_idle && core_run && axi_request_n && pick_read;
         end
     end
 
@@ -196,13 +202,13 @@ module rex_axi_regs #(
             request_write <= 1'b0;
             request_address <= axi_araddr[11:2];
             read_served_last <= 1'b1;
-        end else if (request_pending && (core_done || !core_alive)) begin
+        end else if (request_pending && core_finished) begin
             request_pending <= 1'b0;
         end
     end
 
     // Responses
-    // A transfer that the core has not finished when the core reset asserts gets SLVERR.
+    // A transfer that the core refused, or had not answered when a core reset was requested, gets SLVERR.
     always @(posedge aclk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             axi_bvalid <= 1'b0;
@@ -211,17 +217,17 @@ module rex_axi_regs #(
             axi_rresp <= RESPONSE_OKAY;
             axi_rdata <= 32'd0;
         end else begin
-            if (request_pending && request_write && (core_done || !core_alive)) begin
+            if (request_pending && request_write && core_finished) begin
                 axi_bvalid <= 1'b1;
-                axi_bresp <= core_done ? RESPONSE_OKAY : RESPONSE_SLVERR;
+                axi_bresp <= core_okay ? RESPONSE_OKAY : RESPONSE_SLVERR;
             end else if (axi_bready) begin
                 axi_bvalid <= 1'b0;
             end
 
-            if (request_pending && !request_write && (core_done || !core_alive)) begin
+            if (request_pending && !request_write && core_finished) begin
                 axi_rvalid <= 1'b1;
-                axi_rresp <= core_done ? RESPONSE_OKAY : RESPONSE_SLVERR;
-                axi_rdata <= core_done ? response_data : 32'd0;
+                axi_rresp <= core_okay ? RESPONSE_OKAY : RESPONSE_SLVERR;
+                axi_rdata <= core_okay ? response_data : 32'd0;
             end else if (axi_rready) begin
                 axi_rvalid <= 1'b0;
             end
@@ -261,7 +267,9 @@ module rex_axi_regs #(
     wire       request_is_shadow = request_address >= ADDRESS_LATTICE_X0 && request_address <= ADDRESS_MASK_GEOMETRY;
     wire       request_waits = swap_pending && (request_is_mask || (request_write && (request_is_bank || request_is_shadow)));
     wire       mask_read_busy = (mask_enable && !mask_write) || mask_read_second;
-    wire       accept = request_pending && first_half && !mask_read_busy && !request_waits;
+    wire       offered = request_pending && first_half && axi_run && !mask_read_busy;
+    wire       refuse = offered && request_waits;
+    wire       accept = offered && !request_waits;
     wire       write_accept = accept && request_write && !request_is_mask;
     wire       read_accept = accept && !request_write && !request_is_mask;
     wire       mask_accept = accept && request_is_mask;
@@ -310,27 +318,28 @@ module rex_axi_regs #(
         endcase
     end
 
-    // Phase and core state
+    // AXI clock phase
+    // The toggle is followed only while the AXI side runs, so that no core register samples it as it clears.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             phase_seen <= 1'b0;
-            core_alive <= 1'b0;
-        end else begin
+        else if (axi_run)
             phase_seen <= phase_toggle;
-            core_alive <= 1'b1;
-        end
     end
 
     // Transfer completion
     // Mask reads finish two cycles later, while the SRAM data is valid.
+    // A transfer that would wait for a pending swap is refused at once, so that it cannot hold the port while lines are stopped.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_done <= 1'b0;
+            core_error <= 1'b0;
             core_done_mask <= 1'b0;
             core_read_data <= 32'd0;
             mask_read_second <= 1'b0;
         end else begin
-            core_done <= (accept && !(request_is_mask && !request_write)) || (mask_read_second && request_pending);
+            core_done <= (accept && !(request_is_mask && !request_write)) || (mask_read_second && request_pending && axi_run) || refuse;
+            core_error <= refuse;
             core_done_mask <= mask_read_second;
             mask_read_second <= mask_enable && !mask_write;
             if (read_accept)
@@ -348,10 +357,12 @@ module rex_axi_regs #(
             mask_write_mask <= 2'b00;
         end else begin
             mask_enable <= mask_accept && (!request_write || (&request_strobe[1:0]) || (&request_strobe[3:2]));
-            mask_write <= request_write;
-            mask_address <= request_address[7:0];
-            mask_write_data <= request_data;
-            mask_write_mask <= {&request_strobe[3:2], &request_strobe[1:0]};
+            if (mask_accept) begin
+                mask_write <= request_write;
+                mask_address <= request_address[7:0];
+                mask_write_data <= request_data;
+                mask_write_mask <= {&request_strobe[3:2], &request_strobe[1:0]};
+            end
         end
     end
 
@@ -463,6 +474,16 @@ module rex_axi_regs #(
                 cfg_mask_rows <= shadow_mask_rows;
             end
         end
+    end
+
+    // Check the reset order at the crossing
+    // Each domain's clear must come after its synchronized request has closed the other side.
+    always @(negedge axi_rst_n) begin
+        assert (!axi_request_n);
+    end
+
+    always @(negedge rst_n) begin
+        assert (!core_request_n);
     end
 
     // Illegal geometry check

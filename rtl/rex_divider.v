@@ -6,7 +6,6 @@ module rex_divider (
     input  wire        start,
     input  wire [24:0] difference,
     input  wire [24:0] slope,
-    output wire [24:0] divisor_held,
     output wire [7:0]  quotient
 );
 
@@ -15,7 +14,7 @@ module rex_divider (
     reg  [8:0]  quotient_bits;
 
     // Each control flop drives one register, and each has its own always block marked keep,
-    // so that synthesis does not merge the copies of all eight dividers into one net.
+    // so that synthesis does not merge the copies of all four dividers into one net.
     reg         load_divisor;
     reg         load_remainder;
     reg         adjust_divisor;
@@ -87,7 +86,6 @@ module rex_divider (
         end
     end
 
-    assign divisor_held = divisor_value;
     assign quotient = quotient_bits[7:0];
 
 endmodule

@@ -40,8 +40,8 @@ module rex_lattice (
 
     // Owned global columns of this tap
     wire [13:0] tap_base = {3'd0, cfg_tap, 9'd0};
-    wire [13:0] owner_low = tap_base + {13'd0, cfg_tap != 2'd0};
-    wire [13:0] owner_high = (cfg_tap == 2'd3) ? 14'd2047 : tap_base + 14'd512;
+    wire [13:0] owner_low = tap_base + {12'd0, cfg_tap != 2'd0, 1'b0};
+    wire [13:0] owner_high = (cfg_tap == 2'd3) ? 14'd2047 : tap_base + 14'd513;
 
     // Line events
     wire commit = line_done && line_done_accepted;
@@ -61,7 +61,8 @@ module rex_lattice (
     reg [17:0] work_position;
     reg [11:0] work_index;
     reg [18:0] work_distance;
-    reg [5:0]  work_skips;
+    // Five bits hold every count, since a line's first row lies at most 128 rows back and each skip moves 5 rows on.
+    reg [4:0]  work_skips;
     reg        deciding;
     reg        line_start_cycle;
 
@@ -92,7 +93,7 @@ module rex_lattice (
             work_position <= 18'd0;
             work_index <= 12'd0;
             work_distance <= 19'd0;
-            work_skips <= 6'd0;
+            work_skips <= 5'd0;
             deciding <= 1'b0;
             line_start_cycle <= 1'b0;
             row_start <= 1'b0;
@@ -121,7 +122,7 @@ module rex_lattice (
                 work_position <= position_start - 18'd256;
                 work_index <= restart ? 12'd0 : index_now;
                 work_distance <= {position_start[17], position_start} - {{3{line_ofs_y[15]}}, line_ofs_y};
-                work_skips <= 6'd0;
+                work_skips <= 5'd0;
                 deciding <= legal;
             end else if (line_done) begin
                 deciding <= 1'b0;
@@ -137,8 +138,8 @@ module rex_lattice (
                         row_depth <= -row_floor[2:0];
                         row_fy <= work_distance[7:0];
                         row_index <= work_index;
-                    end else if (work_skips != 6'd63) begin
-                        work_skips <= work_skips + 6'd1;
+                    end else begin
+                        work_skips <= work_skips + 5'd1;
                     end
                 end
             end
@@ -447,7 +448,7 @@ module rex_lattice (
 
     // Skip pulses, one a cycle
     reg  [6:0] skip_pending;
-    wire [6:0] skip_add = (commit ? {1'b0, work_skips} : 7'd0) + {6'd0, abandon} + {6'd0, cluster_skip};
+    wire [6:0] skip_add = (commit ? {2'b00, work_skips} : 7'd0) + {6'd0, abandon} + {6'd0, cluster_skip};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -9,7 +9,7 @@ module rex_resampler (
     input  wire        sweep_first,
     input  wire [8:0]  sweep_column,
     input  wire        sweep_parity,
-    input  wire [95:0] sweep_rows,
+    input  wire [63:0] sweep_rows,
     input  wire        line_done,
     input  wire        line_done_accepted,
     input  wire [9:0]  line_done_length,
@@ -36,12 +36,12 @@ module rex_resampler (
     integer slot_index;
     integer entry_index;
 
-    // Kernel taps in 1/128 by phase and tap
+    // Kernel taps in 1/128 by phase and position
     function automatic [8:0] kernel;
         input [3:0] phase;
-        input [1:0] tap;
+        input [1:0] position;
         begin
-            case ({phase, tap})
+            case ({phase, position})
                 6'h00: kernel = -9'sd2;
                 6'h01: kernel = 9'sd128;
                 6'h02: kernel = 9'sd2;
@@ -216,7 +216,7 @@ module rex_resampler (
             s2_rows <= 64'd0;
             s3_pair <= 32'd0;
         end else begin
-            s1_rows <= sweep_rows[95:32];
+            s1_rows <= sweep_rows;
             s2_rows <= s1_rows;
             s3_pair <= pair_select;
         end
@@ -255,7 +255,8 @@ module rex_resampler (
     wire extract_drop = extract_end && !s3_accepted;
     wire extract_column = s3_valid && (s3_first ? arm_first : (extract_current || arm_late));
     wire column_beyond_first = s3_valid && (s3_column != 9'd0);
-    wire accepted_now = arm_first ? 1'b0 : arm_late ? ((line_last != 9'd0) || column_beyond_first) : (extract_accepted || (extract_column && column_beyond_first));
+    wire extract_confirmed = extract_accepted || (extract_column && column_beyond_first);
+    wire accepted_now = arm_first ? 1'b0 : arm_late ? ((line_last != 9'd0) || column_beyond_first) : extract_confirmed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -320,7 +321,7 @@ module rex_resampler (
     reg [1:0]  seam_fresh;
 
     wire receive_data = seam_in_valid_r && (receive_word != 5'd0);
-    wire receive_last = receive_data && (receive_word == 5'd18);
+    wire receive_last = receive_data && (receive_word == 5'd20);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -337,7 +338,7 @@ module rex_resampler (
             end else if (receive_word == 5'd0) begin
                 receive_word <= 5'd1;
                 receive_parity <= seam_in_data_r[0];
-            end else if (receive_word != 5'd18) begin
+            end else if (receive_word != 5'd20) begin
                 receive_word <= receive_word + 5'd1;
             end else begin
                 receive_word <= 5'd0;
@@ -353,13 +354,13 @@ module rex_resampler (
 
     // Received words, each on its own gated clock
     // Until a burst arrives, a neighbour column reads as filled.
-    wire [5:0]   receive_index = (receive_parity ? 6'd18 : 6'd0) + {1'b0, receive_word} - 6'd1;
-    wire [35:0]  receive_select = 36'd1 << receive_index;
-    wire [575:0] seam_words;
+    wire [5:0]   receive_index = (receive_parity ? 6'd20 : 6'd0) + {1'b0, receive_word} - 6'd1;
+    wire [39:0]  receive_select = 40'd1 << receive_index;
+    wire [639:0] seam_words;
 
     genvar g;
     generate
-        for (g = 0; g < 36; g = g + 1) begin : g_seam
+        for (g = 0; g < 40; g = g + 1) begin : g_seam
             wire       gclk;
             reg [15:0] word;
 
@@ -383,19 +384,20 @@ module rex_resampler (
 
     // Copy the row pair of the extraction line once its burst is in
     // The copy keeps a short line's seam clusters apart from the next burst of the same parity.
-    reg         seam_row_valid;
-    reg  [95:0] seam_row;
-    reg  [95:0] seam_pick;
-    reg  [4:0]  seam_slot;
-    wire        seam_copy = extract_armed && !seam_row_valid && seam_fresh[extract_parity];
+    reg          seam_row_valid;
+    reg  [159:0] seam_row;
+    reg  [159:0] seam_pick;
+    wire         seam_copy = extract_armed && !seam_row_valid && seam_fresh[extract_parity];
+    wire [319:0] seam_burst = extract_parity ? seam_words[639:320] : seam_words[319:0];
 
+    // Take rows n-4 and n-3, n-5 and n-4, or n-6 and n-5 of each column for depths 4, 5 and 6
     always @(*) begin
-        seam_pick = 96'd0;
-        seam_slot = 5'd0;
-        for (m = 0; m < 3; m = m + 1) begin
-            seam_slot = 5'd6 * m[4:0] + {2'd0, row_depth} - 5'd1;
-            seam_pick[32*m + 16 +: 16] = seam_words[16*((extract_parity ? 6'd18 : 6'd0) + {1'b0, seam_slot}) +: 16];
-            seam_pick[32*m +: 16] = seam_words[16*((extract_parity ? 6'd18 : 6'd0) + {1'b0, seam_slot} - 6'd1) +: 16];
+        for (m = 0; m < 5; m = m + 1) begin
+            case (row_depth[1:0])
+                2'd0: seam_pick[32*m +: 32] = seam_burst[64*m +: 32];
+                2'd1: seam_pick[32*m +: 32] = seam_burst[64*m + 16 +: 32];
+                default: seam_pick[32*m +: 32] = seam_burst[64*m + 32 +: 32];
+            endcase
         end
     end
 
@@ -410,24 +412,24 @@ module rex_resampler (
 
     always @(posedge clk_cluster or negedge rst_n) begin
         if (!rst_n)
-            seam_row <= 96'd0;
+            seam_row <= 160'd0;
         else if (seam_copy)
             seam_row <= seam_pick;
     end
 
-    // Columns 0 to 2 of this tap for the left neighbour, two sets used in turn by line
+    // Columns 0 to 4 of this tap for the left neighbour, two sets used in turn by line
     reg  store_set;
-    wire store_column = sweep_valid && (sweep_column[8:2] == 7'd0) && (sweep_column[1:0] != 2'd3);
+    wire store_column = sweep_valid && (sweep_column < 9'd5);
     wire store_next = sweep_valid && sweep_first;
     wire store_target = store_next ? !store_set : store_set;
-    wire [2:0] store_index = (store_target ? 3'd3 : 3'd0) + {1'b0, sweep_column[1:0]};
-    wire [5:0] store_select = 6'd1 << store_index;
-    wire [575:0] send_columns;
+    wire [3:0] store_index = (store_target ? 4'd5 : 4'd0) + {1'b0, sweep_column[2:0]};
+    wire [9:0] store_select = 10'd1 << store_index;
+    wire [639:0] send_columns;
 
     generate
-        for (g = 0; g < 6; g = g + 1) begin : g_send
+        for (g = 0; g < 10; g = g + 1) begin : g_send
             wire       gclk;
-            reg [95:0] column;
+            reg [63:0] column;
 
             rex_clock_gate u_gate (
                 .clk         (clk),
@@ -438,12 +440,12 @@ module rex_resampler (
 
             always @(posedge gclk or negedge rst_n) begin
                 if (!rst_n)
-                    column <= 96'd0;
+                    column <= 64'd0;
                 else
                     column <= sweep_rows;
             end
 
-            assign send_columns[96*g +: 96] = column;
+            assign send_columns[64*g +: 64] = column;
         end
     endgenerate
 
@@ -453,20 +455,21 @@ module rex_resampler (
     reg       send_line_parity;
     reg       send_busy;
     reg [4:0] send_word;
-    reg [1:0] send_count;
+    reg [2:0] send_count;
     reg       send_pending;
     reg       send_pending_set;
-    reg [1:0] send_pending_count;
+    reg [2:0] send_pending_count;
     reg       send_pending_parity;
 
-    wire send_trigger_column = sweep_valid && (sweep_column == 9'd2);
-    wire send_trigger_short = line_done && line_done_accepted && (line_done_length < 10'd3);
+    wire send_trigger_column = sweep_valid && (sweep_column == 9'd4);
+    wire send_trigger_short = line_done && line_done_accepted && (line_done_length < 10'd5);
     wire send_start = !send_busy && !seam_out_valid && send_pending;
 
-    // Word of the burst: header, then rows n-1 to n-6 of columns 0, 1 and 2
+    // Word of the burst: header, then rows n-3 to n-6 of columns 0 to 4
     wire [4:0]   send_index = send_word - 5'd1;
-    wire [287:0] send_set_columns = send_set ? send_columns[575:288] : send_columns[287:0];
-    wire [15:0]  send_data = (send_word == 5'd0) ? {13'd0, send_count, send_parity} : (send_word >= 5'd13) && (send_count != 2'd3) ? 16'h8000 : send_set_columns[16*send_index +: 16];
+    wire [319:0] send_set_columns = send_set ? send_columns[639:320] : send_columns[319:0];
+    wire         send_missing = send_word > {send_count, 2'b00};
+    wire [15:0]  send_data = (send_word == 5'd0) ? {12'd0, send_count, send_parity} : send_missing ? 16'h8000 : send_set_columns[16*send_index +: 16];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -476,10 +479,10 @@ module rex_resampler (
             send_line_parity <= 1'b0;
             send_busy <= 1'b0;
             send_word <= 5'd0;
-            send_count <= 2'd0;
+            send_count <= 3'd0;
             send_pending <= 1'b0;
             send_pending_set <= 1'b0;
-            send_pending_count <= 2'd0;
+            send_pending_count <= 3'd0;
             send_pending_parity <= 1'b0;
             seam_out_valid <= 1'b0;
             seam_out_data <= 16'd0;
@@ -493,17 +496,17 @@ module rex_resampler (
                 send_line_parity <= sweep_parity;
             end
 
-            // Queue a burst when column 2 is read or a shorter line ends
+            // Queue a burst when column 4 is read or a shorter line ends
             if (send_trigger_column || send_trigger_short) begin
                 send_pending <= 1'b1;
                 send_pending_set <= store_set;
-                send_pending_count <= send_trigger_column ? 2'd3 : line_done_length[1:0];
+                send_pending_count <= send_trigger_column ? 3'd5 : line_done_length[2:0];
                 send_pending_parity <= send_line_parity;
             end else if (send_start) begin
                 send_pending <= 1'b0;
             end
 
-            // Send header and 18 words
+            // Send header and 20 words
             if (send_start) begin
                 send_busy <= 1'b1;
                 send_word <= 5'd0;
@@ -511,7 +514,7 @@ module rex_resampler (
                 send_count <= send_pending_count;
                 send_parity <= send_pending_parity;
             end else if (send_busy) begin
-                if (send_word == 5'd18)
+                if (send_word == 5'd20)
                     send_busy <= 1'b0;
                 send_word <= send_word + 5'd1;
             end
@@ -544,7 +547,7 @@ module rex_resampler (
     wire compute_free = !compute_valid || compute_flush || (issue && (compute_step == 2'd3));
 
     // Window columns of the offered cluster, clamped to the columns this tap has
-    wire [9:0] column_high = (cfg_tap == 2'd3) ? 10'd511 : 10'd514;
+    wire [9:0] column_high = (cfg_tap == 2'd3) ? 10'd511 : 10'd516;
     reg  [39:0] offer_column;
     reg         offer_edge;
     reg  [12:0] offer_raw;
@@ -610,9 +613,17 @@ module rex_resampler (
     reg [3:0] slot_passed;
     reg [3:0] slot_ready;
     reg [9:0] slot_column;
+    reg [127:0] slot_neighbour;
     always @(*) begin
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
             slot_column = capture_column[10*slot_index +: 10];
+            case (slot_column[2:0])
+                3'd0: slot_neighbour[32*slot_index +: 32] = seam_row[31:0];
+                3'd1: slot_neighbour[32*slot_index +: 32] = seam_row[63:32];
+                3'd2: slot_neighbour[32*slot_index +: 32] = seam_row[95:64];
+                3'd3: slot_neighbour[32*slot_index +: 32] = seam_row[127:96];
+                default: slot_neighbour[32*slot_index +: 32] = seam_row[159:128];
+            endcase
             slot_seam[slot_index] = slot_column[9];
             slot_take[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && extract_column && (s3_column == slot_column[8:0]);
             slot_kept[slot_index] = !slot_seam[slot_index] && !capture_have[slot_index] && !slot_take[slot_index] && (((slot_column == 10'd0) && kept_first_valid) || ((slot_column == 10'd511) && kept_last_valid));
@@ -623,7 +634,8 @@ module rex_resampler (
     end
 
     wire extract_live = extract_armed || extract_pending;
-    wire capture_late = capture_valid && (slot_passed != 4'd0);
+    // Give up a late cluster only once its line holds two pixels, because a dropped line counts no skip.
+    wire capture_late = capture_valid && extract_confirmed && (slot_passed != 4'd0);
     // A cluster can wait in the compute buffer until its line is known to hold two pixels, because a one-pixel line is dropped.
     wire capture_complete = capture_valid && !capture_late && (slot_ready == 4'hf) && (extract_armed || arm_first || arm_late);
     wire capture_leave = capture_late || (capture_complete && compute_free);
@@ -642,7 +654,7 @@ module rex_resampler (
             capture_have <= 4'd0;
             cluster_skip <= 1'b0;
         end else begin
-            cluster_skip <= capture_valid && !extract_drop && (capture_late || row_start);
+            cluster_skip <= capture_valid && extract_confirmed && (capture_late || row_start);
             if (capture_enter) begin
                 capture_valid <= 1'b1;
                 capture_index <= cluster_index;
@@ -729,7 +741,7 @@ module rex_resampler (
                     else if (slot_zero[entry_index])
                         compute_data[32*entry_index +: 32] <= 32'h80008000;
                     else if (slot_seam[entry_index])
-                        compute_data[32*entry_index +: 32] <= seam_row[32*capture_column[10*entry_index +: 2] +: 32];
+                        compute_data[32*entry_index +: 32] <= slot_neighbour[32*entry_index +: 32];
                     else
                         compute_data[32*entry_index +: 32] <= capture_data[32*entry_index +: 32];
                 end

@@ -9,12 +9,11 @@ module rex_reset_sync (
 
     reg [1:0] stage;
 
-    // Assert at once, release after two edges
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            stage <= 2'b00;
-        else
-            stage <= {stage[0], 1'b1};
+    // Sample the reset on both edges
+    // The stages have no reset of their own, because an asynchronous clear would let the output fall between clock edges.
+    // They settle on the second clock edge with the reset low, and the clock must run during reset.
+    always @(posedge clk) begin
+        stage <= {stage[0], rst_n};
     end
 
     // Pass the port straight through in test mode so that scan controls the reset

@@ -310,6 +310,7 @@ module rex_tap #(
     );
 
     // Resampler
+    // It gets rows n-3 to n-6 only, because the row pair of a due cluster row never reaches rows n-1 and n-2.
     wire        record_valid;
     wire [41:0] record_data;
 
@@ -322,7 +323,7 @@ module rex_tap #(
         .sweep_first        (sweep_first),
         .sweep_column       (sweep_column),
         .sweep_parity       (sweep_parity),
-        .sweep_rows         (sweep_rows),
+        .sweep_rows         (sweep_rows[95:32]),
         .line_done          (line_done),
         .line_done_accepted (line_done_accepted),
         .line_done_length   (line_done_length),

@@ -57,6 +57,10 @@ module rex_top #(
 );
 
     // Resets
+    wire         core_request_n;
+    wire         axi_request_n;
+    reg  [1:0]   core_reset_hold;
+    reg  [1:0]   axi_reset_hold;
     wire         core_rst_n;
     wire         axi_rst_n;
     wire [3:0]   reset_station;
@@ -181,15 +185,30 @@ module rex_top #(
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (core_rst_n)
+        .rst_n_out (core_request_n)
     );
 
     rex_reset_sync u_axi_reset_sync (
-        .clk       (clk),
+        .clk       (aclk),
         .rst_n     (aresetn),
         .test_mode (test_mode),
-        .rst_n_out (axi_rst_n)
+        .rst_n_out (axi_request_n)
     );
+
+    // Domain clears
+    // A synchronized request first closes the other domain's side of the register port, and the domain is cleared
+    // two of its own clock edges later, so that no register read across the two domains clears while it is sampled.
+    // Like the synchronizers, these registers have no reset, because a reset would assert them between clock edges.
+    always @(posedge clk) begin
+        core_reset_hold <= {core_reset_hold[0], core_request_n};
+    end
+
+    always @(posedge aclk) begin
+        axi_reset_hold <= {axi_reset_hold[0], axi_request_n};
+    end
+
+    assign core_rst_n = test_mode ? rst_n : core_reset_hold[1];
+    assign axi_rst_n = test_mode ? aresetn : axi_reset_hold[1];
 
     // Partition resets
     // In test mode the port drives them, because the reset stations lie on scan chains and would reset the partitions while shifting.
@@ -607,6 +626,8 @@ module rex_top #(
         .aclk               (aclk),
         .rst_n              (core_rst_n),
         .axi_rst_n          (axi_rst_n),
+        .core_request_n     (core_request_n),
+        .axi_request_n      (axi_request_n),
         .axi_awaddr         (axi_awaddr[11:2]),
         .axi_awvalid        (axi_awvalid),
         .axi_awready        (axi_awready),

@@ -41,11 +41,14 @@ module rex_tracking #(
     // The arithmetic runs as a free-running pipeline on the loop clock, and these steps only write the state.
     localparam STEP_SELECT = 3;
     localparam STEP_QUALIFY = 7;
-    localparam STEP_JITTER = 17;
-    localparam STEP_YAW_DIFFERENCE = 20;
-    localparam STEP_YAW = 21;
-    localparam STEP_OFFSET = 22;
-    localparam STEP_COUNT = 23;
+    localparam STEP_SECOND_START = 10;
+    localparam STEP_CAPTURE = 11;
+    localparam STEP_SECOND_CAPTURE = 22;
+    localparam STEP_JITTER = 28;
+    localparam STEP_YAW_DIFFERENCE = 31;
+    localparam STEP_YAW = 32;
+    localparam STEP_OFFSET = 36;
+    localparam STEP_COUNT = 37;
 
     // Lag count times a value, split at bit 3 into two partial products
     function automatic [30:0] lag_low;
@@ -400,7 +403,7 @@ module rex_tracking #(
 
     // Loop clock
     wire loop_clock;
-    wire loop_busy = (|step) | update_start | stream_start | (|stream_step);
+    wire loop_busy = (|step) | launch | stream_start | (|stream_step);
 
     rex_clock_gate u_loop_gate (
         .clk         (clk),
@@ -420,8 +423,8 @@ module rex_tracking #(
         {4{step[STEP_OFFSET-1]}},
         {2{step[STEP_YAW-1]}},
         {2{step[STEP_YAW_DIFFERENCE-1]}},
-        compare_source,
-        compare_source,
+        peak_source,
+        peak_source,
         compare_source,
         peak_source,
         {4{update_start}}
@@ -444,8 +447,8 @@ module rex_tracking #(
     wire [3:0] fit_load = copies[3:0];
     wire [3:0] select_peak = copies[7:4];
     wire [3:0] select_total = copies[11:8];
-    wire [3:0] select_curvature_x = copies[15:12];
-    wire [3:0] select_curvature_y = copies[19:16];
+    wire [3:0] select_neighbour_x = copies[15:12];
+    wire [3:0] select_neighbour_y = copies[19:16];
     wire       yaw_difference_x = copies[20];
     wire       yaw_difference_y = copies[21];
     wire       yaw_turn_x = copies[22];
@@ -462,10 +465,19 @@ module rex_tracking #(
     reg  [3:0]  qualified;
     reg  [31:0] previous_error_x;
     reg  [31:0] previous_error_y;
+    reg  [35:0] previous_row_y;
+    wire [35:0] rounded_y;
+    wire [39:0] row_now;
+    reg  [39:0] row_held;
+    reg  [3:0]  held;
+    reg         released;
+    wire        abandon = launch & ~cfg_loop_enable;
     reg  [55:0] residual_x;
     reg  [55:0] residual_y;
-    wire [99:0] curvature_x_bus;
-    wire [99:0] curvature_y_bus;
+    wire [99:0] difference_x_bus;
+    wire [99:0] difference_y_bus;
+    wire [15:0] quotient_x_bus;
+    wire [15:0] quotient_y_bus;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : fit
@@ -473,14 +485,18 @@ module rex_tracking #(
             wire [23:0] peak = peak_bus[24*k+23:24*k];
             wire [23:0] left = left_bus[24*k+23:24*k];
             wire [23:0] up = up_bus[24*k+23:24*k];
-            wire [24:0] slope_x = slope_x_bus[25*k+24:25*k];
-            wire [24:0] slope_y = slope_y_bus[25*k+24:25*k];
+            wire        slope_negative_x = slope_x_bus[25*k+24];
+            wire        slope_negative_y = slope_y_bus[25*k+24];
             wire [2:0]  peak_row = peak_row_bus[3*k+2:3*k];
             wire [2:0]  peak_column = peak_column_bus[3*k+2:3*k];
 
             // Whole lags less the rounding error of the offsets in force, y with the opposite sign
             wire [7:0]  error_x = use_previous_x ? previous_error_x[8*k+7:8*k] : ofs_x[16*k+7:16*k];
             wire [7:0]  error_y = use_previous_y ? previous_error_y[8*k+7:8*k] : ofs_y[16*k+7:16*k];
+            wire [8:0]  row_in_force = use_previous_y ? previous_row_y[9*k+8:9*k] : rounded_y[9*k+8:9*k];
+
+            // The offsets and the choice between them hold still from the launch to the offset write
+            assign row_now[10*k+9:10*k] = {row_in_force[8], row_in_force};
             wire [3:0]  lag_x = {1'b0, peak_column} - {1'b0, CENTRE_COLUMN};
             wire [3:0]  lag_y = 4'd2 - {1'b0, peak_row};
 
@@ -497,36 +513,19 @@ module rex_tracking #(
                     base_y[14*k+13:14*k] <= 14'd0;
                 end else if (fit_load[k]) begin
                     off_edge[k] <= (peak_row >= 3'd1) && (peak_row <= 3'd3) && (peak_column >= 3'd1) && (peak_column < LAST_COLUMN);
-                    sign_x[k] <= slope_x[24];
-                    sign_y[k] <= slope_y[24];
+                    sign_x[k] <= slope_negative_x;
+                    sign_y[k] <= slope_negative_y;
                     base_x[14*k+13:14*k] <= {{2{lag_x[3]}}, lag_x, 8'd0} - {{6{error_x[7]}}, error_x};
                     base_y[14*k+13:14*k] <= {{2{lag_y[3]}}, lag_y, 8'd0} - {{6{error_y[7]}}, error_y};
                 end
             end
 
-            // Subpixel division, x and y
-            wire [7:0] quotient_x;
-            wire [7:0] quotient_y;
+            // Division results from the tap pair's dividers
+            wire [7:0] quotient_x = quotient_x_bus[8*(k/2)+7:8*(k/2)];
+            wire [7:0] quotient_y = quotient_y_bus[8*(k/2)+7:8*(k/2)];
 
-            rex_divider u_divider_x (
-                .clk          (loop_clock),
-                .rst_n        (rst_n),
-                .start        (update_start),
-                .difference   (difference_x),
-                .slope        (slope_x),
-                .divisor_held (curvature_x_bus[25*k+24:25*k]),
-                .quotient     (quotient_x)
-            );
-
-            rex_divider u_divider_y (
-                .clk          (loop_clock),
-                .rst_n        (rst_n),
-                .start        (update_start),
-                .difference   (difference_y),
-                .slope        (slope_y),
-                .divisor_held (curvature_y_bus[25*k+24:25*k]),
-                .quotient     (quotient_y)
-            );
+            assign difference_x_bus[25*k+24:25*k] = difference_x;
+            assign difference_y_bus[25*k+24:25*k] = difference_y;
 
             // Residual: the base plus the fraction, one's complemented and completed by a carry when it is subtracted
             wire [8:0]  flipped_x = {1'b0, quotient_x} ^ {9{sign_x[k]}};
@@ -534,27 +533,90 @@ module rex_tracking #(
             wire [13:0] fit_x = base_x[14*k+13:14*k] + {{5{flipped_x[8]}}, flipped_x} + {13'd0, sign_x[k]};
             wire [13:0] fit_y = base_y[14*k+13:14*k] + {{5{flipped_y[8]}}, flipped_y} + {13'd0, ~sign_y[k]};
 
+            // Hold the first qualified measurement and its row position until the held set is released
+            // A held position counts down by one each line, so that it stays relative to the line in progress.
+            wire capture = step[(k % 2 == 1) ? STEP_SECOND_CAPTURE : STEP_CAPTURE] & qualified[k] & ~held[k];
+            wire drop = (step[STEP_OFFSET] & released) | abandon;
+
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     residual_x[14*k+13:14*k] <= 14'd0;
                     residual_y[14*k+13:14*k] <= 14'd0;
-                end else begin
-                    residual_x[14*k+13:14*k] <= qualified[k] ? fit_x : 14'd0;
-                    residual_y[14*k+13:14*k] <= qualified[k] ? fit_y : 14'd0;
+                    held[k] <= 1'b0;
+                end else if (drop) begin
+                    residual_x[14*k+13:14*k] <= 14'd0;
+                    residual_y[14*k+13:14*k] <= 14'd0;
+                    held[k] <= 1'b0;
+                end else if (capture) begin
+                    residual_x[14*k+13:14*k] <= fit_x;
+                    residual_y[14*k+13:14*k] <= fit_y;
+                    held[k] <= 1'b1;
                 end
+            end
+
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n)
+                    row_held[10*k+9:10*k] <= 10'd0;
+                else if (capture)
+                    row_held[10*k+9:10*k] <= row_now[10*k+9:10*k];
+                else if (update_start)
+                    row_held[10*k+9:10*k] <= row_held[10*k+9:10*k] - 10'd1;
             end
 
         end
     endgenerate
 
+    // Subpixel division, one divider per axis for each pair of taps, the even tap first
+    reg second;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n)
+            second <= 1'b0;
+        else if (update_start)
+            second <= 1'b0;
+        else if (step[STEP_SECOND_START])
+            second <= 1'b1;
+    end
+
+    wire divide_start = update_start | step[STEP_SECOND_START];
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : pair
+            wire [24:0] pair_difference_x = second ? difference_x_bus[50*k+49:50*k+25] : difference_x_bus[50*k+24:50*k];
+            wire [24:0] pair_difference_y = second ? difference_y_bus[50*k+49:50*k+25] : difference_y_bus[50*k+24:50*k];
+            wire [24:0] pair_slope_x = second ? slope_x_bus[50*k+49:50*k+25] : slope_x_bus[50*k+24:50*k];
+            wire [24:0] pair_slope_y = second ? slope_y_bus[50*k+49:50*k+25] : slope_y_bus[50*k+24:50*k];
+
+            rex_divider u_divider_x (
+                .clk        (loop_clock),
+                .rst_n      (rst_n),
+                .start      (divide_start),
+                .difference (pair_difference_x),
+                .slope      (pair_slope_x),
+                .quotient   (quotient_x_bus[8*k+7:8*k])
+            );
+
+            rex_divider u_divider_y (
+                .clk        (loop_clock),
+                .rst_n      (rst_n),
+                .start      (divide_start),
+                .difference (pair_difference_y),
+                .slope      (pair_slope_y),
+                .quotient   (quotient_y_bus[8*k+7:8*k])
+            );
+        end
+    endgenerate
+
     // Qualify one tap a cycle through a five-stage pipeline while the dividers run
-    // The tap totals and the divisors hold still for the whole update, so each is selected at its own stage.
+    // The tap totals and the neighbour sums hold still for the whole update, so each is selected at its own stage.
     reg  [23:0] peak_choice;
     reg  [23:0] total_low_choice;
     reg  [5:0]  total_high_choice;
     reg         total_carry_choice;
-    reg  [24:0] curvature_x_choice;
-    reg  [24:0] curvature_y_choice;
+    reg  [23:0] left_choice;
+    reg  [23:0] up_choice;
+    reg  [24:0] slope_x_choice;
+    reg  [24:0] slope_y_choice;
     integer     t;
 
     always @* begin
@@ -562,15 +624,33 @@ module rex_tracking #(
         total_low_choice = 24'd0;
         total_high_choice = 6'd0;
         total_carry_choice = 1'b0;
-        curvature_x_choice = 25'd0;
-        curvature_y_choice = 25'd0;
+        left_choice = 24'd0;
+        up_choice = 24'd0;
+        slope_x_choice = 25'd0;
+        slope_y_choice = 25'd0;
         for (t = 0; t < 4; t = t + 1) begin
             peak_choice = peak_choice | (peak_bus[24*t +: 24] & {24{select_peak[t]}});
             total_low_choice = total_low_choice | (total_low_bus[24*t +: 24] & {24{select_total[t]}});
             total_high_choice = total_high_choice | (total_high_bus[6*t +: 6] & {6{select_total[t]}});
             total_carry_choice = total_carry_choice | (total_carry_bus[t] & select_total[t]);
-            curvature_x_choice = curvature_x_choice | (curvature_x_bus[25*t +: 25] & {25{select_curvature_x[t]}});
-            curvature_y_choice = curvature_y_choice | (curvature_y_bus[25*t +: 25] & {25{select_curvature_y[t]}});
+            left_choice = left_choice | (left_bus[24*t +: 24] & {24{select_neighbour_x[t]}});
+            up_choice = up_choice | (up_bus[24*t +: 24] & {24{select_neighbour_y[t]}});
+            slope_x_choice = slope_x_choice | (slope_x_bus[25*t +: 25] & {25{select_neighbour_x[t]}});
+            slope_y_choice = slope_y_choice | (slope_y_bus[25*t +: 25] & {25{select_neighbour_y[t]}});
+        end
+    end
+
+    // Curvatures 2 peak - left - right = 2 (peak - left) - slope, at the same stage as the peak less the margin
+    reg  [24:0] curvature_x;
+    reg  [24:0] curvature_y;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            curvature_x <= 25'd0;
+            curvature_y <= 25'd0;
+        end else begin
+            curvature_x <= {peak_choice, 1'b0} - {left_choice, 1'b0} - slope_x_choice;
+            curvature_y <= {peak_choice, 1'b0} - {up_choice, 1'b0} - slope_y_choice;
         end
     end
 
@@ -617,12 +697,12 @@ module rex_tracking #(
             margin_halves[1] <= {1'b0, excess_product[29:15]} > total_choice[30:15];
             margin_halves[2] <= {1'b0, excess_product[29:15]} == total_choice[30:15];
             margin_halves[3] <= excess_product[14:0] > total_choice[14:0];
-            curvature_halves[0] <= {1'b0, curvature_x_choice[24:13]} > cfg_curvature[25:13];
-            curvature_halves[1] <= {1'b0, curvature_x_choice[24:13]} == cfg_curvature[25:13];
-            curvature_halves[2] <= curvature_x_choice[12:0] > cfg_curvature[12:0];
-            curvature_halves[3] <= {1'b0, curvature_y_choice[24:13]} > cfg_curvature[25:13];
-            curvature_halves[4] <= {1'b0, curvature_y_choice[24:13]} == cfg_curvature[25:13];
-            curvature_halves[5] <= curvature_y_choice[12:0] > cfg_curvature[12:0];
+            curvature_halves[0] <= {1'b0, curvature_x[24:13]} > cfg_curvature[25:13];
+            curvature_halves[1] <= {1'b0, curvature_x[24:13]} == cfg_curvature[25:13];
+            curvature_halves[2] <= curvature_x[12:0] > cfg_curvature[12:0];
+            curvature_halves[3] <= {1'b0, curvature_y[24:13]} > cfg_curvature[25:13];
+            curvature_halves[4] <= {1'b0, curvature_y[24:13]} == cfg_curvature[25:13];
+            curvature_halves[5] <= curvature_y[12:0] > cfg_curvature[12:0];
         end
     end
 
@@ -630,38 +710,77 @@ module rex_tracking #(
     wire margin_passed = ~margin_halves[0] & (margin_halves[1] | (margin_halves[2] & margin_halves[3]));
     wire sharp = (curvature_halves[0] | (curvature_halves[1] & curvature_halves[2])) & (curvature_halves[3] | (curvature_halves[4] & curvature_halves[5]));
 
+    // Curvature verdicts, two stages ahead of the margin
+    reg  [1:0] sharp_delayed;
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n)
+            sharp_delayed <= 2'd0;
+        else
+            sharp_delayed <= {sharp_delayed[0], sharp};
+    end
+
     generate
         for (k = 0; k < 4; k = k + 1) begin : check
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n)
                     qualified[k] <= 1'b0;
                 else if (step[STEP_QUALIFY+k])
-                    qualified[k] <= off_edge[k] & sharp & margin_passed;
+                    qualified[k] <= off_edge[k] & sharp_delayed[1] & margin_passed;
             end
         end
     endgenerate
 
-    // Qualified set, registered once every tap is checked
-    wire [2:0] qualified_total = {2'd0, qualified[0]} + {2'd0, qualified[1]} + {2'd0, qualified[2]} + {2'd0, qualified[3]};
+    // Held set, once every tap's measurement is captured
+    wire [2:0] qualified_total = {2'd0, held[0]} + {2'd0, held[1]} + {2'd0, held[2]} + {2'd0, held[3]};
     wire       three_qualified = qualified_total == 3'd3;
-    wire       outer_missing = three_qualified & (~qualified[0] | ~qualified[3]);
-    wire       inner_missing = three_qualified & (~qualified[1] | ~qualified[2]);
-    wire       low_missing = three_qualified & (~qualified[0] | ~qualified[1]);
-    wire [5:0] term_flags = {qualified_total, &qualified, outer_missing, low_missing};
-    wire [2:0] scale_flags = {&qualified, outer_missing, inner_missing};
-    reg        any_qualified;
+    wire       outer_missing = three_qualified & (~held[0] | ~held[3]);
+    wire       inner_missing = three_qualified & (~held[1] | ~held[2]);
+    wire       low_missing = three_qualified & (~held[0] | ~held[1]);
+    wire [5:0] term_flags = {qualified_total, &held, outer_missing, low_missing};
+    wire [2:0] scale_flags = {&held, outer_missing, inner_missing};
     reg        yaw_update;
     reg  [11:0] term_copies;
     reg  [5:0]  scale_copies;
 
     always @(posedge loop_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            any_qualified <= 1'b0;
+        if (!rst_n)
             yaw_update <= 1'b0;
-        end else begin
-            any_qualified <= |qualified;
-            yaw_update <= (&qualified) | three_qualified;
+        else
+            yaw_update <= (&held) | three_qualified;
+    end
+
+    // Release once no tap without a measurement lies behind the earliest held row, every pair of taps compared first
+    reg  [11:0] reached;
+    reg  [3:0]  passed;
+    genvar j;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : waiting
+            for (j = 0; j < 3; j = j + 1) begin : against
+                localparam OTHER = j < k ? j : j + 1;
+                always @(posedge loop_clock or negedge rst_n) begin
+                    if (!rst_n)
+                        reached[3*k+j] <= 1'b0;
+                    else
+                        reached[3*k+j] <= held[OTHER] & ($signed(row_now[10*k+9:10*k]) >= $signed(row_held[10*OTHER+9:10*OTHER]));
+                end
+            end
+
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n)
+                    passed[k] <= 1'b0;
+                else
+                    passed[k] <= held[k] | (|reached[3*k+2:3*k]);
+            end
         end
+    endgenerate
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n)
+            released <= 1'b0;
+        else
+            released <= (&passed) & (|held);
     end
 
     // Copies for the numerator and jitter of each axis, and for the yaw scaling of each axis
@@ -976,7 +1095,7 @@ module rex_tracking #(
         if (!rst_n) begin
             jitter_filter_x <= 12'd0;
             jitter_filter_y <= 12'd0;
-        end else if (step[STEP_JITTER] && any_qualified) begin
+        end else if (step[STEP_JITTER] && released) begin
             jitter_filter_x <= filtered_x;
             jitter_filter_y <= filtered_y;
         end
@@ -986,78 +1105,152 @@ module rex_tracking #(
         if (!rst_n) begin
             yaw_filter_x <= 12'd0;
             yaw_filter_y <= 12'd0;
-        end else if (step[STEP_YAW] && yaw_update) begin
+        end else if (step[STEP_YAW] && released && yaw_update) begin
             yaw_filter_x <= filtered_x;
             yaw_filter_y <= filtered_y;
         end
     end
 
-    // Offsets, each first moved by the jitter and then by its tap position times the yaw
+    // Common x offset and the yaw sum, each tap's x offset being the common one plus its position times the sum
+    // The sum stays within 85, so that every tap's x offset stays within 255/256 pixel of the common
+    // one, which is all that the seam columns cover.
+    localparam [12:0] YAW_SUM_LIMIT = 13'd85;
+
     wire [16:0] jitter_wide_x = {{5{jitter_filter_x[11]}}, jitter_filter_x};
-    wire [16:0] jitter_wide_y = {{5{jitter_filter_y[11]}}, jitter_filter_y};
-    wire [16:0] yaw_wide_x = {{5{yaw_filter_x[11]}}, yaw_filter_x};
-    wire [16:0] yaw_wide_y = {{5{yaw_filter_y[11]}}, yaw_filter_y};
+    wire [13:0] jitter_wide_y = {{2{jitter_filter_y[11]}}, jitter_filter_y};
+    wire [13:0] yaw_wide_y = {{2{yaw_filter_y[11]}}, yaw_filter_y};
     wire [16:0] common_sum = {ofs_common_x[15], ofs_common_x} + jitter_wide_x;
-    wire [3:0]  clipped;
+    reg  [15:0] common_next;
+    reg         common_clipped;
+    reg  [7:0]  yaw_sum_x;
+    reg  [12:0] yaw_total_x;
+    reg  [7:0]  yaw_next_x;
+    reg         yaw_bounded;
+    wire        yaw_high = $signed(yaw_total_x) > $signed(YAW_SUM_LIMIT);
+    wire        yaw_low = $signed(yaw_total_x) < $signed(13'd0 - YAW_SUM_LIMIT);
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            common_next <= 16'd0;
+            common_clipped <= 1'b0;
+            yaw_total_x <= 13'd0;
+            yaw_next_x <= 8'd0;
+            yaw_bounded <= 1'b0;
+        end else begin
+            common_next <= saturate(common_sum);
+            common_clipped <= common_sum[16] != common_sum[15];
+            yaw_total_x <= {{5{yaw_sum_x[7]}}, yaw_sum_x} + {yaw_filter_x[11], yaw_filter_x};
+            yaw_bounded <= yaw_high | yaw_low;
+            if (yaw_high)
+                yaw_next_x <= YAW_SUM_LIMIT[7:0];
+            else if (yaw_low)
+                yaw_next_x <= 8'd0 - YAW_SUM_LIMIT[7:0];
+            else
+                yaw_next_x <= yaw_total_x[7:0];
+        end
+    end
+
+    always @(posedge loop_clock or negedge rst_n) begin
+        if (!rst_n)
+            yaw_sum_x <= 8'd0;
+        else if (common_turn && released)
+            yaw_sum_x <= yaw_next_x;
+    end
+
+    // Offsets
+    // y moves by the jitter and its position times the yaw plus the carried remainder, at most 255/256 row
+    // an update, so that no cluster row passes the resampler's six rows, and by the remainder even without a release.
+    wire [3:0]  clipped_x;
+    wire [3:0]  clipped_y;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : offset
 
             reg  [15:0] offset_x;
             reg  [15:0] offset_y;
-            reg  [16:0] moved_x;
-            reg  [16:0] moved_y;
-            wire [16:0] target_x;
-            wire [16:0] target_y;
-            wire        offset_write = offset_turn[k] & any_qualified;
+            reg  [11:0] carry_y;
+            reg  [13:0] partial_y;
+            reg  [13:0] change_y;
+            reg  [8:0]  step_y;
+            wire [16:0] common_wide = {common_next[15], common_next};
+            wire [16:0] yaw_wide_x = {{9{yaw_next_x[7]}}, yaw_next_x};
+            wire [16:0] turned_x;
+            wire [13:0] turn_y;
+            wire        offset_write = offset_turn[k] & released;
 
-            always @(posedge loop_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    moved_x <= 17'd0;
-                    moved_y <= 17'd0;
-                end else begin
-                    moved_x <= {offset_x[15], offset_x} + jitter_wide_x;
-                    moved_y <= {offset_y[15], offset_y} + jitter_wide_y;
-                end
-            end
-
-            // Tap position -3, -1, 1 or 3 times the yaw state
+            // Tap position -3, -1, 1 or 3 times the yaw sum in x and the yaw state in y
             if (k == 0) begin : west
-                assign target_x = moved_x - yaw_wide_x - {yaw_wide_x[15:0], 1'b0};
-                assign target_y = moved_y - yaw_wide_y - {yaw_wide_y[15:0], 1'b0};
+                assign turned_x = common_wide - yaw_wide_x - {yaw_wide_x[15:0], 1'b0};
+                assign turn_y = 14'd0 - yaw_wide_y - {yaw_wide_y[12:0], 1'b0};
             end else if (k == 1) begin : inner_west
-                assign target_x = moved_x - yaw_wide_x;
-                assign target_y = moved_y - yaw_wide_y;
+                assign turned_x = common_wide - yaw_wide_x;
+                assign turn_y = 14'd0 - yaw_wide_y;
             end else if (k == 2) begin : inner_east
-                assign target_x = moved_x + yaw_wide_x;
-                assign target_y = moved_y + yaw_wide_y;
+                assign turned_x = common_wide + yaw_wide_x;
+                assign turn_y = yaw_wide_y;
             end else begin : east
-                assign target_x = moved_x + yaw_wide_x + {yaw_wide_x[15:0], 1'b0};
-                assign target_y = moved_y + yaw_wide_y + {yaw_wide_y[15:0], 1'b0};
+                assign turned_x = common_wide + yaw_wide_x + {yaw_wide_x[15:0], 1'b0};
+                assign turn_y = yaw_wide_y + {yaw_wide_y[12:0], 1'b0};
+            end
+
+            wire        over_y = ~change_y[13] & (change_y[12:8] != 5'd0);
+            wire        under_y = change_y[13] & ((change_y[12:8] != 5'h1f) | (change_y[7:0] == 8'd0));
+            wire [13:0] kept_y = over_y ? change_y - 14'd255 : change_y + 14'd255;
+            wire [13:0] rest_y = (over_y | under_y) ? kept_y : 14'd0;
+            wire [16:0] moved_y = {offset_y[15], offset_y} + {{8{step_y[8]}}, step_y};
+            wire        carry_clipped = rest_y[13:11] != {3{rest_y[11]}};
+            wire [11:0] carry_limited = carry_clipped ? {rest_y[13], {11{~rest_y[13]}}} : rest_y[11:0];
+
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    partial_y <= 14'd0;
+                    change_y <= 14'd0;
+                    step_y <= 9'd0;
+                end else begin
+                    partial_y <= {{2{carry_y[11]}}, carry_y} + (released ? jitter_wide_y : 14'd0);
+                    change_y <= partial_y + (released ? turn_y : 14'd0);
+                    if (over_y)
+                        step_y <= 9'd255;
+                    else if (under_y)
+                        step_y <= 9'h101;
+                    else
+                        step_y <= change_y[8:0];
+                end
+            end
+
+            always @(posedge loop_clock or negedge rst_n) begin
+                if (!rst_n)
+                    offset_x <= 16'd0;
+                else if (offset_write)
+                    offset_x <= saturate(turned_x);
             end
 
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    offset_x <= 16'd0;
                     offset_y <= 16'd0;
-                end else if (offset_write) begin
-                    offset_x <= saturate(target_x);
-                    offset_y <= saturate(target_y);
+                    carry_y <= 12'd0;
+                end else if (offset_turn[k]) begin
+                    offset_y <= saturate(moved_y);
+                    carry_y <= carry_limited;
                 end
             end
 
-            // Rounding errors of the offsets before this update
+            // Rounding errors and rows of the offsets before this update
             always @(posedge loop_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     previous_error_x[8*k+7:8*k] <= 8'd0;
                     previous_error_y[8*k+7:8*k] <= 8'd0;
+                    previous_row_y[9*k+8:9*k] <= 9'd0;
                 end else if (offset_turn[k]) begin
                     previous_error_x[8*k+7:8*k] <= offset_x[7:0];
                     previous_error_y[8*k+7:8*k] <= offset_y[7:0];
+                    previous_row_y[9*k+8:9*k] <= rounded_y[9*k+8:9*k];
                 end
             end
 
-            assign clipped[k] = (target_x[16] != target_x[15]) | (target_y[16] != target_y[15]);
+            assign rounded_y[9*k+8:9*k] = {offset_y[15], offset_y[15:8]} + {8'd0, offset_y[7]};
+            assign clipped_x[k] = turned_x[16] != turned_x[15];
+            assign clipped_y[k] = (moved_y[16] != moved_y[15]) | carry_clipped;
             assign ofs_x[16*k+15:16*k] = offset_x;
             assign ofs_y[16*k+15:16*k] = offset_y;
 
@@ -1067,8 +1260,8 @@ module rex_tracking #(
     always @(posedge loop_clock or negedge rst_n) begin
         if (!rst_n)
             ofs_common_x <= 16'd0;
-        else if (common_turn && any_qualified)
-            ofs_common_x <= saturate(common_sum);
+        else if (common_turn && released)
+            ofs_common_x <= common_next;
     end
 
     // Update pulses
@@ -1078,9 +1271,10 @@ module rex_tracking #(
             stat_saturated <= 1'b0;
         end else begin
             ofs_valid <= step[STEP_OFFSET];
-            stat_saturated <= step[STEP_OFFSET] & any_qualified & ((|clipped) | (common_sum[16] != common_sum[15]));
+            stat_saturated <= step[STEP_OFFSET] & ((released & ((|clipped_x) | common_clipped | yaw_bounded)) | (|clipped_y));
         end
     end
+
     // Line for each tap's row with the y offset rounded to whole rows, and its magnitude for the modulo
     reg  [31:0] row_magnitude;
     reg  [3:0]  row_negative;

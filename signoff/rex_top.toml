@@ -49,3 +49,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Correlator engine hold, reached only in scan shift
+[[coverage.exclude]]
+module = "rex_correlator"
+text = ["if (changed) begin"]
+reason = "The engine's clock gate opens in the idle phase only when changed is set, so the idle phase's else arm runs only while scan_en forces every clock gate open during scan shift. The functional bench holds scan_en low, because the final netlist shifts its chains when it is high. The text also matches the if arm, which every run covers."

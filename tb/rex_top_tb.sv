@@ -18,6 +18,10 @@ module rex_top_tb;
     localparam int MESSAGE_LIMIT = 10;
     localparam int PREAMBLE_CYCLES = 8;
 
+    // Cycles from the first stimulus word with a reset low to the cycle in which its domain is cleared
+    localparam int CORE_RESET_CYCLES = 4;
+    localparam int AXI_RESET_CYCLES = 8;
+
     localparam logic [63:0] CYCLE_END = {64{1'b1}};
     localparam logic [127:0] AXI_END = {128{1'b1}};
     localparam logic [95:0] EXPECTED_END = {96{1'b1}};
@@ -53,6 +57,7 @@ module rex_top_tb;
     logic [1:0] axi_rresp;
     logic axi_rvalid;
     logic axi_rready;
+    logic test_mode;
     logic [19:0] scan_out;
 
     rex_top dut (
@@ -95,7 +100,7 @@ module rex_top_tb;
         .axi_rvalid      (axi_rvalid),
         .axi_rready      (axi_rready),
         .scan_en         (1'b0),
-        .test_mode       (1'b0),
+        .test_mode       (test_mode),
         .scan_in         (20'd0),
         .scan_out        (scan_out)
     );
@@ -130,6 +135,10 @@ module rex_top_tb;
     bit stopped;
     int edge_index;
     logic [63:0] applied_word;
+    int core_low_words;
+    int axi_low_words;
+    int core_last_low;
+    int axi_last_low;
     int errors;
     string first_error;
     int records_checked;
@@ -305,7 +314,7 @@ module rex_top_tb;
         ready_low_before[0] = 0;
         for (int t = 0; t < cycle_count; t++) begin
             if (!cycle_words[t][57] && (t == 0 || cycle_words[t - 1][57]))
-                reset_starts.push_back(t);
+                reset_starts.push_back(t + CORE_RESET_CYCLES);
             ready_low_before[t + 1] = ready_low_before[t] + (cycle_words[t][56] ? 0 : 1);
         end
 
@@ -488,20 +497,22 @@ module rex_top_tb;
     // Check the beat sampled at this edge
     function automatic void check_beat();
         bit accepted = rec_valid && applied_word[56];
+        bit core_held = core_low_words > CORE_RESET_CYCLES;
+        bit core_settling = edge_index - 1 - core_last_low <= CORE_RESET_CYCLES;
 
-        if (!applied_word[57] && rec_valid)
-            fail("rec_valid is high while the core reset is asserted", FAILURE_RECORD);
+        if (core_held && rec_valid)
+            fail("rec_valid is high while the core is held in reset", FAILURE_RECORD);
 
-        if (held_valid && applied_word[57] && (!rec_valid || rec_data != held_data))
+        if (held_valid && !core_settling && (!rec_valid || rec_data != held_data))
             fail($sformatf("rec_valid or rec_data changed before rec_ready took the beat (held %h, now valid %0d data %h)",
                            held_data, rec_valid, rec_data), FAILURE_RECORD);
 
         // Check rec_data between beats, where it keeps the last beat, and in a core reset, which clears it
-        if (!applied_word[57] && rec_data != 96'd0)
-            fail($sformatf("rec_data is %h while the core reset is asserted", rec_data), FAILURE_RECORD);
-        else if (applied_word[57] && !rec_valid && rec_data != held_data)
+        if (core_held && rec_data != 96'd0)
+            fail($sformatf("rec_data is %h while the core is held in reset", rec_data), FAILURE_RECORD);
+        else if (!core_settling && !rec_valid && rec_data != held_data)
             fail($sformatf("rec_data changed from %h to %h with rec_valid low", held_data, rec_data), FAILURE_RECORD);
-        held_valid = rec_valid && !applied_word[56] && applied_word[57];
+        held_valid = rec_valid && !applied_word[56] && !core_settling;
         held_data = rec_data;
 
         if (rec_valid && !beat_waiting) begin
@@ -533,23 +544,25 @@ module rex_top_tb;
     // Check handshakes and responses at an aclk edge
     function automatic void check_axi();
         logic [127:0] operation = axi_words[axi_next];
-        bit core_reset = !applied_word[57];
-        bit axi_reset = !applied_word[58];
+        bit core_held = core_low_words > CORE_RESET_CYCLES;
+        bit axi_held = axi_low_words > AXI_RESET_CYCLES;
+        bit axi_settling = edge_index - 1 - axi_last_low <= AXI_RESET_CYCLES + 1;
+        bit response_ok;
 
-        if ((core_reset || axi_reset) && (axi_awready || axi_wready || axi_arready))
-            fail($sformatf("an AXI ready is high while the %s reset is asserted (awready %0d wready %0d arready %0d)",
-                           core_reset ? "core" : "AXI", axi_awready, axi_wready, axi_arready), FAILURE_REGISTER);
-        if (axi_reset && (axi_bvalid || axi_rvalid))
-            fail("bvalid or rvalid is high while aresetn is asserted", FAILURE_REGISTER);
+        if ((core_held || axi_held) && (axi_awready || axi_wready || axi_arready))
+            fail($sformatf("an AXI ready is high while the %s is held in reset (awready %0d wready %0d arready %0d)",
+                           core_held ? "core" : "AXI interface", axi_awready, axi_wready, axi_arready), FAILURE_REGISTER);
+        if (axi_held && (axi_bvalid || axi_rvalid))
+            fail("bvalid or rvalid is high while the AXI interface is held in reset", FAILURE_REGISTER);
 
         // Check the response outputs, which are low in an AXI reset and otherwise change only with their valid
-        if (axi_reset && (axi_rdata != 32'd0 || axi_rresp != 2'd0 || axi_bresp != 2'd0))
-            fail($sformatf("AXI outputs are not low while aresetn is asserted (rdata %h rresp %0d bresp %0d)",
+        if (axi_held && (axi_rdata != 32'd0 || axi_rresp != 2'd0 || axi_bresp != 2'd0))
+            fail($sformatf("AXI outputs are not low while the AXI interface is held in reset (rdata %h rresp %0d bresp %0d)",
                            axi_rdata, axi_rresp, axi_bresp), FAILURE_REGISTER);
-        if (!axi_reset && !axi_rvalid && (axi_rdata != response_data || axi_rresp != read_response))
+        if (!axi_settling && !axi_rvalid && (axi_rdata != response_data || axi_rresp != read_response))
             fail($sformatf("rdata or rresp changed with rvalid low (from %h and %0d to %h and %0d)",
                            response_data, read_response, axi_rdata, axi_rresp), FAILURE_REGISTER);
-        if (!axi_reset && !axi_bvalid && axi_bresp != write_response)
+        if (!axi_settling && !axi_bvalid && axi_bresp != write_response)
             fail($sformatf("bresp changed with bvalid low (from %0d to %0d)", write_response, axi_bresp), FAILURE_REGISTER);
         response_data = axi_rdata;
         read_response = axi_rresp;
@@ -564,7 +577,8 @@ module rex_top_tb;
                 if (axi_wvalid && axi_wready)
                     w_done = 1;
                 if (axi_bvalid && axi_bready) begin
-                    if (axi_bresp != operation[75:74])
+                    // Bit 64 allows either OKAY or SLVERR, for a write that meets a reset
+                    if (axi_bresp != operation[75:74] && !(operation[64] && (axi_bresp == 2'd0 || axi_bresp == 2'd2)))
                         fail($sformatf("operation %0d: write to %h gave response %0d, expected %0d",
                                        axi_next, operation[87:76], axi_bresp, operation[75:74]), FAILURE_REGISTER);
                     $display("cycle %0d: operation %0d wrote %h to %h (strobes %b) from cycle %0d, response %0d",
@@ -579,10 +593,21 @@ module rex_top_tb;
                 if (axi_arvalid && axi_arready)
                     ar_done = 1;
                 if (axi_rvalid && axi_rready) begin
-                    if (axi_rresp != operation[75:74])
+                    // Bit 64 allows SLVERR with data 0 besides the expected answer, for a read that meets a core reset.
+                    // Bit 65 allows either of two whole values, in bits 63:32 and 31:0, for a register that a write in flight at an AXI reset may or may not have changed.
+                    response_ok = axi_rresp == operation[75:74] && (operation[95:92] != 4'd1 ||
+                                  (operation[65] ? (axi_rdata == operation[63:32] || axi_rdata == operation[31:0])
+                                                 : ((axi_rdata ^ operation[63:32]) & operation[31:0]) == 0));
+                    if (operation[64] && axi_rresp == 2'd2 && axi_rdata == 32'd0)
+                        response_ok = 1;
+                    if (!response_ok && operation[65])
+                        fail($sformatf("operation %0d: read of %h returned %h with response %0d, expected %h or %h with response %0d",
+                                       axi_next, operation[87:76], axi_rdata, axi_rresp, operation[63:32], operation[31:0],
+                                       operation[75:74]), FAILURE_REGISTER);
+                    else if (axi_rresp != operation[75:74] && !response_ok)
                         fail($sformatf("operation %0d: read of %h gave response %0d, expected %0d",
                                        axi_next, operation[87:76], axi_rresp, operation[75:74]), FAILURE_REGISTER);
-                    if (operation[95:92] == 4'd1 && ((axi_rdata ^ operation[63:32]) & operation[31:0]) != 0)
+                    else if (operation[95:92] == 4'd1 && !response_ok)
                         fail($sformatf("operation %0d: read of %h returned %h, expected %h under mask %h",
                                        axi_next, operation[87:76], axi_rdata, operation[63:32], operation[31:0]), FAILURE_REGISTER);
                     $display("cycle %0d: operation %0d read %h from %h from cycle %0d, response %0d",
@@ -653,7 +678,7 @@ module rex_top_tb;
         axi_rready <= axi_state == AXI_READ;
     endtask
 
-    // Apply one stimulus word to the pixel ports, rec_ready and the resets
+    // Apply one stimulus word to the pixel ports, rec_ready, the resets and test_mode
     task automatic drive_word(logic [63:0] word);
         for (int k = 0; k < 4; k++) begin
             pix_valid[k] <= word[14 * k + 13];
@@ -663,6 +688,7 @@ module rex_top_tb;
         rec_ready <= word[56];
         rst_n <= word[57];
         aresetn <= word[58];
+        test_mode <= word[59];
     endtask
 
     // Report the records that never arrived
@@ -750,6 +776,10 @@ module rex_top_tb;
         drain_cycles = 0;
         quiet_cycles = 0;
         settle_cycles = 0;
+        core_low_words = 0;
+        axi_low_words = 0;
+        core_last_low = 0;
+        axi_last_low = 0;
         axi_awaddr = '0;
         axi_awvalid = 1'b0;
         axi_wdata = '0;
@@ -784,6 +814,7 @@ module rex_top_tb;
         applied_word = cycle_words[0];
         rst_n = 1'b1;
         aresetn = 1'b1;
+        test_mode = 1'b0;
         rec_ready = 1'b0;
         pix_valid = '0;
         pix_line_start = '0;
@@ -823,6 +854,14 @@ module rex_top_tb;
         if (edge_index % 2 == 0)
             drive_axi(word);
         applied_word = word;
+
+        // Count the words for which each reset has been low
+        core_low_words = word[57] ? 0 : core_low_words + 1;
+        axi_low_words = word[58] ? 0 : axi_low_words + 1;
+        if (!word[57])
+            core_last_low = edge_index;
+        if (!word[58])
+            axi_last_low = edge_index;
 
         // Report progress
         if (edge_index > 0 && edge_index % PROGRESS_INTERVAL == 0)
