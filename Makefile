@@ -18,14 +18,28 @@ TOP = $(BUILD)/rex_top
 REFERENCE = $(BUILD)/reference
 
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
+KLAYOUT = klayout -b -r
+
+# Kit views for streaming out
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+TAP_SRAM_LEF = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+TAP_SRAM_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+TOP_SRAM_LEF = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+TOP_SRAM_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 # ORFS synthesis: level, RTL files, include folder, work folder
 orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(4))/orfs NUM_CORES=$(FLOW_THREADS) \
 	REPO_ROOT=$(CURDIR) RTL_FILES="$(abspath $(2))" RTL_INCLUDE_DIRS="$(abspath $(3))"
 
-.PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-place tap-views
-.PHONY: top-synth top-floorplan top-pdn top-place reference-synth
+# Run a shared stage script: level, build folder, partition views, stage
+STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
+stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
+
+.PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures
 
 # Tap partition
@@ -34,6 +48,12 @@ tap-floorplan: $(TAP)/2_floorplan.odb
 tap-pdn: $(TAP)/3_pdn.odb
 tap-global-place: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok
 tap-place: $(TAP)/4_place.odb
+tap-cts: $(TAP)/5_cts.odb
+tap-global-route: $(TAP)/5_global_route.odb
+tap-route: $(TAP)/6_route.odb
+tap-eco: $(TAP)/6_1_eco.odb
+tap-final: $(TAP)/final.odb
+tap-gds: $(TAP)/final.gds
 tap-views: $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib
 
 $(TAP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_tap/config.mk
@@ -63,11 +83,43 @@ $(TAP)/4_1_modes.ok: $(TAP)/4_1_global_place.odb flow/check_modes.tcl $(TAP_COMM
 $(TAP)/4_place.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/place.tcl flow/fence.tcl $(TAP_COMMON)
 	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/place.tcl 2>&1 | tee $(TAP)/4_place.log
 
-$(TAP)/rex_tap.lef: $(TAP)/4_place.odb flow/rex_tap/views.tcl
-	BUILD_DIR=$(TAP) CORNER=slow $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_slow.log
-	BUILD_DIR=$(TAP) CORNER=fast $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_fast.log
-	BUILD_DIR=$(TAP) CORNER=typ $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_typ.log
+$(TAP)/5_cts.odb: $(TAP)/4_place.odb flow/rex_tap/cts.tcl flow/clock.tcl flow/fence.tcl $(TAP_COMMON)
+	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/cts.tcl 2>&1 | tee $(TAP)/5_cts.log
 
+$(TAP)/5_global_route.odb: $(TAP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	$(call stage,rex_tap,$(TAP),,global_route)
+
+$(TAP)/6_route.odb: $(TAP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	$(call stage,rex_tap,$(TAP),,route)
+
+# Repair the last timing misses on the routed database
+$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	$(call stage,rex_tap,$(TAP),,eco)
+
+$(TAP)/final.odb: $(TAP)/6_1_eco.odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	STAGE=6_1_eco $(call stage,rex_tap,$(TAP),,final)
+
+$(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef: $(TAP)/final.odb
+
+$(TAP)/final.gds: $(TAP)/final.def flow/stream.py
+	DESIGN=rex_tap DEF=$< OUTPUT=$@ LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" \
+		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TAP)/final_gds.log
+
+# Write each corner's view in a session of its own
+# With several corners loaded, the fast view would get the slow clock-to-output and hide hold
+# misses at the top. The early views, from the built clock tree, let the top be placed and
+# routed while the partition routes; the top's ECO and sign-off use the routed partition's.
+tap_views = for corner in slow fast typ; do \
+		BUILD_DIR=$(TAP) STAGE=$(1) VIEWS_DIR=$(2) CORNER=$$corner $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_$(1)_$$corner.log || exit 1; \
+	done
+
+$(TAP)/early/rex_tap.lef: $(TAP)/5_cts.odb flow/rex_tap/views.tcl
+	$(call tap_views,5_cts,$(TAP)/early)
+
+$(TAP)/rex_tap.lef: $(TAP)/final.odb flow/rex_tap/views.tcl
+	$(call tap_views,final,$(TAP))
+
+$(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib $(TAP)/early/rex_tap_typ.lib: $(TAP)/early/rex_tap.lef
 $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib: $(TAP)/rex_tap.lef
 
 # Run in CI: the partition through global placement, held to the targets
@@ -79,6 +131,12 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb $(TOP)/4_modes.ok
+top-cts: $(TOP)/5_cts.odb
+top-global-route: $(TOP)/5_global_route.odb
+top-route: $(TOP)/6_route.odb
+top-eco: $(TOP)/6_1_eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 	@mkdir -p $(@D)
@@ -87,23 +145,46 @@ $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 	cp $(TOP)/orfs/reports/ihp-sg13g2/rex_top/base/synth_stat.txt $(TOP)/synth_stat.txt
 
 TOP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/rex_top_common.sdc constraints/rex_top_func.sdc \
-	$(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib
+	$(TAP)/early/rex_tap.lef $(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib
+TOP_FINAL = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
 
 # Check both modes' constraints on the placed top
 $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_COMMON) constraints/rex_top_shift.sdc
 	for mode in func shift; do \
-		BUILD_DIR=$(TOP) TAP_DIR=$(TAP) LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
+		BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
 	done
 	touch $@
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/cts.tcl flow/clock.tcl $(TOP_COMMON)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+
+$(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call stage,rex_top,$(TOP),$(TAP)/early,global_route)
+
+$(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call stage,rex_top,$(TOP),$(TAP)/early,route)
+
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TOP_FINAL)
+	$(call stage,rex_top,$(TOP),$(TAP),eco)
+
+$(TOP)/final.odb: $(TOP)/6_1_eco.odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	STAGE=6_1_eco $(call stage,rex_top,$(TOP),$(TAP),final)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+$(TOP)/final.gds: $(TOP)/final.def $(TAP)/final.gds flow/stream.py
+	DESIGN=rex_top DEF=$< OUTPUT=$@ LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
+		STREAMS="$(KIT_GDS) $(TOP_SRAM_GDS) $(TAP_SRAM_GDS) $(TAP)/final.gds" \
+		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log
 
 # Flat sky130hd reference netlist
 reference-synth: $(REFERENCE)/synth.v
@@ -152,6 +233,122 @@ cell-counts:
 		echo "CORR_LAGS_X $$lags: $$(grep -m1 cells $(LAGS)/$$lags/orfs/reports/ihp-sg13g2/rex_tap/base/synth_stat.txt)"; \
 	done
 
+# Project's own sign-off scripts
+SIGNOFF_TAP = $(BUILD)/signoff/rex_tap
+SIGNOFF_TOP = $(BUILD)/signoff/rex_top
+SCAN = $(BUILD)/scan_flush
+FOUR_STATE = $(BUILD)/four_state
+FLAT = $(BUILD)/flat_timing
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+DENSITY = $(BUILD)/current_density
+.PHONY: scan-flush scan-flush-bad four-state four-state-bad flat-timing flat-timing-bad current-density current-density-bad
+
+# Shift an alternating pattern through all 20 chains of the routed netlists
+scan-flush: $(TOP)/final.v $(TAP)/final.v
+	@mkdir -p $(SCAN)
+	python3 scripts/scan_flush.py $(TOP)/final.v $(TAP)/final.v --out $(SCAN)/design 2>&1 | tee $(SCAN)/design.log
+
+# Show that the scan flush fails on two crossed chains and on a broken one
+scan-flush-bad: $(TOP)/final.v $(TAP)/final.v tests/cases/scan_flush_crossed_chains.sed tests/cases/scan_flush_broken_chain.sed
+	@mkdir -p $(SCAN)
+	sed -f tests/cases/scan_flush_crossed_chains.sed $(TOP)/final.v > $(SCAN)/rex_top_crossed.v
+	sed -f tests/cases/scan_flush_broken_chain.sed $(TAP)/final.v > $(SCAN)/rex_tap_broken.v
+	@if cmp -s $(TOP)/final.v $(SCAN)/rex_top_crossed.v || cmp -s $(TAP)/final.v $(SCAN)/rex_tap_broken.v; then \
+		echo "scan-flush-bad: an edit changed nothing in its netlist"; exit 1; \
+	fi
+	@if python3 scripts/scan_flush.py $(SCAN)/rex_top_crossed.v $(TAP)/final.v --out $(SCAN)/crossed 2>&1 | tee $(SCAN)/crossed.log; then \
+		echo "scan-flush-bad: the crossed chains passed the scan flush"; exit 1; \
+	fi
+	@if python3 scripts/scan_flush.py $(TOP)/final.v $(SCAN)/rex_tap_broken.v --out $(SCAN)/broken 2>&1 | tee $(SCAN)/broken.log; then \
+		echo "scan-flush-bad: the broken chain passed the scan flush"; exit 1; \
+	fi
+	@echo "scan-flush-bad: the scan flush failed on both bad netlists, as it must"
+
+# Check that no control output is unknown after reset
+four-state:
+	@mkdir -p $(FOUR_STATE)
+	python3 scripts/four_state.py --out $(FOUR_STATE)/design 2>&1 | tee $(FOUR_STATE)/design.log
+
+# Show that the four-state check fails on a write response without reset
+four-state-bad: tests/cases/four_state_unreset_bvalid/rex_top.v
+	@mkdir -p $(FOUR_STATE)
+	@if python3 scripts/four_state.py --out $(FOUR_STATE)/bad tests/cases/four_state_unreset_bvalid/rex_top.v 2>&1 | tee $(FOUR_STATE)/bad.log; then \
+		echo "four-state-bad: the unreset write response passed the four-state check"; exit 1; \
+	fi
+	@echo "four-state-bad: the four-state check failed on the unreset write response, as it must"
+
+# Flat timing: corner, mode, SDC, report folder
+flat_timing = CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) \
+	TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(1).spef \
+	PARTITION_NETLIST=$(SIGNOFF_TAP)/layout/final.v PARTITION_SPEF=$(SIGNOFF_TAP)/parasitics/$(1).spef \
+	sta -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+# Time the top flat with the partitions' netlists and parasitics from the sign-off runs
+flat-timing:
+	@mkdir -p $(FLAT)
+	for corner in $(FLAT_CORNERS); do for mode in func shift; do \
+		$(call flat_timing,$$corner,$$mode,constraints/rex_top_$$mode.sdc,$(FLAT)) 2>&1 | tee $(FLAT)/$${mode}_$$corner.log || exit 1; \
+	done; done
+
+# Show flat timing failing on a tightened test clock
+flat-timing-bad:
+	@mkdir -p $(FLAT)
+	@if $(call flat_timing,slow_1p08V_125C,shift,tests/cases/flat_timing_tight_clock.sdc,$(FLAT)/bad) > $(FLAT)/bad.log 2>&1; then \
+		echo "flat-timing-bad: the tightened clock passed flat timing"; exit 1; \
+	elif grep -q "FAIL: worst setup slack" $(FLAT)/bad.log; then \
+		echo "flat-timing-bad: flat timing failed on the tightened clock, as it must"; \
+	else \
+		cat $(FLAT)/bad.log; echo "flat-timing-bad: flat timing failed for another reason"; exit 1; \
+	fi
+
+# Current density: database, report folder, power table
+current_density = DATABASE=$(1) REPORT_DIR=$(2) $(if $(3),POWER_TABLE=$(3)) FLOW_THREADS=2 CORNER=typ \
+	openroad -no_init -exit -threads 2 scripts/current_density.tcl
+
+# Hold both grids to the kit's DC current limits, the partition first for its power
+current-density:
+	@mkdir -p $(DENSITY)
+	$(call current_density,$(TAP)/final.odb,$(DENSITY)/rex_tap,$(SIGNOFF_TAP)/power/instances.tsv) 2>&1 | tee $(DENSITY)/rex_tap.log
+	TAP_DIR=$(TAP) MACRO_POWER="rex_tap $$(cat $(DENSITY)/rex_tap/power_mw)" \
+		$(call current_density,$(TOP)/final.odb,$(DENSITY)/rex_top,$(SIGNOFF_TOP)/power/instances.tsv) 2>&1 | tee $(DENSITY)/rex_top.log
+
+# Show current density failing on tightened limits
+current-density-bad:
+	@mkdir -p $(DENSITY)
+	@if LIMITS_LEF=tests/cases/current_density_tight_limits.lef $(call current_density,$(TAP)/final.odb,$(DENSITY)/bad,) > $(DENSITY)/bad.log 2>&1; then \
+		echo "current-density-bad: the tightened limits passed"; exit 1; \
+	elif grep -q "FAIL: V.. on .* against a limit" $(DENSITY)/bad.log; then \
+		echo "current-density-bad: current density failed on the tightened limits, as it must"; \
+	else \
+		cat $(DENSITY)/bad.log; echo "current-density-bad: current density failed for another reason"; exit 1; \
+	fi
+
+.PHONY: loop-bound loop-bound-bad compare-netlists compare-netlists-bad
+
+# Tracking loop bound at every legal lag count, on the case with the widest tap skew
+loop-bound:
+	python3 scripts/loop_bound.py --case skew --out $(BUILD)/loop_bound --jobs 2
+
+# Show the loop-bound script failing on a bound below the measured count, and on a case whose loop never runs
+loop-bound-bad:
+	@if python3 scripts/loop_bound.py --case skew --lags 5 --bound 20 --out $(BUILD)/loop_bound; then \
+		echo "loop-bound-bad: a bound below the measured count passed"; exit 1; fi
+	@if python3 scripts/loop_bound.py --case stall --lags 5 --out $(BUILD)/loop_bound; then \
+		echo "loop-bound-bad: a case with the loop disabled passed"; exit 1; fi
+	@echo "loop-bound-bad: the script failed on both bad inputs, as it must"
+
+# Sky130 reference netlist against the IHP routed netlists on the sustained workload
+compare-netlists: $(REFERENCE)/synth.v $(TOP)/final.v $(TAP)/final.v
+	python3 scripts/compare_netlists.py --reference $(REFERENCE)/synth.v --top $(TOP)/final.v \
+		--partition $(TAP)/final.v --case workload --out $(BUILD)/compare --jobs 2
+
+# Show the comparison failing on an IHP top netlist with one output bit inverted
+compare-netlists-bad: $(REFERENCE)/synth.v $(TOP)/final.v $(TAP)/final.v
+	@if python3 scripts/compare_netlists.py --reference $(REFERENCE)/synth.v --top $(TOP)/final.v \
+		--partition $(TAP)/final.v --out $(BUILD)/compare --invert-output 'rec_data[7]'; then \
+		echo "compare-netlists-bad: the inverted netlist passed"; exit 1; \
+	else echo "compare-netlists-bad: the comparison failed on the inverted netlist, as it must"; fi
+
 # CI
 CI = $(BUILD)/ci
 SIGNOFF_THREADS ?= 8
@@ -159,9 +356,10 @@ SIGNOFF_THREADS ?= 8
 
 ci: ci-bench ci-mutants flow-ci ci-early ci-targets
 
+# Coverage runs from the RTL freeze on
 ci-bench:
-	signoff run signoff/rex_tap.toml --only lock,design,bench --out $(CI)/rex_tap-bench -j $(SIGNOFF_THREADS)
-	signoff run signoff/rex_top.toml --only lock,design,bench --out $(CI)/rex_top-bench -j $(SIGNOFF_THREADS)
+	signoff run signoff/rex_tap.toml --only lock,design,bench,coverage --out $(CI)/rex_tap-bench -j $(SIGNOFF_THREADS)
+	signoff run signoff/rex_top.toml --only lock,design,bench,coverage --out $(CI)/rex_top-bench -j $(SIGNOFF_THREADS)
 
 ci-mutants:
 	signoff run signoff/rex_top.toml --only mutants --out $(CI)/rex_top-mutants -j $(SIGNOFF_THREADS)

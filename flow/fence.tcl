@@ -50,12 +50,12 @@ proc fan_in_cone {registers macros} {
     return [dict values $cone]
 }
 
-# Hold instances inside boxes that no other cell may enter
-proc fence_instances {name boxes instances} {
+# Hold instances inside boxes, which no other cell may enter unless the fence is inclusive
+proc fence_instances {name boxes instances {type EXCLUSIVE}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     foreach box $boxes {
         lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
         odb::dbBox_create $region $x1 $y1 $x2 $y2

@@ -2,8 +2,7 @@
 
 # Chain the scan flip-flops of one clock along the placement
 # Flops are taken in bands of rows, alternately west to east and east to west, and shared
-# evenly over the chains. A chain never ends on a flop whose D is tied, which is the first
-# stage of a synchronizer.
+# evenly over the chains. A chain never ends on a synchronizer's first stage.
 proc stitch_scan_chains {clock chain_indexes} {
     set block [ord::get_db_block]
     set enable [$block findNet scan_en]
@@ -39,7 +38,7 @@ proc stitch_scan_chains {clock chain_indexes} {
         set index [lindex $chain_indexes $c]
         set chain [lrange $ordered [expr {$c * $total / $count}] [expr {($c + 1) * $total / $count - 1}]]
         set last [lindex $chain end]
-        if {[tied_data $last]} {
+        if {[synchronizer_input $last]} {
             set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
         }
         set previous [$block findNet "scan_in\[$index\]"]
@@ -85,8 +84,9 @@ proc clock_port {net} {
     return ""
 }
 
-# A flop whose D comes from a tie cell
-proc tied_data {inst} {
+# A synchronizer's first stage: a flop named as one, or whose D comes from a tie cell
+proc synchronizer_input {inst} {
+    if {[regexp {reset_sync\.stage\\?\[0\\?\]} [$inst getName]]} { return 1 }
     set net [[$inst findITerm D] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {

@@ -29,7 +29,25 @@ foreach register $line_registers {
 fence_instances band $band_fence $band_cells
 
 # Spread the cells to just above the utilization target
+# The reset net is kept from the placer's own timing repair, which stopped on it with RSZ-2008
+# in a trial with a fence for the sweep registers. The placement stage's repair_design buffers it.
+set_dont_touch [get_nets core_rst_n]
 global_placement -timing_driven -density [expr {$utilization_target + 0.03}] -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets core_rst_n]
+
+# Move the sweep registers to the band's east end
+# A fence there stopped the legalizer (DPL-0017), so they are set down in a grid inside the box
+# and left for legalization.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [lindex $sweep_box 0] west south east north
+set index 0
+foreach register [registers_matching $sweep_registers {}] {
+    set x [expr {round(($west + 2.0 + ($index % 20) * 9.6) * $micron)}]
+    set y [expr {round(($south + 2.0 + ($index / 20) * 15.0) * $micron)}]
+    $register setLocation $x $y
+    incr index
+}
+puts "global_place: moved $index sweep registers to the band's east end"
 
 # Stitch the scan chains along the placement
 # execute_dft_plan wrote a database that read_db could not open again (stoi), so the chains are joined here.
@@ -41,7 +59,7 @@ stitch_scan_chains clk $chains
 
 # Legalize, so that the targets script judges keep-outs on rows
 # Timing-driven placement leaves its last repair buffers where they were made, some of them over the SRAMs.
-adopt_fenced_cells band
+foreach fence $fences { adopt_fenced_cells $fence }
 detailed_placement
 check_placement -verbose
 global_connect

@@ -42,6 +42,14 @@ set band_registers {u_linebuf.*}
 set band_exception {u_linebuf.g_sram\\\[2\\\].*}
 set band_outputs {u_linebuf.sweep_* u_linebuf.line_done* u_linebuf.line_error*}
 
+# Sweep registers at the band's east end
+# The sweep registers join rows from both sides of the SRAM stack, which blocks every vertical
+# layer, so every path between the band and the main region has to pass its east end. Left free,
+# the placer put them north of L2, and global routing overflowed across the stack (3,416 gcells).
+set sweep_box {{705.29 233.55 905.29 343.55}}
+set sweep_registers {u_linebuf.sweep_*}
+set fences {band}
+
 # Pins by edge, west to east
 set pixel_pins_span {760.0 1160.0}
 set north_pin_groups {
@@ -64,3 +72,17 @@ set scan_chains 4
 # Routing and grid layers
 set signal_layers {Metal2 Metal5}
 set grid_layer TopMetal1
+
+# Clock tree
+# The SRAMs take their clock this far ahead of the registers, which gives their read paths
+# room and covers most of their 1.03 ns data-input hold at the slow corner.
+set sram_clock_lead 0.6
+set hold_margin 0.05
+
+# Global route
+# Metal2 is taken down most, since crowding it slows detailed routing.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set eco_hold_margin 0.03
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,31 +4,48 @@ source flow/kit.tcl
 source flow/checks.tcl
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
+set stage $::env(STAGE)
+set views $::env(VIEWS_DIR)
+file mkdir $views
 
-read_db $build/4_place.odb
+# Time the routed database with its extracted wires, or the clock tree with estimated ones
+read_db $build/$stage.odb
+if {$stage eq "final"} {
+    read_spef $build/final.spef
+}
 
 # Leave out the port drivers
 # write_timing_model would count the clock port's driver into every arc.
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints constraints/rex_tap_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$stage ne "final"} {
+    estimate_parasitics -placement
+}
+
+# Record the registers' mean clock latency, which the top's tree allows for
+set latency [mean_clock_arrival clk]
+set file [open $views/clock_latency_$corner.txt w]
+puts $file $latency
+close $file
+puts "views: mean register latency at $corner $latency ns"
 
 # Write the Liberty view of this corner, and the abstract once
-write_timing_model -library_name rex_tap_$corner -cell_name rex_tap $build/rex_tap_$corner.lib
+write_timing_model -library_name rex_tap_$corner -cell_name rex_tap $views/rex_tap_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/rex_tap.lef
+    write_abstract_lef -bloat_occupied_layers $views/rex_tap.lef
 }
 
 # Clear the TopMetal1 obstruction from the abstract
 # It covered the supply pins, so the top's grid could not drop vias onto them. TopMetal1
 # holds only those pins here.
 if {$corner eq "slow"} {
-    set file [open $build/rex_tap.lef]
+    set file [open $views/rex_tap.lef]
     set text [read $file]
     close $file
     regsub {\n    LAYER TopMetal1 ;\n     RECT [^\n]*;} $text {} text
-    set file [open $build/rex_tap.lef w]
+    set file [open $views/rex_tap.lef w]
     puts -nonewline $file $text
     close $file
 }

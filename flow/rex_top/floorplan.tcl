@@ -75,6 +75,10 @@ foreach tap {0 1 2 3} place $tap_places {
     set_io_pin_constraint -pin_names $pins -region bottom:[expr {$x + $pixel_west}]-[expr {$x + $pixel_east}] -group -order
 }
 
+# Place the clock pins in the middle of the north edge
+lassign $clock_pins_span west east
+set_io_pin_constraint -pin_names {clk aclk} -region top:$west-$east
+
 # Place the other pins on the north edge by interface
 set pin_count 0
 foreach group $north_pin_groups {

@@ -22,6 +22,13 @@ stitch_scan_chains aclk $axi_scan_chains
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
+
+# Buffer the test controls
+# Case analysis holds them constant in both modes, and repair_design leaves a constant net
+# alone, so scan_en would stay one net with every flop on it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
 
 # Legalize and connect the new cells' supplies

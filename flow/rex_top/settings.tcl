@@ -35,11 +35,16 @@ set placement_density 0.65
 set pixel_pins_offset {760.0 1160.0}
 set north_pin_groups {
     {scan_en test_mode scan_in[*] scan_out[*]}
-    {clk rst_n aclk aresetn}
+    {rst_n aresetn}
     {rec_valid rec_data[*] rec_ready}
     {axi_*}
 }
 set north_pins_span {300.0 2750.0}
+
+# Clock pins in the middle of the north edge
+# The strip's registers run the whole 5 mm width, so a clock entering at the middle halves the
+# longest trunk of each tree.
+set clock_pins_span {2480.0 2520.0}
 set pin_layers {Metal3 Metal4}
 
 # Scan chains: 0 to 15 are the partitions', 16 to 18 the top's on clk and 19 the top's on aclk
@@ -49,3 +54,17 @@ set axi_scan_chains {19}
 # Routing and grid layers
 set signal_layers {Metal2 TopMetal2}
 set grid_layers {TopMetal1 TopMetal2}
+
+# Clock trees
+# The strip is 5 mm wide. Buffers every 200 um, not 100, took 0.75 ns off the registers' mean
+# latency in a trial tree on the trial netlist (5.50 to 4.75 ns).
+set clock_buffer_distance 200
+set sram_clock_lead 0.6
+set hold_margin 0.05
+set eco_hold_margin 0.03
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,121 @@
+# Clock tree procedures
+
+# Take the macros' clock pins off the clock net before the tree is built
+# The tree builder would balance them with the registers. Each pin is hung back on an early
+# branch afterwards instead.
+proc detach_macro_clocks {pins} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            lappend detached [list $inst $name [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+    puts "clock: took [llength $detached] macro clock pins off the tree"
+    return $detached
+}
+
+# A net of the clock port's tree that no clock gate feeds
+# A macro hung on a gated branch would lose its clock whenever the gate closes.
+proc ungated_clock_net {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $port}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# Clock a macro from a buffer of its own on an early branch of the tree
+# The branch is the ungated tree net whose driver arrives closest to the target latency, among
+# those with room for one more load, and the nearest of them to the macro.
+proc attach_macro_clocks {detached target_ns buffer_master} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[llength [$net getITerms]] > 8} continue
+        if {![ungated_clock_net $net clk]} continue
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list $net $arrival $x $y]
+    }
+    if {![llength $candidates]} { error "clock: no ungated tree net to hang the macros on" }
+
+    set macros {}
+    foreach entry $detached {
+        lassign $entry inst name
+        dict lappend macros $inst $name
+    }
+    set master [[ord::get_db] findMaster $buffer_master]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_clock_buffer_*]]
+    dict for {inst names} $macros {
+        set box [$inst getBBox]
+        set pin [$inst findITerm [lindex $names 0]]
+        lassign [$pin getAvgXY] found px py
+
+        # Rank the branches by latency, then by distance
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y
+            set off [expr {abs($arrival - $target_ns)}]
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            lappend best [list [expr {round($off / 0.1)}] $distance $net $arrival]
+        }
+        lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $best]] 0] off distance chosen arrival
+
+        # Insert the macro's own buffer beside its clock pins
+        set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+        set net [odb::dbNet_create $block macro_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $chosen
+        [$buffer findITerm X] connect $net
+        foreach name $names { [$inst findITerm $name] connect $net }
+        set bx [expr {$px - 2000}]
+        set by [expr {$py < [$box yMin] + 1000 ? [$box yMin] - 8000 : [$box yMax] + 4000}]
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        puts "clock: [$inst getName] [join $names {, }] on [$chosen getName] ([format %.2f $arrival] ns, target [format %.2f $target_ns] ns) through [$buffer getName]"
+        set candidates [lsearch -all -inline -not -index 0 $candidates $chosen]
+        incr index
+    }
+}
+
+# Delay a clock's tree at its port until its registers' mean latency reaches a target
+# aclk's tree is far smaller than clk's, and the two are timed against each other, so its root
+# is delayed by delay cells placed beside the port, then trimmed with buffers.
+proc delay_clock_root {port target_ns} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+    set y [expr {[[$bterm getBBox] yMin] - 20000}]
+    set index 0
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_buf_8} step {0.5 0.0} {
+        while {[set latency [mean_clock_arrival $port slow]] < $target_ns - $step - 0.05} {
+            set port_net [$bterm getNet]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_root_delay_$index]
+            set net [odb::dbNet_create $block ${port}_root_delay_$index]
+            $net setSigType CLOCK
+            foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $net }
+            [$cell findITerm A] connect $port_net
+            [$cell findITerm X] connect $net
+            $cell setLocation [expr {$x + $index * 6000}] $y
+            $cell setPlacementStatus PLACED
+            estimate_parasitics -placement
+            incr index
+            if {$index > 40} { error "clock: $port needs more than 40 cells to reach $target_ns ns" }
+        }
+    }
+    puts "clock: $port delayed by $index cells to a mean register latency of [format %.2f $latency] ns (target [format %.2f $target_ns] ns)"
+}

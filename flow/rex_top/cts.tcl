@@ -1,0 +1,78 @@
+# Top level clock trees
+
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/clock.tcl
+source flow/rex_top/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/4_place.odb
+source flow/rex_top/views.tcl
+read_constraints constraints/rex_top_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Build the register trees without the partitions and SRAMs
+set detached [detach_macro_clocks {clk A_CLK}]
+set tap_clocks {}
+set sram_clocks {}
+foreach entry $detached {
+    if {[[[lindex $entry 0] getMaster] getName] eq $tap_master} {
+        lappend tap_clocks $entry
+    } else {
+        lappend sram_clocks $entry
+    }
+}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+
+# Clock each partition ahead of the top's registers by its own mean register latency
+# The partition's port budgets count from that mean, so its registers then see the top's
+# station registers as a balanced tree would.
+set register_latency [mean_clock_arrival clk slow]
+set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
+set tap_latency [string trim [read $file]]
+close $file
+puts "cts: mean register latency $register_latency ns, partition register latency $tap_latency ns"
+attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16
+attach_macro_clocks $sram_clocks [expr {$register_latency - $sram_clock_lead}] sg13g2_buf_8
+
+# Bring the AXI tree's registers to the core tree's mean, since the two domains are timed as one
+delay_clock_root aclk $register_latency
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again against the built trees
+set ::clock_tree_built 1
+read_constraints constraints/rex_top_func.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -corner slow
+report_checks -path_delay min -format full_clock_expanded -corner fast
+write_db $build/5_cts_tree.odb
+
+# Repair setup, then hold at both corners
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# Report the trees and the timing at both corners
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+
+write_db $build/5_cts.odb
+puts "cts: saved $build/5_cts.odb"

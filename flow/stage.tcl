@@ -1,0 +1,53 @@
+# Stage procedures shared by both levels
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/fence.tcl
+source flow/$level/settings.tcl
+
+# Open a saved stage with its constraints, against the built clock tree
+proc open_stage {name} {
+    global level build
+    read_db $build/$name.odb
+    if {$level eq "rex_top"} {
+        uplevel #0 source flow/rex_top/views.tcl
+    }
+    set ::clock_tree_built 1
+    read_constraints constraints/${level}_func.sdc
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
+
+# Legalize, with the line buffer's fence where the level has one
+proc legalize {} {
+    if {[info exists ::fences]} {
+        foreach fence $::fences { adopt_fenced_cells $fence }
+    }
+    detailed_placement
+}
+
+# Route the nets that need it on the level's layers
+proc route_details {report} {
+    set_routing_layers -signal [join $::signal_layers -] -clock Metal3-[lindex $::signal_layers end]
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+
+# Check the placement and every supply pin
+proc check_cells {} {
+    check_placement -verbose
+    global_connect
+    check_supplies {VDD VSS}
+}
+
+# Report timing at both corners
+proc report_timing_summary {} {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_checks -path_delay max -group_path_count 10 -format end
+    report_checks -path_delay min -group_path_count 10 -format end
+    report_checks -path_delay max -group_path_count 2 -fields {fanout capacitance slew}
+    report_design_area
+}
