@@ -40,7 +40,7 @@ stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | 
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds reference-synth
-.PHONY: flow-ci check-targets check-targets-bad cell-counts pictures
+.PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
 # Tap partition
 tap-synth: $(TAP)/synth.v
@@ -96,8 +96,10 @@ $(TAP)/6_route.odb: $(TAP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(T
 $(TAP)/6_1_eco.odb: $(TAP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call stage,rex_tap,$(TAP),,eco)
 
-$(TAP)/final.odb: $(TAP)/6_1_eco.odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	STAGE=6_1_eco $(call stage,rex_tap,$(TAP),,final)
+# The hand-off is taken from the routed database until the ECO stage routes clean (run record
+# Partition detailed route and the ECO stage)
+$(TAP)/final.odb: $(TAP)/6_route.odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	STAGE=6_route $(call stage,rex_tap,$(TAP),,final)
 
 $(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef: $(TAP)/final.odb
 
@@ -107,8 +109,8 @@ $(TAP)/final.gds: $(TAP)/final.def flow/stream.py
 
 # Write each corner's view in a session of its own
 # With several corners loaded, the fast view would get the slow clock-to-output and hide hold
-# misses at the top. The early views, from the built clock tree, let the top be placed and
-# routed while the partition routes; the top's ECO and sign-off use the routed partition's.
+# misses at the top. The early views, from the built clock tree, let the top be laid out while
+# the partition routes. The top's sign-off and flat timing use the routed partition's views.
 tap_views = for corner in slow fast typ; do \
 		BUILD_DIR=$(TAP) STAGE=$(1) VIEWS_DIR=$(2) CORNER=$$corner $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_$(1)_$$corner.log || exit 1; \
 	done
@@ -146,7 +148,6 @@ $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 
 TOP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/rex_top_common.sdc constraints/rex_top_func.sdc \
 	$(TAP)/early/rex_tap.lef $(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib
-TOP_FINAL = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_COMMON)
 	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
@@ -173,11 +174,11 @@ $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON
 $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call stage,rex_top,$(TOP),$(TAP)/early,route)
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TOP_FINAL)
-	$(call stage,rex_top,$(TOP),$(TAP),eco)
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call stage,rex_top,$(TOP),$(TAP)/early,eco)
 
-$(TOP)/final.odb: $(TOP)/6_1_eco.odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	STAGE=6_1_eco $(call stage,rex_top,$(TOP),$(TAP),final)
+$(TOP)/final.odb: $(TOP)/6_route.odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	STAGE=6_route $(call stage,rex_top,$(TOP),$(TAP)/early,final)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
@@ -208,6 +209,18 @@ $(TOP)/placed.png: $(TOP)/4_place.odb flow/picture.tcl
 
 $(TOP)/placed_small.png: $(TOP)/4_place.odb flow/picture.tcl
 	DATABASE=$< WIDTH=400 OUTPUT=$@ $(PICTURE)
+
+# Pictures of the routed levels with their wires
+routed-pictures: $(TAP)/routed.png $(TOP)/routed.png $(TOP)/routed_small.png
+
+$(TAP)/routed.png: $(TAP)/final.odb flow/picture.tcl
+	DATABASE=$< WIDTH=1000 ROUTED=1 OUTPUT=$@ $(PICTURE)
+
+$(TOP)/routed.png: $(TOP)/final.odb flow/picture.tcl
+	DATABASE=$< WIDTH=1600 ROUTED=1 OUTPUT=$@ $(PICTURE)
+
+$(TOP)/routed_small.png: $(TOP)/final.odb flow/picture.tcl
+	DATABASE=$< WIDTH=400 ROUTED=1 OUTPUT=$@ $(PICTURE)
 
 # Floorplan and scan targets on the placed levels
 check-targets: $(TAP)/4_place.odb $(TOP)/4_place.odb flow/check_targets.tcl
@@ -323,6 +336,15 @@ current-density-bad:
 		cat $(DENSITY)/bad.log; echo "current-density-bad: current density failed for another reason"; exit 1; \
 	fi
 
+.PHONY: utilization
+UTILIZATION = $(BUILD)/utilization
+
+# Utilization of each partition region, keep-outs and channel widths on the routed levels
+utilization: $(TAP)/final.odb $(TOP)/final.odb flow/check_targets.tcl
+	@mkdir -p $(UTILIZATION)
+	LEVEL=rex_tap SETTINGS=flow/rex_tap/settings.tcl DATABASE=$(TAP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_tap.log
+	LEVEL=rex_top SETTINGS=flow/rex_top/settings.tcl DATABASE=$(TOP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_top.log
+
 .PHONY: loop-bound loop-bound-bad compare-netlists compare-netlists-bad
 
 # Tracking loop bound at every legal lag count, on the case with the widest tap skew
@@ -348,6 +370,24 @@ compare-netlists-bad: $(REFERENCE)/synth.v $(TOP)/final.v $(TAP)/final.v
 		--partition $(TAP)/final.v --out $(BUILD)/compare --invert-output 'rec_data[7]'; then \
 		echo "compare-netlists-bad: the inverted netlist passed"; exit 1; \
 	else echo "compare-netlists-bad: the comparison failed on the inverted netlist, as it must"; fi
+
+# Sign-off: every level from the checkout to GDS, the sign-off command at each level, then the
+# project's own scripts. Every step runs even when an earlier one fails, and the target fails at
+# the end if any did.
+SIGNOFF_STEPS = scan-flush four-state flat-timing current-density loop-bound compare-netlists utilization
+.PHONY: signoff signoff-levels
+
+signoff-levels: $(TAP)/final.gds $(TAP)/rex_tap.lef $(TOP)/final.gds $(REFERENCE)/synth.v
+
+signoff: signoff-levels
+	@failed=""; \
+	signoff run signoff/rex_tap.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_tap.log || failed="$$failed rex_tap"; \
+	signoff run signoff/rex_top.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_top.log || failed="$$failed rex_top"; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
 
 # CI
 CI = $(BUILD)/ci

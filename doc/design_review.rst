@@ -54,7 +54,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - High
      - The FIFO and lattice generator move into the upper east column, and each region is held near 56% and under 60%.
      - Region density check on the placed partition, global-route overflow map
-     - Placement trial passes the region check (46.1% to 56.7%, run record Partition placement and the band region); global route not run yet
+     - Placement trial passes the region check (46.1% to 56.7%, run record Partition placement and the band region). Global route of RTL 8723bdc has no overflow once the sweep registers are held at the band's east end (run record Partition global route and the sweep registers)
    * - R8
      - A cluster centred at local column 511.5 needs the neighbour's columns 0 and 1, which no path carried, and per-tap offsets could move ownership from line to line.
      - Medium
@@ -90,13 +90,13 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - Medium
      - Each tap gets its own row after its own line start, tagged with the line parity, and the 96-cycle bound counts from the latest tap.
      - Bench run ``skew`` and the loop-bound script
-     - Bench run passes on the RTL, loop-bound script planned
+     - Bench run passes on the RTL. The loop-bound script (``make loop-bound``, case ``skew``, taps 16 cycles apart) measures 63, 73 and 83 cycles at 15, 25 and 35 lags on RTL 8723bdc
    * - R14
      - After reset the correlator and resampler read rows never written, so unknown values could reach offsets and records.
      - Medium
      - Slot valid bits make unwritten rows read as zero with the filled flag, loop updates wait for valid rows and a loaded mask, and the first row is streamed when the loop is enabled.
      - Four-state check after reset, bench run ``core_reset``
-     - Bench run passes on the RTL, four-state check planned
+     - Bench run passes on the RTL, and the four-state check (``make four-state``) passes on RTL 8723bdc
    * - R15
      - The correlator had no room for line L+1 while line L's sums were shifted out.
      - Low

@@ -319,6 +319,15 @@ Mask-bank read                  8.47 ns - 0.25 ns uncertainty - 5.13 ns x 1.05  
 
 After the capture flip-flop's setup, about 0.8 ns of the line-buffer read is left for wire and clock skew. Its capture flip-flops therefore sit within 100 um of the SRAM pins with no logic between. The SRAM clock is scheduled early, which the SRAM's data-input hold of 1.03 ns at the slow corner needs anyway. The mask-bank read is captured at the SRAM pins as well.
 
+Clock trees
+~~~~~~~~~~~
+
+Every clock tree is built within the kit's fanout limit of 8, with sink clusters of at most eight registers. The registers' mean clock latency is the reference for the port budgets of each level, so the registers on port paths must lie near it.
+
+In the partition the SRAM clocks are taken off the register tree before it is built. Each SRAM is then clocked by a buffer of its own, driven from the ungated branch whose arrival is nearest to 0.6 ns ahead of the registers' mean latency. The lead gives the line-buffer read paths room and covers most of the SRAMs' data-input hold.
+
+In the top the clock pins sit in the middle of the north edge, because the strip's registers span the whole 5 mm width. The register tree has buffers at most 200 um apart. Each partition's ``clk`` pin is hung on the ungated branch that arrives the partition's own mean register latency ahead of the top's registers, so that the registers on both sides of the partition edge share one mean. The mask SRAMs are hung 0.6 ns ahead, as in the partition. ``aclk`` reaches far fewer registers than ``clk``, and the two are timed against each other as one synchronous pair, so the root of the ``aclk`` tree is delayed by cells beside its port until its registers' mean latency matches that of ``clk``.
+
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~
 

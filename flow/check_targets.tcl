@@ -82,7 +82,7 @@ proc overlap {a b} {
     return [expr {double($w) * $h}]
 }
 
-# Collect macros with their keep-outs, and the standard cells
+# Collect macros with their keep-outs, and the standard cells but fill
 set keepouts {}
 set cells {}
 set partitions {}
@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
         lassign $corners x1 y1 x2 y2
         lappend keepouts [list $name [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]]
         if {$master eq "rex_tap"} { lappend partitions [list $x1 $x2 $name] }
-    } else {
+    } elseif {![string match sg13g2_fill* [[$inst getMaster] getName]] && ![string match sg13g2_decap* [[$inst getMaster] getName]]} {
         lappend cells [list [$inst getName] $corners]
     }
 }

@@ -13,6 +13,22 @@ report_timing_summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 
+# Report the standard-cell area without fill, from which the outline at 56% is derived
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts "final: standard-cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
+
 # Write the hand-off files
 write_db $build/final.odb
 write_def $build/final.def

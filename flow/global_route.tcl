@@ -4,12 +4,21 @@ source flow/stage.tcl
 open_stage 5_cts
 
 # Route with room left on the crowded lower layers
+# Overflow that remains after the set iterations is reported and left to detailed routing.
 set_routing_layers -signal [join $signal_layers -] -clock Metal3-[lindex $signal_layers end]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# Take the tree's non-default rules off the clock nets where the level asks for it
+if {!$clock_wire_rules} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $build/5_1_congestion.rpt -verbose
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, ideal clocks and placement parasitics. Hold, overflow and DRC are not measured before the clock tree and routing, which this trial does not reach. The Record column names the run record in this folder by its title.
+Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty. Up to placement the clocks are ideal and the parasitics estimated from placement. From the clock tree on the clocks are propagated, with estimated parasitics after the tree and global-route parasitics after global route. Hold is the worst of the slow and fast corners. Hold, overflow and DRC are not measured before the stages that make them. The Record column names the run record in this folder by its title.
 
 .. list-table::
    :header-rows: 1
@@ -86,5 +86,85 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - n/a
      - n/a
      - Mutant baseline and the synthesis reading of the RTL
+   * - rex_tap
+     - clock tree
+     - 8018dde
+     - +0.04
+     - 0.00
+     - +0.05
+     - n/a
+     - n/a
+     - 1,260,017 um2 with SRAMs
+     - Clock trees of both levels
+   * - rex_tap
+     - global route
+     - 8018dde
+     - -0.10
+     - -0.10
+     - +0.03
+     - 0
+     - n/a
+     - 1,276,499 um2 with SRAMs
+     - Scan enable left as one net
+   * - rex_tap
+     - detailed route, stopped at antenna repair
+     - 8018dde
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 after three passes
+     - n/a
+     - Partition global route and the sweep registers
+   * - rex_tap
+     - placement
+     - 8723bdc
+     - +0.09
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 1,193,710 um2 with SRAMs
+     - Partition global route and the sweep registers
+   * - rex_tap
+     - clock tree
+     - 8723bdc
+     - -0.09
+     - -0.09
+     - +0.05
+     - n/a
+     - n/a
+     - 1,272,101 um2 with SRAMs
+     - Clock trees of both levels
+   * - rex_tap
+     - global route
+     - 8723bdc
+     - -0.03
+     - -0.05
+     - +0.03
+     - 0
+     - n/a
+     - 1,277,762 um2 with SRAMs
+     - Partition global route and the sweep registers
+   * - rex_top
+     - placement
+     - 8723bdc
+     - -0.14
+     - -0.21
+     - n/a
+     - n/a
+     - n/a
+     - 8,709,506 um2 with macros
+     - Clock trees of both levels
+   * - rex_top
+     - clock tree
+     - 8723bdc
+     - -2.34
+     - -21.06
+     - +0.01
+     - n/a
+     - n/a
+     - 8,801,749 um2 with macros
+     - Clock trees of both levels
 
 A commit names the RTL. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.

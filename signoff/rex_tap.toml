@@ -52,3 +52,24 @@ load_ff = 20
 module = "rex_correlator"
 text = ["if (changed) begin"]
 reason = "The engine's clock gate opens in the idle phase only when changed is set, so the idle phase's else arm runs only while scan_en forces every clock gate open during scan shift. The functional bench holds scan_en low, because the final netlist shifts its chains when it is high. The text also matches the if arm, which every run covers."
+
+# Scan chains are stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched along the placement, so files.synth has the scan flip-flops unchained and scan_out tied low"
+
+# Core reset, sampled by a two-stage synchronizer and a two-stage delay register
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and reaches only the first stage of the partition's reset synchronizer"
+
+# Scan shift bypasses the reset synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the rst_n port drives the reset pins directly, and the tester holds it inactive while shifting"

@@ -28,26 +28,31 @@ foreach register $line_registers {
 }
 fence_instances band $band_fence $band_cells
 
+# Hold the sweep registers at the band's east end while the rest is placed
+# The row logic between the band, L2 and these registers then settles around the stack's east
+# end too. A fence there stopped the legalizer (DPL-0017), so they are set down apart in a grid and held.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [lindex $sweep_box 0] west south east north
+set sweep_cells [registers_matching $sweep_registers {}]
+set index 0
+foreach register $sweep_cells {
+    set x [expr {round(($west + 2.0 + ($index % 10) * 19.2) * $micron)}]
+    set y [expr {round(($south + 2.0 + ($index / 10) * 7.56) * $micron)}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    incr index
+}
+puts "global_place: holds $index sweep registers at the band's east end"
+
 # Spread the cells to just above the utilization target
 # The reset net is kept from the placer's own timing repair, which stopped on it with RSZ-2008
 # in a trial with a fence for the sweep registers. The placement stage's repair_design buffers it.
 set_dont_touch [get_nets core_rst_n]
 global_placement -timing_driven -density [expr {$utilization_target + 0.03}] -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets core_rst_n]
-
-# Move the sweep registers to the band's east end
-# A fence there stopped the legalizer (DPL-0017), so they are set down in a grid inside the box
-# and left for legalization.
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-lassign [lindex $sweep_box 0] west south east north
-set index 0
-foreach register [registers_matching $sweep_registers {}] {
-    set x [expr {round(($west + 2.0 + ($index % 20) * 9.6) * $micron)}]
-    set y [expr {round(($south + 2.0 + ($index / 20) * 15.0) * $micron)}]
-    $register setLocation $x $y
-    incr index
+foreach register $sweep_cells {
+    $register setPlacementStatus PLACED
 }
-puts "global_place: moved $index sweep registers to the band's east end"
 
 # Stitch the scan chains along the placement
 # execute_dft_plan wrote a database that read_db could not open again (stoi), so the chains are joined here.
@@ -58,9 +63,11 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 stitch_scan_chains clk $chains
 
 # Legalize, so that the targets script judges keep-outs on rows
-# Timing-driven placement leaves its last repair buffers where they were made, some of them over the SRAMs.
+# Timing-driven placement leaves its last repair buffers where they were made, some of them over
+# the SRAMs. The pixel input registers were left over L0, farther from a free row than the
+# legalizer's default reach, so it may move cells up to about 1 mm across.
 foreach fence $fences { adopt_fenced_cells $fence }
-detailed_placement
+detailed_placement -max_displacement {2000 300}
 check_placement -verbose
 global_connect
 

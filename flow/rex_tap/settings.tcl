@@ -82,6 +82,8 @@ set hold_margin 0.05
 # Global route
 # Metal2 is taken down most, since crowding it slows detailed routing.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set clock_wire_rules 1
 set eco_hold_margin 0.03
 
 # Fill

@@ -2,11 +2,12 @@
 
 # Outline
 # Four partitions in a row with 20 um channels, under a strip of top logic. The strip is
-# 290 um high, which holds the first synthesis's 782,000 um2 of top cells (with scan) at 60%
-# beside the mask SRAMs.
+# 460 um high. At 290 um, the tracking loop's part of it overflowed global routing by 44,054
+# gcells, with its wires spilled over the partitions, so the strip now holds the top's cells at
+# about 40% beside the mask SRAMs.
 set die_width 5004.48
-set die_height 1920.24
-set core_box {4.80 3.78 4999.68 1916.46}
+set die_height 2090.34
+set core_box {4.80 3.78 4999.68 2086.56}
 
 # Tap partitions along the south edge, tap 0 at the west
 set tap_master rex_tap
@@ -22,13 +23,14 @@ set tap_places {
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_halo 10.0
 set sram_places {
-    {2800.32 1797.68 R0}
-    {3237.12 1797.68 R0}
+    {2800.32 1967.78 R0}
+    {3237.12 1967.78 R0}
 }
 set macro_orientations {R0 MX}
 
 # Placement density in the strip
-set placement_density 0.65
+# Spread at 0.65, the tracking loop packed into about a fifth of the strip's length.
+set placement_density 0.50
 
 # Pins
 # Each tap's pixel pins lie right under the partition's own, which sit 760 to 1160 um from its west edge.
@@ -64,7 +66,13 @@ set hold_margin 0.05
 set eco_hold_margin 0.03
 
 # Global route
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# The partition's Metal2 and Metal3 reserve left the strip's global route still overflowing
+# after 30 of 50 extra iterations, so the top keeps less in reserve.
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+set congestion_iterations 20
+# The router gave up the clock nets' wider rules one net at a time to relieve the strip, and
+# ran all its extra iterations again after each, so the top routes its clock nets without them.
+set clock_wire_rules 0
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
