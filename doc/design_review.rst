@@ -42,7 +42,7 @@ The architecture plan was reviewed before design work by reviewers who had no pa
      - High
      - In test mode a multiplexer in the top drives the partitions' ``rst_n`` from the ``rst_n`` port.
      - Scan shift flush of all 20 chains with an alternating pattern
-     - Planned with the scan chains
+     - Passes on the top's global-route netlist with the routed partition's (``scripts/scan_flush.py``, every chain's length measured), and was seen to fail on crossed and on broken chains made from the placed netlists (the edits of ``make scan-flush-bad``)
    * - R6
      - Data and scan ports had no delays in ``shift``, and ``scan_out`` had none in ``func``.
      - High

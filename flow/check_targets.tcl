@@ -187,7 +187,8 @@ proc next_scan_flop {net depth} {
     if {$depth == 0} { return "" }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
             set flop [next_scan_flop [[$inst findITerm X] getNet] [expr {$depth - 1}]]
             if {$flop ne ""} { return $flop }
         }

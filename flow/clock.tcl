@@ -105,7 +105,7 @@ proc delay_clock_root {port target_ns} {
         while {[set latency [mean_clock_arrival $port slow]] < $target_ns - $step - 0.05} {
             set port_net [$bterm getNet]
             set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_root_delay_$index]
-            set net [odb::dbNet_create $block ${port}_root_delay_$index]
+            set net [odb::dbNet_create $block ${port}_root_delay_net_$index]
             $net setSigType CLOCK
             foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $net }
             [$cell findITerm A] connect $port_net

@@ -166,5 +166,75 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - n/a
      - 8,801,749 um2 with macros
      - Clock trees of both levels
+   * - rex_tap
+     - detailed route and antenna repair, extracted
+     - 8723bdc
+     - +1.04
+     - 0.00
+     - -0.24
+     - 0
+     - 0 (router); 9,650 minimum-area at sign-off
+     - 825,904 um2 of cells, 451,950 um2 of SRAMs
+     - Partition detailed route and the ECO stage
+   * - rex_tap
+     - ECO, stopped in detailed route
+     - 8723bdc
+     - n/a
+     - n/a
+     - -0.023 after repair, not routed
+     - n/a
+     - 17,421 at the reroute's first pass
+     - 80 cells added
+     - Partition detailed route and the ECO stage
+   * - rex_tap
+     - whole sign-off run
+     - 8723bdc
+     - -0.563
+     - -0.852
+     - met
+     - n/a
+     - see the pending list
+     - n/a
+     - Partition detailed route and the ECO stage
+   * - rex_top
+     - global route, 290 um strip
+     - 8723bdc
+     - -7.90
+     - n/a
+     - -2.50
+     - 44,054
+     - n/a
+     - n/a
+     - Top global route and the strip's height
+   * - rex_top
+     - placement, 460 um strip
+     - 8723bdc
+     - +0.25
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 8,701,176 um2 with macros
+     - Top global route and the strip's height
+   * - rex_top
+     - clock tree, 460 um strip
+     - 8723bdc
+     - +0.01
+     - 0.00
+     - +0.05
+     - n/a
+     - n/a
+     - 8,772,628 um2 with macros
+     - Top global route and the strip's height
+   * - rex_top
+     - global route, 460 um strip
+     - 8723bdc
+     - -0.12
+     - -0.15
+     - -0.08
+     - 0
+     - n/a
+     - 8,780,285 um2 with macros
+     - Top global route and the strip's height
 
-A commit names the RTL. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
+A commit names the RTL. The flows of the 8723bdc rows are those of commits b375996 and b82d4de. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.

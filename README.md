@@ -2,19 +2,38 @@
 
 Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan sequencing instrument chip. It takes four 12-bit pixel streams from the taps of a TDI line camera, keeps the last six rows of each tap in SRAM, correlates every line against the cluster lattice mask, closes a tracking loop that returns per-tap offsets, and sends resampled 48-bit cluster records, two per beat, to the base caller. It is built on IHP SG13G2 at 118 MHz as four hardened tap partitions (`rex_tap`) under a shared top (`rex_top`), with 14 SRAMs. The same RTL is synthesized flat on sky130hd as the reference netlist.
 
-![Placed top level: the four tap partitions along the south edge, the top logic and the two mask SRAMs in the north strip](doc/figures/rex_top_placed_small.png)
+![Routed tap partition: the three line-buffer SRAMs stacked on the west side, the logic in the east column and the main region, TopMetal1 supply straps across](doc/figures/rex_tap_routed_small.png)
 
-*The placed top, 5,004 x 1,920 um, coloured by placement density (RTL of commit f87329d, placed by `make top-place`). Larger pictures of both levels are in doc/figures/.*
+*The routed tap partition, 1,230 x 1,607 um (RTL of commit 8723bdc, routed by `make tap-final` on the flow of commit b82d4de). A larger picture is doc/figures/rex_tap_routed.png; the placed levels of the trial netlist are beside it.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-This is the first full pass from the frozen RTL to GDS. Nothing is signed off: the figures below say what the first routed databases and the sign-off runs show, so that closure can start. RTL freeze is declared at commit 8723bdc (below).
+This is the first full pass from the frozen RTL. The partition is routed to GDS and has had a whole sign-off run; the top is placed, has its clock trees and routes globally, and its detailed route had not finished. Nothing is signed off: the figures below say what the first routed database and the sign-off run show, so that closure can start. RTL freeze is declared at commit 8723bdc (below).
 
 Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates and 0.25 ns setup uncertainty. Each run is recorded in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
-STATUS_TABLE
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC was still running at submission | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
+| Sign-off, top | SIGNOFF PASS | not run: the top's detailed route was still in its later passes (6 violations left) when this pass ended | top route of b82d4de |
+| Core clock 8.47 ns, partition, setup | 0 ns or better | -0.563 ns, 4 of 14,824 endpoints (L2's read register to the sweep registers) | partition sign-off, func, slow |
+| Core clock, partition, hold at slow and fast | 0 ns or better | met at every corner in both modes | partition sign-off |
+| Core clock 8.47 ns, top | 0 ns or better | -0.12 ns setup and -0.08 ns hold at global route, an estimate before extraction | top global route, b82d4de |
+| Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, 8723bdc |
+| Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci-bench`, 8723bdc |
+| Coverage | 90% of lines and branches | top 98.76% and 98.61%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, 8723bdc |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 73% (22 of 30) over all modules, control logic passes; the top's run on this RTL is not made yet | partition sign-off, 8723bdc |
+| Static IR drop, partition's share | 2.0% per rail | 0.23% on VDD and 0.18% on VSS, fed from the partition's TopMetal1 pins | partition sign-off |
+| DRC and LVS, partition | no violation | LVS passes; the back-end deck finds 1,035 violations of M2.b, and the other decks were still running at submission | partition sign-off |
+| Partition region utilization | near 56%, none above 60% | 54.9% to 60.5%: the band (60.5%) and the upper east column (60.1%) are above 60% | `flow/check_targets.tcl` on the routed partition |
+| Plain channels between partitions | 30 um or less | 20.16 um | top floorplan, b82d4de |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound`, 8723bdc |
+| No unknown control output after reset (four-state) | none | none | `make four-state`, 8723bdc |
+| Scan shift flush of all 20 chains | every chain | all 20 pass: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk` | `scripts/scan_flush.py` on the top's global-route netlist (its aclk delay nets renamed, see open items) and the routed partition's, b82d4de |
+| Flat timing, current density, kit netlist comparison | as the specification | not run: each needs the top's routed netlist or its sign-off run | none |
+| Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench, 8723bdc |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
 
@@ -22,11 +41,25 @@ STATUS_TABLE
 
 The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on.
 
-FREEZE_TABLE
+| Level | Standard-cell area at routing (fill aside) | Outline now | Outline at 56% |
+|---|---|---|---|
+| `rex_tap` | 825,904 um2, with 451,950 um2 of SRAMs | 1,229.76 x 1,606.50 um (57.2% of the core outside the SRAMs and their halos) | about 1,230 x 1,632 um at the same width |
+| `rex_top` | not measured: the top is not routed yet | 5,004.48 x 2,090.34 um | not derived yet |
+
+The partition's figure is from its routed database (`final: standard-cell area` in `build/rex_tap/final.log`), which has no ECO yet. The outlines join the limits once both levels are routed with their ECOs.
 
 ### Open items
 
-OPEN_ITEMS
+- The top is placed, has its clock trees and routes globally with no overflow on its second floorplan, but its detailed route had not finished when this pass ended, so the top has no GDS, no hand-off files and no whole `signoff run` yet. The next pass starts from its global route (`build/rex_top/5_global_route.odb`) and must build the top's clock tree again first: the scan flush found that the cells and nets of the `aclk` root delay share names (`aclk_root_delay_N`), which a Verilog netlist can't hold. `flow/clock.tcl` now names the nets apart.
+- The partition's ECO stage fails to route its hold buffers (run record Partition detailed route and the ECO stage), so the hand-off is taken from the routed database without it.
+- The partition's whole sign-off run is open. Its misses are listed in `signoff/pending`: minimum-area rules on Metal2 to Metal4 that the router does not hold, slew at L2's address pins and capacitance on a line-buffer length register, two clock buffers with 16 loads, -0.563 ns of setup on four endpoints from L2's read registers to the sweep registers, slow clock edges at three L1 read registers, three constant record bits, mutants at 73%, and gate simulation stopped by the register port's crossing-order assertion, which fires on random power-up state.
+- The partition's band and upper east column are 0.5 and 0.1 points above the 60% region limit.
+- The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers. Its deep subtree puts the gate about 2.5 ns ahead of the registers that drive its enable, which cost up to -2.9 ns before repair (run record Clock trees of both levels).
+- The partition's views for the top were written from its clock tree database (mean register latency 2.82 ns at slow), while the routed partition's is 2.38 ns. The top's tree hangs the partitions by the earlier figure, so the top's ECO must take up the difference.
+- Flat timing, current density and the sky130 against IHP netlist comparison need the top's routed netlist and were not run on this pass.
+- The current-density script reads each cut layer's DCCURRENTDENSITY as mA per cut. The LEF standard reads it per um2 of cut, which would be 28 times tighter. The kit's layout rules were not read to settle it.
+- `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
+- Make rebuilds by file dates, not content.
 
 ## Tools
 
@@ -34,8 +67,9 @@ OPEN_ITEMS
 |---|---|
 | `signoff` (1.6d, installed on the build machine) | the project's sign-off: bench, mutants, constraints, layout and deck checks; only its SIGNOFF PASS counts as signed off |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis through ORFS, then the project's own Tcl stages |
-| Yosys, Verilator, Icarus Verilog | synthesis and simulation |
-| KLayout | layout pictures, later DRC |
+| Yosys, Verilator, Icarus Verilog | synthesis, the bench, the scan flush and netlist comparison (Verilator) and the four-state check (Icarus) |
+| KLayout | stream-out of the GDS (`flow/stream.py`) |
+| OpenSTA (`sta`) | the project's flat timing across the levels |
 | Python 3 | the reference model and the case generator |
 | IHP SG13G2 and sky130 kits (`$PDK_ROOT`) | cells and SRAM macros |
 
