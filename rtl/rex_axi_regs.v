@@ -476,16 +476,6 @@ module rex_axi_regs #(
         end
     end
 
-    // Check the reset order at the crossing
-    // Each domain's clear must come after its synchronized request has closed the other side.
-    always @(negedge axi_rst_n) begin
-        assert (!axi_request_n);
-    end
-
-    always @(negedge rst_n) begin
-        assert (!core_request_n);
-    end
-
     // Illegal geometry check
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

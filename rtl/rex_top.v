@@ -210,6 +210,19 @@ module rex_top #(
     assign core_rst_n = test_mode ? rst_n : core_reset_hold[1];
     assign axi_rst_n = test_mode ? aresetn : axi_reset_hold[1];
 
+    // Check the reset order at the crossing
+    // Each domain's clear must come after its synchronized request has closed the other side. Only clears that a
+    // port reset started are checked, because from a random power-up state the delay registers can fall by themselves.
+    always @(negedge axi_rst_n) begin
+        if (!aresetn)
+            assert (!axi_request_n);
+    end
+
+    always @(negedge core_rst_n) begin
+        if (!rst_n)
+            assert (!core_request_n);
+    end
+
     // Partition resets
     // In test mode the port drives them, because the reset stations lie on scan chains and would reset the partitions while shifting.
     assign tap_rst_n = test_mode ? {4{rst_n}} : reset_station;
