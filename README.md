@@ -39,7 +39,7 @@ Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates
 
 ### RTL freeze
 
-The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on.
+The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. One change has been made since: commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic.
 
 | Level | Standard-cell area at routing (fill aside) | Outline now | Outline at 56% |
 |---|---|---|---|
@@ -52,7 +52,7 @@ The partition's figure is from its routed database (`final: standard-cell area` 
 
 - The top is placed, has its clock trees and routes globally with no overflow on its second floorplan, but its detailed route had not finished when this pass ended, so the top has no GDS, no hand-off files and no whole `signoff run` yet. The next pass starts from its global route (`build/rex_top/5_global_route.odb`) and must build the top's clock tree again first: the scan flush found that the cells and nets of the `aclk` root delay share names (`aclk_root_delay_N`), which a Verilog netlist can't hold. `flow/clock.tcl` now names the nets apart.
 - The partition's ECO stage fails to route its hold buffers (run record Partition detailed route and the ECO stage), so the hand-off is taken from the routed database without it.
-- The partition's whole sign-off run is open. Its misses are listed in `signoff/pending`: minimum-area rules on Metal2 to Metal4 that the router does not hold, slew at L2's address pins and capacitance on a line-buffer length register, two clock buffers with 16 loads, -0.563 ns of setup on four endpoints from L2's read registers to the sweep registers, slow clock edges at three L1 read registers, three constant record bits, mutants at 73%, and gate simulation stopped by the register port's crossing-order assertion, which fires on random power-up state.
+- The partition's whole sign-off run is open. Its misses are listed in `signoff/pending`: minimum-area rules on Metal2 to Metal4 that the router does not hold, slew at L2's address pins and capacitance on a line-buffer length register, two clock buffers with 16 loads, -0.563 ns of setup on four endpoints from L2's read registers to the sweep registers, slow clock edges at three L1 read registers, three constant record bits, mutants at 73%, and gate simulation, which the register port's crossing-order assertion stopped on random power-up state. With the assertion limited (see RTL freeze) every run passes from the random starts and fails from the all-ones start, where one all-ones record beat leaves the top before the core reset has acted and the bench counts it.
 - The partition's band and upper east column are 0.5 and 0.1 points above the 60% region limit.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers. Its deep subtree puts the gate about 2.5 ns ahead of the registers that drive its enable, which cost up to -2.9 ns before repair (run record Clock trees of both levels).
 - The partition's views for the top were written from its clock tree database (mean register latency 2.82 ns at slow), while the routed partition's is 2.38 ns. The top's tree hangs the partitions by the earlier figure, so the top's ECO must take up the difference.
