@@ -17,7 +17,7 @@ Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC was still running at submission | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
-| Sign-off, top | SIGNOFF PASS | not run: the top's detailed route was still in its later passes (6 violations left) when this pass ended | top route of b82d4de |
+| Sign-off, top | SIGNOFF PASS | not run: the top's detailed route had reached 0 violations and was routing again after antenna repair when this pass ended | top route of b82d4de |
 | Core clock 8.47 ns, partition, setup | 0 ns or better | -0.563 ns, 4 of 14,824 endpoints (L2's read register to the sweep registers) | partition sign-off, func, slow |
 | Core clock, partition, hold at slow and fast | 0 ns or better | met at every corner in both modes | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | -0.12 ns setup and -0.08 ns hold at global route, an estimate before extraction | top global route, b82d4de |
