@@ -236,5 +236,15 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - n/a
      - 8,780,285 um2 with macros
      - Top global route and the strip's height
+   * - rex_top
+     - detailed route and antenna repair, extracted, 460 um strip
+     - 8723bdc
+     - +1.42
+     - 0.00
+     - -0.74
+     - 0
+     - 0 (router); 3 nets with antenna violations
+     - 779,219 um2 of cells
+     - Top global route and the strip's height
 
 A commit names the RTL. The flows of the 8723bdc rows are those of commits b375996 and b82d4de. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.

@@ -10,17 +10,17 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the first full pass from the frozen RTL. The partition is routed to GDS and has had a whole sign-off run; the top is placed, has its clock trees and routes globally, and its detailed route had not finished. Nothing is signed off: the figures below say what the first routed database and the sign-off run show, so that closure can start. RTL freeze is declared at commit 8723bdc (below).
+This is the first full pass from the frozen RTL. Both levels are routed to GDS. The partition has had a whole sign-off run; the top reached GDS at the end of the pass and has not had one yet. Nothing is signed off: the figures below say what the first routed database and the sign-off run show, so that closure can start. RTL freeze is declared at commit 8723bdc (below).
 
 Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates and 0.25 ns setup uncertainty. Each run is recorded in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC was still running at submission | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
-| Sign-off, top | SIGNOFF PASS | not run: the top's detailed route had reached 0 violations and was routing again after antenna repair when this pass ended | top route of b82d4de |
+| Sign-off, top | SIGNOFF PASS | not run yet: the top reached GDS at the end of this pass (detailed route with 0 router violations, 3 nets with antenna violations left) | top route and stream-out of b82d4de |
 | Core clock 8.47 ns, partition, setup | 0 ns or better | -0.563 ns, 4 of 14,824 endpoints (L2's read register to the sweep registers) | partition sign-off, func, slow |
 | Core clock, partition, hold at slow and fast | 0 ns or better | met at every corner in both modes | partition sign-off |
-| Core clock 8.47 ns, top | 0 ns or better | -0.12 ns setup and -0.08 ns hold at global route, an estimate before extraction | top global route, b82d4de |
+| Core clock 8.47 ns, top | 0 ns or better | +1.42 ns setup and -0.74 ns hold with the flow's extraction, the partitions timed by their early views; not yet judged by sign-off | `make top-final` (`build/rex_top/final.log`), b82d4de |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, 8723bdc |
 | Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci-bench`, 8723bdc |
 | Coverage | 90% of lines and branches | top 98.76% and 98.61%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, 8723bdc |
@@ -44,19 +44,19 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 | Level | Standard-cell area at routing (fill aside) | Outline now | Outline at 56% |
 |---|---|---|---|
 | `rex_tap` | 825,904 um2, with 451,950 um2 of SRAMs | 1,229.76 x 1,606.50 um (57.2% of the core outside the SRAMs and their halos) | about 1,230 x 1,632 um at the same width |
-| `rex_top` | not measured: the top is not routed yet | 5,004.48 x 2,090.34 um | not derived yet |
+| `rex_top` | 779,219 um2, beside four partitions and two mask SRAMs | 5,004.48 x 2,090.34 um (the strip's cells at about 40%) | about 5,004 x 1,935 um, a strip of about 303 um; the first floorplan's 290 um strip overflowed global route (run record Top global route and the strip's height), so the top's outline needs a routed trial at that size before it joins the limits |
 
-The partition's figure is from its routed database (`final: standard-cell area` in `build/rex_tap/final.log`), which has no ECO yet. The outlines join the limits once both levels are routed with their ECOs.
+Both figures are from the routed databases (`final: standard-cell area` in each level's `final.log`), which have no ECO yet. The outlines join the limits once both levels are routed with their ECOs.
 
 ### Open items
 
-- The top is placed, has its clock trees and routes globally with no overflow on its second floorplan, but its detailed route had not finished when this pass ended, so the top has no GDS, no hand-off files and no whole `signoff run` yet. The next pass starts from its global route (`build/rex_top/5_global_route.odb`) and must build the top's clock tree again first: the scan flush found that the cells and nets of the `aclk` root delay share names (`aclk_root_delay_N`), which a Verilog netlist can't hold. `flow/clock.tcl` now names the nets apart.
+- The top reached GDS at the end of this pass (0 router violations, 3 nets with antenna violations left, hold -0.74 ns with the flow's extraction) and has had no whole `signoff run`, flat timing, current density or netlist comparison yet. Its clock tree must be built again first: the scan flush found that the cells and nets of the `aclk` root delay share names (`aclk_root_delay_N`), which a Verilog netlist can't hold, and `flow/clock.tcl` now names the nets apart.
 - The partition's ECO stage fails to route its hold buffers (run record Partition detailed route and the ECO stage), so the hand-off is taken from the routed database without it.
 - The partition's whole sign-off run is open. Its misses are listed in `signoff/pending`: minimum-area rules on Metal2 to Metal4 that the router does not hold, slew at L2's address pins and capacitance on a line-buffer length register, two clock buffers with 16 loads, -0.563 ns of setup on four endpoints from L2's read registers to the sweep registers, slow clock edges at three L1 read registers, three constant record bits, mutants at 73%, and gate simulation, which the register port's crossing-order assertion stopped on random power-up state. With the assertion limited (see RTL freeze) every run passes from the random starts and fails from the all-ones start, where one all-ones record beat leaves the top before the core reset has acted and the bench counts it.
 - The partition's band and upper east column are 0.5 and 0.1 points above the 60% region limit.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers. Its deep subtree puts the gate about 2.5 ns ahead of the registers that drive its enable, which cost up to -2.9 ns before repair (run record Clock trees of both levels).
 - The partition's views for the top were written from its clock tree database (mean register latency 2.82 ns at slow), while the routed partition's is 2.38 ns. The top's tree hangs the partitions by the earlier figure, so the top's ECO must take up the difference.
-- Flat timing, current density and the sky130 against IHP netlist comparison need the top's routed netlist and were not run on this pass.
+- Flat timing, current density and the sky130 against IHP netlist comparison were not run on this pass.
 - The current-density script reads each cut layer's DCCURRENTDENSITY as mA per cut. The LEF standard reads it per um2 of cut, which would be 28 times tighter. The kit's layout rules were not read to settle it.
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
 - Make rebuilds by file dates, not content.
