@@ -16,17 +16,17 @@ Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC was still running at submission | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
+| Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC fails on minimum area only | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
 | Sign-off, top | SIGNOFF PASS | not run yet: the top reached GDS at the end of this pass (detailed route with 0 router violations, 3 nets with antenna violations left) | top route and stream-out of b82d4de |
 | Core clock 8.47 ns, partition, setup | 0 ns or better | -0.563 ns, 4 of 14,824 endpoints (L2's read register to the sweep registers) | partition sign-off, func, slow |
-| Core clock, partition, hold at slow and fast | 0 ns or better | met at every corner in both modes | partition sign-off |
+| Core clock, partition, hold at slow and fast | 0 ns or better | +0.026 ns worst, met at every corner in both modes | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | +1.42 ns setup and -0.74 ns hold with the flow's extraction, the partitions timed by their early views; not yet judged by sign-off | `make top-final` (`build/rex_top/final.log`), b82d4de |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, 8723bdc |
 | Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci-bench`, 8723bdc |
 | Coverage | 90% of lines and branches | top 98.76% and 98.61%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, 8723bdc |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 73% (22 of 30) over all modules, control logic passes; the top's run on this RTL is not made yet | partition sign-off, 8723bdc |
 | Static IR drop, partition's share | 2.0% per rail | 0.23% on VDD and 0.18% on VSS, fed from the partition's TopMetal1 pins | partition sign-off |
-| DRC and LVS, partition | no violation | LVS passes; the back-end deck finds 1,035 violations of M2.b, and the other decks were still running at submission | partition sign-off |
+| DRC and LVS, partition | no violation | LVS passes; DRC fails on the minimum-area rules only: 36,885 of M2.d, 5,561 of M3.d and 1,285 of M4.d | partition sign-off |
 | Partition region utilization | near 56%, none above 60% | 54.9% to 60.5%: the band (60.5%) and the upper east column (60.1%) are above 60% | `flow/check_targets.tcl` on the routed partition |
 | Plain channels between partitions | 30 um or less | 20.16 um | top floorplan, b82d4de |
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound`, 8723bdc |
