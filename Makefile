@@ -92,14 +92,21 @@ $(TAP)/5_global_route.odb: $(TAP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON
 $(TAP)/6_route.odb: $(TAP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call stage,rex_tap,$(TAP),,route)
 
-# Repair the last timing misses on the routed database
-$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	$(call stage,rex_tap,$(TAP),,eco)
+# Parasitics of a saved stage from the sign-off command's own extraction: level, stage
+signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(2) --out $(BUILD)/$(1)/$(2)_parasitics \
+	-j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/$(1)/$(2)_parasitics.log
 
-# The hand-off is taken from the routed database until the ECO stage routes clean (run record
-# Partition detailed route and the ECO stage)
-$(TAP)/final.odb: $(TAP)/6_route.odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	STAGE=6_route $(call stage,rex_tap,$(TAP),,final)
+# Repair the routed database's last misses on those parasitics
+$(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb signoff/rex_tap.toml
+	$(call signoff_parasitics,rex_tap,6_route)
+
+$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco)
+
+# The hand-off comes from the ECO stage, or from the routed database with TAP_FINAL_STAGE=6_route
+TAP_FINAL_STAGE ?= 6_1_eco
+$(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final)
 
 $(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef: $(TAP)/final.odb
 
@@ -112,14 +119,17 @@ $(TAP)/final.gds: $(TAP)/final.def flow/stream.py
 # misses at the top. The early views, from the built clock tree, let the top be laid out while
 # the partition routes. The top's sign-off and flat timing use the routed partition's views.
 tap_views = for corner in slow fast typ; do \
-		BUILD_DIR=$(TAP) STAGE=$(1) VIEWS_DIR=$(2) CORNER=$$corner $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_$(1)_$$corner.log || exit 1; \
+		BUILD_DIR=$(TAP) STAGE=$(1) VIEWS_DIR=$(2) SPEF_DIR=$(3) CORNER=$$corner $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_$(1)_$$corner.log || exit 1; \
 	done
 
 $(TAP)/early/rex_tap.lef: $(TAP)/5_cts.odb flow/rex_tap/views.tcl
 	$(call tap_views,5_cts,$(TAP)/early)
 
-$(TAP)/rex_tap.lef: $(TAP)/final.odb flow/rex_tap/views.tcl
-	$(call tap_views,final,$(TAP))
+$(TAP)/final_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/final.odb signoff/rex_tap.toml
+	$(call signoff_parasitics,rex_tap,final)
+
+$(TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP)/final_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_tap/views.tcl
+	$(call tap_views,final,$(TAP),$(TAP)/final_parasitics/parasitics)
 
 $(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib $(TAP)/early/rex_tap_typ.lib: $(TAP)/early/rex_tap.lef
 $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib: $(TAP)/rex_tap.lef
@@ -174,11 +184,18 @@ $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON
 $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call stage,rex_top,$(TOP),$(TAP)/early,route)
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP)/early,eco)
+# From extraction on, the partitions are timed by the routed partition's views
+TAP_FINAL_VIEWS = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib
 
-$(TOP)/final.odb: $(TOP)/6_route.odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	STAGE=6_route $(call stage,rex_top,$(TOP),$(TAP)/early,final)
+$(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml $(TAP_FINAL_VIEWS)
+	$(call signoff_parasitics,rex_top,6_route)
+
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
+	SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco)
+
+TOP_FINAL_STAGE ?= 6_1_eco
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
+	STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 

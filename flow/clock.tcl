@@ -119,3 +119,69 @@ proc delay_clock_root {port target_ns} {
     }
     puts "clock: $port delayed by $index cells to a mean register latency of [format %.2f $latency] ns (target [format %.2f $target_ns] ns)"
 }
+
+# Split the tree's buffers that drive more loads than the kit's fanout limit
+# The tree builder leaves some gated leaves with up to twice the limit. Such a buffer gets twins
+# of its own size on the same input, each taking a run of loads along the longer spread, so the
+# latency hardly moves. The nets whose loads changed are returned.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set changed {}
+    for {set round 0} {$round < 4} {incr round} {
+        set split 0
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {![string match sg13g2_buf* [$master getName]]} continue
+            if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [$inst getName]]} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+            if {[llength $loads] <= $limit} continue
+
+            # Cut the loads into runs along the longer spread
+            set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+            set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+            set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+            set loads [lsort -real -index $axis $loads]
+            set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+            set size [expr {([llength $loads] + $groups - 1) / $groups}]
+            set input [[$inst findITerm A] getNet]
+            lappend changed $net $input
+
+            # Give every run but the first a twin
+            for {set group 1} {$group < $groups} {incr group} {
+                set index 0
+                while {[$block findInst [$inst getName]_split_$index] ne "NULL"} { incr index }
+                set twin [odb::dbInst_create $block $master [$inst getName]_split_$index]
+                set twin_net [odb::dbNet_create $block [$net getName]_split_$index]
+                $twin_net setSigType CLOCK
+                [$twin findITerm A] connect $input
+                [$twin findITerm X] connect $twin_net
+                set moved [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+                set sum_x 0
+                set sum_y 0
+                foreach load $moved {
+                    lassign $load iterm x y
+                    $iterm disconnect
+                    $iterm connect $twin_net
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set count [llength $moved]
+                $twin setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+                $twin setPlacementStatus PLACED
+                lappend changed $twin_net
+                puts "clock: [$inst getName] drove [llength $loads] loads; [$twin getName] takes $count of them"
+            }
+            incr split
+        }
+        if {!$split} break
+    }
+    return [lsort -unique $changed]
+}

@@ -3,6 +3,15 @@
 source flow/stage.tcl
 open_stage $::env(STAGE)
 
+# Write the hand-off files
+# They are written ahead of extraction, which drops the router's minimum-area patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+write_sdc $build/final.sdc
+puts "final: saved $build/final.odb and the hand-off files"
+
 # Extract the routed parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -29,10 +38,3 @@ foreach inst [$block getInsts] {
 }
 puts "final: standard-cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
 
-# Write the hand-off files
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_power.v
-write_sdc $build/final.sdc
-puts "final: saved $build/final.odb and the hand-off files"

@@ -31,8 +31,9 @@ set reports $::env(REPORT_DIR)
 file mkdir $reports
 
 # Read the DC current limits of every layer
-# Routing layers give mA per um of width. A cut layer's figure is taken as mA per cut, although
-# the LEF standard reads it per um2 of cut area, which for a 0.19 um cut is 28 times tighter.
+# Routing layers give mA per um of width. A cut layer's figure is taken as mA per cut, as the
+# kit's process specification (section Maximum Current Densities) gives it, although the LEF
+# standard would read it per um2 of cut area.
 set handle [open $limits_file]
 set text [read $handle]
 close $handle

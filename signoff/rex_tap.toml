@@ -1,9 +1,13 @@
 include = "signoff/rex_tap.limits.toml"
 design = "designs/rex_tap.json"
 
+# The flow's ECO stage reads this command's parasitics of the routed database (-D stage=6_route)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rex_tap/synth.v"
-odb = "build/rex_tap/final.odb"
+odb = "build/rex_tap/$stage.odb"
 gds = "build/rex_tap/final.gds"
 
 [[mode]]
@@ -52,6 +56,12 @@ load_ff = 20
 module = "rex_correlator"
 text = ["if (changed) begin"]
 reason = "The engine's clock gate opens in the idle phase only when changed is set, so the idle phase's else arm runs only while scan_en forces every clock gate open during scan shift. The functional bench holds scan_en low, because the final netlist shifts its chains when it is high. The text also matches the if arm, which every run covers."
+
+# Column index bits above the partition's range
+[[allow]]
+what = "constant_output"
+names = ["clu_data[25]", "clu_data[26]", "clu_data[27]"]
+reason = "bits 27:25 of a record are bits 11:9 of the cluster column index j, and j stays below 512 because the x pitch is at least 4 pixels across the 2048 columns (specification, sections Records and output FIFO and Lattice), so the partition ties them low"
 
 # Scan chains are stitched by location after global placement
 [[inserted]]

@@ -1,9 +1,13 @@
 include = "signoff/rex_top.limits.toml"
 design = "designs/rex_top.json"
 
+# The flow's ECO stage reads this command's parasitics of the routed database (-D stage=6_route)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rex_top/synth.v"
-odb = "build/rex_top/final.odb"
+odb = "build/rex_top/$stage.odb"
 gds = "build/rex_top/final.gds"
 
 [[mode]]

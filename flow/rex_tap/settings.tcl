@@ -84,7 +84,12 @@ set hold_margin 0.05
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set clock_wire_rules 1
+
+# ECO
+# Repairs on new nets are judged without their wires, so slew and capacitance keep 20% in hand.
 set eco_hold_margin 0.03
+set eco_setup_margin 0.05
+set eco_slew_margin 20
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

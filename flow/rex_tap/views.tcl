@@ -8,10 +8,11 @@ set stage $::env(STAGE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Time the routed database with its extracted wires, or the clock tree with estimated ones
+# Time the routed database with the sign-off command's parasitics of this corner, or the clock
+# tree with estimated ones
 read_db $build/$stage.odb
 if {$stage eq "final"} {
-    read_spef $build/final.spef
+    read_spef $::env(SPEF_DIR)/[dict get $corner_suffix $corner].spef
 }
 
 # Leave out the port drivers

@@ -26,6 +26,7 @@ foreach entry $detached {
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+split_clock_fanout 8
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency

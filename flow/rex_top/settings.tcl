@@ -63,7 +63,6 @@ set grid_layers {TopMetal1 TopMetal2}
 set clock_buffer_distance 200
 set sram_clock_lead 0.6
 set hold_margin 0.05
-set eco_hold_margin 0.03
 
 # Global route
 # The partition's Metal2 and Metal3 reserve left the strip's global route still overflowing
@@ -76,3 +75,9 @@ set clock_wire_rules 0
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Repairs on new nets are judged without their wires, so slew and capacitance keep 20% in hand.
+set eco_hold_margin 0.03
+set eco_setup_margin 0.05
+set eco_slew_margin 20
