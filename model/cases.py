@@ -30,7 +30,8 @@ DARK_LEVEL = 40
 WINDOW_FIRST = 8
 WINDOW_LAST = 2039
 TEST_MODE_BIT = 1 << 59
-TEST_MODE_CYCLES = 16
+TEST_MODE_TAIL = 100
+PAUSE_COLUMN = 100
 SATURATING_BURST = 16400
 REGISTER_SWEEP = [CTRL, BANK, STATUS, DROP_COUNT, LINE_ERROR_COUNT, SKIP_COUNT, LATTICE_X0, LATTICE_PX,
                   LATTICE_Y0, LATTICE_PY, MASK_GEOMETRY, LEVELS, WINDOW, CURVATURE, MARGIN, GAIN,
@@ -171,7 +172,7 @@ class Case:
             t += 1
         return t
 
-    def lines(self, count, start, skew=(0, 0, 0, 0), gap=0, lengths=None):
+    def lines(self, count, start, skew=(0, 0, 0, 0), gap=0, lengths=None, pause=0):
         base = start
         for index in range(count):
             length = LINE_PIXELS if lengths is None else lengths[index]
@@ -179,11 +180,12 @@ class Case:
             for tap in range(TAPS):
                 values = self.scene.line(self.row, tap)
                 values = values[:length] + values[-1:] * (length - LINE_PIXELS)
-                self.emit(base + skew[tap], tap, values)
-                cycles.append(base + skew[tap])
+                first = base + skew[tap]
+                self.emit(first, tap, values, range(first + PAUSE_COLUMN, first + PAUSE_COLUMN + pause))
+                cycles.append(first)
             self.starts.append(cycles)
             self.row += 1
-            base += max(length, LINE_PIXELS) + gap
+            base += max(length, LINE_PIXELS) + pause + gap
         return base
 
     def start(self, line):
@@ -266,6 +268,17 @@ class Case:
         cycle = self.read(cycle, BANK)
         cycle = self.read(cycle, STATUS)
         return cycle + 2 * OPERATION_SPACING
+
+    def fill_idle_data(self):
+        # Drive random data on every pixel port whose valid is low, which the block must ignore
+        generator = random.Random(self.scene.seed)
+        for t, word in enumerate(self.words):
+            for tap in range(TAPS):
+                shift = 14 * tap
+                if not word & (0x2000 << shift):
+                    word = (word & ~(0xFFF << shift)) | (generator.getrandbits(12) << shift)
+            self.words[t] = word
+        self.notes.append("Pixel data is random in every cycle in which its tap's valid is low.")
 
     # Output
     def finish(self, tail=400):
@@ -440,14 +453,9 @@ def build_short(lags_x):
     lattice = Lattice(0, 4.6, 8, 2.75, 5)
     case = Case("short", "one-pixel lines, short lines, pixel gaps, overlong lines, stray pixels, a saturated "
                 "line error counter, an illegal x pitch, every register written and read, and a power-up reset "
-                "in test mode (R10)",
+                "in test mode held through the first line (R10)",
                 Scene([lattice], 404))
     scene = case.scene
-
-    # Hold test_mode through the power-up reset and a few cycles past its release
-    case.extend(TEST_MODE_CYCLES)
-    for t in range(TEST_MODE_CYCLES):
-        case.words[t] |= TEST_MODE_BIT
 
     # Read every register at its reset value
     cycle = 20
@@ -486,6 +494,14 @@ def build_short(lags_x):
     t = cycle + 40
 
     t = line(t, 512)
+
+    # Hold test_mode from the power-up reset to the end of the first line
+    # In test mode the reset ports act at once, so the partitions leave reset with rst_n and must take the first line.
+    case.extend(t + TEST_MODE_TAIL)
+    for cycle in range(t + TEST_MODE_TAIL):
+        case.words[cycle] |= TEST_MODE_BIT
+    case.notes.append("test_mode is 1 from cycle 0 to cycle %d, through the power-up reset and line 0." % (t + TEST_MODE_TAIL - 1))
+
     t += 300
     t = line(t, 300)
     t += 100
@@ -556,10 +572,12 @@ def build_skew(lags_x):
     def motion(row, tap):
         return (0.3 + 0.01 * row + jitter[row], 0.2 + 0.005 * row + 0.5 * jitter[row + 1])
 
+    # Repeat the pitch of 7 over a period of seven mask words, in which every word differs from the first
+    period = 32 * 7
     lattice = Lattice(0, 3, 7, 2, 5)
-    case = Case("skew", "taps up to 16 cycles apart, a mask period of 7 that does not divide 512 "
-                "and a rec_ready stall in every line (R13, R16)", Scene([lattice], 505, motion=motion))
-    cycle = case.setup(20, lattice, 7, 5, curvature=40000, margin=20000, gain=0x201)
+    case = Case("skew", "taps up to 16 cycles apart, a mask period of 224 pixels (seven words) that does not "
+                "divide 512, and a rec_ready stall in every line (R13, R16)", Scene([lattice], 505, motion=motion))
+    cycle = case.setup(20, lattice, period, 5, curvature=40000, margin=20000, gain=0x201)
     cycle = case.lines(20, cycle, skew=(0, 0, 16, 16))
     case.lines(24, cycle + 24, skew=(16, 0, 9, 3))
     case.write(case.mid(1), CTRL, 1)
@@ -808,16 +826,18 @@ def build_drift(lags_x):
     def motion(row, tap):
         x = 0.2 + rate * row + jitter[row] + 0.01 * TAP_POSITIONS[tap]
         if row < 100:
-            y = 0.2 + 0.03 * row
+            y = 0.2 + 0.045 * row
         else:
-            y = 0.2 + 3.0 - 0.7 - 0.01 * (row - 100)
-        return x, y + 0.5 * jitter[row + 1]
+            y = 0.2 + 4.5 - 0.7 - 0.01 * (row - 100)
+        return x, y + 0.25 * TAP_POSITIONS[tap] + 0.5 * jitter[row + 1]
 
-    lattice = Lattice(0, 4, 8, 3, 6)
-    case = Case("drift", "a drift of about 2 lag spans in x and 3 rows in y, and a y offset "
-                "that steps back by 0.7 rows at line 100 (R1, R2)", Scene([lattice], 909, motion=motion))
-    cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x000)
-    case.lines(lines, cycle)
+    # Give the mask 30 rows, five pitches, so that the outer taps' row lines fall on both sides of 32 once the y offsets reach four rows
+    lattice = Lattice(0, 4, 8, 2, 6)
+    case = Case("drift", "a drift of about 2 lag spans in x and 4.5 rows in y with a y yaw that puts the outer "
+                "taps 1.5 rows apart, a mask of 30 rows, a pause of 12 cycles in the pixels of every line, and a y "
+                "offset that steps back by 0.7 rows at line 100 (R1, R2)", Scene([lattice], 909, motion=motion))
+    cycle = case.setup(20, lattice, 8, 30, curvature=40000, margin=20000, gain=0x000)
+    case.lines(lines, cycle, pause=12)
     case.write(case.mid(1), CTRL, 1)
     for line in (50, 98, 104, 150, 190):
         case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS, SKIP_COUNT])
@@ -1073,6 +1093,7 @@ def main():
         if only and case.name not in only:
             continue
         print("generate %s" % case.name, flush=True)
+        case.fill_idle_data()
         model, records = evaluate(case, lags_x)
         if hasattr(case, "overflow_status"):
             expect_overflow(case, records)

@@ -125,6 +125,7 @@ module rex_top_tb;
 
     // Core resets and back-pressure in the stimulus
     int reset_starts [$];
+    int outputs_defined;
     int ready_low_before [];
 
     // Accepted lines of the last epoch, one entry per delivered pixel
@@ -310,6 +311,8 @@ module rex_top_tb;
 
     // Find the core resets and the cycles with rec_ready low
     task automatic index_stimulus();
+        int first_low;
+
         ready_low_before = new[cycle_count + 1];
         ready_low_before[0] = 0;
         for (int t = 0; t < cycle_count; t++) begin
@@ -317,6 +320,17 @@ module rex_top_tb;
                 reset_starts.push_back(t + CORE_RESET_CYCLES);
             ready_low_before[t + 1] = ready_low_before[t] + (cycle_words[t][56] ? 0 : 1);
         end
+
+        // Judge beats only from the cycle after edge 4 of the first core reset, where rec_valid and rec_data become defined.
+        // The preamble applies word 0 one edge early, so a reset in word 0 is sampled from edge 0 and any later one from the edge after its word.
+        if (reset_starts.size() == 0) begin
+            fail("the stimulus never asserts rst_n, so the record outputs are never defined");
+            finish_run();
+            return;
+        end
+        first_low = reset_starts[0] - CORE_RESET_CYCLES;
+        outputs_defined = (first_low == 0 ? 0 : first_low + 1) + 3;
+        $display("record beats are judged from cycle %0d, after the first core reset has cleared the top", outputs_defined);
 
         // The records after the last core reset belong to the last epoch, whether or not the case counts a reset held from cycle 0.
         epoch_offset = expected_count == 0 ? 0 : last_epoch - reset_starts.size();
@@ -499,6 +513,14 @@ module rex_top_tb;
         bit accepted = rec_valid && applied_word[56];
         bit core_held = core_low_words > CORE_RESET_CYCLES;
         bit core_settling = edge_index - 1 - core_last_low <= CORE_RESET_CYCLES;
+
+        // Skip beats before the first core reset has cleared the top, because their contents are undefined
+        if (edge_index - 1 < outputs_defined) begin
+            held_valid = 0;
+            held_data = rec_data;
+            beat_waiting = 0;
+            return;
+        end
 
         if (core_held && rec_valid)
             fail("rec_valid is high while the core is held in reset", FAILURE_RECORD);
