@@ -228,10 +228,13 @@ $(TOP)/placed_small.png: $(TOP)/4_place.odb flow/picture.tcl
 	DATABASE=$< WIDTH=400 OUTPUT=$@ $(PICTURE)
 
 # Pictures of the routed levels with their wires
-routed-pictures: $(TAP)/routed.png $(TOP)/routed.png $(TOP)/routed_small.png
+routed-pictures: $(TAP)/routed.png $(TAP)/routed_small.png $(TOP)/routed.png $(TOP)/routed_small.png
 
 $(TAP)/routed.png: $(TAP)/final.odb flow/picture.tcl
 	DATABASE=$< WIDTH=1000 ROUTED=1 OUTPUT=$@ $(PICTURE)
+
+$(TAP)/routed_small.png: $(TAP)/final.odb flow/picture.tcl
+	DATABASE=$< WIDTH=400 ROUTED=1 OUTPUT=$@ $(PICTURE)
 
 $(TOP)/routed.png: $(TOP)/final.odb flow/picture.tcl
 	DATABASE=$< WIDTH=1600 ROUTED=1 OUTPUT=$@ $(PICTURE)

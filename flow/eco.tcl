@@ -78,15 +78,16 @@ puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 route_details $build/6_1_eco_drc.rpt
 
 # Protect the gates that the new wires leave over the antenna ratio, and route again
-if {[check_antennas -report_file $build/6_1_eco_antenna.rpt] > 0} {
+# One round left a net on the partition over the ratio, so up to three are run.
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/6_1_eco_antenna.rpt] > 0} {incr round} {
     set masters [lock_cells]
     global_route -start_incremental
     repair_antennas -iterations 1 -ratio_margin 10
     place_changed_cells $masters
     global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_eco_congestion.rpt
     route_details $build/6_1_eco_drc.rpt
-    check_antennas -report_file $build/6_1_eco_antenna.rpt
 }
+check_antennas -report_file $build/6_1_eco_antenna.rpt
 
 # Fill and check
 filler_placement $fill_cells

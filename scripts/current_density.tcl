@@ -134,6 +134,7 @@ if {[info exists ::env(POWER_TABLE)]} {
 # Set the power of each instance
 set scene [sta::cmd_scene]
 set watts 0.0
+set negligible 0
 foreach inst [get_cells *] {
     set name [string map {\\ {}} [get_full_name $inst]]
     set db_inst [sta::sta_to_db_inst $inst]
@@ -150,6 +151,12 @@ foreach inst [get_cells *] {
         set power [lindex [sta::instance_power $inst $scene] 3]
     }
     set macro [[$db_inst getMaster] isBlock]
+
+    # Count the antenna diodes' slightly negative leakage as none
+    if {![catch {expr {$power < 0 && $power > -1e-9 && !$macro}} small] && $small} {
+        incr negligible
+        set power 0.0
+    }
     if {[catch {expr {$power > 0 || ($power == 0 && !$macro)}} valid] || !$valid} {
         error "current density: $name ($master) has a power of $power W; a hardened block needs MACRO_POWER"
     }
@@ -157,6 +164,10 @@ foreach inst [get_cells *] {
         set_pdnsim_inst_power -inst [$db_inst getName] -power $power -corner $corner
     }
     set watts [expr {$watts + $power}]
+}
+
+if {$negligible} {
+    puts "current density: $negligible cells with a negative power above -1 nW counted as drawing none"
 }
 
 # Write the total for the level above

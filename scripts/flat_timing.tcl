@@ -21,9 +21,17 @@ proc captured {command {show 1}} {
     return $text
 }
 
+# Drop the one warning that the flow's checks let through
+# aclk is made outside from clk and enters on a port of its own, so with propagated clocks the
+# timer finds no path from clk to it, and takes the two aligned at the ports.
+proc expected {text} {
+    regsub -all {Warning 1062: generated clock aclk source pin aclk missing paths from master clock clk\.\n?} $text {} text
+    return $text
+}
+
 # Fail on a warning or error among a command's messages
 proc clean {label command} {
-    set text [captured $command]
+    set text [expected [captured $command]]
     set faults [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR)[^\n]*} $text]
     if {[llength $faults]} {
         fail "$label gave [llength $faults] warnings, the first: [lindex $faults 0]"
@@ -129,7 +137,7 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unanno
 }
 
 # Check the constraints on the flat design
-set setup_check [captured {check_setup -verbose}]
+set setup_check [expected [captured {check_setup -verbose}]]
 if {[string trim $setup_check] ne ""} {
     fail "check_setup is not clean on the flat design"
 }

@@ -61,6 +61,18 @@ text = ["if (changed) begin"]
 reason = "The engine's clock gate opens in the idle phase only when changed is set, so the idle phase's else arm runs only while scan_en forces every clock gate open during scan shift. The functional bench holds scan_en low, because the final netlist shifts its chains when it is high. The text also matches the if arm, which every run covers."
 
 # Scan chains are stitched by location after global placement
+# Outputs fixed by the record format and the response codes
+[[allow]]
+what = "constant_output"
+names = ["rec_data[25]", "rec_data[26]", "rec_data[27]", "rec_data[73]", "rec_data[74]", "rec_data[75]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "bits 27:25 of each record slot are bits 11:9 of the cluster column index, which stays below 512 because the x pitch is at least 4 pixels across 2048 columns (specification, sections Records and output FIFO and Lattice); the port answers only OKAY or SLVERR, whose bit 0 is 0 (interface specification, section Ports)"
+
+# Inputs that the register port ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "address bits 1:0 and the prot bits are ignored, since every register is a 32-bit word (interface specification, section Timing at the ports)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
