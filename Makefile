@@ -193,7 +193,9 @@ $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb si
 $(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
 	SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco)
 
-TOP_FINAL_STAGE ?= 6_1_eco
+# The top's ECO does not route to a clean result yet (run record ECO stage on the sign-off
+# parasitics), so its hand-off comes from the routed database unless TOP_FINAL_STAGE=6_1_eco.
+TOP_FINAL_STAGE ?= 6_route
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
 	STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final)
 
@@ -319,9 +321,9 @@ flat_timing = CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) \
 # Time the top flat with the partitions' netlists and parasitics from the sign-off runs
 flat-timing:
 	@mkdir -p $(FLAT)
-	for corner in $(FLAT_CORNERS); do for mode in func shift; do \
-		$(call flat_timing,$$corner,$$mode,constraints/rex_top_$$mode.sdc,$(FLAT)) 2>&1 | tee $(FLAT)/$${mode}_$$corner.log || exit 1; \
-	done; done
+	failed=0; for corner in $(FLAT_CORNERS); do for mode in func shift; do \
+		$(call flat_timing,$$corner,$$mode,constraints/rex_top_$$mode.sdc,$(FLAT)) 2>&1 | tee $(FLAT)/$${mode}_$$corner.log || failed=1; \
+	done; done; exit $$failed
 
 # Show flat timing failing on a tightened test clock
 flat-timing-bad:

@@ -24,4 +24,4 @@ Try    Failure                                               Change for the next
        started from 17,421 violations
 =====  ====================================================  ==================================================
 
-The fourth try was stopped. The hand-off files are therefore taken from the routed database before the ECO (``make tap-final`` reads ``6_route.odb``), and its hold misses stand in the sign-off results. Clearing only the wires of the changed nets, with the pin nets' jogs left alone, is the next thing to try.
+The fourth try was stopped. The hand-off files are therefore taken from the routed database before the ECO (``make tap-final`` reads ``6_route.odb``), and its hold misses stand in the sign-off results. Clearing only the wires of the changed nets, with the pin nets' jogs left alone, is the next thing to try. The second pass found the cause in the stage's own extraction and routed the ECO clean (run record ECO stage on the sign-off parasitics).

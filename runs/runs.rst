@@ -246,5 +246,115 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - 0 (router); 3 nets with antenna violations
      - 779,219 um2 of cells
      - Top global route and the strip's height
+   * - rex_tap
+     - placement, second pass
+     - 8723bdc
+     - +0.09
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 1,193,710 um2 with SRAMs
+     - none (same as the first pass)
+   * - rex_tap
+     - clock tree, fanout split
+     - 8723bdc
+     - -0.12
+     - -0.12
+     - +0.05
+     - n/a
+     - n/a
+     - 1,272,143 um2 with SRAMs
+     - ECO stage on the sign-off parasitics
+   * - rex_tap
+     - global route
+     - 8723bdc
+     - -0.03
+     - -0.04
+     - +0.02
+     - 0
+     - n/a
+     - 1,277,905 um2 with SRAMs
+     - ECO stage on the sign-off parasitics
+   * - rex_tap
+     - ECO on the flow's SPEF, then sign-off of it
+     - 8723bdc
+     - -0.562 (sign-off)
+     - n/a
+     - met
+     - n/a
+     - 0 (router); 1 antenna net
+     - 29 cells added
+     - ECO stage on the sign-off parasitics
+   * - rex_tap
+     - ECO on the sign-off SPEF, one antenna round
+     - 8723bdc
+     - -0.63 before, +0.408 at sign-off
+     - 0.00
+     - +0.062 at sign-off
+     - n/a
+     - 0 (router); 1 antenna net; DRC deck clean
+     - 826,860 um2 of cells, 43 cells added
+     - ECO stage on the sign-off parasitics
+   * - rex_tap
+     - whole sign-off run (layout 5cf2a05, bench 5cf2a05)
+     - 8723bdc
+     - +0.408
+     - 0.00
+     - +0.062
+     - n/a
+     - DRC and routing clean; 1 antenna net
+     - 826,860 um2 of cells
+     - Minimum-area patches in the hand-off
+   * - rex_top
+     - placement, second pass
+     - 8723bdc
+     - +0.12
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 8,701,724 um2 with macros
+     - none
+   * - rex_top
+     - clock tree, fanout split
+     - 8723bdc
+     - -0.02
+     - -0.02
+     - -0.26
+     - n/a
+     - n/a
+     - 8,773,301 um2 with macros
+     - none
+   * - rex_top
+     - global route
+     - 8723bdc
+     - -0.41
+     - -0.49
+     - -0.02
+     - 0
+     - n/a
+     - 8,778,452 um2 with macros
+     - none
+   * - rex_top
+     - detailed route and antenna repair
+     - 8723bdc
+     - -0.490 at sign-off
+     - -24.75 at sign-off
+     - -0.234 at sign-off
+     - 0
+     - 0 (router); 5 antenna nets; 1 spacing marker at sign-off
+     - 777,363 um2 of cells
+     - ECO stage on the sign-off parasitics
+   * - rex_top
+     - ECO on the sign-off SPEF, stopped in detailed route
+     - 8723bdc
+     - -0.68 before repair
+     - n/a
+     - -0.28 before repair
+     - n/a
+     - 11 to 25 router violations after 40 passes
+     - 215 cells added
+     - ECO stage on the sign-off parasitics
 
-A commit names the RTL. The flows of the 8723bdc rows are those of commits b375996 and b82d4de. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
+A commit names the RTL. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.

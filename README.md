@@ -4,36 +4,38 @@ Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan 
 
 ![Routed tap partition: the three line-buffer SRAMs stacked on the west side, the logic in the east column and the main region, TopMetal1 supply straps across](doc/figures/rex_tap_routed_small.png)
 
-*The routed tap partition, 1,230 x 1,607 um (RTL of commit 8723bdc, routed by `make tap-final` on the flow of commit b82d4de). A larger picture is doc/figures/rex_tap_routed.png; the placed levels of the trial netlist are beside it.*
+*The routed tap partition, 1,230 x 1,607 um (RTL of commit 8723bdc, routed and repaired by `make tap-final` on the flow of commit 5cf2a05). A larger picture is doc/figures/rex_tap_routed.png, and the routed top is doc/figures/rex_top_routed.png.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-This is the first full pass from the frozen RTL. Both levels are routed to GDS. The partition has had a whole sign-off run; the top reached GDS at the end of the pass and has not had one yet. Nothing is signed off: the figures below say what the first routed database and the sign-off run show, so that closure can start. RTL freeze is declared at commit 8723bdc (below).
+This is the first full pass from the frozen RTL. Both levels are routed to GDS and both have had a whole `signoff run`. Nothing is signed off: the partition fails on one antenna net, slew and port buffers, and the top, which is handed off from its routed database without an ECO, fails on timing, slew, antennas and its LVS setup. Every miss is listed in `signoff/pending`. The figures are from commit af9610a and the layout of commit 5cf2a05, unless a row says otherwise.
 
-Measured against the targets at the slow corner (1.08 V, 125 C), with 5% derates and 0.25 ns setup uncertainty. Each run is recorded in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
+Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | open: routing (Metal2 to Metal4 minimum area), electrical, clocks, slack, structure, mutants and gatesim fail, listed in `signoff/pending`; LVS, IR drop, power, antenna, equivalence, rtl, crossings, bench and coverage pass; DRC fails on minimum area only | whole `signoff run signoff/rex_tap.toml`, RTL 8723bdc, layout of b82d4de |
-| Sign-off, top | SIGNOFF PASS | not run yet: the top reached GDS at the end of this pass (detailed route with 0 router violations, 3 nets with antenna violations left) | top route and stream-out of b82d4de |
-| Core clock 8.47 ns, partition, setup | 0 ns or better | -0.563 ns, 4 of 14,824 endpoints (L2's read register to the sweep registers) | partition sign-off, func, slow |
-| Core clock, partition, hold at slow and fast | 0 ns or better | +0.026 ns worst, met at every corner in both modes | partition sign-off |
-| Core clock 8.47 ns, top | 0 ns or better | +1.42 ns setup and -0.74 ns hold with the flow's extraction, the partitions timed by their early views; not yet judged by sign-off | `make top-final` (`build/rex_top/final.log`), b82d4de |
-| Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload, 8723bdc |
-| Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci-bench`, 8723bdc |
-| Coverage | 90% of lines and branches | top 98.76% and 98.61%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, 8723bdc |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 73% (22 of 30) over all modules, control logic passes; the top's run on this RTL is not made yet | partition sign-off, 8723bdc |
-| Static IR drop, partition's share | 2.0% per rail | 0.23% on VDD and 0.18% on VSS, fed from the partition's TopMetal1 pins | partition sign-off |
-| DRC and LVS, partition | no violation | LVS passes; DRC fails on the minimum-area rules only: 36,885 of M2.d, 5,561 of M3.d and 1,285 of M4.d | partition sign-off |
-| Partition region utilization | near 56%, none above 60% | 54.9% to 60.5%: the band (60.5%) and the upper east column (60.1%) are above 60% | `flow/check_targets.tcl` on the routed partition |
-| Plain channels between partitions | 30 um or less | 20.16 um | top floorplan, b82d4de |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound`, 8723bdc |
-| No unknown control output after reset (four-state) | none | none | `make four-state`, 8723bdc |
-| Scan shift flush of all 20 chains | every chain | all 20 pass: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk` | `scripts/scan_flush.py` on the top's global-route netlist (its aclk delay nets renamed, see open items) and the routed partition's, b82d4de |
-| Flat timing, current density, kit netlist comparison | as the specification | not run: each needs the top's routed netlist or its sign-off run | none |
-| Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench, 8723bdc |
+| Sign-off, partition | SIGNOFF PASS | open: antenna (1 net), electrical (SRAM data-input slew, 2 capacitance items, 101 ports without a buffer), clock slew at 2 pins and mutants; placement, routing, DRC, LVS, IR drop, power, equivalence, rtl, crossings, bench, gatesim, coverage, slack and the constraint checks pass | whole `signoff run signoff/rex_tap.toml` on layout 5cf2a05; bench, gatesim and coverage again on af9610a |
+| Sign-off, top | SIGNOFF PASS | open: slack, electrical, clocks, antenna (5 nets), routing (1 spacing marker), macros (early abstract) and LVS (the partition has no SPICE view and no sign-off yet); DRC was still running at this landing; bench, gatesim, coverage, equivalence, rtl, crossings, power, IR drop, grid and placement pass | whole `signoff run signoff/rex_top.toml`, af9610a, on the top's routed database of flow 5cf2a05 without its ECO |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.408 ns, hold +0.062 ns (fast), every mode and corner | partition sign-off |
+| Core clock 8.47 ns, top | 0 ns or better | setup -0.490 ns on 137 of 14,073 endpoints, hold -0.234 ns on up to 41 | top sign-off, partitions by their final views |
+| Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
+| Bench on the RTL | every run passes | 12 of 12 runs pass on both levels | `signoff --only bench`, af9610a |
+| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | partition: `--only gatesim` on af9610a; top: whole run |
+| Coverage | 90% of lines and branches | top 98.76% and 98.38%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, af9610a |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use, except two that no run reaches yet (see `signoff/pending`) | `signoff --only mutants`, af9610a |
+| Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; the top passes its 5% limit (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
+| DRC and LVS | no violation | partition: both pass; top: LVS stops on the partition's missing SPICE view, DRC not finished at this landing | sign-off runs |
+| Partition region utilization | near 56%, none above 60% | 54.8% to 60.7%: the band (60.7%) and the upper east column (60.2%) are above 60% | `make utilization` on the routed partition |
+| Plain channels between partitions | 30 um or less | 20.16 um | `flow/check_targets.tcl` on the routed top |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` |
+| No unknown control output after reset (four-state) | none | none | `make four-state` |
+| Scan shift flush of all 20 chains | every chain | all 20 pass on the routed netlists: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk`; both bad netlists fail | `make scan-flush scan-flush-bad` |
+| Flat timing | both modes, slow and fast | fails: func at slow reads -1.075 ns of setup (through u_tap0's inputs) and -0.385 ns of hold (through u_tap2's outputs), against -0.490 and -0.234 with the partitions as Liberty views | `make flat-timing` on the sign-off runs' netlists and parasitics |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 59% of the Metal1 limit and 25% of a via's on the partition, 69% and 18% on the top; the tightened limits fail | `make current-density current-density-bad` |
+| Kit netlist comparison | bit-identical records, same latency | not finished at this landing | `make compare-netlists` |
+| Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
 
@@ -43,21 +45,24 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 
 | Level | Standard-cell area at routing (fill aside) | Outline now | Outline at 56% |
 |---|---|---|---|
-| `rex_tap` | 825,904 um2, with 451,950 um2 of SRAMs | 1,229.76 x 1,606.50 um (57.2% of the core outside the SRAMs and their halos) | about 1,230 x 1,632 um at the same width |
-| `rex_top` | 779,219 um2, beside four partitions and two mask SRAMs | 5,004.48 x 2,090.34 um (the strip's cells at about 40%) | about 5,004 x 1,935 um, a strip of about 303 um; the first floorplan's 290 um strip overflowed global route (run record Top global route and the strip's height), so the top's outline needs a routed trial at that size before it joins the limits |
+| `rex_tap` | 826,860 um2 after the ECO, with 451,950 um2 of SRAMs | 1,229.76 x 1,606.50 um (57.3% of the core outside the SRAMs and their halos) | about 1,230 x 1,633 um at the same width |
+| `rex_top` | 777,363 um2 without its ECO, beside four partitions and two mask SRAMs | 5,004.48 x 2,090.34 um (the strip's cells at about 40%) | about 5,004 x 1,934 um, a strip of about 302 um; the first floorplan's 290 um strip overflowed global route (run record Top global route and the strip's height), so the top's outline needs a routed trial at that size before it joins the limits |
 
-Both figures are from the routed databases (`final: standard-cell area` in each level's `final.log`), which have no ECO yet. The outlines join the limits once both levels are routed with their ECOs.
+The areas are `final: standard-cell area` in each level's `final.log`.
 
 ### Open items
 
-- The top reached GDS at the end of this pass (0 router violations, 3 nets with antenna violations left, hold -0.74 ns with the flow's extraction) and has had no whole `signoff run`, flat timing, current density or netlist comparison yet. Its clock tree must be built again first: the scan flush found that the cells and nets of the `aclk` root delay share names (`aclk_root_delay_N`), which a Verilog netlist can't hold, and `flow/clock.tcl` now names the nets apart.
-- The partition's ECO stage fails to route its hold buffers (run record Partition detailed route and the ECO stage), so the hand-off is taken from the routed database without it.
-- The partition's whole sign-off run is open. Its misses are listed in `signoff/pending`: minimum-area rules on Metal2 to Metal4 that the router does not hold, slew at L2's address pins and capacitance on a line-buffer length register, two clock buffers with 16 loads, -0.563 ns of setup on four endpoints from L2's read registers to the sweep registers, slow clock edges at three L1 read registers, three constant record bits, mutants at 73%, and gate simulation, which the register port's crossing-order assertion stopped on random power-up state. With the assertion limited (see RTL freeze) every run passes from the random starts and fails from the all-ones start, where one all-ones record beat leaves the top before the core reset has acted and the bench counts it.
-- The partition's band and upper east column are 0.5 and 0.1 points above the 60% region limit.
-- The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers. Its deep subtree puts the gate about 2.5 ns ahead of the registers that drive its enable, which cost up to -2.9 ns before repair (run record Clock trees of both levels).
-- The partition's views for the top were written from its clock tree database (mean register latency 2.82 ns at slow), while the routed partition's is 2.38 ns. The top's tree hangs the partitions by the earlier figure, so the top's ECO must take up the difference.
-- Flat timing, current density and the sky130 against IHP netlist comparison were not run on this pass.
-- The current-density script reads each cut layer's DCCURRENTDENSITY as mA per cut. The LEF standard reads it per um2 of cut, which would be 28 times tighter. The kit's layout rules were not read to settle it.
+- The top's ECO stage (on the sign-off parasitics, with the partitions' final views) worked on 320 setup and 146 hold endpoints and 142 capacitance misses and added 215 cells, but its detailed route had not converged after 40 passes (11 to 25 violations left) when this pass ended, so the top is handed off from its routed database (the Makefile's default, `TOP_FINAL_STAGE=6_route`; `make TOP_FINAL_STAGE=6_1_eco top-final` takes the ECO). Its timing misses are those of the routed database (run record ECO stage on the sign-off parasitics).
+- The top's tree hangs the partitions by the early views' mean latency (2.59 ns at slow, from the partition's clock tree), while the routed partition's is 2.42 ns. The hold misses at the partitions' outputs come from that difference.
+- The top was laid out on the partition's early abstract, whose obstructions differ from the final one that sign-off reads (`macros`).
+- The top's LVS needs a SPICE view of the partition, or the partition signed off first. Neither exists yet.
+- The partition's ECO of commit 5cf2a05 ran one antenna round and left one net over the ratio; the stage now runs up to three rounds, and that version has not yet been run on the partition. Its hold buffers lengthened the SRAM data-input nets, whose slew then reached 1.78 ns at slow, because the repair cannot see the wires of new nets.
+- 101 partition ports and 163 top ports meet logic without a buffer (`electrical`). No stage buffers the ports yet.
+- Flat timing first failed on OpenSTA's warning 1062 on `aclk`, which the flow's own checks accept, in `read_sdc` and in `check_setup`. The script now lets that one warning through. It also prints about 1,700 warnings 101 ("object 'NULL' not found") while it sorts the unannotated drivers, which were not traced. The flat setup and hold misses are worse than the top's sign-off with Liberty views by 0.59 and 0.15 ns, so the views miss part of the partitions' port paths.
+- The current-density script failed on its first run on the routed partition: an antenna diode had a power of -9.6e-12 W in the sign-off power table, which it refused. It now counts negative powers above -1 nW as none. The top's figure rests on the partitions' Liberty power.
+- The partition's band and upper east column are 0.7 and 0.2 points above the 60% region limit.
+- The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
+- The sign-off command does not check the partitions' inputs for antenna ratio at the top, since the abstract has no antenna values, and no stricter deck was run.
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
 - Make rebuilds by file dates, not content.
 
