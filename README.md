@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the first full pass from the frozen RTL. Both levels are routed to GDS and both have had a whole `signoff run`. Nothing is signed off: the partition fails on one antenna net, slew and port buffers, and the top, which is handed off from its routed database without an ECO, fails on timing, slew, antennas and its LVS setup. Every miss is listed in `signoff/pending`. The figures are from commit af9610a and the layout of commit 5cf2a05, unless a row says otherwise.
+This is the second full pass from the frozen RTL. Both levels are routed to GDS and both have had a whole `signoff run`. Nothing is signed off: the partition fails on one antenna net, slew and port buffers, and the top, which is handed off from its routed database without an ECO, fails on timing, slew, antennas and its LVS setup. Every miss is listed in `signoff/pending`, the project's own scripts' too. The figures are from commit af9610a and the layout of commit 5cf2a05, unless a row says otherwise.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
@@ -24,7 +24,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Bench on the RTL | every run passes | 12 of 12 runs pass on both levels | `signoff --only bench`, af9610a |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | partition: `--only gatesim` on af9610a; top: whole run |
 | Coverage | 90% of lines and branches | top 98.76% and 98.38%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, af9610a |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use, except two that no run reaches yet (see `signoff/pending`) | `signoff --only mutants`, af9610a |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use or to need runs that no case has yet (see `signoff/pending`); by that argument this draw allows at most 25 and 24, so the bar is out of reach of tests alone on this draw | `signoff --only mutants`, af9610a |
 | Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; the top passes its 5% limit (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
 | DRC and LVS | no violation | partition: both pass; top: LVS stops on the partition's missing SPICE view, DRC not finished at this landing | sign-off runs |
 | Partition region utilization | near 56%, none above 60% | 54.8% to 60.7%: the band (60.7%) and the upper east column (60.2%) are above 60% | `make utilization` on the routed partition |
@@ -32,9 +32,9 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` |
 | No unknown control output after reset (four-state) | none | none | `make four-state` |
 | Scan shift flush of all 20 chains | every chain | all 20 pass on the routed netlists: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk`; both bad netlists fail | `make scan-flush scan-flush-bad` |
-| Flat timing | both modes, slow and fast | fails: func at slow reads -1.075 ns of setup (through u_tap0's inputs) and -0.385 ns of hold (through u_tap2's outputs), against -0.490 and -0.234 with the partitions as Liberty views | `make flat-timing` on the sign-off runs' netlists and parasitics |
+| Flat timing | both modes, slow and fast | fails: setup -1.075 ns in func at slow (through u_tap0's inputs), +2.647 ns at fast, and over +20 ns in shift; hold -0.385 ns at slow and -0.215 ns at fast in both modes (through u_tap2's outputs). With the partitions as Liberty views, sign-off reads -0.490 and -0.234 ns at slow. A tightened test clock fails, as it must | `make flat-timing flat-timing-bad` on the sign-off runs' netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 59% of the Metal1 limit and 25% of a via's on the partition, 69% and 18% on the top; the tightened limits fail | `make current-density current-density-bad` |
-| Kit netlist comparison | bit-identical records, same latency | not finished at this landing | `make compare-netlists` |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both) | `make compare-netlists` |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -58,7 +58,7 @@ The areas are `final: standard-cell area` in each level's `final.log`.
 - The top's LVS needs a SPICE view of the partition, or the partition signed off first. Neither exists yet.
 - The partition's ECO of commit 5cf2a05 ran one antenna round and left one net over the ratio; the stage now runs up to three rounds, and that version has not yet been run on the partition. Its hold buffers lengthened the SRAM data-input nets, whose slew then reached 1.78 ns at slow, because the repair cannot see the wires of new nets.
 - 101 partition ports and 163 top ports meet logic without a buffer (`electrical`). No stage buffers the ports yet.
-- Flat timing first failed on OpenSTA's warning 1062 on `aclk`, which the flow's own checks accept, in `read_sdc` and in `check_setup`. The script now lets that one warning through. It also prints about 1,700 warnings 101 ("object 'NULL' not found") while it sorts the unannotated drivers, which were not traced. The flat setup and hold misses are worse than the top's sign-off with Liberty views by 0.59 and 0.15 ns, so the views miss part of the partitions' port paths.
+- Flat timing first failed on OpenSTA's warning 1062 on `aclk`, which the flow's own checks accept, in `read_sdc` and in `check_setup`. The script now lets that one warning through. It also prints about 1,700 warnings 101 ("object 'NULL' not found") while it sorts the unannotated drivers, which were not traced. The flat setup and hold misses are worse than the top's sign-off with Liberty views by 0.59 and 0.15 ns. Why the views read better was not diagnosed.
 - The current-density script failed on its first run on the routed partition: an antenna diode had a power of -9.6e-12 W in the sign-off power table, which it refused. It now counts negative powers above -1 nW as none. The top's figure rests on the partitions' Liberty power.
 - The partition's band and upper east column are 0.7 and 0.2 points above the 60% region limit.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
