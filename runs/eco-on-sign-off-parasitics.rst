@@ -29,4 +29,4 @@ Antenna nets at sign-off                 1                     1
 
 Setup now passes, but the hold buffers on the SRAMs' data inputs lengthened those nets, and their slew reached 1.78 ns against 0.595 (``A_DIN[29]`` of L1 and L2). The repair judges a new net without its wire, and the 20% margin did not cover it. One antenna round left ``net11457`` over the ratio (288.70 against 200 at ``place10882/A``), so the stage now runs up to three rounds (commit f5f016d). That version has not been run on the partition.
 
-On the top, the ECO read -0.68 ns of setup and -0.28 ns of hold on the sign-off parasitics, with the partitions timed by their final views. It inserted 77 buffers on 169 nets for slew, capacitance and fanout, resized 49 cells for setup (``RSZ-0062``: not every setup miss was repaired) and inserted 138 hold buffers, 215 cells in all. Detailed routing of the 344 cleared nets went from 3,435 violations to between 11 and 25 after 40 passes and did not converge in the time of this pass, so the top is handed off from its routed database. The rerouted region is the strip around the stations and the tracking loop, where the hold buffers of the partitions' outputs gather.
+On the top, the ECO read -0.68 ns of setup and -0.28 ns of hold on the sign-off parasitics, with the partitions timed by their final views. It inserted 77 buffers on 169 nets for slew, capacitance and fanout, resized 49 cells for setup (``RSZ-0062``: not every setup miss was repaired) and inserted 138 hold buffers, 215 cells in all. Detailed routing of the 344 cleared nets went from 3,435 violations to between 11 and 31 over the next 50 passes and had not converged when this pass ended, so the top is handed off from its routed database. The rerouted region is the strip around the stations and the tracking loop, where the hold buffers of the partitions' outputs gather.

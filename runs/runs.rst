@@ -353,7 +353,7 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - n/a
      - -0.28 before repair
      - n/a
-     - 11 to 25 router violations after 40 passes
+     - 11 to 31 router violations after 50 passes, stopped
      - 215 cells added
      - ECO stage on the sign-off parasitics
 

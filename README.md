@@ -34,7 +34,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Scan shift flush of all 20 chains | every chain | all 20 pass on the routed netlists: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk`; both bad netlists fail | `make scan-flush scan-flush-bad` |
 | Flat timing | both modes, slow and fast | fails: setup -1.075 ns in func at slow (through u_tap0's inputs), +2.647 ns at fast, and over +20 ns in shift; hold -0.385 ns at slow and -0.215 ns at fast in both modes (through u_tap2's outputs). With the partitions as Liberty views, sign-off reads -0.490 and -0.234 ns at slow. A tightened test clock fails, as it must | `make flat-timing flat-timing-bad` on the sign-off runs' netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 59% of the Metal1 limit and 25% of a via's on the partition, 69% and 18% on the top; the tightened limits fail | `make current-density current-density-bad` |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both) | `make compare-netlists` |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both); a netlist with one output bit inverted fails, as it must | `make compare-netlists compare-netlists-bad` |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -52,7 +52,7 @@ The areas are `final: standard-cell area` in each level's `final.log`.
 
 ### Open items
 
-- The top's ECO stage (on the sign-off parasitics, with the partitions' final views) worked on 320 setup and 146 hold endpoints and 142 capacitance misses and added 215 cells, but its detailed route had not converged after 40 passes (11 to 25 violations left) when this pass ended, so the top is handed off from its routed database (the Makefile's default, `TOP_FINAL_STAGE=6_route`; `make TOP_FINAL_STAGE=6_1_eco top-final` takes the ECO). Its timing misses are those of the routed database (run record ECO stage on the sign-off parasitics).
+- The top's ECO stage (on the sign-off parasitics, with the partitions' final views) worked on 320 setup and 146 hold endpoints and 142 capacitance misses and added 215 cells, but its detailed route had not converged after 50 passes (11 to 31 violations left) when this pass ended, so the top is handed off from its routed database (the Makefile's default, `TOP_FINAL_STAGE=6_route`; `make TOP_FINAL_STAGE=6_1_eco top-final` takes the ECO). Its timing misses are those of the routed database (run record ECO stage on the sign-off parasitics).
 - The top's tree hangs the partitions by the early views' mean latency (2.59 ns at slow, from the partition's clock tree), while the routed partition's is 2.42 ns. The hold misses at the partitions' outputs come from that difference.
 - The top was laid out on the partition's early abstract, whose obstructions differ from the final one that sign-off reads (`macros`).
 - The top's LVS needs a SPICE view of the partition, or the partition signed off first. Neither exists yet.
