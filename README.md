@@ -58,7 +58,7 @@ The areas are `final: standard-cell area` in each level's `final.log`.
 - The top's LVS needs a SPICE view of the partition, or the partition signed off first. Neither exists yet.
 - The partition's ECO of commit 5cf2a05 ran one antenna round and left one net over the ratio; the stage now runs up to three rounds, and that version has not yet been run on the partition. Its hold buffers lengthened the SRAM data-input nets, whose slew then reached 1.78 ns at slow, because the repair cannot see the wires of new nets.
 - 101 partition ports and 163 top ports meet logic without a buffer (`electrical`). No stage buffers the ports yet.
-- Flat timing first failed on OpenSTA's warning 1062 on `aclk`, which the flow's own checks accept, in `read_sdc` and in `check_setup`. The script now lets that one warning through. It also prints about 1,700 warnings 101 ("object 'NULL' not found") while it sorts the unannotated drivers, which were not traced. The flat setup and hold misses are worse than the top's sign-off with Liberty views by 0.59 and 0.15 ns. Why the views read better was not diagnosed.
+- Flat timing first failed on OpenSTA's warning 1062 on `aclk`, which the flow's own checks accept, in `read_sdc` and in `check_setup`. The script now lets that one warning through. It also prints about 1,700 warnings 101 ("object 'NULL' not found") while it sorts the unannotated drivers. From reading the script, the likely source is a driver pin with no net, for which `get_nets -of_objects` gives NULL and the next query rejects it; such a driver is then left out of the count, as it should be. This was not confirmed by a run. The flat setup and hold misses are worse than the top's sign-off with Liberty views by 0.59 and 0.15 ns. Why the views read better was not diagnosed.
 - The current-density script failed on its first run on the routed partition: an antenna diode had a power of -9.6e-12 W in the sign-off power table, which it refused. It now counts negative powers above -1 nW as none. The top's figure rests on the partitions' Liberty power.
 - The partition's band and upper east column are 0.7 and 0.2 points above the 60% region limit.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
