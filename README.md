@@ -26,7 +26,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Coverage | 90% of lines and branches | top 98.76% and 98.38%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | `signoff --only coverage`, af9610a |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use or to need runs that no case has yet (see `signoff/pending`); by that argument this draw allows at most 25 and 24, so the bar is out of reach of tests alone on this draw | `signoff --only mutants`, af9610a |
 | Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; the top passes its 5% limit (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
-| DRC and LVS | no violation | partition: both pass; top: LVS stops on the partition's missing SPICE view, DRC not finished at this landing | sign-off runs |
+| DRC and LVS | no violation | partition: both pass; top: LVS stops on the partition's missing SPICE view, DRC not finished at this landing (its decks had run for over 80 minutes), so its result is unknown | sign-off runs |
 | Partition region utilization | near 56%, none above 60% | 54.8% to 60.7%: the band (60.7%) and the upper east column (60.2%) are above 60% | `make utilization` on the routed partition |
 | Plain channels between partitions | 30 um or less | 20.16 um | `flow/check_targets.tcl` on the routed top |
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` |
