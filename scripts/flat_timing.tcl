@@ -123,6 +123,10 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unanno
         set driver [get_pins -quiet $name]
         if {[llength $driver]} {
             set net [get_nets -quiet -of_objects $driver]
+            # A driver pin on no net, such as the output of a clock tree's dummy load, loads
+            # nothing. The timer names its net NULL, and asking for that net's pins printed one
+            # "object 'NULL' not found" warning for each such pin (about 1,700 of them).
+            if {$net eq "NULL"} continue
         } else {
             set net [get_nets -quiet $name]
         }
