@@ -93,7 +93,7 @@ $(TAP)/6_route.odb: $(TAP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(T
 	$(call stage,rex_tap,$(TAP),,route)
 
 # Parasitics of a saved stage from the sign-off command's own extraction: level, stage
-signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(2) --out $(BUILD)/$(1)/$(2)_parasitics \
+signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(2) -D build=$(BUILD) --out $(BUILD)/$(1)/$(2)_parasitics \
 	-j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/$(1)/$(2)_parasitics.log
 
 # Repair the routed database's last misses on those parasitics
@@ -103,8 +103,16 @@ $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb si
 $(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco)
 
-# The hand-off comes from the ECO stage, or from the routed database with TAP_FINAL_STAGE=6_route
-TAP_FINAL_STAGE ?= 6_1_eco
+# A second round on the first one's extracted wires, which the first round's new nets lacked
+$(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_1_eco.odb signoff/rex_tap.toml
+	$(call signoff_parasitics,rex_tap,6_1_eco)
+
+$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log
+
+# The hand-off comes from the second ECO round, or from an earlier stage with TAP_FINAL_STAGE
+TAP_FINAL_STAGE ?= 6_2_eco
 $(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final)
 
@@ -116,8 +124,9 @@ $(TAP)/final.gds: $(TAP)/final.def flow/stream.py
 
 # Write each corner's view in a session of its own
 # With several corners loaded, the fast view would get the slow clock-to-output and hide hold
-# misses at the top. The early views, from the built clock tree, let the top be laid out while
-# the partition routes. The top's sign-off and flat timing use the routed partition's views.
+# misses at the top. The early views, from the built clock tree, let a trial top be laid out
+# while the partition routes; the top's layout, sign-off and flat timing use the routed
+# partition's views.
 tap_views = for corner in slow fast typ; do \
 		BUILD_DIR=$(TAP) STAGE=$(1) VIEWS_DIR=$(2) SPEF_DIR=$(3) CORNER=$$corner $(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(TAP)/views_$(1)_$$corner.log || exit 1; \
 	done
@@ -156,47 +165,55 @@ $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 	cp $(TOP)/orfs/results/ihp-sg13g2/rex_top/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/ihp-sg13g2/rex_top/base/synth_stat.txt $(TOP)/synth_stat.txt
 
+# The top is laid out on the routed partition's views
+# Laid out on the early views (from the partition's clock tree), the top hung the partitions'
+# clocks by a latency 0.17 ns longer than the routed partition's, which missed hold at their
+# outputs, and sign-off's macros check found the abstract changed under the layout.
+TAP_FINAL_VIEWS = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib
 TOP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/rex_top_common.sdc constraints/rex_top_func.sdc \
-	$(TAP)/early/rex_tap.lef $(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib
+	$(TAP_FINAL_VIEWS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
 
 # Check both modes' constraints on the placed top
 $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_COMMON) constraints/rex_top_shift.sdc
 	for mode in func shift; do \
-		BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
+		BUILD_DIR=$(TOP) TAP_DIR=$(TAP) LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
 	done
 	touch $@
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/cts.tcl flow/clock.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP)/early $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
 $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP)/early,global_route)
+	$(call stage,rex_top,$(TOP),$(TAP),global_route)
 
 $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP)/early,route)
+	$(call stage,rex_top,$(TOP),$(TAP),route)
 
-# From extraction on, the partitions are timed by the routed partition's views
-TAP_FINAL_VIEWS = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib
-
-$(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml $(TAP_FINAL_VIEWS)
+$(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml
 	$(call signoff_parasitics,rex_top,6_route)
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco)
 
-# The top's ECO does not route to a clean result yet (run record ECO stage on the sign-off
-# parasitics), so its hand-off comes from the routed database unless TOP_FINAL_STAGE=6_1_eco.
-TOP_FINAL_STAGE ?= 6_route
-$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON) $(TAP_FINAL_VIEWS)
+$(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_1_eco.odb signoff/rex_top.toml
+	$(call signoff_parasitics,rex_top,6_1_eco)
+
+$(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log
+
+# The hand-off comes from the second ECO round, or from an earlier stage with TOP_FINAL_STAGE
+TOP_FINAL_STAGE ?= 6_2_eco
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

@@ -1,15 +1,23 @@
 # Timing ECO on the routed database
+# A round reads one saved stage (ECO_FROM) with the sign-off command's parasitics of it and saves
+# another (ECO_TO). A second round, on the first one's extracted wires, repairs what the first
+# round's estimates of its new nets missed.
 
 source flow/stage.tcl
-open_stage 6_route
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
+open_stage $from
 
 # Time the routed wires with the sign-off command's parasitics of each corner
 # Its slow corner takes 1.12 times the extracted capacitance, where the flow's own extraction
 # takes it once and showed 0.75 ns more setup slack on the line buffer's long read wires.
 # Extracting here would also drop the router's minimum-area patches.
-foreach corner $corners {
-    read_spef -corner $corner $::env(SPEF_DIR)/[dict get $corner_suffix $corner].spef
+proc read_parasitics {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(SPEF_DIR)/[dict get $::corner_suffix $corner].spef
+    }
 }
+read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
@@ -67,31 +75,40 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Estimate every net from the placement, and read the extracted wires over them again
+# The estimates stay the source for nets that repair makes or splits. Without them, the timer
+# judged those nets with no wire (EST-0027), and a first round's buf_1 drove 450 um to two
+# line-buffer SRAMs' data inputs at 1.78 ns of slew. With both, the slack read is the extracted
+# one (0.28 ns setup and 0.03 ns hold on the partition's first round, the same as without).
+# Ahead of the incremental global route, the estimate stopped repair with EST-0104.
+estimate_parasitics -placement
+read_parasitics
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $eco_hold_margin
 place_changed_cells $masters
-global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Route the changed nets
-route_details $build/6_1_eco_drc.rpt
+route_details $build/${to}_drc.rpt
 
 # Protect the gates that the new wires leave over the antenna ratio, and route again
 # One round left a net on the partition over the ratio, so up to three are run.
-for {set round 0} {$round < 3 && [check_antennas -report_file $build/6_1_eco_antenna.rpt] > 0} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/${to}_antenna.rpt] > 0} {incr round} {
     set masters [lock_cells]
     global_route -start_incremental
     repair_antennas -iterations 1 -ratio_margin 10
     place_changed_cells $masters
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/6_1_eco_congestion.rpt
-    route_details $build/6_1_eco_drc.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
+    route_details $build/${to}_drc.rpt
 }
-check_antennas -report_file $build/6_1_eco_antenna.rpt
+check_antennas -report_file $build/${to}_antenna.rpt
 
 # Fill and check
 filler_placement $fill_cells
 check_cells
 
-write_db $build/6_1_eco.odb
-puts "eco: saved $build/6_1_eco.odb"
+write_db $build/$to.odb
+puts "eco: saved $build/$to.odb"

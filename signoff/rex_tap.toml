@@ -4,11 +4,13 @@ design = "designs/rex_tap.json"
 # The flow's ECO stage reads this command's parasitics of the routed database (-D stage=6_route)
 [vars]
 stage = "final"
+# Build folder, for a second layout beside the first (-D build=...)
+build = "build"
 
 [files]
-synth = "build/rex_tap/synth.v"
-odb = "build/rex_tap/$stage.odb"
-gds = "build/rex_tap/final.gds"
+synth = "$build/rex_tap/synth.v"
+odb = "$build/rex_tap/$stage.odb"
+gds = "$build/rex_tap/final.gds"
 
 [[mode]]
 name = "func"

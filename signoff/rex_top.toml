@@ -1,14 +1,21 @@
 include = "signoff/rex_top.limits.toml"
 design = "designs/rex_top.json"
 
+# The kit's decks had run for over 80 minutes on the 5 x 2 mm top without finishing when the
+# second pass stopped: double every time-out
+patience = 2
+
 # The flow's ECO stage reads this command's parasitics of the routed database (-D stage=6_route)
 [vars]
 stage = "final"
+# Build folder, for a second layout beside the first (-D build=...)
+build = "build"
+tap_report = "build/signoff/rex_tap/report.json"
 
 [files]
-synth = "build/rex_top/synth.v"
-odb = "build/rex_top/$stage.odb"
-gds = "build/rex_top/final.gds"
+synth = "$build/rex_top/synth.v"
+odb = "$build/rex_top/$stage.odb"
+gds = "$build/rex_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +33,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rex_tap"
-lef = "build/rex_tap/rex_tap.lef"
-gds = "build/rex_tap/final.gds"
-lib = { slow = "build/rex_tap/rex_tap_slow.lib", fast = "build/rex_tap/rex_tap_fast.lib", typical = "build/rex_tap/rex_tap_typ.lib" }
+lef = "$build/rex_tap/rex_tap.lef"
+gds = "$build/rex_tap/final.gds"
+lib = { slow = "$build/rex_tap/rex_tap_slow.lib", fast = "$build/rex_tap/rex_tap_fast.lib", typical = "$build/rex_tap/rex_tap_typ.lib" }
+# The partition's own run in which drc and lvs passed on this GDS
+report = "$tap_report"
 
 # Base caller's ready, sampled in the same budget as the record outputs
 [[timing.port]]

@@ -38,16 +38,14 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/rex_tap.lef
 }
 
-# Clear the TopMetal1 obstruction from the abstract
-# It covered the supply pins, so the top's grid could not drop vias onto them. TopMetal1
-# holds only those pins here.
+# Clear the TopMetal1 obstruction, and widen the others to the outline
+# The TopMetal1 obstruction covered the supply pins, so the top's grid could not drop vias onto
+# them; TopMetal1 holds only those pins here. The others ended where the routing happened to
+# end (0.815 um from the west edge after the ECO, 4.8 um after the clock tree), so every new
+# route of the partition changed the abstract under the top's layout. Over the outline they
+# stay the same, and the halo keeps the top's cells and wires out of that edge anyway.
 if {$corner eq "slow"} {
-    set file [open $views/rex_tap.lef]
-    set text [read $file]
-    close $file
-    regsub {\n    LAYER TopMetal1 ;\n     RECT [^\n]*;} $text {} text
-    set file [open $views/rex_tap.lef w]
-    puts -nonewline $file $text
-    close $file
+    source flow/rex_tap/abstract.tcl
+    normalize_abstract $views/rex_tap.lef
 }
 puts "views: wrote the $corner view"

@@ -39,7 +39,21 @@ set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
 set tap_latency [string trim [read $file]]
 close $file
 puts "cts: mean register latency $register_latency ns, partition register latency $tap_latency ns"
-attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16
+set attached [attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16 $clock_buffer_distance]
+
+# Where a partition's pin cannot be reached early enough, delay the register tree instead
+# Tap 0's pin is 2.1 mm from the clock port, and even the root's earliest branch reached it
+# 0.66 ns late through a chain of buffers. The registers' tree is then delayed at its root by
+# the worst lateness, and the partitions are hung again, from the port's own net if need be.
+set late [tcl::mathfunc::max {*}[lmap entry $attached {lindex $entry 5}]]
+if {$late > 0.05} {
+    set tap_clocks [release_macro_clocks $attached]
+    # In buffers alone: one delay cell took the mean 0.41 ns past a target 0.66 ns away
+    delay_clock_root clk [expr {$register_latency + $late + 0.05}] sg13g2_buf_8 0.0
+    set register_latency [mean_clock_arrival clk slow]
+    puts "cts: register tree delayed at its root by [format %.2f [expr {$late + 0.05}]] ns, mean register latency $register_latency ns"
+    set attached [attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16 $clock_buffer_distance]
+}
 attach_macro_clocks $sram_clocks [expr {$register_latency - $sram_clock_lead}] sg13g2_buf_8
 
 # Bring the AXI tree's registers to the core tree's mean, since the two domains are timed as one

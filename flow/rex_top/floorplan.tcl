@@ -20,6 +20,15 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Remove the buffers that mapping left behind
 remove_buffers
 
+# Keep repair off the pixel nets
+# Each runs about 10 um from its port straight up to the partition's pin, across a channel
+# with no rows. Repair buffers on them could only stand in the strip: on the second pass a hold
+# buffer on pix0_data[2] stood 1.6 mm north of both ends, and its wires ran over the partition
+# on TopMetal1, where the detailed router left its last markers. The partition meets hold at
+# these pins on its own budget.
+set_dont_touch [get_nets {pix*_valid pix*_line_start pix*_data[*]}]
+puts "floorplan: [llength [get_nets {pix*_valid pix*_line_start pix*_data[*]}]] pixel nets kept from repair"
+
 # Lay out the outline and rows
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area $core_box -site CoreSite
 
