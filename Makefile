@@ -118,8 +118,10 @@ $(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $
 
 $(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef: $(TAP)/final.odb
 
-$(TAP)/final.gds: $(TAP)/final.def flow/stream.py
-	DESIGN=rex_tap DEF=$< OUTPUT=$@ LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" \
+# The final stage writes the DEF with the database; make did not remake the GDS through the
+# DEF's recipe-less rule, so the GDS follows the database itself
+$(TAP)/final.gds: $(TAP)/final.odb flow/stream.py
+	DESIGN=rex_tap DEF=$(TAP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" \
 		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TAP)/final_gds.log
 
 # Write each corner's view in a session of its own
@@ -218,8 +220,8 @@ $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
-$(TOP)/final.gds: $(TOP)/final.def $(TAP)/final.gds flow/stream.py
-	DESIGN=rex_top DEF=$< OUTPUT=$@ LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
+$(TOP)/final.gds: $(TOP)/final.odb $(TAP)/final.gds flow/stream.py
+	DESIGN=rex_top DEF=$(TOP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
 		STREAMS="$(KIT_GDS) $(TOP_SRAM_GDS) $(TAP_SRAM_GDS) $(TAP)/final.gds" \
 		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log
 
@@ -420,8 +422,9 @@ signoff-levels: $(TAP)/final.gds $(TAP)/rex_tap.lef $(TOP)/final.gds $(REFERENCE
 
 signoff: signoff-levels
 	@failed=""; \
-	signoff run signoff/rex_tap.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_tap.log || failed="$$failed rex_tap"; \
-	signoff run signoff/rex_top.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_top.log || failed="$$failed rex_top"; \
+	signoff run signoff/rex_tap.toml -D build=$(BUILD) --out $(SIGNOFF_TAP) -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_tap.log || failed="$$failed rex_tap"; \
+	signoff run signoff/rex_top.toml -D build=$(BUILD) -D tap_report=$(SIGNOFF_TAP)/report.json --out $(SIGNOFF_TOP) \
+		-j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_top.log || failed="$$failed rex_top"; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -23,10 +23,13 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Lock every placed cell, so that only new and resized cells move
+# Macros keep their own status: the top's partitions are LOCKED from the floorplan, and
+# unlocking them with the cells failed the top's placement check (DPL-0011, padding).
 proc lock_cells {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     return $masters
@@ -46,6 +49,7 @@ proc place_changed_cells {masters} {
     legalize
     set cleared 0
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
             continue
@@ -62,6 +66,55 @@ proc place_changed_cells {masters} {
         }
     }
     puts "eco: cleared the wires of $cleared nets"
+}
+
+# Buffer each macro input whose slew is over its limit at the slow corner beside the pin, and
+# each driver over its capacitance limit beside the driver
+# repair_design left them: the partition's second round found 25 slew misses and inserted two
+# buffers, and sign-off still read 0.88 ns against 0.595 at L2's B_ADDR[7], where a buf_4 with a
+# 0.57 ns edge drove 0.35 pF of wire that added 0.19 ns of delay on the way. A buffer at the
+# pin leaves a short wire to the pin, and the long wire ends on a standard cell's input.
+proc buffer_limit_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_macro_input_$count -net_name eco_macro_input_net_$count
+        incr count
+    }
+    puts "eco: buffered $count macro inputs over their slew limit"
+
+    # Buffer beside each driver over its capacitance limit
+    # Two of L2's read registers stayed at 309 and 302 fF against 300 through both rounds.
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -corner slow
+    set text [sta::redirect_string_end]
+    set driven 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_heavy_net_$driven -net_name eco_heavy_net_net_$driven
+        incr driven
+    }
+    puts "eco: buffered $driven drivers over their capacitance limit"
 }
 
 # Repair the last slew, capacitance, setup and hold misses, on the global route's layers and reserves
@@ -85,6 +138,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_parasitics
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+buffer_limit_misses
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $eco_hold_margin
 place_changed_cells $masters

@@ -5,6 +5,13 @@ design = "designs/rex_top.json"
 # second pass stopped: double every time-out
 patience = 2
 
+# The kit's main decks only, as a release of over 10,000 cells runs them
+# On the top's GDS the extra rules' first part ran 117 minutes (11 on the partition), and the
+# others had run over two hours unfinished; at that rate the slowest would pass the time-out.
+# The partition's own runs keep the extra rules, and pass them.
+[decks]
+extra_rules = false
+
 # The flow's ECO stage reads this command's parasitics of the routed database (-D stage=6_route)
 [vars]
 stage = "final"
