@@ -213,8 +213,10 @@ $(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow
 	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log
 
-# The hand-off comes from the second ECO round, or from an earlier stage with TOP_FINAL_STAGE
-TOP_FINAL_STAGE ?= 6_2_eco
+# The hand-off comes from the first ECO round, or from another stage with TOP_FINAL_STAGE
+# The top's second round (scan enable, macro outputs, reset bypass) has not been judged by
+# sign-off yet (run record Top on the routed partition's views).
+TOP_FINAL_STAGE ?= 6_1_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final)
 
@@ -383,8 +385,10 @@ UTILIZATION = $(BUILD)/utilization
 # Utilization of each partition region, keep-outs and channel widths on the routed levels
 utilization: $(TAP)/final.odb $(TOP)/final.odb flow/check_targets.tcl
 	@mkdir -p $(UTILIZATION)
-	LEVEL=rex_tap SETTINGS=flow/rex_tap/settings.tcl DATABASE=$(TAP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_tap.log
-	LEVEL=rex_top SETTINGS=flow/rex_top/settings.tcl DATABASE=$(TOP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_top.log
+	failed=0; \
+	LEVEL=rex_tap SETTINGS=flow/rex_tap/settings.tcl DATABASE=$(TAP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_tap.log || failed=1; \
+	LEVEL=rex_top SETTINGS=flow/rex_top/settings.tcl DATABASE=$(TOP)/final.odb $(OPENROAD) flow/check_targets.tcl 2>&1 | tee $(UTILIZATION)/rex_top.log || failed=1; \
+	exit $$failed
 
 .PHONY: loop-bound loop-bound-bad compare-netlists compare-netlists-bad
 

@@ -95,8 +95,9 @@ proc buffer_limit_misses {} {
     }
     puts "eco: buffered $count macro inputs over their slew limit"
 
-    # Buffer beside each driver over its capacitance limit
-    # Two of L2's read registers stayed at 309 and 302 fF against 300 through both rounds.
+    # Buffer beside each driver over its capacitance limit, a macro's output pin too
+    # Two of L2's read registers stayed at 309 and 302 fF against 300 through both rounds, and
+    # the top's mask SRAM outputs drove up to 79 fF against 64 after its first round.
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators -corner slow
     set text [sta::redirect_string_end]
@@ -106,7 +107,7 @@ proc buffer_limit_misses {} {
         set pin [get_pins -quiet $name]
         if {![llength $pin] || [get_property $pin direction] ne "output"} continue
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {$iterm eq "NULL"} continue
         lassign [$iterm getAvgXY] found x y
         set micron [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
@@ -115,6 +116,26 @@ proc buffer_limit_misses {} {
         incr driven
     }
     puts "eco: buffered $driven drivers over their capacitance limit"
+}
+
+# A delay cell ahead of each reset synchronizer's first stage
+# In shift mode test_mode passes the reset ports around the synchronizers, and the port's hold
+# check at the first stage's D then counts; the stage repairs hold on the func constraints,
+# where that path is a crossing. After the top's first round, rst_n missed hold there by 0.29 ns
+# at slow and 0.17 ns at fast in shift. The first stage only samples an asynchronous input, so
+# the cell costs no timing in func.
+proc delay_reset_bypass {} {
+    set count 0
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    foreach pin [get_pins -quiet *_reset_sync.stage\[0\]*/D] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_reset_delay_$count -net_name eco_reset_delay_net_$count
+        incr count
+    }
+    puts "eco: delayed $count reset synchronizer inputs"
 }
 
 # Repair the last slew, capacitance, setup and hold misses, on the global route's layers and reserves
@@ -137,10 +158,16 @@ global_route -start_incremental
 # Ahead of the incremental global route, the estimate stopped repair with EST-0104.
 estimate_parasitics -placement
 read_parasitics
+# The test controls are held constant by case analysis, and repair_design leaves a constant net
+# alone: after the top's first round, its scan enable reached the tracking loop's search gates
+# at 4.14 ns of slew against 2.507. They are released for slew and capacitance repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 buffer_limit_misses
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $eco_hold_margin
+delay_reset_bypass
 place_changed_cells $masters
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
