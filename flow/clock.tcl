@@ -97,6 +97,22 @@ proc clock_chain {block master branch px py spacing name} {
     return [list $insts $nets $net]
 }
 
+# Feed a macro's clock buffer from a branch, through a new chain when spacing is set, in place
+# of its old feed and chain; returns the new chain
+proc hook_macro_buffer {buffer chain branch x y spacing name} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    remove_clock_chain $chain
+    set chain {{} {} {}}
+    set feed $branch
+    if {$spacing > 0} {
+        set chain [clock_chain [ord::get_db_block] [$buffer getMaster] $branch $x $y $spacing $name]
+        set feed [lindex $chain 2]
+    }
+    $input connect $feed
+    return $chain
+}
+
 proc remove_clock_chain {chain} {
     lassign $chain insts nets
     foreach inst $insts { odb::dbInst_destroy $inst }
@@ -164,16 +180,7 @@ proc attach_macro_clocks {detached target_ns buffer_master {spacing_um 0}} {
             }
             if {![llength $ranked]} break
             lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] off distance chosen arrival
-            set input [$buffer findITerm A]
-            if {[$input getNet] ne "NULL"} { $input disconnect }
-            remove_clock_chain $chain
-            set chain {{} {} {}}
-            set feed $chosen
-            if {$spacing > 0} {
-                set chain [clock_chain $block $master $chosen $bx $by $spacing macro_clock_chain_$index]
-                set feed [lindex $chain 2]
-            }
-            $input connect $feed
+            set chain [hook_macro_buffer $buffer $chain $chosen $bx $by $spacing macro_clock_chain_$index]
             lappend tried $chosen
             set reached [macro_pin_arrival $inst [lindex $names 0]]
             set error [expr {$reached - $target_ns}]
@@ -186,17 +193,8 @@ proc attach_macro_clocks {detached target_ns buffer_master {spacing_um 0}} {
         }
         if {![llength $best]} { error "clock: no ungated tree net left to hang [$inst getName] on" }
         lassign $best chosen error reached
-        set input [$buffer findITerm A]
         if {[lindex $tried end] ne $chosen} {
-            $input disconnect
-            remove_clock_chain $chain
-            set chain {{} {} {}}
-            set feed $chosen
-            if {$spacing > 0} {
-                set chain [clock_chain $block $master $chosen $bx $by $spacing macro_clock_chain_$index]
-                set feed [lindex $chain 2]
-            }
-            $input connect $feed
+            set chain [hook_macro_buffer $buffer $chain $chosen $bx $by $spacing macro_clock_chain_$index]
             set reached [macro_pin_arrival $inst [lindex $names 0]]
         }
         puts "clock: [$inst getName] [join $names {, }] on [$chosen getName] through [llength [lindex $chain 0]] chain buffers and [$buffer getName], pin at [format %.2f $reached] ns for a target of [format %.2f $target_ns] ns"

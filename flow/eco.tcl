@@ -74,22 +74,31 @@ proc place_changed_cells {masters} {
 # buffers, and sign-off still read 0.88 ns against 0.595 at L2's B_ADDR[7], where a buf_4 with a
 # 0.57 ns edge drove 0.35 pF of wire that added 0.19 ns of delay on the way. A buffer at the
 # pin leaves a short wire to the pin, and the long wire ends on a standard cell's input.
-proc buffer_limit_misses {} {
+# The pins of one direction over a limit at the slow corner, each with its place in um
+proc limit_misses {check direction} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner slow
+    report_check_types $check -violators -corner slow
     set text [sta::redirect_string_end]
-    set block [ord::get_db_block]
-    set count 0
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set misses {}
     foreach line [split $text "\n"] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        if {![llength $pin] || [get_property $pin direction] ne $direction} continue
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        if {$iterm eq "NULL"} continue
         lassign [$iterm getAvgXY] found x y
-        set micron [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        lappend misses [list $pin $iterm [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]]
+    }
+    return $misses
+}
+
+proc buffer_limit_misses {} {
+    set count 0
+    foreach miss [limit_misses -max_slew input] {
+        lassign $miss pin iterm location
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
             -buffer_name eco_macro_input_$count -net_name eco_macro_input_net_$count
         incr count
     }
@@ -98,20 +107,10 @@ proc buffer_limit_misses {} {
     # Buffer beside each driver over its capacitance limit, a macro's output pin too
     # Two of L2's read registers stayed at 309 and 302 fF against 300 through both rounds, and
     # the top's mask SRAM outputs drove up to 79 fF against 64 after its first round.
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -corner slow
-    set text [sta::redirect_string_end]
     set driven 0
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "output"} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} continue
-        lassign [$iterm getAvgXY] found x y
-        set micron [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    foreach miss [limit_misses -max_capacitance output] {
+        lassign $miss pin iterm location
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
             -buffer_name eco_heavy_net_$driven -net_name eco_heavy_net_net_$driven
         incr driven
     }
