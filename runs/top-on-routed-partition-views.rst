@@ -66,7 +66,19 @@ The top's ECO and a second round
 
 The top's first ECO round, on the sign-off command's parasitics of the routed database, started at -0.55 ns setup and -0.05 ns hold (the ECO's own reading with its margins), inserted 50 buffers for slew, capacitance and fanout, 31 for setup (-0.039 ns left, ``RSZ-0062``) and 80 for hold, 166 cells in all. Its detailed route went from 2,240 violations to none in four passes, where the second pass's ECO had not converged in 50. Its first run stopped at the final placement check (``[WARNING DPL-0011] Padding check failed (4).`` on the four partitions): the stage had unlocked the partitions with the cells it had locked, and a trial on the routed top that set them PLACED reproduced the failure. The stage now leaves macros' status alone, and the second run saved the database.
 
-On the sign-off command, the top's first round gave setup -0.118 ns on one endpoint and met hold in func, but missed hold in shift on the reset port's bypass into its synchronizer (-0.291 ns at slow), left the scan enable's net at 4.14 ns of slew at the tracking loop's search gates (case analysis holds scan_en at 0 in every repair) and left five mask SRAM outputs at up to 79 fF against 64 (the capacitance step skipped macros' pins). A second round (``6_2_eco``) releases the test controls for slew and capacitance repair, buffers macro outputs too, and puts a delay cell ahead of each reset synchronizer's first stage. It was started at the end of this pass; the README says how far it got.
+On the sign-off command, the top's first round gave setup -0.118 ns on one endpoint and met hold in func, but missed hold in shift on the reset port's bypass into its synchronizer (-0.291 ns at slow), left the scan enable's net at 4.14 ns of slew at the tracking loop's search gates (case analysis holds scan_en at 0 in every repair) and left five mask SRAM outputs at up to 79 fF against 64 (the capacitance step skipped macros' pins). A second round (``6_2_eco``) releases the test controls for slew and capacitance repair, buffers macro outputs too, and puts a delay cell ahead of each reset synchronizer's first stage. It added 45 cells (6 buffers for slew and capacitance, 5 beside drivers over their load, 1 hold buffer, 2 delay cells ahead of the reset synchronizers) and routed clean in four passes (475, 78, 60, 0 violations). Judged by ``signoff run --only slack,electrical,clocks,antenna,routing,placement,structure,equiv -D stage=6_2_eco``::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mask_store.u_bank1.u_macro/A_DOUT[22] 68.17 fF (at most 64)
+    fail setup/func/slow_1p08V_125C: -0.34828 ns (at least 0), u_tracking.copies[14]$_DFF_PN0_/Q to u_tracking.curvature_x[4]$_DFF_PN0_/D; 2 of 14075 endpoints miss, by 0.3869 ns in all
+
+Shift hold and every slew item passed. The worst path runs through an o21ai_1 that drives 114 fF at a 1.71 ns edge and then a string of 14 sg13g2_buf_1 ``rebuffer`` cells::
+
+     1  113.6485    1.7098    1.3511    7.1253 ^ _40029_/Y (sg13g2_o21ai_1)
+     1    5.6075    0.0513    0.1386    8.5845 ^ rebuffer18757/X (sg13g2_buf_1)
+     ...
+     1    6.5050    0.0553    0.1145   10.1145 ^ rebuffer18744/X (sg13g2_buf_1)
+
+The first round's worst path has the same gate and a string of 13 (``rebuffer18626`` to ``rebuffer18638``). Setup repair builds such strings and then fails on them; removing them was not tried. The hand-off stays at the first round.
 
 Figures
 -------
