@@ -32,7 +32,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` (second pass; RTL unchanged) |
 | No unknown control output after reset (four-state) | none | none | `make four-state` (second pass; RTL unchanged) |
 | Scan shift flush of all 20 chains | every chain | all 20 pass on the third pass's routed netlists: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` |
-| Flat timing | both modes, slow and fast | fails: in func, setup -0.270 ns and hold -0.010 ns at slow and hold -0.044 ns at fast, all through u_tap0's outputs or (at fast, down to -0.026 ns) u_tap2's and u_tap3's pins; in shift, hold -0.532 ns at slow and -0.243 ns at fast, setup over +20 ns. The second pass read -1.075 ns setup and -0.385 ns hold. With the partitions as Liberty views, sign-off reads -0.118 ns and +0.036 ns in func. The warnings 101 ("object 'NULL' not found") are gone | `make flat-timing` on the third pass's sign-off netlists and parasitics |
+| Flat timing | both modes, slow and fast | fails: in func, setup -0.270 ns and hold -0.010 ns at slow and hold -0.044 ns at fast, all through u_tap0's outputs or (at fast, down to -0.026 ns) u_tap2's and u_tap3's pins; in shift, hold -0.532 ns at slow and -0.243 ns at fast, setup over +20 ns. The second pass read -1.075 ns setup and -0.385 ns hold. With the partitions as Liberty views, sign-off reads -0.118 ns and +0.036 ns in func. The warnings 101 ("object 'NULL' not found") are gone. A tightened test clock fails, as it must (run again after the script changed) | `make flat-timing flat-timing-bad` on the third pass's sign-off netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 59% of the Metal1 limit on the partition and 73% on the top, and at most 17% of a via's | `make current-density` |
 | Kit netlist comparison | bit-identical records, same latency | the sky130 reference and the third pass's routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,361 stream entries, worst latency 24 cycles); a netlist with one output bit inverted failed, as it must, on the second pass | `make compare-netlists` |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
