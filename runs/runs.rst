@@ -403,7 +403,7 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - -0.118 at sign-off
      - +0.036 in func, -0.291 in shift, at sign-off
      - 0
-     - 0 (router, 10 passes); routing, antenna and macros clean at sign-off
+     - 0 (router, 10 passes); routing, antenna and macros clean at sign-off; DRC 4,136 M2.b and 16 NW.b markers where the partitions' SRAMs abut
      - 783,774 um2 of cells
      - Top on the routed partition's views
    * - rex_top

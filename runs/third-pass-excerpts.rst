@@ -6,7 +6,10 @@ Short excerpts of the third pass's runs (``make BUILD=build2`` on the flow of co
 Sign-off verdicts
 -----------------
 
-Partition, whole run (``signoff run signoff/rex_tap.toml -D build=build2``)::
+Partition, whole run (``signoff run signoff/rex_tap.toml -D build=build2``), first and second time (the second after the stale antenna row was removed)::
+
+    SIGNOFF OPEN rex_tap (not signed off): 26 passed; open: mutants, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults
+
 
     SIGNOFF FAIL rex_tap (not signed off): 25 passed; failed: antenna; open: mutants, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults
     FAIL  antenna      1 of 2 items passed, 269 s
@@ -28,6 +31,20 @@ In the first, macros, routing and antenna failed only on pending rows that this 
             note: black boxes, not checked inside: rex_tap (passed in build2/signoff/rex_tap/report.json)
     FAIL  levels       0 of 1 items passed, 0 s
             fail rex_tap: build2/signoff/rex_tap/report.json says FAIL
+
+Top DRC, the kit's main decks (``signoff run signoff/rex_top.toml -D build=build2 --only drc``)::
+
+    FAIL  drc          3 of 5 items passed, 5724 s
+            fail rule/M2.b: 4136 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (4172.81, 583.40) in rex_top, (4311.47, 583.40) in rex_top, (4380.55, 583.40) in rex_top and 4133 more
+            fail rule/NW.b: 16 of '5.1.NW.b : Min. NWell space or notch (same net). NWell regions separated by less than this value will be merged. is 0.62 um' at (700.06, 583.40) in rex_top, (414.51, 583.40) in rex_top, (3199.90, 583.40) in rex_top and 13 more
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Every marker is an edge pair 0.01 um wide at y = 583.395 and 583.405 um, the shared edge of SRAMs L1 and L2 in each partition (partition y 573.32 um plus its 10.08 um offset); for example ``(699.67,583.395;700.45,583.395)|(700.45,583.405;699.67,583.405)``. The partition's own back deck finds 1,035 such M2.b markers and 4 NW.b1, and its drc check passes since its SRAMs are the kit's black boxes there.
+
+Top levels, with the partition's second run::
+
+    OPEN  levels       0 of 1 items passed, 11 s
+            fail rex_tap: build2/signoff/rex_tap/report.json says OPEN
 
 Worst paths (top)
 -----------------

@@ -96,6 +96,7 @@ Top antenna nets                             5                            0
 Top routing markers                          1 (TopMetal1 spacing)        0
 Top macros check                             fails (early abstract)       passes
 Top LVS                                      stops (no partition run)     passes
+Top DRC (kit's main decks)                   not finished                 4,136 M2.b and 16 NW.b markers
 Top clock slew over 150 ps (typical)         2 pins, 295 ps               1 pin, 197 ps
 Partition setup / hold (ns)                  +0.408 / +0.062              +0.445 / +0.065
 Partition slew misses at slow                28 pins, up to 1.777 ns      1 pin, 0.634 ns
@@ -115,3 +116,8 @@ The third pass was built beside the second, in a second build folder, so that th
     signoff run signoff/rex_tap.toml -D build=build2 --out build2/signoff/rex_tap -j 5
 
 The partition's views were written again from its new final database; the abstract is the same file as the one that the top was laid out on (its obstructions are the outline), and the mean register latency moved from 2.4193 to 2.4197 ns at slow. Two runs were lost on the way: an edit of ``flow/eco.tcl`` while the partition's second round was running ended that run with ``[ERROR STA-0341] incomplete command at end of file`` after its detailed route, and a make run that lacked one ``-o`` started to rebuild the partition's clock tree and was stopped before it wrote the database.
+
+The top's DRC
+-------------
+
+With the kit's main decks only (``[decks] extra_rules = false``), the third pass's top took 95 minutes and failed on 4,136 Metal2-space and 16 NWell-space markers, every one at the shared edge of the line-buffer SRAMs L1 and L2 in each partition (run record Third pass: report excerpts). The partition's settings place L1 (R0) at y = 353.55 um and L2 (MX) at 573.32 um, one SRAM height apart, so the two kit macros abut and their Metal2 and NWell shapes stand 0.01 um apart across the edge. The partition's own runs take the SRAMs as the kit's black boxes and pass; the top checks them inside the partition's GDS. The cure is a gap of at least 0.62 um between L1 and L2 in the partition's floorplan, which needs the partition laid out again.

@@ -10,14 +10,14 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the third full pass from the frozen RTL. The top was laid out again from its floorplan on the routed partition's views, with the pixel nets kept from repair, the partitions' clocks hung by measurement and its ports buffered, and both levels had a second ECO round on the first round's extracted wires (the top's fixed its shift hold and slew but lost setup, so the top hands off from its first round; see the open items). Both levels are routed to GDS. Nothing is signed off: every miss is in `signoff/pending`, the project's own scripts' too. The figures are from the third pass (`make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43, bench of af9610a) unless a row says otherwise; run record Top on the routed partition's views has the diagnosis behind each change.
+This is the third full pass from the frozen RTL. The top was laid out again from its floorplan on the routed partition's views, with the pixel nets kept from repair, the partitions' clocks hung by measurement and its ports buffered, and both levels had a second ECO round on the first round's extracted wires (the top's fixed its shift hold and slew but lost setup, so the top hands off from its first round; see the open items). Both levels are routed to GDS. Nothing is signed off: the partition's run says OPEN, the top fails on DRC (the partition's abutting SRAMs) and is open on timing and electrical items; every miss is in `signoff/pending`, the project's own scripts' too. The figures are from the third pass (`make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43, bench of af9610a) unless a row says otherwise; run record Top on the routed partition's views has the diagnosis behind each change.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | open: electrical (slew 0.634 ns against 0.595 at one SRAM input, 101 ports without a buffer), clock slew at 2 pins, mutants; slack, DRC (with the extra rules), LVS, routing, antenna, placement, IR drop, power, equivalence, rtl, crossings, bench, gatesim and coverage pass (antenna shows as failed only for its stale pending row, removed since) | whole `signoff run signoff/rex_tap.toml -D build=build2` on the third pass's partition |
-| Sign-off, top | SIGNOFF PASS | open: setup (1 endpoint), hold in shift (1 path), electrical (scan-enable slew, mask SRAM output load, 59 ports without a buffer), clock slew at 1 pin, mutants; routing, antenna, macros, placement, grid, equivalence, rtl, crossings, structure, bench, gatesim and coverage pass. LVS (the partition judged by its own run, in which drc and lvs passed on the same GDS), power (199.85 mW with the partitions' own runs) and IR drop pass; levels fails because the partition's run says FAIL, only for a stale pending row (see the open items); DRC: see its row | `signoff run signoff/rex_top.toml -D build=build2` with every check but drc and mutants, then `--only power,ir,lvs,levels` (and the checks whose figures `--record` writes) with the partition's report, `-D tap_report=build2/signoff/rex_tap/report.json`, once that run had ended; mutants from the second pass (RTL and bench unchanged) |
+| Sign-off, partition | SIGNOFF PASS | open: electrical (slew 0.634 ns against 0.595 at one SRAM input, 101 ports without a buffer), clock slew at 2 pins, mutants; slack, DRC (with the extra rules), LVS, routing, antenna, placement, IR drop, power, equivalence, rtl, crossings, bench, gatesim and coverage pass; SIGNOFF OPEN | whole `signoff run signoff/rex_tap.toml -D build=build2` on the third pass's partition, twice (the first said FAIL only for the antenna row that this pass made stale) |
+| Sign-off, top | SIGNOFF PASS | open: setup (1 endpoint), hold in shift (1 path), electrical (scan-enable slew, mask SRAM output load, 59 ports without a buffer), clock slew at 1 pin, mutants; routing, antenna, macros, placement, grid, equivalence, rtl, crossings, structure, bench, gatesim and coverage pass. LVS (the partition judged by its own run, in which drc and lvs passed on the same GDS), power (199.85 mW with the partitions' own runs) and IR drop pass; levels is open because the partition's run says OPEN; DRC fails on 4,136 Metal2 and 16 NWell space markers where the partition's SRAMs L1 and L2 abut (see its row) | `signoff run signoff/rex_top.toml -D build=build2` with every check but drc and mutants, then `--only power,ir,lvs,levels` (and the checks whose figures `--record` writes) with the partition's report, `-D tap_report=build2/signoff/rex_tap/report.json`, once that run had ended, and `--only drc` (95 minutes); mutants from the second pass (RTL and bench unchanged) |
 | Core clock 8.47 ns, partition | 0 ns or better | setup +0.445 ns, hold +0.065 ns (fast), every mode and corner | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | setup -0.118 ns on 1 of 14,075 endpoints (the second pass: -0.490 ns on 137); hold in func +0.149 ns at slow and +0.036 ns at fast (was -0.234 ns); hold in shift -0.291 ns on the reset port's bypass into its synchronizer | top sign-off, partitions by their final views |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
@@ -26,7 +26,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Coverage | 90% of lines and branches | top 98.76% and 98.38%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | sign-off runs of this pass |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use or to need runs that no case has yet (see `signoff/pending`); by that argument this draw allows at most 25 and 24, so the bar is out of reach of tests alone on this draw | partition: this pass's whole run; top: `signoff --only mutants` on af9610a (second pass) |
 | Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; top 0.11% on VDD and VSS (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
-| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: LVS passes, with the partition as a black box judged by its own run; DRC: the kit's main decks on the third pass's GDS were still running at this commit (`signoff run --only drc`), so the result is unknown | sign-off runs |
+| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: LVS passes, with the partition as a black box judged by its own run; DRC fails: 4,136 markers of M2.b (Metal2 space) and 16 of NW.b (NWell space), all at y = 583.40 um in each partition, where the line-buffer SRAMs L1 and L2 abut back to back and their Metal2 and NWell shapes stand 0.01 um apart. The partition's own runs take its SRAMs as the kit's black boxes and pass; at the top they are checked inside the partition's GDS | sign-off runs; the top's with the kit's main decks |
 | Partition region utilization | near 56%, none above 60% | 54.8% to 61.0%: the band (61.0%) and the upper east column (60.2%) are above 60% | `make utilization` on the third pass |
 | Plain channels between partitions | 30 um or less | 20.16 um | `flow/check_targets.tcl` on the routed top |
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` (second pass; RTL unchanged) |
@@ -52,7 +52,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (third pas
 
 ### Open items
 
-- The top's DRC: on the second pass's top GDS the kit's decks with the extra rules had not finished after 80 minutes, and this pass found why: the extra rules' first part took 117 minutes there against 11 on the partition, and the slowest would pass the time-out. The top now runs the main decks only, as a release of over 10,000 cells does (`[decks] extra_rules = false`, printed on every run); the partition keeps the extra rules and passes them. That run on the third pass's top had not finished at this commit.
+- The top's DRC: on the second pass's top GDS the kit's decks with the extra rules had not finished after 80 minutes, and this pass found why: the extra rules' first part took 117 minutes there against 11 on the partition, and the slowest would pass the time-out. The top now runs the main decks only, as a release of over 10,000 cells does (`[decks] extra_rules = false`, printed on every run); the partition keeps the extra rules and passes them. On the third pass's top the main decks took 95 minutes and found the SRAM abutment inside the partitions (DRC row above). The fix is a gap of at least 0.62 um between L1 and L2 in the partition's floorplan, so the partition must be laid out again: its settings place L1 at y = 353.55 um and L2 at 573.32 um, exactly one SRAM height (219.77 um) apart.
 - The top's second ECO round (`6_2_eco`: scan enable released for slew repair, buffers beside macro outputs over their load, a delay cell ahead of each reset synchronizer's first stage for shift-mode hold) ran on the first round's extracted wires (45 cells, routed clean in four passes) and was judged by `signoff run --only slack,electrical,clocks,antenna,routing,placement,structure,equiv -D stage=6_2_eco`: shift hold and every slew miss passed, capacitance fell to one pin (68 fF against 64 at bank 1's `A_DOUT[22]`), antenna and routing stayed clean, but setup fell to -0.348 ns on 2 endpoints (from -0.118 ns). The worst path, `u_tracking.copies[14]` to `u_tracking.curvature_x[4]`, runs through an o21ai_1 that drives 114 fF at a 1.71 ns edge (1.35 ns) and a string of 14 sg13g2_buf_1 `rebuffer` cells that setup repair left; the first round's worst path has the same gate and a string of 13. Removing such strings, which the sign-off command's closing notes (`signoff help closing`, section ihp-sg13g2 at size) advise, was not tried. So the hand-off stays at the first round (`TOP_FINAL_STAGE=6_1_eco`), whose GDS is also the one under DRC. The ECO stage of the last commit has run only as that second round: the partition's second round ran on the stage without its three new steps and without the macro-status change.
 - The top's shift-mode hold miss (rst_n to its synchronizer's first stage, -0.29 ns at slow) comes from repairing hold on the func constraints only, where that path is a crossing.
 - The top's scan enable reaches the tracking loop's search gates at up to 4.14 ns of slew: every repair holds scan_en at 0 by case analysis and so leaves its net alone after placement.
