@@ -53,7 +53,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (third pas
 ### Open items
 
 - The top's DRC: on the second pass's top GDS the kit's decks with the extra rules had not finished after 80 minutes, and this pass found why: the extra rules' first part took 117 minutes there against 11 on the partition, and the slowest would pass the time-out. The top now runs the main decks only, as a release of over 10,000 cells does (`[decks] extra_rules = false`, printed on every run); the partition keeps the extra rules and passes them. On the third pass's top the main decks took 95 minutes and found the SRAM abutment inside the partitions (DRC row above). The fix is a gap of at least 0.62 um between L1 and L2 in the partition's floorplan, so the partition must be laid out again: its settings place L1 at y = 353.55 um and L2 at 573.32 um, exactly one SRAM height (219.77 um) apart.
-- The top's second ECO round (`6_2_eco`: scan enable released for slew repair, buffers beside macro outputs over their load, a delay cell ahead of each reset synchronizer's first stage for shift-mode hold) ran on the first round's extracted wires (45 cells, routed clean in four passes) and was judged by `signoff run --only slack,electrical,clocks,antenna,routing,placement,structure,equiv -D stage=6_2_eco`: shift hold and every slew miss passed, capacitance fell to one pin (68 fF against 64 at bank 1's `A_DOUT[22]`), antenna and routing stayed clean, but setup fell to -0.348 ns on 2 endpoints (from -0.118 ns). The worst path, `u_tracking.copies[14]` to `u_tracking.curvature_x[4]`, runs through an o21ai_1 that drives 114 fF at a 1.71 ns edge (1.35 ns) and a string of 14 sg13g2_buf_1 `rebuffer` cells that setup repair left; the first round's worst path has the same gate and a string of 13. Removing such strings, which the sign-off command's closing notes (`signoff help closing`, section ihp-sg13g2 at size) advise, was not tried. So the hand-off stays at the first round (`TOP_FINAL_STAGE=6_1_eco`), whose GDS is also the one under DRC. The ECO stage of the last commit has run only as that second round: the partition's second round ran on the stage without its three new steps and without the macro-status change.
+- The top's second ECO round (`6_2_eco`: scan enable released for slew repair, buffers beside macro outputs over their load, a delay cell ahead of each reset synchronizer's first stage for shift-mode hold) ran on the first round's extracted wires (45 cells, routed clean in four passes) and was judged by `signoff run --only slack,electrical,clocks,antenna,routing,placement,structure,equiv -D stage=6_2_eco`: shift hold and every slew miss passed, capacitance fell to one pin (68 fF against 64 at bank 1's `A_DOUT[22]`), antenna and routing stayed clean, but setup fell to -0.348 ns on 2 endpoints (from -0.118 ns). The worst path, `u_tracking.copies[14]` to `u_tracking.curvature_x[4]`, runs through an o21ai_1 that drives 114 fF at a 1.71 ns edge (1.35 ns) and a string of 14 sg13g2_buf_1 `rebuffer` cells that setup repair left; the first round's worst path has the same gate and a string of 13. Removing such strings, which the sign-off command's closing notes (`signoff help closing`, section ihp-sg13g2 at size) advise, was not tried. So the hand-off stays at the first round (`TOP_FINAL_STAGE=6_1_eco`), whose GDS is the one that the DRC judged. The ECO stage of the last commit has run only as that second round: the partition's second round ran on the stage without its three new steps and without the macro-status change.
 - The top's shift-mode hold miss (rst_n to its synchronizer's first stage, -0.29 ns at slow) comes from repairing hold on the func constraints only, where that path is a crossing.
 - The top's scan enable reaches the tracking loop's search gates at up to 4.14 ns of slew: every repair holds scan_en at 0 by case analysis and so leaves its net alone after placement.
 - The pixel ports meet the partitions' pins with no buffer (the top's `port_buffers`), by design since the pixel nets are kept from repair; the partition's own ports have no buffer either (101 of them), since no partition stage buffers its ports yet. Buffering them inside the partition needs the partition laid out again.
