@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Twice the partition's estimate of 18,000 cells
-cells = 36000
+# Planned size as synthesized, corrected after the trial synthesis at 25 lags
+cells = 40000
 
 # The top takes the other 1.0% of the 3% per rail
 [limits]
@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at 56% utilization: about 1,230 x 1,634 um around 827,000 um2 of cells and three SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 2010000

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Twice the top's own estimate of 14,000 cells, partitions aside
-cells = 28000
+# Planned size of the top's own logic as synthesized, corrected after the trial synthesis
+cells = 42000
 
 # The partitions take the other 2.0% of the 3% per rail
 [limits]
@@ -69,3 +69,8 @@ output_ns = [0.0, 8.5]
 [[goal]]
 figure = "bench_line_cycles"
 max = 512
+
+# Outline: four partitions at 56% in a row with 20 um channels, under a 460 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 10610000
