@@ -38,7 +38,7 @@ orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
 stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
 
-.PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
+.PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
@@ -47,6 +47,7 @@ tap-synth: $(TAP)/synth.v
 tap-floorplan: $(TAP)/2_floorplan.odb
 tap-pdn: $(TAP)/3_pdn.odb
 tap-global-place: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok
+tap-ports: $(TAP)/4_2_ports.odb
 tap-place: $(TAP)/4_place.odb
 tap-cts: $(TAP)/5_cts.odb
 tap-global-route: $(TAP)/5_global_route.odb
@@ -80,7 +81,11 @@ $(TAP)/4_1_modes.ok: $(TAP)/4_1_global_place.odb flow/check_modes.tcl $(TAP_COMM
 	done
 	touch $@
 
-$(TAP)/4_place.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/place.tcl flow/fence.tcl $(TAP_COMMON)
+# Buffer every port at its pin
+$(TAP)/4_2_ports.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/ports.tcl flow/ports.tcl flow/fence.tcl $(TAP_COMMON)
+	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/ports.tcl 2>&1 | tee $(TAP)/4_2_ports.log
+
+$(TAP)/4_place.odb: $(TAP)/4_2_ports.odb flow/rex_tap/place.tcl flow/fence.tcl $(TAP_COMMON)
 	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/place.tcl 2>&1 | tee $(TAP)/4_place.log
 
 $(TAP)/5_cts.odb: $(TAP)/4_place.odb flow/rex_tap/cts.tcl flow/clock.tcl flow/fence.tcl $(TAP_COMMON)

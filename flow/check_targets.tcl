@@ -102,6 +102,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every pair of macros stands at least 1 um apart
+# Abutting SRAMs put their edge shapes closer than the kit's Metal2 and NWell spacing, which the
+# partition's own checks, taking SRAMs as black boxes, cannot see.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set closest ""
+for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
+    lassign [lindex $macro_boxes $i] a ax1 ay1 ax2 ay2
+    for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {
+        lassign [lindex $macro_boxes $j] b bx1 by1 bx2 by2
+        set gap [expr {double(max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2)) / $micron}]
+        if {$closest eq "" || $gap < [lindex $closest 0]} { set closest [list $gap $a $b] }
+        target [expr {$gap >= 1.0}] "macros $a and $b stand [format %.2f $gap] um apart, at least 1 um"
+    }
+}
+if {$closest ne ""} {
+    puts "targets: closest macros [lindex $closest 1] and [lindex $closest 2] at [format %.2f [lindex $closest 0]] um"
+}
+
 # Keep-outs around macros hold no cells
 # A cell counts by its centre, because global placement leaves cells overlapping row ends.
 set intruders 0

@@ -6,7 +6,7 @@ source flow/fence.tcl
 source flow/rex_tap/settings.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/4_1_global_place.odb
+read_db $build/4_2_ports.odb
 read_constraints constraints/rex_tap_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

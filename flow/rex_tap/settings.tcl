@@ -3,19 +3,24 @@
 # Outline
 # The first full synthesis (CORR_LAGS_X 5) gave 694,000 um2 of cells with scan after mapping
 # buffers were removed. Tree and repair add about 17%, so 56% at routing needs 1,450,000 um2
-# beside the SRAMs and their halos, in an outline shaped for a 2.5 to 1 top.
+# beside the SRAMs and their halos, in an outline shaped for a 2.5 to 1 top. The third pass
+# routed 827,000 um2 of cells at 57.3% in 1,229.76 x 1,606.50 um; seven rows more (1,632.96 um,
+# 2,008,149 um2, under the ceiling of 2,010,000) bring that to about 56%.
 set die_width 1229.76
-set die_height 1606.50
-set core_box {4.80 3.78 1224.96 1602.72}
+set die_height 1632.96
+set core_box {4.80 3.78 1224.96 1629.18}
 
-# Line buffer SRAMs, stacked against the west edge from the south
-# L0 and L1 face each other across a 130 um band, and L2 faces north into the main region.
+# Line buffer SRAMs, stacked against the west edge from the south, each on a row boundary
+# L0 and L1 face each other across a 143 um band, and L2 faces north into the main region.
+# L1 and L2 stand 3.25 um apart: abutting, their Metal2 and NWell shapes came 0.01 um apart
+# across the shared edge (rules M2.b and NW.b at the top, where the SRAMs' layouts are checked).
+# The band is 13 um taller than the third pass's, which routed it at 61.0%.
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_halo 10.0
 set sram_places {
     {4.80 3.78 MX}
-    {4.80 353.55 R0}
-    {4.80 573.32 MX}
+    {4.80 366.66 R0}
+    {4.80 589.68 MX}
 }
 set macro_orientations {R0 MX}
 
@@ -23,10 +28,10 @@ set macro_orientations {R0 MX}
 set utilization_target 0.56
 set utilization_limit 0.60
 set regions {
-    band       {4.80 233.55 700.29 343.55}
+    band       {4.80 233.55 700.29 356.66}
     east_lower {700.29 3.78 1224.96 400.26}
-    east_upper {700.29 400.26 1224.96 803.09}
-    main       {4.80 803.09 1224.96 1602.72}
+    east_upper {700.29 400.26 1224.96 819.45}
+    main       {4.80 819.45 1224.96 1629.18}
 }
 
 # Line buffer fence in the band
@@ -34,9 +39,9 @@ set regions {
 # L2's read registers stay at L2, and the output registers go to the blocks that they feed.
 # Three 10 um channels stay open for the clock and repair buffers, which join no group.
 set band_fence {
-    {4.80 233.55 228.29 343.55}
-    {238.29 233.55 461.29 343.55}
-    {471.29 233.55 690.29 343.55}
+    {4.80 233.55 228.29 356.66}
+    {238.29 233.55 461.29 356.66}
+    {471.29 233.55 690.29 356.66}
 }
 set band_registers {u_linebuf.*}
 set band_exception {u_linebuf.g_sram\\\[2\\\].*}
@@ -46,7 +51,7 @@ set band_outputs {u_linebuf.sweep_* u_linebuf.line_done* u_linebuf.line_error*}
 # The sweep registers join rows from both sides of the SRAM stack, which blocks every vertical
 # layer, so every path between the band and the main region has to pass its east end. Left free,
 # the placer put them north of L2, and global routing overflowed across the stack (3,416 gcells).
-set sweep_box {{705.29 233.55 905.29 343.55}}
+set sweep_box {{705.29 233.55 905.29 356.66}}
 set sweep_registers {u_linebuf.sweep_*}
 set fences {band}
 
@@ -65,6 +70,11 @@ set north_pin_groups {
     {seam_in_valid seam_in_data[*]}
 }
 set pin_layers {Metal3 Metal4}
+
+# Port buffers
+# Each port gets one at its pin; buf_4 drives the longest north-edge port net and the top's
+# channel wire to its station.
+set port_buffer sg13g2_buf_4
 
 # Scan chains on clk
 set scan_chains 4
