@@ -41,7 +41,7 @@ proc buffer_port_alone {bterm master} {
     return $inst
 }
 
-# Buffer every signal port at its pin, and keep the buffer and its port net from repair
+# Buffer every signal port at its pin, and keep its port net from repair
 # buffer_ports skips inputs under case analysis, so the test controls are freed around it.
 # It skips clock ports, which the tree builder drives, and nets kept from repair and ports tied
 # to a constant, which get a buffer of their own here. Nets that were kept stay kept.
@@ -79,10 +79,11 @@ proc buffer_ports_at_pins {master clock_ports {held_ports {}}} {
         if {!$placed} { error "ports: new cell [$inst getName] drives no port and is driven by none" }
         lappend buffers $inst
     }
-    # Connect their supplies, then keep each buffer and its port net from repair
+    # Connect their supplies, then keep each port net from repair
+    # The buffers themselves stay free, so that repair can size them and buffer the logic side;
+    # a buffer whose output or input net is kept cannot be removed.
     global_connect
     foreach inst $buffers {
-        $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
