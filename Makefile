@@ -38,6 +38,14 @@ orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
 stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
 
+# Run a stage's command only when its recipe or its inputs' content changed: command, other outputs
+# A stamp beside each result holds its inputs' hashes, with upstream results taken by their own
+# stamps. When it matches, the outputs' dates are refreshed so that make is satisfied. The old
+# stamp is removed before the command runs, so a failed command leaves none.
+STAMP = python3 scripts/stamp.py
+redo_if_changed = $(STAMP) check --build $(BUILD) --recipe '$(subst ','\'',$(1))' $@ $(2) -- $^ \
+	|| { ( $(1) ) && $(STAMP) write $@ $(2) || { $(STAMP) discard $@ $(2); exit 1; }; }
+
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
@@ -59,43 +67,42 @@ tap-views: $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(
 
 $(TAP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_tap/config.mk
 	@mkdir -p $(@D)
-	$(call orfs_synth,rex_tap,$(IHP_RTL),rtl,$(TAP)) $(abspath $(TAP))/orfs/results/ihp-sg13g2/rex_tap/base/1_2_yosys.v
-	cp $(TAP)/orfs/results/ihp-sg13g2/rex_tap/base/1_2_yosys.v $@
-	cp $(TAP)/orfs/reports/ihp-sg13g2/rex_tap/base/synth_stat.txt $(TAP)/synth_stat.txt
+	$(call redo_if_changed,$(call orfs_synth,rex_tap,$(IHP_RTL),rtl,$(TAP)) $(abspath $(TAP))/orfs/results/ihp-sg13g2/rex_tap/base/1_2_yosys.v && \
+		cp $(TAP)/orfs/results/ihp-sg13g2/rex_tap/base/1_2_yosys.v $@ && \
+		cp $(TAP)/orfs/reports/ihp-sg13g2/rex_tap/base/synth_stat.txt $(TAP)/synth_stat.txt)
 
 TAP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_tap/settings.tcl constraints/rex_tap_common.sdc constraints/rex_tap_func.sdc
 
 $(TAP)/2_floorplan.odb: $(TAP)/synth.v flow/rex_tap/floorplan.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/floorplan.tcl 2>&1 | tee $(TAP)/2_floorplan.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/floorplan.tcl 2>&1 | tee $(TAP)/2_floorplan.log)
 
 $(TAP)/3_pdn.odb: $(TAP)/2_floorplan.odb flow/rex_tap/pdn.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/pdn.tcl 2>&1 | tee $(TAP)/3_pdn.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/pdn.tcl 2>&1 | tee $(TAP)/3_pdn.log)
 
 $(TAP)/4_1_global_place.odb: $(TAP)/3_pdn.odb flow/rex_tap/global_place.tcl flow/scan_stitch.tcl flow/fence.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/global_place.tcl 2>&1 | tee $(TAP)/4_1_global_place.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/global_place.tcl 2>&1 | tee $(TAP)/4_1_global_place.log)
 
 # Check both modes' constraints on the placed partition
 $(TAP)/4_1_modes.ok: $(TAP)/4_1_global_place.odb flow/check_modes.tcl $(TAP_COMMON) constraints/rex_tap_shift.sdc
-	for mode in func shift; do \
+	$(call redo_if_changed,for mode in func shift; do \
 		BUILD_DIR=$(TAP) LEVEL=rex_tap MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TAP)/4_1_check_$$mode.log || exit 1; \
-	done
-	touch $@
+	done && touch $@)
 
 # Buffer every port at its pin
 $(TAP)/4_2_ports.odb: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/rex_tap/ports.tcl flow/ports.tcl flow/fence.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/ports.tcl 2>&1 | tee $(TAP)/4_2_ports.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/ports.tcl 2>&1 | tee $(TAP)/4_2_ports.log)
 
 $(TAP)/4_place.odb: $(TAP)/4_2_ports.odb flow/rex_tap/place.tcl flow/fence.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/place.tcl 2>&1 | tee $(TAP)/4_place.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/place.tcl 2>&1 | tee $(TAP)/4_place.log)
 
 $(TAP)/5_cts.odb: $(TAP)/4_place.odb flow/rex_tap/cts.tcl flow/clock.tcl flow/fence.tcl $(TAP_COMMON)
-	BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/cts.tcl 2>&1 | tee $(TAP)/5_cts.log
+	$(call redo_if_changed,BUILD_DIR=$(TAP) $(OPENROAD) flow/rex_tap/cts.tcl 2>&1 | tee $(TAP)/5_cts.log)
 
 $(TAP)/5_global_route.odb: $(TAP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	$(call stage,rex_tap,$(TAP),,global_route)
+	$(call redo_if_changed,$(call stage,rex_tap,$(TAP),,global_route))
 
 $(TAP)/6_route.odb: $(TAP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	$(call stage,rex_tap,$(TAP),,route)
+	$(call redo_if_changed,$(call stage,rex_tap,$(TAP),,route))
 
 # Parasitics of a saved stage from the sign-off command's own extraction: level, stage
 signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(2) -D build=$(BUILD) --out $(BUILD)/$(1)/$(2)_parasitics \
@@ -103,31 +110,31 @@ signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(
 
 # Repair the routed database's last misses on those parasitics
 $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb signoff/rex_tap.toml
-	$(call signoff_parasitics,rex_tap,6_route)
+	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_route))
 
 $(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco)
+	$(call redo_if_changed,SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco))
 
 # A second round on the first one's extracted wires, which the first round's new nets lacked
 $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_1_eco.odb signoff/rex_tap.toml
-	$(call signoff_parasitics,rex_tap,6_1_eco)
+	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_1_eco))
 
 $(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
-		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log
+	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log)
 
 # The hand-off comes from the second ECO round, or from an earlier stage with TAP_FINAL_STAGE
 TAP_FINAL_STAGE ?= 6_2_eco
 $(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
-	STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final)
+	$(call redo_if_changed,STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final),$(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef)
 
 $(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef: $(TAP)/final.odb
 
 # The final stage writes the DEF with the database; make did not remake the GDS through the
 # DEF's recipe-less rule, so the GDS follows the database itself
 $(TAP)/final.gds: $(TAP)/final.odb flow/stream.py
-	DESIGN=rex_tap DEF=$(TAP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" \
-		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TAP)/final_gds.log
+	$(call redo_if_changed,DESIGN=rex_tap DEF=$(TAP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" \
+		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TAP)/final_gds.log)
 
 # Write each corner's view in a session of its own
 # With several corners loaded, the fast view would get the slow clock-to-output and hide hold
@@ -139,13 +146,13 @@ tap_views = for corner in slow fast typ; do \
 	done
 
 $(TAP)/early/rex_tap.lef: $(TAP)/5_cts.odb flow/rex_tap/views.tcl
-	$(call tap_views,5_cts,$(TAP)/early)
+	$(call redo_if_changed,$(call tap_views,5_cts,$(TAP)/early),$(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib $(TAP)/early/rex_tap_typ.lib)
 
 $(TAP)/final_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/final.odb signoff/rex_tap.toml
-	$(call signoff_parasitics,rex_tap,final)
+	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,final))
 
 $(TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP)/final_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_tap/views.tcl
-	$(call tap_views,final,$(TAP),$(TAP)/final_parasitics/parasitics)
+	$(call redo_if_changed,$(call tap_views,final,$(TAP),$(TAP)/final_parasitics/parasitics),$(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib)
 
 $(TAP)/early/rex_tap_slow.lib $(TAP)/early/rex_tap_fast.lib $(TAP)/early/rex_tap_typ.lib: $(TAP)/early/rex_tap.lef
 $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib: $(TAP)/rex_tap.lef
@@ -168,9 +175,9 @@ top-gds: $(TOP)/final.gds
 
 $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 	@mkdir -p $(@D)
-	$(call orfs_synth,rex_top,$(IHP_RTL),rtl,$(TOP)) $(abspath $(TOP))/orfs/results/ihp-sg13g2/rex_top/base/1_2_yosys.v
-	cp $(TOP)/orfs/results/ihp-sg13g2/rex_top/base/1_2_yosys.v $@
-	cp $(TOP)/orfs/reports/ihp-sg13g2/rex_top/base/synth_stat.txt $(TOP)/synth_stat.txt
+	$(call redo_if_changed,$(call orfs_synth,rex_top,$(IHP_RTL),rtl,$(TOP)) $(abspath $(TOP))/orfs/results/ihp-sg13g2/rex_top/base/1_2_yosys.v && \
+		cp $(TOP)/orfs/results/ihp-sg13g2/rex_top/base/1_2_yosys.v $@ && \
+		cp $(TOP)/orfs/reports/ihp-sg13g2/rex_top/base/synth_stat.txt $(TOP)/synth_stat.txt)
 
 # The top is laid out on the routed partition's views
 # Laid out on the early views (from the partition's clock tree), the top hung the partitions'
@@ -181,65 +188,64 @@ TOP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/
 	$(TAP_FINAL_VIEWS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log)
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
+	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log)
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
+	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log)
 
 # Check both modes' constraints on the placed top
 $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_COMMON) constraints/rex_top_shift.sdc
-	for mode in func shift; do \
+	$(call redo_if_changed,for mode in func shift; do \
 		BUILD_DIR=$(TOP) TAP_DIR=$(TAP) LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
-	done
-	touch $@
+	done && touch $@)
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/cts.tcl flow/clock.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log)
 
 $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP),global_route)
+	$(call redo_if_changed,$(call stage,rex_top,$(TOP),$(TAP),global_route))
 
 $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP),route)
+	$(call redo_if_changed,$(call stage,rex_top,$(TOP),$(TAP),route))
 
 $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml
-	$(call signoff_parasitics,rex_top,6_route)
+	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_route))
 
 $(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco)
+	$(call redo_if_changed,SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco))
 
 $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_1_eco.odb signoff/rex_top.toml
-	$(call signoff_parasitics,rex_top,6_1_eco)
+	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_1_eco))
 
 $(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
-		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log
+	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log)
 
 # The hand-off comes from the first ECO round, or from another stage with TOP_FINAL_STAGE
 # The top's second round (scan enable, macro outputs, reset bypass) has not been judged by
 # sign-off yet (run record Top on the routed partition's views).
 TOP_FINAL_STAGE ?= 6_1_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final)
+	$(call redo_if_changed,STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final),$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TAP)/final.gds flow/stream.py
-	DESIGN=rex_top DEF=$(TOP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
+	$(call redo_if_changed,DESIGN=rex_top DEF=$(TOP)/final.def OUTPUT=$@ LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
 		STREAMS="$(KIT_GDS) $(TOP_SRAM_GDS) $(TAP_SRAM_GDS) $(TAP)/final.gds" \
-		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log
+		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log)
 
 # Flat sky130hd reference netlist
 reference-synth: $(REFERENCE)/synth.v
 
 $(REFERENCE)/synth.v: $(SKY130_RTL) rtl/rex_params.vh flow/reference/config.mk
 	@mkdir -p $(@D)
-	$(call orfs_synth,reference,$(SKY130_RTL),rtl,$(REFERENCE)) $(abspath $(REFERENCE))/orfs/results/sky130hd/rex_top/base/1_2_yosys.v
-	cp $(REFERENCE)/orfs/results/sky130hd/rex_top/base/1_2_yosys.v $@
-	cp $(REFERENCE)/orfs/reports/sky130hd/rex_top/base/synth_stat.txt $(REFERENCE)/synth_stat.txt
+	$(call redo_if_changed,$(call orfs_synth,reference,$(SKY130_RTL),rtl,$(REFERENCE)) $(abspath $(REFERENCE))/orfs/results/sky130hd/rex_top/base/1_2_yosys.v && \
+		cp $(REFERENCE)/orfs/results/sky130hd/rex_top/base/1_2_yosys.v $@ && \
+		cp $(REFERENCE)/orfs/reports/sky130hd/rex_top/base/synth_stat.txt $(REFERENCE)/synth_stat.txt)
 
 # Pictures of the placed levels, and a small one of the top
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
