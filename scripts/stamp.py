@@ -91,7 +91,7 @@ def recipe_text(recipe, build):
 
 
 def inputs_record(arguments):
-    inputs = [[input_name(path, arguments.build), input_digest(path)] for path in arguments.inputs]
+    inputs = {input_name(path, arguments.build): input_digest(path) for path in arguments.inputs}
     return {"recipe": recipe_text(arguments.recipe, arguments.build), "inputs": inputs}
 
 
@@ -100,13 +100,13 @@ def difference(old, new):
         return "no stamp"
     if old.get("recipe") != new["recipe"]:
         return "recipe changed"
-    old_inputs = dict(old.get("inputs", []))
-    for name, digest in new["inputs"]:
+    old_inputs = old.get("inputs", {})
+    for name, digest in new["inputs"].items():
         if name not in old_inputs:
             return f"new input {name}"
         if old_inputs[name] != digest:
             return f"{name} changed"
-    removed = sorted(set(old_inputs) - {name for name, _ in new["inputs"]})
+    removed = sorted(set(old_inputs) - set(new["inputs"]))
     if removed:
         return f"input {removed[0]} removed"
     return None
@@ -135,7 +135,7 @@ def check(arguments):
             os.utime(output)
             stamps[output]["file"] = file_state(output)
             write_json(output + SUFFIX, stamps[output])
-        say(f"{target} kept, inputs unchanged")
+        say(f"keep {target} (inputs and recipe unchanged)")
         return 0
 
     # Drop the old stamps and hold the new inputs until the recipe succeeds
@@ -144,7 +144,7 @@ def check(arguments):
             os.remove(output + SUFFIX)
     record["outputs"] = arguments.outputs
     write_json(target + PENDING, record)
-    say(f"{target} redone, {reason}")
+    say(f"redo {target} ({reason})")
     return 1
 
 
@@ -166,7 +166,7 @@ def write(arguments):
         record["file"] = file_state(output)
         write_json(output + SUFFIX, record)
     os.remove(target + PENDING)
-    say(f"{target} stamped")
+    say(f"stamped {target}")
     return 0
 
 
