@@ -42,8 +42,8 @@ stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | 
 # A stamp beside each result holds its inputs' hashes, with upstream results taken by their own
 # stamps. When it matches, the outputs' dates are refreshed so that make is satisfied. The old
 # stamp is removed before the command runs, so a failed command leaves none.
-STAMP = python3 scripts/stamp.py
-redo_if_changed = $(STAMP) check --build $(BUILD) --recipe '$(subst ','\'',$(1))' $@ $(2) -- $^ \
+STAMP = python3 scripts/stamp.py --build $(BUILD)
+redo_if_changed = $(STAMP) check --recipe '$(subst ','\'',$(1))' $@ $(2) -- $^ \
 	|| { ( $(1) ) && $(STAMP) write $@ $(2) || { $(STAMP) discard $@ $(2); exit 1; }; }
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views

@@ -8,9 +8,9 @@ import os
 import re
 import sys
 import time
+import urllib.parse
 
 SUFFIX = ".stamp"
-PENDING = ".stamp.new"
 
 
 def say(message):
@@ -90,6 +90,12 @@ def recipe_text(recipe, build):
     return " ".join(text.split())
 
 
+# Hold a stage's new inputs outside its own folders, which its command may empty
+def pending_path(target, build):
+    name = urllib.parse.quote(input_name(target, build), safe="")
+    return os.path.join(build, ".stamps-pending", name + ".json")
+
+
 def inputs_record(arguments):
     inputs = {input_name(path, arguments.build): input_digest(path) for path in arguments.inputs}
     return {"recipe": recipe_text(arguments.recipe, arguments.build), "inputs": inputs}
@@ -120,14 +126,16 @@ def check(arguments):
     # Find the first reason to redo the stage
     reason = difference(stamps[target], record)
     for output in arguments.outputs:
+        name = input_name(output, arguments.build)
         if reason:
             break
         if not os.path.exists(output):
-            reason = f"{output} missing"
+            reason = f"{name} missing"
         elif not matches_file(stamps[output], output):
-            reason = f"{output} was written outside make"
+            reason = f"{name} was written outside make"
         elif stamps[output].get("result") != stamps[target].get("result"):
-            reason = f"{output} is from another run"
+            reason = f"{name} is from another run"
+    target_name = input_name(target, arguments.build)
 
     # Refresh the dates of unchanged results so that make is satisfied
     if reason is None:
@@ -135,28 +143,32 @@ def check(arguments):
             os.utime(output)
             stamps[output]["file"] = file_state(output)
             write_json(output + SUFFIX, stamps[output])
-        say(f"keep {target} (inputs and recipe unchanged)")
+        say(f"keep {target_name} (inputs and recipe unchanged)")
         return 0
 
     # Drop the old stamps and hold the new inputs until the recipe succeeds
     for output in arguments.outputs:
         if os.path.exists(output + SUFFIX):
             os.remove(output + SUFFIX)
-    record["outputs"] = arguments.outputs
-    write_json(target + PENDING, record)
-    say(f"redo {target} ({reason})")
+    record["outputs"] = [input_name(output, arguments.build) for output in arguments.outputs]
+    pending = pending_path(target, arguments.build)
+    os.makedirs(os.path.dirname(pending), exist_ok=True)
+    write_json(pending, record)
+    say(f"redo {target_name} ({reason})")
     return 1
 
 
 def write(arguments):
     target = arguments.outputs[0]
-    record = read_stamp(target + PENDING)
-    if record is None or record.get("outputs") != arguments.outputs:
-        say(f"{target}: no inputs held from the check")
+    target_name = input_name(target, arguments.build)
+    pending = pending_path(target, arguments.build)
+    record = read_stamp(pending)
+    if record is None or record.get("outputs") != [input_name(output, arguments.build) for output in arguments.outputs]:
+        say(f"{target_name}: no inputs held from the check")
         return 1
-    missing = [output for output in arguments.outputs if not os.path.exists(output)]
+    missing = [input_name(output, arguments.build) for output in arguments.outputs if not os.path.exists(output)]
     if missing:
-        say(f"{target}: the recipe did not write {' '.join(missing)}")
+        say(f"{target_name}: the recipe did not write {' '.join(missing)}")
         return 1
 
     # Name this run's result, which later stages take as their input
@@ -165,25 +177,24 @@ def write(arguments):
     for output in arguments.outputs:
         record["file"] = file_state(output)
         write_json(output + SUFFIX, record)
-    os.remove(target + PENDING)
-    say(f"stamped {target}")
+    os.remove(pending)
+    say(f"stamped {target_name}")
     return 0
 
 
 def discard(arguments):
-    for output in arguments.outputs:
-        for suffix in (SUFFIX, PENDING):
-            if os.path.exists(output + suffix):
-                os.remove(output + suffix)
+    for path in [output + SUFFIX for output in arguments.outputs] + [pending_path(arguments.outputs[0], arguments.build)]:
+        if os.path.exists(path):
+            os.remove(path)
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Redo a stage only when its inputs' content changed.")
+    parser.add_argument("--build", required=True, help="build folder, left out of input names")
     commands = parser.add_subparsers(dest="command", required=True)
 
     check_parser = commands.add_parser("check", help="exit 0 and refresh the outputs' dates if the stamp matches")
-    check_parser.add_argument("--build", required=True, help="build folder, left out of input names")
     check_parser.add_argument("--recipe", required=True, help="the stage's command")
     check_parser.add_argument("outputs", nargs="+", help="target first, then the recipe's other outputs, then -- and the inputs")
 
