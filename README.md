@@ -64,7 +64,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (third pas
 - The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table). The top's figure rests on the partitions' Liberty power.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
-- Make rebuilds by file dates, not content. The third pass was built in a second folder (`build2`) beside the second pass's, with `make -o` for stages whose inputs had changed only in ways that did not concern them (for example the partition's clock tree after `flow/clock.tcl` changed); the commands are in the run record.
+- The third pass was built before stages were redone by content, in a second folder (`build2`) beside the second pass's, with `make -o` for stages whose inputs had changed only in ways that did not concern them (for example the partition's clock tree after `flow/clock.tcl` changed); the commands are in the run record. Its results have no stamps, so its next build redoes every stage that make finds older than its inputs.
 
 ## Tools
 
@@ -75,7 +75,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (third pas
 | Yosys, Verilator, Icarus Verilog | synthesis, the bench, the scan flush and netlist comparison (Verilator) and the four-state check (Icarus) |
 | KLayout | stream-out of the GDS (`flow/stream.py`) |
 | OpenSTA (`sta`) | the project's flat timing across the levels |
-| Python 3 | the reference model and the case generator |
+| Python 3 | the reference model, the case generator and the stage stamps (`scripts/stamp.py`) |
 | IHP SG13G2 and sky130 kits (`$PDK_ROOT`) | cells and SRAM macros |
 
 ## Test
@@ -98,7 +98,9 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make check-targets` | the floorplan and scan targets on both placed levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The ECO has two rounds (`6_1_eco`, then `6_2_eco` on the first one's extracted wires); the partition hands off from the second by default and the top from the first (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files. Make decides what to rebuild by file dates, so a stage whose inputs were copied or checked out again is rebuilt even if their content is the same.
+`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The ECO has two rounds (`6_1_eco`, then `6_2_eco` on the first one's extracted wires); the partition hands off from the second by default and the top from the first (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
+
+A stage is redone only when the content of its inputs or its recipe has changed. Each result in the build folder has a stamp beside it (`3_pdn.odb.stamp`) that holds the hashes of the stage's scripts, settings, constraints and RTL, its recipe with the build folder and thread counts left out, and the stamps of the upstream results. When make finds a result older than its inputs but the stamp still matches, you will see `stamp: keep` and only the result's date is refreshed, so a new checkout over a kept build folder redoes nothing. When an input has changed, `stamp: redo` names it, and the stage and every stage after it run again. The stamp is written only after the stage succeeds. Make still starts a stage only for a result older than one of its inputs, so an edit to a recipe in the Makefile alone is seen at the next such build. A result that was copied in or written outside make no longer matches its stamp and is hashed by its content. The stamps do not cover the installed tools, the kit or the environment, and `make -B` does not override them, so delete a result's stamp to redo its stage after such a change.
 
 ## Layout of the repository
 
