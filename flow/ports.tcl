@@ -86,12 +86,12 @@ proc buffer_ports_at_pins {master clock_ports {held_ports {}}} {
     foreach inst $buffers {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
         }
     }
     foreach name $kept_nets { [$block findNet $name] setDoNotTouch 1 }
     puts "ports: [llength $buffers] port buffers of $master at their pins, $alone of them beside buffer_ports"
-    return [llength $buffers]
+    return $buffers
 }
 
 # Ports but the clocks whose net reaches anything but one buffer
@@ -110,4 +110,78 @@ proc unbuffered_ports {clock_ports} {
         if {!$buffered} { lappend missing [$bterm getName] }
     }
     return $missing
+}
+
+# Set cells down on free sites of the rows nearest to where they stand, and fix them there
+# Global placement keeps fixed cells where they are, so the port and macro-pin buffers stay at
+# their pins; the cells are set down in order of x and move along their row past each other.
+proc fix_near_pins {insts} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set taken [dict create]
+    set order [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] }]]
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        foreach row $rows {
+            lassign $row west south east site orient
+            if {$east - $west < $width} { continue }
+            set distance [expr {abs($south - $y) + max(0, $west - $x) + max(0, $x + $width - $east)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row] }
+        }
+        if {$best eq ""} { error "ports: no row takes [$inst getName]" }
+        lassign [lindex $best 1] west south east site orient
+        set sx [expr {$west + round(double(min(max($x, $west), $east - $width) - $west) / $site) * $site}]
+        set spans [expr {[dict exists $taken $south] ? [dict get $taken $south] : {}}]
+        set free 0
+        for {set step 0} {$step < 4000 && !$free} {incr step} {
+            set candidate [expr {$sx + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site}]
+            if {$candidate < $west || $candidate + $width > $east} { continue }
+            set free 1
+            foreach span $spans {
+                lassign $span a b
+                if {$candidate < $b && $candidate + $width > $a} { set free 0; break }
+            }
+        }
+        if {!$free} { error "ports: no free site near [$inst getName]" }
+        dict lappend taken $south [list $candidate [expr {$candidate + $width}]]
+        $inst setOrient $orient
+        $inst setLocation $candidate $south
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Buffer a macro's outputs at their pins
+# Each output then drives one short wire to its buffer, which drives the macro's loads.
+proc buffer_macro_outputs {master pin_pattern buffer_master} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || ![string match $pin_pattern [[$iterm getMTerm] getName]]} { continue }
+            if {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} { continue }
+            set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] macro_buffer_$name]
+            set out_net [odb::dbNet_create $block macro_net_$name]
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} { $load connect $out_net }
+            }
+            foreach port [$net getBTerms] { $port connect $out_net }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out_net
+            set box [$iterm getBBox]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend buffers $buffer
+        }
+    }
+    puts "ports: [llength $buffers] buffers of $buffer_master at the outputs $pin_pattern of $master"
+    return $buffers
 }

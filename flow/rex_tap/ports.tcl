@@ -20,6 +20,7 @@ foreach fence $fences { adopt_fenced_cells $fence }
 detailed_placement
 check_placement -verbose
 global_connect
+check_supplies {VDD VSS}
 
 # Every port but the clock has its buffer
 set missing [unbuffered_ports {clk}]
