@@ -7,15 +7,15 @@ source flow/checks.tcl
 source flow/fence.tcl
 source flow/$level/settings.tcl
 
-# Open a saved stage with its constraints, against the built clock tree
-proc open_stage {name} {
+# Open a saved stage with one mode's constraints, against the built clock tree
+proc open_stage {name {mode func}} {
     global level build
     read_db $build/$name.odb
     if {$level eq "rex_top"} {
         uplevel #0 source flow/rex_top/views.tcl
     }
     set ::clock_tree_built 1
-    read_constraints constraints/${level}_func.sdc
+    read_constraints constraints/${level}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
