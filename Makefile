@@ -39,7 +39,7 @@ STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
 stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds reference-synth
+.PHONY: top-synth top-floorplan top-pdn top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
 # Tap partition
@@ -105,14 +105,14 @@ signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(
 $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb signoff/rex_tap.toml
 	$(call signoff_parasitics,rex_tap,6_route)
 
-$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco)
 
 # A second round on the first one's extracted wires, which the first round's new nets lacked
 $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_1_eco.odb signoff/rex_tap.toml
 	$(call signoff_parasitics,rex_tap,6_1_eco)
 
-$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log
 
@@ -158,7 +158,9 @@ flow-ci: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/check_targets.tcl
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
+top-ports: $(TOP)/3_1_ports.odb
 top-place: $(TOP)/4_place.odb $(TOP)/4_modes.ok
+top-test-tree: $(TOP)/4_2_test_tree.odb
 top-cts: $(TOP)/5_cts.odb
 top-global-route: $(TOP)/5_global_route.odb
 top-route: $(TOP)/6_route.odb
@@ -176,45 +178,58 @@ $(TOP)/synth.v: $(IHP_RTL) rtl/rex_params.vh flow/rex_top/config.mk
 # Laid out on the early views (from the partition's clock tree), the top hung the partitions'
 # clocks by a latency 0.17 ns longer than the routed partition's, which missed hold at their
 # outputs, and sign-off's macros check found the abstract changed under the layout.
+# TOP_VIEWS = $(TAP)/early lays the top out up to its ECO on the early views, while the
+# partition routes; the ECO rounds and everything after them always read the routed partition's.
 TAP_FINAL_VIEWS = $(TAP)/rex_tap.lef $(TAP)/rex_tap_slow.lib $(TAP)/rex_tap_fast.lib $(TAP)/rex_tap_typ.lib
-TOP_COMMON = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/rex_top_common.sdc constraints/rex_top_func.sdc \
-	$(TAP_FINAL_VIEWS)
+TOP_VIEWS ?= $(TAP)
+TOP_LAYOUT_VIEWS = $(TOP_VIEWS)/rex_tap.lef $(TOP_VIEWS)/rex_tap_slow.lib $(TOP_VIEWS)/rex_tap_fast.lib $(TOP_VIEWS)/rex_tap_typ.lib
+TOP_SETUP = flow/kit.tcl flow/checks.tcl flow/rex_top/settings.tcl constraints/rex_top_common.sdc constraints/rex_top_func.sdc
+TOP_LAYOUT = $(TOP_SETUP) $(TOP_LAYOUT_VIEWS)
+TOP_COMMON = $(TOP_SETUP) $(TAP_FINAL_VIEWS)
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/floorplan.tcl 2>&1 | tee $(TOP)/2_floorplan.log
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
+# Buffer every port, and the mask SRAMs' outputs, at their pins
+$(TOP)/3_1_ports.odb: $(TOP)/3_pdn.odb flow/rex_top/ports.tcl flow/ports.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/ports.tcl 2>&1 | tee $(TOP)/3_1_ports.log
+
+$(TOP)/4_place.odb: $(TOP)/3_1_ports.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
 
 # Check both modes' constraints on the placed top
-$(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_COMMON) constraints/rex_top_shift.sdc
+$(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_LAYOUT) constraints/rex_top_shift.sdc
 	for mode in func shift; do \
-		BUILD_DIR=$(TOP) TAP_DIR=$(TAP) LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
+		BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) LEVEL=rex_top MODE=$$mode DATABASE=$< $(OPENROAD) flow/check_modes.tcl 2>&1 | tee $(TOP)/4_check_$$mode.log || exit 1; \
 	done
 	touch $@
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/cts.tcl flow/clock.tcl $(TOP_COMMON)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+# Build the test controls' trees before the clock tree
+$(TOP)/4_2_test_tree.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/test_tree.tcl flow/test_tree.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/test_tree.tcl 2>&1 | tee $(TOP)/4_2_test_tree.log
 
-$(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP),global_route)
+$(TOP)/5_cts.odb: $(TOP)/4_2_test_tree.odb flow/rex_top/cts.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
-$(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call stage,rex_top,$(TOP),$(TAP),route)
+$(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
+	$(call stage,rex_top,$(TOP),$(TOP_VIEWS),global_route)
+
+$(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
+	$(call stage,rex_top,$(TOP),$(TOP_VIEWS),route)
 
 $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml
 	$(call signoff_parasitics,rex_top,6_route)
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco)
 
 $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_1_eco.odb signoff/rex_top.toml
 	$(call signoff_parasitics,rex_top,6_1_eco)
 
-$(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log
 

@@ -4,9 +4,15 @@
 # round's estimates of its new nets missed.
 
 source flow/stage.tcl
+source flow/repair.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
-open_stage $from
+
+# Open the stage in shift mode first
+# Hold is repaired in shift mode, then the func constraints are read over the shift ones and
+# every repair runs in func. The other order would keep func's hold exception on the reset
+# ports, which shift mode times through the synchronizers' bypass.
+open_stage $from shift
 
 # Time the routed wires with the sign-off command's parasitics of each corner
 # Its slow corner takes 1.12 times the extracted capacitance, where the flow's own extraction
@@ -137,6 +143,32 @@ proc delay_reset_bypass {} {
     puts "eco: delayed $count reset synchronizer inputs"
 }
 
+# Delay each partition's clock pin that arrives early for the routed partition's latency
+# The top's tree hung each pin at the top registers' mean latency less the partition's own, read
+# from the views that the layout had; the routed partition's latency can be shorter (0.17 ns
+# under the clock tree's estimate on the third pass). Buffers at the pin take up the difference.
+proc delay_early_tap_clocks {master} {
+    set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
+    set tap_latency [string trim [read $file]]
+    close $file
+    set target [expr {[mean_clock_arrival clk slow] - $tap_latency}]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rex_tap" *] -filter "name == clk"] {
+        set name [get_full_name $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set count 0
+        while {[set arrival [get_property $pin arrival_max_rise]] < $target - 0.05 && $count < 8} {
+            insert_buffer -buffer_cell $master -load_pins $pin \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 15.0}]] \
+                -buffer_name eco_tap_clock_[regsub -all {[^A-Za-z0-9]} $name _]_$count -net_name eco_tap_clock_net_[regsub -all {[^A-Za-z0-9]} $name _]_$count
+            estimate_parasitics -placement
+            read_parasitics
+            incr count
+        }
+        puts "eco: $name arrives at [format %.3f $arrival] ns for [format %.3f $target] ns after $count buffers"
+    }
+}
+
 # Repair the last slew, capacitance, setup and hold misses, on the global route's layers and reserves
 # The fill comes out first, since a locked filler can't be removed.
 remove_fillers
@@ -157,9 +189,25 @@ global_route -start_incremental
 # Ahead of the incremental global route, the estimate stopped repair with EST-0104.
 estimate_parasitics -placement
 read_parasitics
+
+# Repair shift-mode hold, then read the func constraints over the shift ones
+report_worst_slack -min
+repair_timing -hold -hold_margin $eco_hold_margin
+read_constraints constraints/${level}_func.sdc
+report_worst_slack -max
+report_worst_slack -min
+
+# Hang the partitions' clock pins on the routed partition's latency
+if {$level eq "rex_top"} {
+    delay_early_tap_clocks sg13g2_buf_2
+}
+
 # The test controls are held constant by case analysis, and repair_design leaves a constant net
 # alone: after the top's first round, its scan enable reached the tracking loop's search gates
 # at 4.14 ns of slew against 2.507. They are released for slew and capacitance repair.
+remove_rebuffer_strings
+estimate_parasitics -placement
+read_parasitics
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 buffer_limit_misses

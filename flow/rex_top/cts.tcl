@@ -3,10 +3,12 @@
 source flow/kit.tcl
 source flow/checks.tcl
 source flow/clock.tcl
+source flow/repair.tcl
+source flow/test_tree.tcl
 source flow/rex_top/settings.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/4_place.odb
+read_db $build/4_2_test_tree.odb
 source flow/rex_top/views.tcl
 read_constraints constraints/rex_top_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -71,9 +73,26 @@ report_checks -path_delay max -format full_clock_expanded -corner slow
 report_checks -path_delay min -format full_clock_expanded -corner fast
 write_db $build/5_cts_tree.odb
 
-# Repair setup, then hold at both corners
+# Repair setup, take out the strings of rebuffer cells that it left, and repair setup again
 repair_timing -setup -skip_last_gasp
+remove_rebuffer_strings
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# Repair hold in shift mode, then in func at both corners
+# The shift constraints are read over the func ones, whose hold exception on the reset ports
+# stays in force, so the reset bypass is left to the ECO's delay cells.
+read_constraints constraints/rex_top_shift.sdc
 repair_timing -hold -hold_margin $hold_margin
+read_constraints constraints/rex_top_func.sdc
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -max
+
+# Rebuild the test controls' trees over the clock gates that repair cloned
+foreach port $test_control_ports {
+    build_test_tree $port $test_tree_fanout $test_tree_leaf $test_tree_trunk
+}
 detailed_placement
 check_placement -verbose
 global_connect

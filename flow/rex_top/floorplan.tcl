@@ -67,6 +67,21 @@ check_macros $macro_orientations
 # The partitions' halos cover the 20 um channels, which carry only wires and straps.
 cut_rows -halo_width_x $tap_halo -halo_width_y $tap_halo
 
+# Lay a row for the pixel port buffers under each partition's pixel pins
+# It stands inside the partition's halo, below the partition, where only those buffers go.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+lassign $core_box core_west core_south
+lassign $pixel_row_span row_west row_east
+foreach tap {0 1 2 3} place $tap_places {
+    set tap_x [lindex $place 0]
+    set west [expr {round(($tap_x + $row_west) * $micron / $site_width) * $site_width}]
+    set sites [expr {round(($row_east - $row_west) * $micron / $site_width)}]
+    odb::dbRow_create $block pixel_row_$tap $site $west [expr {round($core_south * $micron)}] R0 HORIZONTAL $sites $site_width
+}
+
 # Name ports in bit order
 proc sorted_port_names {patterns} {
     set names {}

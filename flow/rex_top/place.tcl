@@ -6,16 +6,11 @@ source flow/scan_stitch.tcl
 source flow/rex_top/settings.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/3_pdn.odb
+read_db $build/3_1_ports.odb
 source flow/rex_top/views.tcl
 read_constraints constraints/rex_top_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# Buffer every port but the clocks and the pixel nets
-# Sign-off's electrical check wants a buffer or pad between each port and logic. The pixel nets
-# go straight to the partitions' pins and are kept from repair since the floorplan.
-buffer_ports -inputs -outputs
 
 # Place the strip's cells
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1

@@ -6,8 +6,8 @@
 # gcells, with its wires spilled over the partitions, so the strip now holds the top's cells at
 # about 40% beside the mask SRAMs.
 set die_width 5004.48
-set die_height 2090.34
-set core_box {4.80 3.78 4999.68 2086.56}
+set die_height 2116.80
+set core_box {4.80 3.78 4999.68 2113.02}
 
 # Tap partitions along the south edge, tap 0 at the west
 set tap_master rex_tap
@@ -23,8 +23,8 @@ set tap_places {
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_halo 10.0
 set sram_places {
-    {2800.32 1967.78 R0}
-    {3237.12 1967.78 R0}
+    {2800.32 1994.24 R0}
+    {3237.12 1994.24 R0}
 }
 set macro_orientations {R0 MX}
 
@@ -35,6 +35,12 @@ set placement_density 0.50
 # Pins
 # Each tap's pixel pins lie right under the partition's own, which sit 760 to 1160 um from its west edge.
 set pixel_pins_offset {760.0 1160.0}
+
+# Port buffers
+# The pixel ports' buffers stand in one row along the die's south edge under each partition's
+# pixel pins, 2.52 um below the partition, so that each pixel net runs straight up from its port.
+set port_buffer sg13g2_buf_4
+set pixel_row_span {740.0 1180.0}
 set north_pin_groups {
     {scan_en test_mode scan_in[*] scan_out[*]}
     {rst_n aresetn}
@@ -56,6 +62,15 @@ set axi_scan_chains {19}
 # Routing and grid layers
 set signal_layers {Metal2 TopMetal2}
 set grid_layers {TopMetal1 TopMetal2}
+
+# Test-control trees
+# The tree's target at the slow corner is well inside the enables' limit of 2.5 ns, since the
+# clock tree's clones of the clock gates join its leaves later.
+set test_control_ports {scan_en test_mode}
+set test_tree_fanout 12
+set test_tree_leaf sg13g2_buf_4
+set test_tree_trunk sg13g2_buf_8
+set test_tree_max_slew 1.0
 
 # Clock trees
 # The strip is 5 mm wide. Buffers every 200 um, not 100, took 0.75 ns off the registers' mean
