@@ -43,16 +43,16 @@ proc buffer_port_alone {bterm master} {
 
 # Buffer every signal port at its pin, and keep its port net from repair
 # buffer_ports skips inputs under case analysis, so the test controls are freed around it.
-# It skips clock ports, which the tree builder drives, and nets kept from repair and ports tied
-# to a constant, which get a buffer of their own here. Nets that were kept stay kept.
+# It skips clock ports, which the tree builder drives, and ports tied to a constant, which get a
+# buffer of their own here. A port whose net was kept from repair keeps both of its buffer's nets kept.
 proc buffer_ports_at_pins {master clock_ports {held_ports {}}} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    set kept_nets {}
+    set kept_ports {}
     foreach net [$block getNets] {
         if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
-            lappend kept_nets [$net getName]
+            foreach bterm [$net getBTerms] { lappend kept_ports [$bterm getName] }
             $net setDoNotTouch 0
         }
     }
@@ -89,7 +89,14 @@ proc buffer_ports_at_pins {master clock_ports {held_ports {}}} {
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
         }
     }
-    foreach name $kept_nets { [$block findNet $name] setDoNotTouch 1 }
+    foreach name $kept_ports {
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            foreach other [[$iterm getInst] getITerms] {
+                set net [$other getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+            }
+        }
+    }
     puts "ports: [llength $buffers] port buffers of $master at their pins, $alone of them beside buffer_ports"
     return $buffers
 }
