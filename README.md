@@ -6,7 +6,7 @@ Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan 
 
 *The routed tap partition, 1,230 x 1,607 um (RTL of commit 8723bdc; routed on the flow of commit 5cf2a05, then its second ECO round and hand-off on the flow of commit c87fc43, `make BUILD=build2`). A larger picture is doc/figures/rex_tap_routed.png, and the routed top is doc/figures/rex_top_routed.png (third pass, flow of commit c87fc43).*
 
-The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst).
+The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst), and what the chip needs to place, power, clock, reset and test the block in the integration guide, [doc/integration.rst](doc/integration.rst), with every pin in [doc/pins.rst](doc/pins.rst).
 
 ## Status
 
@@ -110,8 +110,8 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `tests/cases/` | generated stimulus and expected records of the twelve bench runs, and the bad inputs of the check scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings, the Tcl stages and the stream-out script |
-| `scripts/` | the project's own check scripts |
+| `scripts/` | the project's own check scripts, and the pin placement table (`pin_table.py`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, design review, integration guide and the generated pin placement |
 | `runs/` | the table of runs and a record of each run that decided something |
