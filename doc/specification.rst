@@ -303,6 +303,82 @@ Partition                               37,300      41,200      44,900
 
 The top's own logic is about 32,000 cells, of which the tracking loop takes 23,500. Each lag adds about 380 cells to a partition. These counts are more than twice the planned ones, so the outline that follows at RTL freeze will be larger than the one derived above. For the placement trial the outlines were derived again from the measured area at 56%: 1,230 x 1,607 um for the partition and 5,004 x 1,920 um for the top.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outlines were derived again from the routed area of the third layout pass (``make BUILD=build2``, RTL of commit 8723bdc). The partition keeps the trial outline's width of 1,229.76 um, which the SRAM stack and the east column set, and grows by whole rows of 3.78 um until its routed cells sit at 56%. The top is the row of partitions with its channels, under a strip as high as its global route needed.
+
+=================================  ==================  ==================================================
+Item                               Size                Derivation
+=================================  ==================  ==================================================
+Partition cells, routed            827,375 um2         third pass, after its second ECO round
+Free core area of the trial        about 1,444,000     827,375 um2 at the 57.3% measured on the outline
+outline                            um2                 of 1,229.76 x 1,606.50 um
+Free core area for 56%             about 1,477,000     827,375 / 0.56
+                                   um2
+Height to add                      7 rows, 26.46 um    33,500 um2 over the core width of 1,220.16 um is
+                                                       27.5 um, or 7.3 rows
+Partition outline                  1,229.76 x          about 56.1%, after the 3.25 um gap between L1 and
+                                   1,632.96 um         L2 (2,260 um2 with its halos) is taken off
+Partition die area                 2,008,149 um2       under the limit of 2,010,000 um2
+Top strip                          about 460 um of     at 290 um the strip's global route overflowed by
+                                   rows                44,054 gcells around the tracking loop, and at
+                                                       460 um it routed with the cells at about 40%
+Top width                          5,004.48 um         four partitions and three 20.16 um channels
+                                                       (4,979.52 um), 10.08 um at the west edge and
+                                                       14.88 um at the east edge
+Top height                         2,116.80 um         10.08 um under the partitions, 1,632.96 um, and
+                                                       473.76 um for the 10.08 um halo, the strip and
+                                                       the 3.78 um core margin
+Top die area                       10,593,483 um2      under the limit of 10,610,000 um2, 2.36 to 1
+=================================  ==================  ==================================================
+
+The strip's rows are the first place to recover area, once the tracking loop's clock gating and placement are settled. The third pass was laid out on the outlines of 1,229.76 x 1,606.50 um and 5,004.48 x 2,090.34 um. The fourth pass is being laid out on those above.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The three line-buffer SRAMs are stacked against the west edge from the south, each on a row boundary and with a 10 um halo. They are placed only in R0 or MX, because their supply pins are vertical Metal4 stripes that the Metal5 straps must cross, and every signal pin is on one long edge.
+
+=====================================  ==================  ===========  ==========================
+SRAM                                   Lower left (um)     Orientation  Pins face
+=====================================  ==================  ===========  ==========================
+L0, ``u_linebuf.g_sram[0]``            4.80, 3.78          MX           north, into the band
+L1, ``u_linebuf.g_sram[1]``            4.80, 366.66        R0           south, into the band
+L2, ``u_linebuf.g_sram[2]``            4.80, 589.68        MX           north, into the main region
+=====================================  ==================  ===========  ==========================
+
+L0 and L1 face each other across the band, 143.11 um between the macros and 123.11 um between their halos. The band holds the line buffer's write and read registers and the logic that feeds them, fenced in three pieces with 10 um channels between them, which stay open for the clock and repair buffers. L2's read registers stay beside L2. L1 and L2 stand 3.25 um apart, at the first row boundary more than 0.62 um above L1. Abutting, the kit's NWell and Metal2 shapes inside the two macros come within 0.01 um of each other across the shared edge (NW.b asks for 0.62 um, M2.b for 0.21 um), and the top's DRC reads inside the partition's GDS.
+
+The stack blocks every vertical routing layer, so every path between the band and the main region passes its east end. The sweep registers, which join rows from both sides of the stack, are held at the band's east end (x = 705.29 to 905.29 um) during global placement. Left free, the placer put them north of L2, and global routing overflowed across the stack.
+
+The core outside the stack is divided into four regions. Each is held near 56% and none above 60%.
+
+============  =========================================  ================================  ===============
+Region        Box (um)                                   Planned contents                  Third pass
+============  =========================================  ================================  ===============
+band          4.80, 233.55 to 700.29, 356.66             line-buffer registers             61.0%
+east lower    700.29, 3.78 to 1,224.96, 400.26           pixel input stage, write staging  54.8%
+east upper    700.29, 400.26 to 1,224.96, 819.45         FIFO, lattice generator           60.2%
+main          4.80, 819.45 to 1,224.96, 1,629.18         correlator, resampler             55.3%
+============  =========================================  ================================  ===============
+
+The third-pass figures are from ``make utilization`` on that pass's routed partition, whose band was 13.11 um lower and 110 um tall and held the second ECO round's 29 buffers. The fourth pass's band is taller by that much.
+
+The pixel pins are on the south edge of the east column, between 760 and 1,160 um from the west edge, in bit order. Every other pin is on the north edge, in groups from west to east: seam out, scan, mask stream, offsets, clock and reset, configuration, correlation sums, line events and status, records and credit, seam in. The seam groups sit at the ends nearest the neighbours that they serve. Every pin is on Metal4, and every port but ``clk`` gets a ``sg13g2_buf_4`` at its pin, whose port net is kept from repair.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The four partitions sit in a row along the south edge, R0, at y = 10.08 um and x = 10.08, 1,260.00, 2,509.92 and 3,759.84 um, tap 0 at the west. The channels between them are 20.16 um wide and hold no rows, only the top's wires and straps. Each tap's pixel ports lie directly under the partition's pixel pins. Their nets run about 10 um straight up and are kept from repair, because no row lies near them where a repair buffer could stand.
+
+The strip above the partitions holds the top's logic at a placement density of 0.50. At 0.65 the tracking loop packed into about a fifth of the strip's length. The two mask SRAMs stand on the strip's north edge beside the middle, R0, at x = 2,800.32 and 3,237.12 um and y = 1,994.24 um (1,967.78 um on the third pass's lower outline), with their pins facing south into the strip. The clock pins sit in the middle of the north edge, between 2,480 and 2,520 um, and the other north pins in groups from 300 um eastward: scan, resets, cluster output, AXI. From the fourth pass on every port gets a buffer at its pin. The third pass left the 56 pixel ports without one.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every signal between a partition and the top is registered on both sides, so each side takes half the period, 4.235 ns, counted from the mean clock arrival of its own registers. The pixel ports have no register in the top. The partition's ``pix_*`` budget is therefore the specification's 3.4 ns outside the block plus 0.4 ns for the top's port and wire, 3.8 ns. The partitions' scan chains also pass the top unregistered, and the top gives its scan ports 3.0 ns in ``func``, which leaves 1.2 ns of the partition's half period for the top's wires. In ``shift`` a partition takes half the 40 ns period at each of its edges (20 ns) and the top a quarter (10 ns) at its own ports, which leaves 10 ns for the top's wires between the two. Every port is driven by a ``sg13g2_buf_4`` and loaded with 20 fF in the constraints of both levels.
+
 ``CORR_LAGS_X`` is 5. The legal value nearest the planned 18,000 partition cells is 3, but at 3 cross-scan lags only the centre lag is interior. A tap then qualifies only while the scene lies within half a pixel of the rounded offset, and a loop that lags a drift by any amount loses lock for good at the first half-pixel crossing. The lag count therefore stays at the planned 25.
 
 SRAM read paths
@@ -324,9 +400,11 @@ Clock trees
 
 Every clock tree is built within the kit's fanout limit of 8, with sink clusters of at most eight registers. The registers' mean clock latency is the reference for the port budgets of each level, so the registers on port paths must lie near it.
 
-In the partition the SRAM clocks are taken off the register tree before it is built. Each SRAM is then clocked by a buffer of its own, driven from the ungated branch whose arrival is nearest to 0.6 ns ahead of the registers' mean latency. The lead gives the line-buffer read paths room and covers most of the SRAMs' data-input hold.
+In the partition the SRAM clocks are taken off the register tree before it is built. Each SRAM is then clocked by a buffer of its own, driven from the ungated branch whose arrival is nearest to 0.6 ns ahead of the registers' mean latency. The lead gives the line-buffer read paths room and covers most of the SRAMs' data-input hold. It adds 0.6 ns to the 1.18 ns left on the line-buffer read, and the paths into the SRAM pins then need only 0.43 ns of their own delay to cover the 1.03 ns hold. On RTL 8723bdc the register tree reached a mean latency of 3.01 ns at slow, with estimated parasitics right after the tree, and the SRAM clock pins were hung at 2.37 ns for a target of 2.41 ns (run record Clock trees of both levels). With the sign-off command's parasitics of the third pass the partition's registers have a mean latency of 2.42 ns at slow, which the partition's views carry to the top.
 
 In the top the clock pins sit in the middle of the north edge, because the strip's registers span the whole 5 mm width. The register tree has buffers at most 200 um apart. Each partition's ``clk`` pin is hung on the ungated branch that arrives the partition's own mean register latency ahead of the top's registers, so that the registers on both sides of the partition edge share one mean. The mask SRAMs are hung 0.6 ns ahead, as in the partition. ``aclk`` reaches far fewer registers than ``clk``, and the two are timed against each other as one synchronous pair, so the root of the ``aclk`` tree is delayed by cells beside its port until its registers' mean latency matches that of ``clk``.
+
+The top's clock distribution is being redesigned. In the third pass, tap 0's pin, 2.1 mm from the clock port, could not be reached early enough, and the register tree was delayed by about 0.68 ns at its root instead. The paragraph above describes the design of the third pass and will be replaced by the new one.
 
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~
@@ -347,12 +425,25 @@ Offsets to all four partitions, two station registers             3           3
 Total against the limit of 96                                     74          84
 ================================================================  ==========  ==========
 
-This leaves a margin of 22 cycles at 25 lags and 12 at 35 lags. The loop is pipelined so that each cycle holds at most one wide addition or comparison, which costs cycles that the margin covers.
+This leaves a margin of 22 cycles at 25 lags and 12 at 35 lags. The loop-bound script measures 63, 73 and 83 cycles at 15, 25 and 35 lags (``make loop-bound`` on RTL 8723bdc, case ``skew`` with the taps 16 cycles apart), one cycle under the table at 25 and 35 lags. The loop is pipelined so that each cycle holds at most one wide addition or comparison, which costs cycles that the margin covers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The static IR-drop limit is 3% per rail. A partition's drop adds to the drop in the top's grid that feeds its TopMetal1 pins, so the limit is shared out as 2.0% inside a partition and 1.0% in the top. At 1.08 V these are 21.6 mV and 10.8 mV of the 32.4 mV in all.
+
+The sign-off command measures the drop at the typical corner, 1.20 V, with the sustained workload's power, where the shares are 24.0 mV and 12.0 mV of 36.0 mV. It holds every supply pin shape of a level at the ideal supply.
+
+The partition's grid has Metal1 rails along the rows, Metal5 straps 2.2 um wide at a pitch of 20.16 um over the SRAMs, which puts at least two straps across each of their 47 um periphery supply pins, and TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are its supply pins. The top repeats the Metal1 rails along its own rows, the TopMetal1 straps over the strip and channels, and the Metal5 straps over the mask SRAMs. Its TopMetal2 straps, 4.0 um wide at a pitch of 60 um across the whole die, join the partitions' TopMetal1 pins and are the top's supply pins.
+
+==========  ==========  ==========================  ==========================
+Level       Share       ``VDD``, third pass         ``VSS``, third pass
+==========  ==========  ==========================  ==========================
+Partition   2.0%        0.23%                       0.18%
+Top         1.0%        0.11%                       0.11%
+==========  ==========  ==========================  ==========================
+
+The figures are from the sign-off runs of the third pass. The top's rests on the partitions' Liberty power, so it is an estimate.
 
 Record rate and stall
 ~~~~~~~~~~~~~~~~~~~~~
