@@ -44,7 +44,7 @@ Port                         Dir    Bits    Clock   Meaning
 ``scan_out``                 out    20              scan chain outputs
 ===========================  =====  ======  ======  ==============================================
 
-The pixel ports have no back-pressure. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear. Between beats, while ``rec_valid`` is low, ``rec_data`` keeps the last beat, and it is all zero while the core logic is held in reset (see Resets).
+The pixel ports have no back-pressure. A line start without ``pixK_valid`` is ignored, so it neither starts a line nor counts for a bank swap. When a line ends, and when it is dropped or overlong, is given in the Pearlfish-REX specification, section Pixel input and lines. ``rec_valid`` and ``rec_data`` hold until ``rec_ready`` is high at a rising edge of ``clk``. A core reset is the one exception, since it clears them at ``clk`` edge 4 whether or not the beat was taken (see Resets). The record format is given in the Pearlfish-REX specification, section Records and output FIFO. A beat with one record carries it in slot 0 and has slot 1 all zero, so the present bit of slot 1 is clear. Between beats, while ``rec_valid`` is low, ``rec_data`` keeps the last beat, and it is all zero while the core logic is held in reset (see Resets).
 
 Timing at the ports
 -------------------
@@ -67,14 +67,16 @@ At the densest legal lattice, a stall of ``rec_ready`` of up to 150 cycles loses
 The AXI handshake runs as follows.
 
 * ``axi_awready`` and ``axi_wready`` rise together for one ``aclk`` cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high. ``axi_arready`` rises for one cycle after ``axi_arvalid``.
-* One transfer is served at a time. The next address is taken only once the previous response has been taken. When a write and a read are both offered, writes and reads alternate.
+* One transfer is served at a time. The next address is taken only once the previous response has been taken.
+* A write is offered once both ``axi_awvalid`` and ``axi_wvalid`` are high. A read offered while a write has only one of them high is served first.
+* When a write and a read are both offered, the kind that was not served last goes first, so writes and reads alternate. After an AXI reset the read goes first.
 * A transfer acts in the core exactly once, in the first ``clk`` cycle of the ``aclk`` cycle after it is taken.
 * Address bits 1:0 and the ``prot`` bits are ignored.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit words. Unused bits read 0. An address that holds no register reads 0 and ignores writes, with an OKAY response. SLVERR is given only to a transfer refused during a pending swap (see Bank swap) and to a transfer cut off by a core reset (see Resets). Byte strobes are honoured in the registers. A mask word half (bits 15:0 or 31:16) is written when both of its byte strobes are set.
+Addresses are byte addresses of 32-bit words. Unused bits read 0. An address that holds no register reads 0 and ignores writes, with an OKAY response. A write to a read-only (RO) or clear-on-read (RC) register is ignored and answered OKAY, and it clears nothing. SLVERR is given only to a transfer refused during a pending swap (see Bank swap) and to a transfer cut off by a core reset (see Resets). Byte strobes are honoured in the registers. A mask word half (bits 15:0 or 31:16) is written when both of its byte strobes are set. A write with every strobe clear changes nothing and is answered OKAY, unless a swap is pending and it is one that the swap refuses (see Bank swap).
 
 =============  =====================  ======  ============================================================
 Address        Name                   Access  Fields
@@ -108,9 +110,9 @@ Address        Name                   Access  Fields
                                               refused while a swap is pending
 =============  =====================  ======  ============================================================
 
-RC registers are cleared by the read that returns them. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal.
+RC registers are cleared by the read that returns them. Each read returns and clears only its own register, so a ``STATUS`` flag and its counter read in two transfers need not agree. A counter adds the events of all four taps in a cycle and stops at 65535. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal. A ``BANK`` write requests a swap only when bit 0 is 1 and byte strobe 0 is set. A write of 0 to bit 0 does nothing, and bit 1 and the other bits are ignored.
 
-``STATUS`` bit 16 is the register port's own check of the active geometry. It changes at the swap that makes a geometry active. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
+``STATUS`` bit 16 is the register port's own check of the active geometry. It changes one ``clk`` cycle after the swap that makes a geometry active, while ``BANK`` bits 0 and 1 change together at the swap itself. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. At each loop update the x and y offsets of every tap and ``OFFSET_COMMON_X`` change together on one ``clk`` edge. The port takes no snapshot, so offsets read in separate transfers can come from two updates. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
 
 The settings take effect at different times.
 
@@ -118,20 +120,30 @@ The settings take effect at different times.
 Register                                 Takes effect
 =======================================  =============================================================
 ``LEVELS``                               on every pixel as it is written, so change it between lines
-``WINDOW``                               at each tap's next line start
+``WINDOW``                               at each tap's next line start (see the note below)
 ``CTRL``                                 at each tap's next line start for the mask-late check, and
                                          when the last tap's last sum of a line reaches the loop for
                                          the loop update
-``CURVATURE``, ``MARGIN``, ``GAIN``      when the last tap's last sum of a line reaches the loop
+``CURVATURE``, ``MARGIN``, ``GAIN``      at the steps of each loop update that use them
 Shadow registers and ``MASK``            at the bank swap
 =======================================  =============================================================
+
+A setting that takes effect at a line start applies to a tap's line if the write acts more than 6 cycles before that line start reaches the tap's pins, and from the tap's next line if it acts more than 12 cycles after. In between the order is free. Taps whose line starts are apart can therefore switch on different lines.
+
+A ``LEVELS`` write in mid-line applies to the later pixels of that line, and which pixel is the first to use it is free. Note that the RTL of commit 8723bdc applies a ``WINDOW`` write in the same way, to every pixel written after it, while this document and the reference model take it at the next line start. Until the RTL and this document agree, change ``WINDOW`` only between lines.
+
+``CTRL`` bit 0 is sampled for the loop update at one cycle, when the last tap's last sum of the line reaches the loop. ``CURVATURE``, ``MARGIN`` and ``GAIN`` are read at the steps of the update that use them, so a write that acts while an update runs, from the last pixel of a line at the latest tap until the new offsets are out (at most 96 cycles), may apply to all, part or none of that update. Several of these registers written in separate transfers can also reach one update partly. To change them together, write them while the loop is disabled, or more than 96 cycles after the last pixel of a line and before the last pixel of the next.
 
 An update that has started runs to the end, including its mask stream, even if you disable the loop meanwhile. Only a change of ``CTRL`` bit 0 from 0 to 1 starts the streaming of first rows. Writing 1 while the loop is enabled streams nothing.
 
 Bank swap
 ---------
 
-Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. The swap takes place once every tap has shown a line start since the request, where a line start in the request's own cycle counts. It also waits until no mask stream is queued or in flight. The new bank and geometry then apply from each tap's next line after that line start. If no line has started since the core reset, the swap takes place at once.
+Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line start counts for the request if it reaches the tap's pins more than 6 cycles after the request acts, and does not count if it came more than 12 cycles before. In between the order is free. The swap takes place once every tap has shown a line start that counts and no mask stream is queued or in flight. Each tap uses the new bank and geometry from its first line start after the swap. If no line has started since the core reset, the swap takes place at once.
+
+When every tap's start of line L comes more than 6 cycles after the request, all four taps therefore switch at line L + 1. A request that acts while the taps' starts of one line are still arriving can make two taps switch one line apart. To avoid it, request a swap more than 12 cycles after the last tap's line start and more than 6 cycles before the first tap's next one.
+
+The swap does not wait for the record output. Records already made are sent as usual, and from its first line with the new geometry a tap makes records of the new lattice only. Streams are requested only by the loop update of each line and, once each, by a loop enable and its follow-up. A swap is therefore held back by at most those few streams after its last line start, and never for good while lines arrive.
 
 While a swap is pending, the register port refuses every transfer that would touch what the swap switches: ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes. A refused transfer is answered at once with SLVERR, changes nothing, and returns 0 if it is a read. Every other transfer, shadow-register reads among them, is served as usual. To load the next mask and geometry after a swap request, you poll ``BANK`` until bit 0 reads 0, and you repeat every write that got SLVERR.
 
@@ -146,35 +158,48 @@ The table gives the outcome wherever two requests can meet on one address or res
 Resource                         Outcome
 ===============================  ==================================================================
 Line-buffer SRAM, write and      They never meet on one address. Column 0 is held in flip-flops,
-read port                        and the write of column c follows its read by one cycle. The
-                                 SRAM wrapper asserts this.
-Mask banks, register port and    They never share a bank. The register port uses the inactive
-mask streamer                    bank and the streamer the active one. A stream request in the
-                                 swap cycle reads the new bank.
+read port                        and the write of column c follows its read by one cycle. The SRAM
+                                 wrapper asserts this.
+Mask banks, register port and    They never share a bank. The register port uses the inactive bank
+mask streamer                    and the streamer the active one. A stream request in the swap
+                                 cycle reads the new bank.
 Mask banks during a swap         Mask reads and writes are refused with SLVERR while the swap is
                                  pending, so none reaches a bank that is about to change roles.
-A pending swap and a refused     The core judges a transfer by the pending bit in the ``clk``
-transfer in one cycle            cycle in which the transfer acts. A transfer that acts in the
-                                 cycle in which the swap takes place is still refused.
-Mask streamer                    One stream runs at a time. Loop updates go first, then the
-                                 streams at a loop enable, then the follow-up streams. A request
-                                 that arrives during a stream is queued, and a later request of
-                                 the same kind replaces the queued one.
-Merge                            It takes at most one record per tap per cycle, from two
-                                 different taps, round-robin. Each tap's order is kept. The order
-                                 between taps is free.
-Output FIFO                      A FIFO is full when it holds 32 records at the start of a cycle.
-                                 A record that arrives then is dropped, even if one leaves in the
+A pending swap and a refused     The core judges a transfer by the pending bit in the ``clk`` cycle
+transfer in one cycle            in which the transfer acts. A transfer that acts in the cycle in
+                                 which the swap takes place is still refused.
+A read and a change of the       The read returns the value before the change. This holds for
+register in one cycle            ``BANK`` at a swap, for the offsets at a loop update and for
+                                 ``LINE_COUNT`` as it counts.
+A setting and a line start, or   The order is free when the write acts from 6 cycles before to 12
+a swap request and a line start  cycles after the line start reaches the tap's pins (see Registers
+                                 and Bank swap).
+Loop settings and a running      A ``CURVATURE``, ``MARGIN`` or ``GAIN`` write that acts while an
+update                           update runs may apply to all, part or none of it (see Registers).
+Mask streamer                    One stream runs at a time. Loop updates go first, then the streams
+                                 at a loop enable, then the follow-up streams. A request that
+                                 arrives during a stream is queued, and a later request of the same
+                                 kind replaces the queued one.
+Merge                            It takes at most one record per tap per cycle, from two different
+                                 taps, round-robin. Each tap's order is kept. The order between
+                                 taps is free.
+Output FIFO                      A FIFO is full when it holds 32 records at the start of a cycle. A
+                                 record that arrives then is dropped, even if one leaves in the
                                  same cycle.
-Register port                    One transfer is served at a time, and writes and reads alternate
-                                 when both are offered. A ``BANK`` write during a pending swap is
-                                 refused and requests no second swap.
-A reset and a transfer in        The outcome depends on the edge at which the reset is sampled,
-flight                           and is one of those given under Resets.
+Register port                    One transfer is served at a time, and a write and a read offered
+                                 together are served in turn (see Timing at the ports). A ``BANK``
+                                 write during a pending swap is refused and requests no second
+                                 swap.
+A reset and a transfer in        The outcome depends on the edge at which the reset is sampled, and
+flight                           is one of those given under Resets.
+A core reset and a beat on the   A beat with ``rec_valid`` and ``rec_ready`` high at a rising edge
+output                           of ``clk`` is taken, up to and including edge 4 of the reset. From
+                                 edge 4 on ``rec_valid`` is low, and ``rec_ready`` may take any
+                                 level while the core is in reset.
 Clear-on-read and an event in    The read returns the value before the event, and the event stays
 one cycle                        for the next read. A counter cleared in that cycle restarts at
                                  that cycle's event count.
-Events of several taps in one    They add together in the counters.
+Events of several taps in one    They add together in the counters, which stop at 65535.
 cycle
 ===============================  ==================================================================
 
@@ -194,8 +219,8 @@ A reset of one domain first stops the other domain from taking anything from it 
 Reset port             Clock     Edge  Outcome
 =====================  ========  ====  =================================================================
 ``rst_n`` falls        ``clk``   2     From its next ``aclk`` edge on, the register port answers with
-                                       SLVERR every transfer that it has not yet answered, and raises
-                                       no further ready.
+                                       SLVERR every transfer that it has taken and not yet answered,
+                                       and raises no further ready.
 ``rst_n`` falls        ``clk``   4     The top's core logic is cleared. ``rec_valid`` is low,
                                        ``rec_data`` is zero and the AXI ready outputs are low from here
                                        on.
@@ -220,8 +245,9 @@ Reset alone                Outcome
                            loop are cleared at edge 4, so no write survives, except that a mask write may
                            or may not have reached the SRAM. The mask contents survive, and the offsets,
                            filters and active bank return to 0. Every record not yet sent is discarded. A
-                           response already on the bus stays until it is taken. A transfer offered while
-                           the core is in reset is taken after it leaves reset.
+                           response already on the bus stays until it is taken. A transfer offered but not
+                           yet taken gets no ready and no response while the core is in reset, and is taken
+                           after it leaves reset.
 ``aresetn``                The core keeps running, and the registers keep their values. A transfer that
                            the core has not acted on by ``aclk`` edge 2 never acts, and a write either has
                            acted in full or not at all. A transfer that has acted may lose its response,
@@ -231,4 +257,10 @@ Reset alone                Outcome
 
 A line start in the first 16 cycles after ``rst_n`` rises may be ignored, so send the first line start later. Pixels before the first line start are ignored. Records of the line in progress when ``rst_n`` falls may appear before the reset or not at all.
 
-When ``test_mode`` is 1, both reset ports act at once on all the logic, with no synchronizer or delay, because scan controls the resets. The logic of each domain is cleared by a falling edge of its synchronized reset, so in simulation you should hold each reset high for at least four cycles of its clock before you first assert it.
+After ``rst_n`` rises, the first transfer can act at the earliest in the ``clk`` cycle that ends at edge 8, once the partitions have left reset. Register writes, ``MASK`` accesses, a swap request and a loop enable therefore act as in normal operation. A swap request then takes place at once, because no line has started since the reset.
+
+When both resets are low together, each clears its own domain as it does alone. A transfer in flight then loses its response, because the AXI interface is cleared, and whether it acted in the core is free. The register port takes a transfer only once both domains have left reset, so the two resets may be released in either order.
+
+If a ``BANK`` write loses its response in a reset, read ``BANK`` before you repeat it. A repeated write after the swap has taken place requests a second swap, which swaps the banks back.
+
+When ``test_mode`` is 1, each reset port acts at once on its own domain, with no synchronizer or delay, because scan controls the resets. ``rst_n`` then clears the top's core logic and the partitions, and ``aresetn`` the AXI interface. The logic of each domain is cleared by a falling edge of its synchronized reset, so in simulation you should hold each reset high for at least four cycles of its clock before you first assert it.
