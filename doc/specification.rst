@@ -303,6 +303,8 @@ Partition                               37,300      41,200      44,900
 
 The top's own logic is about 32,000 cells, of which the tracking loop takes 23,500. Each lag adds about 380 cells to a partition. These counts are more than twice the planned ones, so the outline that follows at RTL freeze will be larger than the one derived above. For the placement trial the outlines were derived again from the measured area at 56%: 1,230 x 1,607 um for the partition and 5,004 x 1,920 um for the top.
 
+``CORR_LAGS_X`` is 5. The legal value nearest the planned 18,000 partition cells is 3, but at 3 cross-scan lags only the centre lag is interior. A tap then qualifies only while the scene lies within half a pixel of the rounded offset, and a loop that lags a drift by any amount loses lock for good at the first half-pixel crossing. The lag count therefore stays at the planned 25.
+
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -363,9 +365,9 @@ east upper    700.29, 400.26 to 1,224.96, 819.45         FIFO, lattice generator
 main          4.80, 819.45 to 1,224.96, 1,629.18         correlator, resampler             55.3%
 ============  =========================================  ================================  ===============
 
-The third-pass figures are from ``make utilization`` on that pass's routed partition, whose band was 13.11 um lower and 110 um tall and held the second ECO round's 29 buffers. The fourth pass's band is taller by that much.
+The third-pass figures are from ``make utilization`` on that pass's routed partition, whose band was 110 um tall and held the second ECO round's 29 buffers. The fourth pass's band is 123.11 um tall.
 
-The pixel pins are on the south edge of the east column, between 760 and 1,160 um from the west edge, in bit order. Every other pin is on the north edge, in groups from west to east: seam out, scan, mask stream, offsets, clock and reset, configuration, correlation sums, line events and status, records and credit, seam in. The seam groups sit at the ends nearest the neighbours that they serve. Every pin is on Metal4, and every port but ``clk`` gets a ``sg13g2_buf_4`` at its pin, whose port net is kept from repair.
+The pixel pins are on the south edge of the east column, between 760 and 1,160 um from the west edge, in bit order. Every other pin is on the north edge, in groups from west to east: seam out, scan, mask stream, offsets, clock and reset, configuration, correlation sums, line events and status, records and credit, seam in. The seam groups sit at the ends nearest the neighbours that they serve. Every pin is on Metal4. From the fourth pass on, every port but ``clk`` gets a ``sg13g2_buf_4`` at its pin, whose port net is kept from repair.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -377,9 +379,7 @@ The strip above the partitions holds the top's logic at a placement density of 0
 Port budgets
 ~~~~~~~~~~~~
 
-Every signal between a partition and the top is registered on both sides, so each side takes half the period, 4.235 ns, counted from the mean clock arrival of its own registers. The pixel ports have no register in the top. The partition's ``pix_*`` budget is therefore the specification's 3.4 ns outside the block plus 0.4 ns for the top's port and wire, 3.8 ns. The partitions' scan chains also pass the top unregistered, and the top gives its scan ports 3.0 ns in ``func``, which leaves 1.2 ns of the partition's half period for the top's wires. In ``shift`` a partition takes half the 40 ns period at each of its edges (20 ns) and the top a quarter (10 ns) at its own ports, which leaves 10 ns for the top's wires between the two. Every port is driven by a ``sg13g2_buf_4`` and loaded with 20 fF in the constraints of both levels.
-
-``CORR_LAGS_X`` is 5. The legal value nearest the planned 18,000 partition cells is 3, but at 3 cross-scan lags only the centre lag is interior. A tap then qualifies only while the scene lies within half a pixel of the rounded offset, and a loop that lags a drift by any amount loses lock for good at the first half-pixel crossing. The lag count therefore stays at the planned 25.
+Every signal between a partition and the top is registered on both sides, so each side takes half the period, 4.235 ns, counted from the mean clock arrival of its own registers. The pixel ports have no register in the top. The partition's ``pix_*`` budget is therefore the 3.4 ns outside the block plus 0.4 ns for the top's port and wire, 3.8 ns. The partitions' scan chains also pass the top unregistered, and the top gives its scan ports 3.0 ns in ``func``, which leaves 1.2 ns of the partition's half period for the top's wires. In ``shift`` a partition takes half the 40 ns period at each of its edges (20 ns) and the top a quarter (10 ns) at its own ports, which leaves 10 ns for the top's wires between the two. Every port is driven by a ``sg13g2_buf_4`` and loaded with 20 fF in the constraints of both levels.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
@@ -400,7 +400,7 @@ Clock trees
 
 Every clock tree is built within the kit's fanout limit of 8, with sink clusters of at most eight registers. The registers' mean clock latency is the reference for the port budgets of each level, so the registers on port paths must lie near it.
 
-In the partition the SRAM clocks are taken off the register tree before it is built. Each SRAM is then clocked by a buffer of its own, driven from the ungated branch whose arrival is nearest to 0.6 ns ahead of the registers' mean latency. The lead gives the line-buffer read paths room and covers most of the SRAMs' data-input hold. It adds 0.6 ns to the 1.18 ns left on the line-buffer read, and the paths into the SRAM pins then need only 0.43 ns of their own delay to cover the 1.03 ns hold. On RTL 8723bdc the register tree reached a mean latency of 3.01 ns at slow, with estimated parasitics right after the tree, and the SRAM clock pins were hung at 2.37 ns for a target of 2.41 ns (run record Clock trees of both levels). With the sign-off command's parasitics of the third pass the partition's registers have a mean latency of 2.42 ns at slow, which the partition's views carry to the top.
+In the partition the SRAM clocks are taken off the register tree before it is built. Each SRAM is then clocked by a buffer of its own, driven from the ungated branch whose arrival is nearest to 0.6 ns ahead of the registers' mean latency. The lead gives the line-buffer read paths room and covers most of the SRAMs' data-input hold. It adds 0.6 ns to the 1.18 ns left on the line-buffer read, and the paths into the SRAM pins then need only 0.43 ns of their own delay to cover the 1.03 ns hold. On RTL 8723bdc the register tree reached a mean latency of 3.01 ns at slow, with estimated parasitics right after the tree, and the SRAM clock pins were hung at 2.37 ns for a target of 2.41 ns (run record Clock trees of both levels). The partition's views of the third pass record a mean register latency of 2.42 ns at slow from the clock pin, with the sign-off command's parasitics, and the top's tree allows for it.
 
 In the top the clock pins sit in the middle of the north edge, because the strip's registers span the whole 5 mm width. The register tree has buffers at most 200 um apart. Each partition's ``clk`` pin is hung on the ungated branch that arrives the partition's own mean register latency ahead of the top's registers, so that the registers on both sides of the partition edge share one mean. The mask SRAMs are hung 0.6 ns ahead, as in the partition. ``aclk`` reaches far fewer registers than ``clk``, and the two are timed against each other as one synchronous pair, so the root of the ``aclk`` tree is delayed by cells beside its port until its registers' mean latency matches that of ``clk``.
 
