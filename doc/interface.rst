@@ -110,7 +110,7 @@ Address        Name                   Access  Fields
                                               refused while a swap is pending
 =============  =====================  ======  ============================================================
 
-RC registers are cleared by the read that returns them. Each read returns and clears only its own register, so a ``STATUS`` flag and its counter read in two transfers need not agree. A counter adds the events of all four taps in a cycle and stops at 65535. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal. A ``BANK`` write requests a swap only when bit 0 is 1 and byte strobe 0 is set. A write of 0 to bit 0 does nothing, and bit 1 and the other bits are ignored.
+RC registers are cleared by the read that returns them. Each read returns and clears only its own register, so a ``STATUS`` flag and its counter read in two transfers need not agree. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal. A ``BANK`` write requests a swap only when bit 0 is 1 and byte strobe 0 is set. A write of 0 to bit 0 does nothing, and bit 1 and the other bits are ignored.
 
 ``STATUS`` bit 16 is the register port's own check of the active geometry. It changes one ``clk`` cycle after the swap that makes a geometry active, while ``BANK`` bits 0 and 1 change together at the swap itself. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. At each loop update the x and y offsets of every tap and ``OFFSET_COMMON_X`` change together on one ``clk`` edge. The port takes no snapshot, so offsets read in separate transfers can come from two updates. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
 
