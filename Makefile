@@ -39,7 +39,7 @@ STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
 stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
-.PHONY: top-synth top-floorplan top-pdn top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-final top-gds reference-synth
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
 # Tap partition
@@ -158,9 +158,10 @@ flow-ci: $(TAP)/4_1_global_place.odb $(TAP)/4_1_modes.ok flow/check_targets.tcl
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
-top-ports: $(TOP)/3_1_ports.odb
+top-global-place: $(TOP)/4_1_global_place.odb
+top-ports: $(TOP)/4_2_ports.odb
 top-place: $(TOP)/4_place.odb $(TOP)/4_modes.ok
-top-test-tree: $(TOP)/4_2_test_tree.odb
+top-test-tree: $(TOP)/4_3_test_tree.odb
 top-cts: $(TOP)/5_cts.odb
 top-global-route: $(TOP)/5_global_route.odb
 top-route: $(TOP)/6_route.odb
@@ -193,11 +194,14 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/rex_top/floorplan.tcl $(TOP_LAYOUT)
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rex_top/pdn.tcl $(TOP_LAYOUT)
 	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/pdn.tcl 2>&1 | tee $(TOP)/3_pdn.log
 
-# Buffer every port, and the mask SRAMs' outputs, at their pins
-$(TOP)/3_1_ports.odb: $(TOP)/3_pdn.odb flow/rex_top/ports.tcl flow/ports.tcl $(TOP_LAYOUT)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/ports.tcl 2>&1 | tee $(TOP)/3_1_ports.log
+$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb flow/rex_top/global_place.tcl flow/scan_stitch.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/global_place.tcl 2>&1 | tee $(TOP)/4_1_global_place.log
 
-$(TOP)/4_place.odb: $(TOP)/3_1_ports.odb flow/rex_top/place.tcl flow/scan_stitch.tcl $(TOP_LAYOUT)
+# Buffer every port, and the mask SRAMs' outputs, at their pins
+$(TOP)/4_2_ports.odb: $(TOP)/4_1_global_place.odb flow/rex_top/ports.tcl flow/ports.tcl $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/ports.tcl 2>&1 | tee $(TOP)/4_2_ports.log
+
+$(TOP)/4_place.odb: $(TOP)/4_2_ports.odb flow/rex_top/place.tcl $(TOP_LAYOUT)
 	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/place.tcl 2>&1 | tee $(TOP)/4_place.log
 
 # Check both modes' constraints on the placed top
@@ -208,10 +212,10 @@ $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_LAYOUT) constra
 	touch $@
 
 # Build the test controls' trees before the clock tree
-$(TOP)/4_2_test_tree.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/test_tree.tcl flow/test_tree.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
-	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/test_tree.tcl 2>&1 | tee $(TOP)/4_2_test_tree.log
+$(TOP)/4_3_test_tree.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/test_tree.tcl flow/test_tree.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/test_tree.tcl 2>&1 | tee $(TOP)/4_3_test_tree.log
 
-$(TOP)/5_cts.odb: $(TOP)/4_2_test_tree.odb flow/rex_top/cts.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+$(TOP)/5_cts.odb: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
 	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
 $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)

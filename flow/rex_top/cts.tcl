@@ -8,7 +8,7 @@ source flow/test_tree.tcl
 source flow/rex_top/settings.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/4_2_test_tree.odb
+read_db $build/4_3_test_tree.odb
 source flow/rex_top/views.tcl
 read_constraints constraints/rex_top_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -6,7 +6,7 @@ source flow/ports.tcl
 source flow/rex_top/settings.tcl
 set build $::env(BUILD_DIR)
 
-read_db $build/3_pdn.odb
+read_db $build/4_1_global_place.odb
 source flow/rex_top/views.tcl
 read_constraints constraints/rex_top_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -32,5 +32,5 @@ set missing [unbuffered_ports {clk aclk}]
 if {[llength $missing]} { error "ports: [llength $missing] ports without a buffer: [lrange $missing 0 9]" }
 puts "ports: every port but clk and aclk has its buffer"
 
-write_db $build/3_1_ports.odb
-puts "ports: saved $build/3_1_ports.odb"
+write_db $build/4_2_ports.odb
+puts "ports: saved $build/4_2_ports.odb"

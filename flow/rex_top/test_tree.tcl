@@ -31,5 +31,5 @@ set violators [test_tree_violators $test_control_ports $test_tree_max_slew]
 read_constraints constraints/rex_top_func.sdc
 if {$violators} { error "test_tree: $violators test-control pins over $test_tree_max_slew ns of slew" }
 
-write_db $build/4_2_test_tree.odb
-puts "test_tree: saved $build/4_2_test_tree.odb"
+write_db $build/4_3_test_tree.odb
+puts "test_tree: saved $build/4_3_test_tree.odb"
