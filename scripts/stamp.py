@@ -50,8 +50,20 @@ def file_state(path):
     return [status.st_size, status.st_mtime_ns]
 
 
-def matches_file(stamp, path):
-    return stamp is not None and os.path.exists(path) and stamp.get("file") == file_state(path)
+# Trust a stamp for a result whose size and date it recorded, or else whose content it recorded
+# A result that was touched or copied without its dates keeps its stamp this way, and its stamp's
+# date is brought up to the file's.
+def matches_file(stamp, path, build):
+    if stamp is None or not os.path.exists(path):
+        return False
+    if stamp.get("file") == file_state(path):
+        return True
+    if stamp.get("content") != file_digest(path):
+        return False
+    say(f"{input_name(path, build)} has a new date, its content matches its stamp")
+    stamp["file"] = file_state(path)
+    write_json(path + SUFFIX, stamp)
+    return True
 
 
 def input_name(path, build):
@@ -65,16 +77,15 @@ def input_name(path, build):
 
 
 # Take an upstream result by its own stamp, so that large databases are not read
-# A result whose size or date differs from its stamp was written outside make, so its stamp
-# says nothing about it and its content is hashed instead.
-def input_digest(path):
+# A result that differs from its stamp was written outside make, so it is taken by its content.
+def input_digest(path, build):
     if not os.path.exists(path):
         return "missing"
     stamp = read_stamp(path + SUFFIX)
-    if matches_file(stamp, path) and "result" in stamp:
+    if matches_file(stamp, path, build) and "result" in stamp:
         return "result:" + stamp["result"]
     if stamp is not None:
-        say(f"{path} differs from its stamp, hashing its content")
+        say(f"{input_name(path, build)} differs from its stamp, taken by its content")
     return file_digest(path)
 
 
@@ -97,7 +108,7 @@ def pending_path(target, build):
 
 
 def inputs_record(arguments):
-    inputs = {input_name(path, arguments.build): input_digest(path) for path in arguments.inputs}
+    inputs = {input_name(path, arguments.build): input_digest(path, arguments.build) for path in arguments.inputs}
     return {"recipe": recipe_text(arguments.recipe, arguments.build), "inputs": inputs}
 
 
@@ -131,7 +142,7 @@ def check(arguments):
             break
         if not os.path.exists(output):
             reason = f"{name} missing"
-        elif not matches_file(stamps[output], output):
+        elif not matches_file(stamps[output], output, arguments.build):
             reason = f"{name} was written outside make"
         elif stamps[output].get("result") != stamps[target].get("result"):
             reason = f"{name} is from another run"
@@ -176,6 +187,7 @@ def write(arguments):
     record["result"] = text_digest(run)
     for output in arguments.outputs:
         record["file"] = file_state(output)
+        record["content"] = file_digest(output)
         write_json(output + SUFFIX, record)
     os.remove(pending)
     say(f"stamped {target_name}")
