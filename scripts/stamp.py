@@ -38,7 +38,7 @@ def read_stamp(path):
 
 
 def write_json(path, data):
-    temporary = path + ".tmp"
+    temporary = f"{path}.{os.getpid()}.tmp"
     with open(temporary, "w") as handle:
         json.dump(data, handle, indent=1)
         handle.write("\n")
