@@ -404,7 +404,18 @@ In the partition the SRAM clocks are taken off the register tree before it is bu
 
 In the top the clock pins sit in the middle of the north edge, because the strip's registers span the whole 5 mm width. The register tree has buffers at most 200 um apart. Each partition's ``clk`` pin is hung on the ungated branch that arrives the partition's own mean register latency ahead of the top's registers, so that the registers on both sides of the partition edge share one mean. The mask SRAMs are hung 0.6 ns ahead, as in the partition. ``aclk`` reaches far fewer registers than ``clk``, and the two are timed against each other as one synchronous pair, so the root of the ``aclk`` tree is delayed by cells beside its port until its registers' mean latency matches that of ``clk``.
 
-The top's clock distribution is being redesigned. In the third pass, tap 0's pin, 2.1 mm from the clock port, could not be reached early enough, and the register tree was delayed by about 0.68 ns at its root instead. The paragraph above describes the design of the third pass and will be replaced by the new one.
+The paragraph above is the design of the third and fourth passes. In the third pass, tap 0's pin, 2.1 mm from the clock port, could not be reached early enough through 200 um buffer chains (0.66 ns late), and the register tree was delayed by 0.68 ns at its root instead, to a mean latency of 4.48 ns at slow. The distribution below replaces it from the fifth pass on.
+
+Top clock distribution (fifth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's own mean register latency, ``L_tap``, is fixed by its layout (2.42 ns at slow on the third pass). A partition's ``clk`` pin must arrive at ``L_top - L_tap``, where ``L_top`` is the top registers' mean latency, so ``L_top`` can be no less than ``L_tap`` plus the latest pin arrival that the distribution can reach. The distribution is therefore built to reach the farthest partition pin early, and the strip's registers are brought to the resulting ``L_top``, not the other way round.
+
+``clk`` enters at the middle of the north edge and drives one trunk along the strip, 50 um above the partitions' north edges (y = 1,690 um), from x = 400 um to x = 4,200 um. The trunk is routed on TopMetal2, the top's highest signal layer, at double width and double spacing, with a ``sg13g2_buf_16`` every 400 um. A drop of one ``sg13g2_buf_16`` within 60 um of each partition's pin (x = 421, 1,671, 2,921 and 4,171 um, on the partitions' north edge at y = 1,643 um) takes the pin from the nearest trunk buffer. The strip's registers are split into eight regions of 625 um along the strip. Each region has a tree of its own from the tree builder, with sink clusters of eight, rooted at the trunk buffer nearest its centre and routed without a wire rule. The ``aclk`` registers get their own small tree beside the AXI ports, and the mask SRAMs are hung 0.6 ns ahead of ``L_top`` from the tree of their region, as in the partition.
+
+The insertion targets at the slow corner follow from the farthest pin. Tap 0's pin is 2.1 mm along the trunk and 0.5 mm down from the port, and is to arrive by 0.9 ns. With ``L_tap`` at 2.42 ns, ``L_top`` is then 3.3 ns. Each region's tree is padded at its root until its registers' mean reaches ``L_top`` within 50 ps, and each nearer partition's drop is padded until its pin reaches ``L_top - L_tap`` within 50 ps. ``aclk``'s tree is delayed at its port to the same mean.
+
+The 5% timing derate applies to every part of the two clock paths after their common point, which on a path between a partition and the top is the trunk buffer where their branches part. With both branches near 3.3 ns long, instead of 4.48 ns, the derate takes about 0.33 ns from such a path where the third pass's tree took 0.45 ns. The partition's own latency is then the larger part of what is left. A trunk inside the partition would shorten it, but changes the partition's layout and its views, so it is left to a later pass.
 
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~
