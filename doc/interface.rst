@@ -85,7 +85,8 @@ Address        Name                   Access  Fields
 0x008          ``STATUS``             RC      [3:0] FIFO overflow, [7:4] mask late, [11:8] line error,
                                               [15:12] skip, each one bit per tap; [16] illegal geometry
                                               (live, not cleared, resets to 1); [17] offset saturated,
-                                              or the x yaw sum or a y remainder bounded
+                                              or the x yaw sum or a y remainder bounded; [18] illegal
+                                              pitch in use (live, not cleared)
 0x00C          ``DROP_COUNT``         RC      [15:0] records dropped by full FIFOs, saturating
 0x010          ``LINE_ERROR_COUNT``   RC      [15:0] lines dropped or overlong, all taps, saturating
 0x014          ``SKIP_COUNT``         RC      [15:0] cluster rows and clusters skipped, saturating
@@ -110,7 +111,9 @@ Address        Name                   Access  Fields
 
 RC registers are cleared by the read that returns them. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal.
 
-``STATUS`` bit 16 is the register port's own check of the active geometry. It changes at the swap that makes a geometry active. The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
+``STATUS`` bit 16 is the register port's own check of the active geometry. It changes at the swap that makes a geometry active. ``STATUS`` bit 18 comes from the partitions. It is set while some tap runs its line in progress on an x or y pitch below the minimum given in the Pearlfish-REX specification, section Lattice, so that this tap makes no records for the line. A tap takes the geometry at its line starts, so after a swap bit 18 reflects the new geometry only once every tap has started a line on it. A tap that has not started a line since the core reset does not count, so bit 18 is 0 until the first line start even though the reset geometry is illegal. The partitions check the pitches only, not the mask geometry. The two checks are kept in separate bits because bit 16 tells you at once whether the settings that you made active are legal, while bit 18 tells you when records stop and start again.
+
+The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
 
 The settings take effect at different times.
 

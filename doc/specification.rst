@@ -131,7 +131,7 @@ Lattice
 
 The lattice geometry is double-buffered with the mask banks. Cluster centres lie at x_j = x0 + j px (j = 0, 1, ... while x_j < 2048 x 256) in 1/256 of a global pixel column, and at y_i = 256 n_g + y0 + i py (i = 0, 1, ...) in 1/256 row, where n_g is the first accepted line that uses the geometry. A pixel position plus the offset gives the lattice position, so in tap k cluster (i, j) is seen at column position x_j - ox and row position y_i - oy.
 
-Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 2 to 511 or at its right neighbour's columns 0 and 1. Tap 0 also takes G = 0 and 1, and tap 3 takes nothing past 2047. Ownership uses the common x offset, which every tap shares, so that neighbouring taps agree on every cluster and none is made twice or lost. A cluster whose G lies outside 0 to 2047 belongs to no tap, so it is neither made nor counted. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal: the register port flags them, and no records are made while the active geometry is illegal.
+Cluster j belongs to the tap that holds its global column G = floor((x_j - cx_common) / 256) at columns 2 to 511 or at its right neighbour's columns 0 and 1. Tap 0 also takes G = 0 and 1, and tap 3 takes nothing past 2047. Ownership uses the common x offset, which every tap shares, so that neighbouring taps agree on every cluster and none is made twice or lost. A cluster whose G lies outside 0 to 2047 belongs to no tap, so it is neither made nor counted. The x pitch must be at least 4 pixels and at least ``X`` pixels, and the y pitch at least 5 rows, because a smaller pitch than the lag span makes two correlation peaks equal. Other settings are illegal. The register port flags them in ``STATUS`` bit 16 from the swap that makes them active, and no records are made while the active geometry is illegal. Each partition also checks the pitches of its line in progress, which it takes at the line start, and ``STATUS`` bit 18 shows a tap that is running a line on an illegal pitch.
 
 Resampler
 ---------
@@ -260,7 +260,7 @@ Port                        Dir    Bits    Meaning
 ``stat_line_error``         out    1       pulse: a line was dropped or overlong
 ``stat_mask_late``          out    1       pulse: a mask row missed its line start
 ``stat_skip``               out    1       pulse: a cluster row or a cluster was skipped
-``stat_illegal``            out    1       level: the active geometry is illegal here
+``stat_illegal``            out    1       level: the line in progress has an illegal pitch
 ``scan_en``, ``test_mode``  in     1       test
 ``scan_in``                 in     4       scan chain inputs
 ``scan_out``                out    4       scan chain outputs

@@ -631,6 +631,11 @@ def build_core_reset(lags_x):
     cycle = case.geometry(cycle, *case.lattice_registers(lattice, 5, 8, 6))
     words = case.mask_words(lattice, 5, 8, 6)
     cycle = case.mask(cycle, words)
+    if cycle > case.mid(2):
+        raise RuntimeError("the settings after the core reset reach into line 2")
+
+    # Read STATUS while the taps run on the reset geometry
+    case.read(case.mid(2), STATUS)
     case.write(case.mid(3), BANK, 1)
     case.read(case.mid(4), BANK)
     case.write(case.mid(6), CTRL, 1)

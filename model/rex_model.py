@@ -143,8 +143,11 @@ class Geometry:
                    values[LATTICE_PY], mask_geometry & 0x1FF, (mask_geometry >> 16) & 0x3F)
 
     def legal(self, lags_x):
-        return (self.px >= 256 * max(4, lags_x) and self.py >= 5 * 256
-                and 1 <= self.period <= 256 and 1 <= self.rows <= 32)
+        return self.lattice_legal(lags_x) and 1 <= self.period <= 256 and 1 <= self.rows <= 32
+
+    # The partitions check the pitches only
+    def lattice_legal(self, lags_x):
+        return self.px >= 256 * max(4, lags_x) and self.py >= 5 * 256
 
 
 class Line:
@@ -167,6 +170,7 @@ class Epoch:
         self.lines = [[] for _ in range(TAPS)]
         self.cut = [None] * TAPS
         self.errors = []
+        self.starts = [[] for _ in range(TAPS)]
 
 
 def split_epochs(words):
@@ -202,6 +206,7 @@ def parse_tap(words, epoch, tap):
                 raise AmbiguousTiming("tap %d line start %d too close to the core reset release" % (tap, cycle))
             if current is not None:
                 close_line(epoch, current, cycle)
+            epoch.starts[tap].append((cycle, len(epoch.lines[tap])))
             current = Line(tap, cycle)
             current.pixels.append(value)
             current.cycles.append(cycle)
@@ -391,6 +396,7 @@ class Model:
         line_total = counts.pop()
         self.interpret_writes(epoch)
         self.line_total = line_total
+        self.running_geometry(epoch)
 
         buffers = [dict() for _ in range(TAPS)]
         arrived = {}
@@ -566,6 +572,25 @@ class Model:
                     settle = self.latest_start(epoch, first_line)
                     settle = effect + 600 if settle is None else settle + LINE_START_CYCLES
                     self.events.append((effect - 2, settle, "illegal", None, illegal))
+
+    def running_geometry(self, epoch):
+        # Each tap flags the pitches of its line in progress from its first line start on
+        for tap in range(TAPS):
+            flag = 0
+            for cycle, index in epoch.starts[tap]:
+                if self.start_of(epoch, tap, index) == cycle:
+                    number = self.geometry_for_line(index)
+                else:
+                    # A dropped line takes the geometry that is active at its start
+                    for time in self.geometry_time[1:]:
+                        if time - SAMPLE_BEFORE <= cycle <= time + LINE_START_CYCLES:
+                            raise AmbiguousTiming("tap %d drops a line at %d next to the swap at %d"
+                                                  % (tap, cycle, time))
+                    number = self.geometry_at(cycle)
+                illegal = 0 if self.geometries[number].lattice_legal(self.lags_x) else 1
+                if illegal != flag:
+                    self.events.append((cycle, cycle + LINE_START_CYCLES, "running_illegal_%d" % tap, tap, illegal))
+                    flag = illegal
 
     def swap_effect(self, epoch, low, high):
         first = self.earliest_start(epoch, 0)
@@ -953,6 +978,8 @@ class Model:
                     bit = {"mask_late": 4, "line_error": 8, "skip": 12}.get(kind)
                     value |= (1 << 17) if bit is None else (1 << (bit + tap))
                 value |= self.state_events("illegal", low, high, epoch, 1) << 16
+                for tap in range(TAPS):
+                    value |= self.state_events("running_illegal_%d" % tap, low, high, epoch, 0) << 18
                 return value
             if address == DROP_COUNT:
                 return 0

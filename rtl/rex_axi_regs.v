@@ -62,6 +62,7 @@ module rex_axi_regs #(
     input  wire [3:0]  stat_line_error,
     input  wire [3:0]  stat_mask_late,
     input  wire [3:0]  stat_skip,
+    input  wire [3:0]  stat_illegal,
     input  wire        stat_saturated,
 
     input  wire [63:0] offset_x,
@@ -242,6 +243,8 @@ module rex_axi_regs #(
     reg        line_started;
     reg [3:0]  start_seen;
     reg        illegal_geometry;
+    reg [3:0]  tap_running;
+    reg        illegal_in_use;
 
     reg [19:0] shadow_lattice_x0;
     reg [15:0] shadow_lattice_px;
@@ -294,7 +297,7 @@ module rex_axi_regs #(
         case (request_address)
             ADDRESS_CTRL:             register_value = {31'd0, cfg_loop_enable};
             ADDRESS_BANK:             register_value = {30'd0, active_bank, swap_pending};
-            ADDRESS_STATUS:           register_value = {14'd0, status_saturated, illegal_geometry, status_skip, status_line_error, status_mask_late, status_overflow};
+            ADDRESS_STATUS:           register_value = {13'd0, illegal_in_use, status_saturated, illegal_geometry, status_skip, status_line_error, status_mask_late, status_overflow};
             ADDRESS_DROP_COUNT:       register_value = {16'd0, drop_count};
             ADDRESS_LINE_ERROR_COUNT: register_value = {16'd0, line_error_count};
             ADDRESS_SKIP_COUNT:       register_value = {16'd0, skip_count};
@@ -487,6 +490,19 @@ module rex_axi_regs #(
                              || cfg_mask_period > 9'd256
                              || cfg_mask_rows == 6'd0
                              || cfg_mask_rows > 6'd32;
+    end
+
+    // Illegal lattice in a running tap
+    // A partition flags its zero reset geometry until its first line start, so only taps that have started
+    // a line count. The level and the line start pulse come through the same stations, so they stay aligned.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_running <= 4'd0;
+            illegal_in_use <= 1'b0;
+        end else begin
+            tap_running <= tap_running | line_start_seen;
+            illegal_in_use <= |(stat_illegal & (tap_running | line_start_seen));
+        end
     end
 
     // Status and event counters

@@ -83,18 +83,14 @@ module rex_top #(
     wire [3:0]   tap_stat_line_error;
     wire [3:0]   tap_stat_mask_late;
     wire [3:0]   tap_stat_skip;
-    // STATUS reports the register port's own check of the active set, which holds from the swap on,
-    // while each partition's level follows at its next line start.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]   tap_stat_illegal;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]  tap_scan_out;
 
     // Outbound stations next to the partitions
     wire [50:0]  outbound_seam;
     wire [3:0]   outbound_clu_valid;
     wire [191:0] outbound_clu_data;
-    wire [127:0] outbound_sums;
+    wire [131:0] outbound_sums;
 
     // Middle stations
     wire [3:0]   middle_corr_valid;
@@ -106,6 +102,7 @@ module rex_top #(
     wire [3:0]   middle_stat_line_error;
     wire [3:0]   middle_stat_mask_late;
     wire [3:0]   middle_stat_skip;
+    wire [3:0]   middle_stat_illegal;
     wire         middle_ofs_valid;
     wire [63:0]  middle_ofs_x;
     wire [63:0]  middle_ofs_y;
@@ -247,7 +244,7 @@ module rex_top #(
             // Record column bits 27:25 are always zero, because a line holds at most 512 clusters,
             // so they are tied here rather than registered from the partition's constant pins.
             rex_station #(
-                .WIDTH (78)
+                .WIDTH (79)
             ) u_outbound_station (
                 .clk      (clk),
                 .rst_n    (core_rst_n),
@@ -258,6 +255,7 @@ module rex_top #(
                             tap_stat_line_error[tap],
                             tap_stat_mask_late[tap],
                             tap_stat_skip[tap],
+                            tap_stat_illegal[tap],
                             tap_line_start_seen[tap],
                             tap_line_end_seen[tap],
                             tap_corr_valid[tap],
@@ -266,22 +264,23 @@ module rex_top #(
                 .data_out ({outbound_clu_valid[tap],
                             outbound_clu_data[48*tap+28 +: 20],
                             outbound_clu_data[48*tap +: 25],
-                            outbound_sums[32*tap +: 32]})
+                            outbound_sums[33*tap +: 33]})
             );
 
             assign outbound_clu_data[48*tap+25 +: 3] = 3'd0;
 
             // Middle station for sums and status
             rex_station #(
-                .WIDTH (32)
+                .WIDTH (33)
             ) u_sum_middle_station (
                 .clk      (clk),
                 .rst_n    (core_rst_n),
-                .data_in  (outbound_sums[32*tap +: 32]),
+                .data_in  (outbound_sums[33*tap +: 33]),
                 .data_out ({middle_stat_overflow[tap],
                             middle_stat_line_error[tap],
                             middle_stat_mask_late[tap],
                             middle_stat_skip[tap],
+                            middle_stat_illegal[tap],
                             middle_line_start_seen[tap],
                             middle_line_end_seen[tap],
                             middle_corr_valid[tap],
@@ -687,6 +686,7 @@ module rex_top #(
         .stat_line_error    (middle_stat_line_error),
         .stat_mask_late     (middle_stat_mask_late),
         .stat_skip          (middle_stat_skip),
+        .stat_illegal       (middle_stat_illegal),
         .stat_saturated     (stat_saturated),
         .offset_x           (ofs_x),
         .offset_y           (ofs_y),
