@@ -47,5 +47,12 @@ if {$corner eq "slow"} {
 if {$corner eq "slow"} {
     source flow/rex_tap/abstract.tcl
     normalize_abstract $views/rex_tap.lef
+
+    # Add the antenna areas behind each pin
+    set cell_lefs [list $kit_cells/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters {
+        lappend cell_lefs $kit_srams/lef/$master.lef
+    }
+    add_antenna_areas $views/rex_tap.lef $cell_lefs
 }
 puts "views: wrote the $corner view"
