@@ -80,6 +80,14 @@ The views rule has four outputs. It was run on a copy of the third pass's routed
 
 When the views were kept, the abstract and all three Liberty views got new dates, the abstract first (22:38:54.160 against .167 for the Liberty views). Last, ``make flow-ci`` ran in the copy with an empty ``HOME`` and met every target, after the mode check was redone for its recipe (changed back).
 
+The sign-off command refuses an output folder that holds files it did not write, unless the folder has its own marker, and it empties a folder that has one. The parasitics rule of the final stage was run on a fresh copy of the checkout at commit 96f2058, in the second build folder with its copied parasitics removed (``SIGNOFF_THREADS=3``, 186 s). A comment line added to ``signoff/rex_tap.toml`` then redid the extraction with the old stamp in the command's folder, which was removed before the command ran::
+
+    stamp: redo $(BUILD)/rex_tap/final_parasitics/parasitics/slow_1p08V_125C.spef (signoff/rex_tap.toml changed)
+    SIGNOFF PARTIAL rex_tap (not signed off): 1 passed; not run: lock, design, ...
+    stamp: stamped $(BUILD)/rex_tap/final_parasitics/parasitics/slow_1p08V_125C.spef
+
+A sign-off run by hand into the stamped folder (``signoff run signoff/rex_tap.toml --only parasitics -D stage=final ... -j 3``) passed and emptied the folder, stamp included, so the next build redid the extraction for want of a stamp.
+
 Results
 -------
 
@@ -126,12 +134,20 @@ Results
      - all four written again
      - all four written again
      - 116 s
+   * - Parasitics, a comment added to ``signoff/rex_tap.toml``
+     - extraction run again
+     - extraction run again
+     - 207 s
+   * - Parasitics, ``signoff/rex_tap.toml`` touched
+     - extraction run again
+     - none run
+     - 1.5 s
 
 The "before" column is what make does by dates alone, from ``make -q`` and the first build. The old Makefile was not run again.
 
 Not checked
 -----------
 
-Only the partition's first five stages and its views ran under the stamps. The other 31 wrapped rules (placement through hand-off, the GDS, the parasitics rules, the whole top and the reference synthesis) were only expanded with ``make -n`` after main's changes were merged. That the sign-off command empties its output folder is taken from its help text, and no parasitics rule was run. ``.ci/run`` as a whole was not run, because it starts the sign-off command with eight threads.
+Only the partition's first five stages, its views and its final parasitics ran under the stamps. The other 30 wrapped rules (placement through hand-off, the GDS, the other parasitics rules, the whole top and the reference synthesis) were only expanded with ``make -n`` after main's changes were merged. ``.ci/run`` as a whole was not run, because it starts the sign-off command with eight threads.
 
 The stamps cover the rule's prerequisites and its recipe. They do not cover the installed tools, the kit, the environment read by the scripts, or a file that a script sources without being listed as a prerequisite, and make's dates missed those in the same way. Make still starts a rule only for a result older than one of its inputs, so an edit to a recipe alone is seen at the next such build. Results from before this change (``build2``) have no stamps, so their next build redoes every stage that make finds out of date.
