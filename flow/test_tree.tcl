@@ -129,14 +129,14 @@ proc test_tree_violators {ports limit} {
     return $count
 }
 
-# Every input pin below a net through the test tree's own buffers
+# Every input pin below a net, through buffers
 proc tree_sinks_all {net pins_name} {
     upvar $pins_name pins
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         lappend pins [$iterm getName]
         set inst [$iterm getInst]
-        if {[string match test_tree_* [$inst getName]]} {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             tree_sinks_all [[$inst findITerm X] getNet] pins
         }
     }

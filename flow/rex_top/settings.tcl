@@ -65,9 +65,9 @@ set grid_layers {TopMetal1 TopMetal2}
 
 # Test-control trees
 # The tree's target at the slow corner is well inside the enables' limit of 2.5 ns, since the
-# clock tree's clones of the clock gates join its leaves later.
+# clock tree's clones of the clock gates join its leaves later. Its fanout is the kit's limit.
 set test_control_ports {scan_en test_mode}
-set test_tree_fanout 12
+set test_tree_fanout 8
 set test_tree_leaf sg13g2_buf_4
 set test_tree_trunk sg13g2_buf_8
 set test_tree_max_slew 1.0

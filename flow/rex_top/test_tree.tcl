@@ -18,6 +18,15 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 foreach port $test_control_ports {
     build_test_tree $port $test_tree_fanout $test_tree_leaf $test_tree_trunk
 }
+
+# Repeat the trees' long wires
+# The trunk buffers stand at their loads' centres, up to 2.5 mm from the port's buffer, and
+# test_mode's eleven loads span the die, so repair buffers those wires with the controls free.
+# Its slew margin of 60% holds the trees to 40% of the enables' 2.5 ns limit.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $test_control_ports]
+repair_design -slew_margin 60
+set_case_analysis 0 [get_ports $test_control_ports]
 detailed_placement
 check_placement -verbose
 global_connect
