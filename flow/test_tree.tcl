@@ -119,6 +119,10 @@ proc test_tree_violators {ports limit} {
         foreach pin $pins {
             set slew [get_property [get_pins $pin] slew_max]
             set worst [expr {max($worst, $slew)}]
+            if {[[[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster] isBlock]} {
+                puts "test_tree: $pin (a partition's pin, held to its own limit by sign-off) slew $slew ns"
+                continue
+            }
             if {$slew > $limit} {
                 incr count
                 if {$count <= 10} { puts "test_tree: $pin slew $slew ns" }
