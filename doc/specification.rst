@@ -33,6 +33,8 @@ Each tap delivers one pixel per cycle on its port (valid, line start, 12-bit dat
 
 A line of fewer than two pixels is dropped. It is counted, raises the line error when the next line start shows that it has ended, and leaves no trace in the line buffer, the correlator or the records. The lattice state and the skipped-row counts are committed only when an accepted line ends, so the work of a dropped line is discarded without being counted. An overlong line raises the line error once, at its 513th pixel. Every other line is accepted. Accepted lines are numbered from 0 after the core reset, in each tap separately. The line in progress has the number of the next accepted line. In normal operation all four taps deliver the same sequence of line lengths, with their line starts up to 16 cycles apart. The block does not check this.
 
+A line's first five columns are passed to the left neighbour while the next lines arrive (see Resampler). The records whose windows reach the right neighbour's columns are therefore defined only while every line, dropped lines included, lasts at least 26 cycles from its line start to the next line start. After a shorter line, the seam records of the lines around it can be made from the columns of another line.
+
 Each pixel gets four flags at the write stage.
 
 =====  ============  ===============================================================
@@ -266,7 +268,7 @@ Port                        Dir    Bits    Meaning
 ``scan_out``                out    4       scan chain outputs
 ==========================  =====  ======  ===============================================
 
-A sweep's seam transfer is a burst of 21 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (2 to 5) in bits 3:1. The 20 data words follow, column 0 to 4 and within a column rows n-3 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. Rows n-1 and n-2 are not sent, because no extracted row pair reaches them. The burst starts once column 4 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. A burst can start 23 cycles after the previous one. The receiver keeps two bursts, one for each parity. The seam transfer is defined for lines of at least 26 cycles. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.
+A sweep's seam transfer is a burst of 21 words on consecutive cycles, with ``seam_out_valid`` high throughout and low for at least one cycle between bursts. The first word is a header that carries the line's parity in bit 0 and the number of columns delivered (2 to 5) in bits 3:1. The 20 data words follow, column 0 to 4 and within a column rows n-3 to n-6, each in the line buffer's 16-bit format, with 0x8000 for a column that the sweep did not deliver. Rows n-1 and n-2 are not sent, because no extracted row pair reaches them. The burst starts once column 4 has been read, or at the end of a shorter line, and a burst that is ready while another is being sent waits for it. A burst can start 23 cycles after the previous one. The receiver keeps two bursts, one for each parity. The seam transfer needs lines of at least 26 cycles, as section Pixel input and lines states. A partition's ``cfg_*`` inputs are sampled at its line starts, except ``cfg_tap``, which is static, and the saturation and dark levels, which act on every pixel as it is written. You should change the levels only between lines.
 
 Floorplan and sizes
 -------------------
@@ -364,7 +366,7 @@ Each tap can hold 40 records, 32 in its FIFO and 8 in the top. At one record eve
 Known limitations
 -----------------
 
-The resampler needs about 22 cycles to find the first cluster of a due row that its tap owns. Clusters whose windows have already passed on the sweep by then are skipped. Each one pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in three cases:
+In the first line of a geometry, which is the first accepted line after the core reset or the first line after a bank swap, a tap searches for its first owned cluster unless that is cluster 0 of the lattice. A row that is due in that line gets its clusters only from the end of the search. A column of the tap's own line is still captured for a window if its pixel entered the block 22 or more cycles after the line's pixel 0, and column 0 is kept as well when the row is due from the line start. A row that becomes due only after skipped rows interrupts the search, which then ends up to two cycles later, so its windows need columns that entered 24 or more cycles after pixel 0. Clusters whose windows need an earlier column have passed by then and are skipped. Each skipped cluster pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in three cases:
 
 * a row becomes due in the line of a bank swap with a y offset larger than y0 plus 3 rows;
 * a row becomes due right after a skipped row;

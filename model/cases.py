@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rex_model import (BANK, CTRL, CURVATURE, DROP_COUNT, GAIN, ID, LATTICE_PX,
                        LATTICE_PY, LATTICE_X0, LATTICE_Y0, LEVELS, LINE_COUNT, LINE_ERROR_COUNT,
                        LINE_PIXELS, MARGIN, MASK_BASE, MASK_GEOMETRY, Model, OFFSET_BASE,
-                       OFFSET_COMMON_X, Operation, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS, WINDOW,
-                       read_lags_x)
+                       OFFSET_COMMON_X, Operation, SEARCH_CYCLES, SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS,
+                       WINDOW, read_lags_x)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -43,6 +43,7 @@ DRIFT_FINAL = 13.6
 SWAP_LINE = 175
 SWAP_GAP = 12
 SPARSE_LINE = 185
+SPARSE_GAP = 40
 FRACTION_END = 80
 BOUND_START = 135
 YAW_LINES = 172
@@ -923,6 +924,61 @@ def build_yaw(lags_x):
 
 
 def build_edges(lags_x):
+    # Place the second and third lattices by the offsets in force at their swaps, which the lines before them decide
+    second = Lattice(SWAP_LINE, 40, 64, SWAP_LINE + DRIFT_FINAL - 13.5, 5)
+    sparse = Lattice(SPARSE_LINE, 42.5, 64, SPARSE_LINE + 8.2, 5)
+    model, _ = evaluate(assemble_edges(lags_x, second, sparse), lags_x)
+    second = second_lattice(model.in_force_at(0, SWAP_LINE))
+    model, _ = evaluate(assemble_edges(lags_x, second, sparse), lags_x)
+    sparse = sparse_lattice(model.in_force_at(0, SPARSE_LINE))
+    return assemble_edges(lags_x, second, sparse)
+
+
+def second_lattice(force):
+    # Start the first windows of taps 2 and 3 where the search for the first cluster of a row due after skipped
+    # rows ends, so that a longer search, or one from a wrong tracked cluster in a later row, ends too late
+    pitch = 64 * 256
+    for x0 in range(pitch):
+        starts = []
+        for tap in range(1, TAPS):
+            j = first_owned(x0, pitch, force["common"], tap)
+            starts.append(((x0 + j * pitch - force["ox"][tap]) >> 8) - 1 - LINE_PIXELS * tap)
+        if starts[1:] == [SKIPPED_SEARCH_CYCLES] * 2 and starts[0] >= SKIPPED_SEARCH_CYCLES - SWAP_GAP:
+            return Lattice(SWAP_LINE, x0 / 256, pitch / 256, SWAP_LINE + DRIFT_FINAL - 13.5, 5)
+    raise RuntimeError("no origin starts tap 3's first window of the second lattice at the end of the search")
+
+
+def sparse_lattice(force):
+    # Put tap 1's first cluster on global column 514 with its window from local column 0, which needs a tap 1
+    # x offset above the common one
+    common = force["common"]
+    if force["ox"][1] <= common:
+        raise RuntimeError("tap 1's x offset %d is not above the common one %d" % (force["ox"][1], common))
+    first = 514 * 256 + common
+
+    # Find a pitch that puts the last cluster below tap 2 on global column 1024, where bit 14 of its position
+    # is clear, and starts the first windows of taps 2 and 3 where the search for the first cluster ends
+    for pitch in range(5 * 256, 64 * 256):
+        x0 = first % pitch
+        starts = []
+        for tap in range(1, TAPS):
+            j = first_owned(x0, pitch, common, tap)
+            starts.append(((x0 + j * pitch - force["ox"][tap]) >> 8) - 1 - LINE_PIXELS * tap)
+        below = x0 + (first_owned(x0, pitch, common, 2) - 1) * pitch
+        if starts != [0, SEARCH_CYCLES, SEARCH_CYCLES] or below < 1024 * 256 or below & (1 << 14):
+            continue
+        return Lattice(SPARSE_LINE, x0 / 256, pitch / 256, SPARSE_LINE + 8.2, 5)
+    raise RuntimeError("no sparse pitch puts the first windows of taps 2 and 3 at the end of the search")
+
+
+def first_owned(x0, pitch, common, tap):
+    j = 0
+    while (x0 + j * pitch - common) >> 8 < LINE_PIXELS * tap + 2:
+        j += 1
+    return j
+
+
+def assemble_edges(lags_x, second, sparse):
     lines = SPARSE_LINE + 8
     jitter_x = jitter_table(71, lines + 8, 0.05)
     jitter_y = jitter_table(72, lines + 8, 0.04)
@@ -943,18 +999,16 @@ def build_edges(lags_x):
     period = pitch * (256 // pitch)
     lattice = Lattice(0, 2, pitch, 2, 5)
 
-    # Start the second lattice 13.5 rows above the swap line as seen through the offsets.
+    # The second lattice starts 13.5 rows above the swap line as seen through the offsets.
     # Its rows 0 and 1 have then left the buffer and its row 2 is due in the same line, after the skips.
-    # Its clusters lie 40 columns into each tap, beyond the search for the first cluster of such a row.
-    second = Lattice(SWAP_LINE, 40, 64, SWAP_LINE + DRIFT_FINAL - 13.5, 5)
 
-    # Start the third lattice 8.2 rows below its first line, where a y offset of 13.2 to 14.2 rows makes row 0 due at once,
+    # The third lattice starts 8.2 rows below its first line, where a y offset of 13.2 to 14.2 rows makes row 0 due at once,
     # six rows deep. Its y origin is written as it stands, beyond one pitch, so that no earlier row of the scene belongs to it.
-    sparse = Lattice(SPARSE_LINE, 42.5, 64, SPARSE_LINE + 8.2, 5)
     case = Case("edges", "the smallest legal pitches with jitter, dark lines, an offset step at the edge "
                 "of the capture range, a peak on an edge lag, a mask period of eight words, every filter "
                 "gain, a swap to a lattice whose first row has already left the buffer, and a swap to one "
-                "whose first row is due at once (R3, R9)",
+                "whose first row is due at once, with first windows that the search for the first cluster just "
+                "reaches and a tap 1 window at local column 0 during a pixel pause (R3, R9)",
                 Scene([lattice, second, sparse], 1010, motion=motion, dark_rows=range(20, 24)))
     cycle = case.setup(20, lattice, period, 5, curvature=40000, margin=20000, gain=0x201)
     cycle = case.write(cycle, CTRL, 1)
@@ -966,7 +1020,16 @@ def build_edges(lags_x):
         case.emit(cycle, tap, case.scene.line(case.row, tap), gaps if tap < 2 else ())
     case.starts.append([cycle] * TAPS)
     case.row += 1
-    case.lines(lines - SWAP_LINE - 1, cycle + LINE_PIXELS + SWAP_GAP)
+    cycle = case.lines(SPARSE_LINE - SWAP_LINE - 1, cycle + LINE_PIXELS + SWAP_GAP)
+
+    # Pause tap 1 after pixel 0 of the sparse lattice's first line beyond the search, so that its first window is
+    # captured between local columns 0 and 1
+    gaps = range(cycle + 1, cycle + 1 + SPARSE_GAP)
+    for tap in range(TAPS):
+        case.emit(cycle, tap, case.scene.line(case.row, tap), gaps if tap == 1 else ())
+    case.starts.append([cycle] * TAPS)
+    case.row += 1
+    case.lines(lines - SPARSE_LINE - 1, cycle + LINE_PIXELS + SPARSE_GAP)
 
     case.read(case.mid(2), STATUS)
     case.notes.append("The loop is enabled before the first line, so line 0 gets its mask row at once, "
@@ -993,7 +1056,7 @@ def build_edges(lags_x):
     case.write(case.mid(SWAP_LINE + 4), CTRL, 1)
 
     # Swap to the sparse lattice with the loop stopped again
-    cycle = case.geometry(case.mid(SWAP_LINE + 5), int(sparse.x0 * 256), int(sparse.px * 256),
+    cycle = case.geometry(case.mid(SWAP_LINE + 5), int(round(sparse.x0 * 256)), int(round(sparse.px * 256)),
                           int(round((sparse.y0 - SPARSE_LINE) * 256)), int(sparse.py * 256), 64, 5)
     case.mask(cycle, case.mask_words(sparse, SPARSE_LINE, 64, 5))
     case.read_lines(SPARSE_LINE - 4, OFFSETS[1::2])
@@ -1005,11 +1068,17 @@ def build_edges(lags_x):
     case.notes.append("Gains 0x403, 0x605, 0x707 and 0 are set in lines 72 to 75. The scene then drifts down "
                       "by %g rows in lines %d to %d, and the loop stops in line %d. From line %d a lattice of "
                       "pitch 64 with a mask period of 256 is active, whose rows 0 and 1 are skipped in every "
-                      "tap and whose row 2 is due in the same line, during a pause of the pixels in taps 0 and 1. The loop restarts in line %d and stops in "
-                      "line %d, and from line %d a lattice of pitch 64 is active, whose row 0 is due in its "
-                      "first line from six rows back."
+                      "tap and whose row 2 is due in the same line, during a pause of the pixels in taps 0 and 1. Its first windows "
+                      "in taps 2 and 3 start at local column %d, where the search for a row due after skipped rows ends. "
+                      "The loop restarts in line %d and stops in "
+                      "line %d, and from line %d a lattice of origin %g and pitch %g is active, whose row 0 is due "
+                      "in its first line from six rows back. Tap 1's first window there starts at its local column 0 "
+                      "and tap 1 pauses for %d cycles after pixel 0. The first windows of taps 2 and 3 start at local "
+                      "column %d, the first column that the search for the first cluster reaches, and the last "
+                      "clusters before them lie on global columns 1024 and 1536."
                       % (DRIFT_FINAL - y_start + y_step, DRIFT_START, DRIFT_START + DRIFT_LINES, SWAP_LINE - 3,
-                         SWAP_LINE, SWAP_LINE + 4, SPARSE_LINE - 3, SPARSE_LINE))
+                         SWAP_LINE, SKIPPED_SEARCH_CYCLES, SWAP_LINE + 4, SPARSE_LINE - 3, SPARSE_LINE, sparse.x0, sparse.px,
+                         SPARSE_GAP, SEARCH_CYCLES))
     case.finish()
     return case
 

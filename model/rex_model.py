@@ -68,6 +68,8 @@ UPDATE_CYCLES = 110
 STREAM_START_CYCLES = 30
 SAMPLE_BEFORE = 6
 SAMPLE_AFTER = 12
+SEARCH_CYCLES = 22
+SKIPPED_SEARCH_CYCLES = 24
 
 
 class AmbiguousTiming(Exception):
@@ -316,6 +318,14 @@ class Model:
             self.simulate_epoch(epoch)
         self.answer_reads()
         return self.records
+
+    def in_force_at(self, epoch_index, line):
+        # Offsets in force for a line, from the last update two or more lines before it
+        state = {"ox": [0] * TAPS, "common": 0, "oy": [0] * TAPS}
+        for entry in self.trace:
+            if entry["epoch"] == epoch_index and entry["line"] + 2 <= line:
+                state = entry["after"]
+        return state
 
     def epoch_at(self, cycle):
         for epoch in self.epochs:
@@ -843,17 +853,33 @@ class Model:
                 neighbour_line = epoch.lines[tap + 1][n]
             neighbour = (buffers[tap + 1], neighbour_line)
         limit = 511 if tap == TAPS - 1 else 516
+        search = n == first_line and owner((geometry.x0 - force["common"]) >> 8) != tap
         j = 0
         while geometry.x0 + j * geometry.px < 2048 * 256:
             x = geometry.x0 + j * geometry.px
             owner_column = (x - force["common"]) >> 8
             if owner(owner_column) == tap:
+                if n == first_line and (search or skipped):
+                    self.check_search(tap, n, line, x - ox, skipped)
                 record, last = self.cluster(tap, x, ox, top, fraction_y, row, j, count,
                                             buffers[tap], neighbour, limit)
                 if not final or last != 0xFFFF:
                     self.records.append((epoch.index, tap, n, last, record))
             j += 1
         return row + 1
+
+    def check_search(self, tap, n, line, position, skipped):
+        # In the first line of a geometry a due row's clusters come only from the end of the search, and those
+        # whose window columns have passed by then are skipped, which the model does not predict
+        cycles = SKIPPED_SEARCH_CYCLES if skipped else SEARCH_CYCLES
+        for m in range(4):
+            local = max((position >> 8) - 1 + m - LINE_PIXELS * tap, 0)
+            if local >= len(line.cycles) or (local == 0 and not skipped):
+                continue
+            if line.cycles[local] - line.cycles[0] < cycles:
+                raise AmbiguousTiming("tap %d line %d: a window reaches local column %d, which arrives %d cycles "
+                                      "after pixel 0, before the search for the first cluster ends"
+                                      % (tap, n, local, line.cycles[local] - line.cycles[0]))
 
     def cluster(self, tap, x, ox, top, fraction_y, row, j, count, buffer, neighbour, limit):
         position = x - ox
