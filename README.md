@@ -23,8 +23,8 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | sign-off runs of this pass |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | sign-off runs of this pass |
-| Coverage | 90% of lines and branches | top 98.76% and 98.38%, partition 98.50% and 98.50% (one exclusion, with its reason in `signoff/*.toml`) | sign-off runs of this pass |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 80% (24 of 30), top 77% (23 of 30); control logic passes on both. The survivors are argued to change no port in legal use or to need runs that no case has yet (see `signoff/pending`); by that argument this draw allows at most 25 and 24, so the bar is out of reach of tests alone on this draw | partition: this pass's whole run; top: `signoff --only mutants` on af9610a (second pass) |
+| Coverage | 90% of lines and branches | top 98.86% and 98.62%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | `signoff run --only coverage` on both levels, commit 6d600d7 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | `signoff run --only mutants` on both levels, commit 6d600d7 |
 | Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; top 0.11% on VDD and VSS (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: LVS passes, with the partition as a black box judged by its own run; DRC fails: 4,136 markers of M2.b (Metal2 space) and 16 of NW.b (NWell space), all at y = 583.40 um in each partition, where the line-buffer SRAMs L1 and L2 abut back to back and their Metal2 and NWell shapes stand 0.01 um apart. The partition's own runs take its SRAMs as the kit's black boxes and pass; at the top they are checked inside the partition's GDS | sign-off runs; the top's with the kit's main decks |
 | Partition region utilization | near 56%, none above 60% | 54.8% to 61.0%: the band (61.0%) and the upper east column (60.2%) are above 60% | `make utilization` on the third pass |
