@@ -466,3 +466,113 @@ ci-targets: check-targets-bad
 # Regenerate the bench cases from the reference model
 cases:
 	python3 model/cases.py
+
+# Hand-off to chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
+HANDOFF_TAP = $(HANDOFF)/rex_tap
+HANDOFF_TOP = $(HANDOFF)/rex_top
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+corner_slow = slow_1p08V_125C
+corner_typ = typ_1p20V_25C
+corner_fast = fast_1p32V_m40C
+TAP_PARASITICS = $(TAP)/final_parasitics/parasitics
+TOP_PARASITICS = $(HANDOFF_WORK)/rex_top_parasitics/parasitics
+.PHONY: handoff
+
+# Delivered files of a level: level
+handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF_TAP)/,$(call handoff_files,rex_tap)) $(addprefix $(HANDOFF_TOP)/,$(call handoff_files,rex_top)) \
+	$(HANDOFF_TOP)/rex_top_func_sky130.sdc $(HANDOFF)/contents.txt
+
+handoff: $(HANDOFF_FILES)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+$(HANDOFF)/contents.txt: flow/handoff/contents.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy what the final stages and the sign-off extraction wrote
+$(HANDOFF_TAP)/rex_tap.gds: $(TAP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/rex_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TAP)/rex_tap.v: $(TAP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TAP)/final.v $@
+
+$(HANDOFF_TAP)/rex_tap_power.v: $(TAP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TAP)/final_power.v $@
+
+$(HANDOFF_TOP)/rex_top.v: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.v $@
+
+$(HANDOFF_TOP)/rex_top_power.v: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final_power.v $@
+
+$(HANDOFF_TAP)/rex_tap_%.spef: $(TAP_PARASITICS)/slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	cp $(TAP_PARASITICS)/$(corner_$*).spef $@
+
+$(HANDOFF_TOP)/rex_top_%.spef: $(TOP_PARASITICS)/slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	cp $(TOP_PARASITICS)/$(corner_$*).spef $@
+
+# Extract the top with the sign-off command, as the partition's final views are
+$(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP)/final.odb signoff/rex_top.toml
+	@mkdir -p $(HANDOFF_WORK)
+	signoff run signoff/rex_top.toml --only parasitics -D stage=final -D build=$(BUILD) --out $(HANDOFF_WORK)/rex_top_parasitics \
+		-j $(SIGNOFF_THREADS) 2>&1 | tee $(HANDOFF_WORK)/rex_top_parasitics.log
+
+# Write the partition's views again, each corner in a session of its own, so that its abstract
+# carries the antenna areas of this checkout
+$(HANDOFF_TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef flow/rex_tap/views.tcl flow/rex_tap/abstract.tcl \
+		flow/handoff/liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/rex_tap_views
+	for corner in $(HANDOFF_CORNERS); do \
+		BUILD_DIR=$(TAP) STAGE=final VIEWS_DIR=$(HANDOFF_WORK)/rex_tap_views SPEF_DIR=$(TAP_PARASITICS) CORNER=$$corner \
+			$(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_views_$$corner.log || exit 1; \
+		cp $(HANDOFF_WORK)/rex_tap_views/rex_tap_$$corner.lib $(@D)/; \
+	done
+	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_tap_$(corner).lib)
+	cp $(HANDOFF_WORK)/rex_tap_views/rex_tap.lef $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP)/rex_tap_$(corner).lib): $(HANDOFF_TAP)/rex_tap.lef
+
+# The top's views, on the partitions' delivered views
+$(HANDOFF_TOP)/rex_top.lef: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef flow/handoff/top_views.tcl \
+		flow/rex_tap/abstract.tcl flow/handoff/liberty.tcl
+	@mkdir -p $(@D)
+	for corner in $(HANDOFF_CORNERS); do \
+		BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) VIEWS_DIR=$(@D) CORNER=$$corner \
+			$(OPENROAD) flow/handoff/top_views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_views_$$corner.log || exit 1; \
+	done
+	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_top_$(corner).lib)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/rex_top_$(corner).lib): $(HANDOFF_TOP)/rex_top.lef
+
+# Constraints of each mode with the budgets resolved against the routed clock tree
+$(HANDOFF_TAP)/rex_tap_%.sdc: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef constraints/rex_tap_%.sdc constraints/rex_tap_common.sdc flow/handoff/sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	LEVEL=rex_tap MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS) OUTPUT=$@ \
+		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_$*_sdc.log
+
+$(HANDOFF_TOP)/rex_top_%.sdc: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef constraints/rex_top_%.sdc \
+		constraints/rex_top_common.sdc flow/handoff/sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	LEVEL=rex_top MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) OUTPUT=$@ \
+		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_$*_sdc.log
+
+# The sky130 reference netlist's constraints, before any clock tree
+$(HANDOFF_TOP)/rex_top_func_sky130.sdc: $(REFERENCE)/synth.v constraints/rex_top_func.sdc constraints/rex_top_common.sdc flow/handoff/reference_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	NETLIST=$< OUTPUT=$@ sta -no_splash -threads 2 -exit flow/handoff/reference_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_sdc.log
