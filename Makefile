@@ -576,3 +576,60 @@ $(HANDOFF_TOP)/rex_top_%.sdc: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C
 $(HANDOFF_TOP)/rex_top_func_sky130.sdc: $(REFERENCE)/synth.v constraints/rex_top_func.sdc constraints/rex_top_common.sdc flow/handoff/reference_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	NETLIST=$< OUTPUT=$@ sta -no_splash -threads 2 -exit flow/handoff/reference_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_sdc.log
+
+# Check the delivered views as integration reads them
+# The GDS is judged by the sign-off runs' drc and lvs, which read the same final.gds of each level.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+.PHONY: handoff-check handoff-views handoff-views-bad handoff-timing handoff-timing-bad
+
+handoff-check: handoff-views handoff-timing
+
+# Link each level's netlist on its abstract and the kit, and compare pins, Liberty views and constraints
+handoff-views: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_CHECK)
+	failed=0; for level in rex_tap rex_top; do for mode in $(HANDOFF_MODES); do \
+		LEVEL=$$level MODE=$$mode DELIVERY=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_CHECK)/views_$${level}_$$mode.log || failed=1; \
+	done; done; exit $$failed
+
+# Show the views check failing on a partition abstract with a renamed pin
+handoff-views-bad: $(HANDOFF_FILES) tests/cases/handoff_views_renamed_pin.sed
+	@rm -rf $(HANDOFF_CHECK)/bad_delivery && mkdir -p $(HANDOFF_CHECK)/bad_delivery/rex_tap
+	for file in $(HANDOFF_TAP)/*; do ln -s $$(realpath $$file) $(HANDOFF_CHECK)/bad_delivery/rex_tap/; done
+	rm $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef
+	sed -f tests/cases/handoff_views_renamed_pin.sed $(HANDOFF_TAP)/rex_tap.lef > $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef
+	@if cmp -s $(HANDOFF_TAP)/rex_tap.lef $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef; then \
+		echo "handoff-views-bad: the edit changed nothing in the abstract"; exit 1; \
+	fi
+	@if LEVEL=rex_tap MODE=func DELIVERY=$(HANDOFF_CHECK)/bad_delivery $(OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_CHECK)/views_bad.log 2>&1; then \
+		echo "handoff-views-bad: the renamed pin passed the views check"; exit 1; \
+	elif grep -q "FAIL: the linked netlist lacks 1 of the abstract's signal pins, the first clu_credit_in" $(HANDOFF_CHECK)/views_bad.log; then \
+		echo "handoff-views-bad: the views check failed on the renamed pin, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/views_bad.log; echo "handoff-views-bad: the views check failed for another reason"; exit 1; \
+	fi
+
+# Time the top at each corner with the partitions as Liberty views, then as netlists with their
+# parasitics, and compare the slacks across the partitions' edges
+handoff_timing = CORNER=$(1) VIEWS=$(2) DELIVERY=$(HANDOFF) REPORT_DIR=$(3) sta -no_splash -threads 2 -exit scripts/handoff_timing.tcl
+
+handoff-timing: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_CHECK)/timing
+	failed=0; for corner in $(HANDOFF_CORNERS); do for views in liberty netlist compare; do \
+		$(call handoff_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing) 2>&1 | tee $(HANDOFF_CHECK)/timing/$${views}_$$corner.log || failed=1; \
+	done; done; exit $$failed
+
+# Show the timing comparison failing on the fast partition view used at the slow corner
+# The real views already read optimistic at the inputs and at output hold, so the bad view must
+# fail at output setup, where they do not.
+handoff-timing-bad: $(HANDOFF_FILES)
+	@test -f $(HANDOFF_CHECK)/timing/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK)/timing_bad && mkdir -p $(HANDOFF_CHECK)/timing_bad
+	cp $(HANDOFF_CHECK)/timing/netlist_slow.txt $(HANDOFF_CHECK)/timing_bad/
+	PARTITION_VIEW=$(HANDOFF_TAP)/rex_tap_fast.lib $(call handoff_timing,slow,liberty,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/liberty.log 2>&1
+	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/compare.log 2>&1; then \
+		echo "handoff-timing-bad: the fast view passed at the slow corner"; exit 1; \
+	elif grep -q "FAIL: u_tap. output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_bad/compare.log; then \
+		echo "handoff-timing-bad: the comparison failed at output setup on the fast view at the slow corner, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/timing_bad/compare.log; echo "handoff-timing-bad: the comparison failed for another reason"; exit 1; \
+	fi
