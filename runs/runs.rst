@@ -416,5 +416,15 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - 0 (router, 4 passes); routing and antenna clean at sign-off
      - 45 cells added
      - Top on the routed partition's views
+   * - rex_top with rex_tap
+     - hand-off views and their checks, third pass
+     - 8723bdc
+     - +0.662 across the partitions' edges with their netlists, +1.109 with their Liberty views (slow)
+     - n/a
+     - -0.044 across u_tap0's outputs with the netlists, +0.020 with the views (fast)
+     - n/a
+     - antenna: 107 nets over the ratio at the partitions' pins once the abstract has its antenna areas
+     - n/a
+     - Hand-off views
 
 A commit names the RTL. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. The third pass (rows marked so and the rows below them) was built with `make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43; its slack before routing is the flow's own, with estimated or global-route parasitics. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
