@@ -584,15 +584,21 @@ HANDOFF_CHECK = $(HANDOFF_WORK)/check
 
 handoff-check: handoff-views handoff-timing
 
-# Link each level's netlist on its abstract and the kit, and compare pins, Liberty views and constraints
-handoff-views: $(HANDOFF_FILES)
+# Link each level's netlist on its abstract and the kit, and compare pins, Liberty views and
+# constraints, then read the reference netlist's SDC on its own
+reference_sdc_check = NETLIST=$(REFERENCE)/synth.v SDC=$(1) sta -no_splash -threads 2 -exit scripts/handoff_reference_sdc.tcl
+
+handoff-views: $(HANDOFF_FILES) $(REFERENCE)/synth.v
 	@mkdir -p $(HANDOFF_CHECK)
 	failed=0; for level in rex_tap rex_top; do for mode in $(HANDOFF_MODES); do \
 		LEVEL=$$level MODE=$$mode DELIVERY=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_CHECK)/views_$${level}_$$mode.log || failed=1; \
-	done; done; exit $$failed
+	done; done; \
+	$(call reference_sdc_check,$(HANDOFF_TOP)/rex_top_func_sky130.sdc) 2>&1 | tee $(HANDOFF_CHECK)/views_reference.log || failed=1; \
+	exit $$failed
 
-# Show the views check failing on a partition abstract with a renamed pin
-handoff-views-bad: $(HANDOFF_FILES) tests/cases/handoff_views_renamed_pin.sed
+# Show the views check failing on a partition abstract with a renamed pin, and the reference
+# netlist's SDC check on the IHP port driver
+handoff-views-bad: $(HANDOFF_FILES) $(REFERENCE)/synth.v tests/cases/handoff_views_renamed_pin.sed tests/cases/handoff_reference_sdc_ihp_driver.sed
 	@rm -rf $(HANDOFF_CHECK)/bad_delivery && mkdir -p $(HANDOFF_CHECK)/bad_delivery/rex_tap
 	for file in $(HANDOFF_TAP)/*; do ln -s $$(realpath $$file) $(HANDOFF_CHECK)/bad_delivery/rex_tap/; done
 	rm $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef
@@ -606,6 +612,14 @@ handoff-views-bad: $(HANDOFF_FILES) tests/cases/handoff_views_renamed_pin.sed
 		echo "handoff-views-bad: the views check failed on the renamed pin, as it must"; \
 	else \
 		cat $(HANDOFF_CHECK)/views_bad.log; echo "handoff-views-bad: the views check failed for another reason"; exit 1; \
+	fi
+	sed -f tests/cases/handoff_reference_sdc_ihp_driver.sed $(HANDOFF_TOP)/rex_top_func_sky130.sdc > $(HANDOFF_CHECK)/bad_delivery/rex_top_func_sky130.sdc
+	@if $(call reference_sdc_check,$(HANDOFF_CHECK)/bad_delivery/rex_top_func_sky130.sdc) > $(HANDOFF_CHECK)/views_reference_bad.log 2>&1; then \
+		echo "handoff-views-bad: the IHP driver passed the reference SDC check"; exit 1; \
+	elif grep -q "reference sdc check FAILED: .*'sg13g2_buf_4' not found" $(HANDOFF_CHECK)/views_reference_bad.log; then \
+		echo "handoff-views-bad: the reference SDC check failed on the IHP driver, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/views_reference_bad.log; echo "handoff-views-bad: the reference SDC check failed for another reason"; exit 1; \
 	fi
 
 # Time the top at each corner with the partitions as Liberty views, then as netlists with their

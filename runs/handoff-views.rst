@@ -68,11 +68,12 @@ So no single transition fixes the views. The partition's new port buffers and sh
 Other checks
 ------------
 
-``make handoff-views`` reads each level in a fresh OpenROAD session with the kit and, at the top, the delivered partition abstract. Both netlists link (111,410 and 168,038 instances), every instance has a layout view, and the abstract's pins match the netlist's ports, the supply netlist's ports and each Liberty view's pins. Every delivered SDC reads with no warning but the one about ``aclk`` that the flow also lets through. ``write_timing_model`` lists VDD and VSS as data inputs, while the kit's cells carry no supply pins in Liberty, so the delivery removes them from the views. The delivered partition views differ from those that the top was laid out on only by the antenna lines and those two pins. The GDS files are copies of those that the sign-off runs' drc and lvs judged, and the top's fails DRC inside the partitions (the SRAM abutment of run record Top on the routed partition's views).
+``make handoff-views`` reads each level in a fresh OpenROAD session with the kit and, at the top, the delivered partition abstract. Both netlists link (111,410 and 168,038 instances), every instance has a layout view, and the abstract's pins match the netlist's ports, the supply netlist's ports and each Liberty view's pins. Every delivered SDC reads with no warning but the one about ``aclk`` that the flow also lets through. ``write_timing_model`` lists VDD and VSS as data inputs, while the kit's cells carry no supply pins in Liberty, so the delivery removes them from the views. The delivered partition views differ from those that the top was laid out on only by the antenna lines and those two pins. The sky130 reference netlist links with ``rex_top_func_sky130.sdc`` alone, which defines both clocks and leaves no endpoint unconstrained. The GDS files are copies of those that the sign-off runs' drc and lvs judged, and the top's fails DRC inside the partitions (the SRAM abutment of run record Top on the routed partition's views).
 
-Each check failed once on a bad input. ``make handoff-views-bad`` renames ``clu_credit`` in the partition's abstract, and ``make handoff-timing-bad`` times the slow corner with the fast partition view. Since the real views already fail at the inputs and at output hold, the bad view is judged at output setup, where the real views pass::
+Each check failed once on a bad input. ``make handoff-views-bad`` renames ``clu_credit`` in the partition's abstract and gives the reference SDC the IHP port driver, and ``make handoff-timing-bad`` times the slow corner with the fast partition view. Since the real views already fail at the inputs and at output hold, the bad view is judged at output setup, where the real views pass::
 
     handoff views FAIL: the linked netlist lacks 1 of the abstract's signal pins, the first clu_credit_in
+    reference sdc check FAILED: Error 453: rex_top_func_sky130.sdc line 799, 'sg13g2_buf_4' not found.
     handoff timing FAIL: u_tap0 output setup: the Liberty view reads 5.565 ns, 2.348 ns more than the netlist's 3.217 ns
 
-Not checked: the top's own Liberty views against its SPEF timing (no wrapper was timed with them), the shift mode in the timing comparison, the sky130 reference SDC read back on its own, and either abstract in a chip's router. The top's abstract takes its obstructions from ``write_abstract_lef`` as they are: they cover every layer from x = 4.8 to 4,999.68 um over the full height, and so also its supply pins on TopMetal2, since its signals route on TopMetal2 too. Ten of the top's inputs have no antenna area, because nothing reads them (address bits 1:0 and the prot bits of the AXI port).
+Not checked: the top's own Liberty views against its SPEF timing (no wrapper was timed with them), the shift mode in the timing comparison, and either abstract in a chip's router. The top's abstract takes its obstructions from ``write_abstract_lef`` as they are: they cover every layer from x = 4.8 to 4,999.68 um over the full height, and so also its supply pins on TopMetal2, since its signals route on TopMetal2 too. Ten of the top's inputs have no antenna area, because nothing reads them (address bits 1:0 and the prot bits of the AXI port).
