@@ -623,20 +623,30 @@ handoff-views-bad: $(HANDOFF_FILES) $(REFERENCE)/synth.v tests/cases/handoff_vie
 	fi
 
 # Time the top at each corner with the partitions as Liberty views, then as netlists with their
-# parasitics, and compare the slacks across the partitions' edges
+# parasitics, and compare the slacks across the partitions' edges; then time the top's own view
+# against its netlist and parasitics, and compare the slacks at its ports
 handoff_timing = CORNER=$(1) VIEWS=$(2) DELIVERY=$(HANDOFF) REPORT_DIR=$(3) sta -no_splash -threads 2 -exit scripts/handoff_timing.tcl
+handoff_top_timing = CORNER=$(1) VIEWS=$(2) DELIVERY=$(HANDOFF) REPORT_DIR=$(3) sta -no_splash -threads 2 -exit scripts/handoff_top_timing.tcl
 
 handoff-timing: $(HANDOFF_FILES)
-	@mkdir -p $(HANDOFF_CHECK)/timing
-	failed=0; for corner in $(HANDOFF_CORNERS); do for views in liberty netlist compare; do \
-		$(call handoff_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing) 2>&1 | tee $(HANDOFF_CHECK)/timing/$${views}_$$corner.log || failed=1; \
-	done; done; exit $$failed
+	@mkdir -p $(HANDOFF_CHECK)/timing $(HANDOFF_CHECK)/timing_top
+	failed=0; for corner in $(HANDOFF_CORNERS); do \
+		for views in liberty netlist compare; do \
+			$(call handoff_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing) 2>&1 | tee $(HANDOFF_CHECK)/timing/$${views}_$$corner.log || failed=1; \
+		done; \
+		for views in liberty netlist; do \
+			$(call handoff_top_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing_top) 2>&1 | tee $(HANDOFF_CHECK)/timing_top/$${views}_$$corner.log || failed=1; \
+		done; \
+		$(call handoff_timing,$$corner,compare,$(HANDOFF_CHECK)/timing_top) 2>&1 | tee $(HANDOFF_CHECK)/timing_top/compare_$$corner.log || failed=1; \
+	done; exit $$failed
 
-# Show the timing comparison failing on the fast partition view used at the slow corner
-# The real views already read optimistic at the inputs and at output hold, so the bad view must
+# Show the timing comparison failing on the fast partition view, and on the fast top view, used
+# at the slow corner
+# The real views already read optimistic at the inputs and at output hold, so the bad views must
 # fail at output setup, where they do not.
 handoff-timing-bad: $(HANDOFF_FILES)
 	@test -f $(HANDOFF_CHECK)/timing/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
+	@test -f $(HANDOFF_CHECK)/timing_top/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK)/timing_bad && mkdir -p $(HANDOFF_CHECK)/timing_bad
 	cp $(HANDOFF_CHECK)/timing/netlist_slow.txt $(HANDOFF_CHECK)/timing_bad/
 	PARTITION_VIEW=$(HANDOFF_TAP)/rex_tap_fast.lib $(call handoff_timing,slow,liberty,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/liberty.log 2>&1
@@ -646,4 +656,14 @@ handoff-timing-bad: $(HANDOFF_FILES)
 		echo "handoff-timing-bad: the comparison failed at output setup on the fast view at the slow corner, as it must"; \
 	else \
 		cat $(HANDOFF_CHECK)/timing_bad/compare.log; echo "handoff-timing-bad: the comparison failed for another reason"; exit 1; \
+	fi
+	@rm -rf $(HANDOFF_CHECK)/timing_top_bad && mkdir -p $(HANDOFF_CHECK)/timing_top_bad
+	cp $(HANDOFF_CHECK)/timing_top/netlist_slow.txt $(HANDOFF_CHECK)/timing_top_bad/
+	TOP_VIEW=$(HANDOFF_TOP)/rex_top_fast.lib $(call handoff_top_timing,slow,liberty,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/liberty.log 2>&1
+	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/compare.log 2>&1; then \
+		echo "handoff-timing-bad: the fast top view passed at the slow corner"; exit 1; \
+	elif grep -q "FAIL: [a-z]* output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_top_bad/compare.log; then \
+		echo "handoff-timing-bad: the comparison failed at output setup on the fast top view at the slow corner, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/timing_top_bad/compare.log; echo "handoff-timing-bad: the top's comparison failed for another reason"; exit 1; \
 	fi

@@ -1,4 +1,4 @@
-# Partition timing views against the partition's netlist and parasitics
+# Timing views against netlists and parasitics
 
 set corner $::env(CORNER)
 set views $::env(VIEWS)
@@ -138,8 +138,13 @@ if {$views eq "compare"} {
 
     set liberty [read_results $reports/liberty_$corner.txt]
     set netlist [read_results $reports/netlist_$corner.txt]
-    if {[dict size $netlist] != [llength $instances] * 4} {
-        fail "the netlists have [dict size $netlist] of [expr {[llength $instances] * 4}] crossing slacks"
+    if {![dict size $netlist]} {
+        fail "the netlists have no slacks at $corner"
+    }
+    foreach item [dict keys $liberty] {
+        if {![dict exists $netlist $item]} {
+            fail "the netlists have no $item slack"
+        }
     }
     set table [open $reports/difference_$corner.txt w]
     puts $table [format "%-24s %10s %10s %12s" item liberty netlist difference]

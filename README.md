@@ -61,7 +61,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (third pas
 - The changed `attach_macro_clocks` was run on the partition's placed database as a trial only (the three line-buffer SRAMs within 30 ps of their target); the partition's layout of this pass does not use it. A rebuild from the checkout will.
 - The top's register tree is delayed by 0.68 ns at its root (eight buffers), since tap 0's pin, 2.1 mm from the clock port, could not be reached early enough. The tree's mean latency is 4.48 ns at slow, and each derated clock path that the partitions' pins and the top's registers do not share carries 5% of it.
 - The partition's abstract now gives every signal pin its antenna gate and diffusion area. Read into the third pass's top, it shows 107 nets over the antenna ratio at the partitions' pins (up to 4,041 against 200), which the top's next layout must repair. The sign-off command reads those areas from the top's database, so the third pass's top, laid out on the old abstract, still passes its antenna check (run record Hand-off views). No stricter deck was run.
-- The partitions' Liberty views read the slack across their edges up to 0.547 ns (setup) and 0.162 ns (hold) more optimistic than their netlists and parasitics, and at the fast corner they hide hold misses of up to -0.044 ns that flat timing shows (run record Hand-off views). The views are written with ideal input edges and one arc for early and late analysis.
+- The Liberty views are optimistic against their netlists and parasitics. The partitions' views read the slack across their edges up to 0.547 ns (setup) and 0.162 ns (hold) better, and at the fast corner they hide hold misses of up to -0.044 ns that flat timing shows. The top's own view reads its ports up to 0.387 ns (setup) and 0.307 ns (hold) better. The views are written with ideal input edges and hold one value for early and late analysis (run record Hand-off views).
 - The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table). The top's figure rests on the partitions' Liberty power.
 - The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
@@ -95,7 +95,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make top-synth` to `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's stages in `build/rex_top/`, laid out on the routed partition's views, so they follow the partition's hand-off |
 | `make reference-synth` | the flat sky130hd reference netlist |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`HANDOFF=DIR` for another folder): GDS, LEF with antenna areas, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, stand-alone SDC of each mode, and the SDC of the sky130 reference netlist (`rex_top_func_sky130.sdc`); `contents.txt` lists them |
-| `make handoff-check` | reads the views as integration would (`handoff-views`) and times the partitions' Liberty views against their netlists and parasitics (`handoff-timing`), each with a `-bad` target |
+| `make handoff-check` | reads the views as integration would (`handoff-views`) and times both levels' Liberty views against their netlists and parasitics (`handoff-timing`), each with a `-bad` target |
 | `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own scripts below |
 | `make scan-flush`, `four-state`, `flat-timing`, `current-density`, `loop-bound`, `compare-netlists`, `utilization` | the project's own checks, each with a `-bad` target (but `utilization`, whose bad input is `check-targets-bad`) that shows it failing on a bad input |
 | `make check-targets` | the floorplan and scan targets on both placed levels |
