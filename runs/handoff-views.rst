@@ -6,7 +6,7 @@ The hand-off views were built and checked on the third pass's final databases, t
     make handoff BUILD=build2 HANDOFF=<folder> FLOW_THREADS=4 -o ...
     make handoff-views handoff-views-bad handoff-timing handoff-timing-bad BUILD=build2 HANDOFF=<folder> -o ...
 
-The top was extracted again by ``signoff run signoff/rex_top.toml --only parasitics -D stage=final``, which passed on its three corners in 302 s. The delivery holds 26 files. ``handoff-views`` passed, and ``handoff-timing`` failed at every corner.
+The top was extracted again by ``signoff run signoff/rex_top.toml --only parasitics -D stage=final``, which passed on its three corners in 302 s. Its three SPEF files, like the partition's, share one extraction and differ only in the capacitance unit (1.12, 1 and 0.88 pF), so the resistances are the same at every corner. The delivery holds 26 files. ``handoff-views`` passed, and ``handoff-timing`` failed at every corner.
 
 Antenna areas in the partition's abstract
 -----------------------------------------
