@@ -80,7 +80,7 @@ So no single transition fixes the views. The partition's new port buffers and sh
 Other checks
 ------------
 
-``make handoff-views`` reads each level in a fresh OpenROAD session with the kit and, at the top, the delivered partition abstract. Both netlists link (111,410 and 168,038 instances), every instance has a layout view, and the abstract's pins match the netlist's ports, the supply netlist's ports and each Liberty view's pins. Every delivered SDC reads with no warning but the one about ``aclk`` that the flow also lets through. ``write_timing_model`` lists VDD and VSS as data inputs, while the kit's cells carry no supply pins in Liberty, so the delivery removes them from the views. The delivered partition views differ from those that the top was laid out on only by the antenna lines and those two pins. The sky130 reference netlist links with ``rex_top_func_sky130.sdc`` alone, which defines both clocks and leaves no endpoint unconstrained. The GDS files are copies of those that the sign-off runs' drc and lvs judged, and the top's fails DRC inside the partitions (the SRAM abutment of run record Top on the routed partition's views).
+``make handoff-views`` reads each level in a fresh OpenROAD session with the kit and, at the top, the delivered partition abstract. Both netlists link (111,410 and 168,038 instances), every instance has a layout view, and the abstract's pins match the netlist's ports, the supply netlist's ports and each Liberty view's pins. Every delivered SDC reads with no warning but the one about ``aclk`` that the flow also lets through. ``write_timing_model`` lists VDD and VSS as data inputs, while the kit's cells carry no supply pins in Liberty, so the delivery removes them from the views. The delivered partition views differ from those that the top was laid out on only by the antenna lines and those two pins. The sky130 reference netlist links with ``rex_top_func_sky130.sdc`` alone, which defines both clocks and leaves no endpoint unconstrained. The GDS files are copies of those that the sign-off runs' drc and lvs judged. Read once with KLayout, the top's GDS has one top cell, ``rex_top``, holding the four partitions (three line-buffer SRAMs in each) and the two mask SRAMs, and the top's fails DRC inside the partitions (the SRAM abutment of run record Top on the routed partition's views).
 
 Each check failed once on a bad input. ``make handoff-views-bad`` renames ``clu_credit`` in the partition's abstract and gives the reference SDC the IHP port driver, and ``make handoff-timing-bad`` times the slow corner with the fast partition view and with the fast top view. Since the real views already fail at the inputs and at output hold, the bad views are judged at output setup, where the real views pass::
 
