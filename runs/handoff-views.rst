@@ -21,7 +21,7 @@ Antenna areas in the partition's abstract
           Cumulative area ratio:  201.42
           Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
-The ratios reach 4,041 (135 of the 169 layer readings on Metal4, 13 on Metal5 and 21 on TopMetal1), on the configuration, offset and mask nets into all four partitions. ``signoff run --only antenna`` on that database fails the same 107 nets. The sign-off command reads the partition's pins from the top's database, not from the ``[[macro]]`` abstract, so it sees the values only once the top is laid out on the new abstract. Its macros check passed with the new abstract against the third pass's top. The partition's metal inside its edge is not given (no ``ANTENNAPARTIALMETALAREA``), so the top's ratios leave it out.
+The ratios reach 4,041 (135 of the 169 layer readings on Metal4, 13 on Metal5 and 21 on TopMetal1), mostly on the configuration, offset and mask nets into all four partitions. ``signoff run --only antenna`` on that database fails the same 107 nets. The sign-off command reads the partition's pins from the top's database, not from the ``[[macro]]`` abstract, so it sees the values only once the top is laid out on the new abstract. Its macros check passed with the new abstract against the third pass's top. The partition's metal inside its edge is not given (no ``ANTENNAPARTIALMETALAREA``), so the top's ratios leave it out.
 
 =====================================  ===============  ==============
 Top's antenna check                    Old abstract     New abstract
