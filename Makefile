@@ -491,3 +491,204 @@ ci-targets: check-targets-bad
 # Regenerate the bench cases from the reference model
 cases:
 	python3 model/cases.py
+
+# Hand-off to chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
+HANDOFF_TAP = $(HANDOFF)/rex_tap
+HANDOFF_TOP = $(HANDOFF)/rex_top
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+corner_slow = slow_1p08V_125C
+corner_typ = typ_1p20V_25C
+corner_fast = fast_1p32V_m40C
+TAP_PARASITICS = $(TAP)/final_parasitics/parasitics
+TOP_PARASITICS = $(HANDOFF_WORK)/rex_top_parasitics/parasitics
+.PHONY: handoff
+
+# Delivered files of a level: level
+handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF_TAP)/,$(call handoff_files,rex_tap)) $(addprefix $(HANDOFF_TOP)/,$(call handoff_files,rex_top)) \
+	$(HANDOFF_TOP)/rex_top_func_sky130.sdc $(HANDOFF)/contents.txt
+
+handoff: $(HANDOFF_FILES)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+$(HANDOFF)/contents.txt: flow/handoff/contents.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy what the final stages and the sign-off extraction wrote
+$(HANDOFF_TAP)/rex_tap.gds: $(TAP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/rex_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TAP)/rex_tap.v: $(TAP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TAP)/final.v $@
+
+$(HANDOFF_TAP)/rex_tap_power.v: $(TAP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TAP)/final_power.v $@
+
+$(HANDOFF_TOP)/rex_top.v: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.v $@
+
+$(HANDOFF_TOP)/rex_top_power.v: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final_power.v $@
+
+$(HANDOFF_TAP)/rex_tap_%.spef: $(TAP_PARASITICS)/slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	cp $(TAP_PARASITICS)/$(corner_$*).spef $@
+
+$(HANDOFF_TOP)/rex_top_%.spef: $(TOP_PARASITICS)/slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	cp $(TOP_PARASITICS)/$(corner_$*).spef $@
+
+# Extract the top with the sign-off command, as the partition's final views are
+$(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP)/final.odb signoff/rex_top.toml
+	@mkdir -p $(HANDOFF_WORK)
+	signoff run signoff/rex_top.toml --only parasitics -D stage=final -D build=$(BUILD) --out $(HANDOFF_WORK)/rex_top_parasitics \
+		-j $(SIGNOFF_THREADS) 2>&1 | tee $(HANDOFF_WORK)/rex_top_parasitics.log
+
+# Write the partition's views again, each corner in a session of its own, so that its abstract
+# carries the antenna areas of this checkout
+$(HANDOFF_TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef flow/rex_tap/views.tcl flow/rex_tap/abstract.tcl \
+		flow/handoff/liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/rex_tap_views
+	for corner in $(HANDOFF_CORNERS); do \
+		BUILD_DIR=$(TAP) STAGE=final VIEWS_DIR=$(HANDOFF_WORK)/rex_tap_views SPEF_DIR=$(TAP_PARASITICS) CORNER=$$corner \
+			$(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_views_$$corner.log || exit 1; \
+		cp $(HANDOFF_WORK)/rex_tap_views/rex_tap_$$corner.lib $(@D)/; \
+	done
+	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_tap_$(corner).lib)
+	cp $(HANDOFF_WORK)/rex_tap_views/rex_tap.lef $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP)/rex_tap_$(corner).lib): $(HANDOFF_TAP)/rex_tap.lef
+
+# The top's views, on the partitions' delivered views
+$(HANDOFF_TOP)/rex_top.lef: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef flow/handoff/top_views.tcl \
+		flow/rex_tap/abstract.tcl flow/handoff/liberty.tcl
+	@mkdir -p $(@D)
+	for corner in $(HANDOFF_CORNERS); do \
+		BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) VIEWS_DIR=$(@D) CORNER=$$corner \
+			$(OPENROAD) flow/handoff/top_views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_views_$$corner.log || exit 1; \
+	done
+	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_top_$(corner).lib)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/rex_top_$(corner).lib): $(HANDOFF_TOP)/rex_top.lef
+
+# Constraints of each mode with the budgets resolved against the routed clock tree
+$(HANDOFF_TAP)/rex_tap_%.sdc: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef constraints/rex_tap_%.sdc constraints/rex_tap_common.sdc flow/handoff/sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	LEVEL=rex_tap MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS) OUTPUT=$@ \
+		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_$*_sdc.log
+
+$(HANDOFF_TOP)/rex_top_%.sdc: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef constraints/rex_top_%.sdc \
+		constraints/rex_top_common.sdc flow/handoff/sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	LEVEL=rex_top MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) OUTPUT=$@ \
+		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_$*_sdc.log
+
+# The sky130 reference netlist's constraints, before any clock tree
+$(HANDOFF_TOP)/rex_top_func_sky130.sdc: $(REFERENCE)/synth.v constraints/rex_top_func.sdc constraints/rex_top_common.sdc flow/handoff/reference_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	NETLIST=$< OUTPUT=$@ sta -no_splash -threads 2 -exit flow/handoff/reference_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/reference_sdc.log
+
+# Check the delivered views as integration reads them
+# The GDS is judged by the sign-off runs' drc and lvs, which read the same final.gds of each level.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+.PHONY: handoff-check handoff-views handoff-views-bad handoff-timing handoff-timing-bad
+
+handoff-check: handoff-views handoff-timing
+
+# Link each level's netlist on its abstract and the kit, and compare pins, Liberty views and
+# constraints, then read the reference netlist's SDC on its own
+reference_sdc_check = NETLIST=$(REFERENCE)/synth.v SDC=$(1) sta -no_splash -threads 2 -exit scripts/handoff_reference_sdc.tcl
+
+handoff-views: $(HANDOFF_FILES) $(REFERENCE)/synth.v
+	@mkdir -p $(HANDOFF_CHECK)
+	failed=0; for level in rex_tap rex_top; do for mode in $(HANDOFF_MODES); do \
+		LEVEL=$$level MODE=$$mode DELIVERY=$(HANDOFF) $(OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_CHECK)/views_$${level}_$$mode.log || failed=1; \
+	done; done; \
+	$(call reference_sdc_check,$(HANDOFF_TOP)/rex_top_func_sky130.sdc) 2>&1 | tee $(HANDOFF_CHECK)/views_reference.log || failed=1; \
+	exit $$failed
+
+# Show the views check failing on a partition abstract with a renamed pin, and the reference
+# netlist's SDC check on the IHP port driver
+handoff-views-bad: $(HANDOFF_FILES) $(REFERENCE)/synth.v tests/cases/handoff_views_renamed_pin.sed tests/cases/handoff_reference_sdc_ihp_driver.sed
+	@rm -rf $(HANDOFF_CHECK)/bad_delivery && mkdir -p $(HANDOFF_CHECK)/bad_delivery/rex_tap
+	for file in $(HANDOFF_TAP)/*; do ln -s $$(realpath $$file) $(HANDOFF_CHECK)/bad_delivery/rex_tap/; done
+	rm $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef
+	sed -f tests/cases/handoff_views_renamed_pin.sed $(HANDOFF_TAP)/rex_tap.lef > $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef
+	@if cmp -s $(HANDOFF_TAP)/rex_tap.lef $(HANDOFF_CHECK)/bad_delivery/rex_tap/rex_tap.lef; then \
+		echo "handoff-views-bad: the edit changed nothing in the abstract"; exit 1; \
+	fi
+	@if LEVEL=rex_tap MODE=func DELIVERY=$(HANDOFF_CHECK)/bad_delivery $(OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_CHECK)/views_bad.log 2>&1; then \
+		echo "handoff-views-bad: the renamed pin passed the views check"; exit 1; \
+	elif grep -q "FAIL: the linked netlist lacks 1 of the abstract's signal pins, the first clu_credit_in" $(HANDOFF_CHECK)/views_bad.log; then \
+		echo "handoff-views-bad: the views check failed on the renamed pin, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/views_bad.log; echo "handoff-views-bad: the views check failed for another reason"; exit 1; \
+	fi
+	sed -f tests/cases/handoff_reference_sdc_ihp_driver.sed $(HANDOFF_TOP)/rex_top_func_sky130.sdc > $(HANDOFF_CHECK)/bad_delivery/rex_top_func_sky130.sdc
+	@if $(call reference_sdc_check,$(HANDOFF_CHECK)/bad_delivery/rex_top_func_sky130.sdc) > $(HANDOFF_CHECK)/views_reference_bad.log 2>&1; then \
+		echo "handoff-views-bad: the IHP driver passed the reference SDC check"; exit 1; \
+	elif grep -q "reference sdc check FAILED: .*'sg13g2_buf_4' not found" $(HANDOFF_CHECK)/views_reference_bad.log; then \
+		echo "handoff-views-bad: the reference SDC check failed on the IHP driver, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/views_reference_bad.log; echo "handoff-views-bad: the reference SDC check failed for another reason"; exit 1; \
+	fi
+
+# Time the top at each corner with the partitions as Liberty views, then as netlists with their
+# parasitics, and compare the slacks across the partitions' edges; then time the top's own view
+# against its netlist and parasitics, and compare the slacks at its ports
+handoff_timing = CORNER=$(1) VIEWS=$(2) DELIVERY=$(HANDOFF) REPORT_DIR=$(3) sta -no_splash -threads 2 -exit scripts/handoff_timing.tcl
+handoff_top_timing = CORNER=$(1) VIEWS=$(2) DELIVERY=$(HANDOFF) REPORT_DIR=$(3) sta -no_splash -threads 2 -exit scripts/handoff_top_timing.tcl
+
+handoff-timing: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_CHECK)/timing $(HANDOFF_CHECK)/timing_top
+	failed=0; for corner in $(HANDOFF_CORNERS); do \
+		for views in liberty netlist compare; do \
+			$(call handoff_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing) 2>&1 | tee $(HANDOFF_CHECK)/timing/$${views}_$$corner.log || failed=1; \
+		done; \
+		for views in liberty netlist; do \
+			$(call handoff_top_timing,$$corner,$$views,$(HANDOFF_CHECK)/timing_top) 2>&1 | tee $(HANDOFF_CHECK)/timing_top/$${views}_$$corner.log || failed=1; \
+		done; \
+		$(call handoff_timing,$$corner,compare,$(HANDOFF_CHECK)/timing_top) 2>&1 | tee $(HANDOFF_CHECK)/timing_top/compare_$$corner.log || failed=1; \
+	done; exit $$failed
+
+# Show the timing comparison failing on the fast partition view, and on the fast top view, used
+# at the slow corner
+# The real views already read optimistic at the inputs and at output hold, so the bad views must
+# fail at output setup, where they do not.
+handoff-timing-bad: $(HANDOFF_FILES)
+	@test -f $(HANDOFF_CHECK)/timing/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
+	@test -f $(HANDOFF_CHECK)/timing_top/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK)/timing_bad && mkdir -p $(HANDOFF_CHECK)/timing_bad
+	cp $(HANDOFF_CHECK)/timing/netlist_slow.txt $(HANDOFF_CHECK)/timing_bad/
+	PARTITION_VIEW=$(HANDOFF_TAP)/rex_tap_fast.lib $(call handoff_timing,slow,liberty,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/liberty.log 2>&1
+	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/compare.log 2>&1; then \
+		echo "handoff-timing-bad: the fast view passed at the slow corner"; exit 1; \
+	elif grep -q "FAIL: u_tap. output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_bad/compare.log; then \
+		echo "handoff-timing-bad: the comparison failed at output setup on the fast view at the slow corner, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/timing_bad/compare.log; echo "handoff-timing-bad: the comparison failed for another reason"; exit 1; \
+	fi
+	@rm -rf $(HANDOFF_CHECK)/timing_top_bad && mkdir -p $(HANDOFF_CHECK)/timing_top_bad
+	cp $(HANDOFF_CHECK)/timing_top/netlist_slow.txt $(HANDOFF_CHECK)/timing_top_bad/
+	TOP_VIEW=$(HANDOFF_TOP)/rex_top_fast.lib $(call handoff_top_timing,slow,liberty,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/liberty.log 2>&1
+	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/compare.log 2>&1; then \
+		echo "handoff-timing-bad: the fast top view passed at the slow corner"; exit 1; \
+	elif grep -q "FAIL: [a-z]* output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_top_bad/compare.log; then \
+		echo "handoff-timing-bad: the comparison failed at output setup on the fast top view at the slow corner, as it must"; \
+	else \
+		cat $(HANDOFF_CHECK)/timing_top_bad/compare.log; echo "handoff-timing-bad: the top's comparison failed for another reason"; exit 1; \
+	fi
