@@ -34,6 +34,25 @@ puts "views: mean register latency at $corner $latency ns"
 
 # Write the Liberty view of this corner, and the abstract once
 write_timing_model -library_name rex_tap_$corner -cell_name rex_tap $views/rex_tap_$corner.lib
+
+# Limit the edge at every data input
+# The arcs are characterized with an ideal edge at the pin, and the top drove the third pass's
+# pins with edges of 0.76 ns (median) to 2.24 ns at slow, where the view read input setup up to
+# 0.55 ns better than the netlist with its parasitics. The limit makes the top's repair keep
+# the edges near the ones that the arcs assume.
+set file [open $views/rex_tap_$corner.lib]
+set lines [split [read $file] "\n"]
+close $file
+set limited {}
+foreach line $lines next [lrange $lines 1 end] {
+    lappend limited $line
+    if {[string trim $line] eq "direction : input;" && [string trim $next] ne "clock : true;"} {
+        lappend limited [regsub {direction : input;} $line {max_transition : 0.6;}]
+    }
+}
+set file [open $views/rex_tap_$corner.lib w]
+puts -nonewline $file [join $limited "\n"]
+close $file
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/rex_tap.lef
 }
