@@ -80,13 +80,18 @@ proc build_test_tree {port fanout leaf_master trunk_master} {
     set sinks {}
     set buffers {}
     tree_sinks $root sinks buffers
+    set old_nets {}
     foreach buffer $buffers {
-        set out [[$buffer findITerm X] getNet]
+        lappend old_nets [[$buffer findITerm X] getNet]
         foreach iterm [$buffer getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
         odb::dbInst_destroy $buffer
-        if {$out ne "NULL" && [llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
     }
+
+    # Name the new tree apart from any earlier one
     set prefix test_tree_[regsub -all {[^A-Za-z0-9_]} $port _]
+    set round 0
+    while {[$block findInst ${prefix}_${round}_0_0] ne "NULL" || [$block findNet ${prefix}_${round}_net_0_0] ne "NULL"} { incr round }
+    set prefix ${prefix}_$round
     set level 0
     set loads $sinks
     while {[llength $loads] > $fanout} {
@@ -97,6 +102,9 @@ proc build_test_tree {port fanout leaf_master trunk_master} {
     foreach load $loads {
         if {[$load getNet] ne "NULL"} { $load disconnect }
         $load connect $root
+    }
+    foreach net [lsort -unique $old_nets] {
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
     }
     puts "test_tree: $port drives [llength $sinks] sinks through $level levels, [llength $buffers] old buffers taken out"
     return [llength $sinks]
