@@ -128,12 +128,14 @@ proc buffer_limit_misses {} {
 # check at the first stage's D then counts; the stage repairs hold on the func constraints,
 # where that path is a crossing. After the top's first round, rst_n missed hold there by 0.29 ns
 # at slow and 0.17 ns at fast in shift. The first stage only samples an asynchronous input, so
-# the cell costs no timing in func.
+# the cell costs no timing in func. A second round leaves a delayed input as it is.
 proc delay_reset_bypass {} {
     set count 0
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     foreach pin [get_pins -quiet *_reset_sync.stage\[0\]*/D] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match eco_reset_delay_* [[$driver getInst] getName]]} continue
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
