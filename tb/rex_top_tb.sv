@@ -18,6 +18,10 @@ module rex_top_tb;
     localparam int MESSAGE_LIMIT = 10;
     localparam int PREAMBLE_CYCLES = 8;
 
+    // aclk cycles for which a write's valid is held back, and a response is left waiting, when the case asks
+    localparam int HOLD_CYCLES = 8;
+    localparam int RESPONSE_DELAY = 12;
+
     // Cycles from the first stimulus word with a reset low to the cycle in which its domain is cleared
     localparam int CORE_RESET_CYCLES = 4;
     localparam int AXI_RESET_CYCLES = 8;
@@ -168,14 +172,29 @@ module rex_top_tb;
     localparam string KIND_NAMES [4] = '{"other", "record", "latency", "register"};
 
     // Register port state
-    typedef enum logic [1:0] {AXI_IDLE, AXI_WRITE, AXI_READ} axi_state_t;
-    axi_state_t axi_state;
-    int axi_next;
-    int axi_started;
+    // A write and a read are in flight together only when the case offers them as a pair.
+    bit write_busy;
+    bit read_busy;
+    int write_index;
+    int read_index;
+    int write_started;
+    int read_started;
     bit aw_done;
     bit w_done;
     bit ar_done;
+    bit hold_address;
+    bit hold_data;
+    int hold_cycles;
+    int write_delay;
+    int read_delay;
+    bit write_waiting;
+    bit read_waiting;
+    int answer_first;
+    logic [31:0] read_sum;
+    int axi_next;
+    int axi_finished;
     int axi_abandoned;
+    int responses_held_in_reset;
 
     // Count a failure and print the first few of each kind
     function automatic void fail(string text, failure_kind_t kind = FAILURE_OTHER);
@@ -563,13 +582,79 @@ module rex_top_tb;
         end
     endfunction
 
+    // Check one write response against its operation
+    function automatic void finish_write();
+        logic [127:0] operation = axi_words[write_index];
+
+        // Bit 64 allows either OKAY or SLVERR, for a write that meets a reset
+        if (axi_bresp != operation[75:74] && !(operation[64] && (axi_bresp == 2'd0 || axi_bresp == 2'd2)))
+            fail($sformatf("operation %0d: write to %h gave response %0d, expected %0d",
+                           write_index, operation[87:76], axi_bresp, operation[75:74]), FAILURE_REGISTER);
+        $display("cycle %0d: operation %0d wrote %h to %h (strobes %b) from cycle %0d, response %0d",
+                 edge_index, write_index, operation[63:32], operation[87:76], operation[91:88], write_started, axi_bresp);
+        check_pair_order(write_index);
+        write_busy = 0;
+        axi_finished++;
+    endfunction
+
+    // Check one read response against its operation
+    function automatic void finish_read();
+        logic [127:0] operation = axi_words[read_index];
+        logic [31:0] total;
+        bit response_ok;
+
+        // Bit 64 allows SLVERR with data 0 besides the expected answer, for a read that meets a core reset or a swap.
+        // Bit 65 allows either of two whole values, in bits 63:32 and 31:0, for a register that may change as it is read.
+        response_ok = axi_rresp == operation[75:74] && (operation[95:92] != 4'd1 || operation[70] ||
+                      (operation[65] ? (axi_rdata == operation[63:32] || axi_rdata == operation[31:0])
+                                     : ((axi_rdata ^ operation[63:32]) & operation[31:0]) == 0));
+        if (operation[64] && axi_rresp == 2'd2 && axi_rdata == 32'd0)
+            response_ok = 1;
+
+        // Bits 70 and 71 add up a counter read in several transfers, whose total must match
+        if (operation[71]) begin
+            total = read_sum + axi_rdata;
+            read_sum = 0;
+            if (axi_rresp == operation[75:74] && ((total ^ operation[63:32]) & operation[31:0]) != 0)
+                fail($sformatf("operation %0d: reads of %h add up to %h, expected %h under mask %h",
+                               read_index, operation[87:76], total, operation[63:32], operation[31:0]), FAILURE_REGISTER);
+            response_ok = axi_rresp == operation[75:74];
+        end else if (operation[70]) begin
+            read_sum += axi_rdata;
+        end
+
+        if (!response_ok && operation[65])
+            fail($sformatf("operation %0d: read of %h returned %h with response %0d, expected %h or %h with response %0d",
+                           read_index, operation[87:76], axi_rdata, axi_rresp, operation[63:32], operation[31:0],
+                           operation[75:74]), FAILURE_REGISTER);
+        else if (axi_rresp != operation[75:74] && !response_ok)
+            fail($sformatf("operation %0d: read of %h gave response %0d, expected %0d",
+                           read_index, operation[87:76], axi_rresp, operation[75:74]), FAILURE_REGISTER);
+        else if (operation[95:92] == 4'd1 && !response_ok)
+            fail($sformatf("operation %0d: read of %h returned %h, expected %h under mask %h",
+                           read_index, operation[87:76], axi_rdata, operation[63:32], operation[31:0]), FAILURE_REGISTER);
+        $display("cycle %0d: operation %0d read %h from %h from cycle %0d, response %0d",
+                 edge_index, read_index, axi_rdata, operation[87:76], read_started, axi_rresp);
+        check_pair_order(read_index);
+        read_busy = 0;
+        axi_finished++;
+    endfunction
+
+    // Check that the two operations of a pair are answered in the order of the case
+    function automatic void check_pair_order(int index);
+        if (answer_first < 0)
+            return;
+        if (index != answer_first)
+            fail($sformatf("operation %0d was answered before operation %0d, which was offered with it and should go first",
+                           index, answer_first), FAILURE_REGISTER);
+        answer_first = -1;
+    endfunction
+
     // Check handshakes and responses at an aclk edge
     function automatic void check_axi();
-        logic [127:0] operation = axi_words[axi_next];
         bit core_held = core_low_words > CORE_RESET_CYCLES;
         bit axi_held = axi_low_words > AXI_RESET_CYCLES;
         bit axi_settling = edge_index - 1 - axi_last_low <= AXI_RESET_CYCLES + 1;
-        bit response_ok;
 
         if ((core_held || axi_held) && (axi_awready || axi_wready || axi_arready))
             fail($sformatf("an AXI ready is high while the %s is held in reset (awready %0d wready %0d arready %0d)",
@@ -586,66 +671,83 @@ module rex_top_tb;
                            response_data, read_response, axi_rdata, axi_rresp), FAILURE_REGISTER);
         if (!axi_settling && !axi_bvalid && axi_bresp != write_response)
             fail($sformatf("bresp changed with bvalid low (from %0d to %0d)", write_response, axi_bresp), FAILURE_REGISTER);
+
+        // Check that a response waiting for its ready stays on the bus unchanged, through a core reset too
+        if (!axi_settling && write_waiting && (!axi_bvalid || axi_bresp != write_response))
+            fail($sformatf("a write response left the bus before bready took it (bvalid %0d, bresp %0d, was %0d)",
+                           axi_bvalid, axi_bresp, write_response), FAILURE_REGISTER);
+        if (!axi_settling && read_waiting && (!axi_rvalid || axi_rdata != response_data || axi_rresp != read_response))
+            fail($sformatf("a read response left the bus before rready took it (rvalid %0d, rdata %h, rresp %0d, was %h and %0d)",
+                           axi_rvalid, axi_rdata, axi_rresp, response_data, read_response), FAILURE_REGISTER);
+        if (write_waiting && axi_bvalid && core_low_words > 0)
+            responses_held_in_reset++;
+        if (read_waiting && axi_rvalid && core_low_words > 0)
+            responses_held_in_reset++;
+        write_waiting = axi_bvalid && !axi_bready;
+        read_waiting = axi_rvalid && !axi_rready;
         response_data = axi_rdata;
         read_response = axi_rresp;
         write_response = axi_bresp;
 
-        case (axi_state)
-            AXI_WRITE: begin
-                if (axi_bvalid && !(aw_done && w_done))
-                    fail($sformatf("operation %0d: bvalid before the address and data were accepted", axi_next), FAILURE_REGISTER);
-                if (axi_awvalid && axi_awready)
-                    aw_done = 1;
-                if (axi_wvalid && axi_wready)
-                    w_done = 1;
-                if (axi_bvalid && axi_bready) begin
-                    // Bit 64 allows either OKAY or SLVERR, for a write that meets a reset
-                    if (axi_bresp != operation[75:74] && !(operation[64] && (axi_bresp == 2'd0 || axi_bresp == 2'd2)))
-                        fail($sformatf("operation %0d: write to %h gave response %0d, expected %0d",
-                                       axi_next, operation[87:76], axi_bresp, operation[75:74]), FAILURE_REGISTER);
-                    $display("cycle %0d: operation %0d wrote %h to %h (strobes %b) from cycle %0d, response %0d",
-                             edge_index, axi_next, operation[63:32], operation[87:76], operation[91:88], axi_started, axi_bresp);
-                    axi_state = AXI_IDLE;
-                    axi_next++;
-                end
-            end
-            AXI_READ: begin
-                if (axi_rvalid && !ar_done)
-                    fail($sformatf("operation %0d: rvalid before the address was accepted", axi_next), FAILURE_REGISTER);
-                if (axi_arvalid && axi_arready)
-                    ar_done = 1;
-                if (axi_rvalid && axi_rready) begin
-                    // Bit 64 allows SLVERR with data 0 besides the expected answer, for a read that meets a core reset.
-                    // Bit 65 allows either of two whole values, in bits 63:32 and 31:0, for a register that a write in flight at an AXI reset may or may not have changed.
-                    response_ok = axi_rresp == operation[75:74] && (operation[95:92] != 4'd1 ||
-                                  (operation[65] ? (axi_rdata == operation[63:32] || axi_rdata == operation[31:0])
-                                                 : ((axi_rdata ^ operation[63:32]) & operation[31:0]) == 0));
-                    if (operation[64] && axi_rresp == 2'd2 && axi_rdata == 32'd0)
-                        response_ok = 1;
-                    if (!response_ok && operation[65])
-                        fail($sformatf("operation %0d: read of %h returned %h with response %0d, expected %h or %h with response %0d",
-                                       axi_next, operation[87:76], axi_rdata, axi_rresp, operation[63:32], operation[31:0],
-                                       operation[75:74]), FAILURE_REGISTER);
-                    else if (axi_rresp != operation[75:74] && !response_ok)
-                        fail($sformatf("operation %0d: read of %h gave response %0d, expected %0d",
-                                       axi_next, operation[87:76], axi_rresp, operation[75:74]), FAILURE_REGISTER);
-                    else if (operation[95:92] == 4'd1 && !response_ok)
-                        fail($sformatf("operation %0d: read of %h returned %h, expected %h under mask %h",
-                                       axi_next, operation[87:76], axi_rdata, operation[63:32], operation[31:0]), FAILURE_REGISTER);
-                    $display("cycle %0d: operation %0d read %h from %h from cycle %0d, response %0d",
-                             edge_index, axi_next, axi_rdata, operation[87:76], axi_started, axi_rresp);
-                    axi_state = AXI_IDLE;
-                    axi_next++;
-                end
-            end
-            default: ;
-        endcase
+        // Follow the write in flight
+        if (write_busy) begin
+            if (axi_bvalid && !(aw_done && w_done))
+                fail($sformatf("operation %0d: bvalid before the address and data were accepted", write_index), FAILURE_REGISTER);
+            if (axi_awvalid && axi_awready)
+                aw_done = 1;
+            if (axi_wvalid && axi_wready)
+                w_done = 1;
+            if (axi_bvalid && write_delay > 0)
+                write_delay--;
+            else if (axi_bvalid && axi_bready)
+                finish_write();
+        end
 
-        if (axi_state != AXI_IDLE && edge_index - axi_started > AXI_TIMEOUT) begin
-            fail($sformatf("operation %0d on %h did not complete within %0d cycles", axi_next, operation[87:76], AXI_TIMEOUT), FAILURE_REGISTER);
+        // Follow the read in flight
+        if (read_busy) begin
+            if (axi_rvalid && !ar_done)
+                fail($sformatf("operation %0d: rvalid before the address was accepted", read_index), FAILURE_REGISTER);
+            if (axi_arvalid && axi_arready)
+                ar_done = 1;
+            if (axi_rvalid && read_delay > 0)
+                read_delay--;
+            else if (axi_rvalid && axi_rready)
+                finish_read();
+        end
+
+        if ((write_busy && edge_index - write_started > AXI_TIMEOUT) || (read_busy && edge_index - read_started > AXI_TIMEOUT)) begin
+            fail($sformatf("operation %0d on %h did not complete within %0d cycles", write_busy ? write_index : read_index,
+                           axi_words[write_busy ? write_index : read_index][87:76], AXI_TIMEOUT), FAILURE_REGISTER);
             finish_run();
         end
     endfunction
+
+    // Start one operation and put its address and data on the bus
+    task automatic start_operation(int index);
+        logic [127:0] operation = axi_words[index];
+
+        if (operation[95:92] == 4'd0) begin
+            write_busy = 1;
+            write_index = index;
+            write_started = edge_index;
+            aw_done = 0;
+            w_done = 0;
+            hold_data = operation[67];
+            hold_address = operation[68];
+            hold_cycles = operation[67] || operation[68] ? HOLD_CYCLES : 0;
+            write_delay = operation[69] ? RESPONSE_DELAY : 0;
+            axi_awaddr <= operation[87:76];
+            axi_wdata <= operation[63:32];
+            axi_wstrb <= operation[91:88];
+        end else begin
+            read_busy = 1;
+            read_index = index;
+            read_started = edge_index;
+            ar_done = 0;
+            read_delay = operation[69] ? RESPONSE_DELAY : 0;
+            axi_araddr <= operation[87:76];
+        end
+    endtask
 
     // Drive the register port for the aclk cycle that starts at this edge
     task automatic drive_axi(logic [63:0] word);
@@ -653,14 +755,16 @@ module rex_top_tb;
         int phase;
         bit phase_ok;
 
-        // Hold the manager in reset with aresetn and give up the operation in flight
+        // Hold the manager in reset with aresetn and give up the operations in flight
         if (!word[58]) begin
-            if (axi_state != AXI_IDLE) begin
+            if (write_busy || read_busy) begin
                 $display("note: operation %0d on %h was given up because aresetn asserted while it was in flight",
-                         axi_next, axi_words[axi_next][87:76]);
-                axi_abandoned++;
-                axi_state = AXI_IDLE;
-                axi_next++;
+                         write_busy ? write_index : read_index, axi_words[write_busy ? write_index : read_index][87:76]);
+                axi_abandoned += int'(write_busy) + int'(read_busy);
+                axi_finished += int'(write_busy) + int'(read_busy);
+                write_busy = 0;
+                read_busy = 0;
+                answer_first = -1;
             end
             axi_awvalid <= 1'b0;
             axi_wvalid <= 1'b0;
@@ -670,34 +774,36 @@ module rex_top_tb;
             return;
         end
 
-        // Start the next operation at its cycle and requested phase
-        if (axi_state == AXI_IDLE && axi_next < axi_count) begin
+        // Start the next operation at its cycle and requested phase, with its partner if the case pairs them
+        if (!write_busy && !read_busy && axi_next < axi_count) begin
             operation = axi_words[axi_next];
             phase = int'(operation[73:72]);
             phase_ok = phase == 0 || (phase == 1 && edge_index % 4 == 0) || (phase == 2 && edge_index % 4 == 2);
             if (edge_index >= int'(operation[127:96]) && phase_ok) begin
-                if (operation[95:92] > 4'd2 || phase == 3) begin
-                    fail($sformatf("operation %0d has an unknown op or phase code: %h", axi_next, operation), FAILURE_REGISTER);
+                if (operation[95:92] > 4'd2 || phase == 3 ||
+                    (operation[66] && (axi_next + 1 >= axi_count || (axi_words[axi_next + 1][95:92] == 4'd0) == (operation[95:92] == 4'd0)))) begin
+                    fail($sformatf("operation %0d has an unknown op or phase code, or a partner of its own kind: %h", axi_next, operation), FAILURE_REGISTER);
                     finish_run();
                     return;
                 end
-                axi_started = edge_index;
-                aw_done = 0;
-                w_done = 0;
-                ar_done = 0;
-                axi_state = operation[95:92] == 4'd0 ? AXI_WRITE : AXI_READ;
-                axi_awaddr <= operation[87:76];
-                axi_araddr <= operation[87:76];
-                axi_wdata <= operation[63:32];
-                axi_wstrb <= operation[91:88];
+                start_operation(axi_next);
+                if (operation[66]) begin
+                    answer_first = axi_next;
+                    start_operation(axi_next + 1);
+                    axi_next++;
+                end
+                axi_next++;
             end
         end
 
-        axi_awvalid <= axi_state == AXI_WRITE && !aw_done;
-        axi_wvalid <= axi_state == AXI_WRITE && !w_done;
-        axi_bready <= axi_state == AXI_WRITE;
-        axi_arvalid <= axi_state == AXI_READ && !ar_done;
-        axi_rready <= axi_state == AXI_READ;
+        // Hold one valid of a write back for a while, as a manager may
+        if (hold_cycles > 0)
+            hold_cycles--;
+        axi_awvalid <= write_busy && !aw_done && !(hold_address && hold_cycles > 0);
+        axi_wvalid <= write_busy && !w_done && !(hold_data && hold_cycles > 0);
+        axi_bready <= write_busy && write_delay == 0;
+        axi_arvalid <= read_busy && !ar_done;
+        axi_rready <= read_busy && read_delay == 0;
     endtask
 
     // Apply one stimulus word to the pixel ports, rec_ready, the resets and test_mode
@@ -760,7 +866,7 @@ module rex_top_tb;
 
     // Decide whether the drain is over
     function automatic bit run_done();
-        if (edge_index < cycle_count || axi_next < axi_count)
+        if (edge_index < cycle_count || axi_finished < axi_count)
             return 0;
         if (loss_allowed)
             return quiet_cycles >= QUIET_CYCLES;
@@ -776,9 +882,19 @@ module rex_top_tb;
         first_error = "";
         stopped = 0;
         edge_index = -PREAMBLE_CYCLES;
-        axi_state = AXI_IDLE;
+        write_busy = 0;
+        read_busy = 0;
+        write_waiting = 0;
+        read_waiting = 0;
+        hold_cycles = 0;
+        write_delay = 0;
+        read_delay = 0;
+        answer_first = -1;
+        read_sum = '0;
         axi_next = 0;
+        axi_finished = 0;
         axi_abandoned = 0;
+        responses_held_in_reset = 0;
         records_checked = 0;
         records_lost = 0;
         latency_worst = 0;
@@ -888,7 +1004,7 @@ module rex_top_tb;
         // Report progress
         if (edge_index > 0 && edge_index % PROGRESS_INTERVAL == 0)
             $display("cycle %0d: %0d records checked (%0d single-record beats), %0d of %0d register operations done, %0d faults so far",
-                     edge_index, records_checked, single_beats, axi_next, axi_count, errors);
+                     edge_index, records_checked, single_beats, axi_finished, axi_count, errors);
 
         // End the run once drained, or at the watchdog
         if (edge_index >= cycle_count) begin
@@ -899,12 +1015,13 @@ module rex_top_tb;
             if (settle_cycles >= SETTLE_CYCLES || drain_cycles > DRAIN_LIMIT) begin
                 if (settle_cycles < SETTLE_CYCLES)
                     fail($sformatf("watchdog: the run did not drain within %0d cycles after the last stimulus word (%0d of %0d register operations done)",
-                                   DRAIN_LIMIT, axi_next, axi_count));
+                                   DRAIN_LIMIT, axi_finished, axi_count));
                 check_missing();
                 $display("%0d records checked in %0d single-record and %0d two-record beats, %0d records allowed lost",
                          records_checked, single_beats, double_beats, records_lost);
                 $display("worst latency %0d cycles, %0d records exempt by rec_ready low, %0d of short sweeps without a bound, %0d register operations given up",
                          latency_worst, latency_exempt, latency_unbounded, axi_abandoned);
+                $display("%0d aclk cycles with a response waiting on the bus while rst_n was low", responses_held_in_reset);
                 if (test_name == "workload")
                     report_line_cycles();
                 finish_run();
