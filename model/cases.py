@@ -22,6 +22,8 @@ READY_BIT = 1 << 56
 IDLE_WORD = RESET_BIT | ARESET_BIT | READY_BIT
 
 OPERATION_SPACING = 48
+STRADDLE_READS = 10
+STRADDLE_SPACING = 10
 OFFSETS = [OFFSET_BASE + 4 * index for index in range(2 * TAPS)]
 MID_LINE = 140
 READS_PER_LINE = 7
@@ -33,6 +35,8 @@ TEST_MODE_BIT = 1 << 59
 TEST_MODE_TAIL = 100
 PAUSE_COLUMN = 100
 SATURATING_BURST = 16400
+COUNTED_BURST = 600
+COUNTED_READS = 8
 REGISTER_SWEEP = [CTRL, BANK, STATUS, DROP_COUNT, LINE_ERROR_COUNT, SKIP_COUNT, LATTICE_X0, LATTICE_PX,
                   LATTICE_Y0, LATTICE_PY, MASK_GEOMETRY, LEVELS, WINDOW, CURVATURE, MARGIN, GAIN,
                   OFFSET_COMMON_X, LINE_COUNT, ID]
@@ -53,6 +57,8 @@ STEP_Y = (-1.02, 1.78, 1.78, 1.78)
 FRACTION_TOLERANCE = 24
 FRACTION_SPREAD = 4
 YAW_TOLERANCE = 0.2
+DISABLE_IN_UPDATE = 50
+RESPONSE_DELAY = 12
 
 
 class Lattice:
@@ -129,6 +135,7 @@ class Case:
         self.starts = []
         self.epoch_base = 0
         self.notes = []
+        self.pairs = []
 
         # Hold both resets for the first eight cycles
         self.extend(8)
@@ -196,14 +203,25 @@ class Case:
         return max(self.starts[line]) + offset
 
     # Register operations
-    def write(self, cycle, address, data, strobe=0xF, phase=0, racing=False):
-        self.operations.append(Operation(cycle, "write", address, data, strobe, phase=phase, racing=racing))
+    def write(self, cycle, address, data, strobe=0xF, phase=0, racing=False, delay=False):
+        self.operations.append(Operation(cycle, "write", address, data, strobe, phase=phase, racing=racing,
+                                         delay=delay))
         return cycle + OPERATION_SPACING
 
-    def read(self, cycle, address, expect=None, mask=0xFFFFFFFF, phase=0, racing=False, other=None):
+    def read(self, cycle, address, expect=None, mask=0xFFFFFFFF, phase=0, racing=False, other=None,
+             straddle=False, summed=False, total=False):
         self.operations.append(Operation(cycle, "read", address, mask=mask, phase=phase, expect=expect,
-                                         racing=racing, other=other))
+                                         racing=racing, other=other, straddle=straddle, summed=summed,
+                                         total=total))
         return cycle + OPERATION_SPACING
+
+    def pair(self, cycle, address, data, hold=None):
+        # Offer a write and a read of one register together, and let finish() order them as the port serves them
+        write = Operation(cycle, "write", address, data, hold=hold)
+        read = Operation(cycle, "read", address)
+        self.operations += [write, read]
+        self.pairs.append((write, read))
+        return cycle + 2 * OPERATION_SPACING
 
     def read_lines(self, line, addresses, phase=0):
         # Read only between a line's loop update and its end, where offsets and flags hold still
@@ -270,6 +288,19 @@ class Case:
         cycle = self.read(cycle, STATUS)
         return cycle + 2 * OPERATION_SPACING
 
+    def order_pairs(self):
+        # Serve the read first after a reset of the AXI side, or after a write, or while the write holds a valid back
+        for write, read in self.pairs:
+            index = min(self.operations.index(write), self.operations.index(read))
+            if {id(op) for op in self.operations[index:index + 2]} != {id(write), id(read)}:
+                raise RuntimeError("the pair at cycle %d shares its cycle with another operation" % write.cycle)
+            previous = self.operations[index - 1] if index else None
+            reset = previous is None or any(previous.cycle < start <= write.cycle for start, _ in self.aresets)
+            first, second = (read, write) if write.hold or reset or previous.kind == "write" else (write, read)
+            first.paired = True
+            second.paired = False
+            self.operations[index:index + 2] = [first, second]
+
     def fill_idle_data(self):
         # Drive random data on every pixel port whose valid is low, which the block must ignore
         generator = random.Random(self.scene.seed)
@@ -284,6 +315,7 @@ class Case:
     # Output
     def finish(self, tail=400):
         self.operations.sort(key=lambda op: op.cycle)
+        self.order_pairs()
         last_operation = max((op.cycle for op in self.operations), default=0)
         self.extend(max(len(self.words) + tail, last_operation + 4 * OPERATION_SPACING))
 
@@ -374,12 +406,18 @@ def build_workload(lags_x):
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("workload", "sustained back-to-back 512-pixel lines on all taps with the loop on, "
-                "mild drift, jitter and yaw", Scene([lattice], 101, motion=motion))
+                "mild drift, jitter and yaw, and offsets read as loop updates write them", Scene([lattice], 101, motion=motion))
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     case.lines(lines, cycle)
     case.write(case.mid(1), CTRL, 1)
     for line in (40, 80, 105):
         case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS])
+
+    # Read offsets every few cycles while a loop update writes them
+    for line in (60, 95):
+        for index in range(STRADDLE_READS):
+            address = (OFFSET_BASE, OFFSET_COMMON_X)[index % 2]
+            case.read(case.start(line) + STRADDLE_SPACING * (index + 1), address, straddle=True)
     case.finish()
     cycle = len(case.words) - 300
     cycle = case.read(cycle, LINE_COUNT)
@@ -453,8 +491,9 @@ def build_overstall(lags_x):
 def build_short(lags_x):
     lattice = Lattice(0, 4.6, 8, 2.75, 5)
     case = Case("short", "one-pixel lines, short lines, pixel gaps, overlong lines, stray pixels, a saturated "
-                "line error counter, an illegal x pitch, every register written and read, and a power-up reset "
-                "in test mode held through the first line (R10)",
+                "line error counter, a counter read while it counts in every cycle, an illegal x pitch, every "
+                "register written and read, writes with every strobe clear, and a power-up reset in test mode held "
+                "through the first line (R10)",
                 Scene([lattice], 404))
     scene = case.scene
 
@@ -467,6 +506,10 @@ def build_short(lags_x):
     # Bit 0 of CTRL and BANK stays clear, because a one would start the loop or request a swap.
     for address in REGISTER_SWEEP + OFFSETS + UNUSED_ADDRESSES:
         cycle = case.write(cycle, address, 0xFFFFFFFE if address in (CTRL, BANK) else 0xFFFFFFFF)
+
+    # Write with every strobe clear, which must neither request a swap, start the loop nor change a shadow
+    for address in (BANK, CTRL, LATTICE_PX):
+        cycle = case.write(cycle, address, 0x00000001, strobe=0x0)
     for address in REGISTER_SWEEP + OFFSETS[:2] + UNUSED_ADDRESSES:
         cycle = case.read(cycle, address)
 
@@ -503,6 +546,7 @@ def build_short(lags_x):
         case.words[cycle] |= TEST_MODE_BIT
     case.notes.append("test_mode is 1 from cycle 0 to cycle %d, through the power-up reset and line 0." % (t + TEST_MODE_TAIL - 1))
 
+    line_count_read = t + 15
     t += 300
     t = line(t, 300)
     t += 100
@@ -532,11 +576,22 @@ def build_short(lags_x):
     for _ in range(16):
         t = line(t, 512)
 
+    # Read the line error counter while one-pixel lines count in every cycle, and check the reads by their total
+    count_start = t + 100
+    t = dropped(count_start, COUNTED_BURST)
+    t = line(t + 100, 512)
+    for index in range(COUNTED_READS):
+        case.read(count_start + 20 + index * COUNTED_BURST // COUNTED_READS, LINE_ERROR_COUNT, summed=True)
+    case.read(count_start + COUNTED_BURST + 160, LINE_ERROR_COUNT, total=True)
+
+    case.read(line_count_read, LINE_COUNT, straddle=True)
     cycle = case.start(1) - 250
     cycle = case.read(cycle, LINE_COUNT)
     cycle = case.read(cycle, STATUS)
     case.read(case.mid(8), STATUS)
     case.read(case.mid(8) + OPERATION_SPACING, LINE_ERROR_COUNT)
+    cycle = case.write(case.mid(17) - 2 * OPERATION_SPACING, LINE_ERROR_COUNT, 0)
+    case.write(cycle, STATUS, 0xFFFFFFFF)
     cycle = case.read(case.mid(17), LINE_ERROR_COUNT, expect=0xFFFF)
     cycle = case.read(cycle, STATUS)
     case.read(cycle, LINE_ERROR_COUNT, expect=0)
@@ -557,6 +612,9 @@ def build_short(lags_x):
     case.notes.append("Cycles %d to %d start a one-pixel line in every tap and every cycle, %d line errors "
                       "in all, so that LINE_ERROR_COUNT saturates at 0xFFFF."
                       % (burst_start, burst_start + SATURATING_BURST - 1, TAPS * SATURATING_BURST))
+    case.notes.append("Cycles %d to %d start a one-pixel line in every tap and every cycle while LINE_ERROR_COUNT "
+                      "is read %d times, and the reads must add up to %d." % (count_start, count_start + COUNTED_BURST - 1,
+                                                                            COUNTED_READS + 1, TAPS * COUNTED_BURST))
     case.notes.append("Lines 21 to 25 have an illegal x pitch of %g pixels and make no records. Line 26 "
                       "returns to the lattice, whose first row is due in line 31." % narrow)
     case.finish()
@@ -601,21 +659,31 @@ def build_core_reset(lags_x):
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("core_reset", "core resets alone swept over the phases of a register write and of a read "
-                "crossing, a core reset in mid-traffic, an AXI access in the first cycle after it "
-                "and pixel traffic on through the reset (R14)", Scene([lattice], 606, motion=motion))
+                "crossing, a core reset swept over a mask write, a core reset in mid-traffic with a swap pending, a "
+                "response waiting and rec_ready low, an AXI access in the first cycle after it and pixel traffic on "
+                "through the reset (R14)", Scene([lattice], 606, motion=motion))
     cycle = sweep_core_reset(case, 20)
+    cycle = sweep_mask_reset(case, cycle)
     cycle = case.setup(cycle, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     cycle = case.lines(19, cycle)
     case.write(case.mid(1), CTRL, 1)
     case.read_lines(12, OFFSETS[:6] + [STATUS])
 
     # Reset in the middle of line 18 while its pixels keep coming
+    # A swap request is pending at the reset, a write response waits on the bus through it, and rec_ready is low
+    # across it.
     reset_start = case.start(18) + 300
+    case.write(case.start(18) + 150, BANK, 1)
+    case.write(reset_start - 20, CURVATURE, 40000, racing=True, delay=True)
+    case.ready_low(reset_start - 40, 100)
     case.core_reset(reset_start, 24)
     release = reset_start + 24
     case.notes.append("The core reset holds rst_n low in cycles %d to %d, in the middle of line 18; "
                       "the sensor keeps sending that line's pixels. The epoch after it starts at line 19."
                       % (reset_start, release - 1))
+    case.notes.append("A swap requested in cycle %d is still pending at that reset, the response of the CURVATURE "
+                      "write from cycle %d waits %d aclk cycles for bready, and rec_ready is low in cycles %d to %d."
+                      % (case.start(18) + 150, reset_start - 20, RESPONSE_DELAY, reset_start - 40, reset_start + 59))
 
     # Continue the traffic as a new epoch
     next_start = case.start(18) + LINE_PIXELS
@@ -648,6 +716,8 @@ def build_core_reset(lags_x):
 # Offsets of a reset's first low cycle from the start of the transfer that it meets
 SWEEP_OFFSETS = range(-2, 9)
 SWEEP_SPACING = 256
+MASK_SWEEP_WORD = 240
+MASK_SWEEP_OLD = 0x5AA5C33C
 
 
 def sweep_core_reset(case, cycle):
@@ -672,6 +742,24 @@ def sweep_core_reset(case, cycle):
     return cycle
 
 
+def sweep_mask_reset(case, cycle):
+    # Sweep a core reset over mask writes whose old and new values have no bit in common, so that a torn word shows
+    cycle += -cycle % 4
+    first = cycle
+    for index in range(len(SWEEP_OFFSETS)):
+        cycle = case.write(cycle, MASK_BASE + 4 * (MASK_SWEEP_WORD + index), MASK_SWEEP_OLD)
+    cycle += -cycle % 4
+    for index, offset in enumerate(SWEEP_OFFSETS):
+        address = MASK_BASE + 4 * (MASK_SWEEP_WORD + index)
+        case.write(cycle, address, MASK_SWEEP_OLD ^ 0xFFFFFFFF, phase=1, racing=True)
+        case.core_reset(cycle + offset, 6)
+        case.read(cycle + 128, address, expect=MASK_SWEEP_OLD ^ 0xFFFFFFFF, other=MASK_SWEEP_OLD)
+        cycle += SWEEP_SPACING
+    case.notes.append("Cycles %d to %d sweep a six-cycle core reset from two cycles before to eight cycles after "
+                      "the start of a MASK write." % (first, cycle))
+    return cycle
+
+
 def build_axi_reset(lags_x):
     jitter = jitter_table(41, 60, 0.03)
 
@@ -679,7 +767,7 @@ def build_axi_reset(lags_x):
         return (0.3 + 0.005 * row + jitter[row], 0.25 + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
-    case = Case("axi_reset", "an AXI reset alone in mid-traffic, an access in the first cycle after it, "
+    case = Case("axi_reset", "an AXI reset alone in mid-traffic, a write and a read offered together in the first cycle after it, "
                 "and AXI resets alone swept over the phases of a register write and of a read crossing",
                 Scene([lattice], 707, motion=motion))
     # Set the peak margin just below tap 0's excess in line 17 at 25 lags, so that the margin decides that line before the offsets are read
@@ -693,7 +781,8 @@ def build_axi_reset(lags_x):
     reset_start += reset_start % 2
     case.axi_reset(reset_start, 20)
     release = reset_start + 20
-    cycle = case.read(release, CTRL)
+    cycle = case.pair(release, LATTICE_PY, 0x0610)
+    cycle = case.read(cycle, CTRL)
     cycle = case.read(cycle, OFFSET_BASE)
     cycle = case.read(cycle, LATTICE_PX)
     cycle = case.read(cycle, BANK)
@@ -732,15 +821,17 @@ def sweep_axi_reset(case, cycle):
 
 
 def build_swap(lags_x):
-    jitter = jitter_table(51, 60, 0.03)
+    jitter = jitter_table(51, 120, 0.03)
 
     def motion(row, tap):
         return (0.3 + 0.004 * row + jitter[row], 0.3 + 0.002 * row + 0.5 * jitter[row + 1])
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("swap", "mask writes right behind a swap request, refused and written again after polling, "
-                "register writes and clear-on-read reads at both aclk phases, byte strobes, and a swap "
-                "requested after the lines stop (R11, R12)", Scene([lattice], 808, motion=motion))
+                "register writes and clear-on-read reads at both aclk phases, byte strobes, writes with every strobe "
+                "clear, a write and a read offered together, rec_ready low across a swap, a swap requested after the "
+                "lines stop, and line starts moved one cycle at a time over a mask read and a BANK read at the swap "
+                "(R11, R12)", Scene([lattice], 808, motion=motion))
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     lengths = [520 if line in (22, 30) else LINE_PIXELS for line in range(50)]
     case.lines(50, cycle, lengths=lengths)
@@ -748,9 +839,11 @@ def build_swap(lags_x):
 
     # Load the second geometry and mask into the inactive bank
     cycle = case.geometry(case.mid(9), *case.lattice_registers(lattice, 14, 16, 6))
-    case.mask(cycle, case.mask_words(lattice, 14, 16, 6))
+    case.mask(cycle, case.mask_words(lattice, 14, 16, 6) + [(SPARE_WORD, 0x0F1E2D3C)])
 
     # Request a swap and see the writes right behind it refused while it is pending
+    # rec_ready is low across the line start at which the swap takes place, which must not hold it back.
+    case.ready_low(case.start(13) - 60, 120)
     cycle = case.write(case.mid(12), BANK, 1, phase=1)
     cycle = case.read(cycle, BANK)
     third = case.mask_words(lattice, 20, 24, 12)
@@ -761,16 +854,26 @@ def build_swap(lags_x):
 
     # Poll the pending bit after the line boundary and write the third mask again
     cycle = case.read(case.mid(13), BANK)
-    case.mask(cycle, third)
+    case.mask(cycle, third + [(SPARE_WORD, 0x7A6B5C4D)])
     cycle = case.read(case.mid(14) + OPERATION_SPACING, BANK)
     for index, word in third[:4]:
         cycle = case.read(cycle, MASK_BASE + 4 * index)
 
-    # Activate the third geometry and mask
-    cycle = case.geometry(case.mid(16), *case.lattice_registers(lattice, 20, 24, 12))
+    # Activate the third geometry and mask, writing LATTICE_X0 and LATTICE_PY a few bytes at a time
+    x0, px, y0, py, period, rows = case.lattice_registers(lattice, 20, 24, 12)
+    cycle = case.geometry(case.mid(16), 0xFFFFF, px, y0, 0, period, rows)
+    for strobe in (0x1, 0x2, 0x4):
+        cycle = case.write(cycle, LATTICE_X0, x0 | 0xFFF00000, strobe=strobe)
+    cycle = case.write(cycle, LATTICE_PY, py | 0xFFFF0000, strobe=0x2)
+    cycle = case.write(cycle, LATTICE_PY, py, strobe=0x9)
+    cycle = case.read(cycle, LATTICE_X0)
+    cycle = case.read(cycle, LATTICE_PY)
     case.read(cycle, LATTICE_Y0)
     case.write(case.mid(18), BANK, 1, phase=2)
     case.read(case.mid(19), BANK, phase=1)
+
+    # Enable the loop again while it runs, which streams nothing
+    case.write(case.mid(21), CTRL, 1)
 
     # Clear status at both phases
     cycle = case.read(case.mid(23), STATUS, phase=1)
@@ -788,6 +891,15 @@ def build_swap(lags_x):
     cycle = case.write(cycle, GAIN, 0x0100, strobe=0x2, phase=1)
     case.read(cycle, GAIN, phase=2)
 
+    # Offer a write and a read together, once after a read and once after a write
+    cycle = case.pair(case.mid(28), LATTICE_X0, x0 + 0x100)
+    cycle = case.write(cycle, LATTICE_X0, x0 + 0x180)
+    case.pair(cycle, LATTICE_X0, x0 + 0x200)
+
+    # Offer a read while a write has only its address valid, then only its data valid
+    cycle = case.pair(case.mid(29), LATTICE_X0, x0 + 0x300, hold="data")
+    case.pair(cycle, LATTICE_X0, x0, hold="address")
+
     # Stop and restart the loop at both phases
     case.write(case.mid(34), CTRL, 0, phase=2)
     cycle = case.write(case.mid(36), CTRL, 1, phase=1)
@@ -798,10 +910,15 @@ def build_swap(lags_x):
     cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x0000ABCD, strobe=0x3, phase=1)
     cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x99990000, strobe=0xC, phase=2)
     cycle = case.write(cycle, MASK_BASE + 4 * 252, 0x77000000, strobe=0x4)
+    cycle = case.write(cycle, MASK_BASE + 4 * 252, 0xFFFFFFFF, strobe=0x0)
     cycle = case.read(cycle, MASK_BASE + 4 * 252)
 
     case.read_lines(45, OFFSETS + [OFFSET_COMMON_X, STATUS])
-    swap_idle(case, case.start(49) + 2 * LINE_PIXELS)
+
+    # Stop the loop before the last lines, so that no stream meets the swaps that follow them
+    case.write(case.mid(47), CTRL, 0)
+    cycle = swap_idle(case, case.start(49) + 2 * LINE_PIXELS)
+    swap_sweep(case, cycle + 2 * OPERATION_SPACING)
     case.finish()
     return case
 
@@ -819,9 +936,47 @@ def swap_idle(case, cycle):
     cycle = case.read(cycle, GAIN)
     cycle = case.read(cycle, LATTICE_PX)
     cycle = case.read(cycle, ID)
+
+    # Write with every strobe clear, which is refused all the same
+    for address in (BANK, LATTICE_Y0, MASK_BASE + 4 * 5):
+        cycle = case.write(cycle, address, 0xFFFFFFFF, strobe=0x0)
     case.notes.append("From cycle %d on, after the last line, a swap request stays pending, and the mask, "
-                      "shadow and BANK writes and the mask read behind it get SLVERR." % first)
+                      "shadow and BANK writes and the mask read behind it get SLVERR, with or without strobes." % first)
     return cycle
+
+
+def swap_sweep(case, cycle):
+    # Move a two-pixel line start over the read of the swap's pending bit or of a mask word, one cycle at a time,
+    # so that one read of each kind acts in the cycle in which the swap takes place
+    cycle += -cycle % 4
+    first = cycle
+    for straddle in (False, True):
+        for offset in SWAP_SWEEP_OFFSETS:
+            if straddle:
+                case.read(cycle + SWAP_SWEEP_READ, BANK, straddle=True, phase=1)
+            else:
+                case.read(cycle + SWAP_SWEEP_READ, MASK_BASE + 4 * SPARE_WORD, racing=True, phase=1)
+            start = cycle + SWAP_SWEEP_READ + offset
+            for tap in range(TAPS):
+                case.emit(start, tap, case.scene.line(case.row, tap, 2))
+            case.starts.append([start] * TAPS)
+            case.row += 1
+            cycle += SWAP_SWEEP_SPACING
+            if offset == SWAP_SWEEP_OFFSETS[0] and not straddle:
+                case.read(cycle - OPERATION_SPACING, BANK)
+            case.write(cycle, BANK, 1)
+    case.lines(1, cycle + SWAP_SWEEP_READ)
+    case.notes.append("Cycles %d to %d complete the pending swap and then request one swap after another, each taken "
+                      "by a two-pixel line whose start moves from %d to %d cycles after the start of a racing mask read, "
+                      "then of a BANK read." % (first, cycle, SWAP_SWEEP_READ + SWAP_SWEEP_OFFSETS[0],
+                                                SWAP_SWEEP_READ + SWAP_SWEEP_OFFSETS[-1]))
+
+
+# Mask word that no geometry of run swap streams, written with a different value in each bank
+SPARE_WORD = 200
+SWAP_SWEEP_OFFSETS = range(-16, 9)
+SWAP_SWEEP_READ = 96
+SWAP_SWEEP_SPACING = 320
 
 
 def build_drift(lags_x):
@@ -872,8 +1027,9 @@ def build_yaw(lags_x):
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("yaw", "a constant offset of 0.4 pixel and row, taps straddling a whole row under a y yaw "
-                "with a sparse mask, an x yaw beyond the seam bound, and after a core reset a y step at a "
-                "loop enable with gain 1 that would move a tap by more than two rows in one update",
+                "with a sparse mask, an x yaw beyond the seam bound, a core reset overlapped by an AXI reset, the "
+                "loop disabled during an update, and after the reset a y step at a loop enable with gain 1 that "
+                "would move a tap by more than two rows in one update",
                 Scene([lattice], 1212, motion=motion))
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     case.lines(YAW_LINES, cycle)
@@ -889,13 +1045,16 @@ def build_yaw(lags_x):
     case.read(case.mid(YAW_LINES - 2), SKIP_COUNT, expect=0)
 
     # Reset the core and start again with a common shift
+    # An AXI reset overlaps the core reset and ends after it, with a read in flight when both assert.
     reset_start = case.start(YAW_LINES - 1) + 300
+    case.read(reset_start - 2, ID, racing=True)
     case.core_reset(reset_start, 24)
+    case.axi_reset(reset_start + 2, 24)
     next_start = case.start(YAW_LINES - 1) + LINE_PIXELS
     case.epoch_base = case.row
     case.starts = []
     case.lines(STEP_LINES, next_start)
-    cycle = case.read(reset_start + 24, ID)
+    cycle = case.read(reset_start + 30, ID)
     cycle = case.levels(cycle)
     cycle = case.loop_settings(cycle, 40000, 20000, 0x201)
     cycle = case.geometry(cycle, *case.lattice_registers(lattice, 5, 8, 6))
@@ -903,11 +1062,16 @@ def build_yaw(lags_x):
     case.write(case.mid(3), BANK, 1)
     case.write(case.mid(6), CTRL, 1)
 
-    # Stop the loop, set gain 1 and restart it after the scene has stepped
-    cycle = case.write(case.mid(STEP_SCENE - 3), CTRL, 0)
+    # Stop the loop during an update, after it has sampled the enable, set gain 1 and restart it after the step
+    cycle = case.write(case.start(STEP_SCENE - 3) + DISABLE_IN_UPDATE, CTRL, 0)
     cycle = case.read(cycle, SKIP_COUNT)
     case.write(cycle, GAIN, 0x000)
     case.write(case.mid(STEP_SCENE), CTRL, 1)
+    case.notes.append("An AXI reset holds aresetn low in cycles %d to %d, inside the core reset of cycles %d to %d "
+                      "and after it, and a read of ID starts in cycle %d, so that both resets meet it in flight."
+                      % (reset_start + 2, reset_start + 25, reset_start, reset_start + 23, reset_start - 2))
+    case.notes.append("In epoch 1 the loop is disabled %d cycles after the start of line %d, while the update of line "
+                      "%d runs." % (DISABLE_IN_UPDATE, STEP_SCENE - 3, STEP_SCENE - 4))
     for line in range(STEP_SCENE + 3, STEP_SCENE + 12, 2):
         case.read_lines(line, OFFSETS[1::2])
     case.read(case.mid(STEP_LINES - 2), SKIP_COUNT, expect=0)

@@ -65,6 +65,7 @@ OPERATION_CYCLES = 40
 RELEASE_CYCLES = 16
 LINE_START_CYCLES = 32
 UPDATE_CYCLES = 110
+ENABLE_SAMPLE_CYCLES = 45
 STREAM_START_CYCLES = 30
 SAMPLE_BEFORE = 6
 SAMPLE_AFTER = 12
@@ -242,10 +243,14 @@ def close_line(epoch, line, cycle):
 
 
 class Operation:
-    # A racing transfer meets a reset on purpose. A write then may get OKAY or SLVERR, and a read may also get
-    # SLVERR with data 0. A read with two values (expect, other) may return either of them whole.
+    # A racing transfer meets a reset or a swap on purpose. A write then may get OKAY or SLVERR, and a read may
+    # also get SLVERR with data 0. A read with two values (expect, other) may return either of them whole, and a
+    # straddling read takes those two values from the register's change that it meets.
+    # A paired operation is offered together with the next one, and a held write raises one of its valids late.
+    # Summed reads of a counter are checked only by their total, at the read that carries the total flag.
     def __init__(self, cycle, kind, address, data=0, strobe=0xF, mask=0xFFFFFFFF,
-                 phase=0, expect=None, racing=False, other=None):
+                 phase=0, expect=None, racing=False, other=None, paired=False, hold=None, delay=False,
+                 summed=False, total=False, straddle=False):
         self.cycle = cycle
         self.kind = kind
         self.address = address
@@ -256,6 +261,12 @@ class Operation:
         self.expect = expect
         self.racing = racing
         self.other = other
+        self.paired = paired
+        self.hold = hold
+        self.delay = delay
+        self.summed = summed
+        self.total = total
+        self.straddle = straddle
         self.response = 0
         self.low = None
         self.high = None
@@ -267,7 +278,9 @@ class Operation:
         if self.kind == "read" and self.other is not None:
             mask = self.other
         strobe = self.strobe if self.kind == "write" else 0
-        flags = int(self.racing) | (int(self.other is not None) << 1)
+        flags = int(self.racing) | (int(self.other is not None) << 1) | (int(self.paired) << 2)
+        flags |= (int(self.hold == "data") << 3) | (int(self.hold == "address") << 4) | (int(self.delay) << 5)
+        flags |= (int(self.summed) << 6) | (int(self.total) << 7)
         value = (self.cycle << 96) | (code << 92) | (strobe << 88) | (self.address << 76)
         value |= (self.response << 74) | (self.phase << 72) | (flags << 64)
         value |= ((data & 0xFFFFFFFF) << 32) | (mask & 0xFFFFFFFF)
@@ -469,7 +482,7 @@ class Model:
             end = self.latest_end(epoch, n)
             update_low = end
             update_high = end + UPDATE_CYCLES
-            if self.sample(epoch, CTRL, update_low, update_high) & 1:
+            if self.sample(epoch, CTRL, update_low, end + ENABLE_SAMPLE_CYCLES) & 1:
                 self.check_loop_timing(epoch, n)
                 settings = {name: self.sample(epoch, name, update_low, update_high)
                             for name in (CURVATURE, MARGIN, GAIN)}
@@ -515,8 +528,14 @@ class Model:
                                                          (address == BANK or address in SHADOW_REGISTERS))
             if pending and waits:
                 if pending_until is not None and operation.high >= pending_until:
-                    raise AmbiguousTiming("transfer at %d to %d meets the swap at the line start %d"
-                                          % (operation.low, operation.high, pending_until))
+                    if not (operation.racing and operation.kind != "write" and MASK_BASE <= address <= MASK_END):
+                        raise AmbiguousTiming("transfer at %d to %d meets the swap at the line start %d"
+                                              % (operation.low, operation.high, pending_until))
+
+                    # Answer a racing mask read from the bank that the swap makes inactive, or else refuse it
+                    operation.registers = dict(registers)
+                    operation.inactive_bank = list(banks[1 - (active ^ (requested & 1))])
+                    continue
                 operation.response = 2
                 if operation.kind != "write":
                     operation.expect = 0
@@ -937,28 +956,37 @@ class Model:
         for operation in self.operations:
             if operation.kind == "write":
                 continue
-            if operation.response or operation.other is not None:
+            if operation.response or operation.other is not None or operation.summed:
                 operation.model_value = operation.expect
                 continue
             value = self.read_value(operation, last_clear)
+            if isinstance(value, tuple):
+                value, other = value
+                operation.other = other & operation.mask
             operation.model_value = value
             if operation.kind == "read" and operation.expect is None:
                 if value is None:
                     raise RuntimeError("read of 0x%03x at %d has no model value" % (operation.address, operation.cycle))
                 operation.expect = value & operation.mask
 
-    def state_events(self, kind, low, high, epoch, default):
+    def state_events(self, kind, low, high, epoch, default, straddle=False):
+        # A straddling read may meet one change, and returns the values before and after it
         value = default
+        after = None
         for event_low, event_high, event_kind, tap, payload in self.events:
             if event_kind != kind or event_high < epoch.first:
                 continue
             if epoch.reset_cycle is not None and event_low >= epoch.reset_cycle:
                 continue
-            if event_high < low:
+            if event_high < low and after is None:
                 value = payload
-            elif event_low <= high and payload != value:
-                raise AmbiguousTiming("%s changes in cycles %d to %d during a read in %d to %d"
-                                      % (kind, event_low, event_high, low, high))
+            elif event_low <= high and payload != (value if after is None else after):
+                if not straddle or after is not None:
+                    raise AmbiguousTiming("%s changes in cycles %d to %d during a read in %d to %d"
+                                          % (kind, event_low, event_high, low, high))
+                after = payload
+        if straddle:
+            return value, value if after is None else after
         return value
 
     def counted_events(self, kinds, low, high, epoch, since):
@@ -992,8 +1020,9 @@ class Model:
         if address in SHADOW_REGISTERS:
             return operation.shadow[address]
         if address == BANK:
-            pending, active = self.state_events("bank", low, high, epoch, (0, 0))
-            return pending | (active << 1)
+            states = self.state_events("bank", low, high, epoch, (0, 0), operation.straddle)
+            values = [pending | (active << 1) for pending, active in (states if operation.straddle else [states])]
+            return tuple(values) if operation.straddle else values[0]
         if address in (STATUS, DROP_COUNT, LINE_ERROR_COUNT, SKIP_COUNT):
             since = max(last_clear.get((epoch.index, address), epoch.first), epoch.first)
             last_clear[(epoch.index, address)] = high
@@ -1013,16 +1042,12 @@ class Model:
             total = sum(event[4] for event in self.counted_events((kind,), low, high, epoch, since))
             return min(total, 0xFFFF)
         if OFFSET_BASE <= address < OFFSET_BASE + 32 or address == OFFSET_COMMON_X:
-            state = self.state_events("offsets", low, high, epoch, None)
-            if state is None:
-                return 0
-            if address == OFFSET_COMMON_X:
-                return state["common"] & 0xFFFF
-            tap = (address - OFFSET_BASE) >> 3
-            key = "oy" if address & 4 else "ox"
-            return state[key][tap] & 0xFFFF
+            states = self.state_events("offsets", low, high, epoch, None, operation.straddle)
+            values = [offset_field(state, address) for state in (states if operation.straddle else [states])]
+            return tuple(values) if operation.straddle else values[0]
         if address == LINE_COUNT:
-            return self.state_events("line_count", low, high, epoch, 0) & 0xFFFF
+            counts = self.state_events("line_count", low, high, epoch, 0, operation.straddle)
+            return tuple(count & 0xFFFF for count in counts) if operation.straddle else counts & 0xFFFF
         if MASK_BASE <= address <= MASK_END:
             if operation.inactive_bank is None:
                 raise AmbiguousTiming("mask read at %d while a swap is pending" % operation.cycle)
@@ -1031,6 +1056,16 @@ class Model:
                 raise RuntimeError("mask read of a never written word at 0x%03x" % address)
             return word
         return 0
+
+
+def offset_field(state, address):
+    if state is None:
+        return 0
+    if address == OFFSET_COMMON_X:
+        return state["common"] & 0xFFFF
+    tap = (address - OFFSET_BASE) >> 3
+    key = "oy" if address & 4 else "ox"
+    return state[key][tap] & 0xFFFF
 
 
 def merge_strobes(old, data, strobe):
@@ -1094,9 +1129,12 @@ def low_periods(words, bit):
 def decode_operation(value):
     kind = ("write", "read", "ignore")[(value >> 92) & 0xF]
     other = value & 0xFFFFFFFF if (value >> 65) & 1 else None
+    flags = (value >> 64) & 0xFF
+    hold = "data" if flags & 8 else "address" if flags & 16 else None
     operation = Operation(value >> 96, kind, (value >> 76) & 0xFFF, strobe=(value >> 88) & 0xF,
                           mask=0xFFFFFFFF if other is not None else value & 0xFFFFFFFF, phase=(value >> 72) & 3,
-                          racing=bool((value >> 64) & 1), other=other)
+                          racing=bool(flags & 1), other=other, paired=bool(flags & 4), hold=hold,
+                          delay=bool(flags & 32), summed=bool(flags & 64), total=bool(flags & 128))
     if other is not None:
         operation.expect = (value >> 32) & 0xFFFFFFFF
     if kind == "write":
@@ -1129,7 +1167,7 @@ def check_folder(folder, lags_x):
         if len(made) != len(expected):
             print("  the model makes %d records, the file holds %d" % (len(made), len(expected)))
     for operation in operations:
-        if operation.kind != "read":
+        if operation.kind != "read" or operation.summed:
             continue
         mask = operation.mask
         if operation.address == DROP_COUNT:
