@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rex_model import (BANK, CTRL, CURVATURE, DROP_COUNT, GAIN, ID, LATTICE_PX,
                        LATTICE_PY, LATTICE_X0, LATTICE_Y0, LEVELS, LINE_COUNT, LINE_ERROR_COUNT,
                        LINE_PIXELS, MARGIN, MASK_BASE, MASK_GEOMETRY, Model, OFFSET_BASE,
-                       OFFSET_COMMON_X, Operation, SEARCH_CYCLES, SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS,
-                       WINDOW, read_lags_x)
+                       OFFSET_COMMON_X, OPERATION_CYCLES, Operation, SAMPLE_AFTER, SAMPLE_BEFORE, SEARCH_CYCLES,
+                       SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS, WINDOW, level_flags,
+                       read_lags_x)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -28,6 +29,7 @@ OFFSETS = [OFFSET_BASE + 4 * index for index in range(2 * TAPS)]
 MID_LINE = 140
 READS_PER_LINE = 7
 SATURATION_LEVEL = 4000
+LOW_SATURATION_LEVEL = 2400
 DARK_LEVEL = 40
 WINDOW_FIRST = 8
 WINDOW_LAST = 2039
@@ -406,12 +408,20 @@ def build_workload(lags_x):
 
     lattice = Lattice(0, 4, 8, 3, 6)
     case = Case("workload", "sustained back-to-back 512-pixel lines on all taps with the loop on, "
-                "mild drift, jitter and yaw, and offsets read as loop updates write them", Scene([lattice], 101, motion=motion))
+                "mild drift, jitter and yaw, offsets read as loop updates write them, and the saturation level "
+                "changed in mid-line", Scene([lattice], 101, motion=motion))
     cycle = case.setup(20, lattice, 8, 6, curvature=40000, margin=20000, gain=0x201)
     case.lines(lines, cycle)
     case.write(case.mid(1), CTRL, 1)
     for line in (40, 80, 105):
         case.read_lines(line, OFFSETS + [OFFSET_COMMON_X, STATUS])
+
+    # Lower the saturation level in mid-line and raise it again in the next line
+    low_levels = LOW_SATURATION_LEVEL | (DARK_LEVEL << 16)
+    line, cycle = quiet_levels_cycle(case, 70, low_levels)
+    case.write(cycle, LEVELS, low_levels)
+    line, cycle = quiet_levels_cycle(case, line + 1, low_levels)
+    case.write(cycle, LEVELS, SATURATION_LEVEL | (DARK_LEVEL << 16))
 
     # Read offsets every few cycles while a loop update writes them
     for line in (60, 95):
@@ -428,6 +438,28 @@ def build_workload(lags_x):
 
 
 
+
+
+def quiet_levels_cycle(case, first, other):
+    # Find a cycle in mid-line where a LEVELS write changes the flags of no pixel that it may or may not reach,
+    # and of some pixel after those, from line first on
+    levels = SATURATION_LEVEL | (DARK_LEVEL << 16)
+
+    def changed(low, high):
+        for cycle in range(low, high):
+            for tap in range(TAPS):
+                field = (case.words[cycle] >> (14 * tap)) & 0x3FFF
+                if field & 0x2000 and level_flags(field & 0xFFF, levels) != level_flags(field & 0xFFF, other):
+                    return True
+        return False
+
+    for line in range(first, len(case.starts) - 1):
+        end = min(case.starts[line + 1])
+        for cycle in range(case.mid(line), end - 100):
+            if not changed(cycle - SAMPLE_AFTER, cycle + OPERATION_CYCLES + SAMPLE_BEFORE + 1) and \
+                    changed(cycle + OPERATION_CYCLES + SAMPLE_BEFORE + 1, end):
+                return line, cycle
+    raise RuntimeError("no line from %d on has a quiet cycle for a LEVELS write" % first)
 
 
 def build_stall(lags_x):

@@ -457,7 +457,7 @@ class Model:
                 geometry_number = self.geometry_for_line(n)
                 geometry = self.geometries[geometry_number]
                 window = self.sample(epoch, WINDOW, line.start - SAMPLE_BEFORE, line.start + SAMPLE_AFTER)
-                levels = self.sample(epoch, LEVELS, line.start - SAMPLE_BEFORE, line.end + SAMPLE_AFTER)
+                levels = self.pixel_levels(line)
                 enabled = self.sample(epoch, CTRL, line.start - SAMPLE_BEFORE, line.start + SAMPLE_AFTER) & 1
                 words = self.write_stage(tap, line.pixels, levels, window)
                 have_row = arrived.get((tap, n), False)
@@ -689,13 +689,32 @@ class Model:
         return self.timeline.value(name, low, high)
 
     # Write stage and line buffer
+    def pixel_levels(self, line):
+        # Give each pixel the levels in force at the pins, where a write near the pixel may apply to it or not
+        changes = self.timeline.changes.get(LEVELS, [])
+        levels = []
+        for column, cycle in enumerate(line.cycles):
+            value = 0
+            choices = set()
+            for low, high, new in changes:
+                if high < cycle - SAMPLE_BEFORE:
+                    value = new
+                elif low <= cycle + SAMPLE_AFTER:
+                    choices.add(new)
+            flags = {level_flags(line.pixels[column], level) for level in choices | {value}}
+            if len(flags) > 1:
+                raise AmbiguousTiming("a LEVELS write meets tap %d column %d at %d and changes its flags"
+                                      % (line.tap, column, cycle))
+            levels.append(value)
+        return levels
+
     def write_stage(self, tap, pixels, levels, window):
-        saturation = levels & 0xFFF
-        dark = (levels >> 16) & 0xFFF
         first = window & 0x7FF
         last = (window >> 16) & 0x7FF
         words = []
         for column, value in enumerate(pixels):
+            saturation = levels[column] & 0xFFF
+            dark = (levels[column] >> 16) & 0xFFF
             flags = 0
             if value >= saturation:
                 flags |= 1
@@ -1056,6 +1075,10 @@ class Model:
                 raise RuntimeError("mask read of a never written word at 0x%03x" % address)
             return word
         return 0
+
+
+def level_flags(value, levels):
+    return (value >= levels & 0xFFF, value <= (levels >> 16) & 0xFFF)
 
 
 def offset_field(state, address):
