@@ -578,7 +578,7 @@ def build_short(lags_x):
         case.words[cycle] |= TEST_MODE_BIT
     case.notes.append("test_mode is 1 from cycle 0 to cycle %d, through the power-up reset and line 0." % (t + TEST_MODE_TAIL - 1))
 
-    line_count_read = t + 15
+    line_count_read = t
     t += 300
     t = line(t, 300)
     t += 100
@@ -616,7 +616,8 @@ def build_short(lags_x):
         case.read(count_start + 20 + index * COUNTED_BURST // COUNTED_READS, LINE_ERROR_COUNT, summed=True)
     case.read(count_start + COUNTED_BURST + 160, LINE_ERROR_COUNT, total=True)
 
-    case.read(line_count_read, LINE_COUNT, straddle=True)
+    for index in range(STRADDLE_READS):
+        case.read(line_count_read + STRADDLE_SPACING * index, LINE_COUNT, straddle=True)
     cycle = case.start(1) - 250
     cycle = case.read(cycle, LINE_COUNT)
     cycle = case.read(cycle, STATUS)
@@ -667,7 +668,8 @@ def build_skew(lags_x):
     period = 32 * 7
     lattice = Lattice(0, 3, 7, 2, 5)
     case = Case("skew", "taps up to 16 cycles apart, a mask period of 224 pixels (seven words) that does not "
-                "divide 512, and a rec_ready stall in every line (R13, R16)", Scene([lattice], 505, motion=motion))
+                "divide 512, a rec_ready stall in every line, and a loop enable whose stream waits for an update's "
+                "stream (R13, R16)", Scene([lattice], 505, motion=motion))
     cycle = case.setup(20, lattice, period, 5, curvature=40000, margin=20000, gain=0x201)
     cycle = case.lines(20, cycle, skew=(0, 0, 16, 16))
     case.lines(24, cycle + 24, skew=(16, 0, 9, 3))
@@ -679,8 +681,23 @@ def build_skew(lags_x):
         case.ready_low(case.start(line) + generator.randint(20, 380), generator.randint(20, 120))
     for line in (16, 30, 41):
         case.read_lines(line, OFFSETS + [STATUS])
+
+    # Disable and enable the loop again after an update has sampled the enable, so that the enable's stream
+    # request arrives while the update's seven-word stream runs and waits for it
+    end = max(case.starts[QUEUE_LINE]) + LINE_PIXELS - 1
+    cycle = case.write(end + QUEUE_WRITE, CTRL, 0)
+    case.write(cycle - OPERATION_SPACING + QUEUE_GAP, CTRL, 1)
+    case.notes.append("The loop is disabled %d cycles after the last pixel of line %d at the latest tap, once the "
+                      "update has sampled the enable, and enabled again right after, while the update streams."
+                      % (QUEUE_WRITE, QUEUE_LINE))
     case.finish()
     return case
+
+
+# Line of run skew whose update meets a loop enable, and the cycles of the two writes after its last pixel
+QUEUE_LINE = 24
+QUEUE_WRITE = 48
+QUEUE_GAP = 10
 
 
 def build_core_reset(lags_x):

@@ -65,7 +65,7 @@ OPERATION_CYCLES = 40
 RELEASE_CYCLES = 16
 LINE_START_CYCLES = 32
 UPDATE_CYCLES = 110
-ENABLE_SAMPLE_CYCLES = 45
+SUM_CYCLES = 45
 STREAM_START_CYCLES = 30
 SAMPLE_BEFORE = 6
 SAMPLE_AFTER = 12
@@ -475,14 +475,14 @@ class Model:
                 buffers[tap][n] = words
                 buffers[tap].pop(n - SLOTS - 1, None)
                 if tap == 0 and not final:
-                    self.events.append((line.start, line.end + 16, "line_count", 0, n + 1))
+                    self.events.append((line.end, line.end + SUM_CYCLES, "line_count", 0, n + 1))
 
             if final:
                 break
             end = self.latest_end(epoch, n)
             update_low = end
             update_high = end + UPDATE_CYCLES
-            if self.sample(epoch, CTRL, update_low, end + ENABLE_SAMPLE_CYCLES) & 1:
+            if self.sample(epoch, CTRL, update_low, end + SUM_CYCLES) & 1:
                 self.check_loop_timing(epoch, n)
                 settings = {name: self.sample(epoch, name, update_low, update_high)
                             for name in (CURVATURE, MARGIN, GAIN)}
