@@ -273,3 +273,345 @@ The specification's plan for the top's clock distribution from the fifth pass on
      - Low
      - Reserve sites and keep-out channels for the trunk's buffers and via stacks, or move the trunk north.
      - Open
+
+Meetings of requests
+--------------------
+
+The interface specification gives an outcome, or says that the order is free, wherever two requests can meet on one address or resource. The table below lists each such meeting with the section of the interface specification that states its outcome, the bench run or check that covers it, and its status. Bench runs are named as above. Besides comparing every record and register read with the reference model, the testbench checks the following in every run:
+
+* A write and a read that a case offers in one cycle are answered in the order that the interface specification gives, and each read value must match that order.
+* A response that waits for its ready stays on the bus unchanged until it is taken, through a core reset too.
+* A read that meets a change of its register returns either the value before or the value after, whole.
+* A counter read in several transfers while it counts is checked by the total of the reads.
+
+The status was found with ``signoff run`` and ``--only lock,design,bench,coverage`` on both levels, with the testbench and cases of commit d403128 on the RTL of commit f127f28. A meeting whose outcome the interface specification leaves free has no cover, because no result of it can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 26 30 16
+
+   * - No.
+     - Meeting
+     - Outcome (interface specification, section)
+     - Covered by
+     - Status
+   * - M1
+     - An AXI read and write offered together
+     - The kind not served last goes first, and after an AXI reset the read goes first (Timing at the ports)
+     - Run ``swap`` offers a write and a read of ``LATTICE_X0`` together after a read and after a write. Run ``axi_reset`` offers a write and a read of ``LATTICE_PY`` together in the first cycle after the AXI reset
+     - Passes
+   * - M2
+     - A write with only ``axi_awvalid`` or only ``axi_wvalid`` high while a read is offered
+     - The read is served first (Timing at the ports)
+     - Run ``swap`` holds ``axi_wvalid`` back for 8 ``aclk`` cycles beside a read, then ``axi_awvalid``
+     - Passes
+   * - M3
+     - The cycle in which a transfer acts
+     - Once, in the first ``clk`` cycle of the ``aclk`` cycle after it is taken (Timing at the ports)
+     - Run ``swap`` (writes and clear-on-read reads at both ``aclk`` phases)
+     - Passes
+   * - M4
+     - An address that holds no register
+     - Reads 0, ignores writes, OKAY (Registers)
+     - Run ``short`` (ones written to seven unused addresses and read back)
+     - Passes
+   * - M5
+     - A write to a read-only register
+     - Ignored, OKAY (Registers)
+     - Run ``short`` (ones written to the offsets, ``LINE_COUNT`` and ``ID``)
+     - Passes
+   * - M6
+     - A write to a clear-on-read register
+     - Ignored, clears nothing, OKAY (Registers)
+     - Run ``short`` writes ``LINE_ERROR_COUNT`` while it holds 0xFFFF and ``STATUS`` while its line-error flags are set, then reads both
+     - Passes
+   * - M7
+     - A write of ``BANK`` bit 1, or of 0 to bit 0
+     - Requests nothing (Registers)
+     - Run ``short`` (0xFFFFFFFE written to ``BANK``)
+     - Passes
+   * - M8
+     - Partial strobes on a shadow register
+     - Only the strobed bytes change, and a swap copies what the shadow holds (Registers)
+     - Run ``swap`` writes ``LATTICE_X0`` one byte at a time and ``LATTICE_PY`` in two parts, reads them back and swaps them in
+     - Passes
+   * - M9
+     - A write with every strobe clear
+     - Changes nothing, OKAY, but refused during a pending swap where the swap refuses it (Registers)
+     - Run ``short`` (``BANK``, ``CTRL`` and ``LATTICE_PX`` with data 1), run ``swap`` (a mask word, and ``BANK``, ``LATTICE_Y0`` and a mask word while a swap is pending)
+     - Passes
+   * - M10
+     - A mask write with one strobe of a half
+     - That half is not written (Registers)
+     - Run ``swap`` (strobe 0x4 to word 252)
+     - Passes
+   * - M11
+     - A read of a mask word never written since power-up
+     - Undefined value (Registers)
+     - None
+     - No cover, because the value is undefined
+   * - M12
+     - A shadow-register write while a swap is pending
+     - SLVERR, nothing changes (Bank swap)
+     - Run ``swap``
+     - Passes
+   * - M13
+     - A shadow-register read while a swap is pending
+     - Served as usual (Bank swap)
+     - Run ``swap``
+     - Passes
+   * - M14
+     - A plain register write while a swap is pending
+     - Served as usual (Bank swap)
+     - Run ``swap``
+     - Passes
+   * - M15
+     - A mask access aimed at the active bank
+     - Only the inactive bank is reachable (Concurrent requests)
+     - Run ``swap``
+     - Passes
+   * - M16
+     - A mask read or write while a swap is pending
+     - SLVERR, read data 0 (Concurrent requests)
+     - Run ``swap``
+     - Passes
+   * - M17
+     - A transfer that acts in the swap's cycle
+     - Still refused (Concurrent requests)
+     - Run ``swap`` moves the start of a two-pixel line one cycle at a time over 25 cycles around a mask read while a swap is pending. Each read must be refused, or served from the bank that the swap makes inactive
+     - Passes. 12 reads were served and 13 refused, and none was served from the other bank. At the pins the swap's own cycle cannot be told from the cycle before it
+   * - M18
+     - A ``BANK`` or ``STATUS`` read in the swap's cycle
+     - The value before the swap. ``BANK`` bits 0 and 1 change together, and ``STATUS`` bit 16 one cycle later (Registers, Concurrent requests)
+     - Run ``swap`` moves a line start over a ``BANK`` read in the same way. Each read must return pending with the old bank, or not pending with the new bank
+     - Passes for ``BANK`` (13 reads before, 12 after). ``STATUS`` bit 16 is not covered, because the model gives no value for a ``STATUS`` read that meets a swap
+   * - M19
+     - A second swap request while one is pending
+     - SLVERR, no second swap (Bank swap, Concurrent requests)
+     - Run ``swap`` (a second request with the camera stopped, then one line start and a ``BANK`` read that shows a single swap)
+     - Passes
+   * - M20
+     - A swap request and a line start together
+     - Free from 12 cycles before to 6 cycles after the request acts (Bank swap)
+     - Every swap in runs ``swap``, ``short``, ``edges``, ``seam``, ``core_reset`` and ``yaw`` is requested outside that window
+     - No cover inside the window, because the order is free
+   * - M21
+     - A swap with the taps out of step
+     - Each tap switches at its first line start after the swap (Bank swap)
+     - Run ``seam`` (a swap counted on line starts 16 cycles apart)
+     - Passes. A request between one line's starts, which can make taps switch a line apart, is not covered, because the model's window for an operation (40 cycles) is wider than the largest skew (16 cycles)
+   * - M22
+     - A swap while a mask stream is queued or running
+     - The swap waits for the stream (Bank swap)
+     - None
+     - Not covered. The stream that the swap waits for carries a row of the old bank for a line of the new geometry, and the model does not predict that line's correlation
+   * - M23
+     - A swap while streams keep coming
+     - Held back by at most a few streams, never for good (Bank swap)
+     - Run ``swap`` (swaps requested with a loop update and its stream in every line)
+     - Passes
+   * - M24
+     - A stream request in the swap's cycle
+     - The stream reads the new bank (Concurrent requests)
+     - None
+     - Not covered, for the reason given for M22
+   * - M25
+     - A swap with records queued or ``rec_ready`` low
+     - The swap does not wait for the output (Bank swap)
+     - Run ``swap`` holds ``rec_ready`` low for 120 cycles across the line start at which a swap takes place
+     - Passes
+   * - M26
+     - A swap with the camera stopped
+     - Stays pending, the port stays free (Bank swap)
+     - Run ``swap``
+     - Passes
+   * - M27
+     - A swap with no line since the core reset
+     - Takes place at once (Bank swap)
+     - Every run's setup
+     - Passes
+   * - M28
+     - A clear-on-read read and an event in one cycle
+     - The read returns the value before, the event is kept (Concurrent requests)
+     - Run ``short`` reads ``LINE_ERROR_COUNT`` 8 times while one-pixel lines count in every tap and every cycle for 600 cycles, and the 9 reads must add up to 2,400
+     - Passes
+   * - M29
+     - A counter read as it saturates
+     - As M28, and 65535 means 65535 or more (Concurrent requests)
+     - Run ``short`` reads the saturated ``LINE_ERROR_COUNT`` and then 0
+     - Passes, but not in the saturating cycle, which would need a read in one exact cycle about 16,400 cycles into a burst
+   * - M30
+     - Events of several taps in one cycle
+     - They add up and stop at 65535 (Concurrent requests)
+     - Run ``short``
+     - Passes
+   * - M31
+     - ``STATUS`` bit 16 and the clearing read
+     - Live, not cleared (Registers)
+     - Run ``short``
+     - Passes
+   * - M32
+     - A flag and its counter read in two transfers
+     - Each read clears only its own register (Registers)
+     - Run ``overstall``
+     - Passes
+   * - M33
+     - Offsets read across a loop update
+     - The value before or after, and reads in separate transfers can straddle an update (Registers, Concurrent requests)
+     - Run ``workload`` reads ``OFFSET_X`` of tap 0 and ``OFFSET_COMMON_X`` every 10 cycles from the start of lines 60 and 95
+     - Passes, and the values change between the reads in both lines. That all offsets change on one edge cannot be seen in separate transfers
+   * - M34
+     - A ``LINE_COUNT`` read as it counts
+     - The value before the count, counted within 45 cycles of the last pixel (Registers, Concurrent requests)
+     - Run ``short`` reads ``LINE_COUNT`` every 10 cycles from the last pixel of line 0
+     - Passes. The count changes between the reads that start 21 and 31 cycles after the last pixel
+   * - M35
+     - A ``LEVELS`` write in mid-line
+     - Applies to the later pixels, the first one free (Registers)
+     - Run ``workload`` lowers the saturation level in mid-line and raises it in a later line, at cycles where no pixel that the write may or may not reach changes its flags
+     - Passes, with 9 records whose flags change
+   * - M36
+     - A ``WINDOW`` or ``CTRL`` write and a line start together
+     - Free from 6 cycles before to 12 cycles after the line start (Registers)
+     - Every run writes them outside that window
+     - No cover inside the window, because the order is free. ``WINDOW`` in mid-line is not covered, because the RTL applies it to every later pixel while the interface specification takes it at the line start and asks you to change it only between lines
+   * - M37
+     - ``WINDOW`` changing tap by tap
+     - Taps apart can switch on different lines (Registers)
+     - None
+     - No cover, because the order is free
+   * - M38
+     - A loop setting written during an update
+     - Applies to all, part or none of it (Registers)
+     - None
+     - No cover, because the outcome is free
+   * - M39
+     - Related loop settings in separate transfers
+     - Can reach one update partly (Registers)
+     - None
+     - No cover, because the outcome is free
+   * - M40
+     - The loop disabled during an update
+     - The update and its stream run to the end (Registers)
+     - Run ``yaw`` disables the loop 51 cycles after the last pixel of a line, after the update has sampled the enable
+     - Passes
+   * - M41
+     - ``CTRL`` bit 0 written 1 while 1, or 0 then 1 again
+     - Only a change from 0 to 1 streams first rows (Registers)
+     - Run ``swap`` (1 written while the loop runs, and 0 then 1 in later lines)
+     - Passes. A stray stream would show only in the mask-late flags and the records
+   * - M42
+     - Stream requests of different kinds at once
+     - One at a time, a later request waits in the queue (Concurrent requests)
+     - Run ``skew`` disables and enables the loop again while an update streams a seven-word row, so that the enable's request waits in the mask streamer's queue
+     - Passes. The queue in ``rex_mask_store`` was reached by no run before
+   * - M43
+     - The line-buffer ports on one address
+     - They never meet (Concurrent requests)
+     - Run ``short`` and the wrapper's assertion in every run
+     - Passes
+   * - M44
+     - Records of several taps at the merge
+     - Each tap's order kept, the order between taps free (Concurrent requests)
+     - Every run, tap by tap
+     - Passes
+   * - M45
+     - A record into a full FIFO as one leaves
+     - Dropped (Concurrent requests)
+     - Run ``overstall``
+     - Partly covered. Records are dropped, but the testbench takes them as an in-order subsequence and does not check which one went
+   * - M46
+     - Stalls beyond 150 cycles, or before the drain
+     - No loss up to 150 cycles after a drain, the loss count free (Timing at the ports)
+     - Runs ``stall`` and ``overstall``
+     - Passes
+   * - M47
+     - A line start without valid
+     - Ignored (Ports)
+     - Run ``short``
+     - Passes
+   * - M48
+     - A short, dropped or overlong line
+     - As in the Pearlfish-REX specification, section Pixel input and lines (Ports)
+     - Run ``short``
+     - Passes
+   * - M49
+     - A core reset during a taken transfer
+     - SLVERR with data 0 without a response by edge 2 (Resets)
+     - Run ``core_reset`` (reset swept from 2 cycles before to 8 after a write and a read), and the reset-order assertions in the RTL
+     - Passes
+   * - M50
+     - A core reset with a transfer offered but not taken
+     - No ready, no response during the reset, taken after it (Resets)
+     - Run ``core_reset``
+     - Passes
+   * - M51
+     - A core reset with a response on the bus
+     - The response stays until taken (Resets)
+     - Run ``core_reset`` leaves a write response waiting 12 ``aclk`` cycles for ``axi_bready``, 6 of them with ``rst_n`` low, and the response check in every run
+     - Passes
+   * - M52
+     - A core reset during a mask write
+     - The write may or may not reach the SRAM (Resets)
+     - Run ``core_reset`` sweeps the reset from 2 cycles before to 8 after mask writes whose old and new values share no bit, and each word must read back whole
+     - Passes. Two writes got SLVERR and kept the old word, two got SLVERR and reached the SRAM, and seven got OKAY
+   * - M53
+     - A core reset with a swap pending
+     - The pending bit is cleared, and rows stream as zeros until the first swap (Resets, Mask stream contents)
+     - Run ``core_reset`` (a swap pending at the reset, ``BANK`` read after it)
+     - Passes. No run enables the loop before the first swap after a reset, so the rows of zeros are not covered
+   * - M54
+     - A core reset with a beat held on the output
+     - ``rec_valid`` and ``rec_data`` cleared at edge 4 (Concurrent requests, Resets)
+     - Run ``core_reset``
+     - Passes
+   * - M55
+     - ``rec_ready`` at edge 4, or low across a core reset
+     - A beat taken up to edge 4, and ``rec_ready`` free during the reset (Concurrent requests)
+     - Run ``core_reset`` holds ``rec_ready`` low from 40 cycles before the reset to 35 after its release
+     - Passes
+   * - M56
+     - A core reset in mid-line and mid-stream
+     - Records of that line may appear or not (Resets)
+     - Run ``core_reset``
+     - Passes
+   * - M57
+     - A release in mid-line with a line start soon after
+     - Line starts in the first 16 cycles may be ignored (Resets)
+     - Run ``core_reset`` starts the next line about 190 cycles after the release
+     - No cover inside the 16 cycles, because the outcome is free
+   * - M58
+     - Transfers between edge 4 and edge 7 after a core reset
+     - Act as usual, and a swap takes place at once (Resets)
+     - Run ``core_reset``
+     - Passes
+   * - M59
+     - An AXI reset during a transfer
+     - As in the tables of section Resets
+     - Run ``axi_reset`` (reset swept from 2 cycles before to 8 after a write and a read), and the reset-order assertions in the RTL
+     - Passes
+   * - M60
+     - An AXI reset after a ``BANK`` write acted but lost its response
+     - Read ``BANK`` before repeating it (Resets)
+     - None
+     - Not covered. Whether the write acted is free, so a case cannot know which geometry the records use after the next line start. That a write cut by an AXI reset acts in full or not at all is covered on ``MARGIN`` by run ``axi_reset``
+   * - M61
+     - An AXI reset while the core runs
+     - The core and registers keep running (Resets)
+     - Run ``axi_reset``
+     - Passes
+   * - M62
+     - Both resets low together
+     - Each clears its own domain, a transfer in flight loses its response, and the port takes transfers once both are out (Resets)
+     - Every run's power-up, and run ``yaw`` (an AXI reset from 2 cycles after a core reset starts to 2 cycles after it ends, with a read in flight)
+     - Passes. Only the release of the AXI reset last is covered
+   * - M63
+     - Resets in test mode
+     - Each port clears its own domain at once (Resets)
+     - Run ``short`` (power-up reset in test mode)
+     - Passes
+   * - M64
+     - The first reset in simulation
+     - Hold each reset high for 4 cycles before asserting it (Resets)
+     - Every run
+     - Passes
