@@ -439,7 +439,7 @@ The status was found with ``signoff run`` and ``--only lock,design,bench,coverag
      - A counter read as it saturates
      - As M28, and 65535 means 65535 or more (Concurrent requests)
      - Run ``short`` reads the saturated ``LINE_ERROR_COUNT`` and then 0
-     - Passes, but not in the saturating cycle, which would need a read in one exact cycle about 16,400 cycles into a burst
+     - Partly covered. No read falls in the saturating cycle, which would need a read in one exact cycle about 16,400 cycles into a burst
    * - M30
      - Events of several taps in one cycle
      - They add up and stop at 65535 (Concurrent requests)
