@@ -630,8 +630,11 @@ class Model:
             latest = self.latest_start(epoch, line)
             if latest is None:
                 return None, None
-            if low - SAMPLE_AFTER <= latest <= high + SAMPLE_BEFORE:
-                raise AmbiguousTiming("swap at %d to %d meets the line start %d" % (low, high, latest))
+            # Refuse a request that any tap's start of the line may or may not count for
+            for tap in range(TAPS):
+                start = self.start_of(epoch, tap, line)
+                if low - SAMPLE_AFTER <= start <= high + SAMPLE_BEFORE:
+                    raise AmbiguousTiming("swap at %d to %d meets tap %d's line start %d" % (low, high, tap, start))
             if latest > high:
                 return line + 1, latest
             line += 1
