@@ -80,12 +80,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
-# Repair hold in shift mode, then in func at both corners
-# The shift constraints are read over the func ones, whose hold exception on the reset ports
-# stays in force, so the reset bypass is left to the ECO's delay cells.
-read_constraints constraints/rex_top_shift.sdc
-repair_timing -hold -hold_margin $hold_margin
-read_constraints constraints/rex_top_func.sdc
+# Repair hold at both corners
+# Shift-mode hold is left to the ECO, which opens its stage in shift mode alone. Read over the
+# func constraints here, the shift ones found 1,129 scan-input endpoints down to -0.48 ns, which
+# shift mode alone does not show, and the 1,054 buffers that repair put there cost func setup
+# 0.61 ns.
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 
