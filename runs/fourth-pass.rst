@@ -1,0 +1,52 @@
+Fourth pass: spaced SRAMs, port buffers and test-control trees
+===============================================================
+
+The fourth pass lays both levels out again from their floorplans, in a new build folder (``make`` with the default ``BUILD=build``). The partition's RTL is that of the third pass (its synthesized netlist is identical); the top's RTL adds STATUS bit 18, which carries the partitions' ``stat_illegal`` outputs through the stations (commit f127f28). The partition was built on the flow of commits f792ffe to 33bb2b5; the top was laid out up to its route on the partition's early views (``TOP_VIEWS=build/rex_tap/early``, from the partition's clock tree), and its ECO reads the routed partition's views.
+
+SRAM spacing
+------------
+
+At the top, the kit's DRC found 4,136 M2.b and 16 NW.b markers where SRAMs L1 (R0) and L2 (MX) abutted inside each partition. The partition's own runs take its SRAMs as black boxes and could not see them. The floorplan target script (``flow/check_targets.tcl``) now fails on any two macros closer than 1 um. On the third pass's placement it reads::
+
+    target MISSED: macros u_linebuf.g_sram\[1\].u_sram.u_macro and u_linebuf.g_sram\[2\].u_sram.u_macro stand 0.00 um apart, at least 1 um
+
+Every SRAM now stands on a row boundary (y = 3.78, 366.66 and 589.68 um), which puts L1 and L2 3.25 um apart, the first row boundary more than the 0.62 um of NW.b above L1. The band between L0 and L1 is 13 um taller (123 um between the halos), since the third pass routed it at 61.0%, and the outline is seven rows taller (1,229.76 x 1,632.96 um, 2,008,149 um2 against the ceiling of 2,010,000). On the new global placement the script reads::
+
+    target met: macros u_linebuf.g_sram\[1\].u_sram.u_macro and u_linebuf.g_sram\[2\].u_sram.u_macro stand 3.25 um apart, at least 1 um
+    target met: region band at 50.0% is at most 60%
+    target met: region east_upper at 51.5% is at most 60%
+
+Port buffers
+------------
+
+Both levels have a stage that puts a ``sg13g2_buf_4`` at every port but the clocks, placed at the pin, and keeps the port's net from repair (``flow/ports.tcl``; ``4_2_ports`` on both levels). ``buffer_ports`` skips ports tied to a constant and nets that are kept from repair; those get a buffer of their own. The partition got 353 buffers (3 of them on the constant record bits ``clu_data[25:27]``), the top 290 (8 beside ``buffer_ports``). The top's pixel ports keep both of their buffer's nets kept, and their buffers stand in a row laid under each partition's pixel pins, 2.52 um below the partition, so that each pixel net still runs straight up from its port. The top buffers its ports after its scan chains are stitched, because the stitcher joins the scan ports' own nets (it stopped with ODB-0373 on a kept ``scan_en``). The mask SRAMs' 64 outputs get a buffer at their pins in the same stage.
+
+Three tries failed before the stage held: with the buffers themselves kept from repair, ``repair_design`` could not buffer a logic net in front of one (RSZ-3006); the supply nets reach every buffer's supply pins, and the first version marked them kept too, so that every later ``global_connect`` skipped them (ODB-0379); and ``buffer_ports`` took the pixel ports once their nets were freed and left the net from the buffer to the partition's pin open to repair.
+
+Test-control trees
+------------------
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so timing repair never saw their loads, and the third pass left 29 clock-gate enables at up to 4.14 ns of slew. The top's new stage ``4_3_test_tree`` builds each as a tree by recursive bisection of its sinks, with the kit's fanout of 8, repeats its long wires with the controls free, and fails on any standard-cell pin over 1.0 ns of slew in shift mode (40% of the enables' 2.5 ns limit). The clock stage rebuilds the trees over the clock gates that repair cloned. The stage's own check stopped the first two tries::
+
+    test_tree: test_tree_scan_en_3_1/A slew 3.214880 ns
+    test_tree: _42886_/B slew 4.535098 ns
+
+since the trunk buffers stood at their loads' centres 2.5 mm from the port's buffer, and ``test_mode``'s eleven loads spanned the die on one net. With ``repair_design -slew_margin 60`` on the trees::
+
+    test_tree: scan_en reaches 7686 pins, worst slew 0.617 ns against 1.0
+    test_tree: u_tap0/test_mode (a partition's pin, held to its own limit by sign-off) slew 1.306178 ns
+
+Hold in both modes
+------------------
+
+Hold was repaired on the func constraints only, so the third pass's top missed shift-mode hold by 0.291 ns on ``rst_n`` into its synchronizer, whose bypass only shift mode times. The ECO now opens its stage in shift mode alone, repairs hold there, and then reads the func constraints over the shift ones for every other repair; the other order would keep func's hold exception on the reset ports. On the partition's first round the shift-mode pass put 24 buffers on scan inputs that missed by up to 0.037 ns::
+
+        0 |       0 |       0 |            0 |    +0.0% |  -0.037 |  -0.054 | u_resampler.g_seam[21].word[13]$_DFF_PN0_/SCD
+    final |       0 |      24 |            0 |    +0.0% |   0.030 |   0.000 | u_lattice.row_fy[7]$_DFFE_PN0P_/SCD
+
+A first version also repaired shift-mode hold in the top's clock stage, with the shift constraints read over the func ones. There they found 1,129 scan-input endpoints down to -0.477 ns, which shift mode alone does not show (the third pass's sign-off passed shift hold but for the reset bypass), and the 1,054 buffers that repair put there took func setup from +0.031 to -0.61 ns. The clock stage now repairs hold in func only, and was run again.
+
+Rebuffer strings and the partitions' clock pins
+-----------------------------------------------
+
+The third pass's worst top path ran through an ``o21ai_1`` at a 1.71 ns edge and 18 ``buf_1`` rebuffer cells in a row, about 1.9 ns of delay on a setup path. The clock stage and the ECO now take out every string of three or more rebuffer cells (``flow/repair.tcl``), clear the wire of the net that is left, and repair setup again, so the driver is sized. The ECO also hangs each partition's clock pin on the routed partition's latency, with buffers at the pin, because the early views read 2.56 ns where the routed partition reads less (0.17 ns less on the third pass).
