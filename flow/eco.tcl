@@ -148,7 +148,8 @@ proc delay_reset_bypass {} {
 # Delay each partition's clock pin that arrives early for the routed partition's latency
 # The top's tree hung each pin at the top registers' mean latency less the partition's own, read
 # from the views that the layout had; the routed partition's latency can be shorter (0.17 ns
-# under the clock tree's estimate on the third pass). Buffers at the pin take up the difference.
+# under the clock tree's estimate on the third pass). Buffers at the pin take up the difference;
+# a buf_2 into the pin's 0.13 pF took up to 0.24 ns past the target.
 proc delay_early_tap_clocks {master} {
     set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
     set tap_latency [string trim [read $file]]
@@ -159,6 +160,7 @@ proc delay_early_tap_clocks {master} {
         set name [get_full_name $pin]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set count 0
+        puts "eco: $name arrives at [format %.3f [get_property $pin arrival_max_rise]] ns for [format %.3f $target] ns"
         while {[set arrival [get_property $pin arrival_max_rise]] < $target - 0.05 && $count < 8} {
             insert_buffer -buffer_cell $master -load_pins $pin \
                 -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 15.0}]] \
@@ -201,7 +203,7 @@ report_worst_slack -min
 
 # Hang the partitions' clock pins on the routed partition's latency
 if {$level eq "rex_top"} {
-    delay_early_tap_clocks sg13g2_buf_2
+    delay_early_tap_clocks sg13g2_buf_8
 }
 
 # The test controls are held constant by case analysis, and repair_design leaves a constant net

@@ -31,9 +31,16 @@ proc remove_rebuffer_strings {} {
         puts "eco: no rebuffer strings"
         return
     }
-    remove_buffers {*}$names
-    foreach net $heads {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # Clear the strings' wires first: the incremental global route stopped on a merged net whose
+    # old wire no longer met its pins (GRT-0703)
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        foreach pin {A X} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
     }
+    remove_buffers {*}$names
     puts "eco: took out [llength $names] rebuffer cells in [llength $heads] strings"
 }
