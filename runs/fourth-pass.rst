@@ -50,3 +50,50 @@ Rebuffer strings and the partitions' clock pins
 -----------------------------------------------
 
 The third pass's worst top path ran through an ``o21ai_1`` at a 1.71 ns edge and 18 ``buf_1`` rebuffer cells in a row, about 1.9 ns of delay on a setup path. The clock stage and the ECO now take out every string of three or more rebuffer cells (``flow/repair.tcl``), clear the wire of the net that is left, and repair setup again, so the driver is sized. The ECO also hangs each partition's clock pin on the routed partition's latency, with buffers at the pin, because the early views read 2.56 ns where the routed partition reads less (0.17 ns less on the third pass).
+
+Partition results
+-----------------
+
+The partition routed clean in the detailed router's first pass (0 violations, 0 antenna violations), and its two ECO rounds added 80 and 13 cells. The first round's shift-mode hold repair is described above; in func it buffered 32 SRAM inputs over their slew limit and 7 drivers over their load. Its second round, on the first round's extracted wires, started at -0.07 ns of setup and found nothing left at the SRAM inputs. The second round was lost once and run again from the first round's database: ``flow/eco.tcl`` was edited while it ran, and OpenROAD, which reads a script as it goes, stopped on a shifted line after it had saved the database (``invalid command name "gestion.rpt"``), so make deleted the result.
+
+The whole sign-off run (``signoff run signoff/rex_tap.toml -D build=build``) says FAIL only for the pending row of the electrical check, which nothing fails any more, and OPEN for mutants and clock slew::
+
+    SIGNOFF FAIL rex_tap (not signed off): 27 passed; failed: electrical; open: mutants, clocks; not applicable: frozen, rebuilt, levels, faults
+            fail pending/*: nothing fails under the pending row rex_tap:electrical: remove the row
+            fail slew/func/typ_1p20V_25C: 306.86 ps (at most 150), u_linebuf.g_sram[1].u_sram.rd_data[29]$_DFFE_PP_/CLK; 2 of 7238 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Third pass
+     - Fourth pass
+   * - Outline
+     - 1,229.76 x 1,606.50 um
+     - 1,229.76 x 1,632.96 um (2,008,149 um2)
+   * - Closest SRAMs (L1 to L2)
+     - 0.00 um
+     - 3.25 um
+   * - Standard-cell area (fill aside)
+     - 827,375 um2
+     - 837,282 um2
+   * - Regions (band, lower east, upper east, main)
+     - 61.0%, within 54.8% to 61.0%, 60.2%
+     - 54.4%, 54.6%, 59.3%, 55.3%
+   * - Setup, hold (sign-off, worst of every mode and corner)
+     - +0.445, +0.065 ns
+     - +0.302, +0.051 ns
+   * - Electrical
+     - 0.634 ns of slew at L2's A_DIN[16] against 0.595; 101 ports without a buffer
+     - passes
+   * - Clock slew at typical
+     - 404 ps on 2 pins
+     - 307 ps on 2 pins (L1's read registers in the band)
+   * - Mutants
+     - 24 of 30
+     - 25 of 30, with the bench of this pass
+   * - DRC with the extra rules, LVS, antenna, routing, IR drop, power
+     - pass
+     - pass (power 44.6 mW)
+
+The two clock pins hang straight on a level-6 branch whose buffer stands at x = 461, y = 820 um, north of the SRAM stack and 480 um from them: the tree builder's branch point fell over the SRAMs and was legalized beyond L2. A buffer in the band for that branch, or a tree whose branch points stay off the SRAMs, is the fix, and neither was tried. The routed partition's mean register latency is 2.354 ns at slow, 0.205 ns less than the early views' 2.559 ns.
