@@ -4,7 +4,6 @@
 # round's estimates of its new nets missed.
 
 source flow/stage.tcl
-source flow/repair.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
 
@@ -201,6 +200,10 @@ read_constraints constraints/${level}_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
+# Strings of rebuffer cells are taken out in the clock stage only. Here, under the incremental
+# global route, remove_buffers stopped twice on the top with GRT-0703 (a merged net whose route
+# no longer met its pins), even with the strings' wires cleared first.
+
 # Hang the partitions' clock pins on the routed partition's latency
 if {$level eq "rex_top"} {
     delay_early_tap_clocks sg13g2_buf_8
@@ -209,9 +212,6 @@ if {$level eq "rex_top"} {
 # The test controls are held constant by case analysis, and repair_design leaves a constant net
 # alone: after the top's first round, its scan enable reached the tracking loop's search gates
 # at 4.14 ns of slew against 2.507. They are released for slew and capacitance repair.
-remove_rebuffer_strings
-estimate_parasitics -placement
-read_parasitics
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 buffer_limit_misses
