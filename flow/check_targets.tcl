@@ -127,13 +127,31 @@ if {$closest ne ""} {
 }
 
 # Keep-outs around macros hold no cells
-# A cell counts by its centre, because global placement leaves cells overlapping row ends.
+# A cell counts by its centre, because global placement leaves cells overlapping row ends. The
+# top's rows under the partitions' pixel pins are laid inside the halo on purpose, for the pixel
+# ports' buffers, so a cell on one of them is counted apart.
+set row_boxes {}
+foreach row [$block getRows] {
+    if {[string match pixel_row_* [$row getName]]} {
+        set box [$row getBBox]
+        lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set intruders 0
+set on_pixel_rows 0
 foreach cell $cells {
     lassign $cell name box
     lassign $box x1 y1 x2 y2
     set x [expr {($x1 + $x2) / 2}]
     set y [expr {($y1 + $y2) / 2}]
+    set on_row 0
+    foreach row $row_boxes {
+        if {[overlap [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $row] > 0} { set on_row 1 }
+    }
+    if {$on_row} {
+        incr on_pixel_rows
+        continue
+    }
     foreach keepout $keepouts {
         if {[overlap [list $x $y [expr {$x + 1}] [expr {$y + 1}]] [lindex $keepout 1]] > 0} {
             incr intruders
@@ -142,6 +160,7 @@ foreach cell $cells {
     }
 }
 target [expr {$intruders == 0}] "$intruders cells in macro keep-outs"
+if {[llength $row_boxes]} { puts "targets: $on_pixel_rows cells on the pixel rows under the partitions" }
 
 # Channels between partitions are no wider than 30 um
 set partitions [lsort -integer -index 0 $partitions]

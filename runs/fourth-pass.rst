@@ -97,3 +97,15 @@ The whole sign-off run (``signoff run signoff/rex_tap.toml -D build=build``) say
      - pass (power 44.6 mW)
 
 The two clock pins hang straight on a level-6 branch whose buffer stands at x = 461, y = 820 um, north of the SRAM stack and 480 um from them: the tree builder's branch point fell over the SRAMs and was legalized beyond L2. A buffer in the band for that branch, or a tree whose branch points stay off the SRAMs, is the fix, and neither was tried. The routed partition's mean register latency is 2.354 ns at slow, 0.205 ns less than the early views' 2.559 ns.
+
+Top
+---
+
+The top was laid out on the partition's early views up to its route, so that it could start while the partition routed. The clock stage hung the partitions' pins as on the third pass and again delayed the register tree at its root, here by 0.85 ns (mean latency 4.64 ns at slow), since tap 0's pin could not be reached before 2.00 ns for a target of 1.20 ns. It ended at +0.03 ns of setup and +0.01 ns of hold with estimated parasitics. The route was clean after its antenna round (26 nets, then none).
+
+The ECO read the routed partition's views and the sign-off command's parasitics of the route. In shift mode alone it found hold misses down to -0.47 ns and put 7 buffers there. The partitions' clock pins arrived 0.21 to 0.39 ns early for the routed partition's latency (2.354 ns) and were hung again within 25 ps::
+
+    eco: u_tap0/clk arrives at 2.009 ns for 2.400 ns
+    eco: u_tap0/clk arrives at 2.411 ns for 2.400 ns after 3 buffers
+
+In func, ``repair_design`` buffered 410 nets (639 buffers), most of them for the new 0.6 ns edge limit at the partitions' inputs, and setup repair stopped at -0.172 ns with its 0.05 ns margin on ``u_tracking.curvature_y[24]`` (RSZ-0062). The round added 988 cells. The abstract's antenna areas showed 140 nets over the ratio after the round's first route; 187 diodes, and two more rounds, cleared them. A first try of the round stopped when it took out strings of rebuffer cells under the incremental global route (GRT-0703), twice, the second time with the strings' wires cleared first; the ECO now leaves the strings to the clock stage. A buf_2 into a partition's 0.13 pF clock pin overshot its target by up to 0.24 ns in that try, so the pins are hung with buf_8.
