@@ -96,7 +96,7 @@ The whole sign-off run (``signoff run signoff/rex_tap.toml -D build=build``) say
      - pass
      - pass (power 44.6 mW)
 
-The two clock pins hang straight on a level-6 branch whose buffer stands at x = 461, y = 820 um, north of the SRAM stack and 480 um from them: the tree builder's branch point fell over the SRAMs and was legalized beyond L2. A buffer in the band for that branch, or a tree whose branch points stay off the SRAMs, is the fix, and neither was tried. The routed partition's mean register latency is 2.354 ns at slow, 0.205 ns less than the early views' 2.559 ns.
+The two clock pins hang straight on a level-6 branch whose buffer stands at x = 461, y = 820 um, north of the SRAM stack and 480 um from them: the tree builder's branch point fell over the SRAMs and was legalized beyond L2. A buffer in the band for that branch, or a tree whose branch points stay off the SRAMs, is the fix, and neither was tried. The routed partition's mean register latency is 2.354 ns at slow (the sign-off command's ``mean_clock_arrival`` with its own parasitics), 0.205 ns less than the early views' 2.559 ns. Over the 7,250 register clock pins at slow, the arrival runs from 2.23 ns (1st percentile) through 2.48 ns (median) to 3.12 ns (99th percentile) and 3.15 ns at most; one pin has no arrival (-INF in the report), which was not traced. The top's clock plan counts from the mean, so this 0.9 ns spread falls on the partition's own budgets.
 
 Top
 ---
@@ -109,3 +109,44 @@ The ECO read the routed partition's views and the sign-off command's parasitics 
     eco: u_tap0/clk arrives at 2.411 ns for 2.400 ns after 3 buffers
 
 In func, ``repair_design`` buffered 410 nets (639 buffers), most of them for the new 0.6 ns edge limit at the partitions' inputs, and setup repair stopped at -0.172 ns with its 0.05 ns margin on ``u_tracking.curvature_y[24]`` (RSZ-0062). The round added 988 cells. The abstract's antenna areas showed 140 nets over the ratio after the round's first route; 187 diodes, and two more rounds, cleared them. A first try of the round stopped when it took out strings of rebuffer cells under the incremental global route (GRT-0703), twice, the second time with the strings' wires cleared first; the ECO now leaves the strings to the clock stage. A buf_2 into a partition's 0.13 pF clock pin overshot its target by up to 0.24 ns in that try, so the pins are hung with buf_8.
+
+The top's sign-off checks of this pass (``signoff run signoff/rex_top.toml -D build=build --only slack,electrical,clocks,antenna,routing,macros,placement,grid,corners,parasitics,sdc,constrained,exceptions``, and ``--only drc`` in a folder of its own) read::
+
+    fail setup/func/slow_1p08V_125C: -0.31934 ns (at least 0), u_tracking.copies[16]$_DFF_PN0_/Q to u_tracking.curvature_y[15]$_DFF_PN0_/D; 5 of 14105 endpoints miss, by 0.6043 ns in all
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_tap0/cfg_lattice_px[14] 0.6304 ns (at most 0.6)
+    fail slew/func/typ_1p20V_25C: 302.93 ps (at most 150), u_tracking.tap[0].parity$_DFFE_PN0P_/CLK; 5 of 6471 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Third pass (first ECO round)
+     - Fourth pass (first ECO round)
+   * - Setup, func, slow
+     - -0.118 ns on 1 endpoint
+     - -0.319 ns on 5 endpoints (tracking loop)
+   * - Hold, shift
+     - -0.291 ns (reset bypass)
+     - passes
+   * - Electrical
+     - scan-enable slew to 4.14 ns on 29 pins, mask SRAM outputs to 79 fF, 59 ports without a buffer
+     - 1 partition input at 0.630 ns against the views' new 0.6 ns
+   * - Clock slew at typical
+     - 197 ps on 1 pin
+     - 303 ps on 5 pins (tracking loop)
+   * - Antenna
+     - passes, without the partitions' pins
+     - passes, with the partitions' pins
+   * - DRC (main decks)
+     - 4,136 M2.b and 16 NW.b markers inside the partitions
+     - none (590 rules; the partition as a black box that its own run passed)
+   * - Standard-cell area
+     - 783,774 um2
+     - 814,455 um2
+
+The setup miss is the tracking loop's again: the clock stage took out the rebuffer strings (none were left after it), but the loop's gate ``u_tracking.u_loop_gate`` still clocks 1,821 registers late against the loop's free registers, and no second ECO round was run. The top's LVS, power, IR drop, gate simulation, levels and the project's flat timing, current density and hand-off checks were not run on this pass's top before the pass was recorded; flat timing is listed below if it finished.
+
+What failed or went unchecked
+-----------------------------
+
+Besides the lost and restarted runs above: a settings edit for the test-control trees made make start the top's floorplan again, and the floorplan and power grid that it had written in the first seconds, from the same inputs but the tree settings, were given back their old dates (2_floorplan 22:33:50, 3_pdn 22:33:55) rather than run again. The top's first build on the early views also began to rebuild the partition's port stage, since the early views hang on the partition's stages, and was stopped within 30 seconds; the top's stages then ran with ``make -o`` on the early views and on the partition's results, whose inputs had changed only in ways that did not concern them (``flow/ports.tcl`` in code that the partition does not run, the top's RTL, ``flow/eco.tcl`` after the partition's rounds). ``flow/ports.tcl`` and ``flow/repair.tcl`` were given dates before the stages that used them for the same reason. None of this pass's results before the content stamps came in (commit fe56b71) have stamps.

@@ -436,5 +436,45 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - antenna: 107 nets over the ratio at the partitions' pins once the abstract has its antenna areas
      - n/a
      - Hand-off views
+   * - rex_tap
+     - clock tree, fourth pass
+     - 8723bdc
+     - -0.03
+     - -0.03
+     - +0.05
+     - n/a
+     - n/a
+     - 1,282,893 um2 with the SRAMs
+     - Fourth pass
+   * - rex_tap
+     - ECO rounds and sign-off, fourth pass
+     - 8723bdc
+     - +0.302
+     - 0
+     - +0.051
+     - 0 (router's first pass); antenna 0
+     - DRC with the extra rules passes
+     - 837,282 um2
+     - Fourth pass
+   * - rex_top
+     - clock tree, fourth pass (on the partition's early views)
+     - f127f28
+     - +0.03
+     - n/a
+     - +0.01
+     - n/a
+     - n/a
+     - n/a
+     - Fourth pass
+   * - rex_top
+     - first ECO round and sign-off checks, fourth pass
+     - f127f28
+     - -0.319
+     - -0.604
+     - passes in both modes
+     - 0 after three antenna rounds (187 diodes)
+     - main decks pass
+     - 814,455 um2
+     - Fourth pass
 
-A commit names the RTL. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. The third pass (rows marked so and the rows below them) was built with `make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43; its slack before routing is the flow's own, with estimated or global-route parasitics. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
+A commit names the RTL. The fourth pass (rows marked so) was built in the default build folder on the flow of commits f792ffe to 16a4a6e; its slack after routing is the sign-off command's. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. The third pass (rows marked so and the rows below them) was built with `make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43; its slack before routing is the flow's own, with estimated or global-route parasitics. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
