@@ -144,9 +144,46 @@ The top's sign-off checks of this pass (``signoff run signoff/rex_top.toml -D bu
      - 783,774 um2
      - 814,455 um2
 
-The setup miss is the tracking loop's again: the clock stage took out the rebuffer strings (none were left after it), but the loop's gate ``u_tracking.u_loop_gate`` still clocks 1,821 registers late against the loop's free registers, and no second ECO round was run. The top's LVS, power, IR drop, gate simulation, levels and the project's flat timing, current density and hand-off checks were not run on this pass's top before the pass was recorded; flat timing is listed below if it finished.
+The setup miss is the tracking loop's again: the clock stage took out the rebuffer strings (none were left after it), but the loop's gate ``u_tracking.u_loop_gate`` still clocks 1,821 registers late against the loop's free registers, and no second ECO round was run. The top's LVS, power, IR drop, gate simulation, levels and the project's flat timing, current density and hand-off checks were not run on this pass's top before the pass was recorded; its flat timing follows.
 
 What failed or went unchecked
 -----------------------------
 
 Besides the lost and restarted runs above: a settings edit for the test-control trees made make start the top's floorplan again, and the floorplan and power grid that it had written in the first seconds, from the same inputs but the tree settings, were given back their old dates (2_floorplan 22:33:50, 3_pdn 22:33:55) rather than run again. The top's first build on the early views also began to rebuild the partition's port stage, since the early views hang on the partition's stages, and was stopped within 30 seconds; the top's stages then ran with ``make -o`` on the early views and on the partition's results, whose inputs had changed only in ways that did not concern them (``flow/ports.tcl`` in code that the partition does not run, the top's RTL, ``flow/eco.tcl`` after the partition's rounds). ``flow/ports.tcl`` and ``flow/repair.tcl`` were given dates before the stages that used them for the same reason. None of this pass's results before the content stamps came in (commit fe56b71) have stamps.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this pass's sign-off netlists and parasitics (the partition's whole run and the top's checks above) fails on one path inside the top and passes everywhere else::
+
+    flat timing FAIL: worst setup slack -0.481 ns is negative
+    flat timing FAILED in mode func at corner slow_1p08V_125C: 1 faults
+    flat timing PASSED in mode shift at corner slow_1p08V_125C
+    flat timing PASSED in mode func at corner fast_1p32V_m40C
+    flat timing PASSED in mode shift at corner fast_1p32V_m40C
+
+.. list-table::
+   :header-rows: 1
+
+   * - Func, slow
+     - Third pass, flat
+     - Fourth pass, flat
+     - Fourth pass, with the partitions' Liberty views (sign-off)
+   * - Worst setup
+     - -0.270 ns (tracking loop)
+     - -0.481 ns (tracking loop, ``u_tracking.copies[16]`` to ``curvature_y[15]``)
+     - -0.319 ns on the same path
+   * - Worst hold
+     - -0.010 ns (u_tap0's output into station 0)
+     - +0.122 ns
+     - passes
+   * - u_tap0 output hold
+     - -0.010 ns
+     - +0.353 ns
+     - passes
+   * - Least partition crossing setup
+     - +0.833 ns (u_tap3 input)
+     - +1.439 ns (u_tap3 output)
+     - passes
+
+Every crossing of a partition's edge now passes flat. On the third pass, station 0's register was clocked 0.95 ns after u_tap0's output register, whose partition clock pin had been hung at the top's mean latency while the station, at the strip's west end, stood late against that mean; the output's hold then rested on the register's clock-to-output alone. This pass puts a port buffer between them on both sides and hangs the partitions' pins on the routed partition's latency, and the same path holds by 0.353 ns. The setup miss is inside the top: the flat clock reaches the tracking loop's launch register later than its capture register, and the Liberty-view timing reads the same path 0.16 ns better. Why the two analyses differ on a path that crosses no partition was not traced.

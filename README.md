@@ -2,39 +2,40 @@
 
 Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan sequencing instrument chip. It takes four 12-bit pixel streams from the taps of a TDI line camera, keeps the last six rows of each tap in SRAM, correlates every line against the cluster lattice mask, closes a tracking loop that returns per-tap offsets, and sends resampled 48-bit cluster records, two per beat, to the base caller. It is built on IHP SG13G2 at 118 MHz as four hardened tap partitions (`rex_tap`) under a shared top (`rex_top`), with 14 SRAMs. The same RTL is synthesized flat on sky130hd as the reference netlist.
 
-![Routed tap partition: the three line-buffer SRAMs stacked on the west side, the logic in the east column and the main region, TopMetal1 supply straps across](doc/figures/rex_tap_routed_small.png)
+![Routed top: the four tap partitions in a row along the south edge under the strip of top logic, the two mask SRAMs on the north edge, TopMetal2 supply straps across the die](doc/figures/rex_top_routed_small.png)
 
-*The routed tap partition, 1,230 x 1,607 um (RTL of commit 8723bdc; routed on the flow of commit 5cf2a05, then its second ECO round and hand-off on the flow of commit c87fc43, `make BUILD=build2`). A larger picture is doc/figures/rex_tap_routed.png, and the routed top is doc/figures/rex_top_routed.png (third pass, flow of commit c87fc43).*
+*The routed top, 5,004 x 2,117 um, fourth pass (top RTL of commit f127f28, flow up to commit 16a4a6e, `make` in the default build folder). Larger pictures are doc/figures/rex_top_routed.png and, for the partition (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, from the same pass.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst), and what the chip needs to place, power, clock, reset and test the block in the integration guide, [doc/integration.rst](doc/integration.rst), with every pin in [doc/pins.rst](doc/pins.rst).
 
 ## Status
 
-This is the third full pass from the frozen RTL. The top was laid out again from its floorplan on the routed partition's views, with the pixel nets kept from repair, the partitions' clocks hung by measurement and its ports buffered, and both levels had a second ECO round on the first round's extracted wires (the top's fixed its shift hold and slew but lost setup, so the top hands off from its first round; see the open items). Both levels are routed to GDS. Nothing is signed off: the partition's run says OPEN, the top fails on DRC (the partition's abutting SRAMs) and is open on timing and electrical items; every miss is in `signoff/pending`, the project's own scripts' too. The figures are from the third pass (`make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43, bench of af9610a) unless a row says otherwise; run record Top on the routed partition's views has the diagnosis behind each change.
+This is the fourth full pass. Both levels were laid out again from their floorplans in the default build folder: the partition with its SRAMs 3.25 um apart, a taller band, seven more rows and a buffer at every port, and the top on the new partition with buffered ports (the pixel ports' in a row under each partition), buffered mask-SRAM outputs, designed scan-enable and test-mode trees, hold repaired in both modes and the partitions' clock pins hung again on the routed partition's latency. Both levels are routed to GDS. Nothing is signed off. The partition's run passes everything but mutants (25 of 30) and clock slew at two registers, and says FAIL only for a pending row that this pass made stale (removed since); the top's results are in the table, and every miss is in `signoff/pending`, the project's own scripts' too. The figures are from the fourth pass (flow of commits f792ffe to 16a4a6e, RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c) unless a row says otherwise; run record Fourth pass has the causes and fixes.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | open: electrical (slew 0.634 ns against 0.595 at one SRAM input, 101 ports without a buffer), clock slew at 2 pins, mutants; slack, DRC (with the extra rules), LVS, routing, antenna, placement, IR drop, power, equivalence, rtl, crossings, bench, gatesim and coverage pass; SIGNOFF OPEN | whole `signoff run signoff/rex_tap.toml -D build=build2` on the third pass's partition, twice (the first said FAIL only for the antenna row that this pass made stale) |
-| Sign-off, top | SIGNOFF PASS | open: setup (1 endpoint), hold in shift (1 path), electrical (scan-enable slew, mask SRAM output load, 59 ports without a buffer), clock slew at 1 pin, mutants; routing, antenna, macros, placement, grid, equivalence, rtl, crossings, structure, bench, gatesim and coverage pass. LVS (the partition judged by its own run, in which drc and lvs passed on the same GDS), power (199.85 mW with the partitions' own runs) and IR drop pass; levels is open because the partition's run says OPEN; DRC fails on 4,136 Metal2 and 16 NWell space markers where the partition's SRAMs L1 and L2 abut (see its row) | `signoff run signoff/rex_top.toml -D build=build2` with every check but drc and mutants, then `--only power,ir,lvs,levels` (and the checks whose figures `--record` writes) with the partition's report, `-D tap_report=build2/signoff/rex_tap/report.json`, once that run had ended, and `--only drc` (95 minutes); mutants from the second pass (RTL and bench unchanged) |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.445 ns, hold +0.065 ns (fast), every mode and corner | partition sign-off |
-| Core clock 8.47 ns, top | 0 ns or better | setup -0.118 ns on 1 of 14,075 endpoints (the second pass: -0.490 ns on 137); hold in func +0.149 ns at slow and +0.036 ns at fast (was -0.234 ns); hold in shift -0.291 ns on the reset port's bypass into its synchronizer | top sign-off, partitions by their final views |
+| Sign-off, partition | SIGNOFF PASS | open: clock slew at 2 of 7,238 clock pins (307 ps against 150), mutants (25 of 30); slack, electrical, DRC (with the extra rules), LVS, routing, antenna, placement, IR drop, power, equivalence, rtl, crossings, bench, gatesim and coverage pass. The run said FAIL only because the pending row of the electrical check had nothing left to hold | whole `signoff run signoff/rex_tap.toml -D build=build` on the fourth pass's partition |
+| Sign-off, top | SIGNOFF PASS | not yet run whole on this pass. Structure, crossings, equivalence, rtl, power and IR drop pass in a second run; its LVS and levels had not finished when this status was written. Of the checks run: setup fails (5 endpoints, row below), electrical is open on one partition input (0.630 ns of slew against the views' new 0.6 ns limit at `u_tap0/cfg_lattice_px[14]`; the scan-enable slew, mask SRAM output load and unbuffered ports of the third pass all pass), and shift-mode hold passes, which leaves its pending row stale (removed since); antenna (now with the partitions' pins), placement, grid, parasitics, corners and macros pass. Clock slew is open at 303 ps against 150 (typical) on 5 of 6,471 clock pins in the tracking loop (the third pass: 197 ps on 1); exceptions, constrained and sdc pass. Mutants 23 of 30 (row below) | `signoff run signoff/rex_top.toml -D build=build --only slack,electrical,clocks,antenna,routing,macros,placement,grid,corners,parasitics,sdc,constrained,exceptions` on the fourth pass's top |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.302 ns, hold +0.051 ns, every mode and corner | partition sign-off |
+| Core clock 8.47 ns, top | 0 ns or better | setup -0.319 ns on 5 of 14,105 endpoints, all on the tracking loop's curvature paths (the third pass: -0.118 ns on 1); hold passes in both modes at every corner (shift hold was -0.291 ns) | top sign-off as in the row above, partitions by their routed views |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
-| Bench on the RTL | every run passes | every run passes on both levels | sign-off runs of this pass |
-| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | sign-off runs of this pass |
-| Coverage | 90% of lines and branches | top 98.86% and 98.62%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | `signoff run --only coverage` on both levels, commit 6d600d7 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | `signoff run --only mutants` on both levels, commit 6d600d7 |
-| Static IR drop | 2.0% per rail (partition's share) | partition 0.23% on VDD; top 0.11% on VDD and VSS (its figure rests on the partitions' Liberty power, so it is an estimate) | sign-off runs |
-| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: LVS passes, with the partition as a black box judged by its own run; DRC fails: 4,136 markers of M2.b (Metal2 space) and 16 of NW.b (NWell space), all at y = 583.40 um in each partition, where the line-buffer SRAMs L1 and L2 abut back to back and their Metal2 and NWell shapes stand 0.01 um apart. The partition's own runs take its SRAMs as the kit's black boxes and pass; at the top they are checked inside the partition's GDS | sign-off runs; the top's with the kit's main decks |
-| Partition region utilization | near 56%, none above 60% | 54.8% to 61.0%: the band (61.0%) and the upper east column (60.2%) are above 60% | `make utilization` on the third pass |
+| Bench on the RTL | every run passes | every run passes on both levels | partition sign-off run; `--only lock,design,bench,coverage` on the top, commit d04941c |
+| Gate simulation | every run from every start | 24 of 24 on the partition, from three random starts and all ones | partition sign-off run |
+| Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | `signoff run --only coverage` on both levels, commit d04941c |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | partition sign-off run; top `signoff run --only mutants`, commit 6d600d7 |
+| Static IR drop | 2.0% per rail (partition's share) | partition passes (sign-off run of this pass); top 0.11% on VDD and VSS on the third pass | sign-off runs |
+| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: the kit's main decks (590 rules) find nothing on the fourth pass's GDS, where the third pass's found 4,136 M2.b and 16 NW.b markers at the abutting SRAMs L1 and L2. The top's run takes the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck. The top's LVS had not finished when this status was written. | partition sign-off run; top `signoff run --only drc` on the fourth pass's GDS |
+| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.6%, upper east 59.3%, main 55.3% | `flow/check_targets.tcl` on the routed partition |
+| Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `flow/check_targets.tcl` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `flow/check_targets.tcl` on the routed top |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` (second pass; RTL unchanged) |
-| No unknown control output after reset (four-state) | none | none | `make four-state` (second pass; RTL unchanged) |
-| Scan shift flush of all 20 chains | every chain | all 20 pass on the third pass's routed netlists: 1,809 or 1,810 flops in each partition chain, 2,122 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` |
-| Flat timing | both modes, slow and fast | fails: in func, setup -0.270 ns and hold -0.010 ns at slow and hold -0.044 ns at fast, all through u_tap0's outputs or (at fast, down to -0.026 ns) u_tap2's and u_tap3's pins; in shift, hold -0.532 ns at slow and -0.243 ns at fast, setup over +20 ns. The second pass read -1.075 ns setup and -0.385 ns hold. With the partitions as Liberty views, sign-off reads -0.118 ns and +0.036 ns in func. The warnings 101 ("object 'NULL' not found") are gone. A tightened test clock fails, as it must (run again after the script changed) | `make flat-timing flat-timing-bad` on the third pass's sign-off netlists and parasitics |
-| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 59% of the Metal1 limit on the partition and 73% on the top, and at most 17% of a via's | `make current-density` |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference and the third pass's routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,361 stream entries, worst latency 24 cycles); a netlist with one output bit inverted failed, as it must, on the second pass | `make compare-netlists` |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` on this pass's RTL |
+| No unknown control output after reset (four-state) | none | none | `make four-state` on this pass's RTL |
+| Scan shift flush of all 20 chains | every chain | all 20 pass on the fourth pass's routed netlists: 1,809 or 1,810 flops in each partition chain, 2,126 or 2,127 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` |
+| Flat timing | both modes, slow and fast | fails on one path inside the top: in func at slow, setup -0.481 ns on the tracking loop's `u_tracking.copies[16]` to `curvature_y[15]` (sign-off with the partitions' Liberty views reads -0.319 ns on it); hold +0.122 ns. Every crossing of a partition's edge passes, u_tap0's outputs at +0.353 ns of hold (the third pass: -0.010). Func at fast (hold +0.005 ns) and shift at slow and fast pass (the third pass: shift hold -0.532 ns at slow) | `make flat-timing` on the fourth pass's sign-off netlists and parasitics |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels on the third pass: worst 59% of the Metal1 limit on the partition and 73% on the top, and at most 25% of a via's; not run on this pass | `make current-density` (third pass) |
+| Kit netlist comparison | bit-identical records, same latency | not finished on the fourth pass's netlists when this status was written (its IHP build took 19 minutes); the third pass's routed netlists gave identical streams on the sustained workload (4,608 records, worst latency 24 cycles) | `make compare-netlists` |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -43,29 +44,27 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 
 The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. Two changes have been made since. Commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic. The partitions' `stat_illegal` output was read by nothing in the top, so it now reaches `STATUS` bit 18 through one more bit in each tap's two station registers (interface specification, section Registers). That change touches only the top and leaves `rex_tap` as laid out.
 
-| Level | Standard-cell area at routing (fill aside) | Outline now | Outline at 56% |
-|---|---|---|---|
-| `rex_tap` | 827,375 um2 after its second ECO round (826,860 after the first), with 451,950 um2 of SRAMs | 1,229.76 x 1,606.50 um (57.3% of the core outside the SRAMs and their halos) | about 1,230 x 1,633 um at the same width |
-| `rex_top` | 783,774 um2 after its first ECO round, beside four partitions and two mask SRAMs | 5,004.48 x 2,090.34 um (the strip's cells at about 40%) | about 5,004 x 1,934 um, a strip of about 302 um; the first floorplan's 290 um strip overflowed global route (run record Top global route and the strip's height), so the top's outline needs a routed trial at that size before it joins the limits |
+| Level | Standard-cell area at routing (fill aside) | Outline |
+|---|---|---|
+| `rex_tap` | 837,282 um2 after its second ECO round, with 451,950 um2 of SRAMs | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 54.4% to 59.3% |
+| `rex_top` | 814,455 um2 after its first ECO round, beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
-The areas are `final: standard-cell area` in each level's `final.log` (third pass).
+The areas are `final: standard-cell area` in each level's `final.log` (fourth pass).
 
 ### Open items
 
-- The top's DRC: on the second pass's top GDS the kit's decks with the extra rules had not finished after 80 minutes, and this pass found why: the extra rules' first part took 117 minutes there against 11 on the partition, and the slowest would pass the time-out. The top now runs the main decks only, as a release of over 10,000 cells does (`[decks] extra_rules = false`, printed on every run); the partition keeps the extra rules and passes them. On the third pass's top the main decks took 95 minutes and found the SRAM abutment inside the partitions (DRC row above). The fix is a gap of at least 0.62 um between L1 and L2 in the partition's floorplan, so the partition must be laid out again: its settings place L1 at y = 353.55 um and L2 at 573.32 um, exactly one SRAM height (219.77 um) apart.
-- The top's second ECO round (`6_2_eco`: scan enable released for slew repair, buffers beside macro outputs over their load, a delay cell ahead of each reset synchronizer's first stage for shift-mode hold) ran on the first round's extracted wires (45 cells, routed clean in four passes) and was judged by `signoff run --only slack,electrical,clocks,antenna,routing,placement,structure,equiv -D stage=6_2_eco`: shift hold and every slew miss passed, capacitance fell to one pin (68 fF against 64 at bank 1's `A_DOUT[22]`), antenna and routing stayed clean, but setup fell to -0.348 ns on 2 endpoints (from -0.118 ns). The worst path, `u_tracking.copies[14]` to `u_tracking.curvature_x[4]`, runs through an o21ai_1 that drives 114 fF at a 1.71 ns edge (1.35 ns) and a string of 14 sg13g2_buf_1 `rebuffer` cells that setup repair left; the first round's worst path has the same gate and a string of 13. Removing such strings, which the sign-off command's closing notes (`signoff help closing`, section ihp-sg13g2 at size) advise, was not tried. So the hand-off stays at the first round (`TOP_FINAL_STAGE=6_1_eco`), whose GDS is the one that the DRC judged. The ECO stage of the last commit has run only as that second round: the partition's second round ran on the stage without its three new steps and without the macro-status change.
-- The top's shift-mode hold miss (rst_n to its synchronizer's first stage, -0.29 ns at slow) comes from repairing hold on the func constraints only, where that path is a crossing.
-- The top's scan enable reaches the tracking loop's search gates at up to 4.14 ns of slew: every repair holds scan_en at 0 by case analysis and so leaves its net alone after placement.
-- The pixel ports meet the partitions' pins with no buffer (the top's `port_buffers`), by design since the pixel nets are kept from repair; the partition's own ports have no buffer either (101 of them), since no partition stage buffers its ports yet. Buffering them inside the partition needs the partition laid out again.
-- The partition's layout up to its first ECO round, and its clock tree, are the second pass's; only its second ECO round and hand-off were run on this pass. Its band and upper east column are 1.0 and 0.2 points above the 60% region limit, more than before because the second round's 29 buffers stand in the band.
-- The changed `attach_macro_clocks` was run on the partition's placed database as a trial only (the three line-buffer SRAMs within 30 ps of their target); the partition's layout of this pass does not use it. A rebuild from the checkout will.
-- The top's register tree is delayed by 0.68 ns at its root (eight buffers), since tap 0's pin, 2.1 mm from the clock port, could not be reached early enough. The tree's mean latency is 4.48 ns at slow, and each derated clock path that the partitions' pins and the top's registers do not share carries 5% of it.
-- The partition's abstract now gives every signal pin its antenna gate and diffusion area. Read into the third pass's top, it shows 107 nets over the antenna ratio at the partitions' pins (up to 4,041 against 200), which the top's next layout must repair. The sign-off command reads those areas from the top's database, so the third pass's top, laid out on the old abstract, still passes its antenna check (run record Hand-off views). No stricter deck was run.
-- The Liberty views are optimistic against their netlists and parasitics. The partitions' views read the slack across their edges up to 0.547 ns (setup) and 0.162 ns (hold) better, and at the fast corner they hide hold misses of up to -0.044 ns that flat timing shows. The top's own view reads its ports up to 0.387 ns (setup) and 0.307 ns (hold) better. The views are written with ideal input edges and hold one value for early and late analysis (run record Hand-off views).
-- The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table). The top's figure rests on the partitions' Liberty power.
-- The top's tracking loop gate (`u_tracking.u_loop_gate`) drives 1,821 registers (run record Clock trees of both levels).
+- The top of this pass has not had a whole sign-off run: only the checks in its rows above ran on it, and its LVS, gate simulation, levels and flat timing were not run. Its layout up to the route was built on the partition's early views (`TOP_VIEWS=build/rex_tap/early`); its ECO round reads the routed partition's views.
+- The top's clock distribution is still the third pass's design: tap 0's pin, 2.1 mm from the clock port, cannot be reached early enough, so the register tree is delayed 0.85 ns at its root (mean latency 4.64 ns at slow). The specification's section Top clock distribution gives the plan that replaces it, and an independent reading of that plan found 17 items (3 high) that the plan must answer before it is built (design review, section Review of the top clock distribution).
+- The tracking loop still holds the top's worst setup path (`u_tracking.curvature_*`), behind the clock gate `u_tracking.u_loop_gate` that drives 1,821 registers. Strings of rebuffer cells are taken out in the clock stage; in the ECO, under the incremental global route, taking them out stopped the round twice (GRT-0703), so the ECO leaves them. The second ECO round was not run on the top.
+- The partition's clock slew: two of L1's read registers in the band hang on a branch whose buffer stands north of the SRAM stack, 480 um away (307 ps against 150).
+- The Liberty views read optimistic against their netlists and parasitics (run record Hand-off views). This pass limits the edge at each partition input to 0.6 ns in the views, so that the top's repair keeps edges near what the arcs assume; the top's ECO then buffered 410 nets. The comparison has not been run again on this pass's views.
+- The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
+- With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
+- The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
+- The IR-drop shares of the limits (2.0% in a partition, 1.0% in the top) take the whole 3% per rail, so by the limits nothing is left for the chip's grid above (integration guide).
+- The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table). It was not run on this pass.
 - `signoff/pending` holds every open item of the sign-off command; the command allows only one list, so there is no `tb/pending`.
-- The third pass was built before stages were redone by content, in a second folder (`build2`) beside the second pass's, with `make -o` for stages whose inputs had changed only in ways that did not concern them (for example the partition's clock tree after `flow/clock.tcl` changed); the commands are in the run record. Its results have no stamps, so its next build redoes every stage that make finds older than its inputs.
+- This pass's results before the content stamps came in have no stamps, and several of its stages were kept with `make -o` or a date set back where an input had changed in a way that did not concern them (run record Fourth pass lists each). A rebuild from the checkout redoes every stage.
 
 ## Tools
 
