@@ -35,7 +35,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Scan shift flush of all 20 chains | every chain | all 20 pass on the fourth pass's routed netlists: 1,809 or 1,810 flops in each partition chain, 2,126 or 2,127 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` |
 | Flat timing | both modes, slow and fast | fails on one path inside the top: in func at slow, setup -0.481 ns on the tracking loop's `u_tracking.copies[16]` to `curvature_y[15]` (sign-off with the partitions' Liberty views reads -0.319 ns on it); hold +0.122 ns. Every crossing of a partition's edge passes, u_tap0's outputs at +0.353 ns of hold (the third pass: -0.010). Func at fast (hold +0.005 ns) and shift at slow and fast pass (the third pass: shift hold -0.532 ns at slow) | `make flat-timing` on the fourth pass's sign-off netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels on the third pass: worst 59% of the Metal1 limit on the partition and 73% on the top, and at most 25% of a via's; not run on this pass | `make current-density` (third pass) |
-| Kit netlist comparison | bit-identical records, same latency | not finished on the fourth pass's netlists when this status was written (its IHP build took 19 minutes); the third pass's routed netlists gave identical streams on the sustained workload (4,608 records, worst latency 24 cycles) | `make compare-netlists` |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the fourth pass's routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,383 stream entries, worst latency 24 cycles on both) | `make compare-netlists` on the fourth pass |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
