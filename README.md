@@ -17,7 +17,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | open: clock slew at 2 of 7,238 clock pins (307 ps against 150), mutants (25 of 30); slack, electrical, DRC (with the extra rules), LVS, routing, antenna, placement, IR drop, power, equivalence, rtl, crossings, bench, gatesim and coverage pass. The run said FAIL only because the pending row of the electrical check had nothing left to hold | whole `signoff run signoff/rex_tap.toml -D build=build` on the fourth pass's partition |
-| Sign-off, top | SIGNOFF PASS | not yet run whole on this pass. Structure, crossings, equivalence, rtl, power and IR drop pass in a second run; its LVS and levels had not finished when this status was written. Of the checks run: setup fails (5 endpoints, row below), electrical is open on one partition input (0.630 ns of slew against the views' new 0.6 ns limit at `u_tap0/cfg_lattice_px[14]`; the scan-enable slew, mask SRAM output load and unbuffered ports of the third pass all pass), and shift-mode hold passes, which leaves its pending row stale (removed since); antenna (now with the partitions' pins), placement, grid, parasitics, corners and macros pass. Clock slew is open at 303 ps against 150 (typical) on 5 of 6,471 clock pins in the tracking loop (the third pass: 197 ps on 1); exceptions, constrained and sdc pass. Mutants 23 of 30 (row below) | `signoff run signoff/rex_top.toml -D build=build --only slack,electrical,clocks,antenna,routing,macros,placement,grid,corners,parasitics,sdc,constrained,exceptions` on the fourth pass's top |
+| Sign-off, top | SIGNOFF PASS | not yet run whole on this pass. Structure, crossings, equivalence, rtl, power, IR drop and LVS (the partition judged by its own run) pass in a second run, and levels is open because the partition's report says FAIL (its stale electrical row). Of the checks run: setup fails (5 endpoints, row below), electrical is open on one partition input (0.630 ns of slew against the views' new 0.6 ns limit at `u_tap0/cfg_lattice_px[14]`; the scan-enable slew, mask SRAM output load and unbuffered ports of the third pass all pass), and shift-mode hold passes, which leaves its pending row stale (removed since); antenna (now with the partitions' pins), placement, grid, parasitics, corners and macros pass. Clock slew is open at 303 ps against 150 (typical) on 5 of 6,471 clock pins in the tracking loop (the third pass: 197 ps on 1); exceptions, constrained and sdc pass. Mutants 23 of 30 (row below) | `signoff run signoff/rex_top.toml -D build=build --only slack,electrical,clocks,antenna,routing,macros,placement,grid,corners,parasitics,sdc,constrained,exceptions` on the fourth pass's top |
 | Core clock 8.47 ns, partition | 0 ns or better | setup +0.302 ns, hold +0.051 ns, every mode and corner | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | setup -0.319 ns on 5 of 14,105 endpoints, all on the tracking loop's curvature paths (the third pass: -0.118 ns on 1); hold passes in both modes at every corner (shift hold was -0.291 ns) | top sign-off as in the row above, partitions by their routed views |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
@@ -26,7 +26,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | `signoff run --only coverage` on both levels, commit d04941c |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | partition sign-off run; top `signoff run --only mutants`, commit 6d600d7 |
 | Static IR drop | 2.0% per rail (partition's share) | partition passes (sign-off run of this pass); top 0.11% on VDD and VSS on the third pass | sign-off runs |
-| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: the kit's main decks (590 rules) find nothing on the fourth pass's GDS, where the third pass's found 4,136 M2.b and 16 NW.b markers at the abutting SRAMs L1 and L2. The top's run takes the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck. The top's LVS had not finished when this status was written. | partition sign-off run; top `signoff run --only drc` on the fourth pass's GDS |
+| DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: the kit's main decks (590 rules) find nothing on the fourth pass's GDS, where the third pass's found 4,136 M2.b and 16 NW.b markers at the abutting SRAMs L1 and L2. The top's run takes the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck. The top's LVS passes. | partition sign-off run; top `signoff run --only drc` on the fourth pass's GDS |
 | Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.6%, upper east 59.3%, main 55.3% | `flow/check_targets.tcl` on the routed partition |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `flow/check_targets.tcl` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `flow/check_targets.tcl` on the routed top |
