@@ -112,19 +112,26 @@ signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(
 $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_route))
 
-$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco))
 
 # A second round on the first one's extracted wires, which the first round's new nets lacked
 $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_1_eco.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_1_eco))
 
-$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log)
 
-# The hand-off comes from the second ECO round, or from an earlier stage with TAP_FINAL_STAGE
-TAP_FINAL_STAGE ?= 6_2_eco
+# Mend the clock trees' far sinks on the second round's extracted wires
+$(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_2_eco.odb signoff/rex_tap.toml
+	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_2_eco))
+
+$(TAP)/6_3_clock.odb: $(TAP)/6_2_eco.odb $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/clock.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	$(call redo_if_changed,ECO_FROM=6_2_eco ECO_TO=6_3_clock SPEF_DIR=$(TAP)/6_2_eco_parasitics/parasitics $(call stage,rex_tap,$(TAP),,clock_eco))
+
+# The hand-off comes from the clock ECO, or from an earlier stage with TAP_FINAL_STAGE
+TAP_FINAL_STAGE ?= 6_3_clock
 $(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final),$(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef)
 
@@ -233,20 +240,26 @@ $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(T
 $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_route))
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco))
 
 $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_1_eco.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_1_eco))
 
-$(TOP)/6_2_eco.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
-	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
-		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_2.log)
+# Mend the clock trees' far sinks and balance the gated branches on the first round's extracted wires
+$(TOP)/6_2_clock.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/clock.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_clock SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),clock_eco))
 
-# The hand-off comes from the first ECO round, or from another stage with TOP_FINAL_STAGE
-# The top's second round (scan enable, macro outputs, reset bypass) has not been judged by
-# sign-off yet (run record Top on the routed partition's views).
-TOP_FINAL_STAGE ?= 6_1_eco
+# A second timing round on the clock ECO's extracted wires
+$(TOP)/6_2_clock_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_2_clock.odb signoff/rex_top.toml
+	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_2_clock))
+
+$(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call redo_if_changed,ECO_FROM=6_2_clock ECO_TO=6_3_eco SPEF_DIR=$(TOP)/6_2_clock_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_3.log)
+
+# The hand-off comes from the second timing round, or from another stage with TOP_FINAL_STAGE
+TOP_FINAL_STAGE ?= 6_3_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final),$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef)
 

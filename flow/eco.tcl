@@ -4,6 +4,7 @@
 # round's estimates of its new nets missed.
 
 source flow/stage.tcl
+source flow/eco_procs.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
 
@@ -12,66 +13,10 @@ set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
 # every repair runs in func. The other order would keep func's hold exception on the reset
 # ports, which shift mode times through the synchronizers' bypass.
 open_stage $from shift
-
-# Time the routed wires with the sign-off command's parasitics of each corner
-# Its slow corner takes 1.12 times the extracted capacitance, where the flow's own extraction
-# takes it once and showed 0.75 ns more setup slack on the line buffer's long read wires.
-# Extracting here would also drop the router's minimum-area patches.
-proc read_parasitics {} {
-    foreach corner $::corners {
-        read_spef -corner $corner $::env(SPEF_DIR)/[dict get $::corner_suffix $corner].spef
-    }
-}
 read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
-
-# Lock every placed cell, so that only new and resized cells move
-# Macros keep their own status: the top's partitions are LOCKED from the floorplan, and
-# unlocking them with the cells failed the top's placement check (DPL-0011, padding).
-proc lock_cells {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    return $masters
-}
-
-# Legalize the new and resized cells, then clear the wires of every net on them
-# A resized cell may no longer fit where it stands. A net that repair split or that got a diode
-# keeps its old wire, which no longer meets its pins.
-proc place_changed_cells {masters} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    legalize
-    set cleared 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    puts "eco: cleared the wires of $cleared nets"
-}
 
 # Buffer each macro input whose slew is over its limit at the slow corner beside the pin, and
 # each driver over its capacitance limit beside the driver
@@ -173,25 +118,9 @@ proc delay_early_tap_clocks {master} {
 }
 
 # Repair the last slew, capacitance, setup and hold misses, on the global route's layers and reserves
-# The fill comes out first, since a locked filler can't be removed.
-remove_fillers
+set masters [begin_eco]
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
-set masters [lock_cells]
-set_routing_layers -signal [join $signal_layers -] -clock Metal3-[lindex $signal_layers end]
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Estimate every net from the placement, and read the extracted wires over them again
-# The estimates stay the source for nets that repair makes or splits. Without them, the timer
-# judged those nets with no wire (EST-0027), and a first round's buf_1 drove 450 um to two
-# line-buffer SRAMs' data inputs at 1.78 ns of slew. With both, the slack read is the extracted
-# one (0.28 ns setup and 0.03 ns hold on the partition's first round, the same as without).
-# Ahead of the incremental global route, the estimate stopped repair with EST-0104.
-estimate_parasitics -placement
-read_parasitics
 
 # Repair shift-mode hold, then read the func constraints over the shift ones
 report_worst_slack -min
@@ -200,9 +129,68 @@ read_constraints constraints/${level}_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
-# Strings of rebuffer cells are taken out in the clock stage only. Here, under the incremental
-# global route, remove_buffers stopped twice on the top with GRT-0703 (a merged net whose route
-# no longer met its pins), even with the strings' wires cleared first.
+# Take out strings of three or more rebuffer cells by joining their loads to the string's input net
+# Under the incremental global route, remove_buffers stopped the top's round twice with GRT-0703
+# (a merged net whose route no longer met its pins), even with the strings' wires cleared first.
+# Moved pin by pin, with the string's cells and nets destroyed, each change reaches the global
+# router. On the fourth pass's top, 12 buf_1 behind u_tracking's nand3 _39428_ took 1.2 ns of
+# the curvature path that missed setup by 0.32 ns, with 1.22 ns of hold slack through them at
+# fast; a trial took out 71 cells in 4 strings and closed the incremental route cleanly.
+proc bypass_rebuffer_strings {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    set rebuffers {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        lappend rebuffers $inst
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            dict set next [[$driver getInst] getName] [$inst getName]
+        }
+    }
+    set followers [dict values $next]
+    set removed 0
+    set strings 0
+    foreach inst $rebuffers {
+        set name [$inst getName]
+        if {[lsearch -exact $followers $name] >= 0} continue
+        set string [list $name]
+        while {[dict exists $next [lindex $string end]]} { lappend string [dict get $next [lindex $string end]] }
+        if {[llength $string] < 3} continue
+        set members [lmap member $string {$block findInst $member}]
+        set input [[$inst findITerm A] getNet]
+        set loads {}
+        set nets {}
+        set ported 0
+        foreach member $members {
+            set net [[$member findITerm X] getNet]
+            lappend nets $net
+            if {[llength [$net getBTerms]]} { set ported 1 }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[lsearch -exact $string [[$iterm getInst] getName]] >= 0} continue
+                lappend loads $iterm
+            }
+        }
+        if {$ported} continue
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        foreach member $members { odb::dbInst_destroy $member }
+        foreach net $nets {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        }
+        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+        incr removed [llength $string]
+        incr strings
+    }
+    puts "eco: took out $removed rebuffer cells in $strings strings"
+}
+bypass_rebuffer_strings
+estimate_parasitics -placement
+read_parasitics
+report_worst_slack -max
 
 # Hang the partitions' clock pins on the routed partition's latency
 if {$level eq "rex_top"} {
@@ -219,28 +207,4 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $eco_hold_margin
 delay_reset_bypass
-place_changed_cells $masters
-global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
-
-# Route the changed nets
-route_details $build/${to}_drc.rpt
-
-# Protect the gates that the new wires leave over the antenna ratio, and route again
-# One round left a net on the partition over the ratio, so up to three are run.
-for {set round 0} {$round < 3 && [check_antennas -report_file $build/${to}_antenna.rpt] > 0} {incr round} {
-    set masters [lock_cells]
-    global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin 10
-    place_changed_cells $masters
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
-    route_details $build/${to}_drc.rpt
-}
-check_antennas -report_file $build/${to}_antenna.rpt
-
-# Fill and check
-filler_placement $fill_cells
-check_cells
-
-write_db $build/$to.odb
-puts "eco: saved $build/$to.odb"
+end_eco $masters $to $before
