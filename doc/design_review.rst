@@ -177,7 +177,7 @@ A second reading of the plan against the requirements gave the cases below. Each
 Review of the top clock distribution
 ------------------------------------
 
-The specification's plan for the top's clock distribution from the fifth pass on (section Top clock distribution) was read by a reviewer who had no part in it, with the specification and the architecture plan only. No case below has been run yet: the plan is revised against these findings before it is built, and each row says what the revision must do.
+The specification's plan for the top's clock distribution from the fifth pass on (section Top clock distribution) was read by a reviewer who had no part in it, with the specification and the architecture plan only. No case below has been run yet. The plan was revised against these findings (specification, section Top clock distribution, where each paragraph names the findings it answers); the revision has not been built or read again by a reviewer, so no row is closed.
 
 .. list-table::
    :header-rows: 1
@@ -192,87 +192,87 @@ The specification's plan for the top's clock distribution from the fifth pass on
      - The targets are matched at the slow corner only. The top side would reach its latency mostly through padding at region roots and the partition side through its own buffer tree, which scale differently to the fast corner, while the boundary paths have little data delay. Hold at the partition boundary is not addressed.
      - High
      - Set and check the targets at every sign-off corner, pad with the tree's own buffer family, and give a hold budget for the boundary.
-     - Open
+     - Answered in the revised plan; not built
    * - C2
      - Padding each of eight regions on its own makes every clock path between regions non-common, and a region edge runs through the tracking loop, so those paths would lose about 0.3 ns to the derate.
      - High
      - Pad once at the root of a register trunk, trim regions by less than the trunk's spread, and draw regions from the placement (one for the loop, one per partition's station window).
-     - Open
+     - Answered in the revised plan; not built
    * - C3
      - ``aclk`` and ``clk`` enter on separate ports with no common point on the chip, and the skew between the two pins is neither bounded nor modelled.
      - High
      - State and model a minimum and maximum skew between the two pins, give the ``aclk`` match a tolerance, and check hold on every crossing at every corner.
-     - Open
+     - Answered in the revised plan; not built
    * - C4
      - The 0.9 ns arrival at tap 0's pin is not derived (the third pass reached it at about 2.1 ns), and ``L_top`` is set from it.
      - Medium
      - Build and extract the trunk first, measure the arrival, set ``L_top`` from it and pad all four drops.
-     - Open
+     - Answered in the revised plan; not built
    * - C5
      - ``L_tap`` is the third pass's figure, and the estimated and extracted latencies of the same tree differ by 0.6 ns.
      - Medium
      - Take ``L_tap`` at each corner from the views of the partition being assembled, and fail when it moves by more than 25 ps from the value used.
-     - Open
+     - Answered in the revised plan; not built
    * - C6
      - The derate estimate counts from the root, not from the common point, and the half-period port budgets hold no share for the derate or the matching tolerance.
      - Medium
      - Compute the loss per partition from its common point, and set aside a share of each half period.
-     - Open
+     - Answered in the revised plan; not built
    * - C7
      - The station registers sit near the region roots and will arrive early against the region's mean, which the budgets count from.
      - Medium
      - Match the port-path registers, not the whole region's mean, and give them a tolerance at both levels.
-     - Open
+     - Answered in the revised plan; not built
    * - C8
      - The trunk's track between the TopMetal2 power straps, the layer and buffering of the 427 um feed from the port and of the drops, and the port buffer in front of the trunk are not specified.
      - Medium
      - State the strap direction and the trunk's track, the feed's and drops' layers and buffers, and exempt or size the clock port's buffer.
-     - Open
+     - Answered in the revised plan; not built
    * - C9
      - A padded region tree may have no ungated branch 0.6 ns ahead for the mask SRAMs, and SRAM 0 straddles two regions.
      - Medium
      - Tap the SRAM clocks ahead of the padding with a trim and tolerance of their own, and check the mask macro's own setup and hold.
-     - Open
+     - Answered in the revised plan; not built
    * - C10
      - The clock reference of the top's port budgets is not stated, and a different ``L_top`` moves the block's I/O timing relative to its clock pin.
      - Medium
      - State the reference and derive the port budgets again for the new ``L_top``.
-     - Open
+     - Answered in the revised plan; not built
    * - C11
      - Hold does not depend on the shift clock's period, and the top's chains would hop between separately padded regions.
      - Medium
      - Order the chains within regions or put lockup latches where they cross, and give the scan ports minimum delays in ``shift``.
-     - Open
+     - Answered in the revised plan; not built
    * - C12
      - How the targets are built and checked is not given: which sinks count in a mean, at which step and with which parasitics, and the pass and fail limits.
      - Medium
      - Add a build order and a named check that reports every target at every corner with the sign-off command's parasitics.
-     - Open
+     - Answered in the revised plan; not built
    * - C13
      - The 400 um repeater spacing and the double-width rule have no stated basis. On thick TopMetal2, buffer count rather than wire sets the delay.
      - Low
      - Choose the spacing from a measured sweep, and keep the default width with double spacing.
-     - Open
+     - Answered in the revised plan; not built
    * - C14
      - The end regions lie beyond the trunk's ends (region 7's centre is about 490 um past it).
      - Low
      - Extend the trunk to about 300 and 4,700 um, or give the end regions a buffered spur.
-     - Open
+     - Answered in the revised plan; not built
    * - C15
      - The partition's view was written with a ``sg13g2_buf_4`` on its clock port, where the top drives the pin with a ``sg13g2_buf_16`` through up to 60 um of wire.
      - Low
      - Characterize the pin with the drop's drive, or time it at the top with the real slew.
-     - Open
+     - Answered in the revised plan; not built
    * - C16
      - The clock port is about 200 um east of the midpoint of the four partition pins, which lengthens the route to the farthest pin.
      - Low
      - Move the clock pins about 200 um west, or record why the middle is kept.
-     - Open
+     - Answered in the revised plan; not built
    * - C17
      - The trunk runs over the station registers and the escape wiring of every partition's north pins.
      - Low
      - Reserve sites and keep-out channels for the trunk's buffers and via stacks, or move the trunk north.
-     - Open
+     - Answered in the revised plan; not built
 
 Meetings of requests
 --------------------

@@ -411,13 +411,29 @@ The paragraph above is the design of the third and fourth passes. In the third p
 Top clock distribution (fifth pass)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's own mean register latency, ``L_tap``, is fixed by its layout (2.42 ns at slow on the third pass). A partition's ``clk`` pin must arrive at ``L_top - L_tap``, where ``L_top`` is the top registers' mean latency, so ``L_top`` can be no less than ``L_tap`` plus the latest pin arrival that the distribution can reach. The distribution is therefore built to reach the farthest partition pin early, and the strip's registers are brought to the resulting ``L_top``, not the other way round.
+The partition's own mean register latency, ``L_tap``, is fixed by its layout (2.354 ns at slow on the fourth pass's routed partition). A partition's ``clk`` pin must arrive at ``L_top - L_tap``, where ``L_top`` is the top registers' mean latency, so ``L_top`` can be no less than ``L_tap`` plus the latest pin arrival that the distribution can reach. The distribution is therefore built to reach the farthest partition pin early, and the strip's registers are brought to the resulting ``L_top``, not the other way round.
 
-``clk`` enters at the middle of the north edge and drives one trunk along the strip, 50 um above the partitions' north edges (y = 1,690 um), from x = 400 um to x = 4,200 um. The trunk is routed on TopMetal2, the top's highest signal layer, at double width and double spacing, with a ``sg13g2_buf_16`` every 400 um. A drop of one ``sg13g2_buf_16`` within 60 um of each partition's pin (x = 421, 1,671, 2,921 and 4,171 um, on the partitions' north edge at y = 1,643 um) takes the pin from the nearest trunk buffer. The strip's registers are split into eight regions of 625 um along the strip. Each region has a tree of its own from the tree builder, with sink clusters of eight, rooted at the trunk buffer nearest its centre and routed without a wire rule. The ``aclk`` registers get their own small tree beside the AXI ports, and the mask SRAMs are hung 0.6 ns ahead of ``L_top`` from the tree of their region, as in the partition.
+This is the plan after the independent reading of its first version (design review, section Review of the top clock distribution). Each paragraph names the findings that it answers. Nothing in this section has been built, and it describes the plan, not the layout. The fourth pass's top still has the tree of the section Clock trees, mended on the routed database by the clock ECO (run record Clock ECO on the fourth pass).
 
-The insertion targets at the slow corner follow from the farthest pin. Tap 0's pin is 2.1 mm along the trunk and 0.5 mm down from the port, and is to arrive by 0.9 ns. With ``L_tap`` at 2.42 ns, ``L_top`` is then 3.3 ns. Each region's tree is padded at its root until its registers' mean reaches ``L_top`` within 50 ps, and each nearer partition's drop is padded until its pin reaches ``L_top - L_tap`` within 50 ps. ``aclk``'s tree is delayed at its port to the same mean.
+*Reference and targets (C5, C7, C10, C12).* The clock reference of every port budget, at both levels, is the mean clock arrival of the registers on port paths: in the partition the registers behind its ports, in the top the station registers at each partition's edge and the registers behind the top's ports. ``L_tap`` is the partition's mean at each corner as the views of the partition being assembled record it (``clock_latency_slow.txt``, ``_typ`` and ``_fast`` beside the views), never a figure of an earlier pass. The top's clock stage reads those files, and its target check fails when a view has moved more than 25 ps from the value that the layout used. The station registers of each partition are matched to ``L_top`` within 50 ps, and the rest of the strip's registers within 100 ps.
 
-The 5% timing derate applies to every part of the two clock paths after their common point, which on a path between a partition and the top is the trunk buffer where their branches part. With both branches near 3.3 ns long, instead of 4.48 ns, the derate takes about 0.33 ns from such a path where the third pass's tree took 0.45 ns. The partition's own latency is then the larger part of what is left. A trunk inside the partition would shorten it, but changes the partition's layout and its views, so it is left to a later pass.
+*Trunk and feed (C4, C8, C13, C14, C16, C17).* ``clk`` enters at the middle of the north edge. The clock ports keep no port buffer, as today; the feed's first ``sg13g2_buf_16`` stands within 20 um of the pin, and from it the feed runs straight down on TopMetal1 (vertical) to the trunk. The trunk runs east and west on TopMetal2 (horizontal) from x = 300 um to x = 4,700 um, so that the end regions' roots lie on it, on the track midway between two of the top's TopMetal2 supply straps (4.0 um wide at a pitch of 60 um), in the second gap above the partitions' north edges, about 90 um above them. That keeps it clear of the partitions' north pins and their escape wiring and over the strip's rows, where its buffers stand. It is routed at the default width with double spacing. Each trunk buffer is a ``sg13g2_buf_16`` on sites kept free for it and its via stack before placement, with a 10 um keep-out around it. The spacing of the trunk buffers is chosen from a sweep of 200, 300, 400 and 600 um on a trunk built alone in the floorplan and extracted by the sign-off command, for the fewest buffers at which the slew at each buffer input stays under 100 ps at slow; on the thick top metal the buffers, not the wire, are expected to set the delay. The trunk is built and extracted first, and tap 0's pin arrival is measured on it; ``L_top`` is then set from that arrival and ``L_tap``, not from an estimate. The clock pins stay in the middle of the north edge, about 200 um east of the midpoint of the four partition pins (x = 2,296 um): the strip's registers span the whole width, and moving the pins west by 200 um would shorten the way to tap 0 by as much as it lengthens the way to the strip's east end. The extra 200 um to tap 0 is half a trunk stage at a 400 um spacing, and the measurement includes it.
+
+*Drops to the partitions (C15).* A drop of one ``sg13g2_buf_16`` within 60 um of each partition's ``clk`` pin takes the pin from the nearest trunk buffer. Each nearer drop is padded with ``sg13g2_buf_16`` and ``sg13g2_buf_8`` cells, the tree's own family, until its pin reaches ``L_top - L_tap`` within 50 ps at slow. The partition's views are written with no driving cell on any port (``flow/rex_tap/views.tcl`` reads the constraints with ``set_driving_cell`` turned off), so their clock arcs are indexed by the input edge and the top times the pin with the edge that the drop gives; the target check reports that edge at every corner and fails above 100 ps at slow.
+
+*Padding once, regions from the placement (C2, C9, C14).* The strip's registers are padded once, at the root of a register trunk that branches from the clock trunk, so that every path inside the strip shares the padding. The regions below that root are drawn from the placement, not cut at fixed lengths: one for the tracking loop and its clock gates, one for each partition's station window, and the rest of the strip in pieces of at most 625 um. Each region's tree comes from the tree builder with sink clusters of eight, and each region root is trimmed by less than the trunk's spread. Clock gates hang on their region's tree like registers, and a gate whose registers' mean arrives more than 100 ps ahead of its region's is delayed at its clock pin, as the clock ECO does on the fourth pass. The mask SRAMs take their clocks from the register trunk ahead of its padding, through a trim of their own, to arrive 0.6 ns ahead of ``L_top`` within 100 ps; the mask SRAMs' own setup and hold are then checked at every corner. SRAM 0 belongs to one region, the one that holds its read registers.
+
+*Corners and hold (C1).* The targets are set at slow and checked at slow, typical and fast with the sign-off command's parasitics. Padding uses buffers of the tree's own family only, so that it scales with the tree between corners. Every path across a partition's edge keeps 50 ps of hold margin at fast beyond the matching tolerance, and the partition's port budgets are derived again for it.
+
+*Derate (C6).* The 5% derate applies to every part of the two clock paths after their common point. On a path between a partition and the top that point is the trunk buffer where the partition's drop and the station region's root part, so the loss is 5% of the two branches' lengths from there, computed for each partition from the built trunk. Each half-period port budget sets aside that loss plus the matching tolerance (50 ps) before the logic's share.
+
+*The AXI clock (C3).* ``aclk`` and ``clk`` enter on separate pins with no common point on the chip. The block assumes that ``aclk`` reaches its pin between 0.10 ns before and 0.10 ns after ``clk`` at every corner (integration guide), and the constraints are to model that window as clock latency of ``aclk`` (a minimum of -0.10 ns and a maximum of +0.10 ns at the pin). ``aclk``'s own tree stands beside the AXI pins and is delayed at its root to ``L_top`` within 50 ps, and hold on every crossing is checked at every corner with the window.
+
+*Scan (C11).* Hold in ``shift`` does not depend on the shift clock's period, so the top's scan chains are ordered within regions, and where a chain must cross from one region to another a lockup latch (``sg13g2_dllrq_1``) stands at the crossing. The scan ports get minimum input and output delays in ``shift``.
+
+*Build order and check (C12).* The clock stage builds, in order: the trunk and feed, its extraction and the measurement of tap 0's pin, ``L_top``, the drops, the register trunk and its padding, the region trees, the SRAM and gate trims, and ``aclk``'s tree. A named check, ``make clock-targets``, reads the routed top with the sign-off command's parasitics at each sign-off corner and reports every target above: each partition pin against ``L_top - L_tap``, each region's and each station group's mean against ``L_top``, the mask SRAMs' lead and ``aclk``'s mean. It fails on any target outside its tolerance, and is shown failing once on a top with one drop left unpadded.
+
+The insertion targets of the first version (tap 0's pin by 0.9 ns, ``L_top`` of 3.3 ns) were not derived and are withdrawn (C4); the trunk's measurement sets them. The 5% derate then takes 5% of each path's unshared branches, which the plan expects to be shorter than the fourth pass's (a mean register latency of 5.37 ns at slow, with 10 root delay buffers shared and the register tree's 18 delay buffers unshared with the gated branches), but that is to be measured.
 
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~
