@@ -130,8 +130,18 @@ $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_2_eco.odb si
 $(TAP)/6_3_clock.odb: $(TAP)/6_2_eco.odb $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/clock.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_2_eco ECO_TO=6_3_clock SPEF_DIR=$(TAP)/6_2_eco_parasitics/parasitics $(call stage,rex_tap,$(TAP),,clock_eco))
 
-# The hand-off comes from the clock ECO, or from an earlier stage with TAP_FINAL_STAGE
-TAP_FINAL_STAGE ?= 6_3_clock
+# A third timing round on the clock ECO's extracted wires
+# The clock ECO's route moved other nets: sign-off read 0.599 ns of slew against 0.595 at L2's
+# B_ADDR[8] after it, where the second round had left none over.
+$(TAP)/6_3_clock_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_3_clock.odb signoff/rex_tap.toml
+	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_3_clock))
+
+$(TAP)/6_4_eco.odb: $(TAP)/6_3_clock.odb $(TAP)/6_3_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+	$(call redo_if_changed,ECO_FROM=6_3_clock ECO_TO=6_4_eco SPEF_DIR=$(TAP)/6_3_clock_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_4.log)
+
+# The hand-off comes from the third timing round, or from an earlier stage with TAP_FINAL_STAGE
+TAP_FINAL_STAGE ?= 6_4_eco
 $(TAP)/final.odb: $(TAP)/$(TAP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,STAGE=$(TAP_FINAL_STAGE) $(call stage,rex_tap,$(TAP),,final),$(TAP)/final.def $(TAP)/final.v $(TAP)/final.spef)
 

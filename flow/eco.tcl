@@ -5,6 +5,7 @@
 
 source flow/stage.tcl
 source flow/eco_procs.tcl
+source flow/repair.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_1_eco"}]
 
@@ -129,64 +130,7 @@ read_constraints constraints/${level}_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
-# Take out strings of three or more rebuffer cells by joining their loads to the string's input net
-# Under the incremental global route, remove_buffers stopped the top's round twice with GRT-0703
-# (a merged net whose route no longer met its pins), even with the strings' wires cleared first.
-# Moved pin by pin, with the string's cells and nets destroyed, each change reaches the global
-# router. On the fourth pass's top, 12 buf_1 behind u_tracking's nand3 _39428_ took 1.2 ns of
-# the curvature path that missed setup by 0.32 ns, with 1.22 ns of hold slack through them at
-# fast; a trial took out 71 cells in 4 strings and closed the incremental route cleanly.
-proc bypass_rebuffer_strings {} {
-    set block [ord::get_db_block]
-    set next [dict create]
-    set rebuffers {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        lappend rebuffers $inst
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-            dict set next [[$driver getInst] getName] [$inst getName]
-        }
-    }
-    set followers [dict values $next]
-    set removed 0
-    set strings 0
-    foreach inst $rebuffers {
-        set name [$inst getName]
-        if {[lsearch -exact $followers $name] >= 0} continue
-        set string [list $name]
-        while {[dict exists $next [lindex $string end]]} { lappend string [dict get $next [lindex $string end]] }
-        if {[llength $string] < 3} continue
-        set members [lmap member $string {$block findInst $member}]
-        set input [[$inst findITerm A] getNet]
-        set loads {}
-        set nets {}
-        set ported 0
-        foreach member $members {
-            set net [[$member findITerm X] getNet]
-            lappend nets $net
-            if {[llength [$net getBTerms]]} { set ported 1 }
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                if {[lsearch -exact $string [[$iterm getInst] getName]] >= 0} continue
-                lappend loads $iterm
-            }
-        }
-        if {$ported} continue
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        foreach member $members { odb::dbInst_destroy $member }
-        foreach net $nets {
-            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-        }
-        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
-        incr removed [llength $string]
-        incr strings
-    }
-    puts "eco: took out $removed rebuffer cells in $strings strings"
-}
+# Take out strings of rebuffer cells (flow/repair.tcl)
 bypass_rebuffer_strings
 estimate_parasitics -placement
 read_parasitics
