@@ -27,11 +27,13 @@ set to $::env(ECO_TO)
 
 # A register clock pin is mended when it stands farther than clock_sink_distance from its
 # driver and its edge at slow is slower than clock_sink_slew (sign-off's limit is 150 ps at
-# typical, where edges are about a quarter faster than at slow). It moves to a leaf within
+# typical, where edges are about a quarter faster than at slow). The top's distance is 100 um:
+# at 250 um, two search-gated registers of the tracking loop 215 um from a heavily loaded
+# branch's buffer kept 209 ps at typical. It moves to a leaf within
 # clock_leaf_reach whose driver arrives within clock_sink_window of the pin, or else gets a
-# chain with buffers clock_chain_spacing apart. Gated branches are balanced to within
+# chain with buffers at most clock_chain_spacing apart. Gated branches are balanced to within
 # clock_balance_tolerance in the top only: the partition's paths across its gated branches pass.
-set clock_sink_distance 250.0
+set clock_sink_distance [expr {$level eq "rex_top" ? 100.0 : 250.0}]
 set clock_sink_slew 0.15
 set clock_leaf_reach 150.0
 set clock_chain_spacing 250.0
@@ -152,10 +154,12 @@ proc rehang_far_clock_sinks {distance slew reach spacing window master} {
             continue
         }
 
-        # No leaf near: a chain of buffers from the driver to the register
+        # No leaf near: a chain of buffers from the driver to the register, the last one beside it
+        # Even steps at most the spacing apart: a register nearer than the spacing gets one buffer.
         $iterm disconnect
+        set steps [expr {max(1, int(ceil($far / $spacing)))}]
         set chain [clock_chain $block [[ord::get_db] findMaster $master] $net [expr {int($px * $micron)}] [expr {int($py * $micron)}] \
-            [expr {int($spacing * $micron)}] clock_sink_chain_$chained]
+            [expr {int($far / $steps * $micron) - 1}] clock_sink_chain_$chained]
         $iterm connect [lindex $chain 2]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         puts "clock: $name stood [format %.0f $far] um from its driver; fed through [llength [lindex $chain 0]] chain buffers"
