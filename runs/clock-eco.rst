@@ -1,0 +1,87 @@
+Clock ECO on the fourth pass
+============================
+
+The fourth pass left three clock faults that only the routed levels showed: two of the partition's L1 read registers saw 307 ps of clock slew at typical against 150, five of the top's tracking-loop registers 303 ps, and the top's tracking-loop curvature paths missed setup by 0.319 ns. A new stage, ``flow/clock_eco.tcl``, mends them on the routed databases of the fourth pass (default build folder), and the ECO now takes out strings of rebuffer cells. This record gives the tools' lines, the causes and the figures before and after.
+
+Causes
+------
+
+*Far sinks.* Every register clock pin over 0.12 ns at typical, read on each level's routed database with the sign-off command's parasitics::
+
+    partition  0.310 u_linebuf.g_sram[1].u_sram.rd_data[29]$_DFFE_PP_/CLK  drv clkbuf_6_19_0_clk_regs/X (sg13g2_buf_8) loads 5  drv@461280 820260 pin@556320 340200
+    partition  0.186 u_linebuf.b_pixel[12]$_DFF_PN0_/CLK                   drv clkbuf_6_16_0_clk_regs/X (sg13g2_buf_8) loads 6  drv@618720 824040 pin@605760 309960
+    top        0.304 u_tracking.tap[0].parity$_DFFE_PN0P_/CLK              drv clkbuf_3_4_0_u_tracking.tap[0].search_clock/X (sg13g2_buf_8) loads 6  drv@3200640 1890000 pin@2105280 1886220
+    top        0.249 u_tracking.tap[1].parity$_DFFE_PN0P_/CLK              drv clkbuf_3_2_0_u_tracking.tap[1].search_clock/X (sg13g2_buf_8) loads 6  drv@2865600 1769040 pin@2146560 1878660
+
+(locations in database units, 1,000 to the um; three more top pins from 0.189 to 0.215 ns). Each register hangs straight on a branch net, not a leaf, and stands 500 to 1,100 um from the branch's buffer. In the partition the band's branch buffers all stand at y = 820 to 828 um, just north of the SRAM stack, because the tree's branch points fell over the SRAMs and were legalized past L2; ``clknet_6_19_0_clk_regs`` carries 0.28 pF of wire from there down to the band. The leaf buffers on such branches restore the edge; a register on the branch itself does not.
+
+*Gated branches.* The mean arrival at slow of each clock gate's registers on the top, with the sign-off command's parasitics::
+
+    port (ungated)                       n= 1921 mean 5.359
+    u_tracking.u_loop_gate.u_gate        n= 1821 mean 4.815
+    u_tracking.tap[0..3].u_search_gate   n=  289 each, mean 5.001 to 5.103
+    u_merge.g_tap[3].g_slot[0..7]        n=   45 each, mean 4.852 to 4.910
+    u_merge.g_tap[0..2].g_slot[0..7]     n=   45 each, mean 4.996 to 5.170
+
+The tree builder balanced the gated branches against the ungated tree to within 0.56 ns. The failing path launches at ``u_tracking.copies[16]`` (ungated, 5.345 ns) and captures at ``u_tracking.curvature_y[15]`` behind the loop gate (4.313 ns with the derate), so the path lost about 1.0 ns to skew. A trial that put five ``sg13g2_buf_8`` ahead of the loop gate's clock pin, on the routed top with placement estimates under the extracted wires, moved the worst setup slack from -0.48 to -0.21 ns and left hold misses of up to -0.17 ns on scan inputs of the loop's registers, which hold repair takes.
+
+*Rebuffer strings.* The same path carries 12 ``sg13g2_buf_1`` rebuffer cells in a row behind the nand3 ``_39428_``, 1.24 ns of its delay, with 1.22 ns of hold slack through them at fast, so they do nothing for hold. ``remove_buffers`` had stopped the fourth pass's ECO twice with GRT-0703 under the incremental global route. Moving each string's loads to its input net pin by pin and destroying the string's cells and nets lets the global router see each change: a trial on the top's first ECO round took out 71 cells in 4 strings and closed the incremental global route without an error::
+
+    eco: took out 71 rebuffer cells in 4 strings
+    bypass test: global route done
+
+Fix
+---
+
+``flow/clock_eco.tcl`` opens a routed stage in shift mode with the sign-off command's parasitics of it, as the timing ECO does, and:
+
+* moves each register clock pin that stands more than 250 um from its driver with an edge over 0.15 ns at slow to the nearest leaf net of the same clock root and polarity within 150 um, with room under the fanout limit of 8 and a driver arrival within 0.3 ns of the pin's; where none is near, it lays a chain of ``sg13g2_buf_8`` 250 um apart from the driver to the register;
+* in the top only, delays each clock gate of ``clk`` whose registers' mean arrives more than 0.10 ns ahead of the ungated registers' mean, by ``sg13g2_buf_8`` cells at the gate's clock pin, about 0.10 ns each, measuring again after each round (up to three);
+* repairs hold in shift, then setup and hold in func, legalizes the new cells, closes the incremental global route, routes, protects gates over the antenna ratio and fills.
+
+The ECO rounds (``flow/eco.tcl``) now take out strings of three or more rebuffer cells in this way before their repairs. Their shared procedures moved, unchanged, to ``flow/eco_procs.tcl``.
+
+Partition
+---------
+
+Stage ``6_3_clock`` on the second ECO round::
+
+    clock: u_correlator.f_pixels\[40\]$_DFF_PN0_ stood 630 um from its driver; moved to clknet_leaf_254_clk_regs, 127 um away
+    clock: u_correlator.f_pixels\[53\]$_DFF_PN0_ stood 469 um from its driver; moved to clknet_leaf_254_clk_regs, 106 um away
+    clock: u_correlator.holding\[112\]$_DFF_PN0_ stood 314 um from its driver; moved to clknet_leaf_3_u_correlator.hold_clock, 110 um away
+    clock: u_correlator.holding\[114\]$_DFF_PN0_ stood 379 um from its driver; moved to clknet_leaf_3_u_correlator.hold_clock, 105 um away
+    clock: u_linebuf.b_pixel\[12\]$_DFF_PN0_ stood 519 um from its driver; moved to clknet_leaf_261_clk_regs, 34 um away
+    clock: u_linebuf.g_sram\[1\].u_sram.rd_data\[29\]$_DFFE_PP_ stood 582 um from its driver; moved to clknet_leaf_282_clk_regs, 21 um away
+    clock: 6 register clock pins stood more than 250.0 um from their drivers with edges over 0.15 ns at slow
+
+Hold repair added one buffer; the route ended with no violation and no antenna miss. On the result no register clock pin is over 0.12 ns at typical, and sign-off's clocks and slack checks pass. Its electrical check failed on one pin that the stage's route had moved::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_linebuf.g_sram[2].u_sram.u_macro/B_ADDR[8] 0.5991 ns (at most 0.5952)
+
+where the second round had left none over. A third timing round, ``6_4_eco``, runs on the clock stage's extracted wires, and the partition hands off from it. It buffered that input at the pin (``eco: buffered 1 macro inputs over their slew limit``), added 3 hold buffers, found no rebuffer string, and routed with no violation. On its result sign-off's electrical, clocks and slack checks pass.
+
+Top
+---
+
+Stage ``6_2_clock`` on the first ECO round::
+
+    clock: u_tracking.pair\[1\].u_divider_x.remainder\[4\]$_DFF_PN0_ stood 640 um from its driver; fed through 2 chain buffers
+    clock: u_tracking.tap\[0\].parity$_DFFE_PN0P_ stood 1092 um from its driver; fed through 4 chain buffers
+    clock: u_tracking.tap\[1\].parity$_DFFE_PN0P_ stood 821 um from its driver; fed through 3 chain buffers
+    clock: u_tracking.tap\[2\].total_low\[6\]$_DFF_PN0_ stood 456 um from its driver; moved to clknet_3_0_0_u_tracking.tap\[2\].search_clock, 96 um away
+    clock: u_tracking.u_loop_gate.u_gate, 1821 registers at 4.815 ns, 0.558 ns early: 5 buffers
+    clock: u_tracking.u_loop_gate.u_gate                     1821 registers at a mean of 5.303 ns
+
+with 123 buffers at 38 gates in all (the 32 merge slots' gates 2 to 5 each, the search gates 2 or 3 and one more on tap 3's, the count gate 2), which brought every gate's mean to within 0.09 ns of the ungated registers' 5.373 ns. Hold repair then added 61 buffers, and setup repair, with its 0.05 ns margin, stopped at +0.04 ns on placement estimates for the changed nets (RSZ-0062). The route ended with no violation, and 4 diodes. The stage's saved stamp was discarded: the partition's views were written again while the stage ran, and its stamp would have named them, though the stage read the earlier ones. A second timing round, ``6_3_eco``, runs on the clock stage's extracted wires, with the rebuffer strings taken out first, and the top hands off from it.
+
+First try. The second timing round took out the 71 rebuffer cells in 4 strings, added 32 hold buffers in shift mode, and hung each partition's clock pin 0.33 to 0.43 ns later, with two or three ``sg13g2_buf_8``, since the balance had raised the registers' mean (``eco: u_tap0/clk arrives at 2.359 ns for 2.708 ns``, then 2.690 after 2 buffers). Its route ended with no violation and no antenna miss. Sign-off's ``--only parasitics,slack,clocks,electrical`` on the result::
+
+    FAIL  electrical   19 of 20 items passed, 157 s
+            fail pending/*: nothing fails under the pending row rex_top:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 161 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row rex_top:slack:setup/func/slow_1p08V_125C: remove the row
+    OPEN  clocks       14 of 16 items passed, 353 s
+            fail slew/func/typ_1p20V_25C: 209.31 ps (at most 150), u_tracking.tap[0].history[0]$_DFF_PN0_/CLK; 2 of 6471 pins over
+    figures: period_ns=8.47 setup_slack_ns=0.3083 hold_slack_ns=0.042607
+
+Setup went from -0.319 to +0.308 ns and the electrical miss at ``u_tap0/cfg_lattice_px[14]`` is gone; the two FAIL lines are the pending rows that the pass left stale. The two registers left over 150 ps stand 215 um from their branch's buffer, inside the stage's 250 um distance, on a search gate's branch that drives seven loads. The top's distance is now 100 um, and a chain's last buffer stands beside its register, so that a register nearer than the chain spacing gets one buffer. The top's clock stage and second timing round were run again with that change.
