@@ -85,3 +85,41 @@ First try. The second timing round took out the 71 rebuffer cells in 4 strings, 
     figures: period_ns=8.47 setup_slack_ns=0.3083 hold_slack_ns=0.042607
 
 Setup went from -0.319 to +0.308 ns and the electrical miss at ``u_tap0/cfg_lattice_px[14]`` is gone; the two FAIL lines are the pending rows that the pass left stale. The two registers left over 150 ps stand 215 um from their branch's buffer, inside the stage's 250 um distance, on a search gate's branch that drives seven loads. The top's distance is now 100 um, and a chain's last buffer stands beside its register, so that a register nearer than the chain spacing gets one buffer. The top's clock stage and second timing round were run again with that change.
+
+Second try. The clock stage on the first ECO round, with the top's 100 um distance::
+
+    clock: u_tracking.pair\[1\].u_divider_x.remainder\[4\]$_DFF_PN0_ stood 640 um from its driver; fed through 3 chain buffers
+    clock: u_tracking.tap\[0\].history\[0\]$_DFF_PN0_ stood 223 um from its driver; moved to clknet_leaf_45_u_tracking.tap\[0\].search_clock, 57 um away
+    clock: u_tracking.tap\[0\].history\[12\]$_DFF_PN0_ stood 117 um from its driver; fed through 1 chain buffers
+    clock: u_tracking.tap\[0\].parity$_DFFE_PN0P_ stood 1092 um from its driver; fed through 5 chain buffers
+    clock: u_tracking.tap\[1\].parity$_DFFE_PN0P_ stood 821 um from its driver; fed through 4 chain buffers
+    clock: u_tracking.tap\[2\].total_low\[6\]$_DFF_PN0_ stood 456 um from its driver; moved to clknet_3_0_0_u_tracking.tap\[2\].search_clock, 96 um away
+    clock: 6 register clock pins stood more than 100.0 um from their drivers with edges over 0.15 ns at slow
+
+The balance was as in the first try (123 buffers at 38 gates), hold repair added 61 buffers, setup repair stopped at +0.04 ns on estimates (RSZ-0062), and the stage added 197 cells and 4 diodes and routed with no violation. The second timing round took out the same 71 rebuffer cells, added 31 hold buffers in shift mode, hung the partitions' pins with 2, 2, 2 and 3 ``sg13g2_buf_8`` (2.666 to 2.748 ns for a target of 2.706 ns), buffered 41 nets for slew and fanout, and routed with no violation and one diode. Sign-off's ``--only parasitics,slack,clocks,electrical`` on the result::
+
+    FAIL  electrical   19 of 20 items passed, 132 s
+            fail pending/*: nothing fails under the pending row rex_top:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 134 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row rex_top:slack:setup/func/slow_1p08V_125C: remove the row
+    FAIL  clocks       16 of 17 items passed, 268 s
+            fail pending/slew/*: nothing fails under the pending row rex_top:clocks:slew/*: remove the row
+    figures: period_ns=8.47 setup_slack_ns=0.30487 hold_slack_ns=0.042427
+
+Every item of the three checks passes but the pending rows that they leave stale, which are removed.
+
+Build folder
+------------
+
+The stages ran in the fourth pass's build folder. The ECO's procedures moved to ``flow/eco_procs.tcl`` and the rebuffer strings' removal came into ``flow/eco.tcl`` and ``flow/repair.tcl`` after the partition's first two rounds, the top's clock tree and the top's first round had run, so those results were kept with ``make -o``; a rebuild from the checkout runs the removal in every round, which these results lack. The partition's clock stage was built with the 250 um distance, which the checkout still gives the partition, so its stamp no longer matches only because the file changed for the top.
+
+Whole runs and the project's checks
+-----------------------------------
+
+On these layouts (partition ``6_4_eco``, top ``6_3_eco``):
+
+* The partition's whole sign-off run: ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants``. Setup +0.314 ns, hold +0.052 ns, worst clock slew 105.7 ps at typical, IR drop 0.23%, DRC with the kit's extra rules clean (49 minutes), LVS clean, gate simulation 24 of 24, mutants 25 of 30 (the same draw and survivors as before).
+* The top's whole run: ``SIGNOFF FAIL rex_top (not signed off): 28 passed; failed: record; open: mutants, levels``. Setup +0.305 ns, hold +0.042 ns, worst clock slew 95.8 ps, IR drop 0.13%, DRC (main decks) and LVS clean with the partition as a black box, gate simulation 24 of 24, mutants 23 of 30. The record check compared the run with ``runs/signoff.csv``, which held the third pass's figures (setup -0.118 ns, hold -0.291 ns); a second whole run with ``--record`` writes this pass's figures there. Levels is open because the partition's report says OPEN.
+* ``make flat-timing``: func at slow passes (setup +0.106 ns, hold +0.082 ns), shift at slow passes; func and shift at fast fail by 2 ps of hold at two of ``u_tap3``'s pixel input registers (``signoff/pending``, row flat-timing). The worst setup path at slow runs inside the top, from a station to ``u_tracking.tap[1].left[23]``, where the Liberty-view sign-off reads +0.305 ns on its own worst path; the difference was not traced.
+* ``make scan-flush`` passes on all 20 chains; ``make compare-netlists`` passes (4,608 records, 2,383 stream entries, worst latency 24 cycles on both kits); ``make current-density`` passes (64.7% and 58.6% of the Metal1 limit); ``make utilization`` meets every target (regions 54.4% to 59.3%).
+* ``make handoff`` builds every view once its Liberty clean-up accepts the 0.6 ns edge limit that the partition's views give the supply ports too (it stopped with ``liberty: found 0 supply pins``). ``handoff-views`` passes; ``handoff-timing`` fails as before: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow.
