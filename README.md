@@ -10,14 +10,14 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass). Both levels were laid out from their floorplans in the default build folder; then a new stage moved the registers that hung far from their clock branches, balanced the top's gated clock branches against its ungated tree, and a timing round after it took out strings of rebuffer cells. Both levels are routed to GDS. Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run passes 28 checks and is open on mutants (23 of 30) and on levels, which follows the partition's report; its record check failed only because `runs/signoff.csv` held the third pass's figures, and a run with `--record` writes this pass's (row below). The figures are from the flow of commit b1138a2 on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c) unless a row says otherwise.
+This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass). Both levels were laid out from their floorplans in the default build folder; then a new stage moved the registers that hung far from their clock branches, balanced the top's gated clock branches against its ungated tree, and a timing round after it took out strings of rebuffer cells. Both levels are routed to GDS. Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. (A first whole run failed its record check only because `runs/signoff.csv`, which `signoff run --record` writes, held the third pass's figures; the run in the table below wrote this pass's.) The figures are from the flow of commit b1138a2 on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c) unless a row says otherwise.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks (worst clock slew 105.7 ps at typical, was 307), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build` on the partition's `6_4_eco`, flow of commit bb6b1fb |
-| Sign-off, top | SIGNOFF PASS | 28 checks pass, among them slack, clocks, electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing; open: mutants (23 of 30) and levels (the partition's report says OPEN); record failed against the third pass's figures | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json` on the top's `6_3_eco`, flow of commit b1138a2 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 95.8 ps at typical, was 303), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json --record` on the top's `6_3_eco`, flow of commit b1138a2 |
 | Core clock 8.47 ns, partition | 0 ns or better | setup +0.314 ns, hold +0.052 ns, every mode and corner | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | setup +0.305 ns (was -0.319 ns on the tracking loop's curvature paths), hold +0.042 ns, both modes at every corner | top sign-off, partitions by their routed views |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
