@@ -54,7 +54,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 ### Open items
 
-- No release run: `make signoff` from a clean clone with an empty build folder has not been run on this flow. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script changed in a way that did not concern them (run records Fourth pass and Clock ECO on the fourth pass list each). A rebuild from the checkout runs the rebuffer-string removal in every ECO round, which the partition's first two rounds and the top's first round of this layout lack, so it will not reproduce these layouts exactly. From an empty folder the whole flow takes longer than one working session on this machine.
+- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end on this flow. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial); its layout, sign-off and hand-off targets were not tried that way. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script changed in a way that did not concern them (run records Fourth pass and Clock ECO on the fourth pass list each). A rebuild from the checkout runs the rebuffer-string removal in every ECO round, which the partition's first two rounds and the top's first round of this layout lack, so it will not reproduce these layouts exactly. From an empty folder the whole flow takes longer than one working session on this machine.
 - The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead.
 - `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
 - The Liberty views read optimistic against their netlists and parasitics (row above; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis.
