@@ -9,3 +9,8 @@ The README's targets were tried as a new user would: a clone of commit 597169f w
 * ``make loop-bound``: exit 0, 123 s. 63, 73 and 83 cycles at 15, 25 and 35 lags against 96, ``LOOP BOUND PASS``.
 
 Not tried from a clean clone: every layout target (``tap-*``, ``top-*``), ``reference-synth``, ``handoff``, ``handoff-check``, ``signoff``, ``scan-flush``, ``flat-timing``, ``current-density``, ``compare-netlists``, ``utilization`` and ``check-targets``, and their ``-bad`` targets, which need the routed levels. ``make ci`` runs in CI through ``.ci/run`` on every landing.
+
+Release run, started
+--------------------
+
+``make signoff`` was started from a clone of commit 597169f with an empty build folder (``build`` a link to an empty cache folder), with the default thread counts. It cannot finish within the working session in which it started, and it is stopped with it. When this record was written it had reached the partition's placement. Its synthesized partition netlist equals the default build folder's but for the source-path attributes, which name the checkout's folder, and its placed partition (``4_place.odb``) has the same 39,681 instances with the same masters, locations and orientations as the default build folder's, so the flow repeats exactly at a fixed thread count up to there. It will part from the default build folder's layout at the first ECO round, which now takes out strings of rebuffer cells.
