@@ -406,9 +406,9 @@ In the partition the SRAM clocks are taken off the register tree before it is bu
 
 In the top the clock pins sit in the middle of the north edge, because the strip's registers span the whole 5 mm width. The register tree has buffers at most 200 um apart. Each partition's ``clk`` pin is hung on the ungated branch that arrives the partition's own mean register latency ahead of the top's registers, so that the registers on both sides of the partition edge share one mean. The mask SRAMs are hung 0.6 ns ahead, as in the partition. ``aclk`` reaches far fewer registers than ``clk``, and the two are timed against each other as one synchronous pair, so the root of the ``aclk`` tree is delayed by cells beside its port until its registers' mean latency matches that of ``clk``.
 
-On the routed levels a clock ECO mends what the tree builder leaves. A register clock pin that stands far from its driver (250 um in the partition, 100 um in the top) with an edge over 0.15 ns at slow moves to a nearby leaf of the same clock root, or is fed through a chain of buffers laid from the driver to it. In the top, every clock gate of ``clk`` whose registers' mean arrival is more than 0.10 ns ahead of the ungated registers' mean is delayed by buffers at its clock pin, since the tree builder balances gated branches against the ungated tree only coarsely (the tracking loop's gate was 0.54 ns early on the fourth pass). The partitions' clock pins are then hung again on the raised mean. Run record Clock ECO on the fourth pass has the figures.
-
 The paragraph above is the design of the third and fourth passes. In the third pass, tap 0's pin, 2.1 mm from the clock port, could not be reached early enough through 200 um buffer chains (0.66 ns late), and the register tree was delayed by 0.68 ns at its root instead, to a mean latency of 4.48 ns at slow. The distribution below replaces it from the fifth pass on.
+
+On the routed levels a clock ECO mends what the tree builder leaves. A register clock pin that stands far from its driver (250 um in the partition, 100 um in the top) with an edge over 0.15 ns at slow moves to a nearby leaf of the same clock root, or is fed through a chain of buffers laid from the driver to it. In the top, every clock gate of ``clk`` whose registers' mean arrival is more than 0.10 ns ahead of the ungated registers' mean is delayed by buffers at its clock pin, since the tree builder balances gated branches against the ungated tree only coarsely (the tracking loop's gate was 0.54 ns early on the fourth pass). The partitions' clock pins are then hung again on the raised mean. Run record Clock ECO on the fourth pass has the figures.
 
 Top clock distribution (fifth pass)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
