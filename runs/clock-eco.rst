@@ -35,7 +35,7 @@ Fix
 
 ``flow/clock_eco.tcl`` opens a routed stage in shift mode with the sign-off command's parasitics of it, as the timing ECO does, and:
 
-* moves each register clock pin that stands more than 250 um from its driver with an edge over 0.15 ns at slow to the nearest leaf net of the same clock root and polarity within 150 um, with room under the fanout limit of 8 and a driver arrival within 0.3 ns of the pin's; where none is near, it lays a chain of ``sg13g2_buf_8`` 250 um apart from the driver to the register;
+* moves each register clock pin that stands more than 250 um from its driver (100 um in the top, from the second try below) with an edge over 0.15 ns at slow to the nearest leaf net of the same clock root and polarity within 150 um, with room under the fanout limit of 8 and a driver arrival within 0.3 ns of the pin's; where none is near, it lays a chain of ``sg13g2_buf_8`` from the driver to the register, at most 250 um apart (the first try put them 250 um apart from the driver, the second spaces them evenly with the last beside the register);
 * in the top only, delays each clock gate of ``clk`` whose registers' mean arrives more than 0.10 ns ahead of the ungated registers' mean, by ``sg13g2_buf_8`` cells at the gate's clock pin, about 0.10 ns each, measuring again after each round (up to three);
 * repairs hold in shift, then setup and hold in func, legalizes the new cells, closes the incremental global route, routes, protects gates over the antenna ratio and fills.
 
@@ -111,7 +111,7 @@ Every item of the three checks passes but the pending rows that they leave stale
 Build folder
 ------------
 
-The stages ran in the fourth pass's build folder. The ECO's procedures moved to ``flow/eco_procs.tcl`` and the rebuffer strings' removal came into ``flow/eco.tcl`` and ``flow/repair.tcl`` after the partition's first two rounds, the top's clock tree and the top's first round had run, so those results were kept with ``make -o``; a rebuild from the checkout runs the removal in every round, which these results lack. The partition's clock stage was built with the 250 um distance, which the checkout still gives the partition, so its stamp no longer matches only because the file changed for the top.
+The stages ran in the fourth pass's build folder. The ECO's procedures moved to ``flow/eco_procs.tcl`` and the rebuffer strings' removal came into ``flow/eco.tcl`` and ``flow/repair.tcl`` after the partition's first two rounds, the top's clock tree and the top's first round had run, so those results were kept with ``make -o``; a rebuild from the checkout runs the removal in every round, which these results lack. The partition's clock stage ran before the top's distance and the chain spacing changed in ``flow/clock_eco.tcl``. It laid no chain, and the partition's distance is unchanged, so the change does not concern it, but its stamp no longer matches the script; it was kept with ``make -o``.
 
 Whole runs and the project's checks
 -----------------------------------
