@@ -120,6 +120,6 @@ On these layouts (partition ``6_4_eco``, top ``6_3_eco``):
 
 * The partition's whole sign-off run: ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants``. Setup +0.314 ns, hold +0.052 ns, worst clock slew 105.7 ps at typical, IR drop 0.23%, DRC with the kit's extra rules clean (49 minutes), LVS clean, gate simulation 24 of 24, mutants 25 of 30 (the same draw and survivors as before).
 * The top's whole run: ``SIGNOFF FAIL rex_top (not signed off): 28 passed; failed: record; open: mutants, levels``. Setup +0.305 ns, hold +0.042 ns, worst clock slew 95.8 ps, IR drop 0.13%, DRC (main decks) and LVS clean with the partition as a black box, gate simulation 24 of 24, mutants 23 of 30. The record check compared the run with ``runs/signoff.csv``, which held the third pass's figures (setup -0.118 ns, hold -0.291 ns); a second whole run with ``--record`` wrote this pass's figures there and reads ``SIGNOFF OPEN rex_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record``, with the same figures. Levels is open because the partition's report says OPEN.
-* ``make flat-timing``: func at slow passes (setup +0.106 ns, hold +0.082 ns), shift at slow passes; func and shift at fast fail by 2 ps of hold at two of ``u_tap3``'s pixel input registers (``signoff/pending``, row flat-timing). The worst setup path at slow runs inside the top, from a station to ``u_tracking.tap[1].left[23]``, where the sign-off command reads +0.305 ns on the same path. OpenROAD with the partitions' Liberty views and the same parasitics also reads +0.106 ns (launch clock 5.4315 against 5.3934 ns, data 7.118 against 6.984 ns), with about 1% more capacitance on every net and 0.3% to 1.5% more delay in every stage. The sign-off command reads the cell Liberty of the flow scripts' platform folder (``sg13g2_stdcell_slow_1p08V_125C.lib``, revision 0.1.3 of June 2025), while the flow and the project's scripts read the kit's own under ``$PDK_ROOT`` (revision 0.1.4 of November 2025), which differs in pin capacitances among other lines (7,066 lines of ``diff``).
+* ``make flat-timing``: func at slow passes (setup +0.106 ns, hold +0.082 ns), shift at slow passes; func and shift at fast fail by 2 ps of hold at two of ``u_tap3``'s pixel input registers (``signoff/pending``, row flat-timing). The worst setup path at slow runs inside the top, from a station to ``u_tracking.tap[1].left[23]``, where the sign-off command reads +0.305 ns on the same path. OpenROAD with the partitions' Liberty views and the same parasitics also reads +0.106 ns (launch clock 5.4315 against 5.3934 ns, data 7.118 against 6.984 ns), with about 1% more capacitance on every net and 0.3% to 1.5% more delay in every stage. The sign-off command reads the cell Liberty of the flow scripts' platform folder (``sg13g2_stdcell_slow_1p08V_125C.lib``, revision 0.1.3 of June 2025), while the flow and the project's scripts read the kit's own under ``$PDK_ROOT`` (revision 0.1.4 of November 2025), which differs in pin capacitances among other lines (7,066 lines of ``diff``). OpenROAD with the platform folder's Liberty in place of the kit's reads this path as sign-off does, to the picosecond (data arrival 12.3775 ns, slack +0.3049 ns), so the whole difference is the library's revision.
 * ``make scan-flush`` passes on all 20 chains; ``make compare-netlists`` passes (4,608 records, 2,383 stream entries, worst latency 24 cycles on both kits); ``make current-density`` passes (64.7% and 58.6% of the Metal1 limit); ``make utilization`` meets every target (regions 54.4% to 59.3%).
 * ``make handoff`` builds every view once its Liberty clean-up accepts the 0.6 ns edge limit that the partition's views give the supply ports too (it stopped with ``liberty: found 0 supply pins``). ``handoff-views`` passes; ``handoff-timing`` fails as before: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow.

@@ -56,7 +56,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 - No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end on this flow. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial); its layout, sign-off and hand-off targets were not tried that way. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script changed in a way that did not concern them (run records Fourth pass and Clock ECO on the fourth pass list each). A rebuild from the checkout runs the rebuffer-string removal in every ECO round, which the partition's first two rounds and the top's first round of this layout lack, so it will not reproduce these layouts exactly. From an empty folder the whole flow takes longer than one working session on this machine.
 - The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead.
-- Sign-off and the flow read different revisions of the kit's cell Liberty: the sign-off command reads the copy in the flow scripts' platform folder (revision 0.1.3, June 2025), while the flow's stages and the project's scripts read the kit's own under `$PDK_ROOT` (revision 0.1.4, November 2025), whose pin capacitances differ. On the top's worst path inside the top, a station to `u_tracking.tap[1].left[23]`, sign-off reads +0.305 ns and both OpenROAD and the flat-timing script read +0.106 ns from the same parasitics, about 1% more capacitance and delay at every stage. The sign-off configuration's `corner[].lib` can name the kit's files; that has not been tried.
+- Sign-off and the flow read different revisions of the kit's cell Liberty: the sign-off command reads the copy in the flow scripts' platform folder (revision 0.1.3, June 2025), while the flow's stages and the project's scripts read the kit's own under `$PDK_ROOT` (revision 0.1.4, November 2025), whose pin capacitances differ. On the top's worst path inside the top, a station to `u_tracking.tap[1].left[23]`, sign-off reads +0.305 ns and both OpenROAD and the flat-timing script read +0.106 ns from the same parasitics, about 1% more capacitance and delay at every stage; OpenROAD given the platform folder's copy reads +0.305 ns as sign-off does, so the library's revision is the whole difference. The sign-off configuration's `corner[].lib` can name the kit's files; that has not been tried.
 - `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
 - The Liberty views read optimistic against their netlists and parasitics (row above; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis.
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
