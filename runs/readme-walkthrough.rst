@@ -13,4 +13,4 @@ Not tried from a clean clone: every layout target (``tap-*``, ``top-*``), ``refe
 Release run, started
 --------------------
 
-``make signoff`` was started from a clone of commit 597169f with an empty build folder (``build`` a link to an empty cache folder), with the default thread counts. It cannot finish within the working session in which it started, and it is stopped with it. When this record was written it had reached the partition's placement. Its synthesized partition netlist equals the default build folder's but for the source-path attributes, which name the checkout's folder, and its placed partition (``4_place.odb``) has the same 39,681 instances with the same masters, locations and orientations as the default build folder's, so the flow repeats exactly at a fixed thread count up to there. Its layout can part from the default build folder's at the first ECO round, which now takes out any strings of rebuffer cells that it finds, where the default build folder's first two rounds did not.
+``make signoff`` was started from a clone of commit 597169f with an empty build folder (``build`` a link to an empty cache folder), with the default thread counts. It cannot finish within the working session in which it started, and it is stopped with it. When this record was written it had reached the partition's global route. Its synthesized partition netlist equals the default build folder's but for the source-path attributes, which name the checkout's folder; its placed partition (``4_place.odb``, 39,681 instances) and its partition after the clock tree (``5_cts.odb``, 42,989 instances) have the same instances with the same masters, locations and orientations as the default build folder's, so the flow repeats exactly at a fixed thread count up to there. Its layout can part from the default build folder's at the first ECO round, which now takes out any strings of rebuffer cells that it finds, where the default build folder's first two rounds did not.
