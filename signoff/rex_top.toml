@@ -24,6 +24,27 @@ synth = "$build/rex_top/synth.v"
 odb = "$build/rex_top/$stage.odb"
 gds = "$build/rex_top/final.gds"
 
+# The kit's own cell Liberty
+# With no corner named, the command reads the cell Liberty of the flow scripts' platform folder
+# (revision 0.1.3), while the flow, the flat timing and the hand-off read the kit's under
+# $PDK_ROOT (revision 0.1.4), whose pin capacitances differ: on the fourth pass the top's worst
+# in-top path read 0.2 ns more setup slack here than in flat timing. The SRAMs' Liberty is the
+# same in both folders but for its comment lines.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rex_top_func.sdc"]
