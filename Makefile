@@ -47,7 +47,7 @@ redo_if_changed = $(STAMP) check --recipe '$(subst ','\'',$(1))' $@ $(2) -- $^ \
 	|| { ( $(1) ) && $(STAMP) write $@ $(2) || { $(STAMP) discard $@ $(2); exit 1; }; }
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-final top-gds reference-synth
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-pixel-hold top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
 # Tap partition
@@ -190,6 +190,7 @@ top-cts: $(TOP)/5_cts.odb
 top-global-route: $(TOP)/5_global_route.odb
 top-route: $(TOP)/6_route.odb
 top-eco: $(TOP)/6_1_eco.odb
+top-pixel-hold: $(TOP)/6_4_pixel.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -268,8 +269,31 @@ $(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/
 	$(call redo_if_changed,ECO_FROM=6_2_clock ECO_TO=6_3_eco SPEF_DIR=$(TOP)/6_2_clock_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_3.log)
 
-# The hand-off comes from the second timing round, or from another stage with TOP_FINAL_STAGE
-TOP_FINAL_STAGE ?= 6_3_eco
+# Hold the pixel inputs at the partitions' pins on the second round's extracted wires
+# The partitions' views read their input hold kinder than flat timing, and the pixel nets are kept
+# from repair (flow/rex_top/pixel_hold.tcl).
+$(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_3_eco.odb signoff/rex_top.toml
+	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_3_eco))
+
+$(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/eco_procs.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call redo_if_changed,CORNER=fast ECO_FROM=6_3_eco ECO_TO=6_4_pixel SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/rex_top/pixel_hold.tcl 2>&1 | tee $(TOP)/pixel_hold.log)
+
+# Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)
+.PHONY: pixel-hold-bad
+pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl
+	@if PIXEL_HOLD_TARGET=0.5 CORNER=fast ECO_FROM=6_3_eco ECO_TO=pixel_hold_bad SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top \
+		BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/pixel_hold.tcl > $(TOP)/pixel_hold_bad.log 2>&1; then \
+		echo "pixel-hold-bad: the stage passed a target of 0.5 ns"; exit 1; \
+	elif grep -q "pixel hold FAIL: .* partition inputs under 0.5 ns" $(TOP)/pixel_hold_bad.log && [ ! -e $(TOP)/pixel_hold_bad.odb ]; then \
+		grep "pixel hold FAIL" $(TOP)/pixel_hold_bad.log; \
+		echo "pixel-hold-bad: the stage failed on a target of 0.5 ns, as it must"; \
+	else \
+		echo "pixel-hold-bad: the stage stopped without its FAIL line (see $(TOP)/pixel_hold_bad.log)"; exit 1; \
+	fi
+
+# The hand-off comes from the pixel hold stage, or from another stage with TOP_FINAL_STAGE
+TOP_FINAL_STAGE ?= 6_4_pixel
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final),$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef)
 
