@@ -1,28 +1,28 @@
 name,figure,value
 rex_tap,bench_line_cycles,512
-rex_tap,cell_area_um2,826860
-rex_tap,core_area_um2,1.95096e+06
-rex_tap,die_area_um2,1.97561e+06
+rex_tap,cell_area_um2,837362
+rex_tap,core_area_um2,1.98325e+06
+rex_tap,die_area_um2,2.00815e+06
 rex_tap,excepted_endpoints,0
 rex_tap,exceptions,4
-rex_tap,hold_slack_ns,0.061664
+rex_tap,hold_slack_ns,0.030735
 rex_tap,period_ns,8.47
-rex_tap,power_mw,44.153
-rex_tap,setup_slack_ns,0.40836
+rex_tap,power_mw,44.9232
+rex_tap,setup_slack_ns,0.139097
 rex_tap,synth_cells,39604
 rex_tap,timed_endpoints,44122
-rex_tap,wire_length_um,2.59631e+06
+rex_tap,wire_length_um,2.62943e+06
 rex_top,bench_line_cycles,512
 rex_top,cell_area_um2,819334
 rex_top,core_area_um2,1.05354e+07
 rex_top,die_area_um2,1.05935e+07
 rex_top,excepted_endpoints,20
 rex_top,exceptions,6
-rex_top,hold_slack_ns,0.042427
+rex_top,hold_slack_ns,0.031358
 rex_top,max_delays_ns,8.47
 rex_top,period_ns,8.47
-rex_top,power_mw,203.25
-rex_top,setup_slack_ns,0.304873
+rex_top,power_mw,204.737
+rex_top,setup_slack_ns,0.105807
 rex_top,synth_cells,41612
 rex_top,timed_endpoints,41296
-rex_top,wire_length_um,4.34457e+06
+rex_top,wire_length_um,4.3446e+06
