@@ -10,16 +10,16 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass). Both levels were laid out from their floorplans in the default build folder; then a new stage moved the registers that hung far from their clock branches, balanced the top's gated clock branches against its ungated tree, and a timing round after it took out strings of rebuffer cells. Both levels are routed to GDS. Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. (A first whole run failed its record check only because `runs/signoff.csv`, which `signoff run --record` writes, held the third pass's figures; the run in the table below wrote this pass's.) The figures are from the flow of commit b1138a2 on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c) unless a row says otherwise.
+This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and are routed to GDS. Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks (worst clock slew 105.7 ps at typical, was 307), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build` on the partition's `6_4_eco`, flow of commit bb6b1fb |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 95.8 ps at typical, was 303), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json --record` on the top's `6_3_eco`, flow of commit b1138a2 |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.314 ns, hold +0.052 ns, every mode and corner | partition sign-off |
-| Core clock 8.47 ns, top | 0 ns or better | setup +0.305 ns (was -0.319 ns on the tracking loop's curvature paths), hold +0.042 ns, both modes at every corner | top sign-off, partitions by their routed views |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 28 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build --record` on the partition's `6_4_eco`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 97.8 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json --record` on the top's `6_4_pixel`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932 |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off |
+| Core clock 8.47 ns, top | 0 ns or better | setup +0.106 ns, hold +0.031 ns (fast), both modes at every corner | top sign-off, partitions by their routed views |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs |
@@ -33,7 +33,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` on the fourth pass's RTL (unchanged since) |
 | No unknown control output after reset (four-state) | none | none | `make four-state` on the fourth pass's RTL (unchanged since) |
 | Scan shift flush of all 20 chains | every chain | all 20 pass: 1,809 or 1,810 flops in each partition chain, 2,126 or 2,127 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` on the routed netlists |
-| Flat timing | both modes, slow and fast | fails by 2 ps at fast: in func and shift, hold -0.002 ns at `u_tap3`'s pixel input registers (`pix3_data[0]` and `[2]`), where the Liberty views read the partitions' input hold 0.074 ns kinder at fast. At slow, func passes with setup +0.106 ns (station to `u_tracking.tap[1].left[23]`, inside the top, where the Liberty-view sign-off reads +0.305 ns on its worst path) and hold +0.082 ns; shift passes at slow. Every other crossing of a partition's edge passes (input hold at fast +0.020 to +0.061 ns on taps 0 to 2) | `make flat-timing` on the sign-off netlists and parasitics |
+| Flat timing | both modes, slow and fast | passes in all four runs: setup +0.106 ns at slow (a station to `u_tracking.tap[1].left[23]`, inside the top, the same path and figure as sign-off's), hold +0.031 ns at fast (inside the top) and +0.082 ns at slow. Every crossing of a partition's edge passes; input hold at fast is +0.041 to +0.061 ns (`u_tap3` +0.053 ns, which missed by 2 ps before the pixel hold stage) | `make flat-timing` on the sign-off netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 64.7% of the Metal1 limit in the partition and 58.6% in the top, and at most 16.5% of a via's | `make current-density` |
 | Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,383 stream entries, worst latency 24 cycles on both) | `make compare-netlists` on the routed netlists |
 | Hand-off views | every view built and checked | `make handoff` builds every view; `handoff-views` passes on both levels and modes and the reference SDC reads on its own; `handoff-timing` fails: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow, while the netlists with their parasitics pass every crossing | `make handoff handoff-check` |
@@ -48,17 +48,17 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
 | `rex_tap` | 837,362 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 54.4% to 59.3% |
-| `rex_top` | 819,334 um2 after its second timing round (`6_3_eco`), beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
+| `rex_top` | 819,334 um2 after its pixel hold stage (`6_4_pixel`), beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
 The areas are `final: standard-cell area` in each level's `final.log` (fourth pass, after the clock ECO).
 
 ### Open items
 
-- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end on this flow. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial); its layout, sign-off and hand-off targets were not tried that way. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script changed in a way that did not concern them (run records Fourth pass and Clock ECO on the fourth pass list each). A rebuild from the checkout runs the rebuffer-string removal in every ECO round, which the partition's first two rounds and the top's first round of this layout lack, so it will not reproduce these layouts exactly. From an empty folder the whole flow takes longer than one working session on this machine.
+- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end (run record Release run; section Release 1.0 below). The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial); the layout and sign-off targets are being tried that way by the release run, and the hand-off targets have not been. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script or configuration changed in a way that did not concern them (run records Fourth pass, Clock ECO on the fourth pass, and Pixel hold and the kit's Liberty at sign-off list each). A rebuild from the checkout runs the rebuffer-string removal in every ECO round, which the partition's first two rounds and the top's first round of this layout lack, so it will not reproduce these layouts exactly. From an empty folder the whole flow takes longer than one working session on this machine.
 - The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead.
-- Sign-off and the flow read different revisions of the kit's cell Liberty: the sign-off command reads the copy in the flow scripts' platform folder (revision 0.1.3, June 2025), while the flow's stages and the project's scripts read the kit's own under `$PDK_ROOT` (revision 0.1.4, November 2025), whose pin capacitances differ. On the top's worst path inside the top, a station to `u_tracking.tap[1].left[23]`, sign-off reads +0.305 ns and both OpenROAD and the flat-timing script read +0.106 ns from the same parasitics, about 1% more capacitance and delay at every stage; OpenROAD given the platform folder's copy reads +0.305 ns as sign-off does, so the library's revision is the whole difference. The sign-off configuration's `corner[].lib` can name the kit's files; that has not been tried.
+- The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
-- The Liberty views read optimistic against their netlists and parasitics (row above; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis.
+- The Liberty views read optimistic against their netlists and parasitics (row Hand-off views; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis. At the fast corner the partitions' views read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges.
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
