@@ -36,7 +36,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Flat timing | both modes, slow and fast | passes in all four runs: setup +0.106 ns at slow (a station to `u_tracking.tap[1].left[23]`, inside the top, the same path and figure as sign-off's), hold +0.031 ns at fast (inside the top) and +0.082 ns at slow. Every crossing of a partition's edge passes; input hold at fast is +0.041 to +0.061 ns (`u_tap3` +0.053 ns, which missed by 2 ps before the pixel hold stage) | `make flat-timing` on the sign-off netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 64.7% of the Metal1 limit in the partition and 58.6% in the top, and at most 16.5% of a via's | `make current-density` |
 | Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,383 stream entries, worst latency 24 cycles on both) | `make compare-netlists` on the routed netlists |
-| Hand-off views | every view built and checked | `make handoff` builds every view; `handoff-views` passes on both levels and modes and the reference SDC reads on its own; `handoff-timing` fails: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow, while the netlists with their parasitics pass every crossing | `make handoff handoff-check` |
+| Hand-off views | every view built and checked | `make handoff` builds every view; `handoff-views` passes on both levels and modes and the reference SDC reads on its own; `handoff-timing` fails: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow, while the netlists with their parasitics pass every crossing | `make handoff handoff-check` on the layouts of the pixel hold stage |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -65,6 +65,10 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 - The IR-drop shares of the limits (2.0% in a partition, 1.0% in the top) take the whole 3% per rail, so by the limits nothing is left for the chip's grid above (integration guide).
 - The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table).
 - `signoff/pending` holds every open item of the sign-off command and of the project's own scripts; the command allows only one list, so there is no `tb/pending`.
+
+### Release 1.0
+
+Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. `signoff run --release` has not been run; with the items above open, its bars would fail. What is open is listed under Open items and in `signoff/pending`.
 
 ## Tools
 
