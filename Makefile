@@ -279,6 +279,16 @@ $(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/sl
 	$(call redo_if_changed,CORNER=fast ECO_FROM=6_3_eco ECO_TO=6_4_pixel SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/rex_top/pixel_hold.tcl 2>&1 | tee $(TOP)/pixel_hold.log)
 
+# Trial of the planned clock trunk on the top's floorplan, with estimated wires, for each spacing
+# (flow/rex_top/trunk_trial.tcl); it saves no database
+TRUNK_SPACINGS = 200 300 400 600 800
+.PHONY: top-trunk-trial
+top-trunk-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_trial.tcl $(TOP_LAYOUT_VIEWS)
+	@for spacing in $(TRUNK_SPACINGS); do \
+		SPACING=$$spacing CORNER=slow BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/trunk_trial.tcl > $(TOP)/trunk_trial_$$spacing.log 2>&1 || exit 1; \
+		grep "trunk trial: spacing" $(TOP)/trunk_trial_$$spacing.log || { echo "top-trunk-trial: no summary in $(TOP)/trunk_trial_$$spacing.log"; exit 1; }; \
+	done
+
 # Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)
 .PHONY: pixel-hold-bad
 pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl
