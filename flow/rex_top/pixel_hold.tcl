@@ -12,7 +12,8 @@
 # holds every partition input to a view hold slack of 0.15 ns at the fast corner (the 0.107 ns
 # and the ECO rounds' hold margin of 0.03 ns, rounded up) by giving a pixel port's buffer the
 # delay of a delay cell of the same width, in place. Every other partition input read at least
-# 0.15 ns on the views of the fourth pass; any that doesn't is listed, and fails the stage.
+# 0.15 ns on the views of the fourth pass; one that doesn't gets a delay cell ahead of its pin.
+# An input that stays short after the slowest cell is listed, and fails the stage.
 #
 # The stage reads the fast corner alone (CORNER=fast), as sign-off does. The budgets count from
 # the register nearest the clock's mean arrival over the corners loaded, and with the slow corner
@@ -51,39 +52,56 @@ proc pin_slack {pin min_max corner} {
 }
 
 set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == rex_tap" *] -filter "direction == input"]
+set micron [$block getDbUnitsPerMicron]
 set swapped 0
+set inserted 0
 set short {}
 foreach pin $partition_inputs {
     set name [get_full_name $pin]
     if {[string match */clk $name]} continue
     set slack [pin_slack $pin min fast]
     if {$slack eq "" || $slack >= $pixel_hold_target} continue
+    set was $slack
 
-    # Only a pixel pin's own port buffer is changed here; the top's hold repair covers the rest
+    # A pixel pin's port buffer takes the delay in place, since the pixel nets are kept; any other
+    # input gets a delay cell ahead of the pin, where the top's hold repair left it short
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {![string match {*/pix_*} $name] || $driver eq "NULL"} {
-        lappend short [list $name $slack]
-        continue
+    if {[string match {*/pix_*} $name]} {
+        if {$driver eq "NULL" || [lsearch -exact $pixel_delay_cells [[[$driver getInst] getMaster] getName]] < 0} {
+            lappend short [list $name $slack]
+            puts "pixel hold: $name is not driven by a pixel port buffer"
+            continue
+        }
+        set inst [$driver getInst]
+    } else {
+        # The estimates go stale with every cell changed before, and insert_buffer then stops with
+        # EST-0104: estimate the wires and read the extracted ones over them again first
+        estimate_parasitics -placement
+        read_parasitics
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set buffer_name eco_partition_hold_$inserted
+        insert_buffer -buffer_cell [lindex $pixel_delay_cells 1] -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + 5.0}]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        estimate_parasitics -placement
+        read_parasitics
+        # The new cell drives the pin; the tool may add a number to the name given
+        set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        incr inserted
+        set slack [pin_slack $pin min fast]
     }
-    set inst [$driver getInst]
     set cell [sta::find_instance [$inst getName]]
     set master [[$inst getMaster] getName]
-    set start [lsearch -exact $pixel_delay_cells $master]
-    if {$start < 0} {
-        lappend short [list $name $slack]
-        puts "pixel hold: $name is driven by [$inst getName] ($master), not a pixel port buffer"
-        continue
-    }
-    set was $slack
-    foreach next [lrange $pixel_delay_cells [expr {$start + 1}] end] {
-            replace_cell $cell $next
-        set slack [pin_slack $pin min fast]
+    foreach next [lrange $pixel_delay_cells [expr {[lsearch -exact $pixel_delay_cells $master] + 1}] end] {
         if {$slack >= $pixel_hold_target} break
+        replace_cell $cell $next
+        set slack [pin_slack $pin min fast]
     }
     puts "pixel hold: $name hold [format %.3f $was] -> [format %.3f $slack] ns at fast, setup [format %.3f [pin_slack $pin max fast]] ns at fast, [$inst getName] $master -> [[$inst getMaster] getName]"
-    if {[[$inst getMaster] getName] ne $master} { incr swapped }
+    if {[string match {*/pix_*} $name] && [[$inst getMaster] getName] ne $master} { incr swapped }
     if {$slack < $pixel_hold_target} { lappend short [list $name $slack] }
 }
+puts "pixel hold: $inserted delay cells inserted ahead of other partition inputs"
 puts "pixel hold: $swapped pixel port buffers changed"
 
 # Stop ahead of routing if any partition input stays short
@@ -94,7 +112,7 @@ if {[llength $short]} {
 }
 puts "pixel hold: every partition input at $pixel_hold_target ns of hold slack or more at fast"
 
-# Same-width cells stand where they were; the stage still legalizes and routes as any ECO does
+# Legalize the inserted cells (same-width cells stand where they were), route and fill as any ECO does
 report_worst_slack -max
 report_worst_slack -min
 end_eco $masters $to $before
