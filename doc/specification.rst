@@ -374,7 +374,7 @@ The pixel pins are on the south edge of the east column, between 760 and 1,160 u
 Top floorplan
 ~~~~~~~~~~~~~
 
-The four partitions sit in a row along the south edge, R0, at y = 10.08 um and x = 10.08, 1,260.00, 2,509.92 and 3,759.84 um, tap 0 at the west. The channels between them are 20.16 um wide and hold no rows, only the top's wires and straps. Each tap's pixel ports lie directly under the partition's pixel pins. Their nets run about 10 um straight up and are kept from repair, because no row lies near them where a repair buffer could stand. The partitions' views read input hold about 0.1 ns kinder at fast than flat timing, so a pixel hold stage on the routed top gives a pixel port's buffer a delay cell of the same width wherever the views leave under 0.15 ns of hold slack at fast (run record Pixel hold and the kit's Liberty at sign-off); on the fourth pass it changed 12 buffers of taps 0 and 3.
+The four partitions sit in a row along the south edge, R0, at y = 10.08 um and x = 10.08, 1,260.00, 2,509.92 and 3,759.84 um, tap 0 at the west. The channels between them are 20.16 um wide and hold no rows, only the top's wires and straps. Each tap's pixel ports lie directly under the partition's pixel pins. Their nets run about 10 um straight up and are kept from repair, because no row lies near them where a repair buffer could stand. The partitions' views read input hold about 0.1 ns kinder at fast than flat timing, so a pixel hold stage on the routed top gives a pixel port's buffer a delay cell of the same width wherever the views leave under 0.15 ns of hold slack at fast, and puts a delay cell ahead of any other partition input left under that (run record Pixel hold and the kit's Liberty at sign-off); on the fourth pass it changed 12 buffers of taps 0 and 3.
 
 The strip above the partitions holds the top's logic at a placement density of 0.50. At 0.65 the tracking loop packed into about a fifth of the strip's length. The two mask SRAMs stand on the strip's north edge beside the middle, R0, at x = 2,800.32 and 3,237.12 um and y = 1,994.24 um (1,967.78 um on the third pass's lower outline), with their pins facing south into the strip. The clock pins sit in the middle of the north edge, between 2,480 and 2,520 um, and the other north pins in groups from 300 um eastward: scan, resets, cluster output, AXI. From the fourth pass on every port gets a buffer at its pin. The third pass left the 56 pixel ports without one.
 

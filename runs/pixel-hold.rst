@@ -43,6 +43,8 @@ Fixes
       pixel hold FAIL: 100 partition inputs under 0.5 ns of hold slack at fast
       pixel-hold-bad: the stage failed on a target of 0.5 ns, as it must
 
+After this pass the stage was widened (commit 3a51bb9): a partition input other than a pixel pin that is under the target gets a ``sg13g2_dlygate4sd1_1`` ahead of its pin, stepped up through the same cells, where the stage used to fail on it. The estimates are renewed before each insertion, since ``insert_buffer`` stopped with EST-0104 after the pixel buffers had been changed. A trial of the widened stage on the same ``6_3_eco`` with a target of 0.25 ns (saved under another name and deleted) changed 28 pixel buffers, inserted one cell ahead of ``u_tap0/scan_in[0]`` (0.207 to 0.293 ns), legalized and routed it, needed one antenna round, and ended with no routing violation; at the real target no other input is short, so the widened stage does on this layout what the stage of this pass did. The layouts in this record come from the stage as it was at commit 09be4ab.
+
 The first try loaded both corners and changed 7 buffers; it was stopped during its route once the 0.021 ns above showed, and the stage now refuses any corner but fast.
 
 Stage ``6_4_pixel``

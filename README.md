@@ -106,7 +106,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make pixel-hold-bad` | runs the top's pixel hold stage with a hold target that it can't meet (0.5 ns) and shows it failing ahead of routing |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`) and the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin. Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
+`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`) and the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin, and puts one ahead of any other partition input left so. Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
 
 A stage is redone only when the content of its inputs or its recipe has changed. Each result in the build folder has a stamp beside it (`3_pdn.odb.stamp`) that holds the hashes of the stage's scripts, settings, constraints and RTL, its recipe with the build folder and thread counts left out, and the stamps of the upstream results. When make finds a result older than its inputs but the stamp still matches, you will see `stamp: keep` and only the result's date is refreshed, so a new checkout over a kept build folder redoes nothing. When an input has changed, `stamp: redo` names it, and the stage and every stage after it run again. The stamp is written only after the stage succeeds. Make still starts a stage only for a result older than one of its inputs, so an edit to a recipe in the Makefile alone is seen at the next such build. A result that was touched or copied keeps its stamp as long as its content matches it, and a result written outside make is taken by its content, so the stages after it run again. The stamps do not cover the installed tools, the kit or the environment, and `make -B` does not override them, so delete a result's stamp to redo its stage after such a change.
 
