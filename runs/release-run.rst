@@ -10,3 +10,22 @@ The clone is ``/var/cache/pearlfish-rex/release/checkout``, with ``build`` a lin
 
 * Started in the clone at commit 597169f with ``make signoff`` (``FLOW_THREADS`` 8). It stamped the partition's synthesis, floorplan, grid, placement, clock tree and global route (08:09 to 08:53), and the session's end stopped it in the partition's detailed route. Its synthesized partition netlist, placed partition and partition after the clock tree were compared with the default build folder's (run record README walk-through, partial, section Release run, started).
 * Resumed at 09:28 the next day, after ``git pull`` moved the clone to commit 9ae1932, whose changes from 597169f are documents, run records, ``signoff/pending`` and the ``[[corner]]`` entries of both sign-off configurations; the clone was clean (``git status`` showed nothing). The build folder was where the first part left it. ``make FLOW_THREADS=8 build/rex_tap/final.gds build/rex_tap/rex_tap.lef`` took the stamped stages through global route as current and ran the rest of the partition: detailed route (46 minutes), the two timing rounds, the clock ECO, the third timing round, the final stage, the GDS and the three Liberty views with the abstract.
+
+Partition
+---------
+
+The partition's stages ended at 12:06: detailed route 46 minutes (09:28 to 10:14), the first timing round 30, the second 36, the clock ECO 21, the third timing round 20, and the final stage, GDS and views 5, each with the sign-off command's extraction of the stage before. With the 44 minutes of the first part, the partition took about 3 hours 20 minutes at 8 threads.
+
+The release partition equals the default build folder's, on which this pass was signed off: the final DEF is the same line for line once its comment and date lines are left out (113,999 components in each), the abstract and all three Liberty views are the same byte for byte, the mean register latency at slow is 2.3533 ns in both, and the standard-cell area is 837,362 um2 in both. The GDS files differ from byte 18 on, where the stream's date is written; they were not compared further.
+
+The sky130 reference netlist was synthesized in the clone by ``make build/reference/synth.v`` beside the partition's stages (it ended at 11:46), since ``make signoff`` needs it; it is stamped like any stage.
+
+Top and sign-off
+----------------
+
+At 12:48 the clone was moved by ``git pull`` to commit 3a51bb9, which adds the top's pixel hold stage (commits 09be4ab and 3a51bb9), the top clock trunk trial target and documents, and ``make FLOW_THREADS=8 signoff`` was started. It found every partition stage current and began with the top's synthesis.
+
+Before it, at 12:07, ``make -n signoff`` was typed in the clone to list the stages. Make runs a recipe line that holds ``$(MAKE)`` even under ``-n``, and the sign-off target's recipe is one such line, so it ran ``signoff run`` on the partition into ``build/signoff/rex_tap`` for 33 minutes and then tried the top, which had no layout yet; it was stopped at 12:47, with two of its DRC processes, which had outlived it. Nothing that it wrote is read by a stage; the sign-off target empties those folders when it runs.
+
+The partition's release bars were then run in the clone on its finished partition: ``signoff run signoff/rex_tap.toml --release -D build=build --out build/signoff/rex_tap_release``. The clone's parent folder holds a link to the project's lock, so that the lock check compares the limits as in the default folder.
+
