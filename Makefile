@@ -283,10 +283,28 @@ $(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/sl
 # (flow/rex_top/trunk_trial.tcl); it saves no database
 TRUNK_SPACINGS = 200 300 400 600 800
 .PHONY: top-trunk-trial
-top-trunk-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_trial.tcl $(TOP_LAYOUT_VIEWS)
+top-trunk-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_trial.tcl flow/rex_top/trunk.tcl $(TOP_LAYOUT_VIEWS)
 	@for spacing in $(TRUNK_SPACINGS); do \
 		SPACING=$$spacing CORNER=slow BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/trunk_trial.tcl > $(TOP)/trunk_trial_$$spacing.log 2>&1 || exit 1; \
 		grep "trunk trial: spacing" $(TOP)/trunk_trial_$$spacing.log || { echo "top-trunk-trial: no summary in $(TOP)/trunk_trial_$$spacing.log"; exit 1; }; \
+	done
+
+# The same trunk laid and routed on the routed top beside its built tree, extracted by the
+# sign-off command and timed at slow and fast (flow/rex_top/trunk_route_trial.tcl,
+# flow/rex_top/trunk_time.tcl); TRUNK_SPACING in um, and TRUNK_LAYERS to hold the clock nets to a
+# layer range. It saves trunk_trial_SPACING.odb, which no stage reads.
+TRUNK_SPACING ?= 600
+TRUNK_FROM ?= final
+TRUNK_TRIAL = trunk_trial_$(TRUNK_SPACING)$(if $(TRUNK_LAYERS),_$(subst -,_,$(TRUNK_LAYERS)))
+.PHONY: top-trunk-route-trial
+top-trunk-route-trial: $(TOP)/$(TRUNK_FROM).odb $(BUILD)/signoff/rex_top/parasitics/slow_1p08V_125C.spef flow/rex_top/trunk_route_trial.tcl flow/rex_top/trunk_time.tcl flow/rex_top/trunk.tcl
+	$(if $(TRUNK_LAYERS),CLOCK_LAYERS=$(TRUNK_LAYERS)) SPACING=$(TRUNK_SPACING) ECO_FROM=$(TRUNK_FROM) ECO_TO=$(TRUNK_TRIAL) SPEF_DIR=$(BUILD)/signoff/rex_top/parasitics \
+		LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) $(OPENROAD) flow/rex_top/trunk_route_trial.tcl > $(TOP)/$(TRUNK_TRIAL).log 2>&1
+	signoff run signoff/rex_top.toml --only parasitics -D stage=$(TRUNK_TRIAL) -D build=$(BUILD) --out $(TOP)/$(TRUNK_TRIAL)_parasitics -j $(SIGNOFF_THREADS) > $(TOP)/$(TRUNK_TRIAL)_parasitics.log 2>&1
+	for corner in slow fast; do \
+		SPACING=$(TRUNK_SPACING) CORNER=$$corner STAGE=$(TRUNK_TRIAL) SPEF_DIR=$(TOP)/$(TRUNK_TRIAL)_parasitics/parasitics BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+			$(OPENROAD) flow/rex_top/trunk_time.tcl > $(TOP)/$(TRUNK_TRIAL)_$$corner.log 2>&1 || exit 1; \
+		grep "trunk trial: spacing" $(TOP)/$(TRUNK_TRIAL)_$$corner.log || { echo "top-trunk-route-trial: no summary at $$corner"; exit 1; }; \
 	done
 
 # Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)

@@ -29,3 +29,10 @@ Before it, at 12:07, ``make -n signoff`` was typed in the clone to list the stag
 
 The partition's release bars were then run in the clone on its finished partition: ``signoff run signoff/rex_tap.toml --release -D build=build --out build/signoff/rex_tap_release``. The clone's parent folder holds a link to the project's lock, so that the lock check compares the limits as in the default folder.
 
+The partition's release bars::
+
+    SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+Every other check passed, the lock, DRC with the kit's extra rules, LVS and the record among them, with the figures of the default folder's run (setup +0.1391 ns, hold +0.0307 ns, power 44.92 mW, 837,360 um2 of cells). Under the release bars an open item fails, so the mutants, which are open in a plain run, fail here; the partition is not signed off for release 1.0.
+
