@@ -34,5 +34,5 @@ The partition's release bars::
     SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
     fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
 
-Every other check passed, the lock, DRC with the kit's extra rules, LVS and the record among them, with the figures of the default folder's run (setup +0.1391 ns, hold +0.0307 ns, power 44.92 mW, 837,360 um2 of cells). Under the release bars an open item fails, so the mutants, which are open in a plain run, fail here; the partition is not signed off for release 1.0.
+Every other check passed, the lock, DRC with the kit's extra rules, LVS and the record among them, with the figures of the default folder's run (setup +0.1391 ns, hold +0.0307 ns, power 44.92 mW, 837,362 um2 of cells). Under the release bars an open item fails, so the mutants, which are open in a plain run, fail here; the partition is not signed off for release 1.0.
 
