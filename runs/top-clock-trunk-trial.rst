@@ -25,3 +25,26 @@ Pin         200 um   300 um   400 um   600 um   800 um
 Every drop gives its pin a 75 ps edge. On these estimates each trunk stage costs about 0.11 to 0.15 ns, mostly in the buffer, so fewer and longer stages reach the ends sooner, as the plan expected of the thick top metal. The plan's sweep stops at 600 um, which meets the 100 ps edge limit here with 8 buffers; 800 um meets it too (87 ps), and a try at 1,100 um in a first version of the script gave 133 ps at the first buffer after the root, over the limit.
 
 What it means for the plan, if the routed trunk comes close to these figures: with the partition's mean register latency ``L_tap`` of 2.353 ns at slow (the routed partition's views), the latest pin at 0.77 to 0.85 ns would allow a top register mean ``L_top`` of about 3.1 to 3.2 ns at slow, against 5.06 ns on the fourth pass, whose tree reached tap 0's pin only through 10 root delay buffers. The next step of the plan is the trunk routed and extracted by the sign-off command, with its real loads.
+
+Routed and extracted
+--------------------
+
+The same trunk was then laid on the routed top (the pixel hold stage's ``6_4_pixel``, default build folder) by ``flow/rex_top/trunk_route_trial.tcl``, run by hand with the scripts that ``make top-trunk-route-trial`` runs: the four partitions' clock pins move from the built tree to the trunk's drops, the top's registers stay on the built tree, whose root the feed buffer joins on the ``clk`` net, and the new cells and nets are legalized, routed, checked for antennas and filled as an ECO round does. The sign-off command then extracted each result (``signoff run --only parasitics``) and ``flow/rex_top/trunk_time.tcl`` timed it at slow and fast. Each database is saved under its own name and read by no stage.
+
+With the flow's clock layers (Metal3 to TopMetal2, the router's choice) at 600 um, the router ended with no violation and no antenna, but the extracted trunk is far slower than the estimate::
+
+    trunk trial: trial_trunk_-1_0   x  1920.0 um  arrival 0.336 ns  edge 0.193 ns
+    trunk trial: trial_trunk_1_1    x  3713.3 um  arrival 0.630 ns  edge 0.197 ns
+    trunk trial: u_tap0             pin arrival 1.217 ns  edge 0.080 ns
+    trunk trial: u_tap3             pin arrival 1.248 ns  edge 0.081 ns
+    trunk trial: spacing 600 um, 8 trunk buffers, worst buffer input edge 0.197 ns, latest partition pin 1.248 ns
+
+(fast: latest pin 0.612 ns, worst edge 0.134 ns). In the sign-off command's slow SPEF, a 600 um trunk net carries 1.3 kOhm and 0.21 pF (``trial_trunk_net_1_1``), about 2.2 Ohm and 0.35 fF per um, so the router took thin metal for most of it, not the thick top metal that the estimate assumed. The edge limit of 100 ps fails at 600 um on routed wires of the router's choice.
+
+At 400 um with the same layers (12 trunk buffers) the worst edge is 0.126 ns and the latest pin 1.266 ns at slow (0.068 ns and 0.584 ns at fast), so more buffers on thin metal do not reach the limit either. With the changed clock nets held to TopMetal1 and TopMetal2 (``CLOCK_LAYERS=TopMetal1-TopMetal2`` at 600 um), the east half improved (edges 90 to 128 ps, ``u_tap3`` at 0.977 ns) and the west half did not (169 and 176 ps, ``u_tap0`` at 1.181 ns, the latest pin); its nets still carry 0.35 to 0.89 kOhm each in the slow SPEF, where a TopMetal2 run of 600 um would carry a few ohms, so the layer range alone did not put the trunk on the top metal. The runs' summaries::
+
+    router's layers, 600 um:   worst buffer input edge 0.197 ns, latest partition pin 1.248 ns (fast 0.134, 0.612)
+    router's layers, 400 um:   worst buffer input edge 0.126 ns, latest partition pin 1.266 ns (fast 0.068, 0.584)
+    TopMetal1-2 only, 600 um:  worst buffer input edge 0.176 ns, latest partition pin 1.181 ns (fast 0.122, 0.574)
+
+What this changes in the plan: the estimate of the first section is not a bound that routing meets, and the plan's TopMetal2 track must be drawn, not asked of the router: the trunk as pre-routed wiring on its track with its via stacks to each buffer, or a non-default rule with the top metal as the only layers, before the next sweep. Even the routed figures reach the latest partition pin at 1.2 to 1.3 ns at slow, which with ``L_tap`` of 2.353 ns would allow an ``L_top`` of about 3.6 ns, against 5.06 ns on the fourth pass.
