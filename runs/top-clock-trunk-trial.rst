@@ -1,7 +1,10 @@
-Top clock trunk trial, estimated wires
-=====================================
+Top clock trunk trials
+======================
 
-The specification's plan for the top clock distribution (section Top clock distribution) is not built. Its first measured step is the trunk: ``sg13g2_buf_16`` cells on a line about 90 um above the partitions' north edges, from x = 300 to 4,700 um, fed from the ``clk`` pin in the middle of the north edge, with a drop to each partition's clock pin, and a spacing chosen for the fewest buffers at which the edge at each buffer input stays under 100 ps at slow. This trial lays that trunk on the top's grid stage (``3_pdn``, default build folder, flow of commit 09be4ab) in memory and times it; it saves no database and changes no layout.
+The specification's plan for the top clock distribution (section Top clock distribution) is not built. Its first measured step is the trunk: ``sg13g2_buf_16`` cells on a line about 90 um above the partitions' north edges, from x = 300 to 4,700 um, fed from the ``clk`` pin in the middle of the north edge, with a drop to each partition's clock pin, and a spacing chosen for the fewest buffers at which the edge at each buffer input stays under 100 ps at slow. A first trial lays that trunk on the top's grid stage (``3_pdn``, default build folder, flow of commit 09be4ab) in memory and times it with estimated wires; it saves no database and changes no layout. A second lays it on the routed top and times it on the sign-off command's extraction (section Routed and extracted). Neither changes a layout that a stage reads.
+
+Estimated wires
+---------------
 
 ``make top-trunk-trial`` runs ``flow/rex_top/trunk_trial.tcl`` for each spacing at the slow corner. It takes every sink off the ``clk`` net, places a feed buffer 20 um below the pin, the trunk's root on the trunk line under it, trunk buffers every SPACING um both ways to the ends, and one drop 40 um above each partition's clock pin from the nearest trunk buffer, and drives the partition's pin from it. The wires are estimated from placement with the TopMetal2 resistance and capacitance (``set_wire_rc -layer TopMetal2``). What this leaves out, against the plan: the routed wire and its vias down to the buffers' pins, the feed's TopMetal1, the double spacing, the sign-off command's extraction, the legality of the buffers' sites, and every load on the trunk but the drops (the register trunk and the mask SRAMs' feed hang on it too in the plan). The figures are therefore a bound to be checked, not the plan's measurement.
 
