@@ -23,7 +23,7 @@ The sky130 reference netlist was synthesized in the clone by ``make build/refere
 Top and sign-off
 ----------------
 
-At 12:48 the clone was moved by ``git pull`` to commit 3a51bb9, which adds the top's pixel hold stage (commits 09be4ab and 3a51bb9), the top clock trunk trial target and documents, and ``make FLOW_THREADS=8 signoff`` was started. It found every partition stage current and began with the top's synthesis.
+At 12:48 the clone was moved by ``git pull`` to commit 3a51bb9, which adds the top's pixel hold stage (commits 09be4ab and 3a51bb9), the top clock trunk trial target and documents, and ``make FLOW_THREADS=8 signoff`` was started. It found every partition stage current and began with the top's synthesis, whose netlist equals the default build folder's (41,612 cells, the same text once the source attributes, which name the checkout's folder, are left out). The top's floorplan, grid, placement, test-control tree, clock tree and global route followed by 13:27, and its detailed route was running when this record was last written; the session's end stops it there, and a resume goes on from the stamps.
 
 Before it, at 12:07, ``make -n signoff`` was typed in the clone to list the stages. Make runs a recipe line that holds ``$(MAKE)`` even under ``-n``, and the sign-off target's recipe is one such line, so it ran ``signoff run`` on the partition into ``build/signoff/rex_tap`` for 33 minutes and then tried the top, which had no layout yet; it was stopped at 12:47, with two of its DRC processes, which had outlived it. Nothing that it wrote is read by a stage; the sign-off target empties those folders when it runs.
 
