@@ -68,7 +68,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 ### Release 1.0
 
-Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. `signoff run --release` has not been run; with the items above open, its bars would fail. What is open is listed under Open items and in `signoff/pending`.
+Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. The partition's release bars (`signoff run signoff/rex_tap.toml --release` in the release clone, on its finished partition, which equals this pass's) give SIGNOFF FAIL on mutants alone, with the 29 other checks passing; the top's have not been run, and with mutants and levels open they would fail too. What is open is listed under Open items and in `signoff/pending`.
 
 ## Tools
 
