@@ -36,3 +36,8 @@ The partition's release bars::
 
 Every other check passed, the lock, DRC with the kit's extra rules, LVS and the record among them, with the figures of the default folder's run (setup +0.1391 ns, hold +0.0307 ns, power 44.92 mW, 837,362 um2 of cells). Under the release bars an open item fails, so the mutants, which are open in a plain run, fail here; the partition is not signed off for release 1.0.
 
+
+Started again on a new build machine
+------------------------------------
+
+Before the top's detailed route ended, the build machine was replaced, and with it every build folder: the release clone and its build folder, and the default build folder that holds the fourth pass's layouts. The records and figures of earlier runs stand as written, but none of their databases is left to read again. The release run was therefore started again from nothing: a new clone of commit 361787b with an empty build folder (``build`` a link to an empty cache folder), and ``make FLOW_THREADS=8 signoff`` at 14:19, with ``make build/rex_top/synth.v build/reference/synth.v`` beside it, so that both syntheses that do not wait for the partition run while it is laid out.
