@@ -307,6 +307,24 @@ top-trunk-route-trial: $(TOP)/$(TRUNK_FROM).odb $(BUILD)/signoff/rex_top/parasit
 		grep "trunk trial: spacing" $(TOP)/$(TRUNK_TRIAL)_$$corner.log || { echo "top-trunk-route-trial: no summary at $$corner"; exit 1; }; \
 	done
 
+# The same trunk routed alone on the top's grid stage, with every standard cell and signal net
+# taken out (flow/rex_top/trunk_alone_trial.tcl), extracted by the sign-off command and timed at
+# slow and fast. The command's parasitics item then fails on the function constraints, which name
+# the removed cells, after it has written the SPEF of each corner, so the recipe goes on when the
+# slow corner's SPEF exists. TRUNK_LAYERS defaults to TopMetal1-TopMetal2.
+TRUNK_ALONE = trunk_alone_$(TRUNK_SPACING)_$(subst -,_,$(or $(TRUNK_LAYERS),TopMetal1-TopMetal2))
+.PHONY: top-trunk-alone-trial
+top-trunk-alone-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_alone_trial.tcl flow/rex_top/trunk_time.tcl flow/rex_top/trunk.tcl $(TOP_LAYOUT_VIEWS)
+	CLOCK_LAYERS=$(or $(TRUNK_LAYERS),TopMetal1-TopMetal2) SPACING=$(TRUNK_SPACING) CORNER=slow TRIAL=$(TRUNK_ALONE) BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) \
+		$(OPENROAD) flow/rex_top/trunk_alone_trial.tcl > $(TOP)/$(TRUNK_ALONE).log 2>&1
+	signoff run signoff/rex_top.toml --only parasitics -D stage=$(TRUNK_ALONE) -D build=$(BUILD) --out $(TOP)/$(TRUNK_ALONE)_parasitics \
+		-j $(SIGNOFF_THREADS) > $(TOP)/$(TRUNK_ALONE)_parasitics.log 2>&1 || test -s $(TOP)/$(TRUNK_ALONE)_parasitics/parasitics/slow_1p08V_125C.spef
+	for corner in slow fast; do \
+		SPACING=$(TRUNK_SPACING) CORNER=$$corner STAGE=$(TRUNK_ALONE) SPEF_DIR=$(TOP)/$(TRUNK_ALONE)_parasitics/parasitics BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) \
+			$(OPENROAD) flow/rex_top/trunk_time.tcl > $(TOP)/$(TRUNK_ALONE)_$$corner.log 2>&1 || exit 1; \
+		grep "trunk trial: spacing" $(TOP)/$(TRUNK_ALONE)_$$corner.log || { echo "top-trunk-alone-trial: no summary at $$corner"; exit 1; }; \
+	done
+
 # Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)
 .PHONY: pixel-hold-bad
 pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl

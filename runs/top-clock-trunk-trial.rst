@@ -51,3 +51,30 @@ At 400 um with the same layers (12 trunk buffers) the worst edge is 0.126 ns and
     TopMetal1-2 only, 600 um:  worst buffer input edge 0.176 ns, latest partition pin 1.181 ns (fast 0.122, 0.574)
 
 What this changes in the plan: the estimate of the first section is not a bound that routing meets, and the plan's TopMetal2 track must be drawn, not asked of the router: the trunk as pre-routed wiring on its track with its via stacks to each buffer, or a non-default rule with the top metal as the only layers, before the next sweep. Even the routed figures reach the latest partition pin at 1.2 to 1.3 ns at slow, which with ``L_tap`` of 2.353 ns would allow an ``L_top`` of about 3.6 ns, against 5.06 ns on the fourth pass.
+
+Routed alone
+------------
+
+The beside-the-design trials leave open whether the router cannot put the trunk on the top metal or whether the design's own wiring pushed it off. ``make top-trunk-alone-trial`` (``flow/rex_top/trunk_alone_trial.tcl``) answers that. It lays the same trunk on the top's grid stage (``3_pdn``) with every standard cell and every signal net taken out, so that only the partitions, the mask SRAMs, the supply grid and the trunk remain, routes it with the clock nets held to ``TRUNK_LAYERS`` (TopMetal1 and TopMetal2 by default), has the sign-off command extract it (``signoff run --only parasitics``) and times it at slow and fast with ``flow/rex_top/trunk_time.tcl``. The command's parasitics item ends in an error after the extraction, because the function constraints name cells that the trial removed; the SPEF of every corner is written before that, and the timing reads it.
+
+These runs were made by hand with the target's scripts, in a scratch folder, while the release run laid out the partition: the top's floorplan and grid were built on the abstract written from that run's placed partition (the same outline and pins as the routed one), and the timing read the partition's views of its clock-tree stage (``5_cts``, the early views; mean register latency 2.559 ns at slow). Every trunk routed with no violation left. Figures in ns; the partition pin arrival is counted from the ``clk`` pin::
+
+    trunk trial: spacing 600 um, 8 trunk buffers, worst buffer input edge 0.087 ns, latest partition pin 0.944 ns
+    trunk trial: u_tap0             pin arrival 0.944 ns  edge 0.094 ns
+
+======================  ===========  =================  ===================  =================  ===================
+Spacing, layers         Buffers      Worst edge, slow   Latest pin, slow     Worst edge, fast   Latest pin, fast
+======================  ===========  =================  ===================  =================  ===================
+200 um, TopMetal1-2     23           0.050              1.489                0.026              0.685
+300 um, TopMetal1-2     16           0.059              1.215                0.031              0.558
+400 um, TopMetal1-2     12           0.068              1.028                0.036              0.470
+600 um, TopMetal1-2     8            0.087              0.944                0.048              0.430
+800 um, TopMetal1-2     6            0.108              0.858                0.061              0.391
+600 um, Metal3 up       8            0.078              0.928                0.038              0.423
+======================  ===========  =================  ===================  =================  ===================
+
+The latest pin is ``u_tap0``'s at every spacing, and each drop gives its partition pin a 94 to 95 ps edge at slow. The routed DEF of the 600 um trunk shows each trunk net on one TopMetal2 run between its buffers, with a via stack to each buffer's pin and the drops on TopMetal1. Its nets carry 270 to 770 Ohm each in the nominal extraction, nearly all of it in the single-cut via stacks (Via1 to Via4 at 20 Ohm a cut), and 50 to 96 fF.
+
+Routed alone, the trunk meets the plan's 100 ps edge limit up to 600 um and comes within 0.1 ns of the estimate of the first section, even with the router free to use Metal3 and up. So the router does take the top metal, and the slow trunks of the section before came from the design's own wiring, which was routed first and holds the top metal's tracks and the lower layers around the buffers. The earlier reading, that the router keeps the trunk on thin metal whatever it is given, was wrong, and the sum of a net's resistances, which the via stacks dominate, is no measure of its layer.
+
+For the plan this means: the spacing is 600 um (8 trunk buffers), the fewest at which every buffer input stays under 100 ps at slow, and the trunk must be laid and routed before the rest of the design, with its track and via stacks kept free of other wiring, as the plan's build order already says. With the routed partition's ``L_tap`` of 2.353 ns (fourth pass), tap 0's pin at 0.944 ns would allow an ``L_top`` of about 3.3 ns at slow, against 5.06 ns on the fourth pass. What is not measured here: the trunk beside the rest of the routed design, with its track reserved, the register trunk and the mask SRAMs' feed hung on it, the double spacing, and the extraction with the design's neighbours. The top's clock stage does not build it yet.
