@@ -73,7 +73,7 @@ Spacing, layers         Buffers      Worst edge, slow   Latest pin, slow     Wor
 600 um, Metal3 up       8            0.078              0.928                0.038              0.423
 ======================  ===========  =================  ===================  =================  ===================
 
-The latest pin is ``u_tap0``'s at every spacing, and each drop gives its partition pin a 94 to 95 ps edge at slow. The routed DEF of the 600 um trunk shows each trunk net on one TopMetal2 run between its buffers, with a via stack to each buffer's pin and the drops on TopMetal1. Its nets carry 270 to 770 Ohm each in the nominal extraction, nearly all of it in the single-cut via stacks (Via1 to Via4 at 20 Ohm a cut), and 50 to 96 fF.
+The latest pin is ``u_tap0``'s at every spacing, and each drop gives its partition pin a 94 to 95 ps edge at slow. The routed DEF of the 600 um trunk shows each trunk net on one TopMetal2 run between its buffers, with a via stack to each buffer's pin and the drops on TopMetal1. Its nets carry 270 to 770 Ohm each in the nominal extraction, nearly all of it in the single-cut via stacks (Via1 to Via4 at 20 Ohm a cut), and 33 to 96 fF in the sign-off command's slow SPEF.
 
 Routed alone, the trunk meets the plan's 100 ps edge limit up to 600 um and comes within 0.1 ns of the estimate of the first section, even with the router free to use Metal3 and up. So the router does take the top metal, and the slow trunks of the section before came from the design's own wiring, which was routed first and holds the top metal's tracks and the lower layers around the buffers. The earlier reading, that the router keeps the trunk on thin metal whatever it is given, was wrong, and the sum of a net's resistances, which the via stacks dominate, is no measure of its layer.
 
