@@ -19,8 +19,10 @@ Each survivor was read against the RTL to find a legal run that shows it at the 
 ==========  ================================  ==================================================================
 Level       Mutant                            Why no legal run shows it
 ==========  ================================  ==================================================================
-partition   ``sweep_valid`` stuck at 1 in     It changes only ``u_tap0``'s seam outputs, which the top leaves
-            the column store                  unconnected, because tap 0 has no left neighbour.
+partition   ``sweep_valid`` stuck at 1 in     It writes idle columns that no burst sends, unless lines shorter
+            the column store                  than 26 cycles make the bursts overlap, and the specification
+                                              leaves the seam records of such lines undefined (section Pixel
+                                              input and lines).
 partition   ``changed`` stuck at 1 for the    The engine's clock runs in the idle phase only when ``changed`` is
             engine's ``negative``             set. With ``scan_en`` high it also runs, but the target then equals
                                               the work copy, so the same sign is loaded.
@@ -68,4 +70,4 @@ What stays open
 
 Both levels stay open on the mutants check, with the reasons above in ``signoff/pending``. No bench change was made, so the bench, coverage and gate-level checks were not run again. The arguments rest on reading the RTL and on the hand-run copies of core_reset. The command's proofs of these mutants did not finish within their time limit, so no tool has proved them.
 
-The partition's draw is judged through the top's bench with the mutants in ``u_tap0``, whose seam outputs are unconnected, so some of its seam logic can never be caught there. Two control survivors of the partition (``line_parity`` of ``u_tap0``'s resampler stuck at 0 and at 1) act only on a row that becomes due after skipped rows, and they should show where such a row has a cluster in tap 0 whose window reaches tap 1's columns. Both survive every run, so no case has that row on a line of the parity that shows it. They were left alone, because control logic already meets its bar and the case would have to change.
+The partition's draw is judged through the top's bench. The command replaces the partition's module in all four taps, so each mutant is in every copy, and the seam logic is exercised by taps 1 to 3, whose left neighbours read their bursts; only ``u_tap0``'s own seam outputs are unconnected. A first reading of the column store's survivor took the mutant to be in ``u_tap0`` alone, which the generated bench (``mutated.v``, one ``rex_tap`` module for all four instances) does not bear out; the reason in the table is the one that holds for every copy. Two control survivors of the partition (``line_parity`` of ``u_tap0``'s resampler stuck at 0 and at 1) act only on a row that becomes due after skipped rows, and they should show where such a row has a cluster in tap 0 whose window reaches tap 1's columns. Both survive every run, so no case has that row on a line of the parity that shows it. They were left alone, because control logic already meets its bar and the case would have to change.
