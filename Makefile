@@ -325,6 +325,31 @@ top-trunk-alone-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_alone_trial.tcl flow/
 		grep "trunk trial: spacing" $(TOP)/$(TRUNK_ALONE)_$$corner.log || { echo "top-trunk-alone-trial: no summary at $$corner"; exit 1; }; \
 	done
 
+# The same trunk laid on the top's clock-tree stage, where the plan builds it, and routed globally
+# with the whole design (flow/rex_top/trunk_grt_trial.tcl); it reports each trunk net's guide
+# layers and the trunk's timing on global-route parasitics at slow. TRUNK_GUIDES, a layer range,
+# routes the trunk alone on it first and keeps those guides; TRUNK_ROUTE=1 then routes the result
+# in detail, has the sign-off command extract it and times the trunk at slow and fast. The
+# databases (trunk_grt_*) are read by no stage.
+TRUNK_GRT = trunk_grt_$(TRUNK_SPACING)$(if $(TRUNK_GUIDES),_guides)
+trunk_grt = PHASE=$(1) LEVEL=rex_top CORNER=slow SPACING=$(TRUNK_SPACING) TRIAL=$(TRUNK_GRT) $(if $(TRUNK_GUIDES),TRUNK_GUIDES=$(TRUNK_GUIDES)) \
+	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/trunk_grt_trial.tcl > $(TOP)/$(TRUNK_GRT)_$(1).log 2>&1
+.PHONY: top-trunk-grt-trial
+top-trunk-grt-trial: $(TOP)/5_cts.odb flow/rex_top/trunk_grt_trial.tcl flow/rex_top/trunk_time.tcl flow/rex_top/trunk.tcl flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
+	$(call trunk_grt,trunk)
+	$(call trunk_grt,design)
+	grep "trunk trial: spacing" $(TOP)/$(TRUNK_GRT)_design.log
+ifeq ($(TRUNK_ROUTE),1)
+	$(call trunk_grt,route)
+	signoff run signoff/rex_top.toml --only parasitics -D stage=$(TRUNK_GRT)_routed -D build=$(BUILD) --out $(TOP)/$(TRUNK_GRT)_parasitics \
+		-j $(SIGNOFF_THREADS) > $(TOP)/$(TRUNK_GRT)_parasitics.log 2>&1
+	for corner in slow fast; do \
+		SPACING=$(TRUNK_SPACING) CORNER=$$corner STAGE=$(TRUNK_GRT)_routed SPEF_DIR=$(TOP)/$(TRUNK_GRT)_parasitics/parasitics BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) \
+			$(OPENROAD) flow/rex_top/trunk_time.tcl > $(TOP)/$(TRUNK_GRT)_routed_$$corner.log 2>&1 || exit 1; \
+		grep "trunk trial: spacing" $(TOP)/$(TRUNK_GRT)_routed_$$corner.log || { echo "top-trunk-grt-trial: no summary at $$corner"; exit 1; }; \
+	done
+endif
+
 # Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)
 .PHONY: pixel-hold-bad
 pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl
