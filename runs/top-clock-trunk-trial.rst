@@ -78,3 +78,19 @@ The latest pin is ``u_tap0``'s at every spacing, and each drop gives its partiti
 Routed alone, the trunk meets the plan's 100 ps edge limit up to 600 um and comes within 0.1 ns of the estimate of the first section, even with the router free to use Metal3 and up. So the router does take the top metal, and the slow trunks of the section before came from the design's own wiring, which was routed first and holds the top metal's tracks and the lower layers around the buffers. The earlier reading, that the router keeps the trunk on thin metal whatever it is given, was wrong, and the sum of a net's resistances, which the via stacks dominate, is no measure of its layer.
 
 For the plan this means: the spacing is 600 um (8 trunk buffers), the fewest at which every buffer input stays under 100 ps at slow, and the trunk must be laid and routed before the rest of the design, with its track and via stacks kept free of other wiring, as the plan's build order already says. With the routed partition's ``L_tap`` of 2.353 ns (fourth pass), tap 0's pin at 0.944 ns would allow an ``L_top`` of about 3.3 ns at slow, against 5.06 ns on the fourth pass. What is not measured here: the trunk beside the rest of the routed design, with its track reserved, the register trunk and the mask SRAMs' feed hung on it, the double spacing, and the extraction with the design's neighbours. The top's clock stage does not build it yet.
+
+Laid before global routing
+--------------------------
+
+The plan builds the trunk in the clock stage, before the design is routed, where the router has every track to choose from. ``make top-trunk-grt-trial`` (``flow/rex_top/trunk_grt_trial.tcl``) lays the 600 um trunk on the top's clock-tree stage (``5_cts``), moves the four partition pins from their hook-up buffers to the drops, legalizes it, and routes the whole design globally as the global route stage does. These runs were made in the default build folder on a top laid out up to its clock tree on the partition's early views (``make TOP_VIEWS=build/rex_tap/early``, flow of commit a549d9d, 4 threads), while the release run laid out the partition. The top's own registers stay on their built tree, and nothing after the trial reads its databases.
+
+Routed globally with the design, and given Metal3 to TopMetal2 as every clock net is, the trunk's guides lie on Metal3 to Metal5 (the root's net, for example, 668 um on Metal3 and 598 um on Metal5), and on global-route parasitics the worst buffer input edge is 157 ps at slow, with tap 0's pin at 1.293 ns. That run used the script's first form, which did the same in one session.
+
+With ``TRUNK_GUIDES=TopMetal1-TopMetal2`` the trunk's nets are first routed globally alone on those layers in a session of their own (the global router stops with GRT-0226 when it is run again in the same session on other nets), and after the design's global route they get those guides back. ``TRUNK_ROUTE=1`` then routes the result in detail as the detailed route stage does (0 violations left, 55 minutes at 4 threads), has the sign-off command extract it, and times the trunk. The early views' Liberty stood in for the routed partition's in the extraction's folder. Figures at slow (fast in parentheses)::
+
+    trunk trial: trial_trunk_-1_0   x  1920.0 um  arrival 0.327 ns  edge 0.199 ns
+    trunk trial: trial_trunk_1_0    x  3120.0 um  arrival 0.314 ns  edge 0.184 ns
+    trunk trial: spacing 600 um, 8 trunk buffers, worst buffer input edge 0.199 ns, latest partition pin 1.106 ns
+    (fast: worst buffer input edge 0.114 ns, latest partition pin 0.498 ns)
+
+In the routed DEF, 11 of the 13 trunk nets run on TopMetal2 with TopMetal1 drops, and their buffers see 49 to 108 ps. The root's net, which reaches both first trunk buffers (1,204 um), and the net from the second to the third east buffer (609 um) run on Metal5 instead, because their trunk-only global route had already given them Metal5 guides despite the clock layers, and the detailed router followed them. Those two nets give the 184 to 199 ps edges.

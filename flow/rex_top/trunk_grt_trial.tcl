@@ -41,6 +41,13 @@ if {$::env(PHASE) eq "trunk"} {
 
     if {[info exists ::env(TRUNK_GUIDES)]} {
         set_routing_layers -signal [join $signal_layers -] -clock $::env(TRUNK_GUIDES)
+
+        # Leave the trunk no room on the thin layers
+        # Given the top metal as its clock layers, the global router still put the root's net
+        # and one east net on Metal5, and the detailed router followed it there.
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set_global_routing_layer_adjustment $layer 1.0
+        }
         pin_access
         set_nets_to_route [lmap net [trunk_nets] {$net getName}]
         global_route -verbose
