@@ -41,3 +41,7 @@ Started again on a new build machine
 ------------------------------------
 
 Before the top's detailed route ended, the build machine was replaced, and with it every build folder: the release clone and its build folder, and the default build folder that holds the fourth pass's layouts. The records and figures of earlier runs stand as written, but none of their databases is left to read again. The release run was therefore started again from nothing: a new clone of commit 361787b with an empty build folder (``build`` a link to an empty cache folder), and ``make FLOW_THREADS=8 signoff`` at 14:19, with ``make build/rex_top/synth.v build/reference/synth.v`` beside it, so that both syntheses that do not wait for the partition run while it is laid out.
+
+The partition's stages took 3 hours 14 minutes on the new machine: synthesis to global route by 14:41, detailed route (with its antenna round) by 15:32, the first timing round with its extraction by 16:10, the second by 16:43, the clock ECO by 17:05, the third timing round by 17:28, and the final stage, GDS, extraction and the three Liberty views with the abstract by 17:33. The results match the fourth pass's records: 113,999 components in the final DEF, 837,362 um2 of standard cells and 451,950 um2 of SRAMs (``final: standard-cell area`` in ``final.log``), and a mean register latency of 2.3533 ns at slow in the views. The top's synthesis and the sky130 reference netlist had been made beside it by 14:27, and the top's floorplan began at 17:33.
+
+At 17:36 the clone was moved by ``git pull`` to commit e0265be, whose changes from 361787b are run records, documents, ``signoff/pending`` and the trunk trial scripts and targets, none of which a stage reads, and the partition's whole sign-off run was started beside the top's stages: ``signoff run signoff/rex_tap.toml -D build=build --out build/signoff/rex_tap_rebuilt -j 3``.
