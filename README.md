@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and are routed to GDS. Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
+This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and routed to GDS. That build machine has since been replaced, and its build folders with it, so the figures below are those of the records named, whose databases are gone. The release run rebuilds everything from the committed files: its partition, laid out again on the new machine, has the fourth pass's figures (113,999 components, 837,362 um2 of cells, the same mean register latency), and its top was still being laid out when this README was last written (run record Release run). Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
@@ -24,7 +24,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs |
 | Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c; run again on each level at commit 361787b with the same result (run record Mutant survivors) |
 | Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.13% | both sign-off runs |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
 | Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` on the routed levels |
@@ -54,7 +54,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 ### Open items
 
-- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end (run record Release run; section Release 1.0 below). The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial); the layout and sign-off targets are being tried that way by the release run, and the hand-off targets have not been. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script or configuration changed in a way that did not concern them (run records Fourth pass, Clock ECO on the fourth pass, and Pixel hold and the kit's Liberty at sign-off list each). The release run's partition equals this pass's, DEF, abstract and Liberty views alike (run record Release run); the top's first ECO round of this layout ran without the rebuffer-string removal that a rebuild runs, so the release's top may differ from this pass's. From an empty folder the whole flow takes longer than one working session on this machine.
+- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end (run record Release run; section Release 1.0 below). A first release run reached the top's detailed route and was lost with the build machine; the second, started at commit 361787b on the new machine, rebuilt the partition with the fourth pass's figures and was laying out the top when this README was last written. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a549d9d, the layout and sign-off targets are being tried that way by the release run, and the hand-off targets have not been. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script or configuration changed in a way that did not concern them (run records Fourth pass, Clock ECO on the fourth pass, and Pixel hold and the kit's Liberty at sign-off list each). Its top's first ECO round ran without the rebuffer-string removal that a rebuild runs, so the release's top may differ from the fourth pass's. From an empty folder the whole flow takes longer than one working session on this machine (the partition alone 3 hours 14 minutes at 8 threads).
 - The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead. Trials of its trunk (run record Top clock trunk trials) meet the plan's 100 ps edge limit when it is routed alone on the grid stage and extracted by the sign-off command (87 ps at 600 um, tap 0's pin at 0.944 ns at slow), but not when it is routed beside the finished design (126 to 197 ps), so the trunk must be routed before the rest; the top's clock stage does not do that yet.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
@@ -68,7 +68,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 ### Release 1.0
 
-Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. The partition's release bars (`signoff run signoff/rex_tap.toml --release` in the release clone, on its finished partition, which equals this pass's) give SIGNOFF FAIL on mutants alone, with the 29 other checks passing; the top's have not been run, and with mutants and levels open they would fail too. What is open is listed under Open items and in `signoff/pending`.
+Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. In the first release run, lost with its build machine, the partition's release bars (`signoff run signoff/rex_tap.toml --release` in the release clone, on its finished partition, which equalled this pass's) gave SIGNOFF FAIL on mutants alone, with the 29 other checks passing. The second release run started again from an empty folder at commit 361787b; the top's release bars have not been run in either, and with mutants and levels open they would fail too. What is open is listed under Open items and in `signoff/pending`.
 
 ## Tools
 
