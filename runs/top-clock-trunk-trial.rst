@@ -94,3 +94,24 @@ With ``TRUNK_GUIDES=TopMetal1-TopMetal2`` the trunk's nets are first routed glob
     (fast: worst buffer input edge 0.114 ns, latest partition pin 0.498 ns)
 
 In the routed DEF, 11 of the 13 trunk nets run on TopMetal2 with TopMetal1 drops, and their buffers see 49 to 108 ps. The root's net, which reaches both first trunk buffers (1,204 um), and the net from the second to the third east buffer (609 um) run on Metal5 instead, because their trunk-only global route had already given them Metal5 guides despite the clock layers, and the detailed router followed them. Those two nets give the 184 to 199 ps edges.
+
+So the trunk-only global route now gives the thin layers no room (a layer adjustment of 1.0 on Metal2 to Metal5 in that session alone), and the same three sessions were run again. Every trunk net's guides then lie on TopMetal1 and TopMetal2 (the root's net 1,210 um on TopMetal2), the detailed route again ended with 0 violations (about 55 minutes beside the release run), and the sign-off command's extraction gives::
+
+    trunk trial: trial_trunk_-1_0   x  1920.0 um  arrival 0.274 ns  edge 0.110 ns
+    trunk trial: trial_trunk_1_0    x  3120.0 um  arrival 0.274 ns  edge 0.110 ns
+    trunk trial: u_tap0             pin arrival 1.027 ns  edge 0.095 ns
+    trunk trial: spacing 600 um, 8 trunk buffers, worst buffer input edge 0.110 ns, latest partition pin 1.027 ns
+    (fast: worst buffer input edge 0.055 ns, latest partition pin 0.454 ns)
+
+==========================================  =================  ==================
+600 um trunk, sign-off extraction, slow     Worst edge (ns)    Latest pin (ns)
+==========================================  =================  ==================
+estimated on the floorplan                  0.074              0.854
+routed alone on the grid stage              0.087              0.944
+before global routing, router's guides      0.157 (estimate)   1.293 (estimate)
+before global routing, own guides           0.199              1.106
+own guides, thin layers closed              0.110              1.027
+as an ECO on the routed top                 0.197              1.248
+==========================================  =================  ==================
+
+Every buffer but the two on the root's net now stays under 100 ps (47 to 97 ps). The root's net is the longest of the trunk, since the root feeds the first buffer on each side (1,200 um in all), and among the design's wiring it carries more coupling than alone, which takes its edge from 87 to 110 ps. Giving the root one buffer for each side, both fed from the feed, would halve that net; it was not tried. The mechanism, a trunk-only global route on the top metal whose guides the design's global route keeps, holds the trunk on its track through detailed routing, so it is what the top's clock stage should use when it builds the trunk. Not measured here: the trunk on the routed partition's views, the partitions' pins padded to ``L_top - L_tap``, the register trunk and the mask SRAMs' feed, and the design's timing with the trunk.
