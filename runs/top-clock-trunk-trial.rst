@@ -104,14 +104,16 @@ So the trunk-only global route now gives the thin layers no room (a layer adjust
     (fast: worst buffer input edge 0.055 ns, latest partition pin 0.454 ns)
 
 ==========================================  =================  ==================
-600 um trunk, sign-off extraction, slow     Worst edge (ns)    Latest pin (ns)
+600 um trunk at slow                        Worst edge (ns)    Latest pin (ns)
 ==========================================  =================  ==================
-estimated on the floorplan                  0.074              0.854
+estimated on the floorplan                  0.074 (estimate)   0.854 (estimate)
 routed alone on the grid stage              0.087              0.944
 before global routing, router's guides      0.157 (estimate)   1.293 (estimate)
 before global routing, own guides           0.199              1.106
 own guides, thin layers closed              0.110              1.027
 as an ECO on the routed top                 0.197              1.248
 ==========================================  =================  ==================
+
+The rows without "(estimate)" are timed on the sign-off command's extraction; the first and the last rows were timed on the routed partition's views of the fourth pass, the others on the views of the release run's partition at its clock-tree stage (the early views).
 
 Every buffer but the two on the root's net now stays under 100 ps (47 to 97 ps). The root's net is the longest of the trunk, since the root feeds the first buffer on each side (1,200 um in all), and among the design's wiring it carries more coupling than alone, which takes its edge from 87 to 110 ps. Giving the root one buffer for each side, both fed from the feed, would halve that net; it was not tried. The mechanism, a trunk-only global route on the top metal whose guides the design's global route keeps, holds the trunk on its track through detailed routing, so it is what the top's clock stage should use when it builds the trunk. Not measured here: the trunk on the routed partition's views, the partitions' pins padded to ``L_top - L_tap``, the register trunk and the mask SRAMs' feed, and the design's timing with the trunk.
