@@ -94,3 +94,22 @@ proc report_trunk {trunk partition_pins spacing} {
     puts [format "trunk trial: spacing %s um, %d trunk buffers, worst buffer input edge %.3f ns, latest partition pin %.3f ns" \
         $spacing [expr {[llength $trunk] - 1}] $worst_edge $latest]
 }
+
+# The trunk's buffers, west to east, and the partitions' clock pins of a saved trial
+proc find_trunk {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set trunk {}
+    set partition_pins {}
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[$inst getName] eq "trial_root" || [string match trial_trunk_* [$inst getName]]} {
+            lappend trunk [list $inst [expr {double($x) / $micron}]]
+        }
+        if {[[$inst getMaster] getName] eq "rex_tap"} {
+            lassign [[$inst findITerm clk] getAvgXY] found px py
+            lappend partition_pins [list $inst clk [expr {double($px) / $micron}] [expr {double($py) / $micron}]]
+        }
+    }
+    return [list [lsort -real -index 1 $trunk] $partition_pins]
+}

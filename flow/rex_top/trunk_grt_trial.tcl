@@ -109,18 +109,7 @@ foreach net [trunk_nets] {
 }
 
 # Time the trunk with global-route parasitics
-set trunk {}
-set partition_pins {}
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {[$inst getName] eq "trial_root" || [string match trial_trunk_* [$inst getName]]} {
-        lappend trunk [list $inst [expr {double($x) / $micron}]]
-    }
-    if {[[$inst getMaster] getName] eq $tap_master} {
-        lassign [[$inst findITerm clk] getAvgXY] found px py
-        lappend partition_pins [list $inst clk [expr {double($px) / $micron}] [expr {double($py) / $micron}]]
-    }
-}
+lassign [find_trunk] trunk partition_pins
 estimate_parasitics -global_routing
 puts "trunk trial: corner $::env(CORNER), laid on 5_cts and routed globally with the design"
-report_trunk [lsort -real -index 1 $trunk] $partition_pins $spacing
+report_trunk $trunk $partition_pins $spacing

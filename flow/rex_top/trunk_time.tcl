@@ -9,19 +9,8 @@ read_spef $::env(SPEF_DIR)/[dict get $corner_suffix $::env(CORNER)].spef
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-set trunk {}
-set partition_pins {}
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {[$inst getName] eq "trial_root" || [string match trial_trunk_* [$inst getName]]} {
-        lappend trunk [list $inst [expr {double($x) / $micron}]]
-    }
-    if {[[$inst getMaster] getName] eq "rex_tap"} {
-        lassign [[$inst findITerm clk] getAvgXY] found px py
-        lappend partition_pins [list $inst clk [expr {double($px) / $micron}] [expr {double($py) / $micron}]]
-    }
-}
+lassign [find_trunk] trunk partition_pins
 create_clock -name clk -period 8.47 [get_ports clk]
 set_propagated_clock [all_clocks]
 puts "trunk trial: corner $::env(CORNER), the sign-off command's extraction of $::env(STAGE)"
-report_trunk [lsort -real -index 1 $trunk] $partition_pins $::env(SPACING)
+report_trunk $trunk $partition_pins $::env(SPACING)
