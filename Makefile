@@ -329,10 +329,11 @@ top-trunk-alone-trial: $(TOP)/3_pdn.odb flow/rex_top/trunk_alone_trial.tcl flow/
 # with the whole design (flow/rex_top/trunk_grt_trial.tcl); it reports each trunk net's guide
 # layers and the trunk's timing on global-route parasitics at slow. TRUNK_GUIDES, a layer range,
 # routes the trunk alone on it first and keeps those guides; TRUNK_ROUTE=1 then routes the result
-# in detail, has the sign-off command extract it and times the trunk at slow and fast. The
-# databases (trunk_grt_*) are read by no stage.
-TRUNK_GRT = trunk_grt_$(TRUNK_SPACING)$(if $(TRUNK_GUIDES),_guides)
-trunk_grt = PHASE=$(1) LEVEL=rex_top CORNER=slow SPACING=$(TRUNK_SPACING) TRIAL=$(TRUNK_GRT) $(if $(TRUNK_GUIDES),TRUNK_GUIDES=$(TRUNK_GUIDES)) \
+# in detail, has the sign-off command extract it and times the trunk at slow and fast, and
+# TRUNK_SPLIT_ROOT=1 gives the trunk a root buffer for each side. The databases (trunk_grt_*)
+# are read by no stage.
+TRUNK_GRT = trunk_grt_$(TRUNK_SPACING)$(if $(TRUNK_GUIDES),_guides)$(if $(TRUNK_SPLIT_ROOT),_split)
+trunk_grt = PHASE=$(1) LEVEL=rex_top CORNER=slow SPACING=$(TRUNK_SPACING) TRIAL=$(TRUNK_GRT) $(if $(TRUNK_GUIDES),TRUNK_GUIDES=$(TRUNK_GUIDES)) $(if $(TRUNK_SPLIT_ROOT),TRUNK_SPLIT_ROOT=1) \
 	BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/trunk_grt_trial.tcl > $(TOP)/$(TRUNK_GRT)_$(1).log 2>&1
 .PHONY: top-trunk-grt-trial
 top-trunk-grt-trial: $(TOP)/5_cts.odb flow/rex_top/trunk_grt_trial.tcl flow/rex_top/trunk_time.tcl flow/rex_top/trunk.tcl flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)

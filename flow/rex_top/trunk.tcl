@@ -46,11 +46,23 @@ proc lay_trunk {clock_net partition_pins spacing} {
 
     set feed [place_trunk_buffer trial_feed $pin_x [expr {$pin_y - 20.0}]]
     [$feed findITerm A] connect $clock_net
-    set root [place_trunk_buffer trial_root $pin_x $::trunk_y]
-    trunk_drive $feed $root trial_feed_net
-    set trunk [list [list $root $pin_x]]
+
+    # One root, or with TRUNK_SPLIT_ROOT one for each side, 10 um apart
+    if {[info exists ::env(TRUNK_SPLIT_ROOT)]} {
+        set roots [list -1 [place_trunk_buffer trial_root_west [expr {$pin_x - 5.0}] $::trunk_y] \
+            1 [place_trunk_buffer trial_root_east [expr {$pin_x + 5.0}] $::trunk_y]]
+    } else {
+        set root [place_trunk_buffer trial_root $pin_x $::trunk_y]
+        set roots [list -1 $root 1 $root]
+    }
+    set trunk {}
+    foreach root [lsort -unique [dict values $roots]] {
+        trunk_drive $feed $root trial_feed_net
+        lassign [$root getLocation] x y
+        lappend trunk [list $root [expr {double($x) / $micron}]]
+    }
     foreach {direction end} [list -1 [lindex $::trunk_ends 0] 1 [lindex $::trunk_ends 1]] {
-        set previous $root
+        set previous [dict get $roots $direction]
         set x $pin_x
         for {set n 0} {$direction * ($end - $x) > 1e-6} {incr n} {
             set x [expr {$direction < 0 ? max($end, $x - $spacing) : min($end, $x + $spacing)}]
@@ -103,7 +115,7 @@ proc find_trunk {} {
     set partition_pins {}
     foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
-        if {[$inst getName] eq "trial_root" || [string match trial_trunk_* [$inst getName]]} {
+        if {[string match trial_root* [$inst getName]] || [string match trial_trunk_* [$inst getName]]} {
             lappend trunk [list $inst [expr {double($x) / $micron}]]
         }
         if {[[$inst getMaster] getName] eq "rex_tap"} {
