@@ -45,3 +45,11 @@ Before the top's detailed route ended, the build machine was replaced, and with 
 The partition's stages took 3 hours 14 minutes on the new machine: synthesis to global route by 14:41, detailed route (with its antenna round) by 15:32, the first timing round with its extraction by 16:10, the second by 16:43, the clock ECO by 17:05, the third timing round by 17:28, and the final stage, GDS, extraction and the three Liberty views with the abstract by 17:33. The results match the fourth pass's records: 113,999 components in the final DEF, 837,362 um2 of standard cells and 451,950 um2 of SRAMs (``final: standard-cell area`` in ``final.log``), and a mean register latency of 2.3533 ns at slow in the views. The top's synthesis and the sky130 reference netlist had been made beside it by 14:27, and the top's floorplan began at 17:33.
 
 At 17:36 the clone was moved by ``git pull`` to commit e0265be, whose changes from 361787b are run records, documents, ``signoff/pending`` and the trunk trial scripts and targets, none of which a stage reads, and the partition's whole sign-off run was started beside the top's stages: ``signoff run signoff/rex_tap.toml -D build=build --out build/signoff/rex_tap_rebuilt -j 3``.
+
+The partition's whole sign-off run ended at 19:01::
+
+    SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the fourth pass's run on the kit's cell Liberty (run record Pixel hold and the kit's Liberty at sign-off): setup +0.139 ns at slow, hold +0.031 ns at fast, worst clock slew 107.5 ps, IR drop 0.23%, 44.92 mW, 837,362 um2 of cells, DRC with the kit's extra rules clean, LVS clean, gate simulation 24 of 24, coverage 98.67% of lines and 98.93% of branches, and mutants 25 of 30 (control logic 16 of 20). The partition's release bars were not run on this build; with the mutants open they would fail, as in the first release run.
+
+When the session that started this run ended, the top was in its first timing round (``6_1_eco``), after its detailed route; the session's end stops it there, and a resume goes on from the stamps if the build folder is still there.
