@@ -10,13 +10,13 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and routed to GDS. That build machine has since been replaced, and its build folders with it, so the figures below are those of the records named, whose databases are gone. The release run rebuilds everything from the committed files: its partition, laid out again on the new machine, has the fourth pass's figures (113,999 components, 837,362 um2 of cells, the same mean register latency), and its top was still being laid out when this README was last written (run record Release run). Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
+This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and routed to GDS. That build machine has since been replaced, and its build folders with it, so the figures below are those of the records named, whose databases are gone. The release run rebuilds everything from the committed files: its partition, laid out again on the new machine, has the fourth pass's figures (113,999 components, 837,362 um2 of cells, the same mean register latency, and a whole sign-off run that is again SIGNOFF OPEN on mutants alone with the same slack, power and IR drop), and its top was still being laid out when this README was last written (run record Release run). Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 28 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build --record` on the partition's `6_4_eco`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 28 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build --record` on the partition's `6_4_eco`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932; the same figures from the whole run on the release run's partition, rebuilt from an empty folder at commit 361787b on the new machine (run record Release run) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 97.8 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json --record` on the top's `6_4_pixel`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932 |
 | Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off |
 | Core clock 8.47 ns, top | 0 ns or better | setup +0.106 ns, hold +0.031 ns (fast), both modes at every corner | top sign-off, partitions by their routed views |
