@@ -52,4 +52,4 @@ The partition's whole sign-off run ended at 19:01::
 
 Every figure equals the fourth pass's run on the kit's cell Liberty (run record Pixel hold and the kit's Liberty at sign-off): setup +0.139 ns at slow, hold +0.031 ns at fast, worst clock slew 107.5 ps, IR drop 0.23%, 44.92 mW, 837,362 um2 of cells, DRC with the kit's extra rules clean, LVS clean, gate simulation 24 of 24, coverage 98.67% of lines and 98.93% of branches, and mutants 25 of 30 (control logic 16 of 20). The partition's release bars were not run on this build; with the mutants open they would fail, as in the first release run.
 
-When the session that started this run ended, the top was in its first timing round (``6_1_eco``), after its detailed route; the session's end stops it there, and a resume goes on from the stamps if the build folder is still there.
+When the session that started this run ended, the top was in its clock ECO (``6_2_clock``), after its detailed route (ended 18:51) and its first timing round (ended 19:35); the session's end stops it there, and a resume goes on from the stamps if the build folder is still there.
