@@ -118,4 +118,9 @@ The rows without "(estimate)" are timed on the sign-off command's extraction; th
 
 Every buffer but the two on the root's net now stays under 100 ps (47 to 97 ps). The root's net is the longest of the trunk, since the root feeds the first buffer on each side (1,200 um in all), and among the design's wiring it carries more coupling than alone, which takes its edge from 87 to 110 ps. Giving the root one buffer for each side, both fed from the feed, would halve that net; it was not tried. The mechanism, a trunk-only global route on the top metal whose guides the design's global route keeps, holds the trunk on its track through detailed routing, so it is what the top's clock stage should use when it builds the trunk. Not measured here: the trunk on the routed partition's views, the partitions' pins padded to ``L_top - L_tap``, the register trunk and the mask SRAMs' feed, and the design's timing with the trunk.
 
-``TRUNK_SPLIT_ROOT=1`` gives the root one buffer for each side, 10 um apart, both fed from the feed. Routed alone at 600 um it takes the worst edge from 82 to 71 ps on the nominal OpenRCX extraction of ``flow/rex_top/trunk_alone_trial.tcl`` (tap 0's pin from 0.922 to 0.896 ns). The same split trunk, laid before global routing with its own guides and the thin layers closed, was still in its detailed route when the session ended, so it is not measured with the design.
+``TRUNK_SPLIT_ROOT=1`` gives the root one buffer for each side, 10 um apart, both fed from the feed. Routed alone at 600 um it takes the worst edge from 82 to 71 ps on the nominal OpenRCX extraction of ``flow/rex_top/trunk_alone_trial.tcl`` (tap 0's pin from 0.922 to 0.896 ns). The same split trunk, laid before global routing with its own guides and the thin layers closed, routed in detail with the design with 0 violations, and the sign-off command's extraction gives::
+
+    trunk trial: spacing 600 um, 9 trunk buffers, worst buffer input edge 0.107 ns, latest partition pin 0.958 ns
+    (fast: worst buffer input edge 0.067 ns, latest partition pin 0.436 ns)
+
+The first buffers on each side now see 50 and 54 ps, and tap 0's pin arrives at 0.958 ns at slow, within 14 ps of the trunk routed alone. One buffer is still over the limit: the second on the west side (107 ps), whose input net also carries the drop to ``u_tap1``; the next east buffer sees 99 ps. A spacing a little under 600 um on that stretch, or the drop taken from its own branch, is the next step; neither was tried.
