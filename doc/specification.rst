@@ -435,7 +435,7 @@ This is the plan after the independent reading of its first version (design revi
 
 *Build order and check (C12).* The clock stage builds, in order: the trunk and feed, its extraction and the measurement of tap 0's pin, ``L_top``, the drops, the register trunk and its padding, the region trees, the SRAM and gate trims, and ``aclk``'s tree. A named check, ``make clock-targets``, reads the routed top with the sign-off command's parasitics at each sign-off corner and reports every target above: each partition pin against ``L_top - L_tap``, each region's and each station group's mean against ``L_top``, the mask SRAMs' lead and ``aclk``'s mean. It fails on any target outside its tolerance, and is shown failing once on a top with one drop left unpadded.
 
-The insertion targets of the first version (tap 0's pin by 0.9 ns, ``L_top`` of 3.3 ns) were not derived and are withdrawn (C4); the trunk's measurement sets them. The sweep was run on the trunk routed alone on the top's grid stage and extracted by the sign-off command (run record Top clock trunk trials, section Routed alone): the worst buffer input edge at slow is 50, 59, 68, 87 and 108 ps at 200, 300, 400, 600 and 800 um, so the spacing is 600 um, with 8 trunk buffers, and tap 0's pin then arrives at 0.944 ns at slow. Laid beside the routed design instead, the same trunk reached 126 to 197 ps, because the design's wiring held the top metal's tracks and the lower layers around the buffers. The trunk must therefore be routed before the rest of the design, with its track and via stacks kept clear: laid before global routing but left to the global router, it went to Metal3 to Metal5 (157 ps), while a global route of the trunk alone on TopMetal1 and TopMetal2, whose guides the design's global route keeps, held it on the top metal through detailed routing, with tap 0's pin at 1.027 ns at slow and every buffer under 100 ps but the two on the root's net (110 ps), which spans 1,200 um. The root therefore gets one buffer for each side. With ``L_tap`` of 2.353 ns at slow, that arrival allows an ``L_top`` of about 3.3 ns. The 5% derate then takes 5% of each path's unshared branches, which the plan expects to be shorter than the fourth pass's (a mean register latency of 5.37 ns at slow, with 10 root delay buffers shared and the register tree's 18 delay buffers unshared with the gated branches), but that is to be measured.
+The insertion targets of the first version (tap 0's pin by 0.9 ns, ``L_top`` of 3.3 ns) were not derived and are withdrawn (C4); the trunk's measurement sets them. The sweep was run on the trunk routed alone on the top's grid stage and extracted by the sign-off command (run record Top clock trunk trials, section Routed alone): the worst buffer input edge at slow is 50, 59, 68, 87 and 108 ps at 200, 300, 400, 600 and 800 um, so the spacing is 600 um, with 8 trunk buffers, and tap 0's pin then arrives at 0.944 ns at slow. Laid beside the routed design instead, the same trunk reached 126 to 197 ps, because the design's wiring held the top metal's tracks and the lower layers around the buffers. The trunk must therefore be routed before the rest of the design, with its track and via stacks kept clear: laid before global routing but left to the global router, it went to Metal3 to Metal5 (157 ps), while a global route of the trunk alone on TopMetal1 and TopMetal2, whose guides the design's global route keeps, held it on the top metal through detailed routing, with tap 0's pin at 1.027 ns at slow and every buffer under 100 ps but the two on the root's net (110 ps), which spans 1,200 um. The root therefore gets one buffer for each side, which in the same trial took its nets to 50 and 54 ps and tap 0's pin to 0.958 ns, with one buffer left at 107 ps. With ``L_tap`` of 2.353 ns at slow, that arrival allows an ``L_top`` of about 3.3 ns. The 5% derate then takes 5% of each path's unshared branches, which the plan expects to be shorter than the fourth pass's (a mean register latency of 5.37 ns at slow, with 10 root delay buffers shared and the register tree's 18 delay buffers unshared with the gated branches), but that is to be measured.
 
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~

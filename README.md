@@ -55,7 +55,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 ### Open items
 
 - No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end (run record Release run; section Release 1.0 below). A first release run reached the top's detailed route and was lost with the build machine; the second, started at commit 361787b on the new machine, rebuilt the partition with the fourth pass's figures and was laying out the top when this README was last written. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a549d9d, the layout and sign-off targets are being tried that way by the release run, and the hand-off targets have not been. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script or configuration changed in a way that did not concern them (run records Fourth pass, Clock ECO on the fourth pass, and Pixel hold and the kit's Liberty at sign-off list each). Its top's first ECO round ran without the rebuffer-string removal that a rebuild runs, so the release's top may differ from the fourth pass's. From an empty folder the whole flow takes longer than one working session on this machine (the partition alone 3 hours 14 minutes at 8 threads).
-- The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead. Trials of its trunk (run record Top clock trunk trials) meet the plan's 100 ps edge limit when it is routed alone on the grid stage and extracted by the sign-off command (87 ps at 600 um, tap 0's pin at 0.944 ns at slow), but not when it is routed beside the finished design (126 to 197 ps). Laid before global routing, with a trunk-only global route on the top metal whose guides the design's route keeps, it stayed on the top metal through detailed routing (worst edge 110 ps on the root's net, tap 0's pin at 1.027 ns); the top's clock stage does not build it yet.
+- The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead. Trials of its trunk (run record Top clock trunk trials) meet the plan's 100 ps edge limit when it is routed alone on the grid stage and extracted by the sign-off command (87 ps at 600 um, tap 0's pin at 0.944 ns at slow), but not when it is routed beside the finished design (126 to 197 ps). Laid before global routing, with a trunk-only global route on the top metal whose guides the design's route keeps, it stayed on the top metal through detailed routing (worst edge 110 ps on the root's net, tap 0's pin at 1.027 ns; with a root buffer for each side 107 ps at one buffer and 0.958 ns); the top's clock stage does not build it yet.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
 - The Liberty views read optimistic against their netlists and parasitics (row Hand-off views; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis. At the fast corner the partitions' views read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges.
