@@ -565,6 +565,19 @@ compare-netlists-bad: $(REFERENCE)/synth.v $(TOP)/final.v $(TAP)/final.v
 		echo "compare-netlists-bad: the inverted netlist passed"; exit 1; \
 	else echo "compare-netlists-bad: the comparison failed on the inverted netlist, as it must"; fi
 
+# Hold both levels' GDS to a stricter copy of the kit's KLayout antenna deck
+# The partition's abstract gives the top no metal inside its edge, and the kit's deck passes a gate
+# whose driver only a higher metal joins, so neither the top's check nor the deck sees those nets.
+ANTENNA_STRICT = $(BUILD)/antenna_strict
+.PHONY: antenna-strict
+
+antenna-strict: $(TAP)/final.gds $(TOP)/final.gds scripts/antenna_strict.py
+	@mkdir -p $(ANTENNA_STRICT)
+	failed=0; \
+	python3 scripts/antenna_strict.py --gds $(TAP)/final.gds --top rex_tap --out $(ANTENNA_STRICT) 2>&1 | tee $(ANTENNA_STRICT)/rex_tap.log || failed=1; \
+	python3 scripts/antenna_strict.py --gds $(TOP)/final.gds --top rex_top --out $(ANTENNA_STRICT) 2>&1 | tee $(ANTENNA_STRICT)/rex_top.log || failed=1; \
+	exit $$failed
+
 # Sign-off: every level from the checkout to GDS, the sign-off command at each level, then the
 # project's own scripts. Every step runs even when an earlier one fails, and the target fails at
 # the end if any did.
