@@ -62,12 +62,57 @@ Every other rule    the kit's    0
 
 The worst net drives two gates, at (912.02, 1089.14) and (912.02, 1091.13) um, with a ratio of 197.32 from Metal4 up. The partition meets Ant.b with 1.3% to spare.
 
-==================================  ========  ===================================  ========  =============
-Deck on the partition               Markers   Worst ratio                          Threads   Time
-==================================  ========  ===================================  ========  =============
-Stricter deck                       0         197.32 (scratch copy at 100)         2         19 min 24 s
-Kit's deck                          0         not given                            1         20 min 20 s
-==================================  ========  ===================================  ========  =============
+Top of the release run
+----------------------
+
+The top's GDS of the release run was written at 21:28 (``/var/cache/pearlfish-rex/release/build/rex_top/final.gds``, 111,757,068 bytes, with the four partitions' layouts in it) and checked from 21:32 in the same way::
+
+    python3 scripts/antenna_strict.py --gds /var/cache/pearlfish-rex/release/build/rex_top/final.gds \
+        --top rex_top --out /var/cache/pearlfish-rex/antenna-work/rex_top --threads 2
+
+        46 s  Total no. of polygons in the design is 79056587
+        48 s  Total area of the design is 10593483.264 um^2.
+      2442 s  Creating base layer with all individual ratios and diode flag
+      3083 s  Executing rule Ant.i
+    run: KLayout ended after 51.9 minutes
+
+    rule                 limit  markers  gates  worst ratio     within 10%
+    Ant.b_Metal2           200        2      2       200.79              2
+    Ant.b_Metal3           200        4      4       200.79              4
+    Ant.b_Metal4           200       10     10       242.58              8
+    Ant.b_Metal5           200       10     10       242.58              8
+    Ant.b_TopMetal1        200       10     10       242.58              8
+    Ant.b_TopMetal2        200       10     10       242.58              8
+    25 of the deck's 31 rules have no marker
+
+    ANTENNA STRICT FAIL rex_top: 46 markers on 10 gates in 51.9 minutes, listed in .../rex_top/rex_top_markers.tsv
+
+The run took 51 minutes 55 seconds and about one core (50 minutes 58 seconds of user time), with 3.9 GB at most in use by the deck's own log. The ten gates are the two gates of each of five inputs. Each input was found in the top's database by the marker's place, and its net's driver read from the same database:
+
+=================================================  ================================================================  ===========  ================
+Input (cell)                                       Driver of the net                                                 Worst ratio  First flagged on
+=================================================  ================================================================  ===========  ================
+``hold20550/A`` (sg13g2_dlygate4sd3_1)             ``u_tap3/corr_data[15]``, partition pin                           242.58       Metal4
+``hold20533/A`` (sg13g2_dlygate4sd3_1)             ``u_tap3/corr_data[18]``, partition pin                           205.43       Metal4
+``u_tracking.curvature_x[17]`` scan input (SCD)    station register ``g_station[3].u_inbound_station.data_out[81]``  200.79       Metal2
+``u_mask_store.u_bank1.u_macro`` at ``A_DIN[30]``  ``wire19749`` (sg13g2_buf_4)                                      200.57       Metal4
+``hold20505/A`` (sg13g2_dlygate4sd3_1)             ``u_tap0/clu_data[24]``, partition pin                            200.24       Metal3
+=================================================  ================================================================  ===========  ================
+
+Three of the five are the nets that the check was written for. Each runs from a partition's output pin to a hold delay cell that the top's repair placed just north of the partition's edge, and it joins its driver only on a layer above the one first flagged. The abstract gives the top none of the partition's metal on these nets, so the top's own check found nothing on them (the antenna report of the top's last stage, ``6_4_pixel_antenna.rpt``, is empty), and the sign-off command's antenna check, which reads the same database, can't see them either. The other two nets lie in the top alone and are less than 0.5% over the limit. The mask SRAM's marker sits in the macro's layout at its ``A_DIN[30]`` pin (net ``net19744``), most likely that pin's input gate, which the SRAM's LEF does give (``ANTENNAGATEAREA 0.20085 LAYER Metal2``). Why the top's check passed these two was not looked into.
+
+The worst ratio, 242.58, is beyond the 220 that the sign-off command's help would let stand, and the other four are between 200 and 220. No fix has been made. The same help advises an ``sg13g2_antennanp`` beside each input of a partition and beside each gate that a partition drives, placed before global routing.
+
+The kit's deck was run on the top's GDS in the same way as on the partition, and found nothing. So the kit's deck passes all five nets, and the stricter deck gained them:
+
+=========  =============  ========  =======================  ========  =============
+Level      Deck           Markers   Worst ratio              Threads   Time
+=========  =============  ========  =======================  ========  =============
+rex_tap    Stricter deck  0         197.32 (Ant.b at 100)    2         19 min 24 s
+rex_tap    Kit's deck     0         not given                1         20 min 20 s
+rex_top    Stricter deck  46        242.58                   2         51 min 55 s
+rex_top    Kit's deck     0         not given                1         50 min 26 s
+=========  =============  ========  =======================  ========  =============
 
 Bad input
 ---------
@@ -110,6 +155,6 @@ Report of a failed run, read alone                  ``ANTENNA STRICT FAIL broken
 Not run
 -------
 
-* The top has not been checked yet. Its GDS was written in the release build folder at 21:28, after the partition's first run, and its check was started at 21:32 with the same command (``--gds .../rex_top/final.gds --top rex_top``). The top's GDS holds the partitions' layouts, so it is the run that judges the nets across the partitions' edges, which are the reason for the check. The sign-off command's help expects it to take over half an hour, and it will need more memory than the partition's 2.4 GB.
 * ``make antenna-strict`` itself was not run. Its commands were listed with ``make -n`` in a scratch build folder.
-* The target is not part of ``make signoff`` or ``make ci``.
+* The target is not part of ``make signoff`` or ``make ci``, and no make target runs the bad layout. It is checked by the commands above.
+* The top's five nets have not been mended, so the top fails the check.
