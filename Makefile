@@ -351,6 +351,26 @@ ifeq ($(TRUNK_ROUTE),1)
 	done
 endif
 
+# The top's clock stage with the trunk built in (CLOCK_TRUNK=1: flow/rex_top/clock_trunk_build.tcl),
+# from the top's test-tree stage into a folder of its own, TRUNK_BUILD: the trunks routed alone on
+# the top metal (flow/rex_top/trunk_route.tcl), the design's global route keeping their guides, and
+# with TRUNK_ROUTE=1 the detailed route. No stage of the default flow reads it.
+TRUNK_BUILD ?= $(BUILD)/rex_top_trunk
+trunk_stage = CLOCK_TRUNK=1 $(3) LEVEL=rex_top BUILD_DIR=$(TRUNK_BUILD) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) $(1) > $(TRUNK_BUILD)/$(2).log 2>&1
+.PHONY: top-clock-trunk-trial
+top-clock-trunk-trial: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/clock_trunk_build.tcl flow/rex_top/clock_trunk.tcl flow/rex_top/trunk.tcl \
+		flow/rex_top/trunk_route.tcl flow/global_route.tcl flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
+	mkdir -p $(TRUNK_BUILD)
+	cp $(TOP)/4_3_test_tree.odb $(TRUNK_BUILD)/
+	$(call trunk_stage,flow/rex_top/cts.tcl,5_cts)
+	$(call trunk_stage,flow/rex_top/trunk_route.tcl,5_0_trunk)
+	$(call trunk_stage,flow/global_route.tcl,5_global_route,GRT_FROM=5_0_trunk)
+	grep "clock trunk: registers\|clock trunk: mean" $(TRUNK_BUILD)/5_cts.log
+	grep "worst slack\|^tns" $(TRUNK_BUILD)/5_global_route.log
+ifeq ($(TRUNK_ROUTE),1)
+	$(call trunk_stage,flow/route.tcl,6_route)
+endif
+
 # Show the pixel hold stage failing where its target can't be met (0.5 ns of hold slack)
 .PHONY: pixel-hold-bad
 pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl

@@ -1,7 +1,28 @@
 # Global route
 
 source flow/stage.tcl
-open_stage 5_cts
+set from [expr {[info exists ::env(GRT_FROM)] ? $::env(GRT_FROM) : "5_cts"}]
+open_stage $from
+
+# Keep the guides of nets that an earlier session routed alone
+set kept_guides {}
+foreach net [[ord::get_db_block] getNets] {
+    set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
+    if {[llength $guides]} { dict set kept_guides [$net getName] $guides }
+}
+puts "global_route: [dict size $kept_guides] nets keep their own guides"
+
+proc restore_guides {kept_guides} {
+    set block [ord::get_db_block]
+    dict for {name guides} $kept_guides {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        foreach item $guides {
+            lassign $item layer via_layer box
+            odb::dbGuide_create $net $layer $via_layer $box false
+        }
+    }
+}
 
 # Route with room left on the crowded lower layers
 # Overflow that remains after the set iterations is reported and left to detailed routing.
@@ -42,6 +63,7 @@ check_cells
 
 estimate_parasitics -global_routing
 report_timing_summary
+restore_guides $kept_guides
 write_db $build/5_global_route.odb
 write_guides $build/5_global_route.guide
 puts "global_route: saved $build/5_global_route.odb"

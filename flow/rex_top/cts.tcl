@@ -25,36 +25,45 @@ foreach entry $detached {
         lappend sram_clocks $entry
     }
 }
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-split_clock_fanout 8
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency -include_internal_latency
+proc build_register_trees {args} {
+    clock_tree_synthesis {*}$args -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+        -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+        -distance_between_buffers $::clock_buffer_distance -repair_clock_nets
+    split_clock_fanout 8
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_clock_latency -include_internal_latency
+}
 
-# Clock each partition ahead of the top's registers by its own mean register latency
-# The partition's port budgets count from that mean, so its registers then see the top's
-# station registers as a balanced tree would.
-set register_latency [mean_clock_arrival clk slow]
-set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
-set tap_latency [string trim [read $file]]
-close $file
-puts "cts: mean register latency $register_latency ns, partition register latency $tap_latency ns"
-set attached [attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16 $clock_buffer_distance]
+# Build the trees from the clock trunk, or from the port
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+    source flow/rex_top/clock_trunk_build.tcl
+} else {
+    build_register_trees
 
-# Where a partition's pin cannot be reached early enough, delay the register tree instead
-# Tap 0's pin is 2.1 mm from the clock port, and even the root's earliest branch reached it
-# 0.66 ns late through a chain of buffers. The registers' tree is then delayed at its root by
-# the worst lateness, and the partitions are hung again, from the port's own net if need be.
-set late [tcl::mathfunc::max {*}[lmap entry $attached {lindex $entry 5}]]
-if {$late > 0.05} {
-    set tap_clocks [release_macro_clocks $attached]
-    # In buffers alone: one delay cell took the mean 0.41 ns past a target 0.66 ns away
-    delay_clock_root clk [expr {$register_latency + $late + 0.05}] sg13g2_buf_8 0.0
+    # Clock each partition ahead of the top's registers by its own mean register latency
+    # The partition's port budgets count from that mean, so its registers then see the top's
+    # station registers as a balanced tree would.
     set register_latency [mean_clock_arrival clk slow]
-    puts "cts: register tree delayed at its root by [format %.2f [expr {$late + 0.05}]] ns, mean register latency $register_latency ns"
+    set file [open $::env(TAP_DIR)/clock_latency_slow.txt]
+    set tap_latency [string trim [read $file]]
+    close $file
+    puts "cts: mean register latency $register_latency ns, partition register latency $tap_latency ns"
     set attached [attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16 $clock_buffer_distance]
+
+    # Where a partition's pin cannot be reached early enough, delay the register tree instead
+    # Tap 0's pin is 2.1 mm from the clock port, and even the root's earliest branch reached it
+    # 0.66 ns late through a chain of buffers. The registers' tree is then delayed at its root by
+    # the worst lateness, and the partitions are hung again, from the port's own net if need be.
+    set late [tcl::mathfunc::max {*}[lmap entry $attached {lindex $entry 5}]]
+    if {$late > 0.05} {
+        set tap_clocks [release_macro_clocks $attached]
+        # In buffers alone: one delay cell took the mean 0.41 ns past a target 0.66 ns away
+        delay_clock_root clk [expr {$register_latency + $late + 0.05}] sg13g2_buf_8 0.0
+        set register_latency [mean_clock_arrival clk slow]
+        puts "cts: register tree delayed at its root by [format %.2f [expr {$late + 0.05}]] ns, mean register latency $register_latency ns"
+        set attached [attach_macro_clocks $tap_clocks [expr {$register_latency - $tap_latency}] sg13g2_buf_16 $clock_buffer_distance]
+    }
 }
 attach_macro_clocks $sram_clocks [expr {$register_latency - $sram_clock_lead}] sg13g2_buf_8
 

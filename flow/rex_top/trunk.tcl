@@ -1,15 +1,17 @@
-# The planned top clock trunk, laid for a trial
-# The specification's section Top clock distribution puts sg13g2_buf_16 trunk buffers on a line
-# about 90 um above the partitions' north edges, from x = 300 to 4,700 um, fed from the clk pin in
-# the middle of the north edge, with one drop 40 um above each partition's clock pin taken from
-# the nearest trunk buffer. The trials (flow/rex_top/trunk_trial.tcl and
-# flow/rex_top/trunk_route_trial.tcl) lay it with these procedures.
+# Top clock trunk procedures
+# The trunk's sg13g2_buf_16 cells stand on a line about 90 um above the partitions' north edges,
+# from x = 300 to 4,700 um, fed from the clk pin in the middle of the north edge, with one drop
+# 40 um above each partition's clock pin taken from the nearest trunk buffer. The trials and the
+# trunk build of the clock stage (flow/rex_top/clock_trunk_build.tcl) lay it with these
+# procedures; the trials name its cells trial_*, the clock stage clock_trunk_*.
 
 set trunk_partition_north [expr {10.08 + 1632.96}]
 set trunk_y [expr {$trunk_partition_north + 90.0}]
 set trunk_ends {300.0 4700.0}
 set trunk_drop_height 40.0
 set trunk_master sg13g2_buf_16
+set trunk_prefix [expr {[info exists ::env(TRUNK_PREFIX)] ? $::env(TRUNK_PREFIX) : "trial"}]
+set trunk_split_root [info exists ::env(TRUNK_SPLIT_ROOT)]
 
 proc place_trunk_buffer {name x y} {
     set block [ord::get_db_block]
@@ -44,20 +46,20 @@ proc lay_trunk {clock_net partition_pins spacing} {
     set pin_y [expr {[[$block getDieArea] yMax] / double($micron)}]
     puts "trunk trial: clk pin at ($pin_x, $pin_y) um, trunk at y = $::trunk_y um, buffers every $spacing um"
 
-    set feed [place_trunk_buffer trial_feed $pin_x [expr {$pin_y - 20.0}]]
+    set feed [place_trunk_buffer ${::trunk_prefix}_feed $pin_x [expr {$pin_y - 20.0}]]
     [$feed findITerm A] connect $clock_net
 
     # One root, or with TRUNK_SPLIT_ROOT one for each side, 10 um apart
-    if {[info exists ::env(TRUNK_SPLIT_ROOT)]} {
-        set roots [list -1 [place_trunk_buffer trial_root_west [expr {$pin_x - 5.0}] $::trunk_y] \
-            1 [place_trunk_buffer trial_root_east [expr {$pin_x + 5.0}] $::trunk_y]]
+    if {$::trunk_split_root} {
+        set roots [list -1 [place_trunk_buffer ${::trunk_prefix}_root_west [expr {$pin_x - 5.0}] $::trunk_y] \
+            1 [place_trunk_buffer ${::trunk_prefix}_root_east [expr {$pin_x + 5.0}] $::trunk_y]]
     } else {
-        set root [place_trunk_buffer trial_root $pin_x $::trunk_y]
+        set root [place_trunk_buffer ${::trunk_prefix}_root $pin_x $::trunk_y]
         set roots [list -1 $root 1 $root]
     }
     set trunk {}
     foreach root [lsort -unique [dict values $roots]] {
-        trunk_drive $feed $root trial_feed_net
+        trunk_drive $feed $root ${::trunk_prefix}_feed_net
         lassign [$root getLocation] x y
         lappend trunk [list $root [expr {double($x) / $micron}]]
     }
@@ -66,8 +68,8 @@ proc lay_trunk {clock_net partition_pins spacing} {
         set x $pin_x
         for {set n 0} {$direction * ($end - $x) > 1e-6} {incr n} {
             set x [expr {$direction < 0 ? max($end, $x - $spacing) : min($end, $x + $spacing)}]
-            set inst [place_trunk_buffer trial_trunk_${direction}_$n $x $::trunk_y]
-            trunk_drive $previous $inst trial_trunk_net_${direction}_$n
+            set inst [place_trunk_buffer ${::trunk_prefix}_trunk_${direction}_$n $x $::trunk_y]
+            trunk_drive $previous $inst ${::trunk_prefix}_trunk_net_${direction}_$n
             lappend trunk [list $inst $x]
             set previous $inst
         }
@@ -77,9 +79,9 @@ proc lay_trunk {clock_net partition_pins spacing} {
         lassign $item inst pin x y
         set nearest [lindex [lsort -real -index 1 [lmap buffer $trunk {list [lindex $buffer 0] [expr {abs([lindex $buffer 1] - $x)}]}]] 0]
         lassign $nearest source distance
-        set drop [place_trunk_buffer trial_drop_[$inst getName] $x [expr {$y + $::trunk_drop_height}]]
-        trunk_drive $source $drop trial_drop_net_[$inst getName]
-        [$inst findITerm $pin] connect [trunk_output_net $drop trial_pin_net_[$inst getName]]
+        set drop [place_trunk_buffer ${::trunk_prefix}_drop_[$inst getName] $x [expr {$y + $::trunk_drop_height}]]
+        trunk_drive $source $drop ${::trunk_prefix}_drop_net_[$inst getName]
+        [$inst findITerm $pin] connect [trunk_output_net $drop ${::trunk_prefix}_pin_net_[$inst getName]]
         puts [format "trunk trial: %s clock pin at (%.1f, %.1f) um, fed from %s %.0f um along the trunk" [$inst getName] $x $y [$source getName] $distance]
     }
     return $trunk
@@ -115,7 +117,7 @@ proc find_trunk {} {
     set partition_pins {}
     foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
-        if {[string match trial_root* [$inst getName]] || [string match trial_trunk_* [$inst getName]]} {
+        if {[string match ${::trunk_prefix}_root* [$inst getName]] || [string match ${::trunk_prefix}_trunk_* [$inst getName]]} {
             lappend trunk [list $inst [expr {double($x) / $micron}]]
         }
         if {[[$inst getMaster] getName] eq "rex_tap"} {
