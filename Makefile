@@ -598,6 +598,20 @@ antenna-strict: $(TAP)/final.gds $(TOP)/final.gds scripts/antenna_strict.py
 	python3 scripts/antenna_strict.py --gds $(TOP)/final.gds --top rex_top --out $(ANTENNA_STRICT) 2>&1 | tee $(ANTENNA_STRICT)/rex_top.log || failed=1; \
 	exit $$failed
 
+# Show the strict antenna check failing on a small layout whose gates carry 100 um of Metal1
+.PHONY: antenna-strict-bad
+antenna-strict-bad: scripts/antenna_strict.py tests/cases/antenna_strict_bad.py
+	@mkdir -p $(ANTENNA_STRICT)/bad
+	OUTPUT=$(ANTENNA_STRICT)/bad/antenna_bad.gds klayout -b -r tests/cases/antenna_strict_bad.py
+	@if python3 scripts/antenna_strict.py --gds $(ANTENNA_STRICT)/bad/antenna_bad.gds --top antenna_bad --out $(ANTENNA_STRICT)/bad --threads 1 \
+		> $(ANTENNA_STRICT)/bad/antenna_bad.log 2>&1; then \
+		echo "antenna-strict-bad: the check passed the bad layout"; exit 1; \
+	elif grep -q "ANTENNA STRICT FAIL antenna_bad: 14 markers on 2 gates" $(ANTENNA_STRICT)/bad/antenna_bad.log; then \
+		echo "antenna-strict-bad: the check failed on both gates of the bad layout, as it must"; \
+	else \
+		echo "antenna-strict-bad: the check stopped without its FAIL line (see $(ANTENNA_STRICT)/bad/antenna_bad.log)"; exit 1; \
+	fi
+
 # Sign-off: every level from the checkout to GDS, the sign-off command at each level, then the
 # project's own scripts. Every step runs even when an earlier one fails, and the target fails at
 # the end if any did.
