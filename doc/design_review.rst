@@ -207,7 +207,7 @@ The specification's plan for the top's clock distribution from the fifth pass on
      - The 0.9 ns arrival at tap 0's pin is not derived (the third pass reached it at about 2.1 ns), and ``L_top`` is set from it.
      - Medium
      - Build and extract the trunk first, measure the arrival, set ``L_top`` from it and pad all four drops.
-     - Answered in the revised plan; the trunk is measured but not built into the top. Routed alone on the grid stage and extracted by the sign-off command, the 600 um trunk reaches tap 0's pin at 0.944 ns at slow with every buffer input edge under 100 ps; routed beside the finished design it reached 1.18 to 1.27 ns with edges over 100 ps, and laid before global routing with a trunk-only global route on the top metal it reached 1.027 ns, with 110 ps on the root's net (run record Top clock trunk trials)
+     - Answered in the revised plan; the trunk is built into the top's clock stage as a trial that the default flow does not use (run record Top clock trunk built into the clock stage), where the routed trunk reaches tap 0's pin at 1.01 ns at slow with every trunk buffer's input edge at most 91 ps. Routed alone on the grid stage and extracted by the sign-off command, the 600 um trunk reaches tap 0's pin at 0.944 ns at slow with every buffer input edge under 100 ps; routed beside the finished design it reached 1.18 to 1.27 ns with edges over 100 ps, and laid before global routing with a trunk-only global route on the top metal it reached 1.027 ns, with 110 ps on the root's net (run record Top clock trunk trials)
    * - C5
      - ``L_tap`` is the third pass's figure, and the estimated and extracted latencies of the same tree differ by 0.6 ns.
      - Medium

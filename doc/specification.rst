@@ -437,6 +437,9 @@ This is the plan after the independent reading of its first version (design revi
 
 The insertion targets of the first version (tap 0's pin by 0.9 ns, ``L_top`` of 3.3 ns) were not derived and are withdrawn (C4); the trunk's measurement sets them. The sweep was run on the trunk routed alone on the top's grid stage and extracted by the sign-off command (run record Top clock trunk trials, section Routed alone): the worst buffer input edge at slow is 50, 59, 68, 87 and 108 ps at 200, 300, 400, 600 and 800 um, so the spacing is 600 um, with 8 trunk buffers, and tap 0's pin then arrives at 0.944 ns at slow. Laid beside the routed design instead, the same trunk reached 126 to 197 ps, because the design's wiring held the top metal's tracks and the lower layers around the buffers. The trunk must therefore be routed before the rest of the design, with its track and via stacks kept clear: laid before global routing but left to the global router, it went to Metal3 to Metal5 (157 ps), while a global route of the trunk alone on TopMetal1 and TopMetal2, whose guides the design's global route keeps, held it on the top metal through detailed routing, with tap 0's pin at 1.027 ns at slow and every buffer under 100 ps but the two on the root's net (110 ps), which spans 1,200 um. The root therefore gets one buffer for each side, which in the same trial took its nets to 50 and 54 ps and tap 0's pin to 0.958 ns, with one buffer left at 107 ps. With ``L_tap`` of 2.353 ns at slow, that arrival allows an ``L_top`` of about 3.3 ns. The 5% derate then takes 5% of each path's unshared branches, which the plan expects to be shorter than the fourth pass's (a mean register latency of 5.37 ns at slow, with 10 root delay buffers shared and the register tree's 18 delay buffers unshared with the gated branches), but that is to be measured.
 
+
+A first build of this plan into the top's clock stage runs as a trial beside the default flow (``CLOCK_TRUNK=1``, run record Top clock trunk built into the clock stage), with three changes that its clock-stage logs called for. The register trunk is a balanced tree of eight leaves, not a line of buffers, because trims taken from estimated wires along a line would be wrong by most of the line's estimated delay once it runs on the top metal. Each clock gate is copied for each leaf that its registers lie nearest, since a gate's tree otherwise reached over much of the strip and came up to 1.4 ns after its region's. And every branch is trimmed to the latest, which still takes 404 buffers. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns and partition pins at 1.01 to 1.41 ns at slow, against 4.53 ns and 1.99 to 2.50 ns for the default flow's tree. It does not yet meet the plan in two ways: the partitions share only the feed with the registers, and the drops, padded on estimated wires, leave the pins 0.40 ns apart. ``make clock-targets`` is not written.
+
 Loop cycle budget
 ~~~~~~~~~~~~~~~~~
 

@@ -556,5 +556,55 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - DRC with the extra rules passes
      - 837,362 um2
      - Release run
+   * - rex_tap
+     - release run finished, whole sign-off and release bars (stages of commit 924e98a)
+     - 8723bdc
+     - +0.139
+     - 0
+     - +0.031
+     - 0; antenna 0
+     - DRC with the extra rules passes; strict antenna deck passes
+     - 837,362 um2
+     - Release run
+   * - rex_top
+     - release run finished, whole sign-off (stages of commit 924e98a)
+     - f127f28
+     - -0.128
+     - -0.128
+     - +0.031
+     - 0; antenna 0
+     - DRC passes; strict antenna deck fails (46 markers, 10 gates)
+     - 814,522 um2
+     - Release run, Strict antenna check
+   * - rex_top
+     - trunk trial, global route (``make top-clock-trunk-trial``, flow of commit ed4784d on the release run's ``4_3_test_tree``)
+     - f127f28
+     - +0.02
+     - 0
+     - +0.05
+     - 0
+     - n/a
+     - n/a
+     - Top clock trunk built into the clock stage
+   * - rex_top
+     - trunk trial, detailed route, sign-off extraction (before any ECO round)
+     - f127f28
+     - -0.34
+     - n/a
+     - -0.05 (fast)
+     - 0; antenna 8 nets
+     - 0 violations
+     - n/a
+     - Top clock trunk built into the clock stage
+   * - rex_top
+     - release run's detailed route, same extraction and script, for comparison
+     - f127f28
+     - -0.63
+     - n/a
+     - -0.09 (fast)
+     - 0
+     - n/a
+     - n/a
+     - Top clock trunk built into the clock stage
 
 A commit names the RTL. The fourth pass (rows marked so) was built in the default build folder on the flow of commits f792ffe to 16a4a6e, and its clock ECO rows on the flow of commits f12f5fb to b1138a2, and its pixel hold rows on the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932; its slack after routing is the sign-off command's. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. The third pass (rows marked so and the rows below them) was built with `make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43; its slack before routing is the flow's own, with estimated or global-route parasitics. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.
