@@ -255,15 +255,18 @@ proc reaches_port {net name depth} {
 }
 
 # Scan chains: each of the flow's chains runs from its scan_in port to its scan_out port
+# Repair can string several buffers on a long scan wire: the release run's top has five between
+# scan_in[16] and its first flop, where this check once allowed four.
+set scan_buffer_depth 12
 set chains [expr {$level eq "rex_tap" ? [lsort -integer [concat [lrange {0 1 2 3 4 5 6 7} 0 [expr {$scan_chains - 1}]]]] : [concat $core_scan_chains $axi_scan_chains]}]
 foreach index $chains {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
-    while {[set flop [next_scan_flop $net 4]] ne ""} {
+    while {[set flop [next_scan_flop $net $scan_buffer_depth]] ne ""} {
         incr length
         set net [[$flop findITerm Q] getNet]
     }
-    set ends [reaches_port $net "scan_out\[$index\]" 4]
+    set ends [reaches_port $net "scan_out\[$index\]" $scan_buffer_depth]
     target [expr {$length > 0 && $ends}] "scan chain $index runs $length flops from scan_in\[$index\] to scan_out\[$index\]"
 }
 
