@@ -53,3 +53,50 @@ The partition's whole sign-off run ended at 19:01::
 Every figure equals the fourth pass's run on the kit's cell Liberty (run record Pixel hold and the kit's Liberty at sign-off): setup +0.139 ns at slow, hold +0.031 ns at fast, worst clock slew 107.5 ps, IR drop 0.23%, 44.92 mW, 837,362 um2 of cells, DRC with the kit's extra rules clean, LVS clean, gate simulation 24 of 24, coverage 98.67% of lines and 98.93% of branches, and mutants 25 of 30 (control logic 16 of 20). The partition's release bars were not run on this build; with the mutants open they would fail, as in the first release run.
 
 When the session that started this run ended, the top was in its clock ECO (``6_2_clock``), after its detailed route (ended 18:51) and its first timing round (ended 19:35); the session's end stops it there, and a resume goes on from the stamps if the build folder is still there.
+
+Finished in the next session
+----------------------------
+
+The build folder was still there in the next session. At 20:20 the clone was moved by ``git pull`` to commit 924e98a, whose changes from e0265be are run records, documents, the trunk trial scripts and their Makefile targets, none of which a stage reads, and ``make FLOW_THREADS=8 signoff`` went on from the stamps: every finished stage was kept, and the top's clock ECO (``6_2_clock``, ended 20:48), second timing round (``6_3_eco``, 21:11), pixel hold stage (``6_4_pixel``, 21:26), final stage and GDS (21:28) ran, then the sign-off runs of both levels and the project's scripts. From the empty folder, the layout of both levels took about 6 hours 25 minutes of running at 8 threads over two sessions (partition 3 h 14 min, top 3 h 11 min with its extractions), and the sign-off runs and scripts about 2 h 20 min more.
+
+The sign-off runs of ``make signoff``::
+
+    SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL rex_top (not signed off): 27 passed; failed: slack, record; open: mutants, levels; not applicable: frozen, rebuilt, faults
+        fail setup/func/slow_1p08V_125C: -0.12841 ns (at least 0), u_tracking.offset[2].change_y[11]$_DFF_PN0_/Q to u_tracking.stat_saturated
+        fail setup_slack_ns: -0.12841, recorded as 0.10581 (within 0.169)
+
+The partition's run equals the earlier ones on this machine (29 pass, mutants 25 of 30 open). The top's differs from the fourth pass's. Its setup misses by 0.128 ns at slow, on a 7.5 ns path through the tracking loop, launched from a register behind the loop's clock gate and captured by ``u_tracking.stat_saturated`` (the tracking loop, where the third pass had missed by 0.118 ns on another path). The fourth pass's top passed with +0.106 ns, but its first ECO round had run before the removal of rebuffer strings was written, and its later stages were kept with ``make -o`` (run record Fourth pass). The release run's second timing round took out 46 rebuffer cells in 3 strings, read -0.33 ns, and repaired the two endpoints then failing; detailed routing after it left this path at -0.128 ns. The record check fails because the figures moved from the fourth pass's: setup slack, the endpoints under exceptions (28 against 20) and wire length (4.18 m against 4.34 m). Every other check passes: hold +0.031 ns at fast, worst clock slew 97.7 ps, IR drop 0.12%, 205.2 mW, LVS, DRC with the kit's main decks, gate simulation 24 of 24 and the bench.
+
+The project's scripts in ``make signoff``:
+
+==================  ==========================================================================
+Script              Result
+==================  ==========================================================================
+scan-flush          passes, all 20 chains
+four-state          passes
+flat-timing         fails in func mode at slow (setup -0.128 ns, the same path as sign-off's); passes in shift mode at slow and in both modes at fast
+current-density     passes on both levels
+loop-bound          passes (63, 73 and 83 cycles at 3, 5 and 7 lags, against 96)
+compare-netlists    passes: the sky130 reference and the IHP netlists give identical streams, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both)
+utilization         fails on the top: scan chain 16 read as 0 flops; every other target met (partition regions 54.4% to 59.3%, macro spacing 3.25 um, channels 20.16 um)
+==================  ==========================================================================
+
+``make signoff`` ended at 23:47 with ``signoff: failed: rex_top flat-timing utilization``.
+
+The utilization miss was the targets script's, not the layout's. It follows each scan chain from its ``scan_in`` port through at most four buffers to the first flop, and repair had strung five (the port's buffer and four ``wire`` buffers of a long net) ahead of chain 16's first flop, ``g_station[3].u_outbound_station.data_out[58]``; the scan flush passes that chain. The script now allows twelve (``scan_buffer_depth`` in ``flow/check_targets.tcl``), and run by hand on the release top's ``final.odb`` with that change it meets every target, chain 16 with 2,126 flops. The release clone keeps the old script, so its ``make signoff`` still reads this miss.
+
+Release bars
+------------
+
+The partition's release bars ran beside the top's sign-off (``signoff run signoff/rex_tap.toml --release -D build=build --out build/signoff/rex_tap_release -j 3``, 22:27 to 23:25)::
+
+    SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The top's release bars ran from 23:31, while ``make signoff`` was still comparing the netlists, which write only their own folder (``signoff run signoff/rex_top.toml --release -D build=build -D tap_report=build/signoff/rex_tap/report.json --out build/signoff/rex_top_release -j 6``)::
+
+    SIGNOFF FAIL rex_top (not signed off): 27 passed; failed: mutants, slack, levels, record; not applicable: frozen, rebuilt, faults
+
+It ended at 00:12. The record check fails there as in the plain run, since the clone's ``runs/signoff.csv`` still holds the fourth pass's figures; the top's figures were recorded again from this build afterwards, outside the clone (commit f41fd32), and the clone was not moved to that commit.
+
+Neither level is signed off, so release 1.0 is not released. The clone was at commit 924e98a throughout this part (``git status`` clean), and every stage's stamp matches that commit's content.

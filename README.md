@@ -4,38 +4,39 @@ Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan 
 
 ![Routed top: the four tap partitions in a row along the south edge under the strip of top logic, the two mask SRAMs on the north edge, TopMetal2 supply straps across the die](doc/figures/rex_top_routed_small.png)
 
-*The routed top, 5,004 x 2,117 um, fourth pass after the clock ECO (top RTL of commit f127f28, flow of commit b1138a2, `make routed-pictures` in the default build folder). Larger pictures are doc/figures/rex_top_routed.png and, for the partition (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, from the same layouts.*
+*The routed top, 5,004 x 2,117 um, from the release run (clean clone of commit 361787b finished at commit 924e98a, empty build folder, `flow/picture.tcl` as `make routed-pictures` runs it). The larger picture is doc/figures/rex_top_routed.png. The partition's pictures (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, are of the fourth pass, whose partition the release run rebuilt unchanged.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst), and what the chip needs to place, power, clock, reset and test the block in the integration guide, [doc/integration.rst](doc/integration.rst), with every pin in [doc/pins.rst](doc/pins.rst).
 
 ## Status
 
-This is the fourth full pass, mended on both routed levels by a clock ECO (run record Clock ECO on the fourth pass) and in the top by a pixel hold stage, and signed off on the kit's own cell Liberty (run record Pixel hold and the kit's Liberty at sign-off). Both levels were laid out from their floorplans in the default build folder and routed to GDS. That build machine has since been replaced, and its build folders with it, so the figures below are those of the records named, whose databases are gone. The release run rebuilds everything from the committed files: its partition, laid out again on the new machine, has the fourth pass's figures (113,999 components, 837,362 um2 of cells, the same mean register latency, and a whole sign-off run that is again SIGNOFF OPEN on mutants alone with the same slack, power and IR drop), and its top was still being laid out when this README was last written (run record Release run). Nothing is signed off. The partition's whole sign-off run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes. The top's whole run is SIGNOFF OPEN: 28 checks pass, and it is open on mutants (23 of 30) and on levels, which follows the partition's report. Of the project's own checks, flat timing now passes at both corners in both modes, and every other one that was run on this pass passes too, except the hand-off's timing check (row Hand-off views). The figures are from the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932, on the fourth pass's layouts (RTL of commit f127f28 for the top and 8723bdc for the partition, bench of commit d04941c), unless a row says otherwise. The sign-off configurations used to read the cell Liberty of the flow scripts' platform folder (revision 0.1.3), while the flow read the kit's (revision 0.1.4); on the kit's, sign-off's slack is lower (top setup +0.106 ns, where the other revision gave +0.305) and agrees with flat timing.
+The release run is finished: `make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels (run record Release run). Its clone started at commit 361787b and ended at commit 924e98a, whose stage inputs are those of 361787b, and every stage is stamped on that content; the figures below are that run's unless a row says otherwise. Nothing is signed off. The partition's whole run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes, with the fourth pass's figures, since the rebuilt partition equals it. The top's whole run is SIGNOFF FAIL: setup misses by 0.128 ns at slow on a path of the tracking loop, and the record check fails because the figures moved from the fourth pass's (now recorded again from the release run); it is open on mutants (23 of 30) and on levels, which follows the partition's report. The fourth pass's top, built stage by stage over several sessions, had passed setup with +0.106 ns; the clean rebuild does not reproduce it. Under the release bars both levels fail. Of the project's own checks, flat timing fails at the same path in func mode at slow and passes in the other three runs, the strict antenna check fails on the top (five nets, worst ratio 242.6 against 200) and passes on the partition, and the hand-off's timing check fails as before (row Hand-off views). The floorplan targets (`make utilization`) failed in the release run on scan chain 16, which the script could not follow through the five buffers that repair had put ahead of its first flop; with the script's limit raised to twelve buffers, the release top meets every target (run by hand, run record Release run). The others that ran pass. The top's clock trunk of the specification's plan is now built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage): routed, it takes the registers' mean latency from 4.53 to 3.48 ns at slow and setup at detailed route from -0.63 to -0.34 ns, and its ECO rounds and sign-off have not been run.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 28 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna and routing | whole `signoff run signoff/rex_tap.toml -D build=build --record` on the partition's `6_4_eco`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932; the same figures from the whole run on the release run's partition, rebuilt from an empty folder at commit 361787b on the new machine (run record Release run) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 97.8 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing | whole `signoff run signoff/rex_top.toml -D build=build -D tap_report=build/signoff/rex_tap/report.json --record` on the top's `6_4_pixel`, flow of commit 09be4ab, sign-off configuration of commit 9ae1932 |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off |
-| Core clock 8.47 ns, top | 0 ns or better | setup +0.106 ns, hold +0.031 ns (fast), both modes at every corner | top sign-off, partitions by their routed views |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff` and `signoff run signoff/rex_tap.toml --release` in the release run (clean clone, empty build folder, stages of commit 924e98a); the same figures as the fourth pass's run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -0.128 ns) and record (figures moved from the fourth pass's; recorded again from this run); open on mutants (23 of 30) and levels (the partition's report says OPEN); the other 27 checks pass, among them clocks (worst clock slew 97.7 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing. Release bars: SIGNOFF FAIL on mutants, slack, levels and record | `make signoff` and `signoff run signoff/rex_top.toml --release` in the release run (clean clone, empty build folder, stages of commit 924e98a) |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off, release run (clean clone, empty build folder, stages of commit 924e98a) |
+| Core clock 8.47 ns, top | 0 ns or better | **fails**: setup -0.128 ns at slow in func mode (`u_tracking.offset[2].change_y[11]` to `u_tracking.stat_saturated`); hold +0.031 ns (fast); every other mode and corner passes. The fourth pass's top had +0.106 ns | top sign-off, partitions by their routed views, release run (clean clone, empty build folder, stages of commit 924e98a) |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs |
 | Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c; run again on each level at commit 361787b with the same result (run record Mutant survivors) |
-| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.13% | both sign-off runs |
+| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.12% | both sign-off runs, release run (clean clone, empty build folder, stages of commit 924e98a) |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
-| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` on the routed levels |
+| Antenna, strict deck | no marker | partition: none (worst Ant.b ratio 197.3); top: **fails**, 46 markers on 10 gates of five nets, worst 242.6 against 200, three of them nets from a partition output pin; the kit's own deck and the sign-off command's antenna check pass all of them | `make antenna-strict` commands on the release run's GDS (run record Strict antenna check) |
+| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` in the release run |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `make utilization` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `make utilization` |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` on the fourth pass's RTL (unchanged since) |
-| No unknown control output after reset (four-state) | none | none | `make four-state` on the fourth pass's RTL (unchanged since) |
-| Scan shift flush of all 20 chains | every chain | all 20 pass: 1,809 or 1,810 flops in each partition chain, 2,126 or 2,127 in each top chain on `clk`, 92 on `aclk` | `make scan-flush` on the routed netlists |
-| Flat timing | both modes, slow and fast | passes in all four runs: setup +0.106 ns at slow (a station to `u_tracking.tap[1].left[23]`, inside the top, the same path and figure as sign-off's), hold +0.031 ns at fast (inside the top) and +0.082 ns at slow. Every crossing of a partition's edge passes; input hold at fast is +0.041 to +0.061 ns (`u_tap3` +0.053 ns, which missed by 2 ps before the pixel hold stage) | `make flat-timing` on the sign-off netlists and parasitics |
-| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels: worst 64.7% of the Metal1 limit in the partition and 58.6% in the top, and at most 16.5% of a via's | `make current-density` |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, 2,383 stream entries, worst latency 24 cycles on both) | `make compare-netlists` on the routed netlists |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the release run |
+| No unknown control output after reset (four-state) | none | none | `make four-state` in the release run |
+| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the release run's netlists |
+| Flat timing | both modes, slow and fast | **fails** in func mode at slow: setup -0.128 ns, the same path and figure as sign-off's; passes in shift mode at slow and in both modes at fast. The fourth pass passed all four runs (setup +0.106 ns) | `make flat-timing` on the release run's sign-off netlists and parasitics |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels | `make current-density` in the release run; the fourth pass's worst was 64.7% of the Metal1 limit in the partition and 58.6% in the top |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both) | `make compare-netlists` on the release run's netlists |
 | Hand-off views | every view built and checked | `make handoff` builds every view; `handoff-views` passes on both levels and modes and the reference SDC reads on its own; `handoff-timing` fails: the Liberty views read up to 0.329 ns (partition) and 0.432 ns (top) optimistic at input setup at slow, while the netlists with their parasitics pass every crossing | `make handoff handoff-check` on the layouts of the pixel hold stage |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
@@ -48,16 +49,18 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
 | `rex_tap` | 837,362 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 54.4% to 59.3% |
-| `rex_top` | 819,334 um2 after its pixel hold stage (`6_4_pixel`), beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
+| `rex_top` | 814,522 um2 after its pixel hold stage (`6_4_pixel`) in the release run (819,334 um2 on the fourth pass), beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
-The areas are `final: standard-cell area` in each level's `final.log` (fourth pass, after the clock ECO).
+The partition's area is `final: standard-cell area` in its `final.log` (fourth pass and release run alike), and the top's is the sign-off command's `cell_area_um2` of the release run.
 
 ### Open items
 
-- No finished release run: `make signoff` from a clean clone with an empty build folder has not run to its end (run record Release run; section Release 1.0 below). A first release run reached the top's detailed route and was lost with the build machine; the second, started at commit 361787b on the new machine, rebuilt the partition with the fourth pass's figures and was laying out the top when this README was last written. The README's quick targets (`cases`, `check-targets-bad`, `four-state`, `loop-bound`) pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a549d9d, the layout and sign-off targets are being tried that way by the release run, and the hand-off targets have not been. The fourth pass was built stage by stage in one build folder over several sessions, and some stages were kept with `make -o` where a script or configuration changed in a way that did not concern them (run records Fourth pass, Clock ECO on the fourth pass, and Pixel hold and the kit's Liberty at sign-off list each). Its top's first ECO round ran without the rebuffer-string removal that a rebuild runs, so the release's top may differ from the fourth pass's. From an empty folder the whole flow takes longer than one working session on this machine (the partition alone 3 hours 14 minutes at 8 threads).
-- The top's clock distribution is still the tree builder's, with 10 delay buffers at the root and the register tree padded by 18 more; its mean register latency is 5.06 ns at slow, so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution); it has not been built. The clock ECO balances the gated branches on the built tree instead. Trials of its trunk (run record Top clock trunk trials) meet the plan's 100 ps edge limit when it is routed alone on the grid stage and extracted by the sign-off command (87 ps at 600 um, tap 0's pin at 0.944 ns at slow), but not when it is routed beside the finished design (126 to 197 ps). Laid before global routing, with a trunk-only global route on the top metal whose guides the design's route keeps, it stayed on the top metal through detailed routing (worst edge 110 ps on the root's net, tap 0's pin at 1.027 ns; with a root buffer for each side 107 ps at one buffer and 0.958 ns); the top's clock stage does not build it yet.
+- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). No ECO round has been run on the release top to mend it.
+- The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. No diodes have been added (run record Strict antenna check).
+- The README walk-through is partial: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a549d9d, and the layout and sign-off targets ran from a clean clone in the release run; the hand-off targets have not been run from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts).
+- The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Its ECO rounds, GDS and sign-off have not been run, its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
-- `aclk`'s registers arrive 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
+- On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release run too.
 - The Liberty views read optimistic against their netlists and parasitics (row Hand-off views; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis. At the fast corner the partitions' views read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges.
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
@@ -68,7 +71,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (fourth pa
 
 ### Release 1.0
 
-Release 1.0 is not signed off, and no commit has been released as 1.0. Nothing is signed off: neither level reaches SIGNOFF PASS, because the mutant bars are not met (partition 25 of 30, top 23 of 30, against 85%; `signoff/pending` argues that no legal run reaches the survivors), and the top's levels check follows the partition's verdict. Every other check of the sign-off command passes on both levels, and so do the project's own checks that were run on this pass, but for the hand-off's timing check, where the Liberty views read optimistic. No release commit is named yet: the release run (`make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels) has not finished (run record Release run). Its clone is moved by `git pull` to the latest commit between its parts, and the stages go on from their content stamps; the commit on which it ends, with every stage stamped on that commit's content, is to be the release commit. In the first release run, lost with its build machine, the partition's release bars (`signoff run signoff/rex_tap.toml --release` in the release clone, on its finished partition, which equalled this pass's) gave SIGNOFF FAIL on mutants alone, with the 29 other checks passing. The second release run started again from an empty folder at commit 361787b; the top's release bars have not been run in either, and with mutants and levels open they would fail too. What is open is listed under Open items and in `signoff/pending`.
+Release 1.0 is not signed off, and no commit is released as 1.0. The release run (run record Release run) built both levels from a clean clone with an empty build folder and ran `make signoff` and then `signoff run --release` on both levels; its stages are those of commit 924e98a, on which the clone ended, and the figures in this README are from it. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%; `signoff/pending` argues that no legal run reaches the five survivors), and the top gives SIGNOFF FAIL on mutants, slack, levels and record (the last because the clone's record file held the fourth pass's figures; they have been recorded again from the release build since). What stays open: the top's setup (-0.128 ns at slow) and flat timing with it, the mutant bars of both levels and the top's levels check, which follows the partition's verdict, the strict antenna check on the top, and the hand-off's timing check. Each is listed in `signoff/pending` with its cause. A release needs a new release run after they are closed.
 
 ## Tools
 
@@ -103,6 +106,8 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make scan-flush`, `four-state`, `flat-timing`, `current-density`, `loop-bound`, `compare-netlists`, `utilization` | the project's own checks, each with a `-bad` target (but `utilization`, whose bad input is `check-targets-bad`) that shows it failing on a bad input |
 | `make check-targets` | the floorplan and scan targets on both placed levels |
 | `make top-trunk-trial`, `top-trunk-alone-trial`, `top-trunk-grt-trial`, `top-trunk-route-trial` | time the planned top clock trunk: on the top's floorplan with estimated wires for each buffer spacing (saves nothing), routed alone on the grid stage, laid on the clock-tree stage and routed with the design (`TRUNK_GUIDES`, `TRUNK_ROUTE=1`, `TRUNK_SPLIT_ROOT=1`), or routed on the routed top beside its tree; the routed trials are extracted by the sign-off command, and every trial but the first saves databases that no stage reads; run record Top clock trunk trials |
+| `make top-clock-trunk-trial` | the top's clock stage with the planned clock trunk built in (`CLOCK_TRUNK=1`), its trunks routed alone on the top metal and its global route, in `build/rex_top_trunk/` (`TRUNK_ROUTE=1` adds the detailed route); no stage of the default flow reads it; run record Top clock trunk built into the clock stage |
+| `make antenna-strict`, `antenna-strict-bad` | hold both levels' GDS to a stricter copy of the kit's antenna deck, made at run time from the kit's, and show it failing on a small bad layout; run record Strict antenna check |
 | `make pixel-hold-bad` | runs the top's pixel hold stage with a hold target that it can't meet (0.5 ns) and shows it failing ahead of routing |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
