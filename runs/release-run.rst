@@ -89,7 +89,7 @@ The utilization miss was the targets script's, not the layout's. It follows each
 Release bars
 ------------
 
-The partition's release bars ran beside the top's sign-off (``signoff run signoff/rex_tap.toml --release -D build=build --out build/signoff/rex_tap_release -j 3``, 22:27 to 23:25)::
+The partition's release bars ran beside the top's sign-off (``signoff run signoff/rex_tap.toml --release -D build=build --out build/signoff/rex_tap_release -j 3``, 22:27 to 23:09)::
 
     SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
@@ -97,6 +97,18 @@ The top's release bars ran from 23:31, while ``make signoff`` was still comparin
 
     SIGNOFF FAIL rex_top (not signed off): 27 passed; failed: mutants, slack, levels, record; not applicable: frozen, rebuilt, faults
 
-It ended at 00:12. The record check fails there as in the plain run, since the clone's ``runs/signoff.csv`` still holds the fourth pass's figures; the top's figures were recorded again from this build afterwards, outside the clone (commit f41fd32), and the clone was not moved to that commit.
+It ended at 00:04. The record check fails there as in the plain run, since the clone's ``runs/signoff.csv`` still holds the fourth pass's figures; the top's figures were recorded again from this build afterwards, outside the clone (commit f41fd32), and the clone was not moved to that commit.
+
+Hand-off targets from the clean clone
+-------------------------------------
+
+After the release bars, the README's hand-off targets were run in the same clone, as written there: ``make FLOW_THREADS=4 SIGNOFF_THREADS=4 handoff`` (00:04 to 00:20) built the 26 files of the delivery and ended with ``handoff: 26 files in build/handoff``, and ``make -k handoff-check`` then gave:
+
+==================  ===========================================================================
+Check               Result
+==================  ===========================================================================
+handoff-views       passes on both levels in both modes, and the sky130 reference SDC reads on its own and constrains every endpoint
+handoff-timing      fails as on the fourth pass: every view and every netlist with its parasitics passes on its own at every corner, but the views read up to 0.407 ns kinder than their netlists (record input setup at slow), 11 to 15 comparisons a level and corner
+==================  ===========================================================================
 
 Neither level is signed off, so release 1.0 is not released. The clone was at commit 924e98a throughout this part (``git status`` clean), and every stage's stamp matches that commit's content.
