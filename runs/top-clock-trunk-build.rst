@@ -89,4 +89,4 @@ What was not done
 
 The committed code (commit ed4784d: the roots' nets renamed, and the tree builder's call shared with the default flow's) was run once more through the clock stage on the same placement and gave the same clock figures (``clock trunk: mean register latency 3.896 ns, partition pins 1.488 1.499 1.558 1.460 ns``); it was not routed again.
 
-The trunk is not in the default flow. Its ECO rounds, the final stage, the GDS, the whole sign-off run and flat timing were not run on it. The drops' padding is set from estimated trunk wires, which leaves the partitions' pins 0.40 ns apart after routing; the padding should be set from a trunk-only global route of the same session, or trimmed on the routed trunk. The trims still carry 404 buffers, most of them because the latest branch (a merge slot gate's copy at 2.72 ns) is 0.5 ns after the median; a branch that late could be split further instead. ``make clock-targets`` of the plan is not written. The plan had one independent review (design review, section Review of the top clock distribution); this build's departures from the plan (a balanced register trunk instead of a line, copied clock gates, trims on every branch) have had none.
+The trunk is not in the default flow. Its ECO rounds, the final stage, the GDS, the whole sign-off run and flat timing were not run on it. The drops' padding is set from estimated trunk wires, which leaves the partitions' pins 0.40 ns apart after routing; the padding should be set from a trunk-only global route of the same session, or trimmed on the routed trunk. The trims still carry 404 buffers, most of them because the latest branch, a copy of tap 3's search gate (``u_tracking.tap[3].u_search_gate``, 2.72 ns), is 0.5 ns after the median, and the tracking loop gate's copies follow at 2.44 to 2.52 ns; branches that late could be split further instead. ``make clock-targets`` of the plan is not written. The plan had one independent review (design review, section Review of the top clock distribution); this build's departures from the plan (a balanced register trunk instead of a line, copied clock gates, trims on every branch) have had none.
