@@ -47,7 +47,7 @@ redo_if_changed = $(STAMP) check --recipe '$(subst ','\'',$(1))' $@ $(2) -- $^ \
 	|| { ( $(1) ) && $(STAMP) write $@ $(2) || { $(STAMP) discard $@ $(2); exit 1; }; }
 
 .PHONY: tap-synth tap-floorplan tap-pdn tap-global-place tap-ports tap-place tap-cts tap-global-route tap-route tap-eco tap-final tap-gds tap-views
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-pixel-hold top-final top-gds reference-synth
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-ports top-place top-test-tree top-cts top-global-route top-route top-eco top-pixel-hold top-eco-3 top-final top-gds reference-synth
 .PHONY: flow-ci check-targets check-targets-bad cell-counts pictures routed-pictures
 
 # Tap partition
@@ -191,6 +191,7 @@ top-global-route: $(TOP)/5_global_route.odb
 top-route: $(TOP)/6_route.odb
 top-eco: $(TOP)/6_1_eco.odb
 top-pixel-hold: $(TOP)/6_4_pixel.odb
+top-eco-3: $(TOP)/6_5_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -278,6 +279,17 @@ $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_3_eco.odb si
 $(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/eco_procs.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,CORNER=fast ECO_FROM=6_3_eco ECO_TO=6_4_pixel SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/rex_top/pixel_hold.tcl 2>&1 | tee $(TOP)/pixel_hold.log)
+
+# A third timing round on the pixel hold stage's extracted wires
+# In the release run the second round's detailed route left a path of the tracking loop at
+# -0.128 ns (to u_tracking.stat_saturated). The same round run again on the routed top's
+# extraction sized one cell up and left setup at +0.117 ns and hold at +0.031 ns.
+$(TOP)/6_4_pixel_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_4_pixel.odb signoff/rex_top.toml
+	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_4_pixel))
+
+$(TOP)/6_5_eco.odb: $(TOP)/6_4_pixel.odb $(TOP)/6_4_pixel_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+	$(call redo_if_changed,ECO_FROM=6_4_pixel ECO_TO=6_5_eco SPEF_DIR=$(TOP)/6_4_pixel_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_5.log)
 
 # Trial of the planned clock trunk on the top's floorplan, with estimated wires, for each spacing
 # (flow/rex_top/trunk_trial.tcl); it saves no database
@@ -384,8 +396,8 @@ pixel-hold-bad: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p0
 		echo "pixel-hold-bad: the stage stopped without its FAIL line (see $(TOP)/pixel_hold_bad.log)"; exit 1; \
 	fi
 
-# The hand-off comes from the pixel hold stage, or from another stage with TOP_FINAL_STAGE
-TOP_FINAL_STAGE ?= 6_4_pixel
+# The hand-off comes from the third timing round, or from another stage with TOP_FINAL_STAGE
+TOP_FINAL_STAGE ?= 6_5_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,STAGE=$(TOP_FINAL_STAGE) $(call stage,rex_top,$(TOP),$(TAP),final),$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef)
 

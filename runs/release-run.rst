@@ -99,6 +99,15 @@ The top's release bars ran from 23:31, while ``make signoff`` was still comparin
 
 It ended at 00:04. The record check fails there as in the plain run, since the clone's ``runs/signoff.csv`` still holds the fourth pass's figures; the top's figures were recorded again from this build afterwards, outside the clone (commit f41fd32), and the clone was not moved to that commit.
 
+A third timing round, by hand
+-----------------------------
+
+The top's setup miss was then tried with one more timing round on the release top, outside the clone: ``flow/eco.tcl`` with ``ECO_FROM=final`` and ``ECO_TO=6_5_eco`` on a copy of the release top's ``final.odb``, with the sign-off run's own extraction of it (``build/signoff/rex_top/parasitics``), at 4 threads in a scratch folder. It read -0.128 ns, as sign-off did, sized one cell up (``RSZ-0051 Resized 1 instances``, the round's estimate +0.089 ns), and delayed each of three partition clock pins by one buffer, since the routed pins were 0.11 to 0.15 ns early for the top's mean; one buffer moves a pin by about 0.23 ns, so they are now that much late. It routed the change with no violation. The sign-off command then extracted it and checked slack (``signoff run signoff/rex_top.toml --only parasitics,slack -D stage=6_5_eco``)::
+
+    figures: period_ns=8.47 setup_slack_ns=0.11695 hold_slack_ns=0.031037
+
+Every mode and corner passes; the one failing line of that run is the pending row for the miss, under which nothing failed any more. The top's flow now ends with this round (``6_5_eco``, on the pixel hold stage and its extraction), so the next release run builds it; no make run has built it yet, and the rest of sign-off, flat timing and the GDS were not run on the trial.
+
 Hand-off targets from the clean clone
 -------------------------------------
 

@@ -55,7 +55,7 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 
 ### Open items
 
-- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). No ECO round has been run on the release top to mend it.
+- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; the top's flow now ends with that round (`6_5_eco`), which no release run has built yet, and flat timing and the rest of sign-off were not run on the trial.
 - The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. No diodes have been added (run record Strict antenna check).
 - The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a549d9d, and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts).
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Its ECO rounds, GDS and sign-off have not been run, its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
@@ -98,7 +98,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | Target | Result |
 |---|---|
 | `make tap-synth` to `tap-place`, `tap-cts`, `tap-global-route`, `tap-route`, `tap-eco`, `tap-final`, `tap-gds`, `tap-views` | the partition's stages, each saving a database in `build/rex_tap/`; `tap-final` writes the netlist, DEF, SPEF and SDC, `tap-views` the LEF and a Liberty view for each corner |
-| `make top-synth` to `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-pixel-hold`, `top-final`, `top-gds` | the top's stages in `build/rex_top/`, laid out on the routed partition's views, so they follow the partition's hand-off |
+| `make top-synth` to `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-pixel-hold`, `top-eco-3`, `top-final`, `top-gds` | the top's stages in `build/rex_top/`, laid out on the routed partition's views, so they follow the partition's hand-off |
 | `make reference-synth` | the flat sky130hd reference netlist |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`HANDOFF=DIR` for another folder): GDS, LEF with antenna areas, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, stand-alone SDC of each mode, and the SDC of the sky130 reference netlist (`rex_top_func_sky130.sdc`); `contents.txt` lists them |
 | `make handoff-check` | reads the views as integration would (`handoff-views`) and times both levels' Liberty views against their netlists and parasitics (`handoff-timing`), each with a `-bad` target |
@@ -111,7 +111,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make pixel-hold-bad` | runs the top's pixel hold stage with a hold target that it can't meet (0.5 ns) and shows it failing ahead of routing |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`) and the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin, and puts one ahead of any other partition input left so. Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
+`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`), the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin and puts one ahead of any other partition input left so, and a third timing round (`6_5_eco`, added after the release run). Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
 
 A stage is redone only when the content of its inputs or its recipe has changed. Each result in the build folder has a stamp beside it (`3_pdn.odb.stamp`) that holds the hashes of the stage's scripts, settings, constraints and RTL, its recipe with the build folder and thread counts left out, and the stamps of the upstream results. When make finds a result older than its inputs but the stamp still matches, you will see `stamp: keep` and only the result's date is refreshed, so a new checkout over a kept build folder redoes nothing. When an input has changed, `stamp: redo` names it, and the stage and every stage after it run again. The stamp is written only after the stage succeeds. Make still starts a stage only for a result older than one of its inputs, so an edit to a recipe in the Makefile alone is seen at the next such build. A result that was touched or copied keeps its stamp as long as its content matches it, and a result written outside make is taken by its content, so the stages after it run again. The stamps do not cover the installed tools, the kit or the environment, and `make -B` does not override them, so delete a result's stamp to redo its stage after such a change.
 
