@@ -39,7 +39,7 @@ Figure                                 Default flow          Trunk
 =====================================  ====================  ====================
 Mean register latency at slow (est.)   4.43 ns               3.90 ns
 Tap 0's pin at slow (est.)             2.09 ns               1.49 ns
-Clock tree: setup before repair        -1.30 ns              -0.75 ns (see note)
+Clock tree: setup before repair        -1.30 ns              -9.99 ns (see note)
 Clock tree: hold before repair         -0.56 ns (1,218)      -0.21 ns (526)
 Clock tree: hold buffers               225                   467
 Global route: setup before repair      -1.16 ns              -0.86 ns
@@ -50,7 +50,7 @@ Global route: total negative slack     -0.08 ns              0
 Global route overflow                  0                     0
 =====================================  ====================  ====================
 
-Endpoints with hold misses in parentheses. Note: the trunk's log reads -9.99 ns of setup before repair on a reset recovery path through a chain of ``buf_1`` cells from placement (``place14592`` to ``place15279``), which repair removes; its next worst path is -0.75 ns. The default flow's latency is after its 8 root delay buffers, which it needed because tap 0's pin could not be reached early enough; the trunk reaches it at 1.49 ns on estimated wires, with no drop padding for it.
+Endpoints with hold misses in parentheses. Note: the trunk's -9.99 ns before repair is the clock-gating check at the enable of a copy of the tracking loop's gate (``u_tracking.u_loop_gate.u_gate_clock_register_trunk_1_1_0``): the enable net now reaches eight copies across the strip and was one unbuffered estimated wire until repair, which buffered it (+0.04 ns after repair). The next paths in that report were not read. The default flow's latency is after its 8 root delay buffers, which it needed because tap 0's pin could not be reached early enough; the trunk reaches it at 1.49 ns on estimated wires, with no drop padding for it.
 
 The estimated latencies are pessimistic for the trunks, which run on the top metal: the trunk trials put tap 0's pin at 0.96 to 1.03 ns once routed on the top metal and extracted, against 1.49 ns here, so ``L_top`` on the routed top should come out lower, with the register trunk's delay falling by about as much as the clock trunk's. The partitions' drops are then early by what the two trunks differ, which the ECO's ``delay_early_tap_clocks`` takes up.
 
