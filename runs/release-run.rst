@@ -106,7 +106,14 @@ The top's setup miss was then tried with one more timing round on the release to
 
     figures: period_ns=8.47 setup_slack_ns=0.11695 hold_slack_ns=0.031037
 
-Every mode and corner passes; the one failing line of that run is the pending row for the miss, under which nothing failed any more. The top's flow now ends with this round (``6_5_eco``, on the pixel hold stage and its extraction), so the next release run builds it; no make run has built it yet, and the rest of sign-off, flat timing and the GDS were not run on the trial.
+Every mode and corner passes; the one failing line of that run is the pending row for the miss, under which nothing failed any more. Flat timing (``scripts/flat_timing.tcl``, as ``make flat-timing`` runs it) on the trial's netlist and the sign-off command's extraction of it, with the release partition's, passes all four runs::
+
+    func slow:  worst setup slack 0.136 ns, worst hold slack 0.128 ns
+    func fast:  worst setup slack 2.739 ns, worst hold slack 0.031 ns
+    shift slow: worst setup slack 17.915 ns, worst hold slack 0.128 ns
+    shift fast: worst setup slack 25.376 ns, worst hold slack 0.031 ns
+
+The top's flow now ends with this round (``6_5_eco``, on the pixel hold stage and its extraction), so the next release run builds it; no make run has built it yet, and the GDS and the rest of sign-off (DRC, LVS, antenna, gate simulation and the other checks) were not run on the trial.
 
 Hand-off targets from the clean clone
 -------------------------------------

@@ -55,7 +55,7 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 
 ### Open items
 
-- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; the top's flow now ends with that round (`6_5_eco`), which no release run has built yet, and flat timing and the rest of sign-off were not run on the trial.
+- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; flat timing then passes all four runs (setup +0.136 ns at slow, hold +0.031 ns at fast). The top's flow now ends with that round (`6_5_eco`), which no release run has built yet; the GDS and the rest of sign-off were not run on the trial.
 - The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. No diodes have been added (run record Strict antenna check).
 - The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts).
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Its ECO rounds, GDS and sign-off have not been run, its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
