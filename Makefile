@@ -240,7 +240,7 @@ $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_LAYOUT) constra
 $(TOP)/4_3_test_tree.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/test_tree.tcl flow/test_tree.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
 	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/test_tree.tcl 2>&1 | tee $(TOP)/4_3_test_tree.log)
 
-$(TOP)/5_cts.odb: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+$(TOP)/5_cts.odb: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
 	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log)
 
 $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
@@ -276,7 +276,7 @@ $(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/
 $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_3_eco.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_3_eco))
 
-$(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/eco_procs.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/rex_top/partition_diodes.tcl flow/eco_procs.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,CORNER=fast ECO_FROM=6_3_eco ECO_TO=6_4_pixel SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/rex_top/pixel_hold.tcl 2>&1 | tee $(TOP)/pixel_hold.log)
 
@@ -370,7 +370,7 @@ endif
 TRUNK_BUILD ?= $(BUILD)/rex_top_trunk
 trunk_stage = CLOCK_TRUNK=1 $(3) LEVEL=rex_top BUILD_DIR=$(TRUNK_BUILD) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) $(1) > $(TRUNK_BUILD)/$(2).log 2>&1
 .PHONY: top-clock-trunk-trial
-top-clock-trunk-trial: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/clock_trunk_build.tcl flow/rex_top/clock_trunk.tcl flow/rex_top/trunk.tcl \
+top-clock-trunk-trial: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/rex_top/clock_trunk_build.tcl flow/rex_top/clock_trunk.tcl flow/rex_top/trunk.tcl \
 		flow/rex_top/trunk_route.tcl flow/global_route.tcl flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
 	mkdir -p $(TRUNK_BUILD)
 	cp $(TOP)/4_3_test_tree.odb $(TRUNK_BUILD)/

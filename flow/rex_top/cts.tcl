@@ -101,6 +101,10 @@ report_worst_slack -max
 foreach port $test_control_ports {
     build_test_tree $port $test_tree_fanout $test_tree_leaf $test_tree_trunk
 }
+
+# Diodes on the nets across the partitions' edges, ahead of global routing
+source flow/rex_top/partition_diodes.tcl
+add_partition_diodes $tap_master
 detailed_placement
 check_placement -verbose
 global_connect

@@ -112,6 +112,11 @@ if {[llength $short]} {
 }
 puts "pixel hold: every partition input at $pixel_hold_target ns of hold slack or more at fast"
 
+# Diodes beside the gates that repair put on partition outputs since the clock stage
+source flow/rex_top/partition_diodes.tcl
+add_partition_diodes $tap_master
+global_connect
+
 # Legalize the inserted cells (same-width cells stand where they were), route and fill as any ECO does
 report_worst_slack -max
 report_worst_slack -min

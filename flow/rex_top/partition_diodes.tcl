@@ -1,0 +1,134 @@
+# Antenna diodes on the nets that cross a partition's edge
+#
+# The partition's abstract gives its pins' gate and diffusion areas but none of its metal, so the
+# top's antenna repair judges these nets on part of their wiring. The kit's antenna deck passes
+# them, since it counts a driver that only a higher metal joins; the stricter copy of the deck
+# (make antenna-strict) found three of them over Ant.b on the release run, each from a partition
+# output to a hold cell just outside the partition (run record Strict antenna check). As the
+# sign-off command's help on closing advises for this kit, an sg13g2_antennanp stands beside each
+# partition input pin and beside each gate that a partition output drives. It is placed before
+# global routing, and again in the pixel hold stage for gates that repair added in between; a call
+# adds a diode only where the pin or gate has none within partition_diode_reach of it.
+#
+# Clock nets are left out: their only gates at the top are clock buffers on the tree's own nets,
+# and the partitions' clock pins sit on the trunk's wires, which a diode would load.
+
+set partition_diode_master sg13g2_antennanp
+set partition_diode_reach 10.0
+# A diode for a partition pin stands this far outside the partition's edge, before legalizing
+set partition_diode_offset 3.0
+# Nets whose pins all lie within a box of this half perimeter get none. At the kit's Ant.b ratio
+# of 200, the smallest gate in the library (about 0.1 um2 of poly on sg13g2_dlygate4sd3_1's input,
+# by its LEF's ANTENNAGATEAREA) takes 20 um2 of one metal, 100 um of a minimum-width Metal2 wire;
+# a net within this span can't come near that. The pixel ports' buffers stand at the partitions'
+# pins (flow/rex_top/ports.tcl), and diodes crowded into the one row between a partition's south
+# edge and the core's edge were legalized up to 53 um away, lengthening the nets they were for.
+set partition_diode_min_span 40.0
+
+# Place a diode at (x, y) in database units, joined to net; returns the new instance
+proc place_partition_diode {net x y} {
+    global partition_diode_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $partition_diode_master]
+    if {$master eq "NULL"} { error "partition diodes: no master $partition_diode_master" }
+    set name "partition_diode_[incr ::partition_diode_count]"
+    while {[$block findInst $name] ne "NULL"} { set name "partition_diode_[incr ::partition_diode_count]" }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    # The pixel nets are kept from repair (flow/rex_top/floorplan.tcl); the diode joins them all the same
+    set kept [$net isDoNotTouch]
+    if {$kept} { $net setDoNotTouch 0 }
+    [$inst findITerm A] connect $net
+    if {$kept} { $net setDoNotTouch 1 }
+    return $inst
+}
+
+# Half perimeter of the box round a net's pins, in database units
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Whether a diode on net stands within reach of (x, y), in database units
+proc partition_diode_near {net x y reach} {
+    global partition_diode_master
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $partition_diode_master} continue
+        lassign [$inst getLocation] dx dy
+        if {abs($dx - $x) <= $reach && abs($dy - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
+
+# Add the missing diodes around every instance of tap_master; returns the number added
+proc add_partition_diodes {tap_master} {
+    global partition_diode_reach partition_diode_offset partition_diode_master
+    if {![info exists ::partition_diode_count]} { set ::partition_diode_count 0 }
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {round($partition_diode_reach * $micron)}]
+    set offset [expr {round($partition_diode_offset * $micron)}]
+    set min_span [expr {round($::partition_diode_min_span * $micron)}]
+    set short 0
+    set at_inputs 0
+    set at_gates 0
+    set partitions 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} continue
+        incr partitions
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[net_span $net] < $min_span} {
+                incr short
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                # Beside the input pin, just outside the partition's nearest edge
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} { error "partition diodes: no shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+                set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+                set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+                switch $edge {
+                    0 { set x [expr {$x0 - $offset - 2 * $micron}] }
+                    1 { set x [expr {$x1 + $offset}] }
+                    2 { set y [expr {$y0 - $offset - 4 * $micron}] }
+                    3 { set y [expr {$y1 + $offset}] }
+                }
+                if {[partition_diode_near $net $x $y [expr {$reach + $offset + 4 * $micron}]]} continue
+                place_partition_diode $net $x $y
+                incr at_inputs
+            } elseif {[$iterm isOutputSignal]} {
+                # Beside each standard cell's input on the net that the pin drives
+                foreach load [$net getITerms] {
+                    set load_inst [$load getInst]
+                    if {[[$load_inst getMaster] isBlock] || ![$load isInputSignal]} continue
+                    if {[[$load_inst getMaster] getName] eq $partition_diode_master} continue
+                    lassign [$load_inst getLocation] x y
+                    if {[partition_diode_near $net $x $y $reach]} continue
+                    place_partition_diode $net $x $y
+                    incr at_gates
+                }
+            }
+        }
+    }
+    if {!$partitions} { error "partition diodes: no instance of $tap_master" }
+    puts "partition diodes: $at_inputs added at partition inputs, $at_gates beside gates that partitions drive, $short partition pins on nets spanning under $::partition_diode_min_span um left without"
+    return [expr {$at_inputs + $at_gates}]
+}
