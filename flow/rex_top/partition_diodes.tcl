@@ -1,18 +1,12 @@
-# Antenna diodes on the nets that cross a partition's edge
-#
-# The partition's abstract gives its pins' gate and diffusion areas but none of its metal, so the
-# top's antenna repair judges these nets on part of their wiring. The kit's antenna deck passes
-# them, since it counts a driver that only a higher metal joins; the stricter copy of the deck
-# (make antenna-strict) found three of them over Ant.b on the release run, each from a partition
-# output to a hold cell just outside the partition (run record Strict antenna check). As the
-# sign-off command's help on closing advises for this kit, an sg13g2_antennanp stands beside each
-# partition input pin and beside each gate that a partition output drives. It is placed before
-# global routing, and again in the pixel hold stage for gates that repair added in between; a call
-# adds a diode only where the pin or gate has none within partition_diode_reach of it.
-#
-# Clock nets are left out: their only gates at the top are clock buffers on the tree's own nets,
-# and the partitions' clock pins sit on the trunk's wires, which a diode would load.
+# Partition edge diodes
 
+# Place a diode beside each partition input and each gate that a partition output drives
+# The partition's abstract carries its pins' gate and diffusion areas but none of its metal, so the
+# top's antenna repair misses these nets, and the kit's deck passes them because it counts a
+# driver that only a higher metal joins. The stricter deck (make antenna-strict) found three over
+# Ant.b on the release top, each from a partition output to a hold cell just outside the
+# partition. A later call adds a diode only where the pin or gate has none within reach. Clock
+# nets get none, since their only top gates are the tree's own buffers.
 set partition_diode_master sg13g2_antennanp
 set partition_diode_reach 10.0
 # A diode for a partition pin stands this far outside the partition's edge, before legalizing
