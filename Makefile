@@ -685,7 +685,9 @@ TOP_PARASITICS = $(HANDOFF_WORK)/rex_top_parasitics/parasitics
 .PHONY: handoff
 
 # Delivered files of a level: level
-handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+# Each corner's timing view is a pair, the late view for max analysis and the early one for min.
+handoff_files = $(1).gds $(1).lef $(1).v $(1)_power.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner)_max.lib $(1)_$(corner)_min.lib $(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 HANDOFF_FILES = $(addprefix $(HANDOFF_TAP)/,$(call handoff_files,rex_tap)) $(addprefix $(HANDOFF_TOP)/,$(call handoff_files,rex_top)) \
 	$(HANDOFF_TOP)/rex_top_func_sky130.sdc $(HANDOFF)/contents.txt
@@ -736,32 +738,37 @@ $(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP)/final.odb signoff/rex_top.toml
 	signoff run signoff/rex_top.toml --only parasitics -D stage=final -D build=$(BUILD) --out $(HANDOFF_WORK)/rex_top_parasitics \
 		-j $(SIGNOFF_THREADS) 2>&1 | tee $(HANDOFF_WORK)/rex_top_parasitics.log
 
-# Write the partition's views again, each corner in a session of its own, so that its abstract
-# carries the antenna areas of this checkout
-$(HANDOFF_TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef flow/rex_tap/views.tcl flow/rex_tap/abstract.tcl \
-		flow/handoff/liberty.tcl
+# Write the partition's abstract again, so that it carries the antenna areas of this checkout
+$(HANDOFF_TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef flow/rex_tap/views.tcl flow/rex_tap/abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/rex_tap_views
-	for corner in $(HANDOFF_CORNERS); do \
-		BUILD_DIR=$(TAP) STAGE=final VIEWS_DIR=$(HANDOFF_WORK)/rex_tap_views SPEF_DIR=$(TAP_PARASITICS) CORNER=$$corner \
-			$(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_views_$$corner.log || exit 1; \
-		cp $(HANDOFF_WORK)/rex_tap_views/rex_tap_$$corner.lib $(@D)/; \
-	done
-	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_tap_$(corner).lib)
+	BUILD_DIR=$(TAP) STAGE=final VIEWS_DIR=$(HANDOFF_WORK)/rex_tap_views SPEF_DIR=$(TAP_PARASITICS) CORNER=slow \
+		$(OPENROAD) flow/rex_tap/views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_views_slow.log
 	cp $(HANDOFF_WORK)/rex_tap_views/rex_tap.lef $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP)/rex_tap_$(corner).lib): $(HANDOFF_TAP)/rex_tap.lef
+# Write the timing views of a level at a corner, the late one and the early one, each in a
+# session of its own: level, corner
+# The views bound the netlist with its parasitics (flow/handoff/timing_views.tcl), so that
+# neither reads kinder than the layout.
+timing_views = for side in max min; do \
+		LEVEL=$(1) CORNER=$(2) SIDE=$$side VIEWS_DIR=$(@D) WORK_DIR=$(HANDOFF_WORK)/$(1)_views \
+			$(OPENROAD) flow/handoff/timing_views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_views_$(2)_$$side.log || exit 1; \
+	done; \
+	tclsh flow/handoff/liberty.tcl $(@D)/$(1)_$(2)_max.lib $(@D)/$(1)_$(2)_min.lib
 
-# The top's views, on the partitions' delivered views
-$(HANDOFF_TOP)/rex_top.lef: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef flow/handoff/top_views.tcl \
-		flow/rex_tap/abstract.tcl flow/handoff/liberty.tcl
-	@mkdir -p $(@D)
-	for corner in $(HANDOFF_CORNERS); do \
-		BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) VIEWS_DIR=$(@D) CORNER=$$corner \
-			$(OPENROAD) flow/handoff/top_views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_views_$$corner.log || exit 1; \
-	done
-	tclsh flow/handoff/liberty.tcl $(foreach corner,$(HANDOFF_CORNERS),$(@D)/rex_top_$(corner).lib)
+$(HANDOFF_TAP)/rex_tap_%_max.lib $(HANDOFF_TAP)/rex_tap_%_min.lib: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef \
+		flow/handoff/timing_views.tcl flow/handoff/liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS) $(call timing_views,rex_tap,$*)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/rex_top_$(corner).lib): $(HANDOFF_TOP)/rex_top.lef
+$(HANDOFF_TOP)/rex_top_%_max.lib $(HANDOFF_TOP)/rex_top_%_min.lib: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef \
+		$(HANDOFF_TAP)/rex_tap_%_max.lib $(HANDOFF_TAP)/rex_tap_%_min.lib flow/handoff/timing_views.tcl flow/handoff/liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) $(call timing_views,rex_top,$*)
+
+# The top's abstract, with the antenna areas behind each pin
+$(HANDOFF_TOP)/rex_top.lef: $(TOP)/final.odb $(HANDOFF_TAP)/rex_tap.lef flow/handoff/top_views.tcl flow/rex_tap/abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) VIEWS_DIR=$(@D) $(OPENROAD) flow/handoff/top_views.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_views.log
 
 # Constraints of each mode with the budgets resolved against the routed clock tree
 $(HANDOFF_TAP)/rex_tap_%.sdc: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef constraints/rex_tap_%.sdc constraints/rex_tap_common.sdc flow/handoff/sdc.tcl
@@ -769,8 +776,8 @@ $(HANDOFF_TAP)/rex_tap_%.sdc: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C
 	LEVEL=rex_tap MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS) OUTPUT=$@ \
 		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_tap_$*_sdc.log
 
-$(HANDOFF_TOP)/rex_top_%.sdc: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(HANDOFF_TAP)/rex_tap.lef constraints/rex_top_%.sdc \
-		constraints/rex_top_common.sdc flow/handoff/sdc.tcl
+$(HANDOFF_TOP)/rex_top_%.sdc: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP)/rex_tap_$(corner)_max.lib) \
+		constraints/rex_top_%.sdc constraints/rex_top_common.sdc flow/handoff/sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	LEVEL=rex_top MODE=$* CORNER="$(HANDOFF_CORNERS)" BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) OUTPUT=$@ \
 		$(OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/rex_top_$*_sdc.log
@@ -843,16 +850,16 @@ handoff-timing: $(HANDOFF_FILES)
 		$(call handoff_timing,$$corner,compare,$(HANDOFF_CHECK)/timing_top) 2>&1 | tee $(HANDOFF_CHECK)/timing_top/compare_$$corner.log || failed=1; \
 	done; exit $$failed
 
-# Show the timing comparison failing on the fast partition view, and on the fast top view, used
+# Show the timing comparison failing on the fast partition views, and on the fast top views, used
 # at the slow corner
-# The real views already read optimistic at the inputs and at output hold, so the bad views must
-# fail at output setup, where they do not.
+# A fast view reads its outputs far earlier than the slow netlist, so the bad views must fail at
+# output setup.
 handoff-timing-bad: $(HANDOFF_FILES)
 	@test -f $(HANDOFF_CHECK)/timing/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
 	@test -f $(HANDOFF_CHECK)/timing_top/netlist_slow.txt || { echo "handoff-timing-bad: run make handoff-timing first"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK)/timing_bad && mkdir -p $(HANDOFF_CHECK)/timing_bad
 	cp $(HANDOFF_CHECK)/timing/netlist_slow.txt $(HANDOFF_CHECK)/timing_bad/
-	PARTITION_VIEW=$(HANDOFF_TAP)/rex_tap_fast.lib $(call handoff_timing,slow,liberty,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/liberty.log 2>&1
+	PARTITION_VIEW=$(HANDOFF_TAP)/rex_tap_fast $(call handoff_timing,slow,liberty,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/liberty.log 2>&1
 	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_bad) > $(HANDOFF_CHECK)/timing_bad/compare.log 2>&1; then \
 		echo "handoff-timing-bad: the fast view passed at the slow corner"; exit 1; \
 	elif grep -q "FAIL: u_tap. output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_bad/compare.log; then \
@@ -862,7 +869,7 @@ handoff-timing-bad: $(HANDOFF_FILES)
 	fi
 	@rm -rf $(HANDOFF_CHECK)/timing_top_bad && mkdir -p $(HANDOFF_CHECK)/timing_top_bad
 	cp $(HANDOFF_CHECK)/timing_top/netlist_slow.txt $(HANDOFF_CHECK)/timing_top_bad/
-	TOP_VIEW=$(HANDOFF_TOP)/rex_top_fast.lib $(call handoff_top_timing,slow,liberty,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/liberty.log 2>&1
+	TOP_VIEW=$(HANDOFF_TOP)/rex_top_fast $(call handoff_top_timing,slow,liberty,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/liberty.log 2>&1
 	@if $(call handoff_timing,slow,compare,$(HANDOFF_CHECK)/timing_top_bad) > $(HANDOFF_CHECK)/timing_top_bad/compare.log 2>&1; then \
 		echo "handoff-timing-bad: the fast top view passed at the slow corner"; exit 1; \
 	elif grep -q "FAIL: [a-z]* output setup: the Liberty view reads" $(HANDOFF_CHECK)/timing_top_bad/compare.log; then \

@@ -40,11 +40,11 @@ if {$views ne "compare"} {
     foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
         lappend libraries $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
     }
-    set partition_view $delivery/rex_tap/rex_tap_$corner.lib
+    set partition_view $delivery/rex_tap/rex_tap_$corner
     if {[info exists ::env(PARTITION_VIEW)]} {
         set partition_view $::env(PARTITION_VIEW)
     }
-    set files [concat $libraries $partition_view $delivery/rex_top/rex_top.v $delivery/rex_tap/rex_tap.v \
+    set files [concat $libraries ${partition_view}_max.lib ${partition_view}_min.lib $delivery/rex_top/rex_top.v $delivery/rex_tap/rex_tap.v \
         $delivery/rex_top/rex_top_$corner.spef $delivery/rex_tap/rex_tap_$corner.spef $delivery/rex_top/rex_top_func.sdc]
     foreach file $files {
         if {![file readable $file]} {
@@ -54,11 +54,15 @@ if {$views ne "compare"} {
     puts "handoff timing: the top at $corner with the partitions as their $views views"
 
     # Read the kit, then the partitions as Liberty views or as netlists
+    # A view comes as a pair, the late one for setup and the early one for hold.
     foreach file $libraries {
         quiet "read_liberty [file tail $file]" [list read_liberty $file]
     }
     if {$views eq "liberty"} {
-        quiet "read_liberty [file tail $partition_view]" [list read_liberty $partition_view]
+        foreach side {max min} {
+            set file ${partition_view}_$side.lib
+            quiet "read_liberty -$side [file tail $file]" [list read_liberty -$side $file]
+        }
     } else {
         quiet "read_verilog rex_tap.v" [list read_verilog $delivery/rex_tap/rex_tap.v]
     }

@@ -37,11 +37,12 @@ set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
 foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
-set top_view $delivery/rex_top/rex_top_$corner.lib
+set top_view $delivery/rex_top/rex_top_$corner
 if {[info exists ::env(TOP_VIEW)]} {
     set top_view $::env(TOP_VIEW)
 }
-set files [concat $libraries $top_view $delivery/rex_tap/rex_tap_$corner.lib $delivery/rex_top/rex_top.v \
+set partition_view $delivery/rex_tap/rex_tap_$corner
+set files [concat $libraries ${top_view}_max.lib ${top_view}_min.lib ${partition_view}_max.lib ${partition_view}_min.lib $delivery/rex_top/rex_top.v \
     $delivery/rex_top/rex_top_$corner.spef constraints/rex_top_func.sdc]
 foreach file $files {
     if {![file readable $file]} {
@@ -51,16 +52,23 @@ foreach file $files {
 puts "handoff top timing: the top at $corner as its $views view"
 
 # Read the kit, then the top as its netlist on the partitions' views, or as its own view
+# A view comes as a pair, the late one for setup and the early one for hold.
 foreach file $libraries {
     quiet "read_liberty [file tail $file]" [list read_liberty $file]
 }
 if {$views eq "netlist"} {
-    quiet "read_liberty rex_tap_$corner.lib" [list read_liberty $delivery/rex_tap/rex_tap_$corner.lib]
+    foreach side {max min} {
+        set file ${partition_view}_$side.lib
+        quiet "read_liberty -$side [file tail $file]" [list read_liberty -$side $file]
+    }
     quiet "read_verilog rex_top.v" [list read_verilog $delivery/rex_top/rex_top.v]
     quiet "link_design" {link_design rex_top}
     quiet "read_spef rex_top_$corner.spef" [list read_spef $delivery/rex_top/rex_top_$corner.spef]
 } else {
-    quiet "read_liberty [file tail $top_view]" [list read_liberty $top_view]
+    foreach side {max min} {
+        set file ${top_view}_$side.lib
+        quiet "read_liberty -$side [file tail $file]" [list read_liberty -$side $file]
+    }
 
     # Wrap the view in a module with the top's own ports
     set netlist [open $delivery/rex_top/rex_top.v]

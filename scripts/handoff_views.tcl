@@ -14,13 +14,18 @@ proc fail {text} {
 # Check that every delivered file of the level is there
 set corners {slow typ fast}
 set names [list $level.lef $level.v ${level}_power.v ${level}_func.sdc ${level}_shift.sdc]
+set sides {max min}
 foreach corner $corners {
-    lappend names ${level}_$corner.lib
+    foreach side $sides {
+        lappend names ${level}_${corner}_$side.lib
+    }
 }
 if {$level eq "rex_top"} {
     lappend names ../rex_tap/rex_tap.lef
     foreach corner $corners {
-        lappend names ../rex_tap/rex_tap_$corner.lib
+        foreach side $sides {
+            lappend names ../rex_tap/rex_tap_${corner}_$side.lib
+        }
     }
 }
 foreach name $names {
@@ -171,16 +176,19 @@ compare_pins "the linked netlist" "the abstract's signal pins" $lef_signals $lin
 compare_pins "the supply netlist" "the abstract's pins" $lef_all [verilog_ports $folder/${level}_power.v $level]
 
 foreach corner $corners {
-    if {[catch {read_liberty $folder/${level}_$corner.lib} message]} {
-        fail "${level}_$corner.lib does not read: $message"
-        continue
+    foreach side $sides {
+        set view ${level}_${corner}_$side
+        if {[catch {read_liberty $folder/$view.lib} message]} {
+            fail "$view.lib does not read: $message"
+            continue
+        }
+        set ports {}
+        foreach port [get_lib_pins $view/$level/*] {
+            if {[$port is_bus] || [$port is_pwr_gnd]} continue
+            dict set ports [get_name $port] [string toupper [get_property $port direction]]
+        }
+        compare_pins $view.lib "the abstract's signal pins" $lef_signals $ports
     }
-    set ports {}
-    foreach port [get_lib_pins ${level}_$corner/$level/*] {
-        if {[$port is_bus] || [$port is_pwr_gnd]} continue
-        dict set ports [get_name $port] [string toupper [get_property $port direction]]
-    }
-    compare_pins ${level}_$corner.lib "the abstract's signal pins" $lef_signals $ports
 }
 
 # Read the mode's constraints on their own, with only the delivered and kit views
@@ -190,7 +198,8 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
     read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 if {$level eq "rex_top"} {
-    read_liberty $::env(DELIVERY)/rex_tap/rex_tap_slow.lib
+    read_liberty -max $::env(DELIVERY)/rex_tap/rex_tap_slow_max.lib
+    read_liberty -min $::env(DELIVERY)/rex_tap/rex_tap_slow_min.lib
 }
 tee -variable messages -quiet [list read_sdc $folder/${level}_$mode.sdc]
 regsub -all {\[WARNING STA-1062\] generated clock aclk source pin aclk missing paths from master clock clk\.} $messages {} messages

@@ -8,8 +8,10 @@ set mode $::env(MODE)
 # Read the routed level with the sign-off command's parasitics of every corner
 read_db $::env(BUILD_DIR)/final.odb
 if {$level eq "rex_top"} {
-    set ::env(TAP_DIR) $::env(TAP_VIEWS)
-    source flow/rex_top/views.tcl
+    foreach corner $corners {
+        read_liberty -corner $corner -max $::env(TAP_VIEWS)/rex_tap_${corner}_max.lib
+        read_liberty -corner $corner -min $::env(TAP_VIEWS)/rex_tap_${corner}_min.lib
+    }
 }
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_DIR)/[dict get $corner_suffix $corner].spef
