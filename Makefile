@@ -746,11 +746,11 @@ $(HANDOFF_TAP)/rex_tap.lef: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.s
 	cp $(HANDOFF_WORK)/rex_tap_views/rex_tap.lef $@
 
 # Write the timing views of a level at a corner, the late one and the early one, each in a
-# session of its own: level, corner
+# session of its own: level, corner, level's inputs
 # The views bound the netlist with its parasitics (flow/handoff/timing_views.tcl), so that
 # neither reads kinder than the layout.
 timing_views = for side in max min; do \
-		LEVEL=$(1) CORNER=$(2) SIDE=$$side VIEWS_DIR=$(@D) WORK_DIR=$(HANDOFF_WORK)/$(1)_views \
+		LEVEL=$(1) CORNER=$(2) SIDE=$$side $(3) VIEWS_DIR=$(@D) WORK_DIR=$(HANDOFF_WORK)/$(1)_views \
 			$(OPENROAD) flow/handoff/timing_views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_views_$(2)_$$side.log || exit 1; \
 	done; \
 	tclsh flow/handoff/liberty.tcl $(@D)/$(1)_$(2)_max.lib $(@D)/$(1)_$(2)_min.lib
@@ -758,12 +758,12 @@ timing_views = for side in max min; do \
 $(HANDOFF_TAP)/rex_tap_%_max.lib $(HANDOFF_TAP)/rex_tap_%_min.lib: $(TAP)/final.odb $(TAP_PARASITICS)/slow_1p08V_125C.spef \
 		flow/handoff/timing_views.tcl flow/handoff/liberty.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS) $(call timing_views,rex_tap,$*)
+	$(call timing_views,rex_tap,$*,BUILD_DIR=$(TAP) SPEF_DIR=$(TAP_PARASITICS))
 
 $(HANDOFF_TOP)/rex_top_%_max.lib $(HANDOFF_TOP)/rex_top_%_min.lib: $(TOP)/final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef \
 		$(HANDOFF_TAP)/rex_tap_%_max.lib $(HANDOFF_TAP)/rex_tap_%_min.lib flow/handoff/timing_views.tcl flow/handoff/liberty.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS) $(call timing_views,rex_top,$*)
+	$(call timing_views,rex_top,$*,BUILD_DIR=$(TOP) TAP_VIEWS=$(HANDOFF_TAP) SPEF_DIR=$(TOP_PARASITICS))
 
 # The top's abstract, with the antenna areas behind each pin
 $(HANDOFF_TOP)/rex_top.lef: $(TOP)/final.odb $(HANDOFF_TAP)/rex_tap.lef flow/handoff/top_views.tcl flow/rex_tap/abstract.tcl
