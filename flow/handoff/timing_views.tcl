@@ -19,10 +19,12 @@ set data_edge_limit 0.6
 set clock_edge_limit 0.15
 
 # Read the routed level with the sign-off command's parasitics of this corner
-# The top reads the partition's view of the same side, so that its delay arcs are of one side.
+# The top reads the partition's views as a pair, like any integrating session.
 read_db $::env(BUILD_DIR)/final.odb
 if {$level eq "rex_top"} {
-    read_liberty -corner $corner $::env(TAP_VIEWS)/rex_tap_${corner}_$side.lib
+    foreach view {max min} {
+        read_liberty -corner $corner -$view $::env(TAP_VIEWS)/rex_tap_${corner}_$view.lib
+    }
 }
 read_spef $::env(SPEF_DIR)/[dict get $corner_suffix $corner].spef
 
@@ -252,6 +254,10 @@ if {$side eq "min"} {
 }
 
 # Write the view with the bounding checks and the edge limits
+# The early view gives its inputs no capacitance. write_timing_model gives the whole net's,
+# which a driver outside sees only in part through the wire inside, so it slowed the top's
+# clock buffer at u_tap2's clock pin by 9 ps at fast and read output hold kind by 8 ps. No
+# smaller figure is sure.
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
@@ -259,12 +265,18 @@ set bounded {}
 set pin ""
 set key ""
 set delay_key ""
+set input 0
 set edge 0
 foreach line $lines next [lrange $lines 1 end] {
     set text [string trim $line]
     if {[regexp {^pin\("([^"]+)"\) \{$} $text -> pin]} {
         set clock ""
         set delay_key ""
+        set input 0
+    } elseif {$text eq "direction : input;"} {
+        set input 1
+    } elseif {$side eq "min" && $input && [regexp {^capacitance : [0-9.]+;$} $text]} {
+        set line [regsub {[0-9.]+;} $line "0.0000;"]
     } elseif {[regexp {^related_pin : "([^"]+)";$} $text -> clock]} {
     } elseif {[regexp {^timing_type : (setup|hold)_rising;$} $text -> type]} {
         set key [list $pin $type $clock]
