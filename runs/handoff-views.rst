@@ -90,3 +90,76 @@ Each check failed once on a bad input. ``make handoff-views-bad`` renames ``clu_
     handoff timing FAIL: record output setup: the Liberty view reads 1.858 ns, 3.449 ns more than the netlist's -1.591 ns
 
 Not checked: the shift mode in the timing comparisons, the top's view against a flat top, and either abstract in a chip's router. The top's abstract takes its obstructions from ``write_abstract_lef`` as they are: they cover every layer from x = 4.8 to 4,999.68 um over the full height, and so also its supply pins on TopMetal2, since its signals route on TopMetal2 too. Ten of the top's inputs have no antenna area, because nothing reads them (address bits 1:0 and the prot bits of the AXI port).
+
+Views that read no kinder than the netlists
+-------------------------------------------
+
+In the release run the views read up to 0.219 ns (partition) and 0.407 ns (top) kinder than the netlists (run record Release run, section Hand-off targets from the clean clone). Each view is now written so that it bounds the netlist with its parasitics, and ``handoff-timing`` passes at every corner on both levels with its 10 ps tolerance unchanged.
+
+The run used the release run's final databases of both levels, the partition's sign-off extraction and the top's hand-off extraction, copied into a build folder of its own. ``make handoff`` (16 minutes at 2 threads) and then ``make handoff-timing``, ``handoff-timing-bad``, ``handoff-views`` and ``handoff-views-bad`` were run at commit 35b4072, with ``make -o`` keeping those inputs. The contents note was then rewritten and copied again, and ``handoff-views`` passed on it once more.
+
+Causes
+~~~~~~
+
+Four causes were measured on the release partition at slow, in sessions like the one that writes the views.
+
+* ``write_timing_model`` leaves out derates and clock uncertainty. Views written with the 5% derates, without them and with derates on the kit's cells alone are the same to the last digit, so the third cause of the previous section is wrong as stated. The delay arcs are nominal, and the integrating session's derates scale them once. A setup or hold arc, though, is the nominal difference of the data and clock paths inside, and no session derates a check arc. At ``pix_data[0]`` the derates move setup by 0.160 ns and hold by 0.162 ns.
+* Every input is characterized with a sharp edge. A 0.6 ns edge at the data inputs moves ``pix_data[0]``'s setup by 0.251 ns. A 0.4 ns edge at the clock pin moves its setup by -0.163 ns, its hold by 0.162 ns and every clock-to-output arc by about 0.16 ns.
+* The delay arcs come from the max analysis alone. Without derates, ``clu_data[2]`` falls 3.183 ns after the clock edge in the max analysis and 3.118 ns in the min analysis, whose pin capacitances are smaller. This read output hold up to 0.052 ns kind at slow.
+* Each input carries the capacitance of its whole net, which a driver outside sees only in part through the wire inside. At fast the top's ``macro_clock_buffer_2`` took 0.052 ns into u_tap2's clock pin on the view and 0.043 ns on the netlist, which read output hold 8 ps kind once the other three causes were removed.
+
+Fix
+~~~
+
+Each level's view at each corner is now a pair, written by ``flow/handoff/timing_views.tcl`` in two sessions. Read the max view for late analysis and the min view for early analysis (``read_liberty -max`` and ``-min``), as ``handoff-timing`` now does. Each view states ``max_transition`` at its inputs. Every data input gets 0.6 ns, the partition's layout limit that the top's repair honours, and every clock pin 0.15 ns, the sign-off command's clock-pin limit. Every arc is taken at the end of those ranges that makes it worst.
+
+==================  ===============================================  ===============================================
+Arc                 Max view                                         Min view
+==================  ===============================================  ===============================================
+Setup               data edge 0.6 ns, sharp clock edge               as in the max view
+Hold                sharp data edge, clock edge 0.15 ns              as in the max view
+Clock to output     clock edge 0.15 ns, max analysis                 sharp clock edge, min analysis
+Input capacitance   the whole net's                                  none
+==================  ===============================================  ===============================================
+
+The check arcs carry the level's own derates on the paths inside and no clock uncertainty, and the delay arcs are nominal. Each check arc is taken from the worst slack at its input pin, with the input launched at its clock's edge. Setup is then the period less the setup slack, and hold is the hold slack reversed. Without derates and with sharp edges, this method gives ``write_timing_model``'s arcs to the last digit, and the script stops if it doesn't. The first trial on the top stopped there::
+
+    Error: timing_views.tcl, 180 timing views: the slack method differs from write_timing_model by -12.8953 ns
+
+The difference was at the top's resets, which the constraints bound by ``set_max_delay -ignore_clock_latency`` and which ``write_timing_model`` times against the clock edge instead. Their setup arcs now hold that bound, and the comparison leaves them out and names them::
+
+    timing views: aresetn, rst_n held to their set_max_delay bound
+    timing views: the slack method matches write_timing_model within 0.0000 ns
+
+An early delay arc is ``write_timing_model``'s entry less what the min analysis takes off the same path at the same load, at most 0.072 ns in the partition and 0.264 ns in the top, both at slow. A first run without the fourth cause's fix (commit 464c970) passed, but it read output hold kind at u_tap2 by 7 ps at typical and 8 ps at fast, and at the top's scan outputs by 3 ps at fast. The min views have given their inputs no capacitance since. The top's views are written on the partition's pair, read as max and min.
+
+Results
+~~~~~~~
+
+Each figure is the largest difference (Liberty view less netlist, ns) over every comparison of a level at a corner, where a positive figure is kind. Before is the release run, after is this run. The top's netlist side sits on the partitions' views, so its own slacks moved with them.
+
+=======  =========  ============================  ============================  ===========================
+Corner   Level      Before                        After, least pessimistic      After, most pessimistic
+=======  =========  ============================  ============================  ===========================
+slow     partition  +0.219 (u_tap1 input setup)   -0.047 (u_tap2 output hold)   -0.328 (u_tap0 input setup)
+typ      partition  +0.131 (u_tap3 input setup)   -0.025 (u_tap2 output hold)   -0.239 (u_tap0 input setup)
+fast     partition  +0.089 (u_tap0 input setup)   -0.013 (u_tap2 output hold)   -0.184 (u_tap0 input setup)
+slow     top        +0.407 (record input setup)   -0.035 (record output hold)   -0.295 (axi input setup)
+typ      top        +0.244 (record input setup)   -0.018 (record output hold)   -0.224 (axi input setup)
+fast     top        +0.160 (record input setup)   -0.008 (record output hold)   -0.167 (axi input setup)
+=======  =========  ============================  ============================  ===========================
+
+::
+
+    handoff timing: largest difference at slow -0.328 ns (Liberty view less netlist), table in .../check/timing/difference_slow.txt
+    handoff timing: largest difference at slow -0.295 ns (Liberty view less netlist), table in .../check/timing_top/difference_slow.txt
+    handoff timing PASSED at fast (compare)
+    handoff-timing-bad: the comparison failed at output setup on the fast view at the slow corner, as it must
+    handoff-timing-bad: the comparison failed at output setup on the fast top view at the slow corner, as it must
+
+The delivery now holds 32 files. The abstracts and all five SDC files are the same byte for byte as the release run's.
+
+Not checked and open
+~~~~~~~~~~~~~~~~~~~~
+
+The views are bounds only while the edges stay within their limits, and ``handoff-timing`` does not read the edges. A trial read them once in the top on the release layouts: at slow the partitions' data pins see at most 0.353 ns and their clock pins at most 0.134 ns, and the top's ports, driven by the SDC's ``sg13g2_buf_4``, at most 0.087 ns. The sign-off command holds clock pins to 150 ps at typical only, and the views state that limit at every corner. The pessimism costs margin. At slow u_tap3's inputs read -0.070 ns of setup slack on the views against +0.238 ns on the netlist, so a chip timed on the views sees a miss that the layout does not have. At the smallest load some entries of the early transition tables read slower in the min analysis than in the max analysis, and they are left as ``write_timing_model`` wrote them. The early delay arcs keep ``write_timing_model``'s lumped-load model of each output driver. As before, the shift mode, the top's view against a flat top and either abstract in a chip's router were not checked.

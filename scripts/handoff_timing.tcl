@@ -78,6 +78,20 @@ if {$views ne "compare"} {
     }
     quiet "read_sdc rex_top_func.sdc" [list read_sdc $delivery/rex_top/rex_top_func.sdc]
 
+    # Check the edges at the partitions' inputs against the views' max_transition
+    # The views bound the netlists only while every edge at their inputs stays within its limit.
+    if {$views eq "liberty"} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set over [regexp -all -inline -line {^u_tap\d/\S+} $text]
+        if {[llength $over]} {
+            fail "[llength $over] partition inputs have edges beyond the views' max_transition, the first [lindex $over 0]"
+        } else {
+            puts "handoff timing: every edge at the partitions' inputs is within the views' max_transition"
+        }
+    }
+
     # Find the worst slack of each kind of path across each partition's edge
     # A Liberty view ends an input's path at its pin with a setup or hold check, and starts an
     # output's path at its clock pin, so inputs are taken with -to there and with -through in the

@@ -99,6 +99,20 @@ if {$views eq "netlist"} {
 quiet "read_sdc rex_top_func.sdc" {read_sdc constraints/rex_top_func.sdc}
 set_propagated_clock [all_clocks]
 
+# Check the edges at the view's inputs against its max_transition
+# The view bounds the netlist only while every edge at its inputs stays within its limit.
+if {$views eq "liberty"} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set over [regexp -all -inline -line {^u_top/\S+} $text]
+    if {[llength $over]} {
+        fail "[llength $over] inputs have edges beyond the view's max_transition, the first [lindex $over 0]"
+    } else {
+        puts "handoff top timing: every edge at the view's inputs is within its max_transition"
+    }
+}
+
 # Find the worst slack of each interface's ports
 # The resets are left out: their bound ignores clock latency, which a view holds inside its arcs.
 set groups {
