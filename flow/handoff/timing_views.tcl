@@ -12,7 +12,7 @@ if {$side ni {max min}} {
 }
 file mkdir $views $work
 
-# Edge limits stated at the views' inputs
+# Set the edge limits that the views state at their inputs
 # Data inputs keep the partition's layout limit, which the top's repair honours. Clock pins take
 # sign-off's clock-pin limit of 150 ps.
 set data_edge_limit 0.6
@@ -110,6 +110,7 @@ if {$side eq "max"} {
     puts "timing views: wrote $model with $clock_edge_limit ns clock edges"
 }
 
+# List the data inputs
 set data_ports {}
 foreach port [all_inputs] {
     if {[get_full_name $port] ni $clock_pins} { lappend data_ports $port }
@@ -171,8 +172,9 @@ foreach kind {-cell_delay -net_delay} {
     set_timing_derate -late 1.0 $kind
 }
 set nominal [pin_checks $checks]
-# An input bounded by set_max_delay (the top's resets) is held to its bound, which
-# write_timing_model leaves out, so it is not compared.
+
+# Compare every arc, less the inputs that set_max_delay bounds
+# Such an input (the top's resets) is held to its bound, which write_timing_model leaves out.
 set worst 0.0
 set where ""
 set bounded_ports {}
@@ -200,12 +202,9 @@ if {abs($worst) > 0.001} {
 puts "timing views: the slack method matches write_timing_model within [format %.4f [expr {abs($worst)}]] ns"
 
 # Find the early delay arcs from the min analysis, with a sharp clock and the inputs left out
-# write_timing_model writes the max analysis alone, as the arrival at each output's driver and
-# the driver's delay into a lumped load. The min analysis, with its smaller pin capacitances,
-# makes every path shorter; on the release partition that read output hold up to 0.05 ns kind
-# at slow. Each table entry is therefore cut by what the min analysis takes off the same path
-# at the same load. At the smallest load the port's edge can read slower in the min analysis,
-# and such an entry is left as it is.
+# write_timing_model writes the max analysis alone, whose larger pin capacitances read output
+# hold up to 0.05 ns kind at slow. Each entry is cut by what the min analysis takes off the
+# same path at the same load, or left as it is where the min analysis reads it slower.
 proc output_times {keys loads side} {
     set found {}
     foreach load $loads {
@@ -254,10 +253,8 @@ if {$side eq "min"} {
 }
 
 # Write the view with the bounding checks and the edge limits
-# The early view gives its inputs no capacitance. write_timing_model gives the whole net's,
-# which a driver outside sees only in part through the wire inside, so it slowed the top's
-# clock buffer at u_tap2's clock pin by 9 ps at fast and read output hold kind by 8 ps. No
-# smaller figure is sure.
+# The early view gives its inputs no capacitance, since a driver outside sees the nets inside
+# only in part. With the whole net's, the top's clock buffer at u_tap2 read output hold 8 ps kind.
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
