@@ -37,57 +37,39 @@ read_constraints constraints/${level}_func.sdc
 # Leave the clock uncertainty to the integrating session's own check
 set_clock_uncertainty 0 [all_clocks]
 
-# Read the check arcs of a model as {PIN TYPE CLOCK} {RISE FALL}, and its clock pins
-proc model_checks {path} {
+# Read a model's check arcs as {PIN TYPE CLOCK} {RISE FALL}, its clock-to-output tables as
+# {PIN CLOCK} {TABLE VALUES}, their loads and its clock pins
+proc read_model {path} {
     set file [open $path]
     set lines [split [read $file] \n]
     close $file
-    set checks {}
-    set clocks {}
+    set model {checks {} delays {} loads {} clocks {}}
     set pin ""
-    set key ""
+    set check ""
+    set delay ""
     foreach line $lines {
         set line [string trim $line]
         if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
             set clock ""
+            set delay ""
         } elseif {$line eq "clock : true;"} {
-            lappend clocks $pin
+            dict lappend model clocks $pin
         } elseif {[regexp {^related_pin : "([^"]+)";$} $line -> clock]} {
         } elseif {[regexp {^timing_type : (setup|hold)_rising;$} $line -> type]} {
-            set key [list $pin $type $clock]
-        } elseif {$key ne "" && [regexp {^values\("([^"]+)"\);$} $line -> value]} {
-            dict lappend checks $key $value
-            if {[llength [dict get $checks $key]] == 2} { set key "" }
-        }
-    }
-    return [list $checks $clocks]
-}
-
-# Read the clock-to-output tables of a model as {PIN CLOCK} {TABLE VALUES}, and their loads
-proc model_delays {path} {
-    set file [open $path]
-    set lines [split [read $file] \n]
-    close $file
-    set delays {}
-    set loads {}
-    set pin ""
-    set key ""
-    foreach line $lines {
-        set line [string trim $line]
-        if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
-            set clock ""
-            set key ""
-        } elseif {[regexp {^related_pin : "([^"]+)";$} $line -> clock]} {
+            set check [list $pin $type $clock]
         } elseif {$line eq "timing_type : rising_edge;"} {
-            set key [list $pin $clock]
-        } elseif {$key ne "" && [regexp {^(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-        } elseif {$key ne "" && [regexp {^index_1\("([^"]+)"\);$} $line -> index]} {
-            set loads [lmap load [split $index ,] { string trim $load }]
-        } elseif {$key ne "" && [regexp {^values\("([^"]+)"\);$} $line -> values]} {
-            dict set delays $key $table [split $values ,]
+            set delay [list $pin $clock]
+        } elseif {$check ne "" && [regexp {^values\("([^"]+)"\);$} $line -> value]} {
+            dict update model checks checks { dict lappend checks $check $value }
+            if {[llength [dict get $model checks $check]] == 2} { set check "" }
+        } elseif {$delay ne "" && [regexp {^(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {$delay ne "" && [regexp {^index_1\("([^"]+)"\);$} $line -> index]} {
+            dict set model loads [lmap load [split $index ,] { string trim $load }]
+        } elseif {$delay ne "" && [regexp {^values\("([^"]+)"\);$} $line -> values]} {
+            dict set model delays $delay $table [split $values ,]
         }
     }
-    return [list $delays $loads]
+    return $model
 }
 
 # Write the plain model with sharp edges at every input
@@ -95,7 +77,9 @@ set_input_transition 0 [all_inputs]
 set plain $work/${level}_${corner}_${side}_plain.lib
 write_timing_model -library_name ${level}_${corner}_$side -cell_name $level $plain
 puts "timing views: wrote $plain"
-lassign [model_checks $plain] checks clock_pins
+set plain_model [read_model $plain]
+set checks [dict get $plain_model checks]
+set clock_pins [dict get $plain_model clocks]
 set clock_ports [get_ports $clock_pins]
 
 # Write the late model with the clock pins at their limit
@@ -226,7 +210,8 @@ proc output_times {keys loads side} {
 }
 set early_delays {}
 if {$side eq "min"} {
-    lassign [model_delays $plain] plain_delays loads
+    set plain_delays [dict get $plain_model delays]
+    set loads [dict get $plain_model loads]
     set_false_path -from $data_ports
     dict for {key tables} $plain_delays {
         set_output_delay 0 -clock [get_clocks [lindex $key 1]] [get_ports [lindex $key 0]]
