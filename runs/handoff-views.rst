@@ -96,12 +96,12 @@ Views that read no kinder than the netlists
 
 In the release run the views read up to 0.219 ns (partition) and 0.407 ns (top) kinder than the netlists (run record Release run, section Hand-off targets from the clean clone). Each view is now written so that it bounds the netlist with its parasitics, and ``handoff-timing`` passes at every corner on both levels with its 10 ps tolerance unchanged.
 
-The run used the release run's final databases of both levels, the partition's sign-off extraction and the top's hand-off extraction, copied into a build folder of its own. ``make handoff`` (16 minutes at 2 threads) and then ``make handoff-timing``, ``handoff-timing-bad``, ``handoff-views`` and ``handoff-views-bad`` were run at commit 35b4072, with ``make -o`` keeping those inputs. The contents note was then rewritten and copied again, and ``handoff-views`` passed on it once more.
+The run used the release run's final databases of both levels, the partition's sign-off extraction and the top's hand-off extraction, copied into a build folder of its own. ``make handoff`` (14 minutes at 2 threads) and then ``make handoff-timing``, ``handoff-timing-bad``, ``handoff-views`` and ``handoff-views-bad`` were run at commit 1f78208, with ``make -o`` keeping those inputs.
 
 Causes
 ~~~~~~
 
-Four causes were measured on the release partition at slow, in sessions like the one that writes the views.
+Four causes were measured in sessions like the one that writes the views, the first three on the release partition at slow.
 
 * ``write_timing_model`` leaves out derates and clock uncertainty. Views written with the 5% derates, without them and with derates on the kit's cells alone are the same to the last digit, so the third cause of the previous section is wrong as stated. The delay arcs are nominal, and the integrating session's derates scale them once. A setup or hold arc, though, is the nominal difference of the data and clock paths inside, and no session derates a check arc. At ``pix_data[0]`` the derates move setup by 0.160 ns and hold by 0.162 ns.
 * Every input is characterized with a sharp edge. A 0.6 ns edge at the data inputs moves ``pix_data[0]``'s setup by 0.251 ns. A 0.4 ns edge at the clock pin moves its setup by -0.163 ns, its hold by 0.162 ns and every clock-to-output arc by about 0.16 ns.
@@ -151,6 +151,7 @@ fast     top        +0.160 (record input setup)   -0.008 (record output hold)   
 
 ::
 
+    handoff timing: every edge at the partitions' inputs is within the views' max_transition
     handoff timing: largest difference at slow -0.328 ns (Liberty view less netlist), table in .../check/timing/difference_slow.txt
     handoff timing: largest difference at slow -0.295 ns (Liberty view less netlist), table in .../check/timing_top/difference_slow.txt
     handoff timing PASSED at fast (compare)
@@ -162,4 +163,9 @@ The delivery now holds 32 files. The abstracts and all five SDC files are the sa
 Not checked and open
 ~~~~~~~~~~~~~~~~~~~~
 
-The views are bounds only while the edges stay within their limits, and ``handoff-timing`` does not read the edges. A trial read them once in the top on the release layouts: at slow the partitions' data pins see at most 0.353 ns and their clock pins at most 0.134 ns, and the top's ports, driven by the SDC's ``sg13g2_buf_4``, at most 0.087 ns. The sign-off command holds clock pins to 150 ps at typical only, and the views state that limit at every corner. The pessimism costs margin. At slow u_tap3's inputs read -0.070 ns of setup slack on the views against +0.238 ns on the netlist, so a chip timed on the views sees a miss that the layout does not have. At the smallest load some entries of the early transition tables read slower in the min analysis than in the max analysis, and they are left as ``write_timing_model`` wrote them. The early delay arcs keep ``write_timing_model``'s lumped-load model of each output driver. As before, the shift mode, the top's view against a flat top and either abstract in a chip's router were not checked.
+The views are bounds only while the edges stay within their limits, so each Liberty run of ``handoff-timing`` now checks every edge at a view's inputs against its ``max_transition``. Run by hand on copies of the slow views with the data limit cut to 0.2 ns (partition) and 0.05 ns (top), it failed as it must::
+
+    handoff timing FAIL: 198 partition inputs have edges beyond the views' max_transition, the first u_tap1/cfg_lattice_py[13]
+    handoff top timing FAIL: 47 inputs have edges beyond the view's max_transition, the first u_top/scan_in[15]
+
+On the release layouts at slow the partitions' data pins see at most 0.353 ns and their clock pins at most 0.134 ns, and the top's ports, driven by the SDC's ``sg13g2_buf_4``, at most 0.087 ns (read once by a trial script). The sign-off command holds clock pins to 150 ps at typical only, and the views state that limit at every corner. The pessimism costs margin. At slow u_tap3's inputs read -0.070 ns of setup slack on the views against +0.238 ns on the netlist, so a chip timed on the views sees a miss that the layout does not have. At the smallest load some entries of the early transition tables read slower in the min analysis than in the max analysis, and they are left as ``write_timing_model`` wrote them. The early delay arcs keep ``write_timing_model``'s lumped-load model of each output driver. As before, the shift mode, the top's view against a flat top and either abstract in a chip's router were not checked.
