@@ -40,11 +40,11 @@ if {$views ne "compare"} {
     foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
         lappend libraries $kit/sg13g2_sram/lib/${master}_$sram_suffix.lib
     }
-    set partition_view $delivery/rex_tap/rex_tap_$corner.lib
+    set partition_view $delivery/rex_tap/rex_tap_$corner
     if {[info exists ::env(PARTITION_VIEW)]} {
         set partition_view $::env(PARTITION_VIEW)
     }
-    set files [concat $libraries $partition_view $delivery/rex_top/rex_top.v $delivery/rex_tap/rex_tap.v \
+    set files [concat $libraries ${partition_view}_max.lib ${partition_view}_min.lib $delivery/rex_top/rex_top.v $delivery/rex_tap/rex_tap.v \
         $delivery/rex_top/rex_top_$corner.spef $delivery/rex_tap/rex_tap_$corner.spef $delivery/rex_top/rex_top_func.sdc]
     foreach file $files {
         if {![file readable $file]} {
@@ -54,11 +54,15 @@ if {$views ne "compare"} {
     puts "handoff timing: the top at $corner with the partitions as their $views views"
 
     # Read the kit, then the partitions as Liberty views or as netlists
+    # A view comes as a pair, the late one for setup and the early one for hold.
     foreach file $libraries {
         quiet "read_liberty [file tail $file]" [list read_liberty $file]
     }
     if {$views eq "liberty"} {
-        quiet "read_liberty [file tail $partition_view]" [list read_liberty $partition_view]
+        foreach side {max min} {
+            set file ${partition_view}_$side.lib
+            quiet "read_liberty -$side [file tail $file]" [list read_liberty -$side $file]
+        }
     } else {
         quiet "read_verilog rex_tap.v" [list read_verilog $delivery/rex_tap/rex_tap.v]
     }
@@ -73,6 +77,20 @@ if {$views ne "compare"} {
         }
     }
     quiet "read_sdc rex_top_func.sdc" [list read_sdc $delivery/rex_top/rex_top_func.sdc]
+
+    # Check the edges at the partitions' inputs against the views' max_transition
+    # The views bound the netlists only while every edge at their inputs stays within its limit.
+    if {$views eq "liberty"} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set over [regexp -all -inline -line {^u_tap\d/\S+} $text]
+        if {[llength $over]} {
+            fail "[llength $over] partition inputs have edges beyond the views' max_transition, the first [lindex $over 0]"
+        } else {
+            puts "handoff timing: every edge at the partitions' inputs is within the views' max_transition"
+        }
+    }
 
     # Find the worst slack of each kind of path across each partition's edge
     # A Liberty view ends an input's path at its pin with a setup or hold check, and starts an
