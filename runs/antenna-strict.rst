@@ -114,6 +114,35 @@ rex_top    Stricter deck  46        242.58                   2         51 min 55
 rex_top    Kit's deck     0         not given                1         50 min 26 s
 =========  =============  ========  =======================  ========  =============
 
+Diodes at the partitions' edges
+-------------------------------
+
+The top's clock stage now places an ``sg13g2_antennanp`` beside each partition input and beside each gate that a partition output drives (``flow/rex_top/partition_diodes.tcl``), before global routing, and the pixel hold stage calls the same step again for gates added since. Nets whose pins lie within a 40 um half perimeter get none: the smallest gate in the library (0.109 um2 on ``sg13g2_dlygate4sd3_1``) takes about 100 um of minimum-width Metal2 to reach Ant.b, and diodes crowded into the single row below a partition's south edge were legalized up to 53 um from their pins.
+
+The step was tried in a clone of commit 17c257c with a build folder of its own, from the release run's test-tree database and partition views, at 4 threads: clock stage, global route, detailed route, the final stage on the routed database (no ECO rounds) and the GDS, then the stricter deck on that GDS::
+
+    partition diodes: 603 added at partition inputs, 331 beside gates that partitions drive, 478 partition pins on nets spanning under 40.0 um left without
+    displacement after legalizing (um)   <5: 305   5-10: 73   10-20: 556   20 or more: 0
+
+    ANTENNA STRICT FAIL rex_top: 42 markers on 8 gates in 42.4 minutes
+
+=================================================  ======================================  ===========  ===========================
+Input (cell)                                       Driver of the net                       Worst ratio  Top's own check after route
+=================================================  ======================================  ===========  ===========================
+``_46191_/B`` (sg13g2_nand2_1)                     ``u_tracking.sum_x[4]`` register         243.91       flagged
+``place17575/A`` (sg13g2_buf_1)                    ``place17576`` (sg13g2_buf_2), 940 um    229.31       flagged
+``hold21199/A`` (sg13g2_dlygate4sd3_1)             ``u_tracking.offset[3].offset_y[1]``     200.81       passed
+``hold20548/A`` (sg13g2_dlygate4sd3_1)             ``u_tracking.offset[3].offset_y[15]``    200.00       passed
+=================================================  ======================================  ===========  ===========================
+
+No net that crosses a partition's edge is flagged any more; the release run's three (up to 242.58) are gone. The two worst nets lie in the top alone and are the two that the top's ``check_antennas`` reported after detailed routing (``6_antenna.rpt``). In the full flow the ECO rounds repair such nets with up to three antenna rounds each, and the release run's final report listed none, but this trial stopped before them. The last two are top-only nets to hold cells, within 0.5% of the limit and under the 220 that the sign-off command's help lets stand, like the release run's two top-only nets.
+
+At the clock stage the slack was unchanged by the diodes (setup +0.01 ns, hold +0.05 ns, as in the release run's clock stage). After global routing the trial read -0.06 ns setup and -0.02 ns hold, against -0.05 and +0.03 ns in the release run, but the trial ran at 4 threads instead of 8 and its hold repair added 3 buffers where the release run added 360, so the two are not a like-for-like comparison.
+
+A routed top without diodes (the clock trunk trial's) went through the pixel hold stage with the new step: it added 917 diodes (604 at partition inputs, 313 beside gates), cleared the wires of 943 nets and routed them again in the same stage.
+
+Not done: the stricter deck has not been run on a top built with the diodes through the ECO rounds. The release run started in this session builds one.
+
 Bad input
 ---------
 
@@ -157,4 +186,4 @@ Not run
 
 * ``make antenna-strict`` itself was not run. Its commands were listed with ``make -n`` in a scratch build folder.
 * The target is not part of ``make signoff`` or ``make ci``, and no make target runs the bad layout. It is checked by the commands above.
-* The top's five nets have not been mended, so the top fails the check.
+* The release run's top (five nets over the limit) was built before the diodes. A top with them has been checked only as the trial above, which still fails on four top-only nets.
