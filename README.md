@@ -27,7 +27,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c; run again on each level at commit 361787b with the same result (run record Mutant survivors) |
 | Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.12% | both sign-off runs, release run (clean clone, empty build folder, stages of commit 924e98a) |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
-| Antenna, strict deck | no marker | partition: none (worst Ant.b ratio 197.3); top: **fails**, 46 markers on 10 gates of five nets, worst 242.6 against 200, three of them nets from a partition output pin; the kit's own deck and the sign-off command's antenna check pass all of them | `make antenna-strict` commands on the release run's GDS (run record Strict antenna check) |
+| Antenna, strict deck | no marker | partition: none (worst Ant.b ratio 197.3); top: **fails**, 46 markers on 10 gates of five nets, worst 242.6 against 200, three of them nets from a partition output pin; the kit's own deck and the sign-off command's antenna check pass all of them. With diodes at the partitions' edges, a routed trial top without ECO rounds has no partition net flagged and fails on four top-only nets (worst 243.9, on a net that the top's own check also flagged and the ECO rounds repair) | `make antenna-strict` commands on the release run's GDS; the trial at commit 17c257c (run record Strict antenna check) |
 | Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` in the release run |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `make utilization` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `make utilization` |
@@ -37,7 +37,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Flat timing | both modes, slow and fast | **fails** in func mode at slow: setup -0.128 ns, the same path and figure as sign-off's; passes in shift mode at slow and in both modes at fast. The fourth pass passed all four runs (setup +0.106 ns) | `make flat-timing` on the release run's sign-off netlists and parasitics |
 | Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels | `make current-density` in the release run; the fourth pass's worst was 64.7% of the Metal1 limit in the partition and 58.6% in the top |
 | Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both) | `make compare-netlists` on the release run's netlists |
-| Hand-off views | every view built and checked | `make handoff` builds every view; `handoff-views` passes on both levels and modes and the reference SDC reads on its own; `handoff-timing` fails: the Liberty views read up to 0.407 ns optimistic (record input setup at slow), while the netlists with their parasitics pass every crossing | `make handoff handoff-check` in the release run's clone |
+| Hand-off views | every view built and checked | release run: `make handoff` builds every view, `handoff-views` passes on both levels and modes and the reference SDC reads on its own, and `handoff-timing` fails with the Liberty views up to 0.407 ns optimistic (record input setup at slow). The views are now written as late and early pairs that bound their netlists: on copies of the release run's databases `handoff-timing` passes at every corner on both levels, every comparison reading pessimistic (least -0.047 ns in the partition and -0.035 ns in the top at slow) | `make handoff handoff-check` in the release run's clone; the bounding views at commit 1f78208 on copies of the release run's databases (run record Hand-off views) |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -56,12 +56,12 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 ### Open items
 
 - The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; flat timing then passes all four runs (setup +0.136 ns at slow, hold +0.031 ns at fast). The top's flow now ends with that round (`6_5_eco`), which no release run has built yet; the GDS and the rest of sign-off were not run on the trial.
-- The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. No diodes have been added (run record Strict antenna check).
+- The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. The top's clock stage now places a diode beside each partition input and each gate that a partition output drives (`flow/rex_top/partition_diodes.tcl`). A trial of it to a routed top, without the ECO rounds, left no partition net flagged and four top-only nets: two that the top's own antenna check flagged too and that the ECO rounds repair in the full flow, and two at 200.0 and 200.8, under the 220 that the sign-off command's help lets stand but over the deck's limit (run record Strict antenna check).
 - The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts).
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Its ECO rounds, GDS and sign-off have not been run, its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release run too.
-- The Liberty views read optimistic against their netlists and parasitics (row Hand-off views; run record Hand-off views), since they are written with ideal input edges and one value for early and late analysis. At the fast corner the partitions' views read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges.
+- The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
