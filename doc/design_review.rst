@@ -177,7 +177,7 @@ A second reading of the plan against the requirements gave the cases below. Each
 Review of the top clock distribution
 ------------------------------------
 
-The specification's plan for the top's clock distribution from the fifth pass on (section Top clock distribution) was read by a reviewer who had no part in it, with the specification and the architecture plan only. No case below has been run yet. The plan was revised against these findings (specification, section Top clock distribution, where each paragraph names the findings it answers); the revision has not been built or read again by a reviewer, so no row is closed.
+The specification's plan for the top's clock distribution from the fifth pass on (section Top clock distribution) was read by a reviewer who had no part in it, with the specification and the architecture plan only. No case below has been run as a test of its own. The plan was revised against these findings (specification, section Top clock distribution, where each paragraph names the findings it answers). The revision has not been read again by a reviewer. It has been built into the top's clock stage as a trial that the default flow does not use, and taken through the ECO rounds, the GDS and the sign-off command's layout checks (run record Top clock trunk built into the clock stage). A status of "not built" below refers to the default flow. No row is closed, since the default flow still builds the old tree.
 
 .. list-table::
    :header-rows: 1

@@ -141,7 +141,11 @@ At the clock stage the slack was unchanged by the diodes (setup +0.01 ns, hold +
 
 A routed top without diodes (the clock trunk trial's) went through the pixel hold stage with the new step: it added 917 diodes (604 at partition inputs, 313 beside gates), cleared the wires of 943 nets and routed them again in the same stage.
 
-Not done: the stricter deck has not been run on a top built with the diodes through the ECO rounds. The release run started in this session builds one.
+The stricter deck then ran on that top's GDS, after its third timing round and final stage, with the diodes that its pixel hold stage had placed (40.5 minutes)::
+
+    ANTENNA STRICT FAIL rex_top: 10 markers on 2 gates in 40.5 minutes
+
+The two gates are one input: the data input of ``u_offset_middle_station.data_out[88]`` (sg13g2_sdfrbpq_2), most likely on net ``ofs_x[8]``, which runs about 430 um from ``u_tracking.offset[0].offset_x[8]`` and lies in the top alone, at 200.93 from Metal3 up. No net across a partition's edge is flagged, and the ECO rounds' antenna repair took the trial's two worst top-only nets away on this build. The one net left is 0.5% over the limit and under the 220 that the sign-off command's help lets stand, but the check fails on it. That top has the clock trunk rather than the default tree, and its diodes came in the pixel hold stage rather than the clock stage. A top of the default flow built with the diodes from its clock stage is the second release run's, which had not reached its GDS when this was written.
 
 Bad input
 ---------

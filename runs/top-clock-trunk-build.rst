@@ -84,9 +84,32 @@ The partitions and the top's registers now share the feed alone (0.15 ns at slow
 
 The partitions' pins spread over 0.40 ns at slow: the drops were padded on estimated trunk wires, the routed trunk is faster than that estimate by about as much on every drop, and the pads, which are short, are not, so the most padded pin (``u_tap2``, 7 buffers) came out latest. The partitions' own target, ``L_top - L_tap``, is 1.127 ns here, so ``u_tap0`` is 0.12 ns early and ``u_tap2`` 0.28 ns late. The ECO's ``delay_early_tap_clocks`` would delay the early ones; nothing takes a late one back yet.
 
+ECO rounds and sign-off
+-----------------------
+
+The routed trial (``6_route_named``) was taken through the top's ECO rounds and final stage by make, in a clone of commit 17c257c with a build folder of its own (``make -o`` on the routed database, the synthesized netlist and the release run's partition views, 3 threads): the first timing round, the clock ECO, the second timing round, the pixel hold stage, the third timing round (``6_5_eco``), the final stage and the GDS, 3 h 13 min in all. Since this database had been laid out before the partition-edge diodes existed, the pixel hold stage placed them (604 at partition inputs, 313 beside gates) and routed the 943 nets again. The sign-off command then ran its layout checks on the final database at 4 threads, without the bench, mutants, gate simulation and the checks that need the partition's report for their own sake; LVS, power and IR drop ran again with the release run's partition report, and ``make flat-timing`` ran on the command's netlist and extraction.
+
+================================================  =========================================  =========================================
+At the final stage, sign-off command              Default flow (release run)                 Trunk
+================================================  =========================================  =========================================
+Setup, slow, func                                 -0.128 ns (tracking loop)                  -0.001 ns (one endpoint, ``aclk`` to ``clk``)
+Hold, fast, func                                  +0.031 ns                                  +0.035 ns
+Worst clock slew, typ                             97.7 ps                                    69.5 ps
+Port-register skew, slow, ``clk``                  not read                                   0.056 ns
+Mean ``clk`` port-register latency, slow           not read                                   3.485 ns
+Cell area                                         814,522 um2                                813,690 um2
+Power                                             205.2 mW                                   207.0 mW
+LVS, IR drop, electrical, routing, antenna        pass                                       pass
+Strict antenna deck                               fails, 5 nets (worst 242.6)                fails, 1 net (200.9)
+Flat timing, func slow / fast                     -0.128 / +0.031 ns (hold)                  -0.001 / +0.033 ns (hold)
+Flat timing, shift slow / fast                    pass                                       pass
+================================================  =========================================  =========================================
+
+The default flow's column is the release run before its third timing round; that round, run by hand on the release top, took setup to +0.117 ns. On the trunk, the third timing round read -0.29 ns at slow on the pixel hold stage's extraction with every corner loaded, resized three cells and could not mend it, while the sign-off command, one corner at a time, reads -0.001 ns. The sign-off miss is ``u_axi_regs.request_address[0]`` (``aclk``) to ``u_axi_regs.shadow_lattice_x0[14]`` (``clk``): the ``aclk`` registers sit at a mean of 4.03 ns at slow, 0.54 ns after the ``clk`` port registers, and the launch is 1.0 ns after the capture on this pair. The clock stage matches ``aclk``'s tree to ``clk``'s estimated mean (3.90 ns), and the routed trunk came out 0.4 ns faster than that estimate, which nothing matches again afterwards. Matching ``aclk`` to the routed ``clk`` mean in the clock ECO would remove most of it; that was not done.
+
 What was not done
 -----------------
 
 The committed code (commit ed4784d: the roots' nets renamed, and the tree builder's call shared with the default flow's) was run once more through the clock stage on the same placement and gave the same clock figures (``clock trunk: mean register latency 3.896 ns, partition pins 1.488 1.499 1.558 1.460 ns``); it was not routed again.
 
-The trunk is not in the default flow. Its ECO rounds, the final stage, the GDS, the whole sign-off run and flat timing were not run on it. The drops' padding is set from estimated trunk wires, which leaves the partitions' pins 0.40 ns apart after routing; the padding should be set from a trunk-only global route of the same session, or trimmed on the routed trunk. The trims still carry 404 buffers, most of them because the latest branch, a copy of tap 3's search gate (``u_tracking.tap[3].u_search_gate``, 2.72 ns), is 0.5 ns after the median, and the tracking loop gate's copies follow at 2.44 to 2.52 ns; branches that late could be split further instead. ``make clock-targets`` of the plan is not written. The plan had one independent review (design review, section Review of the top clock distribution); this build's departures from the plan (a balanced register trunk instead of a line, copied clock gates, trims on every branch) have had none.
+The trunk is not in the default flow. Its ECO rounds, final stage, GDS, layout checks and flat timing have now run (section ECO rounds and sign-off); the bench, mutants, gate simulation and the release bars have not. The stricter antenna deck fails on one top-only net at 200.93 (run record Strict antenna check). The drops' padding is set from estimated trunk wires, which leaves the partitions' pins 0.40 ns apart after routing; the padding should be set from a trunk-only global route of the same session, or trimmed on the routed trunk. The trims still carry 404 buffers, most of them because the latest branch, a copy of tap 3's search gate (``u_tracking.tap[3].u_search_gate``, 2.72 ns), is 0.5 ns after the median, and the tracking loop gate's copies follow at 2.44 to 2.52 ns; branches that late could be split further instead. ``make clock-targets`` of the plan is not written. The plan had one independent review (design review, section Review of the top clock distribution); this build's departures from the plan (a balanced register trunk instead of a line, copied clock gates, trims on every branch) have had none.
