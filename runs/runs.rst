@@ -633,7 +633,7 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - -0.001
      - +0.035
      - 0; antenna 0
-     - LVS passes; strict antenna deck fails (1 net, 200.93); DRC not finished when recorded
+     - DRC (the kit's main decks) and LVS pass; strict antenna deck fails (1 net, 200.93)
      - 813,690 um2
      - Top clock trunk built into the clock stage
    * - rex_tap

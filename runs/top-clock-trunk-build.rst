@@ -87,7 +87,7 @@ The partitions' pins spread over 0.40 ns at slow: the drops were padded on estim
 ECO rounds and sign-off
 -----------------------
 
-The routed trial (``6_route_named``) was taken through the top's ECO rounds and final stage by make, in a clone of commit 17c257c with a build folder of its own (``make -o`` on the routed database, the synthesized netlist and the release run's partition views, 3 threads): the first timing round, the clock ECO, the second timing round, the pixel hold stage, the third timing round (``6_5_eco``), the final stage and the GDS, 3 h 13 min in all. Since this database had been laid out before the partition-edge diodes existed, the pixel hold stage placed them (604 at partition inputs, 313 beside gates) and routed the 943 nets again. The sign-off command then ran its layout checks on the final database at 4 threads, without the bench, mutants, gate simulation and the checks that need the partition's report for their own sake; LVS, power and IR drop ran again with the release run's partition report, and ``make flat-timing`` ran on the command's netlist and extraction.
+The routed trial (``6_route_named``) was taken through the top's ECO rounds and final stage by make, in a clone of commit 17c257c with a build folder of its own (``make -o`` on the routed database, the synthesized netlist and the release run's partition views, 3 threads): the first timing round, the clock ECO, the second timing round, the pixel hold stage, the third timing round (``6_5_eco``), the final stage and the GDS, 3 h 13 min in all. Since this database had been laid out before the partition-edge diodes existed, the pixel hold stage placed them (604 at partition inputs, 313 beside gates) and routed the 943 nets again. The sign-off command then ran its layout checks on the final database at 4 threads, without the bench, mutants, gate simulation and the checks that need the partition's report for their own sake; LVS, power, IR drop and DRC (20 minutes at 3 threads) ran again with the release run's partition report, and ``make flat-timing`` ran on the command's netlist and extraction.
 
 ================================================  =========================================  =========================================
 At the final stage, sign-off command              Default flow (release run)                 Trunk
@@ -99,7 +99,8 @@ Port-register skew, slow, ``clk``                  not read                     
 Mean ``clk`` port-register latency, slow           not read                                   3.485 ns
 Cell area                                         814,522 um2                                813,690 um2
 Power                                             205.2 mW                                   207.0 mW
-LVS, IR drop, electrical, routing, antenna        pass                                       pass
+DRC (main decks), LVS, IR drop, electrical       pass                                       pass
+Routing, antenna                                  pass                                       pass
 Strict antenna deck                               fails, 5 nets (worst 242.6)                fails, 1 net (200.9)
 Flat timing, func slow / fast                     -0.128 / +0.031 ns (hold)                  -0.001 / +0.033 ns (hold)
 Flat timing, shift slow / fast                    pass                                       pass
