@@ -137,7 +137,7 @@ Input (cell)                                       Driver of the net            
 
 No net that crosses a partition's edge is flagged any more; the release run's three (up to 242.58) are gone. The two worst nets lie in the top alone and are the two that the top's ``check_antennas`` reported after detailed routing (``6_antenna.rpt``). In the full flow the ECO rounds repair such nets with up to three antenna rounds each, and the release run's final report listed none, but this trial stopped before them. The last two are top-only nets to hold cells, within 0.5% of the limit and under the 220 that the sign-off command's help lets stand, like the release run's two top-only nets.
 
-At the clock stage the slack was unchanged by the diodes (setup +0.01 ns, hold +0.05 ns, as in the release run's clock stage). After global routing the trial read -0.06 ns setup and -0.02 ns hold, against -0.05 and +0.03 ns in the release run. The second release run, started in this session with the diodes at 8 threads, gave the trial's figures again at global route, so the change comes from the diodes and not from the thread count. In both, the global route stage's hold repair found 384 endpoints (the release run 399) and took them from -0.459 ns (TNS -9.94 ns) to -0.017 ns on one endpoint (``g_station[1].u_outbound_station.data_out[66]``) with 3 buffers, where the release run's inserted 360 and ended at +0.028 ns. Why three buffers took out almost the whole TNS was not looked into; the ECO rounds repair hold again on extracted wires.
+At the clock stage the slack was unchanged by the diodes (setup +0.01 ns, hold +0.05 ns, as in the release run's clock stage). After global routing the trial read -0.06 ns setup and -0.02 ns hold, against -0.05 and +0.03 ns in the release run. The second release run, started in this session with the diodes at 8 threads, gave the trial's figures again at global route, so the change comes from the diodes and not from the thread count. In both, the global route stage's hold repair found 384 endpoints (the release run 399) and took them from -0.459 ns to -0.017 ns on one endpoint (``g_station[1].u_outbound_station.data_out[66]``), where the release run's ended at +0.028 ns. Its log line says 3 hold buffers were inserted, but the second release run's database holds 349 more ``hold`` cells after the stage than before it (the first release run 360), so the log's count is not the number of cells added. The ECO rounds repair hold again on extracted wires.
 
 A routed top without diodes (the clock trunk trial's) went through the pixel hold stage with the new step: it added 917 diodes (604 at partition inputs, 313 beside gates), cleared the wires of 943 nets and routed them again in the same stage.
 
