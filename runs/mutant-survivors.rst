@@ -68,6 +68,6 @@ rex_top    control logic (bar 14)  15 of 20                15 of 20
 What stays open
 ---------------
 
-Both levels stay open on the mutants check, with the reasons above in ``signoff/pending``. No bench change was made, so the bench, coverage and gate-level checks were not run again. The arguments rest on reading the RTL and on the hand-run copies of core_reset. The command's proofs of these mutants did not finish within their time limit, so no tool has proved them.
+Both levels stay open on the mutants check, with the reasons above in ``signoff/pending``. No bench change was made, so the bench, coverage and gate-level checks were not run again. The arguments rest on reading the RTL and on the hand-run copies of core_reset. The command's proofs of these mutants did not finish within their time limit, so no tool has proved them. A longer proof was tried once: the partition's mutants check was run again in a separate clone with ``patience = 6`` in the configuration, and the command still ran each proof under the same CPU limit (``prlimit --cpu=20``, 19 for some), so it gave the same 25 of 30 with 2 proved equivalent, and the survivors' proof logs were again empty, killed at the limit; the top showed the same limits at a patience of 2 and of 8. The configuration's patience therefore does not lengthen these proofs, and that run's folder was lost with the build machine.
 
 The partition's draw is judged through the top's bench. The command replaces the partition's module in all four taps, so each mutant is in every copy, and the seam logic is exercised by taps 1 to 3, whose left neighbours read their bursts; only ``u_tap0``'s own seam outputs are unconnected. A first reading of the column store's survivor took the mutant to be in ``u_tap0`` alone, which the generated bench (``mutated.v``, one ``rex_tap`` module for all four instances) does not bear out; the reason in the table is the one that holds for every copy. Two control survivors of the partition (``line_parity`` of ``u_tap0``'s resampler stuck at 0 and at 1) act only on a row that becomes due after skipped rows, and they should show where such a row has a cluster in tap 0 whose window reaches tap 1's columns. Both survive every run, so no case has that row on a line of the parity that shows it. They were left alone, because control logic already meets its bar and the case would have to change.

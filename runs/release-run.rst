@@ -128,3 +128,39 @@ handoff-timing      fails as on the fourth pass: every view and every netlist wi
 ==================  ===========================================================================
 
 Neither level is signed off, so release 1.0 is not released. The clone was at commit 924e98a throughout this part (``git status`` clean), and every stage's stamp matches that commit's content.
+
+Second release run
+------------------
+
+The second release run is ``make FLOW_THREADS=8 signoff`` in a clean clone of commit 452f0ea with an empty build folder (``/var/cache/pearlfish-rex/release-2``), moved to commit 339e211 before the top's first stage; it carries the antenna diodes at the partitions' edges, the third timing round (``6_5_eco``) and the bounding hand-off views. Its partition and its top up to the first timing round ran in one session (README of commit c261711, run record Strict antenna check for its global route).
+
+In the next session ``make FLOW_THREADS=8 signoff`` went on from the stamps at 06:52. The figures below were read from the stage logs while they ran; those logs and the databases were lost with the build machine (below), so none of them can be read again, and none is in the README's table.
+
+==================================  ==========  ====================================================================================
+Stage                               Ended       Read from its log
+==================================  ==========  ====================================================================================
+``6_2_clock`` (clock ECO)           07:17       25 minutes
+``6_3_eco`` (second timing round)   07:42
+``6_4_pixel`` (pixel hold stage)    about 08:25 detailed route converged with 0 violations
+``6_5_eco`` (third timing round)                hold repair added 4 buffers; func setup +0.08 ns by the round's own read after repair, "No setup violations found"
+``final`` and GDS                   about 08:50 standard-cell area 819,996 um2 (first release run 814,522 um2 after ``6_4_pixel``)
+==================================  ==========  ====================================================================================
+
+The final stage's own report, on its own extraction and not the sign-off command's, gave a worst slack of 1.60 ns for max and -0.15 ns for min analysis (the first release run's final report is not comparable, since the sign-off command's slack is the project's); the sign-off command's slack check on this top did not run, so the top's setup and hold after the third timing round are still unmeasured by sign-off.
+
+The partition's release bars ran beside the top's last stages, from 06:53, at ``-j 6``::
+
+    SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+with the first release run's figures (setup +0.1391 ns, hold +0.0307 ns, 44.923 mW, cell area 8.3736e5 um2, die 2.0081e6 um2). ``make signoff`` then ran the partition's whole sign-off run (gate simulation 24 of 24, IR drop and LVS had passed when last seen) and was about to start the top's when the build machine was restarted, at about 09:35, which stopped every run. No closing word of that session was written. The next session found a new machine with no build folders, so the second release run ended there: its top has no sign-off, no hand-off views and no strict antenna check.
+
+A trial beside it, also lost: ``repair_antennas -ratio_margin 20`` in an incremental global route on a copy of the second release run's ``6_5_eco`` database (a scratch stage script, not committed) found 0 violations by OpenROAD's check and added 0 diodes, so a margin given to the repair on the routed top does not reach the nets that the stricter deck flags. Why OpenROAD's ratios on those nets fall below the deck's was not read, since the database was lost.
+
+Third release run
+-----------------
+
+The third release run started at 11:23 on the replaced machine: a clean clone of commit c261711 at ``/var/cache/pearlfish-rex/release-3/checkout``, ``build`` a link to the empty ``/var/cache/pearlfish-rex/release-3/build``, and ``make FLOW_THREADS=8 build/rex_tap/final.gds build/rex_tap/rex_tap.lef`` with ``make build/rex_top/synth.v build/reference/synth.v`` beside it. Its stage inputs are those of the second release run's (commit 339e211 on), so its figures should equal them at the same thread count.
+
+The partition's stages ended at 13:40, 2 hours 17 minutes after the start: detailed route by 12:17, the first timing round by 12:42, the second by 13:04, the clock ECO by 13:18, the third timing round by 13:36, and the final stage, GDS and views by 13:40. Both syntheses had ended beside it. The partition equals the first and second release runs' again: 113,999 components in the final DEF, ``final: standard-cell area 837362 um2, macro area 451950 um2``, and ``views: mean register latency at slow 2.3533430758846485 ns``.
+
+At 14:12 ``make FLOW_THREADS=8 signoff`` was started in the clone for the top's stages, and beside it the partition's whole sign-off run and its release bars, each at ``-j 3`` into a folder of its own (``build/signoff/rex_tap_rebuilt`` and ``build/signoff/rex_tap_release``).

@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-A second release run is under way: `make signoff` from a clean clone of commit 452f0ea with an empty build folder, the clone moved to commit 339e211 before the top's first stage (every partition stage and both synthesized netlists stayed stamped, since their inputs did not change). Its partition is laid out and equals the first release run's (standard-cell area 837,362 um2). Its top adds the partition-edge antenna diodes in the clock stage and ends with the third timing round, and when this README was written it had finished its first timing round (`6_1_eco`, 0 routing violations, 0 antenna violations by the top's own check) and the sign-off command's extraction of it, and had begun the clock ECO. The working session's stop ends the run there; it goes on from its stamps in the next. Nothing below comes from it yet.
+The second release run (a clean clone of commit 452f0ea moved to commit 339e211, with the partition-edge antenna diodes, the top's third timing round and the bounding hand-off views) reached the top's GDS and the partition's release bars (SIGNOFF FAIL on mutants alone, the first release run's figures), and was cut off, before the top's sign-off, when its build machine was restarted; the machine that followed had no build folders, so its top has no sign-off figures (run record Release run, section Second release run). A third release run of the same stage inputs started from an empty folder at commit c261711: its partition is laid out and equals the earlier two (837,362 um2 of standard cells, 113,999 components), and when this README was written the top's stages and the partition's sign-off runs were running. Nothing below comes from the second or third release run unless a row says so.
 
 The first release run is finished: `make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels (run record Release run). Its clone started at commit 361787b and ended at commit 924e98a, whose stage inputs are those of 361787b, and every stage is stamped on that content; the figures below are that run's unless a row says otherwise. Nothing is signed off. The partition's whole run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes, with the fourth pass's figures, since the rebuilt partition equals it. The top's whole run is SIGNOFF FAIL: setup misses by 0.128 ns at slow on a path of the tracking loop, and the record check fails because the figures moved from the fourth pass's (now recorded again from the release run); it is open on mutants (23 of 30) and on levels, which follows the partition's report. The fourth pass's top, built stage by stage over several sessions, had passed setup with +0.106 ns; the clean rebuild does not reproduce it. One more timing round, run by hand on the release top, mends it (setup +0.117 ns by the sign-off command, flat timing passing) and is now the top flow's last stage (`6_5_eco`), which no release run has built yet. Under the release bars both levels fail. Of the project's own checks, flat timing fails at the same path in func mode at slow and passes in the other three runs, the strict antenna check fails on the top (five nets, worst ratio 242.6 against 200) and passes on the partition, and the hand-off's timing check fails as before (row Hand-off views). The floorplan targets (`make utilization`) failed in the release run on scan chain 16, which the script could not follow through the five buffers that repair had put ahead of its first flop; with the script's limit raised to twelve buffers, the release top meets every target (run by hand, run record Release run). The others that ran pass. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
 
@@ -59,7 +59,7 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 
 - The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; flat timing then passes all four runs (setup +0.136 ns at slow, hold +0.031 ns at fast). The top's flow now ends with that round (`6_5_eco`), which no release run has built yet; the GDS and the rest of sign-off were not run on the trial.
 - The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. The top's clock stage now places a diode beside each partition input and each gate that a partition output drives (`flow/rex_top/partition_diodes.tcl`). A trial of it to a routed top, without the ECO rounds, left no partition net flagged and four top-only nets: two that the top's own antenna check flagged too and that the ECO rounds repair in the full flow, and two at 200.0 and 200.8, under the 220 that the sign-off command's help lets stand but over the deck's limit (run record Strict antenna check).
-- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts).
+- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts in the first release run; the third release run's partition took 2 h 17 min on the replaced machine), and two of the three release runs lost their build folders with the build machine.
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release run too.
@@ -73,7 +73,7 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 
 ### Release 1.0
 
-Release 1.0 is not signed off, and no commit is released as 1.0. The release run (run record Release run) built both levels from a clean clone with an empty build folder and ran `make signoff` and then `signoff run --release` on both levels; its stages are those of commit 924e98a, on which the clone ended, and the figures in this README are from it. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%; `signoff/pending` argues that no legal run reaches the five survivors), and the top gives SIGNOFF FAIL on mutants, slack, levels and record (the last because the clone's record file held the fourth pass's figures; they have been recorded again from the release build since). What stays open: the top's setup (-0.128 ns at slow) and flat timing with it, the mutant bars of both levels and the top's levels check, which follows the partition's verdict, the strict antenna check on the top, and the hand-off's timing check, which now passes on copies of the release run's databases with the bounding views. Each is listed in `signoff/pending` with its cause. A second release run, with the third timing round, the partition-edge diodes and the bounding hand-off views, is under way (section Status); the mutant bars stay out of reach of tests alone on this draw, so it cannot sign off either level's release bars.
+Release 1.0 is not signed off, and no commit is released as 1.0. The release run (run record Release run) built both levels from a clean clone with an empty build folder and ran `make signoff` and then `signoff run --release` on both levels; its stages are those of commit 924e98a, on which the clone ended, and the figures in this README are from it. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%; `signoff/pending` argues that no legal run reaches the five survivors), and the top gives SIGNOFF FAIL on mutants, slack, levels and record (the last because the clone's record file held the fourth pass's figures; they have been recorded again from the release build since). What stays open: the top's setup (-0.128 ns at slow) and flat timing with it, the mutant bars of both levels and the top's levels check, which follows the partition's verdict, the strict antenna check on the top, and the hand-off's timing check, which now passes on copies of the release run's databases with the bounding views. Each is listed in `signoff/pending` with its cause. A second release run, with the third timing round, the partition-edge diodes and the bounding hand-off views, was cut off before the top's sign-off by the loss of its build machine, and a third of the same stage inputs is under way (section Status); the mutant bars stay out of reach of tests alone on this draw, so it cannot sign off either level's release bars.
 
 ## Tools
 
