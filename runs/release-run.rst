@@ -164,3 +164,9 @@ The third release run started at 11:23 on the replaced machine: a clean clone of
 The partition's stages ended at 13:40, 2 hours 17 minutes after the start: detailed route by 12:17, the first timing round by 12:42, the second by 13:04, the clock ECO by 13:18, the third timing round by 13:36, and the final stage, GDS and views by 13:40. Both syntheses had ended beside it. The partition equals the first and second release runs' again: 113,999 components in the final DEF, ``final: standard-cell area 837362 um2, macro area 451950 um2``, and ``views: mean register latency at slow 2.3533430758846485 ns``.
 
 At 14:12 ``make FLOW_THREADS=8 signoff`` was started in the clone for the top's stages, and beside it the partition's whole sign-off run and its release bars, each at ``-j 3`` into a folder of its own (``build/signoff/rex_tap_rebuilt`` and ``build/signoff/rex_tap_release``).
+
+The partition's release bars ended at about 15:00::
+
+    SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+with the first and second release runs' figures (setup +0.1391 ns, hold +0.030735 ns, 44.923 mW, cell area 8.3736e5 um2, die 2.0081e6 um2, 39,604 synthesized cells). The top's clock stage placed the partition-edge diodes as in the trial (603 at partition inputs, 331 beside gates that partitions drive), and its global route read setup -0.06 ns, total -0.07 ns, and hold -0.02 ns, the second release run's figures. When this was written the top was in its detailed route and the partition's plain sign-off run had passed every check it had reached, slack and the grid among them; the working session's stop ends both there.
