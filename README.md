@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The second release run (a clean clone of commit 452f0ea moved to commit 339e211, with the partition-edge antenna diodes, the top's third timing round and the bounding hand-off views) reached the top's GDS and the partition's release bars (SIGNOFF FAIL on mutants alone, the first release run's figures), and was cut off, before the top's sign-off, when its build machine was restarted; the machine that followed had no build folders, so its top has no sign-off figures (run record Release run, section Second release run). A third release run of the same stage inputs started from an empty folder at commit c261711: its partition is laid out and equals the earlier two (837,362 um2 of standard cells, 113,999 components), its release bars give SIGNOFF FAIL on mutants alone with the same figures (setup +0.139 ns, hold +0.031 ns), and its top reached detailed route (global route: setup -0.06 ns, hold -0.02 ns, as in the second release run) before this README was written at commit f4ff149's successor; the working session's stop ends it there. Nothing below comes from the second or third release run unless a row says so.
+The second release run (a clean clone of commit 452f0ea moved to commit 339e211, with the partition-edge antenna diodes, the top's third timing round and the bounding hand-off views) reached the top's GDS and the partition's release bars (SIGNOFF FAIL on mutants alone, the first release run's figures), and was cut off, before the top's sign-off, when its build machine was restarted; the machine that followed had no build folders, so its top has no sign-off figures (run record Release run, section Second release run). A third release run of the same stage inputs started from an empty folder at commit c261711: its partition is laid out and equals the earlier two (837,362 um2 of standard cells, 113,999 components), its release bars give SIGNOFF FAIL on mutants alone with the same figures (setup +0.139 ns, hold +0.031 ns), and its top reached detailed route (global route: setup -0.06 ns, hold -0.02 ns, as in the second release run) before this README was written; the working session's stop ends it there. Nothing below comes from the second or third release run unless a row says so.
 
 The first release run is finished: `make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels (run record Release run). Its clone started at commit 361787b and ended at commit 924e98a, whose stage inputs are those of 361787b, and every stage is stamped on that content; the figures below are that run's unless a row says otherwise. Nothing is signed off. The partition's whole run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes, with the fourth pass's figures, since the rebuilt partition equals it. The top's whole run is SIGNOFF FAIL: setup misses by 0.128 ns at slow on a path of the tracking loop, and the record check fails because the figures moved from the fourth pass's (now recorded again from the release run); it is open on mutants (23 of 30) and on levels, which follows the partition's report. The fourth pass's top, built stage by stage over several sessions, had passed setup with +0.106 ns; the clean rebuild does not reproduce it. One more timing round, run by hand on the release top, mends it (setup +0.117 ns by the sign-off command, flat timing passing) and is now the top flow's last stage (`6_5_eco`), which no release run has built yet. Under the release bars both levels fail. Of the project's own checks, flat timing fails at the same path in func mode at slow and passes in the other three runs, the strict antenna check fails on the top (five nets, worst ratio 242.6 against 200) and passes on the partition, and the hand-off's timing check fails as before (row Hand-off views). The floorplan targets (`make utilization`) failed in the release run on scan chain 16, which the script could not follow through the five buffers that repair had put ahead of its first flop; with the script's limit raised to twelve buffers, the release top meets every target (run by hand, run record Release run). The others that ran pass. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
 
