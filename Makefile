@@ -626,19 +626,40 @@ antenna-strict-bad: scripts/antenna_strict.py tests/cases/antenna_strict_bad.py
 
 # Sign-off: every level from the checkout to GDS, the sign-off command at each level, then the
 # project's own scripts. Every step runs even when an earlier one fails, and the target fails at
-# the end if any did.
+# the end if any did. Each step is a target of its own that writes its exit status beside its log,
+# so that make -j runs the partition's sign-off beside the top's layout, the scripts that read the
+# RTL alone beside the partition's layout and those that read only the routed netlists beside the
+# top's sign-off. SIGNOFF_JOBS sets each sign-off run's jobs; no stage reads it.
 SIGNOFF_STEPS = scan-flush four-state flat-timing current-density loop-bound compare-netlists utilization
-.PHONY: signoff signoff-levels
+SIGNOFF_JOBS ?= $(SIGNOFF_THREADS)
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+.PHONY: signoff signoff-levels signoff-rex_tap signoff-rex_top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-levels: $(TAP)/final.gds $(TAP)/rex_tap.lef $(TOP)/final.gds $(REFERENCE)/synth.v
 
-signoff: signoff-levels
+# Run a step and keep its exit status: name, command
+signoff_step = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
+	$(2); echo $$? > $(SIGNOFF_STATUS)/$(1)
+
+signoff-rex_tap: $(TAP)/final.gds $(TAP)/rex_tap.lef
+	@$(call signoff_step,rex_tap,signoff run signoff/rex_tap.toml -D build=$(BUILD) --out $(SIGNOFF_TAP) \
+		-j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_rex_tap.log)
+
+signoff-rex_top: signoff-rex_tap signoff-levels
+	@$(call signoff_step,rex_top,signoff run signoff/rex_top.toml -D build=$(BUILD) -D tap_report=$(SIGNOFF_TAP)/report.json \
+		--out $(SIGNOFF_TOP) -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_rex_top.log)
+
+# The scripts run in a make of their own once every result that they read is current
+signoff-step-four-state signoff-step-loop-bound:
+signoff-step-scan-flush signoff-step-compare-netlists signoff-step-utilization: signoff-levels
+signoff-step-flat-timing signoff-step-current-density: signoff-levels signoff-rex_top
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)):
+	@$(call signoff_step,$(@:signoff-step-%=%),$(MAKE) --no-print-directory $(@:signoff-step-%=%))
+
+signoff: signoff-rex_top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@failed=""; \
-	signoff run signoff/rex_tap.toml -D build=$(BUILD) --out $(SIGNOFF_TAP) -j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_tap.log || failed="$$failed rex_tap"; \
-	signoff run signoff/rex_top.toml -D build=$(BUILD) -D tap_report=$(SIGNOFF_TAP)/report.json --out $(SIGNOFF_TOP) \
-		-j $(SIGNOFF_THREADS) 2>&1 | tee $(BUILD)/signoff_rex_top.log || failed="$$failed rex_top"; \
-	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	for step in rex_tap rex_top $(SIGNOFF_STEPS); do \
+		test "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

@@ -104,7 +104,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make reference-synth` | the flat sky130hd reference netlist |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`HANDOFF=DIR` for another folder): GDS, LEF with antenna areas, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, stand-alone SDC of each mode, and the SDC of the sky130 reference netlist (`rex_top_func_sky130.sdc`); `contents.txt` lists them |
 | `make handoff-check` | reads the views as integration would (`handoff-views`) and times both levels' Liberty views against their netlists and parasitics (`handoff-timing`), each with a `-bad` target |
-| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own scripts below |
+| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own scripts below; each step writes its exit status to `build/signoff_status/`, and `make -j4 signoff` runs the partition's sign-off beside the top's layout and the scripts beside the top's sign-off (`SIGNOFF_JOBS` sets each sign-off run's jobs, 8 by default) |
 | `make scan-flush`, `four-state`, `flat-timing`, `current-density`, `loop-bound`, `compare-netlists`, `utilization` | the project's own checks, each with a `-bad` target (but `utilization`, whose bad input is `check-targets-bad`) that shows it failing on a bad input |
 | `make check-targets` | the floorplan and scan targets on both placed levels |
 | `make top-trunk-trial`, `top-trunk-alone-trial`, `top-trunk-grt-trial`, `top-trunk-route-trial` | time the planned top clock trunk: on the top's floorplan with estimated wires for each buffer spacing (saves nothing), routed alone on the grid stage, laid on the clock-tree stage and routed with the design (`TRUNK_GUIDES`, `TRUNK_ROUTE=1`, `TRUNK_SPLIT_ROOT=1`), or routed on the routed top beside its tree; the routed trials are extracted by the sign-off command, and every trial but the first saves databases that no stage reads; run record Top clock trunk trials |
