@@ -112,14 +112,14 @@ signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -D stage=$(
 $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_route.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_route))
 
-$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_1_eco.odb: $(TAP)/6_route.odb $(TAP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,SPEF_DIR=$(TAP)/6_route_parasitics/parasitics $(call stage,rex_tap,$(TAP),,eco))
 
 # A second round on the first one's extracted wires, which the first round's new nets lacked
 $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_1_eco.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_1_eco))
 
-$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_eco SPEF_DIR=$(TAP)/6_1_eco_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_2.log)
 
@@ -127,7 +127,7 @@ $(TAP)/6_2_eco.odb: $(TAP)/6_1_eco.odb $(TAP)/6_1_eco_parasitics/parasitics/slow
 $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_2_eco.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_2_eco))
 
-$(TAP)/6_3_clock.odb: $(TAP)/6_2_eco.odb $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/clock.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_3_clock.odb: $(TAP)/6_2_eco.odb $(TAP)/6_2_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/clock.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_2_eco ECO_TO=6_3_clock SPEF_DIR=$(TAP)/6_2_eco_parasitics/parasitics $(call stage,rex_tap,$(TAP),,clock_eco))
 
 # A third timing round on the clock ECO's extracted wires
@@ -136,7 +136,7 @@ $(TAP)/6_3_clock.odb: $(TAP)/6_2_eco.odb $(TAP)/6_2_eco_parasitics/parasitics/sl
 $(TAP)/6_3_clock_parasitics/parasitics/slow_1p08V_125C.spef: $(TAP)/6_3_clock.odb signoff/rex_tap.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_tap,6_3_clock))
 
-$(TAP)/6_4_eco.odb: $(TAP)/6_3_clock.odb $(TAP)/6_3_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
+$(TAP)/6_4_eco.odb: $(TAP)/6_3_clock.odb $(TAP)/6_3_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TAP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_3_clock ECO_TO=6_4_eco SPEF_DIR=$(TAP)/6_3_clock_parasitics/parasitics LEVEL=rex_tap BUILD_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TAP)/eco_4.log)
 
@@ -240,7 +240,7 @@ $(TOP)/4_modes.ok: $(TOP)/4_place.odb flow/check_modes.tcl $(TOP_LAYOUT) constra
 $(TOP)/4_3_test_tree.odb: $(TOP)/4_place.odb $(TOP)/4_modes.ok flow/rex_top/test_tree.tcl flow/test_tree.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
 	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/test_tree.tcl 2>&1 | tee $(TOP)/4_3_test_tree.log)
 
-$(TOP)/5_cts.odb: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
+$(TOP)/5_cts.odb: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/antenna_margin.tcl flow/clock.tcl flow/test_tree.tcl flow/repair.tcl constraints/rex_top_shift.sdc $(TOP_LAYOUT)
 	$(call redo_if_changed,BUILD_DIR=$(TOP) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) flow/rex_top/cts.tcl 2>&1 | tee $(TOP)/5_cts.log)
 
 $(TOP)/5_global_route.odb: $(TOP)/5_cts.odb flow/global_route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
@@ -252,21 +252,21 @@ $(TOP)/6_route.odb: $(TOP)/5_global_route.odb flow/route.tcl $(STAGE_COMMON) $(T
 $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_route.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_route))
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_1_eco.odb: $(TOP)/6_route.odb $(TOP)/6_route_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,SPEF_DIR=$(TOP)/6_route_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),eco))
 
 $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_1_eco.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_1_eco))
 
 # Mend the clock trees' far sinks and balance the gated branches on the first round's extracted wires
-$(TOP)/6_2_clock.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/clock.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_2_clock.odb: $(TOP)/6_1_eco.odb $(TOP)/6_1_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/clock_eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/clock.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_1_eco ECO_TO=6_2_clock SPEF_DIR=$(TOP)/6_1_eco_parasitics/parasitics $(call stage,rex_top,$(TOP),$(TAP),clock_eco))
 
 # A second timing round on the clock ECO's extracted wires
 $(TOP)/6_2_clock_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_2_clock.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_2_clock))
 
-$(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_2_clock ECO_TO=6_3_eco SPEF_DIR=$(TOP)/6_2_clock_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_3.log)
 
@@ -276,7 +276,7 @@ $(TOP)/6_3_eco.odb: $(TOP)/6_2_clock.odb $(TOP)/6_2_clock_parasitics/parasitics/
 $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_3_eco.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_3_eco))
 
-$(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/rex_top/partition_diodes.tcl flow/eco_procs.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/slow_1p08V_125C.spef flow/rex_top/pixel_hold.tcl flow/rex_top/partition_diodes.tcl flow/eco_procs.tcl flow/antenna_margin.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,CORNER=fast ECO_FROM=6_3_eco ECO_TO=6_4_pixel SPEF_DIR=$(TOP)/6_3_eco_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/rex_top/pixel_hold.tcl 2>&1 | tee $(TOP)/pixel_hold.log)
 
@@ -287,7 +287,7 @@ $(TOP)/6_4_pixel.odb: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco_parasitics/parasitics/sl
 $(TOP)/6_4_pixel_parasitics/parasitics/slow_1p08V_125C.spef: $(TOP)/6_4_pixel.odb signoff/rex_top.toml
 	$(call redo_if_changed,$(call signoff_parasitics,rex_top,6_4_pixel))
 
-$(TOP)/6_5_eco.odb: $(TOP)/6_4_pixel.odb $(TOP)/6_4_pixel_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
+$(TOP)/6_5_eco.odb: $(TOP)/6_4_pixel.odb $(TOP)/6_4_pixel_parasitics/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl flow/repair.tcl $(STAGE_COMMON) $(TOP_COMMON)
 	$(call redo_if_changed,ECO_FROM=6_4_pixel ECO_TO=6_5_eco SPEF_DIR=$(TOP)/6_4_pixel_parasitics/parasitics LEVEL=rex_top BUILD_DIR=$(TOP) TAP_DIR=$(TAP) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco_5.log)
 
@@ -370,7 +370,7 @@ endif
 TRUNK_BUILD ?= $(BUILD)/rex_top_trunk
 trunk_stage = CLOCK_TRUNK=1 $(3) LEVEL=rex_top BUILD_DIR=$(TRUNK_BUILD) TAP_DIR=$(TOP_VIEWS) $(OPENROAD) $(1) > $(TRUNK_BUILD)/$(2).log 2>&1
 .PHONY: top-clock-trunk-trial
-top-clock-trunk-trial: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/rex_top/clock_trunk_build.tcl flow/rex_top/clock_trunk.tcl flow/rex_top/trunk.tcl \
+top-clock-trunk-trial: $(TOP)/4_3_test_tree.odb flow/rex_top/cts.tcl flow/rex_top/partition_diodes.tcl flow/antenna_margin.tcl flow/rex_top/clock_trunk_build.tcl flow/rex_top/clock_trunk.tcl flow/rex_top/trunk.tcl \
 		flow/rex_top/trunk_route.tcl flow/global_route.tcl flow/route.tcl $(STAGE_COMMON) $(TOP_LAYOUT)
 	mkdir -p $(TRUNK_BUILD)
 	cp $(TOP)/4_3_test_tree.odb $(TRUNK_BUILD)/
@@ -409,6 +409,20 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TAP)/final.gds flow/stream.py
 		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log)
 
 # Flat sky130hd reference netlist
+# Antenna margin trial: the ECO rounds' antenna loop alone on the top's last stage, then the final
+# stage, the GDS and the strict antenna check, in a folder of its own (run record Strict antenna check)
+ANTENNA_TRIAL = $(TOP)/antenna_margin_trial
+.PHONY: top-antenna-margin-trial
+top-antenna-margin-trial: $(TOP)/$(TOP_FINAL_STAGE).odb $(TAP)/final.gds flow/antenna_margin_trial.tcl flow/antenna_margin.tcl flow/eco_procs.tcl flow/final.tcl flow/stream.py scripts/antenna_strict.py
+	@mkdir -p $(ANTENNA_TRIAL)
+	ln -sf $(abspath $(TOP)/$(TOP_FINAL_STAGE).odb) $(ANTENNA_TRIAL)/$(TOP_FINAL_STAGE).odb
+	ECO_FROM=$(TOP_FINAL_STAGE) ECO_TO=6_6_antenna LEVEL=rex_top BUILD_DIR=$(ANTENNA_TRIAL) TAP_DIR=$(TAP) \
+		$(OPENROAD) flow/antenna_margin_trial.tcl 2>&1 | tee $(ANTENNA_TRIAL)/antenna_margin.log
+	STAGE=6_6_antenna $(call stage,rex_top,$(ANTENNA_TRIAL),$(TAP),final)
+	DESIGN=rex_top DEF=$(ANTENNA_TRIAL)/final.def OUTPUT=$(ANTENNA_TRIAL)/final.gds LEFS="$(KIT_LEFS) $(TOP_SRAM_LEF) $(TAP)/rex_tap.lef" \
+		STREAMS="$(KIT_GDS) $(TOP_SRAM_GDS) $(TAP_SRAM_GDS) $(TAP)/final.gds" $(KLAYOUT) flow/stream.py 2>&1 | tee $(ANTENNA_TRIAL)/final_gds.log
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_TRIAL)/final.gds --top rex_top --out $(ANTENNA_TRIAL)/strict 2>&1 | tee $(ANTENNA_TRIAL)/strict.log
+
 reference-synth: $(REFERENCE)/synth.v
 
 $(REFERENCE)/synth.v: $(SKY130_RTL) rtl/rex_params.vh flow/reference/config.mk
@@ -661,8 +675,9 @@ signoff: signoff-rex_top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	for step in rex_tap rex_top $(SIGNOFF_STEPS); do \
 		test "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff_rex_tap.log $(BUILD)/signoff_rex_top.log | sed 's/^/signoff: /'; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and script passed"
+	echo "signoff: every step ended without error; only the SIGNOFF PASS lines above are signed off"
 
 # CI
 CI = $(BUILD)/ci

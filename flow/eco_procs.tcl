@@ -1,5 +1,7 @@
 # Procedures shared by the ECO stages on a routed database
 
+source flow/antenna_margin.tcl
+
 # Time the routed wires with the sign-off command's parasitics of each corner
 # Its slow corner takes 1.12 times the extracted capacitance, where the flow's own extraction
 # takes it once and showed 0.75 ns more setup slack on the line buffer's long read wires.
@@ -92,16 +94,26 @@ proc end_eco {masters to before} {
     route_details $build/${to}_drc.rpt
 
     # Protect the gates that the new wires leave over the antenna ratio, and route again
-    # One round left a net on the partition over the ratio, so up to three are run.
-    for {set round 0} {$round < 3 && [check_antennas -report_file $build/${to}_antenna.rpt] > 0} {incr round} {
+    # One round left a net on the partition over the ratio, so up to three are run. Gates that
+    # OpenROAD passes but that reach the limit with their pins' Metal1 (flow/antenna_margin.tcl)
+    # get a diode beside them in the same rounds.
+    set gate_areas [lef_gate_areas $::kit_cells/lef/sg13g2_stdcell.lef]
+    for {set round 0} {$round < 3} {incr round} {
+        set over [check_antennas -report_file $build/${to}_antenna.rpt]
+        set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin]
+        if {$over == 0 && ![llength $near]} break
         set masters [lock_cells]
         global_route -start_incremental
-        repair_antennas -iterations 1 -ratio_margin 10
+        if {$over > 0} { repair_antennas -iterations 1 -ratio_margin 10 }
+        add_antenna_margin_diodes $near
+        global_connect
         place_changed_cells $masters
         global_route -end_incremental -allow_congestion -congestion_report_file $build/${to}_congestion.rpt
         route_details $build/${to}_drc.rpt
     }
     check_antennas -report_file $build/${to}_antenna.rpt
+    set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin]
+    if {[llength $near]} { puts "antenna margin: [llength $near] gates still at or over the margin after $round rounds" }
 
     # Fill and check
     filler_placement $fill_cells

@@ -147,6 +147,44 @@ The stricter deck then ran on that top's GDS, after its third timing round and f
 
 The two gates are one input: the data input of ``u_offset_middle_station.data_out[88]`` (sg13g2_sdfrbpq_2), most likely on net ``ofs_x[8]``, which runs about 430 um from ``u_tracking.offset[0].offset_x[8]`` and lies in the top alone, at 200.93 from Metal3 up. No net across a partition's edge is flagged, and the ECO rounds' antenna repair took the trial's two worst top-only nets away on this build. The one net left is 0.5% over the limit and under the 220 that the sign-off command's help lets stand, but the check fails on it. That top has the clock trunk rather than the default tree, and its diodes came in the pixel hold stage rather than the clock stage. A top of the default flow built with the diodes from its clock stage is the second release run's, which had not reached its GDS when this was written.
 
+Why the deck reads more than OpenROAD
+-------------------------------------
+
+The fourth release run's partition (its ``final.odb`` and ``final.gds``, equal to the earlier release runs') was read by both tools. A scratch copy of the stricter deck with Ant.b lowered to 100 (the script's edits and one more on ``drc_rules['Ant_b'].to_f``, run through the script at 2 threads, 9.8 minutes) flagged the same 463 gates as before, 2,092 markers. For each Metal4 marker the standard cells at the marker's place were found in the database, and ``check_antennas -verbose -net`` was run on the nets of their inputs (a scratch OpenROAD script, not committed). Where one input could be picked, the deck's ratio was OpenROAD's cumulative area ratio at Metal4 plus a constant for each cell and pin:
+
+======================================  ======  ================  ==================================
+Cell and input                          Gates   Deck - OpenROAD   Pin's Metal1 / LEF gate area
+======================================  ======  ================  ==================================
+``sg13g2_buf_1`` A                      64      0.72 to 0.73      0.13035 / 0.1807 = 0.721
+``sg13g2_dlygate4sd3_1`` A              6       3.86 to 3.87      0.4221 / 0.1092 = 3.865
+``sg13g2_o21ai_1`` A1, A2, B1           14      0.58 to 0.75      by pin
+``sg13g2_buf_2``                        10      0.68 to 0.69
+``sg13g2_nand2_1``                      8       0.52
+======================================  ======  ================  ==================================
+
+The constant is the area of the input pin's own Metal1 shapes over its gate area. The kit's LEF gives each input pin its ``ANTENNAGATEAREA`` and no ``ANTENNAPARTIALMETALAREA``, so OpenROAD's check starts each gate's sum at the first routed wire, while the deck reads the whole Metal1 polygon that joins the gate inside the cell. Adding the pins' Metal1 to the database as partial metal areas (``addPartialMetalAreaEntry`` on every input pin) changed none of OpenROAD's reported ratios, so the check can't be taught it that way.
+
+Taking OpenROAD's verbose report of every net and adding each input's pin metal over its gate area gives the deck's ratio: the partition's five worst gates by the deck (197.32, 196.10, 188.03, 187.99 and 116.22 on ``place9945/A``) read the same to 0.01. Of the 413 Metal4 markers at Ant.b 100 with an input found at the marker, 241 match to 0.01 and 297 to 1.0; the others are cells with several inputs on different nets, where the marker's place does not say which input it is, or layers that the deck counts as protected by a diffusion that OpenROAD joins elsewhere in its sum.
+
+``repair_antennas`` can't close the gap with its margin. On the partition's placed database after a fresh global route, ``repair_antennas sg13g2_antennanp -iterations 1`` found 173 antenna violations with ``-ratio_margin 0`` and the same 173 with ``-ratio_margin 50``, so the margin sets how far a repair goes, not which nets it finds. On the routed partition it found none at margins of 5 and 50, with or without an incremental global route opened first, while 155 gates were over half of their limit. That is why the second release run's trial with a margin of 20 added no diode.
+
+Antenna margin in the ECO rounds
+--------------------------------
+
+``flow/antenna_margin.tcl`` reads OpenROAD's verbose report of every net after each ECO round's routing, adds each input's pin metal over its LEF gate area, and lists the gates at 99% of their layer's limit or over. The ECO rounds' antenna loop (``end_eco`` in ``flow/eco_procs.tcl``) now runs while OpenROAD finds a violation or this list is not empty, up to three rounds, and places an ``sg13g2_antennanp`` beside each listed gate that OpenROAD's own check passes (``repair_antennas`` takes those that it fails), then routes again. The partition's diodes and these share one placing procedure.
+
+On the fourth release run's routed partition the list is empty (worst 197.32, under 198), so the partition's stages add nothing. On the fourth release run's routed top (``final.odb``, written by the flow of commit 31b66e0, which the list does not run in), it reads::
+
+    antenna margin: 224553 layer ratios read, 13 gates at or over 95% of their limit with their pins' Metal1
+    antenna margin: hold21199/A                              ofs_y\[49\]                       203.40 of  200.00 on Metal3
+    antenna margin: output17858/A                            u_tracking.residual_y\[10\]       198.97 of  200.00 on Metal3
+    antenna margin: place17423/A                             g_station\[2\].u_inbound_station.data_out\[49\]  198.89 of  200.00 on Metal4
+    antenna margin: _60980_/B1                               _26048_                           198.47 of  200.00 on Metal2
+    antenna margin: place16574/A                             g_station\[0\].u_inbound_station.data_out\[61\]  198.25 of  200.00 on Metal3
+    antenna margin: _42804_/A                                _09433_                           198.11 of  200.00 on Metal3
+
+(the list read at 95% for this table; one more gate in it, ``place16915/A``, is at 96.7% of a diffusion-protected limit of 14,136). So on that top the deck should flag one gate, ``hold21199/A`` at 203.40, which OpenROAD reads at 199.53; the earlier trial with the diodes at the partitions' edges had flagged the same cell at 200.81.
+
 Bad input
 ---------
 

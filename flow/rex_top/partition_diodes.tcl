@@ -7,7 +7,8 @@
 # Ant.b on the release top, each from a partition output to a hold cell just outside the
 # partition. A later call adds a diode only where the pin or gate has none within reach. Clock
 # nets get none, since their only top gates are the tree's own buffers.
-set partition_diode_master sg13g2_antennanp
+source flow/antenna_margin.tcl
+set partition_diode_master $diode_master
 set partition_diode_reach 10.0
 # A diode for a partition pin stands this far outside the partition's edge, before legalizing
 set partition_diode_offset 3.0
@@ -18,25 +19,6 @@ set partition_diode_offset 3.0
 # pins (flow/rex_top/ports.tcl), and diodes crowded into the one row between a partition's south
 # edge and the core's edge were legalized up to 53 um away, lengthening the nets they were for.
 set partition_diode_min_span 40.0
-
-# Place a diode at (x, y) in database units, joined to net; returns the new instance
-proc place_partition_diode {net x y} {
-    global partition_diode_master
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $partition_diode_master]
-    if {$master eq "NULL"} { error "partition diodes: no master $partition_diode_master" }
-    set name "partition_diode_[incr ::partition_diode_count]"
-    while {[$block findInst $name] ne "NULL"} { set name "partition_diode_[incr ::partition_diode_count]" }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    # The pixel nets are kept from repair (flow/rex_top/floorplan.tcl); the diode joins them all the same
-    set kept [$net isDoNotTouch]
-    if {$kept} { $net setDoNotTouch 0 }
-    [$inst findITerm A] connect $net
-    if {$kept} { $net setDoNotTouch 1 }
-    return $inst
-}
 
 # Half perimeter of the box round a net's pins, in database units
 proc net_span {net} {
@@ -56,22 +38,9 @@ proc net_span {net} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Whether a diode on net stands within reach of (x, y), in database units
-proc partition_diode_near {net x y reach} {
-    global partition_diode_master
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $partition_diode_master} continue
-        lassign [$inst getLocation] dx dy
-        if {abs($dx - $x) <= $reach && abs($dy - $y) <= $reach} { return 1 }
-    }
-    return 0
-}
-
 # Add the missing diodes around every instance of tap_master; returns the number added
 proc add_partition_diodes {tap_master} {
     global partition_diode_reach partition_diode_offset partition_diode_master
-    if {![info exists ::partition_diode_count]} { set ::partition_diode_count 0 }
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {round($partition_diode_reach * $micron)}]
@@ -105,8 +74,8 @@ proc add_partition_diodes {tap_master} {
                     2 { set y [expr {$y0 - $offset - 4 * $micron}] }
                     3 { set y [expr {$y1 + $offset}] }
                 }
-                if {[partition_diode_near $net $x $y [expr {$reach + $offset + 4 * $micron}]]} continue
-                place_partition_diode $net $x $y
+                if {[diode_near $net $x $y [expr {$reach + $offset + 4 * $micron}]]} continue
+                place_diode $net $x $y partition_diode
                 incr at_inputs
             } elseif {[$iterm isOutputSignal]} {
                 # Beside each standard cell's input on the net that the pin drives
@@ -115,8 +84,8 @@ proc add_partition_diodes {tap_master} {
                     if {[[$load_inst getMaster] isBlock] || ![$load isInputSignal]} continue
                     if {[[$load_inst getMaster] getName] eq $partition_diode_master} continue
                     lassign [$load_inst getLocation] x y
-                    if {[partition_diode_near $net $x $y $reach]} continue
-                    place_partition_diode $net $x $y
+                    if {[diode_near $net $x $y $reach]} continue
+                    place_diode $net $x $y partition_diode
                     incr at_gates
                 }
             }
