@@ -173,7 +173,7 @@ Antenna margin in the ECO rounds
 
 ``flow/antenna_margin.tcl`` reads OpenROAD's verbose report of every net after each ECO round's routing, adds each input's pin metal over its LEF gate area, and lists the gates at 99% of their layer's limit or over. The ECO rounds' antenna loop (``end_eco`` in ``flow/eco_procs.tcl``) now runs while OpenROAD finds a violation or this list is not empty, up to three rounds, and places an ``sg13g2_antennanp`` beside each listed gate that OpenROAD's own check passes (``repair_antennas`` takes those that it fails), then routes again. The partition's diodes and these share one placing procedure.
 
-On the fourth release run's routed partition the list is empty (worst 197.32, under 198), so the partition's stages add nothing. On the fourth release run's routed top (``final.odb``, written by the flow of commit 31b66e0, which the list does not run in), it reads::
+On the fourth release run's routed partition the list is empty (worst 197.32, under 198), so the partition's stages add nothing. On the fourth release run's routed top (``final.odb``, written by the flow of commit 31b66e0, which has no such list), the list reads::
 
     antenna margin: 224553 layer ratios read, 13 gates at or over 95% of their limit with their pins' Metal1
     antenna margin: hold21199/A                              ofs_y\[49\]                       203.40 of  200.00 on Metal3
@@ -184,6 +184,27 @@ On the fourth release run's routed partition the list is empty (worst 197.32, un
     antenna margin: _42804_/A                                _09433_                           198.11 of  200.00 on Metal3
 
 (the list read at 95% for this table; one more gate in it, ``place16915/A``, is at 96.7% of a diffusion-protected limit of 14,136). So on that top the deck should flag one gate, ``hold21199/A`` at 203.40, which OpenROAD reads at 199.53; the earlier trial with the diodes at the partitions' edges had flagged the same cell at 200.81.
+
+The stricter deck on that top's GDS (``make antenna-strict`` in the fourth release run's clone, 7.6 minutes for the partition and 22.5 for the top at 2 threads) gave::
+
+    ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 7.6 minutes
+    Ant.b_Metal3           200        2      2       203.39              2
+    ...
+    ANTENNA STRICT FAIL rex_top: 10 markers on 2 gates in 22.5 minutes, listed in build/antenna_strict/rex_top_markers.tsv
+
+The two gates are the input of ``hold21199`` (``sg13g2_dlygate4sd3_1``) on net ``ofs_y[49]``, found in the database at the markers' place, at 203.39 against the list's 203.40.
+
+The trial (``make top-antenna-margin-trial``, its commands run by hand at 4 threads from commit 113034b on the fourth release run's build, into a folder of its own) ran the ECO rounds' antenna loop alone on that top's last stage (``6_5_eco``)::
+
+    antenna margin: 224553 layer ratios read, 6 gates at or over 99% of their limit with their pins' Metal1
+    antenna margin: 6 diodes placed
+    antenna margin: 224558 layer ratios read, 0 gates at or over 99% of their limit with their pins' Metal1
+
+The detailed route of the changed nets ended with 0 violations, and OpenROAD's own check found 0 net violations. The final stage and the GDS followed, and the stricter deck passed the trial's top::
+
+    ANTENNA STRICT PASS rex_top: no marker on any of the deck's 31 rules in 24.2 minutes
+
+The trial was not timed by the sign-off command; six diodes on six nets change the load of their drivers by about their junction capacitance each. The fifth release run builds the loop into every ECO round of both levels (run record Release run).
 
 Bad input
 ---------
@@ -226,6 +247,6 @@ Report of a failed run, read alone                  ``ANTENNA STRICT FAIL broken
 Not run
 -------
 
-* ``make antenna-strict`` itself was not run. Its commands were listed with ``make -n`` in a scratch build folder.
-* The target is not part of ``make signoff`` or ``make ci``, and no make target runs the bad layout. It is checked by the commands above.
-* The release run's top (five nets over the limit) was built before the diodes. A top with them has been checked only as the trial above, which still fails on four top-only nets.
+* ``make antenna-strict`` ran in the fourth release run's clone (above); ``make antenna-strict-bad`` runs the bad layout.
+* The target is not part of ``make signoff`` or ``make ci``.
+* No top built with the antenna margin in every ECO round has been through the stricter deck yet; the trial above ran the loop once, on a finished top.
