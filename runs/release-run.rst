@@ -170,3 +170,63 @@ The partition's release bars ended at about 15:00::
     SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 with the first and second release runs' figures (setup +0.1391 ns, hold +0.030735 ns, 44.923 mW, cell area 8.3736e5 um2, die 2.0081e6 um2, 39,604 synthesized cells). The top's clock stage placed the partition-edge diodes as in the trial (603 at partition inputs, 331 beside gates that partitions drive), and its global route read setup -0.06 ns, total -0.07 ns, and hold -0.02 ns, the second release run's figures. When this was written the top was in its detailed route and the partition's plain sign-off run had passed every check it had reached, slack and the grid among them; the working session's stop ends both there.
+
+Fourth release run
+------------------
+
+The third release run's build folder was gone at the start of the next session, on a new machine, so the fourth started from nothing at 16:03: a clean clone of commit dfb352d at ``/var/cache/pearlfish-rex/release-4/checkout``, ``build`` a link to the empty ``/var/cache/pearlfish-rex/release-4/build``, and ``make FLOW_THREADS=8 build/rex_tap/rex_tap.lef ...`` (the targets ``tap-views tap-gds``) with ``make top-synth`` and ``make reference-synth`` beside it. Its stage inputs are those of the second and third release runs (commit 339e211 on). When the partition was done, the clone was moved by ``git pull`` to commit 31b66e0, whose only change that make reads is the sign-off target, now a graph of steps (below), and ``make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`` went on from the stamps, with the partition's release bars beside it at ``-j 3``.
+
+This machine ran the flow about twice as fast as the earlier ones:
+
+====================================  ===========  ==================================================
+Step                                  Ended        Notes
+====================================  ===========  ==================================================
+Both syntheses, beside the partition  16:07
+Partition, global route               16:12
+Partition, detailed route             16:27
+Partition, four ECO rounds            17:09        timing rounds, clock ECO, third timing round
+Partition, final stage, GDS, views    17:12        1 h 08 min from the start
+Top, global route                     17:30
+Top, detailed route                   17:47
+Top, ECO rounds to ``6_5_eco``        18:38        ``6_1_eco`` 18:00, ``6_2_clock`` 18:12, ``6_3_eco`` 18:21, ``6_4_pixel`` 18:31
+Top, final stage and GDS              18:39        1 h 27 min after the partition
+Partition's sign-off and release bars about 17:50  beside the top's layout
+Top's sign-off                        19:10        mutants the longest check (28 minutes)
+``make signoff``                      19:24        with the project's scripts
+====================================  ===========  ==================================================
+
+The partition equals the three earlier release runs': 113,999 components in the final DEF, ``views: mean register latency at slow 2.3533430758846485 ns``, and the same sign-off figures. Its plain run gave ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants`` and its release bars ``SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants`` (setup +0.1391 ns, hold +0.030735 ns, 44.923 mW, 837,362 um2 of cells, 39,604 synthesized cells).
+
+The top's final stage read ``final: standard-cell area 819646 um2`` (the second release run's log, read before it was lost, had 819,996 um2; no database of that run is left to compare). Its sign-off run::
+
+    FAIL  slack        42 of 43 items passed, 173 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row rex_top:slack:setup/func/slow_1p08V_125C: remove the row
+    OPEN  mutants      1 of 2 items passed, 1691 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail setup_slack_ns: 0.070334, recorded as -0.12841 (within 0.169)
+    figures: ... cell_area_um2=8.1965e+05 wire_length_um=4.1978e+06 power_mw=205.24 period_ns=8.47 setup_slack_ns=0.070334 hold_slack_ns=0.013893 ...
+    SIGNOFF FAIL rex_top (not signed off): 27 passed; failed: slack, record; open: mutants, levels
+
+So the top meets setup at every mode and corner, +0.070 ns at slow in func mode, with the third timing round (``6_5_eco``) that the first release run lacked, and hold +0.014 ns at fast. Both failures are bookkeeping that the setup pass causes: the pending row for the old miss has nothing under it, and the record still held the first release run's -0.128 ns. The row was removed and the top's figures recorded from this build (``signoff run signoff/rex_top.toml --record --only slack,routing,exceptions,placement,power,constrained`` on it, commit 716adea). Among the 27 passing checks: clocks (worst clock slew 94.83 ps at typical), IR drop (0.114% on VDD), DRC with the kit's main decks (13 minutes), LVS, gate simulation 24 of 24, antenna and routing.
+
+``make signoff`` ended with ``signoff: failed: rex_top``; every script passed:
+
+===================  ===========================================================================================
+Script               Result
+===================  ===========================================================================================
+flat-timing          passes all four runs: func at slow setup +0.095 ns, hold +0.128 ns; func at fast hold +0.014 ns; shift passes at both
+current-density      passes on both levels
+scan-flush           all 20 chains
+four-state           passes
+loop-bound           73 cycles at 25 lags (63 and 83 at 15 and 35) against 96
+compare-netlists     the streams are identical, beat for beat and cycle for cycle
+utilization          every target met (regions 54.4% to 59.3%, channels 20.16 um)
+===================  ===========================================================================================
+
+``make antenna-strict`` passed the partition and failed the top on one input, ``hold21199/A`` on net ``ofs_y[49]``, at 203.39 (run record Strict antenna check, sections Why the deck reads more than OpenROAD and Antenna margin in the ECO rounds).
+
+Sign-off target as a graph
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit 31b66e0, ``make signoff`` is a set of steps, each a target that keeps its exit status in ``build/signoff_status/``: the partition's sign-off waits only for the partition's GDS and views, the top's for both levels' GDS and the partition's report, the scripts that read only the RTL (four-state, loop-bound) start at once, those that read the routed netlists when the layouts are done, and flat timing and current density after the top's sign-off. ``make -j4`` then overlaps them, and the target ends with the same verdict as before. Before the change, ``make signoff`` ran the partition's sign-off a second time after the top's layout; in this run, from the partition's end to ``make signoff``'s, 2 hours 12 minutes passed. The two steps that read only the RTL were first run on their own in the default build folder (``make -j2 signoff-step-four-state signoff-step-loop-bound``, 50 seconds, both statuses 0).
