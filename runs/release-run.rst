@@ -190,8 +190,8 @@ Top, global route                     17:30
 Top, detailed route                   17:47
 Top, ECO rounds to ``6_5_eco``        18:38        ``6_1_eco`` 18:00, ``6_2_clock`` 18:12, ``6_3_eco`` 18:21, ``6_4_pixel`` 18:31
 Top, final stage and GDS              18:39        1 h 27 min after the partition
-Partition's sign-off and release bars about 17:50  beside the top's layout
-Top's sign-off                        19:10        mutants the longest check (28 minutes)
+Partition's sign-off, release bars    17:43        beside the top's layout (17:12 to 17:43 and 17:14 to 17:40)
+Top's sign-off                        19:07        mutants the longest check (28 minutes)
 ``make signoff``                      19:24        with the project's scripts
 ====================================  ===========  ==================================================
 

@@ -4,42 +4,42 @@ Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan 
 
 ![Routed top: the four tap partitions in a row along the south edge under the strip of top logic, the two mask SRAMs on the north edge, TopMetal2 supply straps across the die](doc/figures/rex_top_routed_small.png)
 
-*The routed top, 5,004 x 2,117 um, from the release run (clean clone of commit 361787b finished at commit 924e98a, empty build folder, `flow/picture.tcl` as `make routed-pictures` runs it). The larger picture is doc/figures/rex_top_routed.png. The partition's pictures (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, are of the fourth pass, whose partition the release run rebuilt unchanged.*
+*The routed top, 5,004 x 2,117 um, from the fourth release run (clean clone of commit dfb352d moved to commit 31b66e0, empty build folder, `flow/picture.tcl` as `make routed-pictures` runs it). The larger picture is doc/figures/rex_top_routed.png. The partition's pictures (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, are of the fourth pass; the fourth release run's partition drew the same files byte for byte.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst), and what the chip needs to place, power, clock, reset and test the block in the integration guide, [doc/integration.rst](doc/integration.rst), with every pin in [doc/pins.rst](doc/pins.rst).
 
 ## Status
 
-The second release run (a clean clone of commit 452f0ea moved to commit 339e211, with the partition-edge antenna diodes, the top's third timing round and the bounding hand-off views) reached the top's GDS and the partition's release bars (SIGNOFF FAIL on mutants alone, the first release run's figures), and was cut off, before the top's sign-off, when its build machine was restarted; the machine that followed had no build folders, so its top has no sign-off figures (run record Release run, section Second release run). A third release run of the same stage inputs started from an empty folder at commit c261711: its partition is laid out and equals the earlier two (837,362 um2 of standard cells, 113,999 components), its release bars give SIGNOFF FAIL on mutants alone with the same figures (setup +0.139 ns, hold +0.031 ns), and its top reached detailed route (global route: setup -0.06 ns, hold -0.02 ns, as in the second release run) before this README was written; the working session's stop ends it there. Nothing below comes from the second or third release run unless a row says so.
+The fourth release run is the latest finished: a clean clone of commit dfb352d with an empty build folder, moved by `git pull` to commit 31b66e0 (the sign-off target as a graph of steps; no stage input changed) once the partition was laid out, then `make -j4 signoff`, `signoff run --release` on both levels, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets in the same clone (run record Release run, section Fourth release run). From the empty folder to the end of `make signoff` it took 3 h 21 min at 8 threads on this machine. The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition equals every earlier release run's: SIGNOFF OPEN on mutants alone (25 of 30), every other check passing. The top now meets setup (+0.070 ns at slow) and hold (+0.014 ns at fast) at every mode and corner, with the third timing round (`6_5_eco`) that the first release run lacked. Its sign-off run failed only on two items that this pass itself causes, the pending row for the old setup miss (nothing failed under it any more) and the record of the first release run's figures; the row was removed and the figures recorded from this build (commit 716adea). It is open on mutants (23 of 30) and on levels, which follows the partition's report. Every project script passed in `make signoff`, flat timing included (+0.095 ns at slow), and `make handoff-check` passes on both levels at every corner, with the Liberty views bounding their netlists. The strict antenna check passes the partition and fails the top on one input, a hold cell at 203.39 against 200: OpenROAD's antenna check leaves out each input pin's own Metal1, which the kit's deck counts. The ECO rounds now place a diode beside each gate within that margin (commit 113034b); run once on the fourth release run's top, it placed 6 diodes and the strict deck passed that top. A fifth release run, from an empty folder at commit 113034b (moved to 23623dd, documents and records only), builds it into every ECO round; it was still laying out the partition when this README was written.
 
-The first release run is finished: `make signoff` from a clean clone with an empty build folder, then `signoff run --release` on both levels (run record Release run). Its clone started at commit 361787b and ended at commit 924e98a, whose stage inputs are those of 361787b, and every stage is stamped on that content; the figures below are that run's unless a row says otherwise. Nothing is signed off. The partition's whole run is SIGNOFF OPEN on mutants alone (25 of 30); every other check passes, with the fourth pass's figures, since the rebuilt partition equals it. The top's whole run is SIGNOFF FAIL: setup misses by 0.128 ns at slow on a path of the tracking loop, and the record check fails because the figures moved from the fourth pass's (now recorded again from the release run); it is open on mutants (23 of 30) and on levels, which follows the partition's report. The fourth pass's top, built stage by stage over several sessions, had passed setup with +0.106 ns; the clean rebuild does not reproduce it. One more timing round, run by hand on the release top, mends it (setup +0.117 ns by the sign-off command, flat timing passing) and is now the top flow's last stage (`6_5_eco`), which no release run has built yet. Under the release bars both levels fail. Of the project's own checks, flat timing fails at the same path in func mode at slow and passes in the other three runs, the strict antenna check fails on the top (five nets, worst ratio 242.6 against 200) and passes on the partition, and the hand-off's timing check fails as before (row Hand-off views). The floorplan targets (`make utilization`) failed in the release run on scan chain 16, which the script could not follow through the five buffers that repair had put ahead of its first flop; with the script's limit raised to twelve buffers, the release top meets every target (run by hand, run record Release run). The others that ran pass. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
+Earlier release runs (run record Release run): the first (clean clone of commit 361787b, ended at 924e98a) missed setup on the top by 0.128 ns, before the third timing round existed; the second and third, of the stage inputs from commit 339e211 that the fourth also has, lost their build folders with the build machine before the top's sign-off. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks (worst clock slew 107.5 ps at typical), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff` and `signoff run signoff/rex_tap.toml --release` in the release run (clean clone, empty build folder, stages of commit 924e98a); the same figures as the fourth pass's run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -0.128 ns) and record (figures moved from the fourth pass's; recorded again from this run); open on mutants (23 of 30) and levels (the partition's report says OPEN); the other 27 checks pass, among them clocks (worst clock slew 97.7 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing. Release bars: SIGNOFF FAIL on mutants, slack, levels and record | `make signoff` and `signoff run signoff/rex_top.toml --release` in the release run (clean clone, empty build folder, stages of commit 924e98a) |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off, release run (clean clone, empty build folder, stages of commit 924e98a) |
-| Core clock 8.47 ns, top | 0 ns or better | **fails**: setup -0.128 ns at slow in func mode (`u_tracking.offset[2].change_y[11]` to `u_tracking.stat_saturated`); hold +0.031 ns (fast); every other mode and corner passes. The fourth pass's top had +0.106 ns | top sign-off, partitions by their routed views, release run (clean clone, empty build folder, stages of commit 924e98a) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks, electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff` and `signoff run signoff/rex_tap.toml --release` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder); the same figures as the three earlier release runs |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack and record only because the pending row for the old setup miss had nothing under it and the record held the old figures (both corrected since, commit 716adea); open on mutants (23 of 30) and levels (the partition's report says OPEN); the other 27 checks pass, among them clocks (worst clock slew 94.8 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing. Release bars: SIGNOFF FAIL on mutants, levels and the same two items | `make signoff` and `signoff run signoff/rex_top.toml --release` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off, fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
+| Core clock 8.47 ns, top | 0 ns or better | setup +0.070 ns at slow, hold +0.014 ns at fast, every mode and corner (the first release run, without the third timing round: setup -0.128 ns) | top sign-off, partitions by their routed views, fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs |
 | Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c; run again on each level at commit 361787b with the same result (run record Mutant survivors) |
-| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.12% | both sign-off runs, release run (clean clone, empty build folder, stages of commit 924e98a) |
+| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.11% | both sign-off runs, fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
-| Antenna, strict deck | no marker | partition: none (worst Ant.b ratio 197.3); top: **fails**, 46 markers on 10 gates of five nets, worst 242.6 against 200, three of them nets from a partition output pin; the kit's own deck and the sign-off command's antenna check pass all of them. With diodes at the partitions' edges, a routed trial top without ECO rounds has no partition net flagged and fails on four top-only nets (worst 243.9, on a net that the top's own check also flagged and the ECO rounds repair) | `make antenna-strict` commands on the release run's GDS; the trial at commit 17c257c (run record Strict antenna check) |
-| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` in the release run |
+| Antenna, strict deck | no marker | partition: none (worst Ant.b ratio 197.3); top: **fails** on one input, `hold21199/A` at 203.39 against 200, which the kit's own deck and the sign-off command's antenna check pass. OpenROAD's check leaves out each input pin's own Metal1 (3.87 on this cell). The antenna margin of the ECO rounds (commit 113034b), run once on this top, placed 6 diodes and the check passed that top; no release run has built it yet | `make antenna-strict` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder); the trial `make top-antenna-margin-trial`, by hand on that build (run record Strict antenna check) |
+| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `make utilization` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `make utilization` |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the release run |
-| No unknown control output after reset (four-state) | none | none | `make four-state` in the release run |
-| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the release run's netlists |
-| Flat timing | both modes, slow and fast | **fails** in func mode at slow: setup -0.128 ns, the same path and figure as sign-off's; passes in shift mode at slow and in both modes at fast. The fourth pass passed all four runs (setup +0.106 ns) | `make flat-timing` on the release run's sign-off netlists and parasitics |
-| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels | `make current-density` in the release run; the fourth pass's worst was 64.7% of the Metal1 limit in the partition and 58.6% in the top |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records, worst latency 24 cycles on both) | `make compare-netlists` on the release run's netlists |
-| Hand-off views | every view built and checked | release run: `make handoff` builds every view, `handoff-views` passes on both levels and modes and the reference SDC reads on its own, and `handoff-timing` fails with the Liberty views up to 0.407 ns optimistic (record input setup at slow). The views are now written as late and early pairs that bound their netlists: on copies of the release run's databases `handoff-timing` passes at every corner on both levels, every comparison reading pessimistic (least -0.047 ns in the partition and -0.035 ns in the top at slow) | `make handoff handoff-check` in the release run's clone; the bounding views at commit 1f78208 on copies of the release run's databases (run record Hand-off views) |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
+| No unknown control output after reset (four-state) | none | none | `make four-state` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
+| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder)'s netlists |
+| Flat timing | both modes, slow and fast | passes all four runs: func at slow setup +0.095 ns; hold +0.014 ns at fast; shift passes at both (the first release run failed func at slow, -0.128 ns) | `make flat-timing` on the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder)'s sign-off netlists and parasitics |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels | `make current-density` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder); the fourth pass's worst was 64.7% of the Metal1 limit in the partition and 58.6% in the top |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle | `make compare-netlists` on the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder)'s netlists |
+| Hand-off views | every view built and checked | `make handoff` builds the 32 files, and `make -k handoff-check` passes: the views read into a fresh session on both levels and modes, the reference SDC reads on its own, and at every corner of both levels each Liberty view reads pessimistic against its netlist with parasitics (least -0.057 ns in the partition and -0.034 ns in the top at slow, largest -0.326 ns) | `make handoff handoff-check` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -51,18 +51,17 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
 | `rex_tap` | 837,362 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 54.4% to 59.3% |
-| `rex_top` | 814,522 um2 after its pixel hold stage (`6_4_pixel`) in the release run (819,334 um2 on the fourth pass), beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
+| `rex_top` | 819,646 um2 after its third timing round (`6_5_eco`) in the fourth release run, beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
-The partition's area is `final: standard-cell area` in its `final.log` (fourth pass and release run alike), and the top's is the sign-off command's `cell_area_um2` of the release run.
+The areas are `final: standard-cell area` in each level's `final.log` (the partition's the same on the fourth pass and every release run); the sign-off command's `cell_area_um2` of the fourth release run's top, 8.1965e5 um2, agrees.
 
 ### Open items
 
-- The top misses setup by 0.128 ns at slow in the release run, on a path of the tracking loop that starts behind the loop's clock gate, and flat timing agrees. The fourth pass's top passed (+0.106 ns), but it was built stage by stage, with its first ECO round run before the rebuffer-string removal existed and later stages kept with `make -o`, and the clean rebuild does not reproduce it (run record Release run; `signoff/pending`). One more timing round, run by hand on the release top's final database with the sign-off run's extraction of it (`flow/eco.tcl`), sized one cell up and left setup at +0.117 ns and hold at +0.031 ns by the sign-off command's slack check; flat timing then passes all four runs (setup +0.136 ns at slow, hold +0.031 ns at fast). The top's flow now ends with that round (`6_5_eco`), which no release run has built yet; the GDS and the rest of sign-off were not run on the trial.
-- The strict antenna check fails on the release top: five nets over the Ant.b ratio of 200 (worst 242.6), three of them from a partition output pin to a hold cell just outside the partition, which the top's router and antenna repair see without the partition's metal. The kit's deck and the sign-off command pass all five. The top's clock stage now places a diode beside each partition input and each gate that a partition output drives (`flow/rex_top/partition_diodes.tcl`). A trial of it to a routed top, without the ECO rounds, left no partition net flagged and four top-only nets: two that the top's own antenna check flagged too and that the ECO rounds repair in the full flow, and two at 200.0 and 200.8, under the 220 that the sign-off command's help lets stand but over the deck's limit (run record Strict antenna check).
-- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and the layout, sign-off and hand-off targets ran from a clean clone in the release run (`make handoff` built every view, `handoff-views` passes and `handoff-timing` fails as listed). The trial targets (`top-trunk-*`, `top-clock-trunk-trial`), `antenna-strict`, `pictures` and the `-bad` targets of the project's checks other than `antenna-strict-bad` were not tried from a clean clone. From an empty folder the whole flow takes longer than one working session on this machine (about 6 h 25 min of layout at 8 threads and 1 h 45 min of sign-off and scripts in the first release run; the third release run's partition took 2 h 17 min on the replaced machine), and two of the three release runs lost their build folders with the build machine.
-- The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
+- The strict antenna check fails on the fourth release run's top on one input, `hold21199/A` on net `ofs_y[49]`, at 203.39 against the Ant.b ratio of 200; the kit's deck and the sign-off command pass it. OpenROAD's check counts each gate's routed metal but not the input pin's own Metal1, which the deck counts: the deck read the partition's gates higher by exactly that area over the gate area (0.72 on `sg13g2_buf_1`, 3.87 on `sg13g2_dlygate4sd3_1`), and `repair_antennas` finds the same nets at any `-ratio_margin`. `flow/antenna_margin.tcl` now adds the pin metal to OpenROAD's verbose ratios, and the ECO rounds place a diode beside each gate at 99% of its limit or over; on the fourth release run's top it placed 6 diodes and the strict deck passed, but no release run has built it into every round yet (run record Strict antenna check).
+- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and in the fourth release run's clean clone `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets `four-state-bad`, `loop-bound-bad`, `check-targets-bad`, `scan-flush-bad`, `flat-timing-bad`, `current-density-bad`, `compare-netlists-bad`, `handoff-views-bad`, `handoff-timing-bad` and `antenna-strict-bad` ran as written, each `-bad` target failing its check as it must. `pixel-hold-bad` was still running at this README's writing, and the trial targets (`top-trunk-*`, `top-clock-trunk-trial`, `top-antenna-margin-trial`) were not run as make targets from a clean clone. On the machine of the fourth release run the whole flow from an empty folder took 3 h 21 min; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
+- The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the first release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the first release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
-- On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release run too.
+- On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release runs too.
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
@@ -73,7 +72,7 @@ The partition's area is `final: standard-cell area` in its `final.log` (fourth p
 
 ### Release 1.0
 
-Release 1.0 is not signed off, and no commit is released as 1.0. The release run (run record Release run) built both levels from a clean clone with an empty build folder and ran `make signoff` and then `signoff run --release` on both levels; its stages are those of commit 924e98a, on which the clone ended, and the figures in this README are from it. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%; `signoff/pending` argues that no legal run reaches the five survivors), and the top gives SIGNOFF FAIL on mutants, slack, levels and record (the last because the clone's record file held the fourth pass's figures; they have been recorded again from the release build since). What stays open: the top's setup (-0.128 ns at slow) and flat timing with it, the mutant bars of both levels and the top's levels check, which follows the partition's verdict, the strict antenna check on the top, and the hand-off's timing check, which now passes on copies of the release run's databases with the bounding views. Each is listed in `signoff/pending` with its cause. A second release run, with the third timing round, the partition-edge diodes and the bounding hand-off views, was cut off before the top's sign-off by the loss of its build machine, and a third of the same stage inputs is under way (section Status); the mutant bars stay out of reach of tests alone on this draw, so it cannot sign off either level's release bars.
+Release 1.0 is not signed off, and no commit is released as 1.0. The fourth release run (run record Release run, section Fourth release run) built both levels from a clean clone of commit dfb352d with an empty build folder, moved to commit 31b66e0 before the sign-off, and ran `make signoff` and then `signoff run --release` on both levels. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%; `signoff/pending` argues that no legal run reaches the five survivors), and the top gives SIGNOFF FAIL on mutants, levels, slack and record; the last two only because that clone's pending list and record still held the first release run's setup miss, which the fourth release run no longer has (corrected at commit 716adea). What stays open: the mutant bars of both levels and the top's levels check, which follows the partition's verdict, and the strict antenna check on the top (one input at 203.39 against 200), whose fix is in the flow from commit 113034b but in no finished release run. Each is listed in `signoff/pending` with its cause. The hand-off timing check, the top's setup and flat timing, open after the first release run, pass in the fourth. The mutant bars stay out of reach of tests alone on this draw, so no release run can sign off either level's release bars.
 
 ## Tools
 
