@@ -15,17 +15,17 @@ That database still failed sign-off by the same margins as the one without the E
 
 The ECO stage (commit 5cf2a05) now reads the sign-off command's own parasitics of the routed database, one SPEF per corner (``signoff run --only parasitics -D stage=6_route``), keeps 20% of slew and capacitance and 0.05 ns of setup in hand for the new nets, whose wires it cannot see, and repairs antennas after routing. The partition's views for the top are timed on the same command's parasitics of the final database.
 
-=======================================  ====================  ======================
-Partition                                ECO on the flow SPEF  ECO on sign-off SPEF
-=======================================  ====================  ======================
-ECO start, setup / hold (ns)             +0.19 / +0.01         -0.63 / -0.01
-Repairs                                  4 buffers, 25 hold    28 resized, 7 buffers,
-                                         buffers               36 hold buffers
-Router violations after the ECO          0                     0
-Sign-off setup / hold (ns)               -0.562 / met          +0.408 / +0.062
-Sign-off slew / capacitance misses, slow 40 / 30               28 / 2
-Antenna nets at sign-off                 1                     1
-=======================================  ====================  ======================
+=========================================  ====================  ======================
+Partition                                  ECO on the flow SPEF  ECO on sign-off SPEF
+=========================================  ====================  ======================
+ECO start, setup / hold (ns)               +0.19 / +0.01         -0.63 / -0.01
+Repairs                                    4 buffers, 25 hold    28 resized, 7 buffers,
+                                           buffers               36 hold buffers
+Router violations after the ECO            0                     0
+Sign-off setup / hold (ns)                 -0.562 / met          +0.408 / +0.062
+Sign-off slew / capacitance misses, slow   40 / 30               28 / 2
+Antenna nets at sign-off                   1                     1
+=========================================  ====================  ======================
 
 Setup now passes, but the hold buffers on the SRAMs' data inputs lengthened those nets, and their slew reached 1.78 ns against 0.595 (``A_DIN[29]`` of L1 and L2). The repair judges a new net without its wire, and the 20% margin did not cover it. One antenna round left ``net11457`` over the ratio (288.70 against 200 at ``place10882/A``), so the stage now runs up to three rounds (commit f5f016d). That version has not been run on the partition.
 

@@ -136,15 +136,15 @@ The second release run is ``make FLOW_THREADS=8 signoff`` in a clean clone of co
 
 In the next session ``make FLOW_THREADS=8 signoff`` went on from the stamps at 06:52. The figures below were read from the stage logs while they ran; those logs and the databases were lost with the build machine (below), so none of them can be read again, and none is in the README's table.
 
-==================================  ==========  ====================================================================================
-Stage                               Ended       Read from its log
-==================================  ==========  ====================================================================================
-``6_2_clock`` (clock ECO)           07:17       25 minutes
+==================================  ===========  ====================================================================================
+Stage                               Ended        Read from its log
+==================================  ===========  ====================================================================================
+``6_2_clock`` (clock ECO)           07:17        25 minutes
 ``6_3_eco`` (second timing round)   07:42
-``6_4_pixel`` (pixel hold stage)    about 08:25 detailed route converged with 0 violations
-``6_5_eco`` (third timing round)                hold repair added 4 buffers; func setup +0.08 ns by the round's own read after repair, "No setup violations found"
-``final`` and GDS                   about 08:50 standard-cell area 819,996 um2 (first release run 814,522 um2 after ``6_4_pixel``)
-==================================  ==========  ====================================================================================
+``6_4_pixel`` (pixel hold stage)    about 08:25  detailed route converged with 0 violations
+``6_5_eco`` (third timing round)                 hold repair added 4 buffers; func setup +0.08 ns by the round's own read after repair, "No setup violations found"
+``final`` and GDS                   about 08:50  standard-cell area 819,996 um2 (first release run 814,522 um2 after ``6_4_pixel``)
+==================================  ===========  ====================================================================================
 
 The final stage's own report, on its own extraction and not the sign-off command's, gave a worst slack of 1.60 ns for max and -0.15 ns for min analysis (the first release run's final report is not comparable, since the sign-off command's slack is the project's); the sign-off command's slack check on this top did not run, so the top's setup and hold after the third timing round are still unmeasured by sign-off.
 

@@ -95,11 +95,11 @@ At the final stage, sign-off command              Default flow (release run)    
 Setup, slow, func                                 -0.128 ns (tracking loop)                  -0.001 ns (one endpoint, ``aclk`` to ``clk``)
 Hold, fast, func                                  +0.031 ns                                  +0.035 ns
 Worst clock slew, typ                             97.7 ps                                    69.5 ps
-Port-register skew, slow, ``clk``                  not read                                   0.056 ns
-Mean ``clk`` port-register latency, slow           not read                                   3.485 ns
+Port-register skew, slow, ``clk``                 not read                                   0.056 ns
+Mean ``clk`` port-register latency, slow          not read                                   3.485 ns
 Cell area                                         814,522 um2                                813,690 um2
 Power                                             205.2 mW                                   207.0 mW
-DRC (main decks), LVS, IR drop, electrical       pass                                       pass
+DRC (main decks), LVS, IR drop, electrical        pass                                       pass
 Routing, antenna                                  pass                                       pass
 Strict antenna deck                               fails, 5 nets (worst 242.6)                fails, 1 net (200.9)
 Flat timing, func slow / fast                     -0.128 / +0.031 ns (hold)                  -0.001 / +0.033 ns (hold)
