@@ -230,3 +230,33 @@ Sign-off target as a graph
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From commit 31b66e0, ``make signoff`` is a set of steps, each a target that keeps its exit status in ``build/signoff_status/``: the partition's sign-off waits only for the partition's GDS and views, the top's for both levels' GDS and the partition's report, the scripts that read only the RTL (four-state, loop-bound) start at once, those that read the routed netlists when the layouts are done, and flat timing and current density after the top's sign-off. ``make -j4`` then overlaps them, and the target ends with the same verdict as before. Before the change, ``make signoff`` ran the partition's sign-off a second time after the top's layout; in this run, from the partition's end to ``make signoff``'s, 2 hours 12 minutes passed. The two steps that read only the RTL were first run on their own in the default build folder (``make -j2 signoff-step-four-state signoff-step-loop-bound``, 50 seconds, both statuses 0).
+
+Release bars, hand-off and the other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's release bars ran after ``make signoff``'s top run, in the same clone (``signoff run signoff/rex_top.toml --release -D build=build -D tap_report=build/signoff/rex_tap/report.json --out build/signoff/rex_top_release -j 4``, 19:13 to 19:43)::
+
+    SIGNOFF FAIL rex_top (not signed off): 27 passed; failed: mutants, slack, levels, record
+
+The slack and record failures are the plain run's two (the clone at commit 31b66e0 still holds the pending row for the old setup miss and the first release run's figures); mutants and levels fail here where the plain run has them open.
+
+Then, in the same clone, ``make FLOW_THREADS=8 SIGNOFF_THREADS=8 handoff`` (19:27 to 19:35, ``handoff: 32 files in build/handoff``) and ``make -k handoff-check`` (to 19:40, exit 0). Every view check passed on both levels and modes, the reference SDC read on its own, and each Liberty view read pessimistic against its netlist with parasitics at every corner of both levels:
+
+=========  =========================  =========================
+Corner     Partition, least / most    Top, least / most
+=========  =========================  =========================
+slow       -0.057 / -0.326 ns         -0.034 / -0.290 ns
+typ        -0.054 / -0.242 ns         -0.018 / -0.222 ns
+fast       -0.027 / -0.184 ns         -0.008 / -0.166 ns
+=========  =========================  =========================
+
+(difference is the Liberty view's slack less the netlist's, over 16 comparisons in the partition and 14 in the top at each corner). The ``handoff-timing`` pending row was removed.
+
+``make pictures routed-pictures`` drew both levels (the partition's routed pictures are the fourth pass's byte for byte; the top's are in doc/figures). The ``-bad`` targets were run one after another, each ending with its own line that it failed as it must: ``four-state-bad``, ``loop-bound-bad`` and ``check-targets-bad`` (beside the partition's layout), then ``scan-flush-bad``, ``flat-timing-bad``, ``current-density-bad``, ``compare-netlists-bad``, ``handoff-views-bad`` (both its cases), ``handoff-timing-bad`` (both its cases) and ``antenna-strict-bad``. ``pixel-hold-bad``, which runs the pixel hold stage with a hold target of 0.5 ns on every partition input, was still running when this record was written.
+
+Fifth release run
+-----------------
+
+The fifth release run builds the antenna margin of the ECO rounds (commit 113034b) from an empty folder: a clean clone of commit 113034b at ``/var/cache/pearlfish-rex/release-5/checkout``, ``build`` a link to the empty ``/var/cache/pearlfish-rex/release-5/build``, and ``make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`` from 19:07, beside the fourth release run's last targets. At 19:20 the clone was moved by ``git pull`` to commit 23623dd, whose changes are the run record, the record of the top's figures and the pending list, none of which a stage reads.
+
+The partition was laid out by 20:16 and its final DEF is byte for byte the fourth release run's. Its ECO rounds read the antenna margin in every round; the only gates listed were ones that OpenROAD's own check failed too, which ``repair_antennas`` took, so the margin placed no diode (``antenna margin: 0 diodes placed``), as expected from the partition's worst ratio of 197.32.
