@@ -252,7 +252,7 @@ fast       -0.027 / -0.184 ns         -0.008 / -0.166 ns
 
 (difference is the Liberty view's slack less the netlist's, over 16 comparisons in the partition and 14 in the top at each corner). The ``handoff-timing`` pending row was removed.
 
-``make pictures routed-pictures`` drew both levels (the partition's routed pictures are the fourth pass's byte for byte; the top's are in doc/figures). The ``-bad`` targets were run one after another, each ending with its own line that it failed as it must: ``four-state-bad``, ``loop-bound-bad`` and ``check-targets-bad`` (beside the partition's layout), then ``scan-flush-bad``, ``flat-timing-bad``, ``current-density-bad``, ``compare-netlists-bad``, ``handoff-views-bad`` (both its cases), ``handoff-timing-bad`` (both its cases) and ``antenna-strict-bad``. ``pixel-hold-bad``, which runs the pixel hold stage with a hold target of 0.5 ns on every partition input, was still running when this record was written.
+``make pictures routed-pictures`` drew both levels (the partition's routed pictures are the fourth pass's byte for byte; the top's are in doc/figures). The ``-bad`` targets were run one after another, each ending with its own line that it failed as it must: ``four-state-bad``, ``loop-bound-bad`` and ``check-targets-bad`` (beside the partition's layout), then ``scan-flush-bad``, ``flat-timing-bad``, ``current-density-bad``, ``compare-netlists-bad``, ``handoff-views-bad`` (both its cases), ``handoff-timing-bad`` (both its cases) and ``antenna-strict-bad``. ``pixel-hold-bad``, which runs the pixel hold stage with a hold target of 0.5 ns on every partition input, took 51 minutes beside the fifth release run (19:51 to 20:42) and ended ``pixel-hold-bad: the stage failed on a target of 0.5 ns, as it must``.
 
 Fifth release run
 -----------------

@@ -58,7 +58,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (the parti
 ### Open items
 
 - The strict antenna check fails on the fourth release run's top on one input, `hold21199/A` on net `ofs_y[49]`, at 203.39 against the Ant.b ratio of 200; the kit's deck and the sign-off command pass it. OpenROAD's check counts each gate's routed metal but not the input pin's own Metal1, which the deck counts: the deck read the partition's gates higher by exactly that area over the gate area (0.72 on `sg13g2_buf_1`, 3.87 on `sg13g2_dlygate4sd3_1`), and `repair_antennas` finds the same nets at any `-ratio_margin`. `flow/antenna_margin.tcl` now adds the pin metal to OpenROAD's verbose ratios, and the ECO rounds place a diode beside each gate at 99% of its limit or over; on the fourth release run's top it placed 6 diodes and the strict deck passed, but no release run has built it into every round yet (run record Strict antenna check).
-- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and in the fourth release run's clean clone `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets `four-state-bad`, `loop-bound-bad`, `check-targets-bad`, `scan-flush-bad`, `flat-timing-bad`, `current-density-bad`, `compare-netlists-bad`, `handoff-views-bad`, `handoff-timing-bad` and `antenna-strict-bad` ran as written, each `-bad` target failing its check as it must. `pixel-hold-bad` was still running at this README's writing, and the trial targets (`top-trunk-*`, `top-clock-trunk-trial`, `top-antenna-margin-trial`) were not run as make targets from a clean clone. On the machine of the fourth release run the whole flow from an empty folder took 3 h 21 min; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
+- The README walk-through: the quick targets pass from a clean clone (run record README walk-through, partial), `make ci` passed in a clean clone with no `HOME` at commit a8d6d1c (37 minutes at 3 threads; the lock check is N/A there, with no locked limits beside the clone), and in the fourth release run's clean clone `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets `four-state-bad`, `loop-bound-bad`, `check-targets-bad`, `scan-flush-bad`, `flat-timing-bad`, `current-density-bad`, `compare-netlists-bad`, `handoff-views-bad`, `handoff-timing-bad`, `antenna-strict-bad` and `pixel-hold-bad` ran as written, each `-bad` target failing its check as it must, and the trial targets (`top-trunk-*`, `top-clock-trunk-trial`, `top-antenna-margin-trial`) were not run as make targets from a clean clone. On the machine of the fourth release run the whole flow from an empty folder took 3 h 21 min; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the first release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the first release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - On the fourth pass, `aclk`'s registers arrived 0.25 ns ahead of `clk`'s at slow (4.81 against 5.06 ns), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes, in the release runs too.
