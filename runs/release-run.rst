@@ -260,3 +260,7 @@ Fifth release run
 The fifth release run builds the antenna margin of the ECO rounds (commit 113034b) from an empty folder: a clean clone of commit 113034b at ``/var/cache/pearlfish-rex/release-5/checkout``, ``build`` a link to the empty ``/var/cache/pearlfish-rex/release-5/build``, and ``make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`` from 19:07, beside the fourth release run's last targets. At 19:20 the clone was moved by ``git pull`` to commit 23623dd, whose changes are the run record, the record of the top's figures and the pending list, none of which a stage reads.
 
 The partition was laid out by 20:16 and its final DEF is byte for byte the fourth release run's. Its ECO rounds read the antenna margin in every round; the only gates listed were ones that OpenROAD's own check failed too, which ``repair_antennas`` took, so the margin placed no diode (``antenna margin: 0 diodes placed``), as expected from the partition's worst ratio of 197.32.
+
+The partition's plain sign-off run gave ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants`` and its release bars (``-j 3``, beside the top's stages) ``SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants``, with the same figures as every earlier release run (setup +0.1391 ns, hold +0.030735 ns, 44.923 mW).
+
+The top's stages: global route by 20:34, detailed route by 20:49, the first timing round by 21:04 (its antenna loop listed 12 gates, of which OpenROAD's own check failed six; the margin placed 6 diodes beside the other six, and after routing again the list was empty), the clock ECO by 21:18 (2 gates listed, both failed by OpenROAD too; no diode), and the second timing round by 21:30 (none listed; the round's own read after repair setup -0.15 ns, hold +0.03 ns, which the pixel hold stage and the third timing round follow). When this record was last written the top was in its pixel hold stage; the working session's stop ends the run there, and a resume goes on from the stamps if the build folder is still there. Its top has no sign-off, no strict antenna check and no hand-off views yet.

@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The fourth release run is the latest finished: a clean clone of commit dfb352d with an empty build folder, moved by `git pull` to commit 31b66e0 (the sign-off target as a graph of steps; no stage input changed) once the partition was laid out, then `make -j4 signoff`, `signoff run --release` on both levels, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets in the same clone (run record Release run, section Fourth release run). From the empty folder to the end of `make signoff` it took 3 h 21 min at 8 threads on this machine. The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition equals every earlier release run's: SIGNOFF OPEN on mutants alone (25 of 30), every other check passing. The top now meets setup (+0.070 ns at slow) and hold (+0.014 ns at fast) at every mode and corner, with the third timing round (`6_5_eco`) that the first release run lacked. Its sign-off run failed only on two items that this pass itself causes, the pending row for the old setup miss (nothing failed under it any more) and the record of the first release run's figures; the row was removed and the figures recorded from this build (commit 716adea). It is open on mutants (23 of 30) and on levels, which follows the partition's report. Every project script passed in `make signoff`, flat timing included (+0.095 ns at slow), and `make handoff-check` passes on both levels at every corner, with the Liberty views bounding their netlists. The strict antenna check passes the partition and fails the top on one input, a hold cell at 203.39 against 200: OpenROAD's antenna check leaves out each input pin's own Metal1, which the kit's deck counts. The ECO rounds now place a diode beside each gate within that margin (commit 113034b); run once on the fourth release run's top, it placed 6 diodes and the strict deck passed that top. A fifth release run, from an empty folder at commit 113034b (moved to 23623dd, documents and records only), builds it into every ECO round; it was still laying out the partition when this README was written.
+The fourth release run is the latest finished: a clean clone of commit dfb352d with an empty build folder, moved by `git pull` to commit 31b66e0 (the sign-off target as a graph of steps; no stage input changed) once the partition was laid out, then `make -j4 signoff`, `signoff run --release` on both levels, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the `-bad` targets in the same clone (run record Release run, section Fourth release run). From the empty folder to the end of `make signoff` it took 3 h 21 min at 8 threads on this machine. The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition equals every earlier release run's: SIGNOFF OPEN on mutants alone (25 of 30), every other check passing. The top now meets setup (+0.070 ns at slow) and hold (+0.014 ns at fast) at every mode and corner, with the third timing round (`6_5_eco`) that the first release run lacked. Its sign-off run failed only on two items that this pass itself causes, the pending row for the old setup miss (nothing failed under it any more) and the record of the first release run's figures; the row was removed and the figures recorded from this build (commit 716adea). It is open on mutants (23 of 30) and on levels, which follows the partition's report. Every project script passed in `make signoff`, flat timing included (+0.095 ns at slow), and `make handoff-check` passes on both levels at every corner, with the Liberty views bounding their netlists. The strict antenna check passes the partition and fails the top on one input, a hold cell at 203.39 against 200: OpenROAD's antenna check leaves out each input pin's own Metal1, which the kit's deck counts. The ECO rounds now place a diode beside each gate within that margin (commit 113034b); run once on the fourth release run's top, it placed 6 diodes and the strict deck passed that top. A fifth release run, from an empty folder at commit 113034b (moved to 23623dd, documents and records only), builds it into every ECO round. Its partition is byte for byte the fourth release run's, with the same sign-off verdicts (OPEN, release bars FAIL on mutants alone); its top had reached the second timing round when this README was written (the margin placed 6 diodes in the first round), and the working session's stop ends it there, before the top's sign-off.
 
 Earlier release runs (run record Release run): the first (clean clone of commit 361787b, ended at 924e98a) missed setup on the top by 0.128 ns, before the third timing round existed; the second and third, of the stage inputs from commit 339e211 that the fourth also has, lost their build folders with the build machine before the top's sign-off. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
 
