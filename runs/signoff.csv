@@ -13,16 +13,16 @@ rex_tap,synth_cells,39604
 rex_tap,timed_endpoints,44122
 rex_tap,wire_length_um,2.62943e+06
 rex_top,bench_line_cycles,512
-rex_top,cell_area_um2,819646
+rex_top,cell_area_um2,820149
 rex_top,core_area_um2,1.05354e+07
 rex_top,die_area_um2,1.05935e+07
-rex_top,excepted_endpoints,28
+rex_top,excepted_endpoints,20
 rex_top,exceptions,6
-rex_top,hold_slack_ns,0.013893
+rex_top,hold_slack_ns,0.031301
 rex_top,max_delays_ns,8.47
 rex_top,period_ns,8.47
-rex_top,power_mw,205.239
-rex_top,setup_slack_ns,0.070334
+rex_top,power_mw,205.27
+rex_top,setup_slack_ns,0.041232
 rex_top,synth_cells,41612
-rex_top,timed_endpoints,41300
-rex_top,wire_length_um,4.19782e+06
+rex_top,timed_endpoints,41296
+rex_top,wire_length_um,4.19879e+06
