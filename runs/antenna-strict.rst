@@ -206,6 +206,16 @@ The detailed route of the changed nets ended with 0 violations, and OpenROAD's o
 
 The trial was not timed by the sign-off command; six diodes on six nets change the load of their drivers by about their junction capacitance each. The fifth release run builds the loop into every ECO round of both levels (run record Release run).
 
+Fifth release run
+~~~~~~~~~~~~~~~~~
+
+The fifth release run (run record Release run, section Fifth release run) built both levels from an empty folder with the loop in every ECO round (flow of commit 113034b). In the partition it placed no diode (every listed gate was one that OpenROAD's check failed too, and ``repair_antennas`` took it). In the top it placed 6 diodes in the first timing round and 1 in the third (``place16885/A``, 199.96 of 200 on Metal4 with its pin's Metal1), and none in the clock ECO or the second round. ``make antenna-strict`` in that clone then passed both levels::
+
+    ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 9.5 minutes
+    ANTENNA STRICT PASS rex_top: no marker on any of the deck's 31 rules in 25.5 minutes
+
+The top's sign-off run on the same build passed everything it judges but mutants and levels, and its record (setup +0.041 ns at slow, hold +0.031 ns at fast) was written from it.
+
 Bad input
 ---------
 
@@ -249,4 +259,4 @@ Not run
 
 * ``make antenna-strict`` ran in the fourth release run's clone (above); ``make antenna-strict-bad`` runs the bad layout.
 * The target is not part of ``make signoff`` or ``make ci``.
-* No top built with the antenna margin in every ECO round has been through the stricter deck yet; the trial above ran the loop once, on a finished top.
+* ``make antenna-strict`` ran in the fifth release run's clone too, on a top built with the antenna margin in every ECO round (above), and passed both levels.

@@ -65,6 +65,17 @@ rex_top    all modules (bar 26)    23 of 30 (77%)          23 of 30 (77%)
 rex_top    control logic (bar 14)  15 of 20                15 of 20
 =========  ======================  ======================  ======================
 
+Attempts on the survivors
+-------------------------
+
+Three different attempts have been made on the draws, and none moved the all-modules bar past the survivors above.
+
+#. Bench and cases (commit 2708ce0 and those after it up to commit d04941c). The bench now holds ``rec_data`` and the AXI read and response data in idle and reset cycles, the skew case stalls while taps 0 and 1 lag taps 2 and 3, the edges case streams eight distinct mask words a row, and run ``overstall`` reaches the lattice's gallop probe. The top's draw rose from 19 to 22 of 30 with commit 2708ce0 (control logic 13 to 14 of 20), and the later cases gave 23 of 30 on the top and 25 of 30 on the partition, where the draws stand.
+#. Resets in test mode. The two copies of run core_reset with ``test_mode`` high (above), run by hand on each survivor's mutated build at both levels, passed on every survivor.
+#. Longer proofs. The partition's mutants check was run with ``patience = 6``, and the top's at 2 and 8; the command kept each proof under the same CPU limit, and every survivor's proof was killed at it (above).
+
+Two further runs were weighed against the survivors and not written, because the specification or a bound rules them out: a tap-1 window taken between local columns 0 and 1 (the x yaw sum bound keeps slot 3 of tap 1 at local column 3 or above), and lines shorter than 26 cycles (the specification leaves the seam records of such lines undefined, section Pixel input and lines).
+
 What stays open
 ---------------
 

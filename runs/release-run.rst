@@ -263,4 +263,47 @@ The partition was laid out by 20:16 and its final DEF is byte for byte the fourt
 
 The partition's plain sign-off run gave ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants`` and its release bars (``-j 3``, beside the top's stages) ``SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants``, with the same figures as every earlier release run (setup +0.1391 ns, hold +0.030735 ns, 44.923 mW).
 
-The top's stages: global route by 20:34, detailed route by 20:49, the first timing round by 21:04 (its antenna loop listed 12 gates, of which OpenROAD's own check failed six; the margin placed 6 diodes beside the other six, and after routing again the list was empty), the clock ECO by 21:18 (2 gates listed, both failed by OpenROAD too; no diode), and the second timing round by 21:30 (none listed; the round's own read after repair setup -0.15 ns, hold +0.03 ns, which the pixel hold stage and the third timing round follow). When this record was last written the top was in its pixel hold stage; the working session's stop ends the run there, and a resume goes on from the stamps if the build folder is still there. Its top has no sign-off, no strict antenna check and no hand-off views yet.
+The top's stages: global route by 20:34, detailed route by 20:49, the first timing round by 21:04 (its antenna loop listed 12 gates, of which OpenROAD's own check failed six; the margin placed 6 diodes beside the other six, and after routing again the list was empty), the clock ECO by 21:18 (2 gates listed, both failed by OpenROAD too; no diode), and the second timing round by 21:30 (none listed; the round's own read after repair setup -0.15 ns, hold +0.03 ns). The working session stopped there, during the top's pixel hold stage, and ended every run.
+
+Resumed run
+~~~~~~~~~~~
+
+The build folder was still there at the next session. At 21:47 the clone was moved by ``git pull`` to commit 9eebe1a (run records, README and integration guide since 23623dd; no stage input) and ``make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`` was started again. The content stamps kept every finished stage, the second timing round's extraction included, and the run went on from the pixel hold stage (``stamp: redo $(BUILD)/rex_top/6_4_pixel.odb (no stamp)``). The partition's sign-off ran again, since the pending list that it reads had changed, and the two scripts that the stop had cut short, four-state and loop-bound, ran again from the start.
+
+The pixel hold stage (to 22:01) changed 24 pixel port buffers and inserted no delay cell ahead of other partition inputs (``every partition input at 0.15 ns of hold slack or more at fast``). The third timing round (to 22:10) listed one gate at or over 99% of its limit with its pin's Metal1, ``place16885/A`` at 199.96 of 200 on Metal4, which OpenROAD's own check passes, and placed a diode beside it (``antenna margin: 1 diodes placed``); after routing again no gate was listed. The final stage (standard-cell area 820,149 um2) and the GDS were done by 22:11, and the top's sign-off run took 22:15 to 22:44 (DRC 13 minutes inside it). ``make signoff`` ended at 22:52 with exit status 2::
+
+    signoff: SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    signoff: SIGNOFF FAIL rex_top (not signed off): 28 passed; failed: record; open: mutants, levels; not applicable: frozen, rebuilt, faults
+    signoff: failed: rex_top
+
+Every project script passed (status 0 in ``build/signoff_status/``): utilization, scan-flush, compare-netlists, four-state, loop-bound, current-density and flat timing (func at slow: setup +0.041 ns, hold +0.126 ns; func at fast: hold +0.031 ns; shift passes at both). Counting the stop, the run took 2 hours 29 minutes before it (19:06 to about 21:35) and 1 hour 5 minutes after it.
+
+The top's sign-off run. Setup +0.041232 ns at slow, hold +0.031301 ns at fast, every mode and corner; worst clock slew 94.86 ps at typical; IR drop 0.114% (VDD) and 0.094% (VSS); DRC with the kit's main decks, LVS, gate simulation (24 of 24), antenna, routing and the rest pass. The record failed on one figure::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 20, recorded as 28 (within 0.02)
+
+Cause: the figures in ``runs/signoff.csv`` were the fourth release run's, and the antenna margin's diodes and the rounds that followed them changed the layout, so the count of endpoints whose worst path an exception changes went from 28 to 20, and setup from +0.070 to +0.041 ns (within the check's 2% of the period). The top's figures were recorded from this build with ``signoff run signoff/rex_top.toml --record --only slack,routing,exceptions,placement,power,constrained -D build=build -D tap_report=build/signoff/rex_tap/report.json --out build/signoff/rex_top_record -j 4`` (``12 figures were written to runs/signoff.csv``) and committed as commit 389eb43, and the clone was moved to that commit before its release bars.
+
+Release bars, hand-off and the strict antenna check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's release bars (``signoff run signoff/rex_top.toml --release -D build=build -D tap_report=build/signoff/rex_tap/report.json --out build/signoff/rex_top_release -j 5``, 23:00 to 23:26)::
+
+    SIGNOFF FAIL rex_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+with the same figures as the plain run. The partition's release bars (before the stop, ``-j 3``) gave ``SIGNOFF FAIL rex_tap (not signed off): 29 passed; failed: mutants``. So under the release bars both levels fail on what the pending list holds open and nothing else: the mutant bars of both levels, and the top's levels check, which follows the partition.
+
+``make antenna-strict`` (22:53 to 23:28): ``ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 9.5 minutes`` and ``ANTENNA STRICT PASS rex_top: no marker on any of the deck's 31 rules in 25.5 minutes``. The antenna margin of the ECO rounds, built into every round of this run, closes the miss of the fourth release run, and the ``antenna-strict`` pending row was removed.
+
+``make FLOW_THREADS=8 SIGNOFF_THREADS=8 handoff`` (23:00 to 23:09, ``handoff: 32 files in build/handoff``) and ``make -k handoff-check`` (to 23:14, exit 0): every view check passed on both levels and modes, the reference SDC read on its own, and each Liberty view read pessimistic against its netlist with parasitics at every corner of both levels:
+
+=========  =========================  =========================
+Corner     Partition, least / most    Top, least / most
+=========  =========================  =========================
+slow       -0.056 / -0.325 ns         -0.032 / -0.293 ns
+typ        -0.053 / -0.242 ns         -0.017 / -0.223 ns
+fast       -0.027 / -0.185 ns         -0.007 / -0.167 ns
+=========  =========================  =========================
+
+(difference is the Liberty view's slack less the netlist's, over 16 comparisons in the partition and 14 in the top at each corner).
