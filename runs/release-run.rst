@@ -307,3 +307,5 @@ fast       -0.027 / -0.185 ns         -0.007 / -0.167 ns
 =========  =========================  =========================
 
 (difference is the Liberty view's slack less the netlist's, over 16 comparisons in the partition and 14 in the top at each corner).
+
+``make pictures routed-pictures`` drew both levels (the partition's pictures byte for byte the fourth release run's; the top's routed pictures are in doc/figures), and the trial targets, the stage targets, ``check-targets`` and ``cases`` then ran in the same clone, each with exit status 0 (run record README walk-through, section Release runs). The ``-bad`` targets were not run again in this clone; they ran in the fourth release run's.
