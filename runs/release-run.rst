@@ -309,3 +309,18 @@ fast       -0.027 / -0.185 ns         -0.007 / -0.167 ns
 (difference is the Liberty view's slack less the netlist's, over 16 comparisons in the partition and 14 in the top at each corner).
 
 ``make pictures routed-pictures`` drew both levels (the partition's pictures byte for byte the fourth release run's; the top's routed pictures are in doc/figures), and the trial targets, the stage targets, ``check-targets`` and ``cases`` then ran in the same clone, each with exit status 0 (run record README walk-through, section Release runs). The ``-bad`` targets were not run again in this clone; they ran in the fourth release run's.
+
+Sixth release run, a repeat
+---------------------------
+
+To show what ``make signoff`` gives from a clean checkout once the top's figures were recorded, a clean clone of commit 06cf1ca (stage inputs those of commit 113034b) was built from an empty folder with ``make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`` from 23:44, at ``/var/cache/pearlfish-rex/release-6``.
+
+The partition was laid out by 00:58, its final DEF byte for byte the fifth release run's, and its sign-off gave ``SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants``.
+
+The top did not repeat. Its logs match the fifth release run's line for line through synthesis, placement, the clock tree and the global route's timing repair, and part at the global route's antenna repair (``repair_antennas -iterations 5 -ratio_margin 20``), which found 131 violations where the fifth release run's found 132 and then inserted 31 diodes against 32. From there the layouts differ: the first timing round's antenna margin placed 4 diodes (6 in the fifth), and the final top has 169,955 components and 819,893 um2 of standard cells (169,994 and 820,149 um2). Both runs used 8 threads; the cause was not found. The partition, whose global route has the same antenna step, repeated exactly.
+
+The top's sign-off run (to 03:19) gave::
+
+    SIGNOFF OPEN rex_top (not signed off): 29 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults
+
+with setup +0.053334 ns at slow and hold +0.030234 ns, and its record check passed against the fifth release run's figures (within 2%). Utilization, scan-flush, compare-netlists, four-state, loop-bound and current-density ended with status 0; flat timing was still running when this record was written, before the working session's landing, so ``make signoff``'s own end and flat timing's verdict in this run are not recorded. From a clean checkout the sign-off target therefore ends with both levels open on the pending list's misses alone. The sixth run's top is not the release's layout, and nothing else was run on it.

@@ -12,6 +12,8 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 The fifth release run is the release build: a clean clone of commit 113034b with an empty build folder, moved by `git pull` to commit 389eb43 before its release bars (every commit between changes only run records, documents, the pending list and the recorded figures, none of which a stage reads), then `make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`, `signoff run --release` on both levels, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the trial targets in the same clone (run record Release run, section Fifth release run). A working session's stop cut it after the top's second timing round, and it went on from its content stamps in the next session. `make signoff` ran for 3 h 34 min in all at 8 threads on this machine. The table's figures are that run's unless a row says otherwise. Nothing is signed off. Both levels pass every check of the sign-off command but the mutant bars and the top's levels check, which follows the partition's verdict. The partition is byte for byte the one of every earlier release run: SIGNOFF OPEN on mutants alone (25 of 30). The top meets setup (+0.041 ns at slow) and hold (+0.031 ns at fast) at every mode and corner; its sign-off run failed only on its record, since `runs/signoff.csv` still held the fourth release run's figures, and the figures were recorded from this build (commit 389eb43). Under the release bars both levels fail on mutants alone, and the top on levels too. Every project script passed in `make signoff`, flat timing included (+0.041 ns at slow), `make handoff-check` passes on both levels at every corner, and the strict antenna check now passes both levels: the antenna margin of the ECO rounds (commit 113034b) placed 7 diodes in the top, and the one input that failed in the fourth release run is gone.
 
+A sixth run, a repeat from a clean clone of commit 06cf1ca with the same stage inputs, gave SIGNOFF OPEN on both levels, open on mutants (and the top on levels) alone, with the top's record passing (setup +0.053 ns, hold +0.030 ns). Its partition is byte for byte the release's, but its top parted from the fifth release run's at the global route's antenna repair (131 violations found against 132, at the same 8 threads), so the top's layout does not repeat exactly; the cause was not found (run record Release run, section Sixth release run, a repeat).
+
 Earlier release runs (run record Release run): the first (clean clone of commit 361787b, ended at 924e98a) missed setup on the top by 0.128 ns, before the third timing round existed; the second and third, of the stage inputs from commit 339e211, lost their build folders with the build machine before the top's sign-off; the fourth (clean clone of commit dfb352d, moved to 31b66e0) built the same partition and a top that met timing but failed the strict antenna check on one input. The top's clock trunk of the specification's plan is built into the top's clock stage as a trial that no stage of the default flow reads (run record Top clock trunk built into the clock stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it gives setup -0.001 ns at slow (one path from `aclk` to `clk`, whose trees the trial matched on an estimate), hold +0.035 ns, a worst clock slew of 69.5 ps and passes LVS and IR drop; DRC with the kit's main decks passes too; the bench, mutants and gate simulation were not run on it.
 
 Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, with the sign-off command's extraction (1.12 times the nominal capacitance at slow). Each run is in [runs/runs.rst](runs/runs.rst), with a record of each run that decided something.
@@ -67,6 +69,7 @@ The areas are `final: standard-cell area` in each level's `final.log` (the parti
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
 - The IR-drop shares of the limits (2.0% in a partition, 1.0% in the top) take the whole 3% per rail, so by the limits nothing is left for the chip's grid above (integration guide).
 - The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table).
+- The top's layout does not repeat exactly from an empty folder: in the sixth run the global route's antenna repair found one violation fewer than in the fifth, at the same thread count, and the layouts differ from there (both pass every check but mutants and levels). The cause was not found.
 - `signoff/pending` holds every open item of the sign-off command and of the project's own scripts; the command allows only one list, so there is no `tb/pending`.
 
 ### Release 1.0
