@@ -56,7 +56,8 @@
    "+test=drift",
    "+test=edges",
    "+test=seam",
-   "+test=yaw"
+   "+test=yaw",
+   "+test=gaps"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_tap0"

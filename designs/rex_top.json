@@ -68,7 +68,8 @@
    "+test=drift",
    "+test=edges",
    "+test=seam",
-   "+test=yaw"
+   "+test=yaw",
+   "+test=gaps"
   ],
   "timescale": "1ns/1ps"
  },

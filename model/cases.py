@@ -12,7 +12,7 @@ from rex_model import (BANK, CTRL, CURVATURE, DROP_COUNT, GAIN, ID, LATTICE_PX,
                        LINE_PIXELS, MARGIN, MASK_BASE, MASK_GEOMETRY, Model, OFFSET_BASE,
                        OFFSET_COMMON_X, OPERATION_CYCLES, Operation, SAMPLE_AFTER, SAMPLE_BEFORE, SEARCH_CYCLES,
                        SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS, WINDOW, level_flags,
-                       read_lags_x)
+                       read_lags_x, rounded)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1351,6 +1351,99 @@ def build_seam(lags_x):
     return case
 
 
+# Idle cycles, one-pixel line lengths and overlong pixels of run gaps
+GAP_CYCLES = (120, 400)
+DROPPED_CYCLES = (140, 300)
+OVERLONG_PIXELS = (120, 300)
+
+
+def build_gaps(lags_x):
+    lines = 45
+    jitter = jitter_table(31, lines + 8, 0.04)
+
+    def motion(row, tap):
+        p = TAP_POSITIONS[tap]
+        return (0.3 + 0.012 * row + jitter[row] + 0.02 * p, 0.3 + 0.009 * row + 0.5 * jitter[row + 1])
+
+    lattice = Lattice(0, 4, 8, 3, 5)
+    skew = (0, 7, 16, 3)
+    case = Case("gaps", "loop updates that reach the partitions before the next line starts, after idle cycles, "
+                "after a one-pixel line, after an overlong line's 512th pixel and after a gap with a one-pixel "
+                "line in it, with the loop on, drift and jitter in both axes, and taps up to 16 cycles apart",
+                Scene([lattice], 1414, motion=motion))
+    scene = case.scene
+    generator = random.Random(1415)
+
+    def dropped(start):
+        for tap in range(TAPS):
+            case.pixel(start + skew[tap], tap, scene.line(case.row, tap)[0], start=True)
+        return start + generator.randint(*DROPPED_CYCLES)
+
+    # Lock the loop on back-to-back lines
+    cycle = case.setup(20, lattice, 8, 5, curvature=40000, margin=20000, gain=0x101)
+    cycle = case.lines(10, cycle, skew=skew)
+    case.write(case.mid(1), CTRL, 1)
+
+    # Put an early update after lines 0 and 2 of every five, taking the kinds in turn on each
+    # The mask marks cluster rows only, so the update of the first line of five moves the offsets and the
+    # second line extracts a cluster row.
+    kinds = []
+    turns = {0: 0, 2: 2}
+    while len(case.starts) < lines:
+        line = len(case.starts)
+        if line % 5 not in turns:
+            cycle = case.lines(1, cycle, skew=skew)
+            continue
+        kind = turns[line % 5] % 4
+        turns[line % 5] += 1
+        if kind == 0:
+            cycle = case.lines(1, cycle, skew=skew, gap=generator.randint(*GAP_CYCLES))
+        elif kind == 1:
+            cycle = dropped(case.lines(1, cycle, skew=skew))
+        elif kind == 2:
+            length = LINE_PIXELS + generator.randint(*OVERLONG_PIXELS)
+            cycle = case.lines(1, cycle, skew=skew, lengths=[length])
+        else:
+            cycle = case.lines(1, cycle, skew=skew, gap=generator.randint(*GAP_CYCLES))
+            cycle = dropped(cycle)
+        kinds.append((kind, line))
+    case.early_lines = kinds
+    case.notes.append("After lines 0 and 2 of every five from line 10 on, the taps idle for %d to %d cycles, deliver a "
+                      "one-pixel line lasting %d to %d cycles, run an overlong line %d to %d pixels past its 512th, "
+                      "or idle and then deliver a one-pixel line, in turn."
+                      % (GAP_CYCLES + DROPPED_CYCLES + OVERLONG_PIXELS))
+    for line in (24, 38):
+        case.read_lines(line, OFFSETS + [OFFSET_COMMON_X])
+    case.finish()
+    return case
+
+
+def check_gaps(model, case, records):
+    # Check that every kind of early update reaches the partitions before the next line starts and changes its records
+    names = ("idle cycles", "a one-pixel line", "an overlong line", "idle cycles and a one-pixel line")
+    windows = [(low, high) for low, high, kind, _, _ in model.events if kind == "offsets"]
+    updates = {entry["line"]: entry["after"] for entry in model.trace}
+    arrivals = {entry["line"]: window[1] for entry, window in zip(model.trace, windows)}
+    found = [0] * len(names)
+    rounded_changes = 0
+    for kind, line in case.early_lines:
+        if line - 1 not in updates or arrivals.get(line, len(case.words)) >= min(case.starts[line + 1]):
+            raise RuntimeError("line %d: its update does not arrive before the next line starts" % line)
+        before = updates[line - 1]
+        after = updates[line]
+        if after != before and any(record[2] == line + 1 for record in records):
+            found[kind] += 1
+        if any(rounded(after[axis][tap]) != rounded(before[axis][tap]) for axis in ("ox", "oy") for tap in range(TAPS)):
+            rounded_changes += 1
+    summary = ", ".join("%s %d" % (name, count) for name, count in zip(names, found))
+    print("  lines with records after an early update that moved the offsets: %s" % summary)
+    print("  early updates that change a rounded offset: %d" % rounded_changes)
+    if min(found) == 0 or rounded_changes == 0:
+        raise RuntimeError("some kind of early update is followed by no line with records, or none changes a rounded offset")
+    case.notes.append("Lines with records that follow an early update of other offsets than the update before it: %s. "
+                      "%d early updates change a rounded offset." % (summary, rounded_changes))
+
+
 def check_spread(model, case):
     above = 0
     below = 0
@@ -1368,7 +1461,8 @@ def check_spread(model, case):
     print("  " + note)
 
 BUILDERS = [build_workload, build_stall, build_overstall, build_short, build_skew, build_core_reset,
-            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw]
+            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw,
+            build_gaps]
 
 
 def main():
@@ -1388,6 +1482,8 @@ def main():
             check_lock(model, case)
         if case.name == "seam":
             check_spread(model, case)
+        if case.name == "gaps":
+            check_gaps(model, case, records)
         if case.name == "drift":
             check_rows_once(records)
             check_follow(model, case, lags_x)

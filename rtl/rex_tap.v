@@ -185,7 +185,40 @@ module rex_tap #(
         .line_error              (stat_line_error)
     );
 
+    // Offsets of the latest update
+    reg [15:0] update_ofs_x;
+    reg [15:0] update_ofs_y;
+    reg [15:0] update_ofs_common_x;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            update_ofs_x <= 16'd0;
+            update_ofs_y <= 16'd0;
+            update_ofs_common_x <= 16'd0;
+        end else if (offset_valid) begin
+            update_ofs_x <= offset_x;
+            update_ofs_y <= offset_y;
+            update_ofs_common_x <= offset_common_x;
+        end
+    end
+
+    // Track the accepted line in progress
+    // A line is accepted with its second pixel and ends with line_done, so a dropped line never sets this.
+    wire line_second = sweep_valid && (sweep_column == 9'd1);
+    reg  line_accepted;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            line_accepted <= 1'b0;
+        else if (line_done && line_done_accepted)
+            line_accepted <= 1'b0;
+        else if (line_second)
+            line_accepted <= 1'b1;
+    end
+
     // Offsets for the next line start
+    // The update of line n arrives after line n ends. It is taken for the next line start only once line n+1
+    // has been accepted, because after idle cycles or a dropped line it can arrive before line n+1 starts.
     reg [15:0] next_ofs_x;
     reg [15:0] next_ofs_y;
     reg [15:0] next_ofs_common_x;
@@ -195,10 +228,14 @@ module rex_tap #(
             next_ofs_x <= 16'd0;
             next_ofs_y <= 16'd0;
             next_ofs_common_x <= 16'd0;
-        end else if (offset_valid) begin
+        end else if (offset_valid && (line_accepted || line_second)) begin
             next_ofs_x <= offset_x;
             next_ofs_y <= offset_y;
             next_ofs_common_x <= offset_common_x;
+        end else if (line_second) begin
+            next_ofs_x <= update_ofs_x;
+            next_ofs_y <= update_ofs_y;
+            next_ofs_common_x <= update_ofs_common_x;
         end
     end
 
