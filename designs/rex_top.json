@@ -68,8 +68,7 @@
    "+test=drift",
    "+test=edges",
    "+test=seam",
-   "+test=yaw",
-   "+test=gaps"
+   "+test=yaw"
   ],
   "timescale": "1ns/1ps"
  },

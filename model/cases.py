@@ -1,5 +1,6 @@
 # Pearlfish-REX test case generator
 
+import copy
 import math
 import os
 import random
@@ -326,6 +327,27 @@ def evaluate(case, lags_x):
     model = Model(lags_x)
     records = model.run(case.words, case.operations, case.aresets)
     return model, records
+
+
+def join(name, parts):
+    # Run the parts one after another in one run
+    # Each part begins with both resets low for eight cycles, so each starts from the reset of both domains,
+    # as it does alone. The mask and line buffer SRAMs keep their contents across it.
+    joined = copy.deepcopy(parts[0])
+    joined.name = name
+    joined.covers = "; and after a reset of both domains, ".join(part.covers for part in parts)
+    for index, part in enumerate(parts[1:], 2):
+        part = copy.deepcopy(part)
+        offset = len(joined.words)
+        for operation in part.operations:
+            operation.cycle += offset
+        joined.words += part.words
+        joined.operations += part.operations
+        joined.aresets += [(offset, offset + 8)] + [(low + offset, high + offset) for low, high in part.aresets]
+        joined.starts += [[cycle + offset for cycle in starts] for starts in part.starts]
+        joined.notes.append("Part %d starts at cycle %d." % (index, offset))
+        joined.notes += part.notes
+    return joined
 
 
 def write_case(case, model, records):
@@ -1460,44 +1482,62 @@ def check_spread(model, case):
     case.notes.append(note)
     print("  " + note)
 
-BUILDERS = [build_workload, build_stall, build_overstall, build_short, build_skew, build_core_reset,
-            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw,
-            build_gaps]
+# Bench runs and the parts of each, since the bench allows at most twelve runs
+RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
+        ("short", [build_short, build_gaps]), ("skew", [build_skew]), ("core_reset", [build_core_reset]),
+        ("axi_reset", [build_axi_reset]), ("swap", [build_swap]), ("drift", [build_drift]),
+        ("edges", [build_edges]), ("seam", [build_seam]), ("yaw", [build_yaw])]
+
+
+def check_part(model, case, records, lags_x):
+    if hasattr(case, "overflow_status"):
+        expect_overflow(case, records)
+    if case.name == "workload":
+        check_lock(model, case)
+    if case.name == "seam":
+        check_spread(model, case)
+    if case.name == "gaps":
+        check_gaps(model, case, records)
+    if case.name == "drift":
+        check_rows_once(records)
+        check_follow(model, case, lags_x)
+    if case.name == "yaw":
+        for epoch in (0, 1):
+            check_rows_once([record for record in records if record[0] == epoch])
+        check_yaw(model, case)
 
 
 def main():
     lags_x = read_lags_x(ROOT)
     only = sys.argv[1:]
     total = 0
-    for builder in BUILDERS:
-        case = builder(lags_x)
-        if only and case.name not in only:
+    for name, builders in RUNS:
+        if only and name not in only:
             continue
-        print("generate %s" % case.name, flush=True)
-        case.fill_idle_data()
-        model, records = evaluate(case, lags_x)
-        if hasattr(case, "overflow_status"):
-            expect_overflow(case, records)
-        if case.name == "workload":
-            check_lock(model, case)
-        if case.name == "seam":
-            check_spread(model, case)
-        if case.name == "gaps":
-            check_gaps(model, case, records)
-        if case.name == "drift":
-            check_rows_once(records)
-            check_follow(model, case, lags_x)
-        if case.name == "yaw":
-            for epoch in (0, 1):
-                check_rows_once([record for record in records if record[0] == epoch])
-            check_yaw(model, case)
+        print("generate %s" % name, flush=True)
+
+        # Build and check each part alone
+        parts = []
+        for builder in builders:
+            case = builder(lags_x)
+            case.fill_idle_data()
+            model, records = evaluate(case, lags_x)
+            if len(builders) > 1:
+                print("  part %s: %d cycles, %d records" % (case.name, len(case.words), len(records)), flush=True)
+            check_part(model, case, records, lags_x)
+            if model.trace:
+                print("  loop: %s" % loop_report(model, case))
+            if case.name == "workload":
+                workload_figures(case, records)
+            parts.append(case)
+
+        # Join the parts and take the expected records from the whole run
+        if len(parts) > 1:
+            case = join(name, parts)
+            model, records = evaluate(case, lags_x)
         write_case(case, model, records)
         total += len(case.words)
         print("  %d cycles, %d operations, %d records" % (len(case.words), len(case.operations), len(records)))
-        if model.trace:
-            print("  loop: %s" % loop_report(model, case))
-        if case.name == "workload":
-            workload_figures(case, records)
     print("all cases: %d core cycles" % total)
 
 
