@@ -1367,8 +1367,85 @@ def check_spread(model, case):
     case.notes.append(note)
     print("  " + note)
 
+LATE_DRIFT_END = 520
+LATE_SKEW = (16, 0, 16, 0)
+LATE_SWAPS = (526, 532, 538, 544)
+LATE_DEPTHS = (19, 13, 1, 0)
+LATE_NOISE = 400.0
+
+
+def build_late(lags_x):
+    # Place each late lattice's rows by the y offsets frozen at the end of the drift
+    model, _ = evaluate(assemble_late(lags_x, None), lags_x)
+    return assemble_late(lags_x, model.in_force_at(0, LATE_SWAPS[0]))
+
+
+def late_origin(force, skips):
+    # Put row number skips 5.5 rows above the line in progress, so that the rows before it have left the buffer
+    lowest = min(force["oy"])
+    return int(round(lowest - skips * 5 * 256 - 5.5 * 256))
+
+
+def late_seam_origin(force, pitch, start):
+    # Move the origin up until taps 0 and 2 each own a cluster whose window reaches the right neighbour's columns
+    for x0 in range(start, start + pitch):
+        reach = set()
+        for j in range((2048 * 256 - x0) // pitch):
+            column = (x0 + j * pitch - force["common"]) >> 8
+            if 510 <= column <= 513 or 1534 <= column <= 1537:
+                reach.add(column // 1024)
+        if reach == {0, 1}:
+            return x0
+    raise RuntimeError("no origin puts seam windows in taps 0 and 2")
+
+
+def assemble_late(lags_x, force):
+    lines = LATE_SWAPS[-1] + 6
+    jitter = jitter_table(91, lines + 8, 0.02)
+
+    def motion(row, tap):
+        y = 0.3 + 0.2 * min(max(row - 4, 0), LATE_DRIFT_END - 4)
+        return 0.3 + jitter[row], y + 0.5 * jitter[row + 1]
+
+    lattice = Lattice(0, 4, 8, 2, 6)
+    case = Case("late", "rows that become due after 19, 13 and 1 skipped rows and at once in the first line of "
+                "a geometry, during the search for the first cluster and after it, on a dense lattice whose "
+                "windows meet the first columns that each tap's clusters can still take, with taps 0 and 2 "
+                "starting their lines 16 cycles after taps 1 and 3, so that the right neighbour's seam columns of "
+                "the line arrive before the row is due", Scene([lattice], 919, motion=motion))
+    cycle = case.setup(20, lattice, 8, 30, curvature=40000, margin=20000, gain=0x000)
+    cycle = case.lines(LATE_DRIFT_END + 4, cycle, skew=LATE_SKEW)
+    case.write(case.mid(1), CTRL, 1)
+    case.write(case.mid(LATE_DRIFT_END + 2), CTRL, 0)
+
+    # Make every pixel of the late lattices' lines differ, so that a seam window filled from another line shows
+    case.scene.noise = LATE_NOISE
+    case.lines(lines - LATE_DRIFT_END - 4, cycle, skew=LATE_SKEW)
+    if force is None:
+        case.finish()
+        return case
+
+    # Swap to dense lattices with the loop stopped, each with its own origin and depth of skipped rows
+    pitch = max(lags_x, 5) + 0.3
+    for index, (line, skips) in enumerate(zip(LATE_SWAPS, LATE_DEPTHS)):
+        x0 = late_seam_origin(force, int(round(pitch * 256)), int(round((1.1 + 0.7 * index) * 256)))
+        cycle = case.geometry(case.mid(line - 2), x0, int(round(pitch * 256)), late_origin(force, skips), 5 * 256, 8, 30)
+        case.write(case.mid(line - 1), BANK, 1)
+        cycle = case.read(case.mid(line + 1), SKIP_COUNT)
+        case.read(cycle, STATUS)
+    case.notes.append("The scene moves down 0.2 rows a line from line 4 to line %d, which the loop follows to y "
+                      "offsets of %.1f to %.1f rows, and the loop stops in line %d. From line %d the pixel noise "
+                      "is %g." % (LATE_DRIFT_END, min(force["oy"]) / 256, max(force["oy"]) / 256,
+                                  LATE_DRIFT_END + 2, LATE_DRIFT_END + 4, LATE_NOISE))
+    case.notes.append("Lattices of pitch %g become active at lines %s, with %s rows skipped before the row that is "
+                      "due in the first line, and with origins that give taps 0 and 2 windows on the seam."
+                      % (pitch, ", ".join(str(line + 1) for line in LATE_SWAPS), ", ".join(str(d) for d in LATE_DEPTHS)))
+    case.finish()
+    return case
+
+
 BUILDERS = [build_workload, build_stall, build_overstall, build_short, build_skew, build_core_reset,
-            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw]
+            build_axi_reset, build_swap, build_drift, build_edges, build_seam, build_yaw, build_late]
 
 
 def main():

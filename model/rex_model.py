@@ -69,8 +69,9 @@ SUM_CYCLES = 45
 STREAM_START_CYCLES = 30
 SAMPLE_BEFORE = 6
 SAMPLE_AFTER = 12
-SEARCH_CYCLES = 22
-SKIPPED_SEARCH_CYCLES = 24
+SEARCH_CYCLES = 12
+SKIPPED_SEARCH_CYCLES = 13
+SEARCH_ROWS = 13
 
 
 class AmbiguousTiming(Exception):
@@ -895,32 +896,53 @@ class Model:
             neighbour = (buffers[tap + 1], neighbour_line)
         limit = 511 if tap == TAPS - 1 else 516
         search = n == first_line and owner((geometry.x0 - force["common"]) >> 8) != tap
+        first = self.first_offer(tap, search, skipped, owner((geometry.x0 - force["common"]) >> 8) == tap)
+        made = first is None
+        offered = 0
         j = 0
         while geometry.x0 + j * geometry.px < 2048 * 256:
             x = geometry.x0 + j * geometry.px
             owner_column = (x - force["common"]) >> 8
             if owner(owner_column) == tap:
-                if n == first_line and (search or skipped):
-                    self.check_search(tap, n, line, x - ox, skipped)
-                record, last = self.cluster(tap, x, ox, top, fraction_y, row, j, count,
-                                            buffers[tap], neighbour, limit)
-                if not final or last != 0xFFFF:
-                    self.records.append((epoch.index, tap, n, last, record))
+                if not made:
+                    made = self.in_time(tap, line, x - ox, first + offered, skipped)
+                    offered += 1
+                if not made:
+                    if not final:
+                        high = max(line.cycles[min(1, len(line.cycles) - 1)], line.start + first + offered)
+                        self.events.append((line.start, high + LINE_START_CYCLES, "skip", tap, 1))
+                else:
+                    record, last = self.cluster(tap, x, ox, top, fraction_y, row, j, count,
+                                                buffers[tap], neighbour, limit)
+                    if not final or last != 0xFFFF:
+                        self.records.append((epoch.index, tap, n, last, record))
             j += 1
         return row + 1
 
-    def check_search(self, tap, n, line, position, skipped):
-        # In the first line of a geometry a due row's clusters come only from the end of the search, and those
-        # whose window columns have passed by then are skipped, which the model does not predict
-        cycles = SKIPPED_SEARCH_CYCLES if skipped else SEARCH_CYCLES
+    @staticmethod
+    def first_offer(tap, search, skipped, owns_first):
+        # Cycles after pixel 0 from which the first owned cluster of a late row takes columns, or None when the row is
+        # due from the line start and nothing waits for the generator
+        if search:
+            if not skipped:
+                return SEARCH_CYCLES
+            if skipped <= SEARCH_ROWS:
+                return SKIPPED_SEARCH_CYCLES
+            return skipped + 2
+        if skipped:
+            return skipped + (1 if owns_first else 2)
+        return None
+
+    @staticmethod
+    def in_time(tap, line, position, cycles, skipped):
+        # A cluster offered while the ones before it are given up takes only columns that pass from its offer on
         for m in range(4):
-            local = max((position >> 8) - 1 + m - LINE_PIXELS * tap, 0)
+            local = min(max((position >> 8) - 1 + m - LINE_PIXELS * tap, 0), LINE_PIXELS if tap < TAPS - 1 else 511)
             if local >= len(line.cycles) or (local == 0 and not skipped):
                 continue
             if line.cycles[local] - line.cycles[0] < cycles:
-                raise AmbiguousTiming("tap %d line %d: a window reaches local column %d, which arrives %d cycles "
-                                      "after pixel 0, before the search for the first cluster ends"
-                                      % (tap, n, local, line.cycles[local] - line.cycles[0]))
+                return False
+        return True
 
     def cluster(self, tap, x, ox, top, fraction_y, row, j, count, buffer, neighbour, limit):
         position = x - ox

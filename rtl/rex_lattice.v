@@ -167,9 +167,9 @@ module rex_lattice (
 
     // Search by halving steps after a restart
     reg        gallop;
-    reg        gallop_far;
     reg [3:0]  gallop_shift;
     reg [23:0] gallop_step;
+    reg [24:0] gallop_probe;
 
     // Steps on the pitch
     wire [15:0] pitch = line_start_cycle ? line_lattice_px : generator_pitch;
@@ -195,8 +195,15 @@ module rex_lattice (
 
     // Distance of a search probe some pitches on
     wire [24:0] probe_x = {4'd0, generator_x} + {1'b0, gallop_step};
-    wire        probe_far = probe_x[24:20] != 5'd0;
     wire [21:0] owner_probe = {1'b0, generator_x} + {1'b0, gallop_step[20:0]} - {{6{generator_common[15]}}, generator_common};
+
+    // Next probe half a step above or below the current one, chosen by the current probe's result
+    // Both sums come straight from registers, so one probe a cycle adds only a compare and a multiplexer.
+    wire [23:0] gallop_half = {1'b0, gallop_step[23:1]};
+    wire [24:0] probe_up = gallop_probe + {1'b0, gallop_half};
+    wire [24:0] probe_down = gallop_probe - {1'b0, gallop_half};
+    wire [21:0] owner_up = owner_distance + gallop_half[21:0];
+    wire [21:0] owner_down = owner_distance - gallop_half[21:0];
 
     // Distances of the candidate after the first, one pitch on
     wire [21:0] owner_step = (work_restart ? owner_distance : owner_distance_next) + {6'd0, line_lattice_px};
@@ -232,6 +239,13 @@ module rex_lattice (
     wire check_found = check && !check_wait && generator_search && !below;
     wire check_emit = check && !check_wait && generator_emit && check_owned;
     wire check_stop = check && !check_wait && (above_check || (!generator_emit && !below));
+    wire probe_keep = (gallop_probe[24:20] == 5'd0) && below;
+
+    // Generator cycles, each a probe of the search or a candidate, which a new row due during the search holds for one cycle
+    wire search_hold = row_due && generator_active && generator_search && !track_valid;
+    wire generator_run = generator_active && !sweep_first && !line_start_cycle && !(drop && generator_line) && !row_due;
+    wire gallop_decide = generator_run && generator_check && gallop;
+    wire check_step = generator_run && check && !check_wait && !check_stop;
 
     // A row still emitting is abandoned when a new row is due or the lattice restarts
     wire emitting = generator_active && generator_emit;
@@ -259,7 +273,7 @@ module rex_lattice (
             generator_offset <= 16'd0;
             generator_pitch <= 16'd0;
             gallop <= 1'b0;
-            gallop_far <= 1'b0;
+            gallop_probe <= 25'd0;
             gallop_shift <= 4'd0;
             gallop_step <= 24'd0;
             cluster_valid <= 1'b0;
@@ -278,6 +292,11 @@ module rex_lattice (
             end else if (sweep_first || (generator_active && !generator_check && !line_start_cycle)) begin
                 owner_distance <= (gallop && !sweep_first) ? owner_probe : owner_difference;
                 window_distance <= window_difference;
+            end else if (gallop_decide) begin
+                owner_distance <= probe_keep ? owner_up : owner_down;
+            end else if (check_step) begin
+                owner_distance <= owner_distance + {6'd0, generator_pitch};
+                window_distance <= window_distance + {5'd0, generator_pitch};
             end
             if (sweep_first) begin
                 owner_distance_next <= owner_difference_next;
@@ -377,11 +396,13 @@ module rex_lattice (
                     generator_x <= {1'b0, line_lattice_x0};
                 end
             end else if (row_due) begin
-                // A row that is due after skipped rows, or during the search, scans from the tracked candidate.
+                // A row that is due after skipped rows scans from the tracked candidate, and one due during the search
+                // takes the search's result.
                 generator_line <= 1'b1;
                 generator_emit <= 1'b1;
                 generator_active <= 1'b1;
-                generator_check <= 1'b0;
+                if (!search_hold)
+                    generator_check <= 1'b0;
                 if (track_valid) begin
                     generator_search <= 1'b0;
                     generator_index <= track_index;
@@ -395,26 +416,25 @@ module rex_lattice (
                     generator_index <= 10'd0;
                     generator_x <= {1'b0, line_lattice_x0};
                 end
-            end else if (generator_active && !sweep_first && !line_start_cycle && !(drop && generator_line)) begin
+            end else if (generator_run) begin
                 if (!generator_check) begin
                     generator_check <= 1'b1;
-                    if (gallop) begin
-                        gallop_far <= probe_far;
-                        generator_x_previous <= probe_x[20:0];
-                    end
+                    if (gallop)
+                        gallop_probe <= probe_x;
                 end else if (gallop) begin
                     // Keep a probe that still lies below this tap, then halve the step.
-                    generator_check <= 1'b0;
-                    if (!gallop_far && below) begin
-                        generator_x <= generator_x_previous;
+                    if (probe_keep) begin
+                        generator_x <= gallop_probe[20:0];
                         generator_index <= generator_index + (10'd1 << gallop_shift);
                     end
-                    gallop_step <= {1'b0, gallop_step[23:1]};
+                    gallop_probe <= probe_keep ? probe_up : probe_down;
+                    gallop_step <= gallop_half;
                     gallop_shift <= gallop_shift - 4'd1;
-                    if (gallop_shift == 4'd0)
+                    if (gallop_shift == 4'd0) begin
                         gallop <= 1'b0;
+                        generator_check <= 1'b0;
+                    end
                 end else if (!check_wait) begin
-                    generator_check <= 1'b0;
                     if (check_found) begin
                         generator_search <= 1'b0;
                         track_valid <= 1'b1;
@@ -436,6 +456,7 @@ module rex_lattice (
                     end
                     if (check_stop) begin
                         generator_active <= 1'b0;
+                        generator_check <= 1'b0;
                     end else begin
                         generator_index <= generator_index + 10'd1;
                         generator_x_previous <= generator_x;

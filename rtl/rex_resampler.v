@@ -344,9 +344,9 @@ module rex_resampler (
                 receive_word <= 5'd0;
             end
 
-            // A burst counts only if it ends after its row is armed.
-            if (arm_first || arm_late)
-                seam_fresh[arm_first ? s3_parity : line_parity] <= 1'b0;
+            // A burst counts only if it ends after this tap's line start of the same parity.
+            if (sweep_valid && sweep_first)
+                seam_fresh[sweep_parity] <= 1'b0;
             if (receive_last)
                 seam_fresh[receive_parity] <= 1'b1;
         end
@@ -633,6 +633,13 @@ module rex_resampler (
         end
     end
 
+    // Columns that pass in the cycle in which the offered cluster enters
+    reg [3:0] offer_take;
+    always @(*) begin
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+            offer_take[slot_index] = !offer_column[10*slot_index + 9] && extract_column && (s3_column == offer_column[10*slot_index +: 9]);
+    end
+
     wire extract_live = extract_armed || extract_pending;
     // Give up a late cluster only once its line holds two pixels, because a dropped line counts no skip.
     wire capture_late = capture_valid && extract_confirmed && (slot_passed != 4'd0);
@@ -661,7 +668,7 @@ module rex_resampler (
                 capture_phase <= cluster_phase;
                 capture_edge <= offer_edge;
                 capture_column <= offer_column;
-                capture_have <= 4'd0;
+                capture_have <= offer_take;
             end else if (capture_leave || capture_drop) begin
                 capture_valid <= 1'b0;
                 capture_have <= 4'd0;
@@ -724,7 +731,7 @@ module rex_resampler (
             compute_data <= 128'd0;
         end else begin
             for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin
-                if (slot_take[entry_index])
+                if (capture_enter ? offer_take[entry_index] : slot_take[entry_index])
                     capture_data[32*entry_index +: 32] <= s3_pair;
             end
             if (compute_load) begin
