@@ -467,14 +467,14 @@ The status was found with ``signoff run`` and ``--only lock,design,bench,coverag
      - Passes. The count changes between the reads that start 21 and 31 cycles after the last pixel
    * - M35
      - A ``LEVELS`` write in mid-line
-     - Applies to the later pixels, the first one free (Registers)
+     - Applies to every pixel that enters 2 or more cycles after the write acts (Registers)
      - Run ``workload`` lowers the saturation level in mid-line and raises it in a later line, at cycles where no pixel that the write may or may not reach changes its flags
      - Passes, with 9 records whose flags change
    * - M36
      - A ``WINDOW`` or ``CTRL`` write and a line start together
      - Free from 6 cycles before to 12 cycles after the line start (Registers)
      - Every run writes them outside that window
-     - No cover inside the window, because the order is free. ``WINDOW`` in mid-line is not covered, because the RTL applies it to every later pixel while the interface specification takes it at the line start and asks you to change it only between lines
+     - No cover inside the window, because the order is free
    * - M37
      - ``WINDOW`` changing tap by tap
      - Taps apart can switch on different lines (Registers)

@@ -91,7 +91,7 @@ Address        Name                   Access  Fields
                                               pitch in use (live, not cleared)
 0x00C          ``DROP_COUNT``         RC      [15:0] records dropped by full FIFOs, saturating
 0x010          ``LINE_ERROR_COUNT``   RC      [15:0] lines dropped or overlong, all taps, saturating
-0x014          ``SKIP_COUNT``         RC      [15:0] cluster rows and clusters skipped, saturating
+0x014          ``SKIP_COUNT``         RC      [15:0] cluster rows and clusters skipped or abandoned, saturating
 0x020          ``LATTICE_X0``         RW, S   [19:0] x origin, unsigned, 1/256 pixel, global columns
 0x024          ``LATTICE_PX``         RW, S   [15:0] x pitch, 1/256 pixel
 0x028          ``LATTICE_Y0``         RW, S   [15:0] y origin, unsigned, 1/256 row
@@ -105,7 +105,8 @@ Address        Name                   Access  Fields
 0x060 + 8K     ``OFFSET_X``           RO      [15:0] tap K's x offset, signed, 8 fractional bits
 0x064 + 8K     ``OFFSET_Y``           RO      [15:0] tap K's y offset
 0x080          ``OFFSET_COMMON_X``    RO      [15:0] common x offset
-0x084          ``LINE_COUNT``         RO      [15:0] accepted lines of tap 0, modulo 65536
+0x084          ``LINE_COUNT``         RO      [15:0] accepted lines of tap 0 whose sums were sent
+                                              to the loop, modulo 65536
 0x0FC          ``ID``                 RO      0x52455801
 0x400 - 0x7FC  ``MASK``               RW      word (address - 0x400) / 4 of the inactive mask bank,
                                               refused while a swap is pending
@@ -113,17 +114,18 @@ Address        Name                   Access  Fields
 
 RC registers are cleared by the read that returns them. Each read returns and clears only its own register, so a ``STATUS`` flag and its counter read in two transfers need not agree. S marks a shadow register. A write goes to the shadow copy, and a read returns the shadow copy. A write to a shadow register is refused while a swap is pending. A bank swap copies the shadow registers into the active geometry, and the shadow keeps its value, so a read after the swap still returns what was last written. Every register resets to 0 except ``STATUS`` bit 16, which resets to 1 because the reset geometry of zeros is illegal. A ``BANK`` write requests a swap only when bit 0 is 1 and byte strobe 0 is set. A write of 0 to bit 0 does nothing, and bit 1 and the other bits are ignored.
 
-``STATUS`` bit 16 is the register port's own check of the active geometry. It changes one ``clk`` cycle after the swap that makes a geometry active, while ``BANK`` bits 0 and 1 change together at the swap itself. ``STATUS`` bit 18 comes from the partitions. It is set while some tap runs its line in progress on an x or y pitch below the minimum given in the Pearlfish-REX specification, section Lattice, so that this tap makes no records for the line. A tap takes the geometry at its line starts, so after a swap bit 18 reflects the new geometry only once every tap has started a line on it. A tap that has not started a line since the core reset does not count, so bit 18 is 0 until the first line start even though the reset geometry is illegal. The partitions check the pitches only, not the mask geometry. The two checks are kept in separate bits because bit 16 tells you at once whether the settings that you made active are legal, while bit 18 tells you when records stop and start again.
+``STATUS`` bit 16 is the register port's own check of the active geometry. It changes one ``clk`` cycle after the swap that makes a geometry active, while ``BANK`` bits 0 and 1 change together at the swap itself. ``STATUS`` bit 18 comes from the partitions. It is set while some tap runs its line in progress on an x or y pitch below the minimum given in the Pearlfish-REX specification, section Lattice, so that this tap makes no records for the line. A tap takes the geometry at its line starts, so after a swap bit 18 reflects the new geometry only once every tap has started a line on it. A tap that has not started a line since the core reset does not count, so bit 18 is 0 until the first line start even though the reset geometry is illegal. Bit 18 covers the pitches only. While the active mask period or row count is illegal, which bit 16 shows, no records are made either. The two checks are kept in separate bits because bit 16 tells you at once whether the settings that you made active are legal, while bit 18 tells you when an illegal pitch stops and starts the records of a tap.
 
-The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. At each loop update the x and y offsets of every tap and ``OFFSET_COMMON_X`` change together on one ``clk`` edge. The port takes no snapshot, so offsets read in separate transfers can come from two updates. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. Reading a mask word that was never written since power-up returns an undefined value.
+The offset registers return the 16-bit value in bits 15:0 with bits 31:16 at zero, and show the offsets after the last loop update, which are in force two lines later. At each loop update the x and y offsets of every tap and ``OFFSET_COMMON_X`` change together on one ``clk`` edge. The port takes no snapshot, so offsets read in separate transfers can come from two updates. ``LINE_COUNT`` counts a line when its last correlation sum reaches the tracking loop, within 45 cycles after the line's last pixel. A line that ends less than 5 ``X`` cycles after the end of the last line whose sums were sent, with ``X`` = ``CORR_LAGS_X`` (25 cycles at 25 lags), is not sent, so it is not counted either (16 lines of 20 cycles count 8). Reading a mask word that was never written since power-up returns an undefined value.
 
 The settings take effect at different times.
 
 =======================================  =============================================================
 Register                                 Takes effect
 =======================================  =============================================================
-``LEVELS``                               on every pixel as it is written, so change it between lines
-``WINDOW``                               at each tap's next line start (see the note below)
+``LEVELS``                               on every pixel that enters 2 or more cycles after the write
+                                         acts, and on no earlier pixel
+``WINDOW``                               at each tap's next line start
 ``CTRL``                                 at each tap's next line start for the mask-late check, and
                                          when the last tap's last sum of a line reaches the loop for
                                          the loop update
@@ -133,7 +135,29 @@ Shadow registers and ``MASK``            at the bank swap
 
 A setting that takes effect at a line start applies to a tap's line if the write acts more than 6 cycles before that line start reaches the tap's pins, and from the tap's next line if it acts more than 12 cycles after. In between the order is free. Taps whose line starts are apart can therefore switch on different lines.
 
-A ``LEVELS`` write in mid-line applies to the later pixels of that line, and which pixel is the first to use it is free. Note that the RTL of commit 8723bdc applies a ``WINDOW`` write in the same way, to every pixel written after it, while this document and the reference model take it at the next line start. Until the RTL and this document agree, change ``WINDOW`` only between lines.
+The table gives the latencies at the ports in ``clk`` cycles. A write acts in the cycle given under Timing at the ports, and a pixel or line start enters in the cycle in which it is at the pins. Line n ends with its last pixel, or, when it ends at the next line start, one cycle before that line start, and the latest tap is the one whose line n ends last. W is the number of words in a mask row, ceil(period / 32), or 8 for a period of 0 or above 256. A row is in time for a tap's line start that enters at or after the cycle given, and an earlier line start can raise mask late.
+
+=====================================  ===============================================================
+Event                                  Latency
+=====================================  ===============================================================
+``LEVELS`` write                       applies to pixels that enter 2 or more cycles after it acts
+Offset registers at a loop update      new from 46 + 5 ``X`` cycles after line n ends at the latest
+                                       tap (71 at 25 lags)
+Mask row of an update                  in time from 57 + 5 ``X`` + 4 W cycles after line n ends at
+                                       the latest tap (114 at 25 lags and W = 8), and 4 W cycles
+                                       later when a stream of a loop enable or its follow-up is
+                                       ahead of it
+Mask row at a loop enable              in time from 45 + 4 W cycles after the write acts
+Mask row of the follow-up              in time from 20 + 8 W cycles after the last line start that
+                                       it waits for enters
+Line error of an overlong line         in ``STATUS`` and its counter 5 cycles after the 513th pixel
+                                       enters
+Line error of a dropped line           5 cycles after the line start that ends it enters
+Mask late                              8 cycles after the line's second pixel enters
+Skipped rows of a line                 from 10 cycles after the line ends, one a cycle
+=====================================  ===============================================================
+
+An event shows in ``STATUS`` and in its counter in the same cycle, and a read that acts in that cycle or later returns it. Overflows, skipped clusters and abandoned rows have no cause at the pins, so no latency is given for them. The loop latencies assume that the loop is enabled when the sums of line n arrive, and that those sums are sent (see ``LINE_COUNT`` above).
 
 ``CTRL`` bit 0 is sampled for the loop update at one cycle, when the last tap's last sum of the line reaches the loop. ``CURVATURE``, ``MARGIN`` and ``GAIN`` are read at the steps of the update that use them, so a write that acts while an update runs, from the last pixel of a line at the latest tap until the new offsets are out (at most 96 cycles), may apply to all, part or none of that update. Several of these registers written in separate transfers can also reach one update partly. To change them together, write them while the loop is disabled, or more than 96 cycles after the last pixel of a line and before the last pixel of the next.
 
@@ -142,11 +166,11 @@ An update that has started runs to the end, including its mask stream, even if y
 Bank swap
 ---------
 
-Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line start counts for the request if it reaches the tap's pins more than 6 cycles after the request acts, and does not count if it came more than 12 cycles before. In between the order is free. The swap takes place once every tap has shown a line start that counts and no mask stream is queued or in flight. Each tap uses the new bank and geometry from its first line start after the swap. If no line has started since the core reset, the swap takes place at once.
+Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line start counts for the request if it reaches the tap's pins more than 6 cycles after the request acts, and does not count if it came more than 12 cycles before. In between the order is free. The swap takes place once every tap has shown a line start that counts and no mask stream is queued or in flight. Each tap uses the new bank and geometry from its first line start after the swap. If no line has started since the core reset, the swap takes place at once. ``BANK`` reads the new state 9 cycles after the last line start that counts enters, or 2 cycles after the request acts if that is later. A stream that is queued or in flight then delays the swap, at the latest to the cycle from which the row of the last such stream is in time (see the latencies under Registers).
 
 When every tap's start of line L comes more than 6 cycles after the request, all four taps therefore switch at line L + 1. A request that acts while the taps' starts of one line are still arriving can make two taps switch one line apart. To avoid it, request a swap more than 12 cycles after the last tap's line start and more than 6 cycles before the first tap's next one.
 
-The swap does not wait for the record output. Records already made are sent as usual, and from its first line with the new geometry a tap makes records of the new lattice only. Streams are requested only by the loop update of each line and, once each, by a loop enable and its follow-up. A swap is therefore held back by at most those few streams after its last line start, and never for good while lines arrive.
+The swap does not wait for the record output. Records already made are sent as usual. Clusters of the old lattice still waiting at a tap's first line start with the new geometry are abandoned (Pearlfish-REX specification, section Resampler), and from that line the tap makes records of the new lattice only. Streams are requested only by the loop update of each line and, once each, by a loop enable and its follow-up. A swap is therefore held back by at most those few streams after its last line start, and never for good while lines arrive.
 
 While a swap is pending, the register port refuses every transfer that would touch what the swap switches: ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes. A refused transfer is answered at once with SLVERR, changes nothing, and returns 0 if it is a read. Every other transfer, shadow-register reads among them, is served as usual. To load the next mask and geometry after a swap request, you poll ``BANK`` until bit 0 reads 0, and you repeat every write that got SLVERR.
 

@@ -72,16 +72,16 @@ where P(r, c) is the 12-bit pixel of row r at column c (0 where the row is fille
 
 Here ox and oy are tap k's offsets in force for line n, n_g is the first accepted line that uses the current geometry (0 after reset, see Lattice), round(o) = floor((o + 128) / 256) is the offset rounded to whole pixels or rows (halves up), period is the mask x period and rows the mask row count. The modulo is the non-negative remainder. Rounding, rather than truncating, keeps a locked loop's peak on the centre lag, which matters at 3 cross-scan lags. Each sum is 24 bits and cannot overflow, since 512 x 4095 is below 2^24.
 
-The sums of line n are forced to zero unless n is 4 or more and the mask row for line n had fully arrived by its line start. When the line ends, the sums move to holding registers and are sent to the top one per cycle in index order i = a ``X`` + b, with ``corr_last`` on the last. Line n+1 accumulates meanwhile. Sums are sent for every accepted line, whether or not the loop is enabled.
+The sums of line n are forced to zero unless n is 4 or more and the mask row for line n had fully arrived by its line start. When the line ends, the sums move to holding registers and are sent to the top one per cycle in index order i = a ``X`` + b, with ``corr_last`` on the last. Line n+1 accumulates meanwhile. Sums are sent for every accepted line, whether or not the loop is enabled, except a line that ends less than 5 ``X`` cycles after the end of the last line whose sums were sent. The holding registers are still being shifted out then, so that line is not sent and the loop never sees it.
 
 Each along-scan row has its own copy of the pixel register, and each lag column its own copy of the mask window, so no pixel or mask net drives more than about eight loads.
 
 Mask stream
 -----------
 
-The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings.
+The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings. The rows of the mask that carry bits must be at least 5 rows apart, counted round the row count, as for a legal lattice. With bits in rows closer together, two lines measure against the same offsets, the correction is applied twice and the loop hunts.
 
-After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap the row for the tap's next line at once, using the current offsets. No update precedes the line after a line that had not started at the enable, so a second stream follows for it. If any tap has no line in progress at the enable, the second stream is issued once every such tap has started its next line. It sends every tap the row for the line after its line in progress, with the offsets current at that moment, and it is cancelled if the loop is disabled first. While the loop is disabled nothing new is streamed. The order of streams, the rows sent before the first swap and the rows of an unusual period are given in the interface specification.
+After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap at once the row for the line after the tap's line in progress, or, for a tap between lines, for the line that starts next, using the current offsets. No update precedes the line after a line that had not started at the enable, so a second stream follows for it. If any tap has no line in progress at the enable, the second stream is issued once every such tap has started its next line. It sends every tap the row for the line after its line in progress, with the offsets current at that moment, and it is cancelled if the loop is disabled first. While the loop is disabled nothing new is streamed. The order of streams, the rows sent before the first swap and the rows of an unusual period are given in the interface specification.
 
 Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its rounded x offset as the formula above states.
 
@@ -122,7 +122,7 @@ sat limits a value to the signed 16-bit range and sets the saturation flag when 
 
 The x offsets are the common one plus the tap position times Y, which is what the per-tap sums of F_j,x + p_k F_s,x would give without the bound. The bound on Y keeps every tap's x offset within 255/256 pixel of the common x offset, because the seam columns cover no more (see Resampler). A larger x yaw is followed only up to the bound. The step t_k keeps each y offset's change below one row per update, because the resampler needs the rows of a due cluster row to stay inside rows n-6 to n-1 from one line to the next. The remainder carries the rest of the loop's result into the following updates.
 
-The capture range follows from the lags. The correlator can see a change of at most ``H`` - 0.5 pixels and 1.5 rows within one line, measured from the rounded offsets. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. The loop closes around the offsets, so a drift of any size is followed as long as the change per line stays inside that range, and in y below 255/256 row per line.
+The capture range follows from the lags. The correlator can see a displacement of at most ``H`` - 0.5 pixels and 1.5 rows from the rounded offsets in force for the line. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. A tap measures only in lines whose mask row carries bits, and its measurement of line n is taken against the offsets after the update of line n-2. With both gains at 0, a drift is therefore followed as long as its change from the last line in which the tap measured, at or before line n-2, to the next such line stays inside that range. Larger gains correct only part of each residual, so they follow less. For a mask whose rows with bits are d rows apart (5 or more, see Mask stream), the lines that measure are about d lines apart, so a steady drift is followed up to about 1/d of the range per line, (``H`` - 0.5) / 5 pixels and 0.3 row at d = 5. In y the drift must also stay below 255/256 row per line.
 
 The parabolic fit reads a narrow peak closer to the whole lag than it is. For clusters with a Gaussian profile of 0.75 pixel sigma and a shift of 0.4 pixel, it reads about 0.33 pixel, so the loop settles about 17/256 pixel short of the true shift, without hunting.
 
@@ -140,7 +140,7 @@ Resampler
 
 At the start of line n, tap k takes the next cluster row i that it has not yet extracted and computes py = y_i - oy with the offsets of line n, y0 = floor(py / 256) and fy = py mod 256. If y0 < n - 6, the row's data has left the buffer. The row is then skipped and counted once in ``SKIP_COUNT``, it sets the tap's skip bit, and the next row is tried. If y0 <= n - 4, row i is extracted in the sweep of line n from rows y0 and y0 + 1, which lie in rows n-6 to n-3. At most one row is extracted in one sweep, and a row that becomes due in the same line as the row before it waits for the next line. The y pitch of at least 5 rows means that normally at most one cluster row is due in one line.
 
-For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. The tracking loop keeps ox within 255/256 pixel of cx_common, so x0 lies within one column of G and the window within G - 2 to G + 3, which for an owned cluster is local columns 0 to 516. Local columns 512 to 516 are the right neighbour's columns 0 to 4, which every partition sends to its left neighbour through the top early in each sweep (rows n-3 to n-6 of five columns, 20 words of 16 bits, tagged with the line's parity). Only at the outer edges of the line can a window column fall outside it. A window column below global column 0 or above 2047 is replaced by the nearest column of the line (column 0 of tap 0 or column 511 of tap 3), and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag (0x8000), and so does a neighbour column that did not arrive. Seam columns still come from the neighbour's burst when the own line is short. Clusters that are still waiting when a line ends are made after it has ended.
+For each cluster j of row i that tap k owns, in increasing j, with px = x_j - ox, x0 = floor(px / 256) and fx = px mod 256, the window is global columns x0 - 1 to x0 + 2. The tracking loop keeps ox within 255/256 pixel of cx_common, so x0 lies within one column of G and the window within G - 2 to G + 3, which for an owned cluster is local columns 0 to 516. Local columns 512 to 516 are the right neighbour's columns 0 to 4, which every partition sends to its left neighbour through the top early in each sweep (rows n-3 to n-6 of five columns, 20 words of 16 bits, tagged with the line's parity). Only at the outer edges of the line can a window column fall outside it. A window column below global column 0 or above 2047 is replaced by the nearest column of the line (column 0 of tap 0 or column 511 of tap 3), and the record is flagged edge. A window column that the sweep did not reach (a short line) reads as zero with the filled flag (0x8000), and so does a neighbour column that did not arrive. Seam columns still come from the neighbour's burst when the own line is short. Clusters that are still waiting when a line ends are made after it has ended. Clusters of the old lattice still waiting at a tap's first line start with the new geometry are abandoned and count once in ``SKIP_COUNT``. Only the few that the resampler has already taken are still made.
 
 The intensity uses a 4-tap cross-scan kernel h(fx) from a table of 16 phases (indexed by fx / 16) and a 2-tap along-scan blend:
 
@@ -489,12 +489,11 @@ Each tap can hold 40 records, 32 in its FIFO and 8 in the top. At one record eve
 Known limitations
 -----------------
 
-In the first line of a geometry, which is the first accepted line after the core reset or the first line after a bank swap, a tap searches for its first owned cluster unless that is cluster 0 of the lattice. A row that is due in that line gets its clusters only from the end of the search. A column of the tap's own line is still captured for a window if its pixel entered the block 22 or more cycles after the line's pixel 0, and column 0 is kept as well when the row is due from the line start. A row that becomes due only after skipped rows interrupts the search, which then ends up to two cycles later, so its windows need columns that entered 24 or more cycles after pixel 0. Clusters whose windows need an earlier column have passed by then and are skipped. Each skipped cluster pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in three cases:
+In the first line of a geometry, which is the first accepted line after the core reset or the first line after a bank swap, a tap searches for its first owned cluster unless that is cluster 0 of the lattice. A row that is due in that line gets its clusters only from the end of the search. A column of the tap's own line is still captured for a window if its pixel entered the block 22 or more cycles after the line's pixel 0, and column 0 is kept as well when the row is due from the line start. A row that becomes due only after skipped rows interrupts the search, which then ends up to two cycles later, so its windows need columns that entered 24 or more cycles after pixel 0. Clusters whose windows need an earlier column have passed by then and are skipped. Each skipped cluster pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in two cases:
 
 * a row becomes due in the line of a bank swap with a y offset larger than y0 plus 3 rows;
-* a row becomes due right after a skipped row;
-* two or more clusters are clamped onto column 0.
+* a row becomes due right after a skipped row.
 
-In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned. With full lines this can still happen to a tap's last one or two clusters of a row, whose windows reach column 509 or the right neighbour's columns and which are made only after the sweep has passed column 509. They are abandoned when a row becomes due in the very next line, which happens only at a bank swap whose first row is due at once or when a row has waited a line behind another. A row that becomes due in a line that is later dropped abandons the previous row in the same way.
+In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned. With full lines this can still happen to a tap's last one or two clusters of a row. A cluster whose window reaches column 509, 510 or 511 is made only after the sweep has passed column 509. A cluster whose window lies wholly in the right neighbour's columns is made as soon as the cluster before it is done, so it can be made earlier. These clusters are abandoned when a row becomes due in the very next line, which happens only at a bank swap whose first row is due at once or when a row has waited a line behind another. A row that becomes due in a line that is later dropped abandons the previous row in the same way. An abandoned row sets the tap's skip bit and counts in ``SKIP_COUNT`` when the row that abandons it becomes due, also in a line that is later dropped. It counts once, and once more if one of its clusters was then waiting for a window column, so an abandoned row counts once or twice.
 
 The mask row for a line is read from the bank that is active when it is streamed. With lines back to back this is the bank of that line. If a gap between lines lets the stream for the first line after a swap run before the swap, that line is correlated against a row of the old bank.
