@@ -489,7 +489,7 @@ Each tap can hold 40 records, 32 in its FIFO and 8 in the top. At one record eve
 Known limitations
 -----------------
 
-In the first line of a geometry, which is the first accepted line after the core reset or the first line after a bank swap, a tap searches for its first owned cluster unless that is cluster 0 of the lattice. A row that is due in that line gets its clusters only from the end of the search. A column of the tap's own line is still captured for a window if its pixel entered the block 22 or more cycles after the line's pixel 0, and column 0 is kept as well when the row is due from the line start. A row that becomes due only after skipped rows interrupts the search, which then ends up to two cycles later, so its windows need columns that entered 24 or more cycles after pixel 0. Clusters whose windows need an earlier column have passed by then and are skipped. Each skipped cluster pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in two cases:
+In the first line of a geometry, which is the first accepted line after the core reset or the first line after a bank swap, a tap searches for its first owned cluster unless that is cluster 0 of the lattice. A row that is due in that line gets its clusters only from the end of the search. The search ends in time for the tap's first owned cluster to take every column whose pixel entered the block 12 or more cycles after the line's pixel 0, and column 0 is kept as well when the row is due from the line start. A row that becomes due during the search, after 1 to 13 skipped rows, holds the search for one cycle, so its first owned cluster takes columns from 13 cycles after pixel 0. In every tap and line, a row that becomes due after k skipped rows outside a search keeps no column 0, and its first owned cluster takes columns from k + 2 cycles after pixel 0, or from k + 1 cycles when that cluster is cluster 0 of the lattice. While clusters are given up, each later cluster of the row is offered one cycle after the one before it and takes columns from one cycle later. The first cluster whose window needs no earlier column is made, and so is every cluster after it. Because the windows of successive clusters lie at least four columns apart, every cluster of the first line whose window columns entered 15 or more cycles after pixel 0 (17 when its row became due during the search) is made. Clusters whose windows need an earlier column have passed by then and are skipped. Each skipped cluster pulses ``stat_skip`` and counts in ``SKIP_COUNT`` once its line holds two pixels. A line that is dropped therefore counts no skipped cluster, and its due row is extracted again in the next accepted line. Skipping happens only in two cases:
 
 * a row becomes due in the line of a bank swap with a y offset larger than y0 plus 3 rows;
 * a row becomes due right after a skipped row.
