@@ -650,12 +650,55 @@ def build_short(lags_x):
                                                                             COUNTED_READS + 1, TAPS * COUNTED_BURST))
     case.notes.append("Lines 21 to 25 have an illegal x pitch of %g pixels and make no records. Line 26 "
                       "returns to the lattice, whose first row is due in line 31." % narrow)
+    t = illegal_mask_geometry(case, lattice, t)
+    window_mid_line(case, t)
     case.finish()
     cycle = len(case.words) - 300
     cycle = case.read(cycle, LINE_COUNT)
     case.read(cycle, LINE_ERROR_COUNT)
     case.finish(0)
     return case
+
+
+# Mask geometries that are illegal with legal pitches, each active for ten lines before the lattice returns
+ILLEGAL_MASKS = ((0, 5), (267, 5), (193, 38))
+GEOMETRY_LINES = 10
+
+# Window written in mid-line and the cycles into the line at which the write starts
+MID_WINDOW = 504 | (1688 << 16)
+WINDOW_CYCLE = 262
+
+
+def illegal_mask_geometry(case, lattice, cycle):
+    # Swap to each illegal mask period or row count, then back to a legal one
+    first = len(case.starts)
+    geometries = ILLEGAL_MASKS + ((8, 5),)
+    end = case.lines(GEOMETRY_LINES * len(geometries), cycle + 100)
+    for index, (period, rows) in enumerate(geometries):
+        line = first + GEOMETRY_LINES * index + 1
+        case.geometry(case.mid(line - 2), *case.lattice_registers(lattice, line, period, rows))
+        case.write(case.mid(line - 1), BANK, 1)
+        cycle = case.read(case.mid(line + 2), STATUS)
+        case.read(cycle, MASK_GEOMETRY)
+    case.notes.append("Lines %d to %d run on mask periods and row counts of %s with legal pitches, %d lines each, "
+                      "and make no records. Line %d returns to a legal mask geometry."
+                      % (first + 1, first + GEOMETRY_LINES * len(ILLEGAL_MASKS),
+                         ", ".join("%d and %d" % geometry for geometry in ILLEGAL_MASKS), GEOMETRY_LINES,
+                         first + GEOMETRY_LINES * len(ILLEGAL_MASKS) + 1))
+    return end
+
+
+def window_mid_line(case, cycle):
+    # Write WINDOW in mid-line into the lower row of a cluster row, then back into the upper row of the next
+    # A record flags the outside pixels of both its rows, so only these rows show a window taken in mid-line.
+    first = len(case.starts)
+    case.lines(16, cycle)
+    line = first + (4 - first) % 5
+    case.write(case.mid(line, WINDOW_CYCLE), WINDOW, MID_WINDOW)
+    case.write(case.mid(line + 4, WINDOW_CYCLE), WINDOW, WINDOW_FIRST | (WINDOW_LAST << 16))
+    case.notes.append("WINDOW is written %d cycles into line %d, the lower row of a cluster row, and written back "
+                      "in line %d, the upper row of the next. Each write takes effect at the next line."
+                      % (WINDOW_CYCLE, line, line + 4))
 
 
 def build_skew(lags_x):
@@ -838,7 +881,8 @@ def build_axi_reset(lags_x):
     cycle = case.read(cycle, GAIN)
     case.read(cycle, STATUS)
     case.read_lines(20, OFFSETS)
-    sweep_axi_reset(case, case.start(27) + 2 * LINE_PIXELS)
+    cycle = sweep_axi_reset(case, case.start(27) + 2 * LINE_PIXELS)
+    offered_axi_reset(case, cycle)
     case.finish()
     return case
 
@@ -867,6 +911,48 @@ def sweep_axi_reset(case, cycle):
     case.notes.append("Cycles %d to %d sweep a twelve-cycle AXI reset from two cycles before to eight cycles after "
                       "the start of a MARGIN write, then of a MARGIN read." % (first, cycle))
     return cycle
+
+
+# Stimulus bit that keeps the bench's manager running through an AXI reset, and the cycles from the start of a
+# transfer pair to the aclk edge at which the first response is taken
+MANAGER_BIT = 1 << 60
+PAIR_RESPONSE = 8
+
+
+def offered_axi_reset(case, cycle):
+    # Let a manager that is not reset offer a transfer at aclk edge 2 of an AXI reset, either raised at edge 1
+    # or waiting behind a response taken at edge 1, and see it served once after the reset
+    cycle += -cycle % 4
+    first = cycle
+    for phase in (0, 2):
+        start = cycle + phase
+        axi_reset_running(case, start - 1)
+        case.read(start, ID, expect=0x52455801)
+        start += SWEEP_SPACING
+        axi_reset_running(case, start - 1)
+        case.write(start, MARGIN, 0x3C3C00 + phase)
+        case.read(start + 128, MARGIN, expect=0x3C3C00 + phase)
+        start += SWEEP_SPACING
+        case.pair(start, MARGIN, 0x3C3C00 + phase)
+        case.operations[-1].racing = case.operations[-2].racing = True
+        axi_reset_running(case, start + PAIR_RESPONSE - 1)
+        start += SWEEP_SPACING
+        case.write(start - 64, MARGIN, 0x3C3C00 + phase)
+        case.pair(start, MARGIN, 0xC3C300 + phase)
+        case.operations[-1].racing = case.operations[-2].racing = True
+        axi_reset_running(case, start + PAIR_RESPONSE - 1)
+        case.read(start + 192, MARGIN, expect=0xC3C300 + phase)
+        cycle += 4 * SWEEP_SPACING
+    case.notes.append("Cycles %d to %d hold aresetn low for twelve cycles while the manager keeps running, so that "
+                      "a read and a write are offered at aclk edge 2 of the reset, raised at edge 1 or waiting "
+                      "behind the response taken at edge 1, at both aclk phases." % (first, cycle))
+    return cycle
+
+
+def axi_reset_running(case, cycle):
+    case.axi_reset(cycle, 12)
+    for t in range(cycle, cycle + 12):
+        case.words[t] |= MANAGER_BIT
 
 
 def build_swap(lags_x):

@@ -155,13 +155,19 @@ module rex_axi_regs #(
     wire       write_offered = axi_awvalid && axi_wvalid;
     wire       pick_write = write_offered && (!axi_arvalid || read_served_last);
     wire       pick_read = axi_arvalid && !pick_write;
-    wire       write_taken = write_ready && write_offered;
-    wire       read_taken = read_ready && axi_arvalid;
     wire [31:0] response_data = core_done_mask ? mask_read_data : core_read_data;
 
-    assign axi_awready = write_ready;
-    assign axi_wready = write_ready;
-    assign axi_arready = read_ready;
+    // Mask the readies with the synchronized request
+    // A ready registered at the edge that lowers axi_request_n would otherwise take a transfer that never acts
+    // and whose response the clear at edge 4 removes.
+    wire       write_open = write_ready && axi_request_n;
+    wire       read_open = read_ready && axi_request_n;
+    wire       write_taken = write_open && write_offered;
+    wire       read_taken = read_open && axi_arvalid;
+
+    assign axi_awready = write_open;
+    assign axi_wready = write_open;
+    assign axi_arready = read_open;
 
     // AXI clock phase toggle
     always @(posedge aclk or negedge axi_rst_n) begin
@@ -243,7 +249,12 @@ module rex_axi_regs #(
     reg        line_started;
     reg [3:0]  start_seen;
     reg        illegal_geometry;
+    reg        mask_illegal;
+    reg        pitch_illegal;
+    reg [11:0] taken_illegal;
     reg [3:0]  tap_running;
+    reg [3:0]  tap_mask_illegal;
+    reg [3:0]  tap_pitch_illegal;
     reg        illegal_in_use;
 
     reg [19:0] shadow_lattice_x0;
@@ -279,6 +290,14 @@ module rex_axi_regs #(
 
     wire       swap_request = write_accept && request_is_bank && request_strobe[0] && request_data[0];
     wire       swap = swap_pending && (&start_seen || !line_started) && stream_idle;
+
+    // Legality of the shadow geometry
+    wire       shadow_mask_illegal = shadow_mask_period == 9'd0
+                                  || shadow_mask_period > 9'd256
+                                  || shadow_mask_rows == 6'd0
+                                  || shadow_mask_rows > 6'd32;
+    wire       shadow_pitch_illegal = shadow_lattice_px < MINIMUM_PITCH_X
+                                   || shadow_lattice_py < MINIMUM_PITCH_Y;
 
     reg  [31:0] register_value;
     // No register field reaches bits 31:28.
@@ -457,6 +476,8 @@ module rex_axi_regs #(
             cfg_lattice_py <= 16'd0;
             cfg_mask_period <= 9'd0;
             cfg_mask_rows <= 6'd0;
+            mask_illegal <= 1'b1;
+            pitch_illegal <= 1'b1;
         end else begin
             line_started <= line_started || (|line_start_seen);
             if (swap_request) begin
@@ -472,9 +493,14 @@ module rex_axi_regs #(
                 cfg_lattice_x0 <= shadow_lattice_x0;
                 cfg_lattice_px <= shadow_lattice_px;
                 cfg_lattice_y0 <= shadow_lattice_y0;
-                cfg_lattice_py <= shadow_lattice_py;
                 cfg_mask_period <= shadow_mask_period;
                 cfg_mask_rows <= shadow_mask_rows;
+                mask_illegal <= shadow_mask_illegal;
+                pitch_illegal <= shadow_pitch_illegal;
+
+                // Send a y pitch of 0 with an illegal mask period or row count
+                // The partitions check only the pitches, and this keeps them from making records on the geometry.
+                cfg_lattice_py <= shadow_mask_illegal ? 16'd0 : shadow_lattice_py;
             end
         end
     end
@@ -495,13 +521,28 @@ module rex_axi_regs #(
     // Illegal lattice in a running tap
     // A partition flags its zero reset geometry until its first line start, so only taps that have started
     // a line count. The level and the line start pulse come through the same stations, so they stay aligned.
+    // A tap that runs on an illegal mask geometry flags the zero y pitch that it was sent, so its own pitch check
+    // is replaced by the one made here. The geometry flags are delayed by the six cycles from a swap to a line
+    // start pulse of a tap that took the new geometry.
+    wire [3:0] start_mask_illegal = {4{taken_illegal[11]}};
+    wire [3:0] start_pitch_illegal = {4{taken_illegal[10]}};
+    wire [3:0] line_mask_illegal = (line_start_seen & start_mask_illegal) | (~line_start_seen & tap_mask_illegal);
+    wire [3:0] line_pitch_illegal = (line_start_seen & start_pitch_illegal) | (~line_start_seen & tap_pitch_illegal);
+    wire [3:0] tap_illegal = (line_mask_illegal & line_pitch_illegal) | (~line_mask_illegal & stat_illegal);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            taken_illegal <= {6{2'b11}};
             tap_running <= 4'd0;
+            tap_mask_illegal <= 4'd0;
+            tap_pitch_illegal <= 4'd0;
             illegal_in_use <= 1'b0;
         end else begin
+            taken_illegal <= {taken_illegal[9:0], mask_illegal, pitch_illegal};
             tap_running <= tap_running | line_start_seen;
-            illegal_in_use <= |(stat_illegal & (tap_running | line_start_seen));
+            tap_mask_illegal <= line_mask_illegal;
+            tap_pitch_illegal <= line_pitch_illegal;
+            illegal_in_use <= |(tap_illegal & (tap_running | line_start_seen));
         end
     end
 

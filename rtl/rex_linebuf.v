@@ -58,11 +58,27 @@ module rex_linebuf (
     wire [2:0] slot_after = !advance ? slot : (slot == 3'd5) ? 3'd0 : slot + 3'd1;
     wire parity_after = line_parity ^ advance;
 
+    // Window of the line, taken at its start pixel
+    reg  [10:0] line_window_first;
+    reg  [10:0] line_window_last;
+    wire [10:0] pixel_window_first = start ? window_first : line_window_first;
+    wire [10:0] pixel_window_last = start ? window_last : line_window_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_window_first <= 11'd0;
+            line_window_last <= 11'd0;
+        end else if (start) begin
+            line_window_first <= window_first;
+            line_window_last <= window_last;
+        end
+    end
+
     // Write-stage flags
     wire [10:0] global_column = {tap, column};
     wire saturated = pixel_data >= saturation;
     wire dark_pixel = pixel_data <= dark;
-    wire outside = (global_column < window_first) || (global_column > window_last);
+    wire outside = (global_column < pixel_window_first) || (global_column > pixel_window_last);
     wire [15:0] pixel_word = {1'b0, outside, dark_pixel, saturated, pixel_data};
 
     // Slots that hold column_next

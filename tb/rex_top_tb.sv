@@ -26,6 +26,9 @@ module rex_top_tb;
     localparam int CORE_RESET_CYCLES = 4;
     localparam int AXI_RESET_CYCLES = 8;
 
+    // Words with aresetn low after which a ready seen at an aclk edge was raised at edge 2 of the AXI reset or later
+    localparam int AXI_READY_CLOSED = 5;
+
     localparam logic [63:0] CYCLE_END = {64{1'b1}};
     localparam logic [127:0] AXI_END = {128{1'b1}};
     localparam logic [95:0] EXPECTED_END = {96{1'b1}};
@@ -654,9 +657,10 @@ module rex_top_tb;
     function automatic void check_axi();
         bit core_held = core_low_words > CORE_RESET_CYCLES;
         bit axi_held = axi_low_words > AXI_RESET_CYCLES;
+        bit axi_closed = axi_low_words >= AXI_READY_CLOSED;
         bit axi_settling = edge_index - 1 - axi_last_low <= AXI_RESET_CYCLES + 1;
 
-        if ((core_held || axi_held) && (axi_awready || axi_wready || axi_arready))
+        if ((core_held || axi_closed) && (axi_awready || axi_wready || axi_arready))
             fail($sformatf("an AXI ready is high while the %s is held in reset (awready %0d wready %0d arready %0d)",
                            core_held ? "core" : "AXI interface", axi_awready, axi_wready, axi_arready), FAILURE_REGISTER);
         if (axi_held && (axi_bvalid || axi_rvalid))
@@ -756,7 +760,8 @@ module rex_top_tb;
         bit phase_ok;
 
         // Hold the manager in reset with aresetn and give up the operations in flight
-        if (!word[58]) begin
+        // Bit 60 keeps the manager running through the AXI reset, with its transfers still offered.
+        if (!word[58] && !word[60]) begin
             if (write_busy || read_busy) begin
                 $display("note: operation %0d on %h was given up because aresetn asserted while it was in flight",
                          write_busy ? write_index : read_index, axi_words[write_busy ? write_index : read_index][87:76]);
