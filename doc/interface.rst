@@ -278,8 +278,10 @@ Reset alone                Outcome
 ``aresetn``                The core keeps running, and the registers keep their values. A transfer that
                            the core has not acted on by ``aclk`` edge 2 never acts, and a write either has
                            acted in full or not at all. A transfer that has acted may lose its response,
-                           and a clear-on-read that has acted loses its data. A transfer offered while the
-                           AXI interface is in reset is taken after it leaves reset.
+                           and a clear-on-read that has acted loses its data. A transfer taken at ``aclk``
+                           edge 2 never acts and gets no response, so a manager that keeps running through
+                           the reset must give it up. A transfer offered while the AXI interface is in
+                           reset is taken after it leaves reset.
 =========================  ================================================================================
 
 A line start in the first 16 cycles after ``rst_n`` rises may be ignored, so send the first line start later. Pixels before the first line start are ignored. Records of the line in progress when ``rst_n`` falls may appear before the reset or not at all.
