@@ -48,7 +48,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 
 ### RTL freeze
 
-The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. Two changes have been made since. Commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic. The partitions' `stat_illegal` output was read by nothing in the top, so it now reaches `STATUS` bit 18 through one more bit in each tap's two station registers (interface specification, section Registers). That change touches only the top and leaves `rex_tap` as laid out.
+The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. Two changes have been made since. Commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic. The partitions' `stat_illegal` output was read by nothing in the top, so it now reaches `STATUS` bit 18 through one more bit in each tap's two station registers (interface specification, section Registers). That change touches only the top and leaves `rex_tap` as laid out. Commit 884ca20 repairs six faults of release 1.0 against the specification and the interface specification, each shown by bench stimulus that fails on the old RTL (run record RTL repairs after release 1.0): offsets after a gap, an overlong or a dropped line, the seam columns of a row due after skipped rows, the catching-up after the first-line search, an AXI ready at `aclk` edge 2 of an AXI reset, records under an illegal mask geometry, and a `WINDOW` write in mid-line. Both levels were laid out again from it.
 
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
@@ -65,7 +65,9 @@ The areas are `final: standard-cell area` in each level's `final.log` (the parti
 - `aclk`'s registers arrive 0.37 ns ahead of `clk`'s at slow in the fifth release run (mean 4.51 against 4.88 ns, the sign-off command's port-skew items), since the balance raised `clk`'s mean after `aclk`'s root was matched to it (0.25 ns on the fourth pass); every path between the two domains passes.
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
-- With an illegal mask period but legal pitches, the RTL still makes records, while the specification and the model say that none are made (a scratch run of case `stall` with period 0). The RTL applies a `WINDOW` write at once, where the specification and the model take it at the next line start; the interface specification tells you to change `WINDOW` only between lines. No run covers either, and neither was changed.
+- Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request; when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`; and at 35 lags, with 8-word mask rows and the taps 16 cycles apart, lines of 128 cycles may be too short for the update's mask row to be in time (the specification's 128-cycle rule in section Tracking loop, derived from the latency table of the interface specification).
+- The six repairs of commit 884ca20 were simulated at 25 lags. Only the offsets repair was also run at 35 lags (`CORR_LAGS_X` = 7), where every run passes but `edges`, whose generator finds no legal sparse lattice at 35 lags.
+- The specification's planned top clock distribution still gives `aclk` a window of 0.10 ns at its pin, while the integration guide allows the window that the crossing margins of the built top give.
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
 - The IR-drop shares of the limits (2.0% in a partition, 1.0% in the top) take the whole 3% per rail, so by the limits nothing is left for the chip's grid above (integration guide).
 - The current-density script counts negative powers above -1 nW as none (an antenna diode had -9.6e-12 W in the sign-off power table).
