@@ -1645,9 +1645,43 @@ def assemble_late(lags_x, force):
     return case
 
 
+# Short lines under cluster rows 0 and 1 (line, pixels, extracting line)
+# Each short row ends one column past the third window column of clusters 2 and 5, where the extracting line pauses.
+HELD_LINES = ((3, 22, 6), (7, 46, 11))
+
+
+def build_held(lags_x):
+    lattice = Lattice(0, 4.6, 8, 2.75, 5)
+    case = Case("held", "window columns taken before a one-cycle pixel gap and used after it, in rows extracted "
+                "from a short line that ends at the gap, so that the column vector of the gap reads filled",
+                Scene([lattice], 606))
+    cycle = case.setup(20, lattice, 8, 5, mask=False)
+    short = {line: length for line, length, _ in HELD_LINES}
+    gap_after = {extract: length for _, length, extract in HELD_LINES}
+
+    # Pause every tap for one cycle after the short row's last column, in the line that extracts it
+    for line in range(16):
+        if line in short:
+            cycle = case.lines(1, cycle, lengths=[short[line]])
+        elif line in gap_after:
+            gaps = [cycle + gap_after[line]]
+            for tap in range(TAPS):
+                case.emit(cycle, tap, case.scene.line(case.row, tap), gaps)
+            case.starts.append([cycle] * TAPS)
+            case.row += 1
+            cycle += LINE_PIXELS + 1
+        else:
+            cycle = case.lines(1, cycle)
+    for line, length, extract in HELD_LINES:
+        case.notes.append("Line %d has %d pixels, and line %d, which extracts a row from it, pauses for one cycle "
+                          "after column %d." % (line, length, extract, length - 1))
+    case.finish()
+    return case
+
+
 # Bench runs and the parts of each, since the bench allows at most twelve runs
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
-        ("short", [build_short, build_gaps]), ("skew", [build_skew]), ("core_reset", [build_core_reset]),
+        ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]), ("core_reset", [build_core_reset]),
         ("axi_reset", [build_axi_reset]), ("swap", [build_swap, build_late]), ("drift", [build_drift]),
         ("edges", [build_edges]), ("seam", [build_seam]), ("yaw", [build_yaw])]
 
