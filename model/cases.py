@@ -1679,11 +1679,66 @@ def build_held(lags_x):
     return case
 
 
+# Last window column, inside tap 0 and with bit 2 set, and the x origin that puts a cluster window on global
+# columns 296 to 299
+TAP_WINDOW_LAST = 300
+TAP_WINDOW_X0 = 1.5
+
+
+def build_window(lags_x):
+    lattice = Lattice(0, TAP_WINDOW_X0, 8, 2.75, 5)
+    case = Case("window", "a window whose last column lies in tap 0, with one cluster window ending a column "
+                "inside it and the next lying beyond it", Scene([lattice], 707))
+    cycle = case.setup(20, lattice, 8, 5, mask=False)
+
+    # Narrow the window before the first line start
+    cycle = case.write(cycle, WINDOW, WINDOW_FIRST | (TAP_WINDOW_LAST << 16))
+    case.lines(12, cycle + OPERATION_SPACING)
+    case.notes.append("WINDOW holds global columns %d to %d from the first line, and the cluster windows of "
+                      "tap 0 include global columns 296 to 299 and 304 to 307."
+                      % (WINDOW_FIRST, TAP_WINDOW_LAST))
+    case.finish()
+    return case
+
+
+LONE_TAP = 2
+LONE_LINES = 3
+
+
+def build_lone_tap(lags_x):
+    narrow = Lattice(0, 4.6, max(4, lags_x) - 0.5, 2.75, 5)
+    case = Case("lone_tap", "lines on tap %d alone after the core reset, on an x pitch below the smallest legal "
+                "one with a legal mask geometry, so that STATUS bit 18 comes from that tap alone" % LONE_TAP,
+                Scene([narrow], 808))
+    cycle = case.setup(20, narrow, 8, 5, mask=False)
+
+    # Send lines to one tap while the others stay idle, then the same lines to the others
+    # The model takes only runs in which every tap accepts the same number of lines.
+    lone_start = cycle
+    for tap_group in ([LONE_TAP], [tap for tap in range(TAPS) if tap != LONE_TAP]):
+        for line in range(LONE_LINES):
+            for tap in tap_group:
+                case.emit(cycle, tap, case.scene.line(line, tap))
+            cycle += LINE_PIXELS
+    case.row += LONE_LINES
+
+    # Read STATUS in every line of the lone tap, after it has taken the pitch at its line start
+    for line in range(LONE_LINES):
+        case.read(lone_start + LINE_PIXELS * line + MID_LINE, STATUS)
+    case.read(cycle - LINE_PIXELS + MID_LINE, STATUS)
+    case.notes.append("Only tap %d delivers pixels in its %d lines from cycle %d, on an x pitch of %g pixels, "
+                      "and the other taps deliver their lines after it."
+                      % (LONE_TAP, LONE_LINES, lone_start, narrow.px))
+    case.finish()
+    return case
+
+
 # Bench runs and the parts of each, since the bench allows at most twelve runs
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
-        ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]), ("core_reset", [build_core_reset]),
-        ("axi_reset", [build_axi_reset]), ("swap", [build_swap, build_late]), ("drift", [build_drift]),
-        ("edges", [build_edges]), ("seam", [build_seam]), ("yaw", [build_yaw])]
+        ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]),
+        ("core_reset", [build_lone_tap, build_core_reset]), ("axi_reset", [build_axi_reset]),
+        ("swap", [build_swap, build_late]), ("drift", [build_drift]), ("edges", [build_edges]),
+        ("seam", [build_seam, build_window]), ("yaw", [build_yaw])]
 
 
 def check_part(model, case, records, lags_x):
