@@ -324,3 +324,21 @@ The top's sign-off run (to 03:19) gave::
     SIGNOFF OPEN rex_top (not signed off): 29 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults
 
 with setup +0.053334 ns at slow and hold +0.030234 ns, and its record check passed against the fifth release run's figures (within 2%). Utilization, scan-flush, compare-netlists, four-state, loop-bound and current-density ended with status 0; flat timing was still running when this record was written, before the working session's landing, so ``make signoff``'s own end and flat timing's verdict in this run are not recorded. From a clean checkout the sign-off target therefore ends with both levels open on the pending list's misses alone. The sixth run's top is not the release's layout, and nothing else was run on it.
+
+Seventh release run, the repaired RTL
+-------------------------------------
+
+Both levels were laid out again from the RTL of commit 884ca20, which repairs six faults of release 1.0 (run record RTL repairs after release 1.0). A clean clone of commit 884ca20 at ``/var/cache/pearlfish-rex/release-7/checkout``, with ``build`` a link to an empty folder, ran ``make -j4 FLOW_THREADS=8 SIGNOFF_THREADS=8 build/rex_top/final.gds build/reference/synth.v`` from 01:22. Later commits pulled into the clone change only the bench stimulus, the run records, the documents, ``signoff/pending`` and ``runs/signoff.csv``, none of which a stage reads. The clone's parent folder holds a link to the project's lock, so that the lock check compares the limits.
+
+Partition
+~~~~~~~~~
+
+The partition's stages ran from 01:22 to 02:47 at 8 threads: detailed route by 01:49, the first timing round by 02:10, the second by 02:25, the clock ECO by 02:36, the third timing round by 02:45, and the final stage, GDS and views by 02:47. Synthesis gave 41,205 cells (39,604 on the RTL of release 1.0, 4.0% more). The final DEF has 114,529 components (113,999), the standard-cell area is 860,938 um2 (837,362), and the mean register latency at slow in the views is 2.3685 ns (2.3533). Because the synthesized cells moved by more than 2%, the partition's figures were recorded from this build before its sign-off (``signoff run signoff/rex_tap.toml --record --only bench,size,slack,routing,exceptions,placement,power,constrained``, 6 minutes, commit 44fa72c): setup +0.084 ns at slow, hold +0.033 ns at fast, 45.19 mW.
+
+The utilization target check on the routed partition (``flow/check_targets.tcl``, as ``make utilization`` runs it) misses one target: the upper east region is at 64.5%, above the 60% limit (release 1.0: 59.3%). The band is at 56.5%, the lower east region at 56.5% and the main region at 56.0%. The region is a box that the target check measures and the placer fills freely. The standard-cell area grew by 2.8% in all, and where the growth went was not analysed. No layout was run to bring the region under its limit, and the miss is listed in ``signoff/pending``.
+
+The partition's sign-off ran from 02:58 to 03:29 (``make SIGNOFF_JOBS=4 signoff-rex_tap`` in the clone, beside the top's stages)::
+
+    SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every check but the mutants passes: the lock, DRC with the kit's extra rules, LVS, gate simulation 24 of 24, coverage 98.72% of lines and 98.98% of branches, IR drop 0.26%, worst clock slew 107.5 ps, and the record. The mutants are 25 of 30 with the same five survivors as release 1.0, and 16 of 20 in control logic. ``python3 scripts/antenna_strict.py`` on the partition's GDS gave ``ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 9.4 minutes``.
