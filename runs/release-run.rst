@@ -342,3 +342,30 @@ The partition's sign-off ran from 02:58 to 03:29 (``make SIGNOFF_JOBS=4 signoff-
     SIGNOFF OPEN rex_tap (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Every check but the mutants passes: the lock, DRC with the kit's extra rules, LVS, gate simulation 24 of 24, coverage 98.72% of lines and 98.98% of branches, IR drop 0.26%, worst clock slew 107.5 ps, and the record. The mutants are 25 of 30 with the same five survivors as release 1.0, and 16 of 20 in control logic. ``python3 scripts/antenna_strict.py`` on the partition's GDS gave ``ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 9.4 minutes``.
+
+Top and the scripts
+~~~~~~~~~~~~~~~~~~~
+
+The top's stages ran from 02:47 to 04:30 at 8 threads: global route by 03:04 (its antenna repair inserted 34, 3 and 2 diodes), detailed route by 03:20, the first timing round by 03:41, the clock ECO by 03:52, the second timing round by 04:04, the pixel hold stage by 04:16, the third timing round by 04:26, and the final stage and GDS by 04:30. The first timing round's antenna margin placed no diode (``antenna margin: 0 diodes placed``). The final DEF has 170,424 components, and the standard-cell area is 840,227 um2 (release 1.0: 820,149). Synthesis gave 41,962 cells (41,612). The clock stage delayed the register tree at its root by 0.35 ns, to a mean register latency of 4.34 ns, and ``aclk`` by 9 cells to 4.36 ns.
+
+The top's figures moved beyond the record's 2% (among them the synthesized cells and the endpoints under exceptions, 32 against 20), so the top's sign-off was run with ``--record`` (``signoff run signoff/rex_top.toml --record -D build=build -D tap_report=build/signoff/rex_tap/report.json --out build/signoff/rex_top -j 8``, 04:30 to 04:58), which writes its figures to ``runs/signoff.csv`` and compares none (commit 13b6310)::
+
+    SIGNOFF OPEN rex_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.118 ns at slow and hold +0.031 ns at fast, at every mode and corner. Among the passing checks: clocks (worst clock slew 81.2 ps), IR drop 0.094%, 206.6 mW, DRC with the kit's main decks, LVS, gate simulation 24 of 24, coverage 99.16% of lines and 98.99% of branches, and the bench. The mutants are 23 of 30 with the same seven survivors as release 1.0, and 15 of 20 in control logic. The mean register arrivals are 4.72 ns for ``clk`` and 4.46 ns for ``aclk`` at slow (2.00 and 1.90 ns at fast). The top's release bars were not run.
+
+The project's scripts, each run as its ``make signoff`` step in the clone:
+
+==================  ==========================================================================
+Script              Result
+==================  ==========================================================================
+four-state          passes
+loop-bound          passes (63, 73 and 83 cycles at 3, 5 and 7 lags, against 96)
+scan-flush          passes, all 20 chains
+compare-netlists    passes: identical streams, beat for beat and cycle for cycle (4,608 records)
+utilization         fails on the partition: the upper east region at 64.5% (limit 60%)
+current-density     passes on both levels (worst Metal1 items at 75.4% and 72.6% of the limit)
+flat-timing         passes all four: func at slow setup +0.111 ns, func at fast hold +0.031 ns
+==================  ==========================================================================
+
+``python3 scripts/antenna_strict.py`` on the top's GDS gave ``ANTENNA STRICT PASS rex_top: no marker on any of the deck's 31 rules in 27.4 minutes``. ``make handoff``, ``make -k handoff-check`` and the pictures were not run on this build.

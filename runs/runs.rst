@@ -746,6 +746,26 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - 0
      - 819,893 um2
      - Release run
+   * - rex_tap
+     - seventh release run, the repaired RTL, partition laid out, sign-off and release bars (clean clone of commit 884ca20, empty build folder)
+     - 884ca20
+     - +0.084
+     - n/a
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 860,938 um2
+     - Release run
+   * - rex_top
+     - seventh release run, the repaired RTL, third timing round (``6_5_eco``), whole sign-off run with ``--record``
+     - 884ca20
+     - +0.118
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 840,227 um2
+     - Release run
    * - rex_tap bench
      - mutants on the repaired RTL, 25 of 30 and 15 of 20 in control logic (bench of 1808f58)
      - 884ca20

@@ -10,7 +10,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The fifth release run is the release build: a clean clone of commit 113034b with an empty build folder, moved by `git pull` to commit 389eb43 before its release bars (every commit between changes only run records, documents, the pending list and the recorded figures, none of which a stage reads), then `make -j4 FLOW_THREADS=8 SIGNOFF_JOBS=4 signoff`, `signoff run --release` on both levels, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and the trial targets in the same clone (run record Release run, section Fifth release run). A working session's stop cut it after the top's second timing round, and it went on from its content stamps in the next session. `make signoff` ran for 3 h 34 min in all at 8 threads on this machine. The table's figures are that run's unless a row says otherwise. Nothing is signed off. Both levels pass every check of the sign-off command but the mutant bars and the top's levels check, which follows the partition's verdict. The partition is byte for byte the one of every earlier release run: SIGNOFF OPEN on mutants alone (25 of 30). The top meets setup (+0.041 ns at slow) and hold (+0.031 ns at fast) at every mode and corner; its sign-off run failed only on its record, since `runs/signoff.csv` still held the fourth release run's figures, and the figures were recorded from this build (commit 389eb43). Under the release bars both levels fail on mutants alone, and the top on levels too. Every project script passed in `make signoff`, flat timing included (+0.041 ns at slow), `make handoff-check` passes on both levels at every corner, and the strict antenna check now passes both levels: the antenna margin of the ECO rounds (commit 113034b) placed 7 diodes in the top, and the one input that failed in the fourth release run is gone.
+The seventh release run is the build of the repaired RTL: a clean clone of commit 884ca20, which repairs six faults of release 1.0 (run record RTL repairs after release 1.0), with an empty build folder, moved by `git pull` to commit 44fa72c before the partition's sign-off and to commit 58759d2 before the top's (every commit between changes only the bench stimulus, run records, documents, the pending list and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off and the project's scripts (run record Release run, section Seventh release run, the repaired RTL). The layout took 3 h 8 min at 8 threads (partition 1 h 25 min, top 1 h 43 min). The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 28 checks passing, with setup +0.118 ns at slow and hold +0.031 ns at fast at every mode and corner. Its figures were recorded in the same run (`--record`), so its record check was not compared, and its release bars were not run. One target that release 1.0 met is now missed: the partition's upper east region is at 64.5% on the routed partition, above the 60% limit. Every project script passes but `make utilization`: four-state, loop-bound, scan-flush, compare-netlists, current density and flat timing (func at slow +0.111 ns setup), and the strict antenna check passes both levels.
+
+The fifth release run was the build of release 1.0 (commit 389eb43): the same flow on the RTL before the repairs, with both levels open on mutants (and the top on levels) alone, and every project script, the hand-off checks and the strict antenna check passing.
 
 A sixth run, a repeat from a clean clone of commit 06cf1ca with the same stage inputs, gave SIGNOFF OPEN on both levels, open on mutants (and the top on levels) alone, with the top's record passing (setup +0.053 ns, hold +0.030 ns). Its partition is byte for byte the release's, but its top parted from the fifth release run's at the global route's antenna repair (131 violations found against 132, at the same 8 threads), so the top's layout does not repeat exactly; the cause was not found (run record Release run, section Sixth release run, a repeat).
 
@@ -20,28 +22,28 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks, electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff` and `signoff run signoff/rex_tap.toml --release` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder); the same figures as the four earlier release runs |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on record only, which held the fourth release run's figures (`excepted_endpoints` 20 against 28; recorded from this build, commit 389eb43); open on mutants (23 of 30) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 94.9 ps at typical), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing. Release bars, after the record: SIGNOFF FAIL on mutants and levels alone, 29 checks passing | `make signoff` and `signoff run signoff/rex_top.toml --release` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.139 ns, hold +0.031 ns (fast), every mode and corner | partition sign-off, the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Core clock 8.47 ns, top | 0 ns or better | setup +0.041 ns at slow, hold +0.031 ns at fast, every mode and corner (fourth release run +0.070 and +0.014 ns; the first, without the third timing round, setup -0.128 ns) | top sign-off, partitions by their routed views, the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks, electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff-rex_tap` and `signoff run signoff/rex_tap.toml --release` in the seventh release run (clean clone of commit 884ca20, empty build folder), after the partition's figures were recorded (commit 44fa72c) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (bar 85%) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 81.2 ps), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing; record not compared, since the run wrote the figures (`--record`). Release bars not run | `signoff run signoff/rex_top.toml --record` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.084 ns, hold +0.033 ns (fast), every mode and corner (release 1.0: +0.139 and +0.031 ns) | partition sign-off, the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Core clock 8.47 ns, top | 0 ns or better | setup +0.118 ns at slow, hold +0.031 ns at fast, every mode and corner (release 1.0: +0.041 and +0.031 ns) | top sign-off, partitions by their routed views, the seventh release run (clean clone of commit 884ca20, empty build folder) |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
-| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs |
-| Coverage | 90% of lines and branches | top 99.14% and 98.85%, partition 98.67% and 98.93% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). Every survivor is argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw | both sign-off runs, bench and cases of commit d04941c; run again on each level at commit 361787b with the same result (run record Mutant survivors) |
-| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.23%, top 0.11% | both sign-off runs, the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
+| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Coverage | 90% of lines and branches | top 99.16% and 98.99%, partition 98.72% and 98.98% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). The survivors of the all-modules draw are those of release 1.0, each argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw. The four new survivors that the repairs drew were caught by new parts of runs short, seam and core_reset, or, for one control-logic mutant, argued | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder); run records Survivors in the repaired search and capture, and Top survivors in the line window and the pitch flag |
+| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.26%, top 0.094% | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
-| Antenna, strict deck | no marker | none on either level (the partition's worst Ant.b ratio 197.3). The antenna margin of the ECO rounds (commit 113034b) placed 7 diodes in the top, beside gates that OpenROAD's check passes but the kit's deck would read at 99% of the limit or over, since OpenROAD leaves out each input pin's own Metal1; the fourth release run, without it, failed on one input (`hold21199/A`, 203.39 against 200) | `make antenna-strict` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) (run record Strict antenna check) |
-| Partition region utilization | near 56%, none above 60% | band 54.4%, lower east 54.7%, upper east 59.3%, main 55.3% | `make utilization` in the fourth release run (clean clone of commit dfb352d moved to 31b66e0, empty build folder) |
+| Antenna, strict deck | no marker | none on either level (`ANTENNA STRICT PASS` on the partition in 9.4 minutes and on the top in 27.4 minutes) | `scripts/antenna_strict.py` on each level's GDS in the seventh release run (clean clone of commit 884ca20, empty build folder) (run record Strict antenna check) |
+| Partition region utilization | near 56%, none above 60% | MISSED: upper east 64.5%; band 56.5%, lower east 56.5%, main 56.0% (release 1.0: 54.4% to 59.3%) | `make utilization` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `make utilization` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `make utilization` |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| No unknown control output after reset (four-state) | none | none | `make four-state` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the netlists of the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Flat timing | both modes, slow and fast | passes all four runs: func at slow setup +0.041 ns; hold +0.031 ns at fast; shift passes at both (the first release run failed func at slow, -0.128 ns) | `make flat-timing` on the sign-off netlists and parasitics of the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels; the worst item is Metal1 in each, at 64.7% of its limit in the partition and 90.7% in the top (`VDD` at (1416.2, 2003.4) um; 90.5% at the same place in the fourth release run) | `make current-density` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle | `make compare-netlists` on the netlists of the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
-| Hand-off views | every view built and checked | `make handoff` builds the 32 files, and `make -k handoff-check` passes: the views read into a fresh session on both levels and modes, the reference SDC reads on its own, and at every corner of both levels each Liberty view reads pessimistic against its netlist with parasitics (least -0.056 ns in the partition and -0.032 ns in the top at slow, largest -0.325 ns) | `make handoff handoff-check` in the fifth release run (clean clone of commit 113034b moved to 389eb43, empty build folder) |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| No unknown control output after reset (four-state) | none | none | `make four-state` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the netlists of the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Flat timing | both modes, slow and fast | passes all four runs: func at slow setup +0.111 ns; hold +0.031 ns at fast; shift passes at both | `make flat-timing` on the sign-off netlists and parasitics of the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels; the worst item is Metal1 in each, at 75.4% of its limit in the partition (`VDD` at (659.7, 1118.9) um) and 72.6% in the top (`VSS` at (1906.1, 1674.5) um) | `make current-density` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records) | `make compare-netlists` on the netlists of the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Hand-off views | every view built and checked | not built for the repaired RTL's layout; the views of release 1.0 (fifth release run) passed `make -k handoff-check` and no longer match the layout | `make handoff handoff-check` were not run in the seventh release run (clean clone of commit 884ca20, empty build folder) |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -52,17 +54,20 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
-| `rex_tap` | 837,362 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 54.4% to 59.3% |
-| `rex_top` | 820,149 um2 after its third timing round (`6_5_eco`) in the fifth release run, beside four partitions and two mask SRAMs | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
+| `rex_tap` | 860,938 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs (release 1.0: 837,362 um2) | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 56.0% to 64.5%, one above its limit |
+| `rex_top` | 840,227 um2 after its third timing round (`6_5_eco`), beside four partitions and two mask SRAMs (release 1.0: 820,149 um2) | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
-The areas are `final: standard-cell area` in each level's `final.log` (the partition's the same on the fourth pass and every release run); the sign-off command's `cell_area_um2` of the fifth release run's top, 8.2015e5 um2, agrees. The fourth release run's top had 819,646 um2, before the antenna margin's diodes and the rounds after them.
+The areas are `final: standard-cell area` in each level's `final.log` in the seventh release run, and equal the sign-off command's `cell_area_um2` of each level's run.
 
 ### Open items
 
 - The README walk-through (run record README walk-through): every target in the Build table has run as written in a clean clone with an empty build folder. The fourth release run's clone ran `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and every `-bad` target, each `-bad` target failing its check as it must. The fifth release run's clone ran the same main targets and then the trial targets (`top-clock-trunk-trial`, `top-trunk-trial`, `top-trunk-alone-trial`, `top-trunk-route-trial`, `top-trunk-grt-trial`, `top-antenna-margin-trial`), the stage targets, `check-targets` and `cases`, all with exit status 0. `make ci` runs through `.ci/run` on every landing and passed in a clean clone with no `HOME` at commit a8d6d1c. On this machine `make signoff` from an empty folder takes about 3.5 hours at 8 threads; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
+- The seventh release run's partition misses the region utilization target in its upper east region (64.5% against 60%), which release 1.0 met at 59.3%. The repairs added 2.8% of standard-cell area; no layout has yet been run to bring the region under its limit (`signoff/pending`, row utilization).
+- The hand-off views (`make handoff`, `make -k handoff-check`), the pictures and the integration guide's figures are still those of the fifth release run, the layout of release 1.0, and were not made again from the seventh release run's layout. The pin placement of both levels is set by the flow's settings, which the repairs did not change.
+- The top's record was written by its sign-off run in the seventh release run (`--record`), so that run did not compare its figures, and the top's release bars were not run on that build.
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the first release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the first release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
-- `aclk`'s registers arrive 0.37 ns ahead of `clk`'s at slow in the fifth release run (mean 4.51 against 4.88 ns, the sign-off command's port-skew items), since the balance raised `clk`'s mean after `aclk`'s root was matched to it (0.25 ns on the fourth pass); every path between the two domains passes.
+- `aclk`'s registers arrive 0.26 ns ahead of `clk`'s at slow in the seventh release run (mean 4.46 against 4.72 ns, the sign-off command's clock arrivals; 0.37 ns in the fifth release run), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request; when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`; and at 35 lags, with 8-word mask rows and the taps 16 cycles apart, lines of 128 cycles may be too short for the update's mask row to be in time (the specification's 128-cycle rule in section Tracking loop, derived from the latency table of the interface specification).
@@ -77,7 +82,11 @@ The areas are `final: standard-cell area` in each level's `final.log` (the parti
 
 ### Release 1.0
 
-Release 1.0 is commit 389eb43, and it is not signed off. The fifth release run (run record Release run, section Fifth release run) built it from a clean clone with an empty build folder: the clone was laid out from commit 113034b, whose stage inputs 389eb43 keeps unchanged, and moved to 389eb43 before its release bars. It ran `make signoff` once and then `signoff run --release` on both levels. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%) and the top SIGNOFF FAIL on mutants (23 of 30) and levels alone, with every other check passing at both levels. Every project script, the hand-off checks and the strict antenna check pass on the same build. What stays open is the mutant bars of both levels and the top's levels check, which follows the partition's verdict. Each is listed in `signoff/pending` with its cause. `signoff/pending` argues that no legal run reaches the five survivors of the partition's draw or the seven of the top's, so the bars stay out of reach of tests alone on this draw, and no release run can sign off either level's release bars. Later commits change only documents, run records and the pending list, from which the row of the strict antenna check was removed once it passed.
+Release 1.0 is commit 389eb43, and it is not signed off. The fifth release run (run record Release run, section Fifth release run) built it from a clean clone with an empty build folder: the clone was laid out from commit 113034b, whose stage inputs 389eb43 keeps unchanged, and moved to 389eb43 before its release bars. It ran `make signoff` once and then `signoff run --release` on both levels. Under the release bars the partition gives SIGNOFF FAIL on mutants alone (25 of 30, bar 85%) and the top SIGNOFF FAIL on mutants (23 of 30) and levels alone, with every other check passing at both levels. Every project script, the hand-off checks and the strict antenna check pass on the same build. What stays open is the mutant bars of both levels and the top's levels check, which follows the partition's verdict. Each is listed in `signoff/pending` with its cause. `signoff/pending` argues that no legal run reaches the five survivors of the partition's draw or the seven of the top's, so the bars stay out of reach of tests alone on this draw, and no release run can sign off either level's release bars. Commit 884ca20 repairs six faults of its RTL, so later commits no longer build release 1.0; its layout and hand-off views are those of the fifth release run.
+
+### Build of the repaired RTL
+
+The seventh release run (run record Release run, section Seventh release run, the repaired RTL) is the build of the repaired RTL of commit 884ca20, and it is not signed off. It is not named as a release, because its partition misses the region utilization target that release 1.0 met, and its hand-off views were not made. No script or patch of an ECO or a metal change was made for one layout alone, so none is kept outside the flow.
 
 ## Tools
 
