@@ -47,9 +47,21 @@ puts "global_place: holds $index sweep registers at the band's east end"
 # Spread the cells to just above the utilization target
 # The reset net is kept from the placer's own timing repair, which stopped on it with RSZ-2008
 # in a trial with a fence for the sweep registers. The placement stage's repair_design buffers it.
+# The placer also counts each blockage's covered share in the fenced band's own area figure,
+# which then reads just over 100%; the band's cells cannot reach the blockage, so their placement
+# is unchanged.
+set blockages {}
+foreach {box max_density} $placement_blockages {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
+        [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
+    $blockage setMaxDensity $max_density
+    lappend blockages $blockage
+}
 set_dont_touch [get_nets core_rst_n]
-global_placement -timing_driven -density [expr {$utilization_target + 0.03}] -pad_left 1 -pad_right 1
+global_placement -timing_driven -density [expr {$utilization_target + $placement_density_margin}] -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets core_rst_n]
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach register $sweep_cells {
     $register setPlacementStatus PLACED
 }

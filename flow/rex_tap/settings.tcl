@@ -34,6 +34,21 @@ set regions {
     main       {4.80 819.45 1224.96 1629.18}
 }
 
+# Partial placement blockage over the upper east region during global placement
+# The region holds most of the resampler's registers. The placer pads every cell by one site on
+# each side, which counts for little beside a register and for much beside a small gate, so it
+# filled this region to 53.9% of real cell area against 48.1% in the main region; the clock tree
+# and the repairs, which follow the registers, then added 8.5 points there against 5.9, and the
+# routed region reached 64.5% (seventh release run). Global placement alone here sees a blockage
+# that leaves 88% of the region to cells, with the density target raised by 0.02 so that the
+# cells it pushes out fit elsewhere; the blockage is removed after global placement. In a trial
+# from the seventh release run's power grid, the region came out of the clock tree stage at 54.7%,
+# the lower east region at 57.8% and the main region at 56.9%, with the same worst setup slack.
+set placement_blockages {
+    {700.29 400.26 1224.96 819.45} 88
+}
+set placement_density_margin 0.05
+
 # Line buffer fence in the band
 # The band takes the line buffer's logic and registers, about 40,000 um2 or 53% of the band.
 # L2's read registers stay at L2, and the output registers go to the blocks that they feed.
