@@ -182,6 +182,20 @@ foreach instance $instances {
     }
 }
 
+# Find the worst paths between the two clocks, for the integration guide's crossing margins
+# They are figures only: the worst slacks below judge these paths with every other.
+set clock_pairs {}
+foreach {launch capture} {aclk clk clk aclk} {
+    foreach {check delay} {setup max hold min} {
+        set found [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -sort_by_slack]
+        if {[llength $found]} {
+            lappend clock_pairs [list "$launch to $capture $check" [format %10.3f [get_property [lindex $found 0] slack]]]
+        } else {
+            lappend clock_pairs [list "$launch to $capture $check" [format %10s "no path"]]
+        }
+    }
+}
+
 # Find the worst slacks
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
@@ -197,6 +211,9 @@ puts $summary [format "%-28s %10.3f" "setup total negative" $total_negative]
 foreach crossing $crossings {
     lassign $crossing instance direction check slack
     puts $summary [format "%-28s %10.3f" "$instance $direction $check" $slack]
+}
+foreach pair $clock_pairs {
+    puts $summary [format "%-28s %s" {*}$pair]
 }
 close $summary
 puts "flat timing: worst setup slack [format %.3f $worst_setup] ns, worst hold slack [format %.3f $worst_hold] ns"
