@@ -4,13 +4,15 @@ Pearlfish-REX is the flowcell registration and cluster extractor of a line-scan 
 
 ![Routed top: the four tap partitions in a row along the south edge under the strip of top logic, the two mask SRAMs on the north edge, TopMetal2 supply straps across the die](doc/figures/rex_top_routed_small.png)
 
-*The routed top, 5,004 x 2,117 um, from the fifth release run (clean clone of commit 113034b moved to commit 389eb43, empty build folder, `make routed-pictures`). The larger picture is doc/figures/rex_top_routed.png. The partition's pictures (1,230 x 1,633 um), doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, are of the fourth pass; the fourth and fifth release runs drew the same files byte for byte.*
+*The routed top, 5,004 x 2,117 um, from the eighth release run (clean clone of commit 42336f8, empty build folder, `make pictures routed-pictures`). The larger picture is doc/figures/rex_top_routed.png, and the partition's (1,230 x 1,633 um) are doc/figures/rex_tap_routed.png and doc/figures/rex_tap_routed_small.png, from the same run.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review's findings with their covers in [doc/design_review.rst](doc/design_review.rst), and what the chip needs to place, power, clock, reset and test the block in the integration guide, [doc/integration.rst](doc/integration.rst), with every pin in [doc/pins.rst](doc/pins.rst).
 
 ## Status
 
-The seventh release run is the build of the repaired RTL: a clean clone of commit 884ca20, which repairs six faults of release 1.0 (run record RTL repairs after release 1.0), with an empty build folder, moved by `git pull` to commit 44fa72c before the partition's sign-off and to commit 58759d2 before the top's (every commit between changes only the bench stimulus, run records, documents, the pending list and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off and the project's scripts (run record Release run, section Seventh release run, the repaired RTL). The layout took 3 h 8 min at 8 threads (partition 1 h 25 min, top 1 h 43 min). The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 28 checks passing, with setup +0.118 ns at slow and hold +0.031 ns at fast at every mode and corner. Its figures were recorded in the same run (`--record`), so its record check was not compared, and its release bars were not run. One target that release 1.0 met is now missed: the partition's upper east region is at 64.5% on the routed partition, above the 60% limit. Every project script passes but `make utilization`: four-state, loop-bound, scan-flush, compare-netlists, current density and flat timing (func at slow +0.111 ns setup), and the strict antenna check passes both levels.
+The eighth release run is the build of the repaired RTL of commit 884ca20 (run record RTL repairs after release 1.0) with the partition's upper east region relieved (commit 42336f8; run record The partition's upper east region): a clean clone of commit 42336f8 with an empty build folder, moved by `git pull` to commit 0adc3cb before the partition's sign-off and to commit 7b6c1d0 before the top's (every commit between changes only the flat timing script's summary, run records and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 SIGNOFF_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off, release bars and the project's scripts, `make handoff`, `make -k handoff-check`, the strict antenna check and the pictures (run record Release run, section Eighth release run). The layout took 3 h 2 min at 8 threads (partition 1 h 42 min, top 1 h 20 min). The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 29 checks passing, the record among them, with setup +0.099 ns at slow and hold +0.030 ns at fast at every mode and corner; its release bars give SIGNOFF FAIL on the same two. Every project script passes, among them `make utilization` (the partition's regions at 55.1% to 57.8%), and so do the hand-off checks and the strict antenna check on both levels.
+
+The seventh release run built the same RTL before the region was relieved; its partition's upper east region was at 64.5% against the 60% limit, and its hand-off views were not made.
 
 The fifth release run was the build of release 1.0 (commit 389eb43): the same flow on the RTL before the repairs, with both levels open on mutants (and the top on levels) alone, and every project script, the hand-off checks and the strict antenna check passing.
 
@@ -22,28 +24,28 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks, electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff-rex_tap` and `signoff run signoff/rex_tap.toml --release` in the seventh release run (clean clone of commit 884ca20, empty build folder), after the partition's figures were recorded (commit 44fa72c) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (bar 85%) and levels (the partition's report says OPEN); the other 28 checks pass, among them slack, clocks (worst clock slew 81.2 ps), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna and routing; record not compared, since the run wrote the figures (`--record`). Release bars not run | `signoff run signoff/rex_top.toml --record` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Core clock 8.47 ns, partition | 0 ns or better | setup +0.084 ns, hold +0.033 ns (fast), every mode and corner (release 1.0: +0.139 and +0.031 ns) | partition sign-off, the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Core clock 8.47 ns, top | 0 ns or better | setup +0.118 ns at slow, hold +0.031 ns at fast, every mode and corner (release 1.0: +0.041 and +0.031 ns) | top sign-off, partitions by their routed views, the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30 (bar 85%); the other 29 checks pass, among them slack, clocks (worst clock slew 99.5 ps), electrical, DRC with the kit's extra rules, LVS, gate simulation, IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants alone | `make signoff-rex_tap` and `signoff run signoff/rex_tap.toml --release` in the eighth release run (clean clone of commit 42336f8, empty build folder), after the partition's figures were recorded (commit 0adc3cb) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (bar 85%) and levels (the partition's report says OPEN); the other 29 checks pass, among them slack, clocks (worst clock slew 85.4 ps), electrical, DRC (the kit's main decks), LVS, gate simulation (24 of 24), IR drop, antenna, routing and record. Release bars: SIGNOFF FAIL on mutants and levels alone | `make signoff-rex_top` and `signoff run signoff/rex_top.toml --release` in the eighth release run (clean clone of commit 42336f8, empty build folder), after the top's figures were recorded (commit 7b6c1d0) |
+| Core clock 8.47 ns, partition | 0 ns or better | setup +0.117 ns, hold +0.033 ns (fast), every mode and corner (release 1.0: +0.139 and +0.031 ns) | partition sign-off, the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Core clock 8.47 ns, top | 0 ns or better | setup +0.099 ns at slow, hold +0.030 ns at fast, every mode and corner (release 1.0: +0.041 and +0.031 ns) | top sign-off, partitions by their routed views, the eighth release run (clean clone of commit 42336f8, empty build folder) |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
 | Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
-| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Coverage | 90% of lines and branches | top 99.16% and 98.99%, partition 98.72% and 98.98% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). The survivors of the all-modules draw are those of release 1.0, each argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw. The four new survivors that the repairs drew were caught by new parts of runs short, seam and core_reset, or, for one control-logic mutant, argued | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder); run records Survivors in the repaired search and capture, and Top survivors in the line window and the pitch flag |
-| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.26%, top 0.094% | both sign-off runs, the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs, the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Coverage | 90% of lines and branches | top 99.16% and 98.99%, partition 98.72% and 98.98% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs, the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 and 15 of 20). The survivors of the all-modules draw are those of release 1.0, each argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw. The four new survivors that the repairs drew were caught by new parts of runs short, seam and core_reset, or, for one control-logic mutant, argued | both sign-off runs, the eighth release run (clean clone of commit 42336f8, empty build folder); run records Survivors in the repaired search and capture, and Top survivors in the line window and the pitch flag |
+| Static IR drop | 2.0% per rail in the partition, 1.0% in the top | partition 0.27%, top 0.10% | both sign-off runs, the eighth release run (clean clone of commit 42336f8, empty build folder) |
 | DRC and LVS | no violation | partition: both pass, the kit's extra rules included; top: both pass with the kit's main decks. The top's runs take the partition as a black box that its own run passed, and the partition's run takes the SRAMs as the kit's black boxes, so the edge between L1 and L2 is held by the macro-spacing target (3.25 um) rather than read by a deck | both sign-off runs |
-| Antenna, strict deck | no marker | none on either level (`ANTENNA STRICT PASS` on the partition in 9.4 minutes and on the top in 27.4 minutes) | `scripts/antenna_strict.py` on each level's GDS in the seventh release run (clean clone of commit 884ca20, empty build folder) (run record Strict antenna check) |
-| Partition region utilization | near 56%, none above 60% | MISSED: upper east 64.5%; band 56.5%, lower east 56.5%, main 56.0% (release 1.0: 54.4% to 59.3%) | `make utilization` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Antenna, strict deck | no marker | none on either level (`ANTENNA STRICT PASS` on the partition in 8.2 minutes and on the top in 23.6 minutes) | `scripts/antenna_strict.py` on each level's GDS in the eighth release run (clean clone of commit 42336f8, empty build folder) (run record Strict antenna check) |
+| Partition region utilization | near 56%, none above 60% | met: band 56.5%, lower east 57.8%, upper east 55.1%, main 57.4% (seventh release run: upper east 64.5%; release 1.0: 54.4% to 59.3%) | `make utilization` in the eighth release run (clean clone of commit 42336f8, empty build folder) |
 | Macro spacing | at least 1 um between any two macros | 3.25 um (L1 to L2) in the partition; the third pass's placement fails this target at 0.00 um | `make utilization` |
 | Plain channels between partitions | 30 um or less | 20.16 um | `make utilization` |
-| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| No unknown control output after reset (four-state) | none | none | `make four-state` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the netlists of the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Flat timing | both modes, slow and fast | passes all four runs: func at slow setup +0.111 ns; hold +0.031 ns at fast; shift passes at both | `make flat-timing` on the sign-off netlists and parasitics of the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels; the worst item is Metal1 in each, at 75.4% of its limit in the partition (`VDD` at (659.7, 1118.9) um) and 72.6% in the top (`VSS` at (1906.1, 1674.5) um) | `make current-density` in the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records) | `make compare-netlists` on the netlists of the seventh release run (clean clone of commit 884ca20, empty build folder) |
-| Hand-off views | every view built and checked | not built for the repaired RTL's layout; the views of release 1.0 (fifth release run) passed `make -k handoff-check` and no longer match the layout | `make handoff handoff-check` were not run in the seventh release run (clean clone of commit 884ca20, empty build folder) |
+| Tracking loop bound | 96 cycles | 73 cycles at 25 lags (63 and 83 at 15 and 35), from the latest tap | `make loop-bound` in the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| No unknown control output after reset (four-state) | none | none | `make four-state` in the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Scan shift flush of all 20 chains | every chain | all 20 pass | `make scan-flush` on the netlists of the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Flat timing | both modes, slow and fast | passes all four runs: func at slow setup +0.099 ns; hold +0.030 ns at fast; shift passes at both | `make flat-timing` on the sign-off netlists and parasitics of the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Current density | the kit's DC limits (vias per cut, as the kit's process specification gives them) | met on both levels; the worst item is Metal1 in each, at 88.7% of its limit in the partition (`VSS` at (622.1, 1137.8) um) and 75.2% in the top (`VSS` at (3117.6, 1674.5) um) | `make current-density` in the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Kit netlist comparison | bit-identical records, same latency | the sky130 reference of this RTL and the routed IHP netlists give identical streams on the sustained workload, beat for beat and cycle for cycle (4,608 records) | `make compare-netlists` on the netlists of the eighth release run (clean clone of commit 42336f8, empty build folder) |
+| Hand-off views | every view built and checked | built (32 files) and checked: every view reads, and each Liberty view reads pessimistic against its netlist with parasitics at every corner, by at most 0.330 ns (partition) and 0.297 ns (top) at slow | `make handoff` and `make -k handoff-check` in the eighth release run (clean clone of commit 42336f8, empty build folder) |
 | Pixel-to-record latency | 48 cycles | held on every record of every run by the bench | bench |
 
 `CORR_LAGS_X` is 5 (25 lags). The rule of the plan, the legal value nearest 18,000 partition cells, gives 3, but at 3 lags the loop loses lock at the first half-pixel crossing of a drift, so 5 was kept (run record First synthesis and the lag count).
@@ -54,20 +56,19 @@ The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a repo
 
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
-| `rex_tap` | 860,938 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs (release 1.0: 837,362 um2) | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 56.0% to 64.5%, one above its limit |
-| `rex_top` | 840,227 um2 after its third timing round (`6_5_eco`), beside four partitions and two mask SRAMs (release 1.0: 820,149 um2) | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
+| `rex_tap` | 856,956 um2 after its third timing round (`6_4_eco`), with 451,950 um2 of SRAMs (release 1.0: 837,362 um2) | 1,229.76 x 1,632.96 um (2,008,149 um2, under the ceiling of 2,010,000); regions at 55.1% to 57.8% |
+| `rex_top` | 822,103 um2 after its third timing round (`6_5_eco`), beside four partitions and two mask SRAMs (release 1.0: 820,149 um2) | 5,004.48 x 2,116.80 um (10,593,483 um2, under the ceiling of 10,610,000), a strip of 460 um above the partitions |
 
-The areas are `final: standard-cell area` in each level's `final.log` in the seventh release run, and equal the sign-off command's `cell_area_um2` of each level's run.
+The areas are `final: standard-cell area` in each level's `final.log` in the eighth release run, and equal the sign-off command's `cell_area_um2` of each level's run.
 
 ### Open items
 
 - The README walk-through (run record README walk-through): every target in the Build table has run as written in a clean clone with an empty build folder. The fourth release run's clone ran `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and every `-bad` target, each `-bad` target failing its check as it must. The fifth release run's clone ran the same main targets and then the trial targets (`top-clock-trunk-trial`, `top-trunk-trial`, `top-trunk-alone-trial`, `top-trunk-route-trial`, `top-trunk-grt-trial`, `top-antenna-margin-trial`), the stage targets, `check-targets` and `cases`, all with exit status 0. `make ci` runs through `.ci/run` on every landing and passed in a clean clone with no `HOME` at commit a8d6d1c. On this machine `make signoff` from an empty folder takes about 3.5 hours at 8 threads; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
-- The seventh release run's partition misses the region utilization target in its upper east region (64.5% against 60%), which release 1.0 met at 59.3%. The repairs added 2.8% of standard-cell area; no layout has yet been run to bring the region under its limit (`signoff/pending`, row utilization).
-- The hand-off views (`make handoff`, `make -k handoff-check`), the pictures and the integration guide's figures are still those of the fifth release run, the layout of release 1.0, and were not made again from the seventh release run's layout. The pin placement of both levels is set by the flow's settings, which the repairs did not change.
-- The top's record was written by its sign-off run in the seventh release run (`--record`), so that run did not compare its figures, and the top's release bars were not run on that build.
+- The partition's global placement relieves the upper east region with a partial blockage, which works because the placer counts the blockage's share in the fenced band's own area figure and goes on at 100.07%; a larger blockage, or a few more cells in the band, stops global placement with GPL-0301 (run record The partition's upper east region). The lower east region took most of what left the upper east region and is now the densest, at 57.8%.
+- The `-bad` targets were not run on the eighth release run's build; each was last run in the fourth and fifth release runs (README walk-through above).
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the first release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the first release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
-- `aclk`'s registers arrive 0.26 ns ahead of `clk`'s at slow in the seventh release run (mean 4.46 against 4.72 ns, the sign-off command's clock arrivals; 0.37 ns in the fifth release run), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes.
+- `aclk`'s registers arrive 0.21 ns ahead of `clk`'s at slow in the eighth release run (mean 4.50 against 4.71 ns, the sign-off command's clock arrivals; 0.37 ns in the fifth release run), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes (flat timing: `aclk` to `clk` setup +0.236 ns at slow, hold +0.100 ns at fast).
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request; when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`; and at 35 lags, with 8-word mask rows and the taps 16 cycles apart, lines of 128 cycles may be too short for the update's mask row to be in time (the specification's 128-cycle rule in section Tracking loop, derived from the latency table of the interface specification).
@@ -86,7 +87,7 @@ Release 1.0 is commit 389eb43, and it is not signed off. The fifth release run (
 
 ### Build of the repaired RTL
 
-The seventh release run (run record Release run, section Seventh release run, the repaired RTL) is the build of the repaired RTL of commit 884ca20, and it is not signed off. It is not named as a release, because its partition misses the region utilization target that release 1.0 met, and its hand-off views were not made. No script or patch of an ECO or a metal change was made for one layout alone, so none is kept outside the flow.
+The eighth release run (run record Release run, section Eighth release run, the upper east region relieved) is the build of the repaired RTL of commit 884ca20 with the flow of commit 42336f8, and it is not signed off: both levels are open on the mutants (and the top on levels) alone, as release 1.0 was, and it misses no target that release 1.0 met. Its layouts, hand-off views, pictures and the integration guide's figures are this run's. It is not named as a release. No script or patch of an ECO or a metal change was made for one layout alone, so none is kept outside the flow. The seventh release run built the same RTL with the flow before commit 42336f8 and missed the region target.
 
 ## Tools
 
