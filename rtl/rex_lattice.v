@@ -194,8 +194,10 @@ module rex_lattice (
     wire [20:0] window_difference_next = track_x_next - {{5{line_ofs_x[15]}}, line_ofs_x};
 
     // Distance of a search probe some pitches on
+    // The owner distance is kept modulo 2^22, which is exact for every probe below 2^20 that can be kept,
+    // so the step's bits up to bit 21 all count.
     wire [24:0] probe_x = {4'd0, generator_x} + {1'b0, gallop_step};
-    wire [21:0] owner_probe = {1'b0, generator_x} + {1'b0, gallop_step[20:0]} - {{6{generator_common[15]}}, generator_common};
+    wire [21:0] owner_probe = {1'b0, generator_x} + gallop_step[21:0] - {{6{generator_common[15]}}, generator_common};
 
     // Next probe half a step above or below the current one, chosen by the current probe's result
     // Both sums come straight from registers, so one probe a cycle adds only a compare and a multiplexer.

@@ -334,29 +334,37 @@ module rex_tracking #(
     // Ended lines and lines in progress
     // The residue counts ended lines from the first line of the geometry, so a swap restarts it
     // at 0 for a tap between lines and at rows - 1 for a tap whose line in progress keeps the old geometry.
+    // That line may still be dropped: a line start with no end since the swap shows it, and the residue
+    // then restarts at 0 for the line that starts.
     reg  [19:0] ended_residue;
     reg  [3:0]  ended_parity;
     reg  [3:0]  in_progress;
+    reg  [3:0]  swap_open;
+    wire [3:0]  open_now = bank_swapped ? in_progress : swap_open;
+    wire [3:0]  swap_dropped = open_now & line_start_seen & ~line_end_seen;
     wire [4:0]  last_row = cfg_mask_rows[4:0] - 5'd1;
     wire [19:0] current_residue;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : line_state
-            assign current_residue[5*k+4:5*k] = bank_swapped ? (last_row & {5{in_progress[k]}}) : ended_residue[5*k+4:5*k];
+            assign current_residue[5*k+4:5*k] = swap_dropped[k] ? 5'd0
+                                              : bank_swapped ? (last_row & {5{in_progress[k]}}) : ended_residue[5*k+4:5*k];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     ended_residue[5*k+4:5*k] <= 5'd0;
                     ended_parity[k] <= 1'b0;
                     in_progress[k] <= 1'b0;
+                    swap_open[k] <= 1'b0;
                 end else begin
                     if (line_end_seen[k]) begin
                         ended_residue[5*k+4:5*k] <= residue_step(current_residue[5*k+4:5*k], cfg_mask_rows);
                         ended_parity[k] <= ~ended_parity[k];
-                    end else if (bank_swapped) begin
+                    end else if (bank_swapped || swap_dropped[k]) begin
                         ended_residue[5*k+4:5*k] <= current_residue[5*k+4:5*k];
                     end
                     in_progress[k] <= line_start_seen[k] | (in_progress[k] & ~line_end_seen[k]);
+                    swap_open[k] <= open_now[k] & ~line_start_seen[k] & ~line_end_seen[k];
                 end
             end
         end
@@ -365,6 +373,9 @@ module rex_tracking #(
     // Stream requests, one at a time: loop updates, then the enable, then the follow-up
     // A tap between lines when the loop is enabled gets no update before its next line ends,
     // so once every such tap has started that line, each tap is streamed the row after it.
+    // The follow-up is also sent when a tap drops the line that was in progress at a swap after a row
+    // was streamed for the line after it: that row counted the dropped line as the old geometry's last.
+    reg  [3:0] restream;
     reg        enable_delayed;
     reg        enable_pending;
     reg        update_pending;
@@ -379,9 +390,12 @@ module rex_tracking #(
     wire       enable_stream = enable_wanted & stream_idle & ~update_wanted;
     wire       follow_stream = follow_wanted & stream_idle & ~update_wanted & ~enable_wanted;
     wire       stream_start = update_stream | enable_stream | follow_stream;
+    // An update streams a tap the row of its line in progress when that tap has ended a line since the delivered one
+    wire [3:0] stream_behind = {4{update_stream}} & (ended_parity ^ sums_parity);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            restream <= 4'd0;
             enable_delayed <= 1'b0;
             enable_pending <= 1'b0;
             update_pending <= 1'b0;
@@ -389,6 +403,9 @@ module rex_tracking #(
             stream_step <= 6'd0;
             stream_request <= 1'b0;
         end else begin
+            // A row for the line after the one in progress at a swap, streamed before that line ended or was dropped
+            restream <= (restream & open_now & ~line_start_seen & ~line_end_seen)
+                      | ({4{stream_start}} & open_now & ~swap_dropped & ~stream_behind);
             enable_delayed <= cfg_loop_enable;
             enable_pending <= enable_wanted & ~enable_stream & cfg_loop_enable;
             update_pending <= update_wanted & ~update_stream;
@@ -396,6 +413,8 @@ module rex_tracking #(
                 follow_taps <= 4'd0;
             else if (enable_stream)
                 follow_taps <= ~in_progress;
+            else
+                follow_taps <= follow_taps | (swap_dropped & restream);
             stream_step <= {stream_step[4:0], stream_start};
             stream_request <= stream_step[5];
         end
@@ -1283,10 +1302,12 @@ module rex_tracking #(
     generate
         for (k = 0; k < 4; k = k + 1) begin : row_line
 
-            // An update streams the row two lines after the delivered one, and a short line may have ended since
+            // An update streams the row two lines after the delivered one, and a short line may have ended since.
+            // The row of the line in progress at a swap is needed only if that line is dropped, and then the line
+            // that starts next is the first of the geometry, so it is counted as such.
             wire [4:0] base = current_residue[5*k+4:5*k];
             wire       bump = update_stream | in_progress[k];
-            wire       behind = update_stream & (ended_parity[k] ^ sums_parity[k]);
+            wire       behind = stream_behind[k] & ~open_now[k];
             wire       base_parity = update_stream ? sums_parity[k] : ended_parity[k];
             wire [7:0] whole_rows = ofs_y[16*k+15:16*k+8];
             wire       round_up = ofs_y[16*k+7];
