@@ -122,11 +122,11 @@ sat limits a value to the signed 16-bit range and sets the saturation flag when 
 
 The x offsets are the common one plus the tap position times Y, which is what the per-tap sums of F_j,x + p_k F_s,x would give without the bound. The bound on Y keeps every tap's x offset within 255/256 pixel of the common x offset, because the seam columns cover no more (see Resampler). A larger x yaw is followed only up to the bound. The step t_k keeps each y offset's change below one row per update, because the resampler needs the rows of a due cluster row to stay inside rows n-6 to n-1 from one line to the next. The remainder carries the rest of the loop's result into the following updates.
 
-The capture range follows from the lags. The correlator can see a displacement of at most ``H`` - 0.5 pixels and 1.5 rows from the rounded offsets in force for the line. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. A tap measures only in lines whose mask row carries bits, and its measurement of line n is taken against the offsets after the update of line n-2. With both gains at 0, a drift is therefore followed as long as its change from the last line in which the tap measured, at or before line n-2, to the next such line stays inside that range. Larger gains correct only part of each residual, so they follow less. For a mask whose rows with bits are d rows apart (5 or more, see Mask stream), the lines that measure are about d lines apart, so a steady drift is followed up to about 1/d of the range per line, (``H`` - 0.5) / 5 pixels and 0.3 row at d = 5. In y the drift must also stay below 255/256 row per line.
+The capture range follows from the lags. The correlator can see a displacement of at most ``H`` - 0.5 pixels and 1.5 rows from the rounded offsets in force for the line. Measured from the offsets themselves, the range is smaller on one side by their rounding error, which is up to half a pixel or row. A tap measures only in lines whose mask row carries bits, and its measurement of line n is taken against the offsets after the update of line n-2. With both gains at 0, a drift is therefore followed as long as its change from the last line in which the tap measured, at or before line n-2, to the next such line stays inside that range. Larger gains correct only part of each residual, so they follow less. For a mask whose rows with bits are d rows apart (5 or more, see Mask stream), the lines that measure are about d lines apart, so a steady drift is followed, whatever the rounding error, up to about (``H`` - 1) / d pixels and 1 / d row per line, which is 0.2 pixel and 0.2 row at d = 5 with 25 lags. In y the drift must also stay below 255/256 row per line.
 
 The parabolic fit reads a narrow peak closer to the whole lag than it is. For clusters with a Gaussian profile of 0.75 pixel sigma and a shift of 0.4 pixel, it reads about 0.33 pixel, so the loop settles about 17/256 pixel short of the true shift, without hunting.
 
-The loop's cycle budget is given under Floorplan and sizes. The results of the loop are defined when every line lasts at least 128 cycles from its start to the next line start while the loop is enabled. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
+The loop's cycle budget is given under Floorplan and sizes. The results of the loop are defined while the loop is enabled when every line lasts, from its start to the next line start, long enough for the mask row of the update two lines before it. With the taps' line starts up to 16 cycles apart, the latency table of the interface specification gives 72 + 5 ``X`` + 4 W cycles for this, where W is the number of words in a mask row (129 cycles at 25 lags and 139 at 35 lags with 8-word rows), and 4 W cycles more for a line whose row follows the stream of a loop enable or its follow-up. A shorter line can start before its mask row or offsets arrive, and then raises mask late.
 
 Lattice
 -------

@@ -71,7 +71,7 @@ The areas are `final: standard-cell area` in each level's `final.log` in the eig
 - `aclk`'s registers arrive 0.21 ns ahead of `clk`'s at slow in the eighth release run (mean 4.50 against 4.71 ns, the sign-off command's clock arrivals; 0.37 ns in the fifth release run), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes (flat timing: `aclk` to `clk` setup +0.236 ns at slow, hold +0.100 ns at fast).
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism (at slow, u_tap3's inputs read -0.070 ns of setup on the views against +0.238 ns on the netlist; run record Hand-off views).
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
-- Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request; when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`; and at 35 lags, with 8-word mask rows and the taps 16 cycles apart, lines of 128 cycles may be too short for the update's mask row to be in time (the specification's 128-cycle rule in section Tracking loop, derived from the latency table of the interface specification).
+- Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request, and when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`.
 - Found by reading the RTL for a mutant survivor and not simulated (run record Survivors in the repaired search and capture): a search for the first owned cluster that outlives a first line of a geometry shorter than the search (about 12 cycles) can find its cluster at its first check, when the common x offset changed at the next line start and a row became due there, and it then takes a stale `generator_x_previous` as `track_x`, because the probes never load that register. The specification times the search only inside the first line.
 - The six repairs of commit 884ca20 were simulated at 25 lags. Only the offsets repair was also run at 35 lags (`CORR_LAGS_X` = 7), where every run passes but `edges`, whose generator finds no legal sparse lattice at 35 lags.
 - The specification's planned top clock distribution still gives `aclk` a window of 0.10 ns at its pin, while the integration guide allows the window that the crossing margins of the built top give.
