@@ -170,7 +170,7 @@ Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line sta
 
 When every tap's start of line L comes more than 6 cycles after the request, all four taps therefore switch at line L + 1. A request that acts while the taps' starts of one line are still arriving can make two taps switch one line apart. To avoid it, request a swap more than 12 cycles after the last tap's line start and more than 6 cycles before the first tap's next one.
 
-The swap does not wait for the record output. Records already made are sent as usual. Clusters of the old lattice still waiting at a tap's first line start with the new geometry are abandoned (Pearlfish-REX specification, section Resampler), and from that line the tap makes records of the new lattice only. Streams are requested only by the loop update of each line and, once each, by a loop enable and its follow-up. A swap is therefore held back by at most those few streams after its last line start, and never for good while lines arrive.
+The swap does not wait for the record output. Records already made are sent as usual. Clusters of the old lattice still waiting at a tap's first line start with the new geometry are abandoned (Pearlfish-REX specification, section Resampler), and from that line the tap makes records of the new lattice only. Streams are requested only by the loop update of each line, once each by a loop enable and its follow-up, and by the follow-up that a dropped line at a swap calls for (Pearlfish-REX specification, section Mask stream). A swap is therefore held back by at most those few streams after its last line start, and never for good while lines arrive.
 
 While a swap is pending, the register port refuses every transfer that would touch what the swap switches: ``MASK`` reads and writes, ``BANK`` writes and shadow-register writes. A refused transfer is answered at once with SLVERR, changes nothing, and returns 0 if it is a read. Every other transfer, shadow-register reads among them, is served as usual. To load the next mask and geometry after a swap request, you poll ``BANK`` until bit 0 reads 0, and you repeat every write that got SLVERR.
 

@@ -81,7 +81,7 @@ Mask stream
 
 The mask is held in one of two single-port 256x32 SRAM banks in the top. Row m occupies words 8m to 8m+7, and bit j of a row is bit (j mod 32) of word 8m + j / 32. The mask x period (1 to 256) and the row count (1 to 32) are geometry settings. The rows of the mask that carry bits must be at least 5 rows apart, counted round the row count, as for a legal lattice. With bits in rows closer together, two lines measure against the same offsets, the correction is applied twice and the loop hunts.
 
-After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap at once the row for the line after the tap's line in progress, or, for a tap between lines, for the line that starts next, using the current offsets. No update precedes the line after a line that had not started at the enable, so a second stream follows for it. If any tap has no line in progress at the enable, the second stream is issued once every such tap has started its next line. It sends every tap the row for the line after its line in progress, with the offsets current at that moment, and it is cancelled if the loop is disabled first. While the loop is disabled nothing new is streamed. The order of streams, the rows sent before the first swap and the rows of an unusual period are given in the interface specification.
+After each loop update for line n (see below), the top streams to each tap the row that the tap needs for line n+2, computed from that tap's new y offset: ceil(period / 32) words, the first with ``mask_first``, every word tagged with ``mask_parity`` = (n+2) mod 2. When the loop is enabled (``CTRL`` bit 0 going from 0 to 1), the top streams each tap at once the row for the line after the tap's line in progress, or, for a tap between lines, for the line that starts next, using the current offsets. No update precedes the line after a line that had not started at the enable, so a second stream follows for it. If any tap has no line in progress at the enable, the second stream is issued once every such tap has started its next line. It sends every tap the row for the line after its line in progress, with the offsets current at that moment, and it is cancelled if the loop is disabled first. The same stream is sent when a tap drops the line that was in progress at a bank swap after a row was streamed for the line after it, since that row counted the dropped line as the old geometry's last. While the loop is disabled nothing new is streamed. The order of streams, the rows sent before the first swap and the rows of an unusual period are given in the interface specification.
 
 Each partition keeps the current row and the next row. At each line start it swaps them if the next row has fully arrived with the parity of the new line. Otherwise, while the loop is enabled, it raises the mask-late flag and keeps the current row, and the new line's sums are forced to zero. A partition applies the mask window starting from its own phase, 512 k mod period, shifted by its rounded x offset as the formula above states.
 
