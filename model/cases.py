@@ -1701,6 +1701,91 @@ def build_window(lags_x):
     return case
 
 
+# Search geometries in register units (x origin, x pitch, y origin, y pitch, mask period and rows)
+# Every x pitch has bit 13 set, so the first step of the search, 256 pitches, has bit 21 set.
+SEARCH_GEOMETRIES = ((0x5D31, 0x3BD6, 0x085E, 0x06DF, 0x7A, 5), (0xE68C, 0x254D, 0x0066, 0x0580, 0x70, 4),
+                     (0x195E6, 0x6A3C, 0x0099, 0x0733, 0xD4, 6))
+
+# Line lengths of each geometry, full where a row is read or extracted
+SEARCH_LINES = ((512, 64, 64, 64, 64, 64, 64, 64, 512, 512, 64, 64, 512, 64),
+                (512, 512, 64, 64, 512, 64),
+                (512, 512, 64, 64, 512))
+
+
+def build_search(lags_x):
+    first_lines = [search_first_line(index) for index in range(len(SEARCH_LINES))]
+    lattices = [Lattice(first, x0 / 256, px / 256, first + y0 / 256, py / 256)
+                for first, (x0, px, y0, py, _, _) in zip(first_lines, SEARCH_GEOMETRIES)]
+    case = Case("search", "the search for the first owned cluster in the first line of a geometry at x pitches "
+                "of %s and %.2f pixels, where taps 1 to 3 search and then make every record of the first row"
+                % (", ".join("%.2f" % lattice.px for lattice in lattices[:-1]), lattices[-1].px),
+                Scene(lattices, 1313))
+
+    # Write the first geometry as listed, since its y origin lies beyond one pitch, and swap it in
+    cycle = case.levels(20)
+    cycle = case.geometry(cycle, *SEARCH_GEOMETRIES[0])
+    cycle = case.read(cycle, LATTICE_Y0)
+    cycle = case.write(cycle, BANK, 1)
+    cycle = case.read(cycle, BANK) + 2 * OPERATION_SPACING
+
+    # Send the lines back to back
+    for lengths in SEARCH_LINES:
+        for length in lengths:
+            for tap in range(TAPS):
+                case.emit(cycle, tap, case.scene.line(case.row, tap)[:length])
+            case.starts.append([cycle] * TAPS)
+            case.row += 1
+            cycle += length
+
+    # Load each later geometry in a full line and request its swap two lines before its first line
+    # A swap takes place at the next line start, and each tap takes the new geometry at its line start after that.
+    for index in range(1, len(SEARCH_GEOMETRIES)):
+        first = first_lines[index]
+        registers = case.lattice_registers(lattices[index], first, *SEARCH_GEOMETRIES[index][4:])
+        if registers[:4] != SEARCH_GEOMETRIES[index][:4]:
+            raise RuntimeError("geometry %d is not written as listed: %s" % (index, registers))
+        case.geometry(case.mid(first_lines[index - 1] + 1), *registers)
+        case.write(case.mid(first - 2), BANK, 1)
+
+    # Read the skip count and status once the last row is made
+    cycle = case.read(cycle + 2 * OPERATION_SPACING, SKIP_COUNT)
+    case.read(cycle, STATUS)
+    for index, lattice in enumerate(lattices):
+        owned = [first_owned(int(lattice.x0 * 256), int(lattice.px * 256), 0, tap) for tap in range(1, TAPS)]
+        case.notes.append("Lines %d to %d hold x origin %.2f and pitch %.2f. The first row is extracted in line %d, "
+                          "and the first owned clusters of taps 1 to 3 are %s."
+                          % (first_lines[index], first_lines[index] + len(SEARCH_LINES[index]) - 1, lattice.x0,
+                             lattice.px, search_row_line(index), ", ".join(str(j) for j in owned)))
+    case.notes.append("Every line but the full ones, in which rows are read or extracted, is %d pixels long."
+                      % min(min(lengths) for lengths in SEARCH_LINES))
+    case.finish()
+    return case
+
+
+def search_first_line(index):
+    return sum(len(lengths) for lengths in SEARCH_LINES[:index])
+
+
+def search_row_line(index):
+    # The loop stays off, so the first row is due four lines after its upper row
+    return search_first_line(index) + (SEARCH_GEOMETRIES[index][2] >> 8) + 4
+
+
+def check_search(records):
+    for index, (x0, pitch, _, _, _, _) in enumerate(SEARCH_GEOMETRIES):
+        line = search_row_line(index)
+        firsts = [first_owned(x0, pitch, 0, tap) for tap in range(TAPS)]
+        firsts.append((2048 * 256 - x0 + pitch - 1) // pitch)
+        for tap in range(1, TAPS):
+            made = [(record >> 16) & 0xFFF for _, record_tap, record_line, _, record in records
+                    if record_tap == tap and record_line == line and (record >> 28) & 0xFFF == 0]
+            if made != list(range(firsts[tap], firsts[tap + 1])):
+                raise RuntimeError("tap %d makes clusters %s of the first row at pitch %.2f, not %d to %d"
+                                   % (tap, made, pitch / 256, firsts[tap], firsts[tap + 1] - 1))
+        print("  search: taps 1 to 3 make clusters %s of the first row at pitch %.2f"
+              % (", ".join("%d to %d" % (firsts[tap], firsts[tap + 1] - 1) for tap in range(1, TAPS)), pitch / 256))
+
+
 LONE_TAP = 2
 LONE_LINES = 3
 
@@ -1734,11 +1819,12 @@ def build_lone_tap(lags_x):
 
 
 # Bench runs and the parts of each, since the bench allows at most twelve runs
+# The bench lets records of a part before a reset be lost, so a part whose records must all arrive comes last.
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
         ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]),
         ("core_reset", [build_lone_tap, build_core_reset]), ("axi_reset", [build_axi_reset]),
         ("swap", [build_swap, build_late]), ("drift", [build_drift]), ("edges", [build_edges]),
-        ("seam", [build_seam, build_window]), ("yaw", [build_yaw])]
+        ("seam", [build_seam, build_window, build_search]), ("yaw", [build_yaw])]
 
 
 def check_part(model, case, records, lags_x):
@@ -1748,6 +1834,8 @@ def check_part(model, case, records, lags_x):
         check_lock(model, case)
     if case.name == "seam":
         check_spread(model, case)
+    if case.name == "search":
+        check_search(records)
     if case.name == "gaps":
         check_gaps(model, case, records)
     if case.name == "drift":
