@@ -1733,11 +1733,77 @@ def build_lone_tap(lags_x):
     return case
 
 
+# First line of each geometry of part dropped, cycles from each one-pixel line start to the next line start,
+# and each tap's delay
+DROPPED_SWAPS = (8, 22)
+DROPPED_LINES = 32
+DROPPED_LENGTH = 200
+DROPPED_SKEW = (4, 0, 16, 9)
+
+
+def build_dropped(lags_x):
+    def motion(row, tap):
+        return 0.3, 0.25
+
+    lattice = Lattice(0, 4, 8, 2, 5)
+    first, second = DROPPED_SWAPS
+    case = Case("dropped", "two bank swaps that take place in a one-pixel line on a still scene, with tap 2 the "
+                "last to start it: the first swap after the core reset with the loop enabled, so that a loop update "
+                "streams a row while the dropped line lasts and the row is streamed again once the next line "
+                "starts, and a swap with the loop stopped, which is enabled again in the first line of the new "
+                "geometry",
+                Scene([lattice], 717, motion=motion))
+
+    # Load the first geometry and mask but no swap, so that every row streams as zeros until the swap
+    cycle = case.read(20, ID)
+    cycle = case.levels(cycle)
+    cycle = case.loop_settings(cycle, 40000, 20000, 0x201)
+    cycle = case.geometry(cycle, *case.lattice_registers(lattice, first, 8, 10))
+    cycle = case.mask(cycle, case.mask_words(lattice, first, 8, 10))
+    cycle = case.read(cycle, STATUS)
+    cycle = case.lines(first, cycle + 2 * OPERATION_SPACING, skew=DROPPED_SKEW)
+    case.write(case.mid(1), CTRL, 1)
+
+    # Request the first swap in the line before the dropped one
+    # The loop update of that line streams the row of the line after next while the dropped line lasts, and the top
+    # streams the row again once the next line starts.
+    case.write(case.mid(first - 1), BANK, 1)
+    cycle = dropped_line(case, cycle, DROPPED_SKEW, DROPPED_LENGTH)
+    cycle = case.lines(second - first, cycle, skew=DROPPED_SKEW)
+    case.read(case.mid(first), BANK)
+    case.read_lines(first + 3, OFFSETS + [OFFSET_COMMON_X, STATUS])
+
+    # Load the second geometry, stop the loop before the line ahead of the swap ends, and swap
+    next_cycle = case.geometry(case.mid(first + 6), *case.lattice_registers(lattice, second, 8, 10))
+    case.mask(next_cycle, case.mask_words(lattice, second, 8, 10))
+    case.read_lines(second - 4, OFFSETS + [OFFSET_COMMON_X, LINE_ERROR_COUNT])
+    case.write(case.mid(second - 2), CTRL, 0)
+    case.write(case.mid(second - 1), BANK, 1)
+    cycle = dropped_line(case, cycle, DROPPED_SKEW, DROPPED_LENGTH)
+    case.lines(DROPPED_LINES - second, cycle, skew=DROPPED_SKEW)
+    case.write(case.mid(second), CTRL, 1)
+    case.read(case.mid(second) + 2 * OPERATION_SPACING, BANK)
+    case.read_lines(second + 5, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.read_lines(DROPPED_LINES - 3, OFFSETS + [OFFSET_COMMON_X, LINE_ERROR_COUNT])
+    case.notes.append("Lines %d and %d are the first of their geometries, and each follows a one-pixel line of %d "
+                      "cycles in which the swap takes place. Taps 0 to 3 start their lines %s cycles late."
+                      % (first, second, DROPPED_LENGTH, ", ".join(str(skew) for skew in DROPPED_SKEW)))
+    case.finish()
+    return case
+
+
+def dropped_line(case, cycle, skew, length):
+    # Start a one-pixel line at every tap and the next line the given number of cycles later
+    for tap in range(TAPS):
+        case.emit(cycle + skew[tap], tap, case.scene.line(case.row, tap, 1))
+    return cycle + length
+
+
 # Bench runs and the parts of each, since the bench allows at most twelve runs
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
         ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]),
         ("core_reset", [build_lone_tap, build_core_reset]), ("axi_reset", [build_axi_reset]),
-        ("swap", [build_swap, build_late]), ("drift", [build_drift]), ("edges", [build_edges]),
+        ("swap", [build_swap, build_late, build_dropped]), ("drift", [build_drift]), ("edges", [build_edges]),
         ("seam", [build_seam, build_window]), ("yaw", [build_yaw])]
 
 
@@ -1748,6 +1814,8 @@ def check_part(model, case, records, lags_x):
         check_lock(model, case)
     if case.name == "seam":
         check_spread(model, case)
+    if case.name == "dropped":
+        check_dropped(model)
     if case.name == "gaps":
         check_gaps(model, case, records)
     if case.name == "drift":
@@ -1861,6 +1929,17 @@ def check_yaw(model, case):
     print("  largest y change asked %d/256, largest applied %d/256" % (asked, moved), flush=True)
     if spread > 255 or not limited or moved > 255 or asked <= 512:
         raise RuntimeError("the seam bound or the y step does not act as intended")
+
+
+def check_dropped(model):
+    # Check that both geometries start after the one-pixel lines and that only the first swap meets a loop update
+    first, second = DROPPED_SWAPS
+    updated = {entry["line"] for entry in model.trace}
+    if model.geometry_first_line[1:] != [first, second]:
+        raise RuntimeError("the swaps take effect at lines %s" % model.geometry_first_line[1:])
+    if first - 1 not in updated or updated & {second - 2, second - 1}:
+        raise RuntimeError("the loop updates around the swaps do not run as intended")
+    print("  geometries start at lines %d and %d, after the one-pixel lines" % (first, second))
 
 
 def check_rows_once(records):

@@ -430,6 +430,7 @@ class Model:
         in_force = {0: snapshot(state), 1: snapshot(state)}
         next_row = [0] * TAPS
         geometry_index = [None] * TAPS
+        zero_rows = set()
 
         for cycle, tap in epoch.errors:
             self.events.append((cycle, cycle + LINE_START_CYCLES, "line_error", tap, 1))
@@ -466,7 +467,7 @@ class Model:
                     self.events.append((line.start, line.start + LINE_START_CYCLES, "mask_late", tap, 1))
                 if not final:
                     sums[tap] = self.correlate(tap, n, words, buffers[tap], force, geometry_number,
-                                               have_row and n >= 4)
+                                               have_row and n >= 4 and n not in zero_rows)
                 if geometry_index[tap] != geometry_number:
                     geometry_index[tap] = geometry_number
                     next_row[tap] = 0
@@ -484,7 +485,8 @@ class Model:
             update_low = end
             update_high = end + UPDATE_CYCLES
             if self.sample(epoch, CTRL, update_low, end + SUM_CYCLES) & 1:
-                self.check_loop_timing(epoch, n)
+                if not self.check_loop_timing(epoch, n):
+                    zero_rows.add(n + 2)
                 settings = {name: self.sample(epoch, name, update_low, update_high)
                             for name in (CURVATURE, MARGIN, GAIN)}
                 result = self.update(state, force, sums, settings, n)
@@ -512,6 +514,7 @@ class Model:
         self.bank_of_geometry = [0]
         self.geometry_first_line = [0]
         self.geometry_time = [epoch.first]
+        self.swap_starts = set()
         self.bank_snapshots = [list(banks[0])]
         self.enable_events = []
         pending = False
@@ -574,7 +577,7 @@ class Model:
                     enabled = value & 1
                 continue
             if address == BANK and operation.strobe & 1 and operation.data & 1:
-                first_line, effect = self.swap_effect(epoch, operation.low, operation.high)
+                first_line, effect, immediate = self.swap_effect(epoch, operation.low, operation.high)
                 if effect is None:
                     pending = True
                     pending_until = None
@@ -582,7 +585,7 @@ class Model:
                                         (1, active ^ (requested & 1))))
                     continue
                 requested += 1
-                pending = first_line != 0
+                pending = not immediate
                 pending_until = effect
                 active_new = active ^ (requested & 1)
                 geometry = Geometry.from_registers(shadow)
@@ -592,7 +595,7 @@ class Model:
                 self.geometry_time.append(effect)
                 self.bank_snapshots.append(list(banks[active_new]))
                 illegal = 0 if geometry.legal(self.lags_x) else 1
-                if first_line == 0:
+                if immediate:
                     self.events.append((operation.low, operation.high, "bank", None, (0, active_new)))
                     self.events.append((operation.low, effect + LINE_START_CYCLES, "illegal", None, illegal))
                 else:
@@ -610,6 +613,8 @@ class Model:
             for cycle, index in epoch.starts[tap]:
                 if self.start_of(epoch, tap, index) == cycle:
                     number = self.geometry_for_line(index)
+                elif (tap, cycle) in self.swap_starts:
+                    number = self.geometry_at(cycle)
                 else:
                     # A dropped line takes the geometry that is active at its start
                     for time in self.geometry_time[1:]:
@@ -623,22 +628,36 @@ class Model:
                     flag = illegal
 
     def swap_effect(self, epoch, low, high):
-        first = self.earliest_start(epoch, 0)
-        if first is None or high < first - SAMPLE_BEFORE:
-            return 0, high
-        line = 0
-        while True:
-            latest = self.latest_start(epoch, line)
-            if latest is None:
-                return None, None
-            # Refuse a request that any tap's start of the line may or may not count for
-            for tap in range(TAPS):
-                start = self.start_of(epoch, tap, line)
+        # Count every valid line start, a dropped line's too, and give each tap the geometry from its next line start,
+        # which has the number of the next accepted line
+        starts = [cycle for tap in range(TAPS) for cycle, _ in epoch.starts[tap]]
+        if not starts or high < min(starts) - SAMPLE_BEFORE:
+            return 0, high, True
+        counted = []
+        first_lines = set()
+        for tap in range(TAPS):
+            for position, (start, index) in enumerate(epoch.starts[tap]):
+                # Refuse a request that the line start may or may not count for
                 if low - SAMPLE_AFTER <= start <= high + SAMPLE_BEFORE:
                     raise AmbiguousTiming("swap at %d to %d meets tap %d's line start %d" % (low, high, tap, start))
-            if latest > high:
-                return line + 1, latest
-            line += 1
+                if start > high:
+                    break
+            else:
+                return None, None, False
+            counted.append((tap, start, position))
+            first_lines.add(index + 1 if self.start_of(epoch, tap, index) == start else index)
+        if len(first_lines) != 1:
+            raise AmbiguousTiming("swap at %d to %d takes effect at lines %s in different taps"
+                                  % (low, high, sorted(first_lines)))
+        effect = max(start for _, start, _ in counted)
+
+        # Refuse a line start that may come before or after the swap
+        for tap, start, position in counted:
+            following = epoch.starts[tap][position + 1:position + 2]
+            if following and following[0][0] <= effect + LINE_START_CYCLES:
+                raise AmbiguousTiming("tap %d starts a line at %d next to the swap at %d" % (tap, following[0][0], effect))
+            self.swap_starts.add((tap, start))
+        return first_lines.pop(), effect, False
 
     def geometry_for_line(self, line):
         number = 0
@@ -686,8 +705,13 @@ class Model:
         number = self.geometry_for_line(target)
         low = end + STREAM_START_CYCLES
         high = end + UPDATE_CYCLES
+
+        # A row streamed before the first swap after the core reset is all zeros, whatever line it is for
+        if number and self.geometry_at(high) == 0:
+            return False
         if self.geometry_at(low) != number or self.geometry_at(high) != number:
             raise AmbiguousTiming("the row for line %d is streamed across a bank swap" % target)
+        return True
 
     def sample(self, epoch, name, low, high):
         return self.timeline.value(name, low, high)
