@@ -166,7 +166,7 @@ An update that has started runs to the end, including its mask stream, even if y
 Bank swap
 ---------
 
-Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line start counts for the request if it reaches the tap's pins more than 6 cycles after the request acts, and does not count if it came more than 12 cycles before. In between the order is free. The swap takes place once every tap has shown a line start that counts and no mask stream is queued or in flight. Each tap uses the new bank and geometry from its first line start after the swap. If no line has started since the core reset, the swap takes place at once. ``BANK`` reads the new state 9 cycles after the last line start that counts enters, or 2 cycles after the request acts if that is later. A stream that is queued or in flight then delays the swap, at the latest to the cycle from which the row of the last such stream is in time (see the latencies under Registers).
+Writing 1 to ``BANK`` bit 0 requests a swap and sets the pending bit. A line start counts for the request if it reaches the tap's pins more than 6 cycles after the request acts, and does not count if it came more than 12 cycles before. In between the order is free. The start of a line that is later dropped counts as well. The swap takes place once every tap has shown a line start that counts and no mask stream is queued or in flight. Each tap uses the new bank and geometry from its first line start after the swap. A swap can therefore take place in a line that is then dropped, and the first accepted line of the new geometry then takes the dropped line's number. If no line has started since the core reset, the swap takes place at once. ``BANK`` reads the new state 9 cycles after the last line start that counts enters, or 2 cycles after the request acts if that is later. A stream that is queued or in flight then delays the swap, at the latest to the cycle from which the row of the last such stream is in time (see the latencies under Registers).
 
 When every tap's start of line L comes more than 6 cycles after the request, all four taps therefore switch at line L + 1. A request that acts while the taps' starts of one line are still arriving can make two taps switch one line apart. To avoid it, request a swap more than 12 cycles after the last tap's line start and more than 6 cycles before the first tap's next one.
 

@@ -496,4 +496,4 @@ In the first line of a geometry, which is the first accepted line after the core
 
 In a run of lines shorter than about 90 to 130 cycles, a new row can become due while the previous one is still being made. The previous row is then abandoned. With full lines this can still happen to a tap's last one or two clusters of a row. A cluster whose window reaches column 509, 510 or 511 is made only after the sweep has passed column 509. A cluster whose window lies wholly in the right neighbour's columns is made as soon as the cluster before it is done, so it can be made earlier. These clusters are abandoned when a row becomes due in the very next line, which happens only at a bank swap whose first row is due at once or when a row has waited a line behind another. A row that becomes due in a line that is later dropped abandons the previous row in the same way. An abandoned row sets the tap's skip bit and counts in ``SKIP_COUNT`` when the row that abandons it becomes due, also in a line that is later dropped. It counts once, and once more if one of its clusters was then waiting for a window column, so an abandoned row counts once or twice.
 
-The mask row for a line is read from the bank that is active when it is streamed. With lines back to back this is the bank of that line. If a gap between lines lets the stream for the first line after a swap run before the swap, that line is correlated against a row of the old bank.
+The mask row for a line is read from the bank that is active when it is streamed. With lines back to back this is the bank of that line. If a gap between lines lets the stream for the first line after a swap run before the swap, that line is correlated against a row of the old bank. A swap that takes place in a dropped line is such a case, since the row of the line after the dropped one is streamed before the dropped line starts. Before the first swap after a core reset that row is all zeros.
