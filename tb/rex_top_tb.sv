@@ -7,6 +7,7 @@ module rex_top_tb;
     localparam int CYCLE_WORDS = 1 << 20;
     localparam int AXI_WORDS = 1 << 12;
     localparam int EXPECTED_WORDS = 1 << 18;
+    localparam int EPOCH_WORDS = 1 << 8;
     localparam int LATENCY_LIMIT = 48;
     localparam int STALL_SHADOW = 256;
     localparam int LINE_PIXELS = 512;
@@ -32,6 +33,8 @@ module rex_top_tb;
     localparam logic [63:0] CYCLE_END = {64{1'b1}};
     localparam logic [127:0] AXI_END = {128{1'b1}};
     localparam logic [95:0] EXPECTED_END = {96{1'b1}};
+    localparam logic [7:0] EPOCH_END = 8'hFF;
+    localparam logic [7:0] EPOCH_UNREAD = 8'hEE;
 
     localparam logic [11:0] ADDRESS_STATUS = 12'h008;
     localparam logic [11:0] ADDRESS_DROP_COUNT = 12'h00C;
@@ -118,9 +121,11 @@ module rex_top_tb;
     logic [63:0] cycle_words [CYCLE_WORDS];
     logic [127:0] axi_words [AXI_WORDS];
     logic [95:0] expected_words [EXPECTED_WORDS];
+    logic [7:0] strict_words [EPOCH_WORDS];
     int cycle_count;
     int axi_count;
     int expected_count;
+    int epoch_count;
 
     // Expected records by tap
     int tap_first [4];
@@ -227,6 +232,10 @@ module rex_top_tb;
         return int'(expected_words[index][95:88]);
     endfunction
 
+    function automatic bit epoch_strict(int epoch);
+        return epoch >= 0 && epoch < epoch_count && strict_words[epoch] == 8'd1;
+    endfunction
+
     function automatic int epoch_at(int cycle);
         int count = 0;
         foreach (reset_starts[i])
@@ -257,7 +266,7 @@ module rex_top_tb;
     // Load one case file and find its terminator
     task automatic load_cases();
         string folder = {"tests/cases/", test_name, "/"};
-        string names [3] = '{"cycles.hex", "axi.hex", "expected.hex"};
+        string names [4] = '{"cycles.hex", "axi.hex", "expected.hex", "strict.hex"};
 
         foreach (names[i])
             if (!file_exists({folder, names[i]})) begin
@@ -272,9 +281,12 @@ module rex_top_tb;
             axi_words[i] = '0;
         for (int i = 0; i < EXPECTED_WORDS; i++)
             expected_words[i] = '0;
+        for (int i = 0; i < EPOCH_WORDS; i++)
+            strict_words[i] = EPOCH_UNREAD;
         $readmemh({folder, "cycles.hex"}, cycle_words);
         $readmemh({folder, "axi.hex"}, axi_words);
         $readmemh({folder, "expected.hex"}, expected_words);
+        $readmemh({folder, "strict.hex"}, strict_words);
 
         cycle_count = -1;
         for (int i = 0; i < CYCLE_WORDS && cycle_count < 0; i++)
@@ -288,12 +300,24 @@ module rex_top_tb;
         for (int i = 0; i < EXPECTED_WORDS && expected_count < 0; i++)
             if (expected_words[i] == EXPECTED_END)
                 expected_count = i;
-        if (cycle_count < 1 || axi_count < 0 || expected_count < 0) begin
-            fail($sformatf("case %s has no terminator line, or more words than the bench holds (%0d cycles, %0d operations, %0d records)",
-                           test_name, CYCLE_WORDS, AXI_WORDS, EXPECTED_WORDS));
+        epoch_count = -1;
+        for (int i = 0; i < EPOCH_WORDS && epoch_count < 0; i++)
+            if (strict_words[i] == EPOCH_END)
+                epoch_count = i;
+        if (cycle_count < 1 || axi_count < 0 || expected_count < 0 || epoch_count < 1) begin
+            fail($sformatf("case %s has no terminator line, or more words than the bench holds (%0d cycles, %0d operations, %0d records, %0d epochs)",
+                           test_name, CYCLE_WORDS, AXI_WORDS, EXPECTED_WORDS, EPOCH_WORDS - 1));
             finish_run();
             return;
         end
+
+        // Take only 0 or 1 as an epoch's flag, so that a file cut short or garbled fails
+        for (int i = 0; i < epoch_count; i++)
+            if (strict_words[i] > 8'd1) begin
+                fail($sformatf("case %s: strict.hex line %0d is %h, not 0 or 1", test_name, i + 1, strict_words[i]));
+                finish_run();
+                return;
+            end
         $display("case %s: %0d cycles, %0d register operations, %0d records to check",
                  test_name, cycle_count, axi_count, expected_count);
     endtask
@@ -334,6 +358,7 @@ module rex_top_tb;
     // Find the core resets and the cycles with rec_ready low
     task automatic index_stimulus();
         int first_low;
+        string message;
 
         ready_low_before = new[cycle_count + 1];
         ready_low_before[0] = 0;
@@ -354,15 +379,20 @@ module rex_top_tb;
         outputs_defined = (first_low == 0 ? 0 : first_low + 1) + 3;
         $display("record beats are judged from cycle %0d, after the first core reset has cleared the top", outputs_defined);
 
+        // Take the epochs from strict.hex, which has a line for each, the last after the last core reset.
         // The records after the last core reset belong to the last epoch, whether or not the case counts a reset held from cycle 0.
-        epoch_offset = expected_count == 0 ? 0 : last_epoch - reset_starts.size();
-        if (epoch_offset != 0 && epoch_offset != -1) begin
-            fail($sformatf("the case's records reach epoch %0d, but the stimulus has %0d core resets", last_epoch, reset_starts.size()));
+        if (last_epoch >= epoch_count) begin
+            fail($sformatf("the case's records reach epoch %0d, but strict.hex has lines for %0d epochs", last_epoch, epoch_count));
             finish_run();
             return;
         end
-        if (expected_count == 0)
-            last_epoch = reset_starts.size();
+        last_epoch = epoch_count - 1;
+        epoch_offset = last_epoch - reset_starts.size();
+        if (epoch_offset != 0 && epoch_offset != -1) begin
+            fail($sformatf("strict.hex has lines for %0d epochs, but the stimulus has %0d core resets", epoch_count, reset_starts.size()));
+            finish_run();
+            return;
+        end
         $display("%0d core resets in the stimulus; records after the last one are epoch %0d", reset_starts.size(), last_epoch);
 
         // Allow loss in the last epoch only where the case expects the overflow to be reported
@@ -374,6 +404,21 @@ module rex_top_tb;
                     loss_allowed = 1;
         if (loss_allowed)
             $display("the case reads back a FIFO overflow: records of the last epoch are checked as an in-order subsequence");
+        if (epoch_strict(last_epoch) && loss_allowed) begin
+            fail("strict.hex gives 1 for the last epoch, but the case reads back a FIFO overflow");
+            finish_run();
+            return;
+        end
+        if (!epoch_strict(last_epoch) && !loss_allowed) begin
+            fail("strict.hex gives 0 for the last epoch, but the case reads back no FIFO overflow");
+            finish_run();
+            return;
+        end
+        message = "";
+        for (int e = 0; e <= last_epoch; e++)
+            if (epoch_strict(e))
+                message = {message, $sformatf(" %0d", e)};
+        $display("epochs in which every record must arrive in order:%s (of 0 to %0d)", message == "" ? " none" : message, last_epoch);
     endtask
 
     // Number the accepted lines of the last epoch as the specification's line rules do
@@ -473,22 +518,38 @@ module rex_top_tb;
         end
     endfunction
 
+    // Pass over a tap's expected records of epochs before this one, which only a tolerant epoch may lose at its reset
+    function automatic void pass_over(int tap, int epoch);
+        int missing = 0;
+        int first;
+
+        while (tap_pointer[tap] < tap_end[tap] && entry_epoch(tap_pointer[tap]) < epoch) begin
+            if (!epoch_strict(entry_epoch(tap_pointer[tap]))) begin
+                records_lost++;
+            end else begin
+                if (missing == 0)
+                    first = tap_pointer[tap];
+                missing++;
+            end
+            tap_pointer[tap]++;
+        end
+        if (missing > 0) begin
+            fail($sformatf("tap %0d record %0d never arrived: expected %s", tap, first - tap_first[tap], expected_fields(first)), FAILURE_RECORD);
+            fail($sformatf("tap %0d: %0d records never arrived in epochs that must keep every record, the first in epoch %0d",
+                           tap, missing, entry_epoch(first)), FAILURE_RECORD);
+        end
+    endfunction
+
     // Match one received record against its tap's expected list
     function automatic void check_record(logic [47:0] record, int arrival);
         int tap = int'(record[46:45]);
         int epoch = epoch_at(arrival);
         int pointer;
         int found = -1;
-        bit strict = epoch == last_epoch && !loss_allowed;
+        bit strict = epoch_strict(epoch);
 
         records_checked++;
-
-        // Pass over records of earlier epochs that were lost at a reset
-        while (tap_pointer[tap] < tap_end[tap] && entry_epoch(tap_pointer[tap]) < epoch) begin
-            if (entry_epoch(tap_pointer[tap]) < last_epoch || loss_allowed)
-                records_lost++;
-            tap_pointer[tap]++;
-        end
+        pass_over(tap, epoch);
         pointer = tap_pointer[tap];
 
         for (int i = pointer; i < tap_end[tap] && entry_epoch(i) == epoch && found < 0; i++)
@@ -826,20 +887,8 @@ module rex_top_tb;
 
     // Report the records that never arrived
     function automatic void check_missing();
-        int missing;
-
-        for (int k = 0; k < 4; k++) begin
-            missing = 0;
-            for (int i = tap_pointer[k]; i < tap_end[k]; i++)
-                if (entry_epoch(i) == last_epoch && !loss_allowed) begin
-                    if (missing == 0)
-                        fail($sformatf("tap %0d record %0d never arrived: expected %s", k, i - tap_first[k], expected_fields(i)), FAILURE_RECORD);
-                    missing++;
-                end else
-                    records_lost++;
-            if (missing > 0)
-                fail($sformatf("tap %0d: %0d records of the last epoch never arrived", k, missing), FAILURE_RECORD);
-        end
+        for (int k = 0; k < 4; k++)
+            pass_over(k, last_epoch + 1);
     endfunction
 
     // Print the mean cycles per line at the cluster output
@@ -873,7 +922,7 @@ module rex_top_tb;
     function automatic bit run_done();
         if (edge_index < cycle_count || axi_finished < axi_count)
             return 0;
-        if (loss_allowed)
+        if (!epoch_strict(last_epoch))
             return quiet_cycles >= QUIET_CYCLES;
         for (int k = 0; k < 4; k++)
             if (tap_pointer[k] < tap_end[k] && entry_epoch(tap_end[k] - 1) == last_epoch)
