@@ -256,7 +256,7 @@ def main():
 
     # Check the inputs
     inputs = [reference, top, partition, CLOCK_GATES, SKY130_SRAM_MODELS] + BENCH + IHP_SRAM_MODELS
-    inputs += [os.path.join(case_folder, name) for name in ("cycles.hex", "axi.hex", "expected.hex")]
+    inputs += [os.path.join(case_folder, name) for name in ("cycles.hex", "axi.hex", "expected.hex", "strict.hex")]
     for path in inputs:
         if not os.path.exists(path):
             fail("missing %s" % path)
