@@ -29,9 +29,54 @@ proc legalize {} {
 }
 
 # Route the nets that need it on the level's layers
+# The router can end two paths of a net at one point with neither starting there, and the extractor
+# then reads the net as open (a partition net in the ninth release run), so every such net is routed
+# again from its guides until the extraction finds none.
 proc route_details {report} {
     set_routing_layers -signal [join $::signal_layers -] -clock Metal3-[lindex $::signal_layers end]
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [extracted_opens]
+        if {![llength $nets]} return
+        puts "route: round $round routes again [llength $nets] nets that the extraction reads as open:\
+              [join [lmap net $nets {$net getName}]]"
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    }
+    if {[llength [extracted_opens]]} {
+        error "route: nets still read as open by the extraction after three rounds"
+    }
+}
+
+# Extract the routed wires as the sign-off command does, and return the nets with a load that the
+# extracted network leaves apart from its driver
+proc extracted_opens {} {
+    global build
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set spef $build/route_opens.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+
+    # Read the drivers listed under the partial count
+    set nets {}
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S.*)$} $line -> driver]} {
+            set pin [get_pins $driver]
+            lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        }
+    }
+    return [lsort -unique $nets]
 }
 
 # Check the placement and every supply pin
