@@ -52,7 +52,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 
 ### RTL freeze
 
-The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. Two changes have been made since. Commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic. The partitions' `stat_illegal` output was read by nothing in the top, so it now reaches `STATUS` bit 18 through one more bit in each tap's two station registers (interface specification, section Registers). That change touches only the top and leaves `rex_tap` as laid out. Commit 884ca20 repairs six faults of release 1.0 against the specification and the interface specification, each shown by bench stimulus that fails on the old RTL (run record RTL repairs after release 1.0): offsets after a gap, an overlong or a dropped line, the seam columns of a row due after skipped rows, the catching-up after the first-line search, an AXI ready at `aclk` edge 2 of an AXI reset, records under an illegal mask geometry, and a `WINDOW` write in mid-line. Both levels were laid out again from it.
+The RTL is frozen at commit 8723bdc. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this commit on. Two changes have been made since. Commit b5a8d44 limits the register port's crossing-order assertion to clears that a port reset started, because it fired on random power-up state in the partition's gate simulation. It changes no logic. The partitions' `stat_illegal` output was read by nothing in the top, so it now reaches `STATUS` bit 18 through one more bit in each tap's two station registers (interface specification, section Registers). That change touches only the top and leaves `rex_tap` as laid out. Commit 884ca20 repairs six faults of release 1.0 against the specification and the interface specification, each shown by bench stimulus that fails on the old RTL (run record RTL repairs after release 1.0): offsets after a gap, an overlong or a dropped line, the seam columns of a row due after skipped rows, the catching-up after the first-line search, an AXI ready at `aclk` edge 2 of an AXI reset, records under an illegal mask geometry, and a `WINDOW` write in mid-line. Commit fd7d5a3 repairs two more, each also shown by bench stimulus that fails on the RTL before it (run record Repairs of the wide-pitch search and the swap in a dropped line): the first-line search at x pitches whose bit 13 is set (32 to 64 pixels, 96 to 128 and so on), which left taps 1 to 3 without the geometry's records, and the mask rows of a geometry whose swap takes place in a line that is then dropped, which came one line late. Both levels were laid out again from it.
 
 | Level | Standard-cell area at routing (fill aside) | Outline |
 |---|---|---|
@@ -73,7 +73,10 @@ The areas are `final: standard-cell area` in each level's `final.log` in the eig
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request, and when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`.
 - Found by reading the RTL for a mutant survivor and not simulated (run record Survivors in the repaired search and capture): a search for the first owned cluster that outlives a first line of a geometry shorter than the search (about 12 cycles) can find its cluster at its first check, when the common x offset changed at the next line start and a row became due there, and it then takes a stale `generator_x_previous` as `track_x`, because the probes never load that register. The specification times the search only inside the first line.
-- The six repairs of commit 884ca20 were simulated at 25 lags. Only the offsets repair was also run at 35 lags (`CORR_LAGS_X` = 7), where every run passes but `edges`, whose generator finds no legal sparse lattice at 35 lags.
+- The six repairs of commit 884ca20 and the two of commit fd7d5a3 were simulated at 25 lags. Only the offsets repair was also run at 35 lags (`CORR_LAGS_X` = 7), where every run passes but `edges`, whose generator finds no legal sparse lattice at 35 lags.
+- The repair of the swap in a dropped line also streams the row of the line in progress at a swap as if that line will be dropped, for an update that finds a tap a line ahead. A tap is that far ahead only after a line shorter than the loop's minimum line length, so no case reaches that arm. The row streamed again after such a drop is a follow-up request, so it shares the mask store's one-deep queue (open item above).
+- The reference model's loop enable ignores dropped line starts, so it would take an enable during a one-pixel line as falling between lines, where the specification and the RTL stream the row for the line after the next. No case does this.
+- The bench checks the 48-cycle record latency and the line-cycles figure in a run's last epoch only; the earlier parts' last epochs are checked for order and presence.
 - The specification's planned top clock distribution still gives `aclk` a window of 0.10 ns at its pin, while the integration guide allows the window that the crossing margins of the built top give.
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
 - The IR-drop shares of the limits (2.0% in a partition, 1.0% in the top) take the whole 3% per rail, so by the limits nothing is left for the chip's grid above (integration guide).
@@ -140,7 +143,7 @@ A stage is redone only when the content of its inputs or its recipe has changed.
 | `rtl/` | the RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the SRAM and clock-gate wrappers of each kit |
 | `tb/` | the top-level testbench, and the harnesses and cell models of the project's own check scripts |
 | `model/` | the bit-accurate reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected records of the twelve bench runs, and the bad inputs of the check scripts |
+| `tests/cases/` | generated stimulus, expected records and the epochs checked strictly (`strict.hex`) of the twelve bench runs, and the bad inputs of the check scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings, the Tcl stages and the stream-out script |
 | `scripts/` | the project's own check scripts, and the pin placement table (`pin_table.py`) |
