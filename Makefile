@@ -35,7 +35,7 @@ orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPO_ROOT=$(CURDIR) RTL_FILES="$(abspath $(2))" RTL_INCLUDE_DIRS="$(abspath $(3))"
 
 # Run a shared stage script: level, build folder, partition views, stage
-STAGE_COMMON = flow/stage.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
+STAGE_COMMON = flow/stage.tcl flow/route_opens.tcl flow/kit.tcl flow/checks.tcl flow/fence.tcl
 stage = LEVEL=$(1) BUILD_DIR=$(2) TAP_DIR=$(3) $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(2)/$(4).log
 
 # Run a stage's command only when its recipe or its inputs' content changed: command, other outputs

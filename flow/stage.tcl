@@ -48,35 +48,24 @@ proc route_details {report} {
     }
 }
 
-# Extract the routed wires as the sign-off command does, and return the nets with a load that the
-# extracted network leaves apart from its driver
+# Return the nets with a load that the sign-off command's extraction leaves apart from the driver
+# The extraction runs on a saved copy in a session of its own, because it rewrites the wires that it
+# reads, and the router then stopped on the non-orthogonal pieces that it left (DRT-1010).
 proc extracted_opens {} {
     global build
-    if {![info exists ::extraction_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::extraction_corner X
-    }
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    set spef $build/route_opens.spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-
-    # Read the drivers listed under the partial count
+    write_db $build/route_opens.odb
+    set text [exec openroad -no_init -exit -threads $::env(FLOW_THREADS) flow/route_opens.tcl 2>@1]
+    file delete $build/route_opens.odb
     set nets {}
-    set partial 0
     foreach line [split $text \n] {
-        if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
-            set partial 1
-        } elseif {[regexp {^Found } $line]} {
-            set partial 0
-        } elseif {$partial && [regexp {^ (\S.*)$} $line -> driver]} {
-            set pin [get_pins $driver]
-            lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[regexp {^route opens: net (.+)$} $line -> name]} {
+            lappend nets [[ord::get_db_block] findNet $name]
         }
     }
-    return [lsort -unique $nets]
+    if {![regexp {route opens: [0-9]+ nets} $text]} {
+        error "route: the extraction of the routed wires gave no result"
+    }
+    return $nets
 }
 
 # Check the placement and every supply pin
