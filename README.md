@@ -10,7 +10,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The eighth release run is the build of the repaired RTL of commit 884ca20 (run record RTL repairs after release 1.0) with the partition's upper east region relieved (commit 42336f8; run record The partition's upper east region): a clean clone of commit 42336f8 with an empty build folder, moved by `git pull` to commit 0adc3cb before the partition's sign-off and to commit 7b6c1d0 before the top's (every commit between changes only the flat timing script's summary, run records and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 SIGNOFF_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off, release bars and the project's scripts, `make handoff`, `make -k handoff-check`, the strict antenna check and the pictures (run record Release run, section Eighth release run). The layout took 3 h 2 min at 8 threads (partition 1 h 42 min, top 1 h 20 min). The table's figures are that run's unless a row says otherwise. Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 29 checks passing, the record among them, with setup +0.099 ns at slow and hold +0.030 ns at fast at every mode and corner; its release bars give SIGNOFF FAIL on the same two. Every project script passes, among them `make utilization` (the partition's regions at 55.1% to 57.8%), and so do the hand-off checks and the strict antenna check on both levels.
+The tenth release run builds the RTL of commit fd7d5a3, which repairs two more faults (run record Repairs of the wide-pitch search and the swap in a dropped line), from a clean clone of commit b4ed40c with an empty build folder, moved by `git pull` to commit 034d45d before the partition's global route, because the route stage's own check of the routed wires rewrote the wires that it read (run record Release run, sections Ninth release run and Tenth release run). Its partition is laid out (setup +0.101 ns at slow, hold +0.031 ns at fast, 855,390 um2, regions at 54.9% to 58.1%, figures recorded at commit 1c8db5b), and its top was still being laid out when this commit landed, so no level of this RTL has a finished sign-off run yet, and the repairs are not yet laid out in both levels. The table's figures are those of the eighth release run, the build of the RTL of commit 884ca20 before these two repairs, unless a row says otherwise.
+
+The eighth release run is the build of the repaired RTL of commit 884ca20 (run record RTL repairs after release 1.0) with the partition's upper east region relieved (commit 42336f8; run record The partition's upper east region): a clean clone of commit 42336f8 with an empty build folder, moved by `git pull` to commit 0adc3cb before the partition's sign-off and to commit 7b6c1d0 before the top's (every commit between changes only the flat timing script's summary, run records and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 SIGNOFF_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off, release bars and the project's scripts, `make handoff`, `make -k handoff-check`, the strict antenna check and the pictures (run record Release run, section Eighth release run). The layout took 3 h 2 min at 8 threads (partition 1 h 42 min, top 1 h 20 min). Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 29 checks passing, the record among them, with setup +0.099 ns at slow and hold +0.030 ns at fast at every mode and corner; its release bars give SIGNOFF FAIL on the same two. Every project script passes, among them `make utilization` (the partition's regions at 55.1% to 57.8%), and so do the hand-off checks and the strict antenna check on both levels. On the RTL of commit fd7d5a3 with the bench of commit 3245542, the mutants give the same verdicts in the main checkout (partition 25 of 30, top 23 of 30, the same survivors).
 
 The seventh release run built the same RTL before the region was relieved; its partition's upper east region was at 64.5% against the 60% limit, and its hand-off views were not made.
 
@@ -132,7 +134,7 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels and the m
 | `make pixel-hold-bad` | runs the top's pixel hold stage with a hold target that it can't meet (0.5 ns) and shows it failing ahead of routing |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`), the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin and puts one ahead of any other partition input left so, and a third timing round (`6_5_eco`, added after the release run). Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
+`build/` can be a link to a cache folder, and `make BUILD=DIR` builds in another folder (the sign-off configurations take `-D build=DIR`). Every detailed route, in the route stage and in each ECO stage, is followed by the sign-off command's extraction of the routed wires on a saved copy in a session of its own (`flow/route_opens.tcl`), and a net that it reads as open is routed again from its guides. The routed levels are mended by ECO stages, each on the sign-off command's extraction of the stage before: in the partition two timing rounds (`6_1_eco`, `6_2_eco`), the clock ECO (`6_3_clock`) and a third timing round (`6_4_eco`); in the top a timing round (`6_1_eco`), the clock ECO (`6_2_clock`), a second timing round (`6_3_eco`), the pixel hold stage (`6_4_pixel`), which gives a pixel port's buffer a delay cell where the partitions' views leave its hold thin and puts one ahead of any other partition input left so, and a third timing round (`6_5_eco`, added after the release run). Each level hands off from its last stage by default (`TAP_FINAL_STAGE`, `TOP_FINAL_STAGE`). Every result is rebuilt from the committed files.
 
 A stage is redone only when the content of its inputs or its recipe has changed. Each result in the build folder has a stamp beside it (`3_pdn.odb.stamp`) that holds the hashes of the stage's scripts, settings, constraints and RTL, its recipe with the build folder and thread counts left out, and the stamps of the upstream results. When make finds a result older than its inputs but the stamp still matches, you will see `stamp: keep` and only the result's date is refreshed, so a new checkout over a kept build folder redoes nothing. When an input has changed, `stamp: redo` names it, and the stage and every stage after it run again. The stamp is written only after the stage succeeds. Make still starts a stage only for a result older than one of its inputs, so an edit to a recipe in the Makefile alone is seen at the next such build. A result that was touched or copied keeps its stamp as long as its content matches it, and a result written outside make is taken by its content, so the stages after it run again. The stamps do not cover the installed tools, the kit or the environment, and `make -B` does not override them, so delete a result's stamp to redo its stage after such a change.
 
