@@ -57,7 +57,16 @@ legalize
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 
 # Repair antennas with diodes
+# The port nets are kept from repair (flow/ports.tcl), and a diode joins them all the same
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets $net
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas -iterations 5 -ratio_margin 20
+foreach net $kept_nets { $net setDoNotTouch 1 }
 check_antennas
 check_cells
 
