@@ -10,7 +10,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The tenth release run builds the RTL of commit fd7d5a3, which repairs two more faults (run record Repairs of the wide-pitch search and the swap in a dropped line), from a clean clone of commit b4ed40c with an empty build folder, moved by `git pull` to commit 034d45d before the partition's global route, because the route stage's own check of the routed wires rewrote the wires that it read, and to commit 1c8db5b (the partition's recorded figures) before the partition's sign-off (run record Release run, sections Ninth release run and Tenth release run). Its partition is laid out at 12 threads and gives SIGNOFF OPEN on mutants alone (25 of 30), 29 checks passing, the record among them, with setup +0.101 ns at slow, hold +0.031 ns at fast, 855,386 um2 and regions at 54.9% to 58.1%. Two targets are missed on this build. The partition fails the strict antenna check (`ANTENNA STRICT FAIL rex_tap: 10 markers on 2 gates`, both on the edge of the line buffer's SRAM `u_linebuf.g_sram[0]`), which the eighth release run passed. The top's global route stopped in its antenna repair (ODB-0373, a diode on `axi_rready` after the repair's jumper pass), so the top of this RTL is not laid out, and its sign-off, the project's scripts on the routed levels, the hand-off views and the pictures were not run on it. The table's figures are therefore those of the eighth release run, the build of the RTL of commit 884ca20 before these two repairs, unless a row says otherwise.
+The tenth release run builds the RTL of commit fd7d5a3, which repairs two more faults (run record Repairs of the wide-pitch search and the swap in a dropped line), from a clean clone of commit b4ed40c with an empty build folder, moved by `git pull` to commit 034d45d before the partition's global route, because the route stage's own check of the routed wires rewrote the wires that it read, and to commit 1c8db5b (the partition's recorded figures) before the partition's sign-off (run record Release run, sections Ninth release run and Tenth release run). Its partition is laid out at 12 threads and gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone, 29 checks passing, the record among them, with setup +0.101 ns at slow, hold +0.031 ns at fast, 855,386 um2 and regions at 54.9% to 58.1%. Two targets are missed on this build. The partition fails the strict antenna check (`ANTENNA STRICT FAIL rex_tap: 10 markers on 2 gates`, both on the edge of the line buffer's SRAM `u_linebuf.g_sram[0]`), which the eighth release run passed. The top's global route stopped in its antenna repair (ODB-0373, a diode on `axi_rready` after the repair's jumper pass), so the top of this RTL is not laid out, and its sign-off, the project's scripts on the routed levels, the hand-off views and the pictures were not run on it. The table's figures are therefore those of the eighth release run, the build of the RTL of commit 884ca20 before these two repairs, unless a row says otherwise.
 
 The eighth release run is the build of the repaired RTL of commit 884ca20 (run record RTL repairs after release 1.0) with the partition's upper east region relieved (commit 42336f8; run record The partition's upper east region): a clean clone of commit 42336f8 with an empty build folder, moved by `git pull` to commit 0adc3cb before the partition's sign-off and to commit 7b6c1d0 before the top's (every commit between changes only the flat timing script's summary, run records and the recorded figures, none of which a stage reads). It ran `make -j4 FLOW_THREADS=8 SIGNOFF_THREADS=8 build/rex_top/final.gds build/reference/synth.v`, recorded each level's figures, ran each level's sign-off, release bars and the project's scripts, `make handoff`, `make -k handoff-check`, the strict antenna check and the pictures (run record Release run, section Eighth release run). The layout took 3 h 2 min at 8 threads (partition 1 h 42 min, top 1 h 20 min). Nothing is signed off. The partition gives SIGNOFF OPEN on mutants alone (25 of 30), and its release bars SIGNOFF FAIL on mutants alone. The top gives SIGNOFF OPEN on mutants (23 of 30) and levels (the partition's report says OPEN) alone, 29 checks passing, the record among them, with setup +0.099 ns at slow and hold +0.030 ns at fast at every mode and corner; its release bars give SIGNOFF FAIL on the same two. Every project script passes, among them `make utilization` (the partition's regions at 55.1% to 57.8%), and so do the hand-off checks and the strict antenna check on both levels. On the RTL of commit fd7d5a3 with the bench of commit 3245542, the mutants give the same verdicts in the main checkout (partition 25 of 30, top 23 of 30, the same survivors).
 
@@ -66,7 +66,7 @@ The areas are `final: standard-cell area` in each level's `final.log` in the eig
 ### Open items
 
 - The README walk-through (run record README walk-through): every target in the Build table has run as written in a clean clone with an empty build folder. The fourth release run's clone ran `make signoff`, `make handoff`, `make -k handoff-check`, `make antenna-strict`, `make pictures routed-pictures` and every `-bad` target, each `-bad` target failing its check as it must. The fifth release run's clone ran the same main targets and then the trial targets (`top-clock-trunk-trial`, `top-trunk-trial`, `top-trunk-alone-trial`, `top-trunk-route-trial`, `top-trunk-grt-trial`, `top-antenna-margin-trial`), the stage targets, `check-targets` and `cases`, all with exit status 0. `make ci` runs through `.ci/run` on every landing and passed in a clean clone with no `HOME` at commit a8d6d1c. On this machine `make signoff` from an empty folder takes about 3.5 hours at 8 threads; on earlier machines it took over 8 hours, and three release runs lost their build folders with the build machine.
-- The RTL of commit fd7d5a3 is laid out in the partition only (tenth release run). Its partition fails the strict antenna check at two gates on the edge of `u_linebuf.g_sram[0]`, at a ratio of 206.88 on the rules Ant.b of Metal3 to TopMetal2, where OpenROAD's check and the ECO rounds' margin check find nothing; the cause was not traced. The top's global route stopped with ODB-0373 when the antenna repair's diode pass met `axi_rready` after its jumper pass; the repair was not changed in the flow.
+- The RTL of commit fd7d5a3 is laid out in the partition only (tenth release run). Its partition fails the strict antenna check at two gates on the edge of `u_linebuf.g_sram[0]`, at a ratio of 206.88 on the rules Ant.b of Metal3 to TopMetal2, where OpenROAD's check and the ECO rounds' margin check find nothing; the cause was not traced. The top's global route stopped with ODB-0373 when the antenna repair's diode pass met the port net `axi_rready`, which `flow/ports.tcl` keeps from repair. Commit 4e7f72d lifts that keep around the global route's antenna repair, and a trial of the stage on the tenth run's top passed (23 and 1 diodes, no violation left), but no stage after it was run, and the change also redoes the partition from its global route, so no build of this flow exists yet.
 - The partition's global placement relieves the upper east region with a partial blockage, which works because the placer counts the blockage's share in the fenced band's own area figure and goes on at 100.07%; a larger blockage, or a few more cells in the band, stops global placement with GPL-0301 (run record The partition's upper east region). The lower east region took most of what left the upper east region and is now the densest, at 57.8%.
 - The `-bad` targets were not run on the eighth release run's build; each was last run in the fourth and fifth release runs (README walk-through above).
 - The default flow's top clock distribution is still the tree builder's, with delay buffers at the root (a mean register latency of 4.53 ns at slow at detailed route in the first release run), so the 5% derate takes a large share of every path's unshared latency. The specification's section Top clock distribution gives the plan that replaces it, revised against the 17 findings of its independent reading (design review, section Review of the top clock distribution). It is now built into the top's clock stage as a trial (`make top-clock-trunk-trial`, `CLOCK_TRUNK=1`; run record Top clock trunk built into the clock stage): the clock trunk with drops to the partitions, a register trunk built as a balanced tree of eight leaves, a region tree for each leaf, each clock gate copied for each leaf that its registers lie nearest, and trims and padding to the top's latency. Routed and extracted by the sign-off command, it gives a mean register latency of 3.48 ns, partition pins at 1.01 to 1.41 ns and setup of -0.34 ns at slow before any ECO round (the default flow: 4.53 ns, 1.99 to 2.50 ns and -0.63 ns at the same stage). Taken through the ECO rounds, the GDS and the sign-off command's layout checks, it misses setup by 0.001 ns at slow on a path from `aclk` to `clk`, because the clock stage matched `aclk`'s tree to the estimated `clk` latency, 0.4 ns above what the routed trunk gives; hold is +0.035 ns and the worst clock slew 69.5 ps, against 97.7 ps in the first release run. Its trims take 404 buffers, its drops were padded on estimated wires and come out 0.40 ns apart, and it shares only the feed between partitions and registers, where the plan shares the trunk up to each partition's station region. Its departures from the plan have had no review.
