@@ -409,8 +409,20 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TAP)/final.gds flow/stream.py
 		$(KLAYOUT) flow/stream.py 2>&1 | tee $(TOP)/final_gds.log)
 
 # Flat sky130hd reference netlist
-# Antenna margin trial: the ECO rounds' antenna loop alone on the top's last stage, then the final
+# Antenna margin trials: the ECO rounds' antenna loop alone on a level's last stage, then the final
 # stage, the GDS and the strict antenna check, in a folder of its own (run record Strict antenna check)
+TAP_ANTENNA_TRIAL = $(TAP)/antenna_margin_trial
+.PHONY: tap-antenna-margin-trial
+tap-antenna-margin-trial: $(TAP)/$(TAP_FINAL_STAGE).odb flow/antenna_margin_trial.tcl flow/antenna_margin.tcl flow/eco_procs.tcl flow/final.tcl flow/stream.py scripts/antenna_strict.py
+	@mkdir -p $(TAP_ANTENNA_TRIAL)
+	ln -sf $(abspath $(TAP)/$(TAP_FINAL_STAGE).odb) $(TAP_ANTENNA_TRIAL)/$(TAP_FINAL_STAGE).odb
+	ECO_FROM=$(TAP_FINAL_STAGE) ECO_TO=6_5_antenna LEVEL=rex_tap BUILD_DIR=$(TAP_ANTENNA_TRIAL) \
+		$(OPENROAD) flow/antenna_margin_trial.tcl 2>&1 | tee $(TAP_ANTENNA_TRIAL)/antenna_margin.log
+	STAGE=6_5_antenna $(call stage,rex_tap,$(TAP_ANTENNA_TRIAL),,final)
+	DESIGN=rex_tap DEF=$(TAP_ANTENNA_TRIAL)/final.def OUTPUT=$(TAP_ANTENNA_TRIAL)/final.gds LEFS="$(KIT_LEFS) $(TAP_SRAM_LEF)" \
+		STREAMS="$(KIT_GDS) $(TAP_SRAM_GDS)" $(KLAYOUT) flow/stream.py 2>&1 | tee $(TAP_ANTENNA_TRIAL)/final_gds.log
+	python3 scripts/antenna_strict.py --gds $(TAP_ANTENNA_TRIAL)/final.gds --top rex_tap --out $(TAP_ANTENNA_TRIAL)/strict 2>&1 | tee $(TAP_ANTENNA_TRIAL)/strict.log
+
 ANTENNA_TRIAL = $(TOP)/antenna_margin_trial
 .PHONY: top-antenna-margin-trial
 top-antenna-margin-trial: $(TOP)/$(TOP_FINAL_STAGE).odb $(TAP)/final.gds flow/antenna_margin_trial.tcl flow/antenna_margin.tcl flow/eco_procs.tcl flow/final.tcl flow/stream.py scripts/antenna_strict.py

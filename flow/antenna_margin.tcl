@@ -10,6 +10,13 @@
 # -ratio_margin sets how far a repair goes but not which nets it finds (the same 173 violations at
 # margins of 0 and 50 on the partition's global route), so these procedures find such gates
 # themselves.
+#
+# An SRAM's LEF gives each input pin's antenna ratio inside the macro (ANTENNAMAXAREACAR), which
+# OpenROAD's check leaves out as well, and the deck counts the macro's own metal with the net's.
+# On the tenth release run's partition the deck read 206.88 at the gates behind
+# u_linebuf.g_sram[0]'s B_MEN and B_REN (one net), where OpenROAD read 190.58 on Metal3 and the
+# LEF gives B_MEN 15.97 inside (run record Release runs, section Tenth release run). These
+# procedures add that ratio at a macro's pins.
 
 # Gate area of each input pin by the kit's LEF: master/pin -> um2
 proc lef_gate_areas {lef} {
@@ -31,6 +38,38 @@ proc lef_gate_areas {lef} {
     return $areas
 }
 
+# Antenna ratio inside a macro at each of its input pins by its LEF: master/pin -> ratio
+# The largest of the pin's ANTENNAMAXAREACAR entries is taken, whatever its layer.
+proc lef_inner_ratios {lef} {
+    set ratios [dict create]
+    set handle [open $lef]
+    set master ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
+            set master $name
+        } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio] && $master ne "" && $pin ne ""} {
+            if {![dict exists $ratios $master/$pin] || $ratio > [dict get $ratios $master/$pin]} {
+                dict set ratios $master/$pin $ratio
+            }
+        }
+    }
+    close $handle
+    return $ratios
+}
+
+# Inner ratios of every SRAM master that the kit gives the design
+proc sram_inner_ratios {} {
+    set ratios [dict create]
+    foreach master $::sram_masters {
+        set ratios [dict merge $ratios [lef_inner_ratios $::kit_srams/lef/$master.lef]]
+    }
+    if {![dict size $ratios]} { error "antenna margin: no ANTENNAMAXAREACAR in the SRAMs' LEFs" }
+    return $ratios
+}
+
 # Metal1 area of a pin's shapes, in um2
 proc pin_metal1_area {mterm} {
     set layer [[ord::get_db_tech] findLayer Metal1]
@@ -45,11 +84,12 @@ proc pin_metal1_area {mterm} {
     return [expr {$area / ($micron * $micron)}]
 }
 
-# Gates whose ratio with their pin's Metal1 reaches the limit less margin (a fraction), from a
-# verbose report of check_antennas; returns a list of {pin net ratio required layer openroad_ratio}
-# and prints a summary
+# Gates whose ratio with their pin's Metal1, or at a macro's pin with the macro's inner ratio
+# (inner_ratios, from lef_inner_ratios), reaches the limit less margin (a fraction), from a verbose
+# report of check_antennas; returns a list of {pin net ratio required layer openroad_ratio} and
+# prints a summary
 # Only the metal layers' cumulative area ratios are read; the vias' limits have no pin metal in them.
-proc antenna_margin_gates {report gate_areas margin} {
+proc antenna_margin_gates {report gate_areas margin {inner_ratios {}}} {
     check_antennas -verbose -report_file $report
     set block [ord::get_db_block]
     set offsets [dict create]
@@ -75,7 +115,9 @@ proc antenna_margin_gates {report gate_areas margin} {
             incr read
             if {$offset eq ""} {
                 set name [lindex [split $pin /] end]
-                if {![dict exists $offsets $master/$name]} {
+                if {![dict exists $offsets $master/$name] && [dict exists $inner_ratios $master/$name]} {
+                    dict set offsets $master/$name [dict get $inner_ratios $master/$name]
+                } elseif {![dict exists $offsets $master/$name]} {
                     set gate [expr {[dict exists $gate_areas $master/$name] ? [dict get $gate_areas $master/$name] : 0}]
                     set mterm [[[ord::get_db] findMaster $master] findMTerm $name]
                     dict set offsets $master/$name [expr {$gate > 0 && $mterm ne "NULL" ? [pin_metal1_area $mterm] / $gate : 0}]
@@ -100,7 +142,7 @@ proc antenna_margin_gates {report gate_areas margin} {
     }
     set gates [dict values $worst]
     set ::antenna_margin_worst [expr {[llength $gates] ? [tcl::mathfunc::max {*}[lmap entry $gates {lindex $entry 2}]] : 0}]
-    puts "antenna margin: $read layer ratios read, [llength $gates] gates at or over [format %.0f%% [expr {100 * (1.0 - $margin)}]] of their limit with their pins' Metal1"
+    puts "antenna margin: $read layer ratios read, [llength $gates] gates at or over [format %.0f%% [expr {100 * (1.0 - $margin)}]] of their limit with their pins' Metal1 or a macro's inner ratio"
     foreach entry [lrange [lsort -real -decreasing -index 2 $gates] 0 19] {
         lassign $entry pin net strict required layer
         puts [format "antenna margin: %-40s %-32s %7.2f of %7.2f on %s" $pin $net $strict $required $layer]
@@ -145,6 +187,30 @@ proc diode_near {net x y reach} {
     return 0
 }
 
+# Where a diode for an input pin of inst goes before legalizing, in database units
+# A standard cell's diode goes at the cell. A macro's goes beside the pin, outside the macro's
+# nearest edge by antenna_margin_macro_offset; the macro's origin can lie hundreds of microns
+# from the pin.
+set antenna_margin_macro_offset 3.0
+proc diode_spot {inst pin_name} {
+    if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "antenna margin: no pin $pin_name on [$inst getName]" }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "antenna margin: no shape for [$inst getName]/$pin_name" }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set offset [expr {round($::antenna_margin_macro_offset * $micron)}]
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $offset - 2 * $micron}] }
+        1 { set x [expr {[$box xMax] + $offset}] }
+        2 { set y [expr {[$box yMin] - $offset - 4 * $micron}] }
+        3 { set y [expr {[$box yMax] + $offset}] }
+    }
+    return [list $x $y]
+}
+
 # Place a diode beside each gate that antenna_margin_gates found and OpenROAD's own check passed
 # (repair_antennas takes those that it fails); returns the number placed
 proc add_antenna_margin_diodes {gates} {
@@ -157,7 +223,7 @@ proc add_antenna_margin_diodes {gates} {
         set net [$block findNet $net_name]
         set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
         if {$net eq "NULL" || $inst eq "NULL"} { error "antenna margin: no net $net_name or instance for $pin" }
-        lassign [$inst getLocation] x y
+        lassign [diode_spot $inst [lindex [split $pin /] end]] x y
         if {[diode_near $net $x $y $reach]} continue
         place_diode $net $x $y antenna_margin_diode
         incr placed

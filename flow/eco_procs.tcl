@@ -96,11 +96,13 @@ proc end_eco {masters to before} {
     # Protect the gates that the new wires leave over the antenna ratio, and route again
     # One round left a net on the partition over the ratio, so up to three are run. Gates that
     # OpenROAD passes but that reach the limit with their pins' Metal1 (flow/antenna_margin.tcl)
-    # get a diode beside them in the same rounds.
+    # get a diode beside them in the same rounds, as do the SRAMs' pins whose ratio reaches it with
+    # the SRAM's own.
     set gate_areas [lef_gate_areas $::kit_cells/lef/sg13g2_stdcell.lef]
+    set inner_ratios [sram_inner_ratios]
     for {set round 0} {$round < 3} {incr round} {
         set over [check_antennas -report_file $build/${to}_antenna.rpt]
-        set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin]
+        set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin $inner_ratios]
         if {$over == 0 && ![llength $near]} break
         set masters [lock_cells]
         global_route -start_incremental
@@ -112,7 +114,7 @@ proc end_eco {masters to before} {
         route_details $build/${to}_drc.rpt
     }
     check_antennas -report_file $build/${to}_antenna.rpt
-    set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin]
+    set near [antenna_margin_gates $build/${to}_antenna_margin.rpt $gate_areas $::antenna_margin $inner_ratios]
     if {[llength $near]} { puts "antenna margin: [llength $near] gates still at or over the margin after $round rounds" }
 
     # Fill and check
