@@ -188,10 +188,11 @@ proc diode_near {net x y reach} {
 }
 
 # Where a diode for an input pin of inst goes before legalizing, in database units
-# A standard cell's diode goes at the cell. A macro's goes beside the pin, outside the macro's
-# nearest edge by antenna_margin_macro_offset; the macro's origin can lie hundreds of microns
-# from the pin.
-set antenna_margin_macro_offset 3.0
+# A standard cell's diode goes at the cell. A macro's goes beside the pin in the first row past
+# the macro's nearest edge and its halo, where no row is cut; the macro's origin can lie hundreds
+# of microns from the pin. Nearer the edge, the legalizer moved such a diode in the partition
+# 96 um along the halo, since the line buffer's fenced band starts where the halo ends and
+# takes in only cells placed inside it (flow/fence.tcl). The halo is the level's sram_halo.
 proc diode_spot {inst pin_name} {
     if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
     set iterm [$inst findITerm $pin_name]
@@ -199,7 +200,7 @@ proc diode_spot {inst pin_name} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "antenna margin: no shape for [$inst getName]/$pin_name" }
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    set offset [expr {round($::antenna_margin_macro_offset * $micron)}]
+    set offset [expr {round(($::sram_halo + 1.0) * $micron)}]
     set box [$inst getBBox]
     set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
     switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
