@@ -216,6 +216,35 @@ The fifth release run (run record Release run, section Fifth release run) built 
 
 The top's sign-off run on the same build passed everything it judges but mutants and levels, and its record (setup +0.041 ns at slow, hold +0.031 ns at fast) was written from it.
 
+SRAM pins
+~~~~~~~~~
+
+The tenth release run's partition failed the stricter deck at two gates inside the line buffer's SRAM ``u_linebuf.g_sram[0]`` (run record Release run, section Tenth release run)::
+
+    Ant.b_Metal3           200        2      2       206.88              2
+    ANTENNA STRICT FAIL rex_tap: 10 markers on 2 gates in 10.1 minutes, listed in build/antenna_strict/rex_tap_markers.tsv
+
+The gates, at (332.26, 211.44) and (332.26, 213.04) um, lie 10 um inside the SRAM's north edge (the macro is mirrored, so its pins face north), under the pins ``B_MEN`` (332.30 to 332.56 um) and ``B_REN``, which share net ``net8935`` with ``rd_pending``'s D input. OpenROAD's verbose check of the run's ``final.odb`` reads ``B_MEN`` at 190.58 on Metal3 (cumulative area ratio, limit 200), and the margin check adds nothing to a macro's pin, since the kit's cell LEF gives it no gate area. The SRAM's LEF gives each input pin the antenna ratio of the metal inside the macro (``ANTENNAMAXAREACAR``, 15.97 at ``B_MEN`` and 20.75 at ``B_REN``, with ``ANTENNAPARTIALMETALAREA`` 3.02 um2 of Metal2 at ``B_MEN``), and the deck, which reads the SRAM's GDS with the routed net, counts that metal too: 190.58 + 15.97 = 206.55, against the deck's 206.88.
+
+Commit effdbc4 adds each SRAM input's ``ANTENNAMAXAREACAR`` (the largest of its entries) to OpenROAD's ratio at that pin, in place of the pin-metal term of standard cells, and places the diode for a macro pin beside the pin instead of at the macro's origin. A scratch OpenROAD script read the tenth run's ``final.odb`` with both versions of the list::
+
+    antenna margin: 257130 layer ratios read, 0 gates at or over 99% of their limit with their pins' Metal1
+    antenna margin: 257130 layer ratios read, 1 gates at or over 99% of their limit with their pins' Metal1 or a macro's inner ratio
+    antenna margin: u_linebuf.g_sram\[0\].u_sram.u_macro/B_MEN net8935                           206.55 of  200.00 on Metal3
+
+so the revised list fails on the layout that the deck fails, where the old one passed, and it finds no other gate on that partition.
+
+The commands of ``make tap-antenna-margin-trial`` (added by the same commit, the partition's twin of the top's trial), run by hand at 8 threads from commit effdbc4 on the tenth run's last timing round (``6_4_eco``) into a folder of its own, placed one diode, routed the changed net with 0 violations, and OpenROAD's check and the list then found nothing::
+
+    antenna margin: 1 diodes placed
+    antenna margin: 257109 layer ratios read, 0 gates at or over 99% of their limit with their pins' Metal1 or a macro's inner ratio
+
+The final stage, the GDS and the stricter deck followed (standard-cell area 855,392 um2)::
+
+    ANTENNA STRICT PASS rex_tap: no marker on any of the deck's 31 rules in 9.6 minutes
+
+The legalizer had moved that diode from 3 um past the SRAM's edge to (236.64, 234.36) um, 96 um west of the pin: the rows of the SRAM's 10 um halo are cut, and the line buffer's fenced band starts where the halo ends and takes in only cells placed inside it (``flow/fence.tcl``). Commit 05eec4c puts a macro pin's diode 1 um past the halo instead; a scratch placement of the same diode on the same database then legalized it into the band at (332.64, 234.36) um, beside the pin. That placement was not routed or checked by the deck; the eleventh release run builds both levels with it (run record Release run, section Eleventh release run). The trial was not timed by the sign-off command.
+
 Bad input
 ---------
 
