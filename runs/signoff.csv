@@ -1,17 +1,17 @@
 name,figure,value
 rex_tap,bench_line_cycles,512
-rex_tap,cell_area_um2,855386
+rex_tap,cell_area_um2,855406
 rex_tap,core_area_um2,1.98325e+06
 rex_tap,die_area_um2,2.00815e+06
 rex_tap,excepted_endpoints,0
 rex_tap,exceptions,4
-rex_tap,hold_slack_ns,0.030663
+rex_tap,hold_slack_ns,0.030676
 rex_tap,period_ns,8.47
-rex_tap,power_mw,45.3579
-rex_tap,setup_slack_ns,0.101378
+rex_tap,power_mw,45.3566
+rex_tap,setup_slack_ns,0.102245
 rex_tap,synth_cells,40928
 rex_tap,timed_endpoints,44692
-rex_tap,wire_length_um,2.73431e+06
+rex_tap,wire_length_um,2.73393e+06
 rex_top,bench_line_cycles,512
 rex_top,cell_area_um2,822103
 rex_top,core_area_um2,1.05354e+07
