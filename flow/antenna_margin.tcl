@@ -15,12 +15,12 @@
 # OpenROAD's check leaves out as well, and the deck counts the macro's own metal with the net's.
 # On the tenth release run's partition the deck read 206.88 at the gates behind
 # u_linebuf.g_sram[0]'s B_MEN and B_REN (one net), where OpenROAD read 190.58 on Metal3 and the
-# LEF gives B_MEN 15.97 inside (run record Release runs, section Tenth release run). These
+# LEF gives B_MEN 15.97 inside (run record Release run, section Tenth release run). These
 # procedures add that ratio at a macro's pins.
 
-# Gate area of each input pin by the kit's LEF: master/pin -> um2
-proc lef_gate_areas {lef} {
-    set areas [dict create]
+# Values of one antenna keyword in a LEF, as a list of master/pin and value
+proc lef_pin_entries {lef keyword} {
+    set entries {}
     set handle [open $lef]
     set master ""
     set pin ""
@@ -29,12 +29,21 @@ proc lef_gate_areas {lef} {
             set master $name
         } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> name]} {
             set pin $name
-        } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $master ne "" && $pin ne ""} {
-            set before [expr {[dict exists $areas $master/$pin] ? [dict get $areas $master/$pin] : 0}]
-            dict set areas $master/$pin [expr {$before + $area}]
+        } elseif {[regexp "$keyword\\s+(\[0-9.\]+)" $line -> value] && $master ne "" && $pin ne ""} {
+            lappend entries $master/$pin $value
         }
     }
     close $handle
+    return $entries
+}
+
+# Gate area of each input pin by the kit's LEF: master/pin -> um2
+proc lef_gate_areas {lef} {
+    set areas [dict create]
+    foreach {key area} [lef_pin_entries $lef ANTENNAGATEAREA] {
+        set before [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0}]
+        dict set areas $key [expr {$before + $area}]
+    }
     return $areas
 }
 
@@ -42,21 +51,11 @@ proc lef_gate_areas {lef} {
 # The largest of the pin's ANTENNAMAXAREACAR entries is taken, whatever its layer.
 proc lef_inner_ratios {lef} {
     set ratios [dict create]
-    set handle [open $lef]
-    set master ""
-    set pin ""
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
-            set master $name
-        } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio] && $master ne "" && $pin ne ""} {
-            if {![dict exists $ratios $master/$pin] || $ratio > [dict get $ratios $master/$pin]} {
-                dict set ratios $master/$pin $ratio
-            }
+    foreach {key ratio} [lef_pin_entries $lef ANTENNAMAXAREACAR] {
+        if {![dict exists $ratios $key] || $ratio > [dict get $ratios $key]} {
+            dict set ratios $key $ratio
         }
     }
-    close $handle
     return $ratios
 }
 
