@@ -74,6 +74,7 @@ The areas are `final: standard-cell area` in each level's `final.log` in the ele
 - The top's pixel hold stage judges only hold at the partitions' inputs; setup at the changed pixel ports is left to sign-off, which passes it (the pixel inputs had 2.8 ns of setup at slow before the stage).
 - `aclk`'s registers arrive 0.19 ns ahead of `clk`'s at slow in the eleventh release run (mean 4.56 against 4.75 ns, the sign-off command's clock arrivals; 0.21 ns in the eighth release run), since the balance raised `clk`'s mean after `aclk`'s root was matched to it; every path between the two domains passes (flat timing: `aclk` to `clk` setup +0.352 ns at slow, hold +0.113 ns at fast; `clk` to `aclk` hold +0.096 ns at fast).
 - The partition views that the top is laid out on read optimistic against their netlists and parasitics, since they are written with ideal input edges and one value for early and late analysis. At the fast corner they read input hold about 0.1 ns kinder than flat timing; the pixel hold stage holds every partition input to 0.15 ns on the views, and flat timing is the judge across the edges. The hand-off views are written differently, as late and early pairs that bound their netlists, at the cost of pessimism: at slow, u_tap3's inputs read -0.040 ns of setup on the hand-off views against +0.290 ns on the netlist in the eleventh release run (first release run: -0.070 and +0.238 ns; run record Hand-off views), so an integration that times the block's boundary on the views alone reads a miss there.
+- OpenROAD's antenna check and the global route's antenna repair leave out the metal inside an SRAM behind its input pins. Only the ECO rounds' margin check adds it, from the SRAM LEF's `ANTENNAMAXAREACAR` (run record Strict antenna check, section SRAM pins), and on the one gate measured it read 0.33 below the deck (206.55 against 206.88), inside its 1% margin.
 - The top's DRC takes the partition as a black box judged by its own run, and the partition's run takes the SRAMs as the kit's black boxes, so no deck run reads the edge between L1 and L2. That edge is held by the macro-spacing target (3.25 um against the 0.62 um of NW.b).
 - Found by reading the RTL and not simulated: the mask store queues one stream request, and a later request of any kind replaces it, so an update that arrives while a loop enable's or its follow-up's request waits behind another stream could drop that request, and when a row is abandoned after the generator has stopped, the cluster still held in its output register appears to be lost without a count, which is one reason why an abandoned row counts once or twice in `SKIP_COUNT`.
 - Found by reading the RTL for a mutant survivor and not simulated (run record Survivors in the repaired search and capture): a search for the first owned cluster that outlives a first line of a geometry shorter than the search (about 12 cycles) can find its cluster at its first check, when the common x offset changed at the next line start and a row became due there, and it then takes a stale `generator_x_previous` as `track_x`, because the probes never load that register. The specification times the search only inside the first line.
