@@ -1908,11 +1908,47 @@ def dropped_line(case, cycle, skew, length):
     return cycle + length
 
 
+# First line of the geometry of part open_swap, and the lines of that part
+OPEN_SWAP_FIRST = 14
+OPEN_SWAP_LINES = 20
+
+
+def build_open_swap(lags_x):
+    def motion(row, tap):
+        return 0.3 + 0.02 * row, 0.1 + 0.005 * row
+
+    lattice = Lattice(0, 4, 8, 2, 5)
+    first = OPEN_SWAP_FIRST
+    case = Case("open_swap", "a bank swap with the loop enabled that takes place while every tap's line is in "
+                "progress, on lines back to back that every tap ends, so that the loop update streams the row of "
+                "the new geometry's first line while the line in progress at the swap lasts, and that row carries "
+                "the lattice row, so that every tap measures in that line",
+                Scene([lattice], 919, motion=motion))
+    cycle = case.setup(20, lattice, 8, 10, curvature=40000, margin=20000, gain=0x201)
+    case.lines(OPEN_SWAP_LINES, cycle)
+    case.write(case.mid(1), CTRL, 1)
+
+    # Load the same lattice as a geometry whose first line is the given one, and request the swap in the line
+    # before the one in progress at the swap
+    # The row streamed for the first line is then the geometry's last row but one, which holds the lattice row
+    # two lines before it, while the geometry's first row holds none.
+    cycle = case.geometry(case.mid(3), *case.lattice_registers(lattice, first, 8, 10))
+    case.mask(cycle, case.mask_words(lattice, first, 8, 10))
+    case.write(case.mid(first - 2), BANK, 1)
+    case.read(case.mid(first - 1), BANK)
+    case.read_lines(first - 1, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.read_lines(first + 1, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.notes.append("Line %d is the first of the geometry swapped in at the start of line %d, with the loop "
+                      "enabled and lines back to back, and every tap measures in it." % (first, first - 1))
+    case.finish()
+    return case
+
+
 # Bench runs and the parts of each, since the bench allows at most twelve runs
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
         ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]),
         ("core_reset", [build_lone_tap, build_core_reset]), ("axi_reset", [build_axi_reset]),
-        ("swap", [build_swap, build_late, build_dropped]), ("drift", [build_drift]), ("edges", [build_edges]),
+        ("swap", [build_swap, build_late, build_dropped, build_open_swap]), ("drift", [build_drift]), ("edges", [build_edges]),
         ("seam", [build_seam, build_window, build_search]), ("yaw", [build_yaw])]
 
 
@@ -1927,6 +1963,8 @@ def check_part(model, case, records, lags_x):
         check_search(records)
     if case.name == "dropped":
         check_dropped(model)
+    if case.name == "open_swap":
+        check_open_swap(model)
     if case.name == "gaps":
         check_gaps(model, case, records)
     if case.name == "drift":
@@ -2051,6 +2089,21 @@ def check_dropped(model):
     if first - 1 not in updated or updated & {second - 2, second - 1}:
         raise RuntimeError("the loop updates around the swaps do not run as intended")
     print("  geometries start at lines %d and %d, after the one-pixel lines" % (first, second))
+
+
+def check_open_swap(model):
+    # Check that the geometry starts at its first line, that the update two lines before it streams its row after the
+    # swap, and that every tap measures in that line
+    first = OPEN_SWAP_FIRST
+    if model.geometry_first_line[1:] != [0, first]:
+        raise RuntimeError("the swaps take effect at lines %s" % model.geometry_first_line[1:])
+    updates = {entry["line"]: entry for entry in model.trace}
+    if first - 2 not in updates:
+        raise RuntimeError("no loop update streams the row of line %d" % first)
+    if updates.get(first, {}).get("qualified") != list(range(TAPS)):
+        raise RuntimeError("the taps that measure in line %d are %s"
+                           % (first, updates.get(first, {}).get("qualified")))
+    print("  the geometry starts at line %d, and every tap measures in it" % first)
 
 
 def check_rows_once(records):
