@@ -12,8 +12,8 @@ from rex_model import (BANK, CTRL, CURVATURE, DROP_COUNT, GAIN, ID, LATTICE_PX,
                        LATTICE_PY, LATTICE_X0, LATTICE_Y0, LEVELS, LINE_COUNT, LINE_ERROR_COUNT,
                        LINE_PIXELS, MARGIN, MASK_BASE, MASK_GEOMETRY, Model, OFFSET_BASE,
                        OFFSET_COMMON_X, OPERATION_CYCLES, Operation, SAMPLE_AFTER, SAMPLE_BEFORE, SEARCH_CYCLES,
-                       SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, TAPS, TAP_POSITIONS, WINDOW, level_flags,
-                       read_lags_x, rounded)
+                       SKIPPED_SEARCH_CYCLES, SKIP_COUNT, STATUS, STREAM_START_CYCLES, TAPS, TAP_POSITIONS, UPDATE_CYCLES,
+                       WINDOW, level_flags, read_lags_x, rounded)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1948,7 +1948,8 @@ def build_open_swap(lags_x):
 RUNS = [("workload", [build_workload]), ("stall", [build_stall]), ("overstall", [build_overstall]),
         ("short", [build_short, build_gaps, build_held]), ("skew", [build_skew]),
         ("core_reset", [build_lone_tap, build_core_reset]), ("axi_reset", [build_axi_reset]),
-        ("swap", [build_swap, build_late, build_dropped, build_open_swap]), ("drift", [build_drift]), ("edges", [build_edges]),
+        ("swap", [build_swap, build_late, build_dropped, build_open_swap]), ("drift", [build_drift]),
+        ("edges", [build_edges]),
         ("seam", [build_seam, build_window, build_search]), ("yaw", [build_yaw])]
 
 
@@ -2100,10 +2101,19 @@ def check_open_swap(model):
     updates = {entry["line"]: entry for entry in model.trace}
     if first - 2 not in updates:
         raise RuntimeError("no loop update streams the row of line %d" % first)
+    epoch = model.epochs[-1]
+    stream_low = model.latest_end(epoch, first - 2) + STREAM_START_CYCLES
+    stream_high = model.latest_end(epoch, first - 2) + UPDATE_CYCLES
+    open_end = min(epoch.lines[tap][first - 1].end for tap in range(TAPS))
+    if not model.geometry_time[-1] < stream_low or not stream_high < open_end:
+        raise RuntimeError("the row of line %d is streamed in cycles %d to %d, not between the swap at %d and the "
+                           "first end of line %d at %d"
+                           % (first, stream_low, stream_high, model.geometry_time[-1], first - 1, open_end))
     if updates.get(first, {}).get("qualified") != list(range(TAPS)):
         raise RuntimeError("the taps that measure in line %d are %s"
                            % (first, updates.get(first, {}).get("qualified")))
-    print("  the geometry starts at line %d, and every tap measures in it" % first)
+    print("  the geometry starts at line %d, its row is streamed in cycles %d to %d while line %d lasts, and every "
+          "tap measures in it" % (first, stream_low, stream_high, first - 1))
 
 
 def check_rows_once(records):
