@@ -1935,8 +1935,8 @@ def build_open_swap(lags_x):
     cycle = case.geometry(case.mid(3), *case.lattice_registers(lattice, first, 8, 10))
     case.mask(cycle, case.mask_words(lattice, first, 8, 10))
     case.write(case.mid(first - 2), BANK, 1)
-    case.read(case.mid(first - 1), BANK)
     case.read_lines(first - 1, OFFSETS + [OFFSET_COMMON_X, STATUS])
+    case.read(case.mid(first) + READS_PER_LINE * OPERATION_SPACING, BANK)
     case.read_lines(first + 1, OFFSETS + [OFFSET_COMMON_X, STATUS])
     case.notes.append("Line %d is the first of the geometry swapped in at the start of line %d, with the loop "
                       "enabled and lines back to back, and every tap measures in it." % (first, first - 1))

@@ -906,5 +906,15 @@ Each row is a run that reached a stage. Slack is at the slow corner (1.08 V, 125
      - 0
      - 811,545 um2
      - Release run
+   * - rex_top bench
+     - bench with part ``open_swap`` in run ``swap``: a residue of rows + 1 at a swap in a line in progress fails run ``swap``, and the RTL passes every run on both levels
+     - fd7d5a3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The first row of a geometry swapped in during a line in progress
 
 A commit names the RTL. The fourth pass (rows marked so) was built in the default build folder on the flow of commits f792ffe to 16a4a6e, and its clock ECO rows on the flow of commits f12f5fb to b1138a2, and its pixel hold rows on the flow of commit 09be4ab with the sign-off configurations of commit 9ae1932; its slack after routing is the sign-off command's. The flows of the first 8723bdc rows are those of commits b375996 and b82d4de, and those of the second pass (from "placement, second pass" on) that of commit 5cf2a05, with the ECO's three antenna rounds of commit f5f016d on the top. Second-pass slack after routing is the sign-off command's, on its own extraction; "before" and "before repair" are the ECO's reading of the same parasitics ahead of its repair. The whole sign-off run's slack is its own, with its extraction at every corner; its total is over the four failing endpoints. The third pass (rows marked so and the rows below them) was built with `make BUILD=build2` on the flow of commits 5e4fc3e and c87fc43; its slack before routing is the flow's own, with estimated or global-route parasitics. "tree 00:14" marks a run on the working tree's RTL at that time, before its next commit. The partition's second row counts the SRAMs in its area (OpenROAD's design area), and the third counts standard cells alone.

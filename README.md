@@ -33,7 +33,7 @@ Measured at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup un
 | Core clock 8.47 ns, partition | 0 ns or better | setup +0.102 ns, hold +0.031 ns (fast), every mode and corner (eighth release run: +0.117 and +0.033 ns) | partition sign-off, the eleventh release run (clean clone of commit effdbc4, empty build folder) |
 | Core clock 8.47 ns, top | 0 ns or better | setup +0.121 ns at slow, hold +0.032 ns at fast, every mode and corner (eighth release run: +0.099 and +0.030 ns) | top sign-off, partitions by their routed views, the eleventh release run (clean clone of commit effdbc4, empty build folder) |
 | Sustained line rate (the specification's goal) | 512 cycles a line or less | 512 (`bench_line_cycles`) | bench run workload |
-| Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs |
+| Bench on the RTL | every run passes | every run passes on both levels | both sign-off runs; with part `open_swap` of run `swap` added after them, `signoff run --only lock,design,bench,coverage` on both levels (run record The first row of a geometry swapped in during a line in progress) |
 | Gate simulation | every run from every start | 24 of 24 on each level, from three random starts and all ones | both sign-off runs, the eleventh release run (clean clone of commit effdbc4, empty build folder) |
 | Coverage | 90% of lines and branches | top 99.17% and 99.00%, partition 98.72% and 98.98% (one exclusion, with its reason in `signoff/*.toml`) | both sign-off runs, the eleventh release run (clean clone of commit effdbc4, empty build folder) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | partition 83% (25 of 30), top 77% (23 of 30); control logic passes on both (16 of 20 each). The survivors of the all-modules draw are those of release 1.0, each argued to change no port in legal use (see `signoff/pending`), so this draw allows at most 25 and 23, and the bar is out of reach of tests alone on this draw. The four new survivors that the repairs drew were caught by new parts of runs short, seam and core_reset, or, for one control-logic mutant, argued | both sign-off runs, the eleventh release run (clean clone of commit effdbc4, empty build folder); run records Survivors in the repaired search and capture, and Top survivors in the line window and the pitch flag |
@@ -81,6 +81,7 @@ The areas are `final: standard-cell area` in each level's `final.log` in the ele
 - The six repairs of commit 884ca20 and the two of commit fd7d5a3 were simulated at 25 lags. Only the offsets repair was also run at 35 lags (`CORR_LAGS_X` = 7), where every run passes but `edges`, whose generator finds no legal sparse lattice at 35 lags.
 - The repair of the swap in a dropped line also streams the row of the line in progress at a swap as if that line will be dropped, for an update that finds a tap a line ahead. A tap is that far ahead only after a line shorter than the loop's minimum line length, so no case reaches that arm. The row streamed again after such a drop is a follow-up request, so it shares the mask store's one-deep queue (open item above).
 - The reference model's loop enable ignores dropped line starts, so it would take an enable during a one-pixel line as falling between lines, where the specification and the RTL stream the row for the line after the next. No case does this.
+- No run swaps in a geometry of 31 or 32 mask rows while a line is in progress, the row counts at which rows - 1 or rows + 1 wraps in the residue's five bits, so the bench does not show a fault that acts only at that wrap (run record The first row of a geometry swapped in during a line in progress).
 - The bench checks the 48-cycle record latency and the line-cycles figure in a run's last epoch only; the earlier parts' last epochs are checked for order and presence.
 - The specification's planned top clock distribution still gives `aclk` a window of 0.10 ns at its pin, while the integration guide allows the window that the crossing margins of the built top give.
 - The 26-cycle seam rule in the specification is derived from the RTL and not exercised by a run.
