@@ -56,4 +56,4 @@ On the RTL of commit fd7d5a3 with the new cases, ``signoff run --only lock,desig
 What was not run
 ----------------
 
-The sign-off command's mutants check and gate simulation were not run on the new cases outside ``make ci``. No geometry of 31 or 32 rows is swapped in a line in progress by any run, so a fault that shows only in the residue's wrap at those row counts is not shown by the bench; this fault is shown by the stream instead.
+``make ci`` passed in a clean clone of commit c75e128, run without ``HOME`` (15 min 44 s); its mutants check on the top gives 23 of 30 and 16 of 20 in control logic, as before the part, since no mutant of that draw lies in this line. The gate simulation was not run on the new cases, and the eleventh release run's sign-off records come from the cases before this part. No geometry of 31 or 32 rows is swapped in a line in progress by any run, so a fault that shows only in the residue's wrap at those row counts is not shown by the bench; this fault is shown by the stream instead.
